@@ -75,9 +75,9 @@ Signal                 Dir   Width  Meaning
 ``vec_busy``           out   1
 =====================  ====  =====  ==========================================================
 
-The tone stage must not use the multipliers, ``z_req`` or ``tw_req`` while
-``fft_busy`` is high. ``rot_req`` may be used at any time after
-``tables_ready``.
+The tone stage must not use the multipliers, ``z_req``, ``tw_req`` or
+``rot_req`` while ``fft_busy`` is high, because the stages read both tables.
+None of them may be used before ``tables_ready``.
 
 Scheduler and tone stage
 ------------------------

@@ -480,6 +480,47 @@ Pass-through
 ``pt_out`` is ``pt_in`` delayed by exactly two core-clock register stages,
 which have no reset, so a core reset does not disturb the precoder bus.
 
+Sizes and margins
+-----------------
+
+The main sizes follow from the symbol rate and the core clock.
+
+=====================================  =============================================  ===========
+Item                                   Derivation                                     Value
+=====================================  =============================================  ===========
+Core cycles per lane sample            31,250 / 4,416                                 7.0765
+Cycles available per tick              the smallest gap between ticks                 7
+Farrow multiplies per tick             4 x 8 branch taps + 3 Horner steps             35 (5 a cycle)
+Equalizer multiplies per tick          ``TEQ_TAPS``                                   32 (5 a cycle)
+Frequency resolution                   2^-24 sample per sample                        0.06 ppm
+Frequency range                        4,300 x 2^-24                                  +/-256 ppm
+Preset resolution at N = 6             1 / (64 x 4,416)                               3.5 ppm
+Elastic-buffer margin                  16 entries, fill 8, flags below 2 and above 14  +/-6 samples
+Synchronizer delay of the pointer      two synchronizer and two delay stages          4 cycles, 0.57 sample
+Ring                                   1.5 symbols of 1,024 words                      1,536 words
+Load                                   1,024 word pairs / two words a cycle           512 cycles
+Radix-4 stages                         5 x 512 butterflies + 5 x 12 pipeline cycles    2,620 cycles
+Tone stage                             512 tones + 20 pipeline cycles                 532 cycles
+Twiddle reads, stage 1                 one triple for two butterflies                 1.5 a cycle
+Slot                                   512 + 2,620 + 532                              3,664 cycles
+Last tone after strobe n + 1           D + 4 x 3,664 = 1,900 + 14,656                 16,556 cycles
+Overwrite of word 0 of symbol n        7.0765 x (d + c + 2,051) after strobe n + 1    14,514 cycles at d = c = 0
+Stall bound                            14,514 - 1,900 - 3 x 3,664                     1,622 cycles
+=====================================  =============================================  ===========
+
+The last tone leaves 16,556 cycles after strobe n + 1, so 14,694 cycles of the
+31,250-cycle period are left, and symbol n leaves well within two symbol
+periods of strobe n. The deadline is always about 16,780 cycles after the
+symbol is complete, because both move with d + c. The default ``STALL_BOUND``
+of 1,600 keeps 22 cycles in hand for the delays that partition writes add to
+the last load, at most one cycle for each of the 18 words written during it.
+
+Lines up to 256 samples apart need D of at least 256 x 7.0765 = 1,812 cycles
+plus the partition's latency from the last kept sample to its word in the ring
+(interpolator, equalizer and packing, under 60 cycles), so the default D of
+1,900 leaves about 28 cycles. A larger d needs a larger D, and the stall bound
+shrinks by the same amount.
+
 Resets
 ------
 

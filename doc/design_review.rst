@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and once more later against the same documents.
+Each finding below gives the case that failed, its severity, the fix now in the
+specification, and the test or run that covers it. The state of each test is
+in the README's results table and in the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At +100 ppm mu reaches 1.0 inside a symbol. Wrapping it steps the
+       stream inside the window; treating the wrap as a window move rotates
+       every tap although no tone moved (tone 1,000 turns 88 degrees).
+     - high
+     - A sample slip moves the interpolator's read index with mu, so the
+       stream stays continuous and no tap turns. Only a window move rotates
+       taps (see also case 1 of the second review).
+     - Model experiment on slips; top workload run; partition lane-offset runs
+   * - 2
+     - A four-cycle reset of lane 2 makes four Gray bits fall at once; the
+       core can catch any mix and reads stale words.
+     - high
+     - Lane-down level holds the read side, freezes loop and LMS, marks the
+       line's symbols invalid; reading restarts at the start-up fill. The core
+       reset holds each write side the same way.
+     - Top reset runs; partition lane-reset run
+   * - 3
+     - Three SRAMs stacked mid-partition leave 75.5 um for about 330 wires.
+     - high
+     - Partition about 900 x 1,240 um, stack flush to one side with a 115 um
+       strip, lower two SRAMs sharing one pin channel.
+     - First placement of drx_line: congestion map and global-route overflow
+   * - 4
+     - A radix-4 butterfly needs three twiddles; in natural order stages 1 to
+       4 need three table reads a cycle and the slot grows to 4,690 cycles.
+     - medium
+     - Butterflies that share a twiddle triple run back to back and the
+       triple is held in registers: at most 1.5 reads a cycle.
+     - FFT unit test (cycles per stage); ``symbol_cycles`` of the workload run
+   * - 5
+     - A four-point Lagrange cubic loses 2 dB at 5.2 MHz at mu = 0.5.
+     - medium
+     - Farrow structure, cubic in mu, eight-tap branches fitted to the band;
+       error target -40 dB to tone 1,216.
+     - Model sweep of interpolation error; bit-exact partition and top runs
+   * - 6
+     - A 16-bit mu resolves frequency to 15.3 ppm only.
+     - medium
+     - Timing accumulator with 24 fractional bits (0.06 ppm); mu is its top
+       16 bits.
+     - Partition lane-offset runs and top +/-200 ppm run with slips counted
+   * - 7
+     - After a short reg reset during a tap fill, the first access takes the
+       old acknowledge.
+     - medium
+     - The core returns a busy level; the reg side raises no request until it
+       reads low (second review, case 4).
+     - Top reset run with a fill in flight; control unit test
+   * - 8
+     - From F = 0 at +200 ppm the buffer drifts 2.5 samples before the first
+       correction applies.
+     - medium
+     - Lane-rate count over 64 periods presets F, with a restart of the read
+       side (second review, case 2).
+     - Model acquisition run; top +/-200 ppm run; partition preset run
+   * - 9
+     - Ten top macros and 28,000 cells do not fit a 600 um strip at 60%.
+     - medium
+     - First outline 3,710 x 1,880 um with a 620 um strip; utilization
+       measured over the strip's placeable area.
+     - First placement of drx_top; floorplan check script
+   * - 10
+     - Output budgets counted from the clock pin fail by 0.56 ns with a 3.2 ns
+       tree.
+     - medium
+     - Budgets count from the mean clock arrival at the registers; port flops
+       beside their pins.
+     - Early sign-off of drx_top (sdc, constrained, exceptions)
+   * - 11
+     - The symbol-buffer deadline and stall allowance were misstated.
+     - medium
+     - Deadline 14,514 + 7.08 (d + c) cycles after strobe n + 1; stalls before
+       the last load bounded by ``STALL_BOUND``; past it tones are dropped and
+       counted.
+     - Top back-pressure run at and past the bound
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane restart leaves the stream one sample off; the loop corrects it
+       with a window slip, and rotating the taps for that slip cancels the
+       correction, so the loop slips again until the extension runs out.
+     - high
+     - Loop slips move the window without rotating taps. Only a commanded
+       move (``MOVE``) rotates every tap of the line; one rotation a line a
+       symbol is still scheduled.
+     - Model slip experiment (loop slip after a one-sample step); top workload
+       run (commanded moves with rotation)
+   * - 2
+     - At +200 ppm the buffer drifts 56.5 samples over the 64-period count
+       and ends at its wrap point; the preset then freezes that distance.
+     - high
+     - The preset (or a write of ``FREQ``) restarts the read side at the
+       start-up fill, marks symbols invalid, and the pilot loop starts only
+       one full window later in the tracking state.
+     - Model acquisition run; partition preset run
+   * - 3
+     - A legal 1,500-cycle decoder stall puts line 3's load under the
+       partition's second-half writes, and one holding register loses about
+       13 words.
+     - high
+     - The partition write takes the SRAM and the waiting read is delayed;
+       reads are queued in order, so no write is lost.
+     - Top back-pressure run with a 1,500-cycle stall and d = c = 0 on line 3
+   * - 4
+     - After a reg reset during a fill, the acknowledge is low while the fill
+       runs, so waiting for a low acknowledge does not stop the next request
+       from taking the fill's acknowledge.
+     - medium
+     - A synchronized busy level from the core, set from acceptance until the
+       handshake ends; no request after reset until it is low; minimum reset
+       length covers both synchronizers.
+     - Top reset run with a fill in flight; control unit test
+   * - 5
+     - The lane-down level asserted straight into running core logic can
+       load part of the frequency word's bits, or go metastable.
+     - medium
+     - Both edges of the level pass a two-flop synchronizer; the Gray pointer
+       passes two further stages, so the level arrives first. The core-hold
+       level into each lane domain is built the same way.
+     - Partition lane-reset run; crossings check of the sign-off run

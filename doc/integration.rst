@@ -1,0 +1,47 @@
+Integration notes
+=================
+
+These notes are for the chip team that places four Lobito-DRX ports on the
+line-card chip. The ports and registers are in the Lobito-DRX interface
+specification, and the timing targets in the Lobito-DRX design specification.
+
+Assumptions about the chip
+--------------------------
+
+=========================  ==================================================================
+Item                       Assumption
+=========================  ==================================================================
+Precoder bus               ``pt_in[i]`` and ``pt_out[i]`` sit at the same height on the west
+                           and east edges, in increasing order of i from south to north, which
+                           is taken to be the precoder's own pin order. If the precoder's order
+                           differs, the pin script takes a new order and nothing else changes.
+Core clock                 ``core_clk`` enters at the middle of the north edge. The chip
+                           balances the decoder's, the vectoring engine's and the precoder's
+                           clocks to the mean arrival of ``core`` at this port's registers.
+Lane clocks                ``laneL_clk`` comes straight from AFE L to the south edge, with its
+                           data, and is used only inside partition L.
+Register clock             ``reg_clk`` is used only by the register port at the west end.
+Power                      The top grid is fed at the chip's bump positions on TopMetal2.
+Scan                       49 chains, one clock each; the partitions' chains come straight out
+                           to the top's ports.
+=========================  ==================================================================
+
+Port timing
+-----------
+
+Every synchronous port is registered beside its pin. Port budgets count from
+the mean arrival of ``core`` at the registers, as in the sign-off convention.
+
+===========================  ============  =============================================
+Interface                    Budget        Notes
+===========================  ============  =============================================
+Decoder (``dec_*``)          3.6 ns        outside the port, each direction
+Vectoring (``vec_*``)        4.4 ns
+Strobe                       3.2 ns        input
+Precoder bus                 3.6 ns        each side; two register stages inside
+Register port                8 ns          on ``reg``
+AFE samples                  4 to 26 ns    after the rising edge of ``laneL_clk`` at the pin
+===========================  ============  =============================================
+
+The clock insertion that the chip must match will be stated here from the
+clock tree of the routed design.

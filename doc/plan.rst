@@ -110,6 +110,10 @@ samples from the elastic buffer into its delay line. An advance of 0 or 2 is a
 sample slip: the interpolated stream stays continuous and no tone moves. Each
 sample slip increments the line's ``SLIPS.sample`` count.
 
+A restart clears ``pfrac``. The delay line is not cleared but refills through
+the ordinary pulls, the first of which takes the sample at the new ``rptr``, so
+the first eight interpolated samples after a restart are not usable.
+
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
 
@@ -221,8 +225,9 @@ k by -2*pi*k*tau/4096, so the error in units of 2^-24 sample is::
 [-3*2^23, 3*2^23 - 1] and split into ``J = (S + 2^23) >>> 24`` (-1, 0 or 1) and
 a fraction ``f = S - J*2^24``. At strobe n + 2, J is added to ``A`` as a loop
 slip, and at the first tick of symbol n + 2's window f is added to ``pfrac``
-(the resulting advance may be a sample slip) and the new F takes effect. So a
-correction measured on symbol n applies from symbol n + 2.
+(the resulting advance may be a sample slip) and the new F takes effect. The
+sum of that tick is therefore ``pfrac + 2^24 + sext(F) + f`` with the new F. So
+a correction measured on symbol n applies from symbol n + 2.
 
 The loop updates only when ``LCTRL.loop`` is set, the line is tracking, and the
 pilot measurement comes from a valid symbol.
@@ -230,10 +235,11 @@ pilot measurement comes from a valid symbol.
 Lane-rate counter and preset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset or a lane restart the line is in the acquiring state with
-F = 0. The partition counts the lane samples (increments of ``wsync``) over
-2^N strobe periods, N from ``ACQ.log2`` (3 to 6, default 6). With the count
-``R`` the preset is::
+After a core reset the line is in the acquiring state with F = 0. A lane
+restart keeps F and enters the state given in section Lane down. From the
+first strobe in the acquiring state the partition counts the lane samples
+(increments of ``wsync``) over 2^N strobe periods, N from ``ACQ.log2`` (3 to 6,
+default 6). With the count ``R`` the preset is::
 
     F = clamp(((R - 4416 * 2^N) * round(2^24 / (4416 * 2^N) * 256)) >>> 8, +/-4300)
 
@@ -386,8 +392,8 @@ active tones get slots j = 0 to 511; later ones are ignored, and a band with
 start > stop, start = 0 or stop > 2,047 is empty. For each slot, one a cycle::
 
     Zk = Z[k],  Zm = conj(Z[(2048 - k) mod 2048])
-    Fe = ((Zk + Zm + 1) >>> 1)              (each part, 16 bits after the shift)
-    Fo = ((Zk - Zm + 1) >>> 1)
+    Fe = ((Zk + Zm + 1) >>> 1)              (each part saturated to 16 bits after the shift)
+    Fo = ((Zk - Zm + 1) >>> 1)              (the same)
     T  = cmul(Fo, W(k))
     X  = {sat16(Fe.im - T.re), sat16(Fe.re + T.im)}
     Y  = {sat16((X.re*H.im + X.im*H.re + 2^12) >>> 13), sat16((X.re*H.re - X.im*H.im + 2^12) >>> 13)}

@@ -133,7 +133,7 @@ to 1. The interpolated sample at tick m is::
 so ``y`` carries two more fractional bits than ``x``. The error target is
 -40 dB or better of the tone's amplitude for tones 0 to 1,216 at every mu; the
 fitted table gives -41.7 dB at worst (reference model sweep, runs record
-"Interpolation error"). A plain four-point Lagrange cubic gives -17 dB at
+"Interpolation error"). A plain four-point Lagrange cubic gives -13.7 dB at
 tone 1,205 and mu = 0.5.
 
 The 32 products and three Horner products are shared over seven core cycles,

@@ -1,0 +1,222 @@
+// Tone slot control
+module drx_tone_control (
+  input  logic              clk,
+  input  logic              clk_tone,
+  input  logic              rst_n,
+
+  input  logic              tone_start,
+  input  logic [1:0]        tone_line,
+  input  logic [3:0]        tone_symbol,
+  input  logic              tone_lms,
+  input  logic              symbol_start,
+  output logic              tone_done,
+  output logic [15:0]       stall_cycles,
+  output logic              drop_inc,
+
+  input  logic [15:0][26:0] band,
+  input  logic [3:0][17:0]  pilot,
+  input  logic [15:0]       stall_bound,
+  input  logic              credit_full,
+  input  logic              rotate_now,
+
+  output logic              running,
+  output logic [1:0]        line,
+  output logic [3:0]        symbol,
+  output logic              lms,
+  output logic              last_missing,
+
+  output logic              z_req,
+  output logic [10:0]       z_k,
+  output logic              rot_req,
+
+  output logic              valid1,
+  output logic              valid4,
+  output logic              valid5,
+  output logic              valid7,
+  output logic              valid11,
+  output logic              valid13,
+  output logic              valid14,
+  output logic              valid17,
+  output logic [8:0]        slot1,
+  output logic              slot4,
+  output logic [8:0]        slot5,
+  output logic [8:0]        slot7,
+  output logic              slot8,
+  output logic [1:0]        slot10,
+  output logic [8:0]        slot13,
+  output logic [8:0]        slot14,
+  output logic [8:0]        slot17,
+  output logic              last13,
+  output logic              last17,
+  output logic              drop13,
+  output logic              pilot11,
+  output logic              pilot13,
+  output logic              fire_kept
+);
+
+  localparam int SLOT_CYCLES = 532;
+
+  logic [1:0]       line_select;
+  logic [3:0][26:0] line_bands;
+  logic [10:0]      pilot_tone;
+  logic             candidate;
+  logic [8:0]       candidate_slot;
+  logic [10:0]      candidate_tone;
+  logic             candidate_last;
+  logic             phase;
+  logic             slot_phase;
+  logic             past_bound;
+  logic             fire;
+  logic             drop;
+  logic             waiting;
+  logic [9:0]       cycle_count;
+  logic             drained;
+
+  logic [17:0]      stage_valid;
+  logic [8:0]       stage_slot [18];
+  logic [17:0]      stage_last;
+  logic [13:0]      stage_drop;
+  logic [13:0]      stage_pilot;
+
+  // Select the configuration of the line being started or run
+  assign line_select = tone_start ? tone_line : line;
+  assign line_bands  = band[4*line_select +: 4];
+  assign pilot_tone  = pilot[line_select][10:0];
+
+  drx_tone_slots u_slots (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (tone_start),
+    .bands (line_bands),
+    .take  (fire),
+    .valid (candidate),
+    .slot  (candidate_slot),
+    .tone  (candidate_tone),
+    .last  (candidate_last)
+  );
+
+  // Issue even slots on even cycles of the slot and odd slots on odd cycles.
+  // Tap reads then always fall on one parity and tap writes on the other,
+  // so the two never meet on the memory, even after a stall.
+  assign slot_phase = tone_start ? 1'b0 : phase;
+  assign past_bound = (stall_cycles >= stall_bound);
+  assign fire       = candidate && (slot_phase == candidate_slot[0]) && (!credit_full || past_bound);
+  assign drop       = fire && credit_full;
+  assign waiting    = candidate && !fire;
+  assign fire_kept  = fire && !credit_full;
+
+  // Hold the slot state; the slot lasts 532 cycles plus its stall cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      line        <= 2'd0;
+      symbol      <= 4'd0;
+      lms         <= 1'b0;
+      phase       <= 1'b0;
+      cycle_count <= 10'd0;
+      tone_done   <= 1'b0;
+    end else begin
+      tone_done <= 1'b0;
+      phase     <= !phase;
+      if (tone_start) begin
+        running     <= 1'b1;
+        line        <= tone_line;
+        symbol      <= tone_symbol;
+        lms         <= tone_lms;
+        phase       <= 1'b1;
+        cycle_count <= 10'd1;
+      end else if (running) begin
+        if (cycle_count != 10'(SLOT_CYCLES - 1)) begin
+          if (!waiting) begin
+            cycle_count <= cycle_count + 10'd1;
+          end
+        end else if (drained) begin
+          running   <= 1'b0;
+          tone_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign drained = !candidate && (stage_valid == 18'd0);
+
+  // Count the stall cycles of the symbol
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_cycles <= 16'd0;
+    end else if (symbol_start) begin
+      stall_cycles <= {15'd0, waiting};
+    end else if (waiting && stall_cycles != 16'hFFFF) begin
+      stall_cycles <= stall_cycles + 16'd1;
+    end
+  end
+
+  // Register the drop count and a last tone that will never reach the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_inc     <= 1'b0;
+      last_missing <= 1'b0;
+    end else begin
+      drop_inc     <= drop;
+      last_missing <= (tone_start && !candidate) || (drop && candidate_last);
+    end
+  end
+
+  // Issue the tone to the FFT's services
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 18'd0;
+      rot_req     <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[16:0], fire};
+      rot_req     <= fire && rotate_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      z_k <= candidate_tone;
+    end
+  end
+
+  // Carry the slot number and flags along the pipeline
+  always_ff @(posedge clk_tone) begin
+    stage_slot[0]  <= candidate_slot;
+    stage_last[0]  <= candidate_last;
+    stage_drop[0]  <= drop;
+    stage_pilot[0] <= (candidate_tone == pilot_tone);
+    for (int s = 1; s < 18; s++) begin
+      stage_slot[s] <= stage_slot[s-1];
+      stage_last[s] <= stage_last[s-1];
+    end
+    for (int s = 1; s < 14; s++) begin
+      stage_drop[s]  <= stage_drop[s-1];
+      stage_pilot[s] <= stage_pilot[s-1];
+    end
+  end
+
+  assign z_req   = stage_valid[0];
+  assign valid1  = stage_valid[1];
+  assign valid4  = stage_valid[4];
+  assign valid5  = stage_valid[5];
+  assign valid7  = stage_valid[7];
+  assign valid11 = stage_valid[11];
+  assign valid13 = stage_valid[13];
+  assign valid14 = stage_valid[14];
+  assign valid17 = stage_valid[17];
+  assign slot1   = stage_slot[1];
+  assign slot4   = stage_slot[4][0];
+  assign slot5   = stage_slot[5];
+  assign slot7   = stage_slot[7];
+  assign slot8   = stage_slot[8][0];
+  assign slot10  = stage_slot[10][1:0];
+  assign slot13  = stage_slot[13];
+  assign slot14  = stage_slot[14];
+  assign slot17  = stage_slot[17];
+  assign last13  = stage_last[13];
+  assign last17  = stage_last[17];
+  assign drop13  = stage_drop[13];
+  assign pilot11 = stage_pilot[11];
+  assign pilot13 = stage_pilot[13];
+
+endmodule

@@ -1,0 +1,84 @@
+// LMS tap update
+module drx_tone_lms (
+  input  logic        clk_tone,
+  input  logic [31:0] x,
+  input  logic [31:0] h,
+  input  logic [33:0] error,
+  input  logic        update,
+  input  logic [4:0]  lms_shift,
+  output logic [31:0] h_next,
+  output logic        updated
+);
+
+  logic [31:0]        x_delay [5];
+  logic [31:0]        h_delay [7];
+  logic [2:0]         update_delay;
+  logic signed [16:0] e_re;
+  logic signed [16:0] e_im;
+  logic signed [15:0] x_re;
+  logic signed [15:0] x_im;
+  logic signed [32:0] rr;
+  logic signed [32:0] ii;
+  logic signed [32:0] ir;
+  logic signed [32:0] ri;
+  logic signed [33:0] p_re;
+  logic signed [33:0] p_im;
+  logic [4:0]         fine_shift;
+  logic signed [22:0] coarse_re;
+  logic signed [22:0] coarse_im;
+  logic signed [23:0] step_re;
+  logic signed [23:0] step_im;
+  logic signed [15:0] h_re;
+  logic signed [15:0] h_im;
+
+  // Hold the split tone and the tap until the error is known
+  always_ff @(posedge clk_tone) begin
+    x_delay[0]   <= x;
+    h_delay[0]   <= h;
+    update_delay <= {update_delay[1:0], update};
+    for (int s = 1; s < 5; s++) begin
+      x_delay[s] <= x_delay[s-1];
+    end
+    for (int s = 1; s < 7; s++) begin
+      h_delay[s] <= h_delay[s-1];
+    end
+  end
+
+  // Multiply the error by the conjugate of the split tone
+  assign e_re = error[16:0];
+  assign e_im = error[33:17];
+  assign x_re = x_delay[4][15:0];
+  assign x_im = x_delay[4][31:16];
+
+  always_ff @(posedge clk_tone) begin
+    rr <= e_re * x_re;
+    ii <= e_im * x_im;
+    ir <= e_im * x_re;
+    ri <= e_re * x_im;
+  end
+
+  always_ff @(posedge clk_tone) begin
+    p_re <= 34'(rr) + 34'(ii);
+    p_im <= 34'(ir) - 34'(ri);
+  end
+
+  // Shift by m - 1, then add one and halve, which rounds as a shift by m
+  assign fine_shift = (lms_shift < 5'd12) ? 5'd0 : lms_shift - 5'd12;
+  assign coarse_re  = 23'(p_re >>> 11);
+  assign coarse_im  = 23'(p_im >>> 11);
+  assign step_re    = (24'(coarse_re >>> fine_shift) + 24'sd1) >>> 1;
+  assign step_im    = (24'(coarse_im >>> fine_shift) + 24'sd1) >>> 1;
+  assign h_re       = h_delay[6][15:0];
+  assign h_im       = h_delay[6][31:16];
+
+  always_ff @(posedge clk_tone) begin
+    updated <= update_delay[2];
+    if (update_delay[2]) begin
+      h_next[15:0]  <= drx_tone_pkg::sat16(36'(h_re) - 36'(step_re));
+      h_next[31:16] <= drx_tone_pkg::sat16(36'(h_im) - 36'(step_im));
+    end else begin
+      h_next <= h_delay[6];
+    end
+  end
+
+endmodule

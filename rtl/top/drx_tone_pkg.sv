@@ -21,12 +21,4 @@ package drx_tone_pkg;
     return value[13:0];
   endfunction
 
-  // Shift a sum right by one and keep 16 bits. The bit shifted out is
-  // dropped on purpose, so its lint warning is waived here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] halve(input logic [16:0] sum);
-    return sum[16:1];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
 endpackage

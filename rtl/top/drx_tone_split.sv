@@ -14,10 +14,10 @@ module drx_tone_split (
   logic signed [15:0] zk_im;
   logic signed [15:0] zm_re;
   logic signed [15:0] zm_im;
-  logic [15:0]        even_re;
-  logic [15:0]        even_im;
-  logic [15:0]        odd_re;
-  logic [15:0]        odd_im;
+  logic signed [17:0] even_re;
+  logic signed [17:0] even_im;
+  logic signed [17:0] odd_re;
+  logic signed [17:0] odd_im;
   logic [31:0]        even_delay [4];
   logic signed [15:0] fe_re;
   logic signed [15:0] fe_im;
@@ -32,16 +32,16 @@ module drx_tone_split (
   assign zm_re = z_m_data[15:0];
   assign zm_im = z_m_data[31:16];
 
-  assign even_re = drx_tone_pkg::halve(17'(zk_re) + 17'(zm_re) + 17'sd1);
-  assign even_im = drx_tone_pkg::halve(17'(zk_im) - 17'(zm_im) + 17'sd1);
-  assign odd_re  = drx_tone_pkg::halve(17'(zk_re) - 17'(zm_re) + 17'sd1);
-  assign odd_im  = drx_tone_pkg::halve(17'(zk_im) + 17'(zm_im) + 17'sd1);
+  assign even_re = 18'(zk_re) + 18'(zm_re) + 18'sd1;
+  assign even_im = 18'(zk_im) - 18'(zm_im) + 18'sd1;
+  assign odd_re  = 18'(zk_re) - 18'(zm_re) + 18'sd1;
+  assign odd_im  = 18'(zk_im) + 18'(zm_im) + 18'sd1;
 
   // Send the odd part to the butterfly multiplier and hold the even part
   always_ff @(posedge clk_tone) begin
-    mul0_x        <= {odd_im, odd_re};
+    mul0_x        <= {drx_tone_pkg::sat16(36'(odd_im >>> 1)), drx_tone_pkg::sat16(36'(odd_re >>> 1))};
     mul0_w        <= tw_data;
-    even_delay[0] <= {even_im, even_re};
+    even_delay[0] <= {drx_tone_pkg::sat16(36'(even_im >>> 1)), drx_tone_pkg::sat16(36'(even_re >>> 1))};
     for (int s = 1; s < 4; s++) begin
       even_delay[s] <= even_delay[s-1];
     end

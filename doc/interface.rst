@@ -153,7 +153,8 @@ Address  Name             Type  Fields                                          
 0x0100+  LINE[L]          RW    line registers of line L at 0x0100 + 0x80*L + offset    below
 =======  ===============  ====  ======================================================  ==========
 
-RC counters are cleared by a write. A fill runs for 512 core cycles; while it
+RC counters are cleared by a write. A fill writes one memory word a core cycle
+while the memory is free, 256 words for taps and 128 for bit loading. While it
 runs ``STATUS.fill busy`` is set. The acknowledge of the fill's write comes
 when the fill is complete.
 

@@ -442,19 +442,25 @@ mode::
     angle = ((z + 8) >>> 4) mod 2^16                     (2^-16 turn)
     phase = (angle - 8192 - 16384*q) mod 2^16, as signed 16 bits
 
-and sent to the partition after the line's tone slot.
+and sent to the partition after the line's tone slot. If the pilot tone has
+several slots, the first one is measured, and if it has none, no phase is sent
+for that symbol.
 
 Slip rotation
 ~~~~~~~~~~~~~
 
 A commanded move of line L that takes effect from symbol n is reported at
-strobe n. The top then rotates line L's 512 taps after line L's tone slot of
-symbol n - 1 and before its tone slot of symbol n, during line L + 1's tone
-slot (line 3 during line 0's slot of the next symbol): ``H = cmul(H, R)`` with
+strobe n. Every tap of the line is then turned once, ``H = cmul(H, R)`` with
 ``R = W(k)`` for a move one sample later and ``conj(W(k))`` for one earlier,
-where k is the slot's tone. Lines 0 and 2 keep their taps in one memory and
-lines 1 and 3 in the other, so the rotation never meets the tone stage on a
-memory.
+where k is the slot's tone. Slots without a tone keep their taps.
+
+The turn is made in line L's first tone slot from symbol n on. Each tap is
+turned through the rotation table and the second multiplier as it is read,
+before it is used, and is written back with its LMS update. The taps and tones
+are the same as with a separate pass between the slots, but the turn needs no
+slot of another line, so it is also made when the other lines' slots are
+skipped. A second move reported before the line's next slot cancels the first
+if it has the opposite direction and is lost if it has the same one.
 
 Decoder port and stall bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,15 +474,19 @@ that finds the FIFO full is dropped, counted in ``DEC_DROPS`` and flagged in
 before the last load must stay within ``14,514 - D - 3*3,664``, which is 1,622
 cycles at D = 1,900, d = c = 0.
 
+A tone takes its FIFO entry when it enters the tone pipeline, so the FIFO
+counts as full when its queued and incoming tones make 16. The pipeline itself
+never stops. A tone slot therefore lasts 532 cycles plus its stall cycles.
+
 Error queue
 ~~~~~~~~~~~
 
 Each line reports the error of slots j with ``j mod 4 = n mod 4`` (128 a line
 and 512 a symbol). The error is written to entry ``{L, j/4}`` of a 512-entry
 queue (RM_IHPSG13_1P_512x32_c2_bm_bist) as {n[3:0], e_i, e_q}. A flag per
-entry in flip-flops is set on write and cleared when the entry is sent. A write
-to an entry whose flag is still set overwrites it and counts in
-``ERRQ_OVERWRITES``. The reader scans the flags in address order and sends each
+entry in flip-flops is set on write and cleared when the reader takes the entry
+for sending. A write to an entry whose flag is still set overwrites it and
+counts in ``ERRQ_OVERWRITES``. The reader scans the flags in address order and sends each
 flagged entry on ``vec_valid``/``vec_data``; the writer has priority on the
 SRAM.
 

@@ -79,6 +79,14 @@ The tone stage must not use the multipliers, ``z_req``, ``tw_req`` or
 ``rot_req`` while ``fft_busy`` is high, because the stages read both tables.
 None of them may be used before ``tables_ready``.
 
+``drx_tone`` uses these services only inside its own slots, which the
+scheduler starts after ``fft_done``, so it takes neither ``fft_busy`` nor
+``tables_ready``. It counts the fixed latencies itself and takes no valid
+output except the CORDIC's. Its CORDIC ports are named ``cordic_req``,
+``cordic_y``, ``cordic_valid``, ``cordic_angle`` and ``cordic_busy``, because
+its ``vec_`` ports are the vectoring port. A CORDIC request is held until a
+cycle in which ``cordic_busy`` is low.
+
 Scheduler and tone stage
 ------------------------
 
@@ -90,7 +98,8 @@ Signal                 Dir   Width  Meaning
 ``tone_symbol``        in    4      symbol number n modulo 16
 ``tone_lms``           in    1      LMS enabled, symbol valid and line not down
 ``tone_done``          out   1      pulse: slot finished (taps written back)
-``last_tone``          out   1      pulse: the last tone of the slot left the decoder port
+``last_tone``          out   1      pulse: the last tone of the slot left the decoder port,
+                                    was dropped, or the slot had no tone
 ``symbol_start``       in    1      pulse at the deskew time of each symbol (clears the stall sum)
 ``stall_cycles``       out   16     stall cycles of the symbol so far
 ``slip_valid``         in    4      from the partitions

@@ -9,8 +9,8 @@ module drx_lane_read (
   output logic                down,
   output logic                idle,
   output logic                moved,
-  input  logic                restart,
   input  logic                pull,
+  input  logic                pull_restart,
   input  logic [1:0]          advance,
   output logic [1:0]          shift_count,
   output logic signed [13:0]  word0,
@@ -24,6 +24,7 @@ module drx_lane_read (
   logic [4:0] wsync;
   logic [4:0] wnext;
   logic [4:0] rptr;
+  logic [4:0] rbase;
   logic [4:0] occupancy;
   logic [3:0] rnext;
   logic [4:0] hold_count;
@@ -96,12 +97,15 @@ module drx_lane_read (
   assign idle = idle_count[6];
   assign held = down || idle;
 
+  // start a restarted read side at the start-up fill
+  assign rbase = pull_restart ? wsync - 5'd8 : rptr;
+
   // select the next two buffer words
-  assign rnext = rptr[3:0] + 4'd1;
-  assign word0 = storage[rptr[3:0]];
+  assign rnext = rbase[3:0] + 4'd1;
+  assign word0 = storage[rbase[3:0]];
   assign word1 = storage[rnext];
 
-  assign occupancy   = wsync - rptr;
+  assign occupancy   = wsync - rbase;
   assign pulling     = pull && !held && (advance != 2'd0);
   assign shift_count = pulling ? advance : 2'd0;
 
@@ -109,10 +113,10 @@ module drx_lane_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rptr <= '0;
-    end else if (restart) begin
-      rptr <= wsync - 5'd8;
     end else if (pulling) begin
-      rptr <= rptr + {3'd0, advance};
+      rptr <= rbase + {3'd0, advance};
+    end else if (pull_restart) begin
+      rptr <= rbase;
     end
   end
 

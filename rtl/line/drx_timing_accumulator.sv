@@ -3,6 +3,7 @@ module drx_timing_accumulator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               slot_valid,
+  input  logic               slot_restart,
   input  logic               window_first,
   input  logic               keep_in,
   input  logic               keep_first_in,
@@ -15,6 +16,7 @@ module drx_timing_accumulator (
   input  logic               preset_write,
   input  logic signed [15:0] preset_value,
   output logic               pull,
+  output logic               pull_restart,
   output logic [1:0]         advance,
   output logic [15:0]        mu,
   output logic               keep_out,
@@ -32,6 +34,7 @@ module drx_timing_accumulator (
   logic signed [23:0] fraction;
   logic [25:0]        sum;
   logic [23:0]        pfrac;
+  logic [23:0]        pfrac_start;
   logic signed [15:0] freq_clamped;
 
   // add one sample, F and the loop fraction at each tick, whose sum is never
@@ -39,12 +42,14 @@ module drx_timing_accumulator (
   assign apply    = slot_valid && window_first && loop_ready;
   assign step     = apply ? loop_frequency : frequency;
   assign fraction = apply ? loop_fraction : 24'sd0;
-  assign sum      = {2'b00, pfrac} + ONE_SAMPLE + 26'(step) + 26'(fraction);
+  assign pfrac_start = slot_restart ? 24'd0 : pfrac;
+  assign sum         = {2'b00, pfrac_start} + ONE_SAMPLE + 26'(step) + 26'(fraction);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pfrac          <= '0;
       pull           <= 1'b0;
+      pull_restart   <= 1'b0;
       advance        <= 2'd0;
       mu             <= '0;
       keep_out       <= 1'b0;
@@ -53,6 +58,7 @@ module drx_timing_accumulator (
       loop_applied   <= 1'b0;
     end else begin
       pull         <= slot_valid;
+      pull_restart <= slot_valid && slot_restart;
       sample_slip  <= 1'b0;
       loop_applied <= apply;
       if (slot_valid) begin

@@ -380,7 +380,9 @@ and forms (cos, sin) of the full angle as (c, s), (s, c), (-s, c), (-c, s),
 (-c, -s), (-s, -c), (s, -c), (c, -s) for o = 0 to 7. Then
 ``W(e) = {-sin, cos}``.
 
-While the table is being written (512 core cycles after reset) the scheduler
+The CORDIC that measures the pilot phase also writes the tables, one word
+every 17 cycles, so both are complete 8,704 core cycles after reset, long
+before a partition can show its first valid symbol. Until then the scheduler
 starts no slot.
 
 Tone stage

@@ -156,15 +156,16 @@ module drx_fft (
     end
   end
 
-  // pick the running stage's shift
-  always_comb begin
+  // register the running stage's shift
+  // The first butterfly of a stage needs it two cycles after the stage
+  // changes, so the register only takes the stage decode off the adders.
+  always_ff @(posedge clk) begin
     case (stage)
-      3'd0:    shift = scale[1:0];
-      3'd1:    shift = scale[3:2];
-      3'd2:    shift = scale[5:4];
-      3'd3:    shift = scale[7:6];
-      3'd4:    shift = scale[9:8];
-      default: shift = scale[11:10];
+      3'd1:    shift <= scale[3:2];
+      3'd2:    shift <= scale[5:4];
+      3'd3:    shift <= scale[7:6];
+      3'd4:    shift <= scale[9:8];
+      default: shift <= scale[11:10];
     endcase
   end
 

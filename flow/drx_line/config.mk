@@ -1,0 +1,52 @@
+# Line partition
+
+export DESIGN_NAME     = drx_line
+export DESIGN_NICKNAME = drx_line
+export PLATFORM        = ihp-sg13g2
+
+export DRX_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))../scripts)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SYMBOL_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Macro views at every corner
+export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/$(SYMBOL_SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/$(SYMBOL_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan: no pins east or west, so the core spans the die's width
+export DIE_AREA  = 0 0 900 1240
+export CORE_AREA = 0 3.78 900 1236.06
+export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+export IO_CONSTRAINTS = $(DRX_SCRIPTS)/pins_line.tcl
+export LINE_LANE_PIN_X = 40.32
+
+# Scan flops and clock gates, before the grid
+export POST_FLOORPLAN_TCL = $(DRX_SCRIPTS)/post_floorplan.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_IN     = scan_in
+export SCAN_OUT    = scan_out
+export SCAN_CHAINS = core_clk 0,1,2,3,4,5,6,7 lane_clk 8
+export SCAN_SYNC_PATTERN = *.meta$$*
+export SCAN_BAND = 40
+
+# Symbol-buffer stack: logic band above it, pin channel inside it
+export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_line.tcl
+export LINE_NORTH_BAND  = 94.5
+export LINE_PIN_CHANNEL = 60
+export MACRO_PLACE_HALO = 6 6
+export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
+export PDN_TCL     = $(DRX_SCRIPTS)/pdn_line.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+export TNS_END_PERCENT = 100

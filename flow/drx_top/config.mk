@@ -1,0 +1,64 @@
+# Top level
+
+export DESIGN_NAME     = drx_top
+export DESIGN_NICKNAME = drx_top
+export PLATFORM        = ihp-sg13g2
+
+export DRX_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))../scripts)
+DRX_ROOT   := $(abspath $(dir $(DESIGN_CONFIG))../..)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist
+LINE_VIEWS := $(DRX_ROOT)/build/drx_line/abstract
+
+# Macro views, with the placed partition's abstract
+export ADDITIONAL_LEFS      = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef) $(LINE_VIEWS)/drx_line.lef
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(LINE_VIEWS)/drx_line_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(LINE_VIEWS)/drx_line_fast.lib
+export CORNERS = slow fast
+
+# Floorplan: 3,710 x 1,880 um, 9.6 um from the die to the core
+export DIE_AREA  = 0 0 3710 1880
+export CORE_AREA = 9.6 11.34 3700.32 1867.32
+export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan flops and clock gates, before the grid
+export POST_FLOORPLAN_TCL = $(DRX_SCRIPTS)/post_floorplan.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_IN     = scan_in
+export SCAN_OUT    = scan_out
+export SCAN_CHAINS = core_clk 36,37,38,39,40,41,42,43,44,45,46,47 reg_clk 48
+export SCAN_SYNC_PATTERN = *.meta$$*
+export SCAN_BAND = 40
+
+# Partitions on the south edge, two macro rows in the strip above them
+export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
+export TOP_LINE_X     = 15.36
+export TOP_LINE_Y     = 11.34
+export TOP_LINE_PITCH = 920.16
+export TOP_NORTH_CHANNEL = 18.9
+export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
+export TOP_SOUTH_CHANNEL = 30
+export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
+export TOP_GAP = 372 495
+export MACRO_PLACE_HALO = 6 6
+export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
+export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl
+
+# Pins once the partitions stand
+export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl
+export TOP_WEST_PIN_Y = 1270
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
+export TNS_END_PERCENT = 100

@@ -1,0 +1,97 @@
+# Partitions and macro rows of the top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set row_height 3.78
+set site_width 0.48
+
+# Snap a coordinate down to a grid from an origin
+proc snap {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+# Take the macros in name order, so a prefix picks them one at a time
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+proc take {prefix} {
+  upvar 1 macros macros
+  foreach inst $macros {
+    if {[string first $prefix [$inst getName]] == 0} {
+      set macros [lsearch -all -inline -not -exact $macros $inst]
+      return $inst
+    }
+  }
+  error "macros_top: no macro left under $prefix"
+}
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+proc put {inst x y orient} {
+  puts "macros_top: [$inst getName] at ($x, $y) $orient"
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Line up the partitions along the south edge
+set line_x {}
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$::env(TOP_LINE_X) + $index * $::env(TOP_LINE_PITCH)}]
+  put [take u_line$index] $x $::env(TOP_LINE_Y) R0
+  lappend line_x $x
+}
+lassign [size_of [$block findInst u_line0]] line_width line_height
+set strip_bottom [expr {$::env(TOP_LINE_Y) + $line_height}]
+
+# Spread the north row over the core's width, pins facing south
+set north {}
+set north_width 0.0
+set north_height 0.0
+foreach prefix $::env(TOP_NORTH_ROW) {
+  set inst [take $prefix]
+  lappend north $inst
+  lassign [size_of $inst] width height
+  set north_width [expr {$north_width + $width}]
+  set north_height [expr {max($north_height, $height)}]
+}
+set space [expr {($core_right - $core_left - $north_width) / ([llength $north] - 1)}]
+set x $core_left
+set north_top [expr {$core_top - $::env(TOP_NORTH_CHANNEL)}]
+set north_bottom [snap [expr {$north_top - $north_height}] $core_bottom $row_height]
+foreach inst $north {
+  put $inst [snap $x 0 $site_width] $north_bottom R0
+  set x [expr {$x + [lindex [size_of $inst] 0] + $space}]
+}
+
+# Fill the south row between the gaps above the partitions' read buses, pins facing north
+set south_y [snap [expr {$strip_bottom + $::env(TOP_SOUTH_CHANNEL) + $row_height - 1e-6}] $core_bottom $row_height]
+lassign $::env(TOP_GAP) gap_west gap_east
+set slots {}
+for {set index 0} {$index < 4} {incr index} {
+  set from [expr {[lindex $line_x $index] + $gap_east}]
+  set to [expr {$index < 3 ? [lindex $line_x [expr {$index + 1}]] + $gap_west : $core_right}]
+  lappend slots [list $from $to]
+}
+foreach prefix $::env(TOP_SOUTH_ROW) slot $slots {
+  set inst [take $prefix]
+  lassign $slot from to
+  set width [lindex [size_of $inst] 0]
+  if {$to - $from < $width} {
+    error "macros_top: [$inst getName] is wider than its slot ($from to $to)"
+  }
+  put $inst [snap [expr {($from + $to - $width) / 2.0}] 0 $site_width] $south_y MX
+}
+if {[llength $macros] > 0} {
+  error "macros_top: macros without a place: [lmap inst $macros {$inst getName}]"
+}

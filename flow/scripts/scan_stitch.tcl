@@ -1,0 +1,188 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(DRX_SCRIPTS)/scan_util.tcl
+
+# Place the cells roughly first, where the flow left them unplaced
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  puts "scan_stitch: $unplaced cells unplaced, running a first global placement"
+  global_placement -density $::env(PLACE_DENSITY)
+}
+
+# Give the net that an iterm is on, or a new one
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Find the output iterm of an instance
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find the driver of a net: a port name or an output iterm
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list iterm $iterm]
+    }
+  }
+  return [list none {}]
+}
+
+# Trace a pin back through buffers, inverters and clock gates to its source
+proc source_of {iterm input_pins} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    lassign [driver_of $net] kind what
+    if {$kind ne "iterm"} {
+      return [list $kind $what]
+    }
+    set inst [$what getInst]
+    set master [[$inst getMaster] getName]
+    set through {}
+    foreach {pattern pin} $input_pins {
+      if {[string match $pattern $master]} {
+        set through $pin
+        break
+      }
+    }
+    if {$through eq {}} {
+      return [list iterm $what]
+    }
+    set net [[$inst findITerm $through] getNet]
+  }
+  return [list none {}]
+}
+set clock_path {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK}
+set data_path {sg13g2_buf_* A}
+
+# Group the scan flops by the clock port they hang on
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [source_of [$inst findITerm CLK] $clock_path] kind what
+    if {$kind ne "port"} {
+      error "scan_stitch: clock of [$inst getName] comes from no port"
+    }
+    dict lappend flops $what $inst
+  }
+}
+dict for {clock members} $flops {
+  puts "scan_stitch: $clock clocks [llength $members] scan flops"
+}
+
+# Mark the first stage of each synchronizer: by name, or by data from another clock
+set clock_of {}
+dict for {clock members} $flops {
+  foreach inst $members {
+    dict set clock_of [$inst getName] $clock
+  }
+}
+proc first_stage {inst clock} {
+  upvar 1 clock_of clock_of data_path data_path
+  if {[string match $::env(SCAN_SYNC_PATTERN) [$inst getName]]} {
+    return 1
+  }
+  lassign [source_of [$inst findITerm D] $data_path] kind what
+  if {$kind eq "iterm"} {
+    set name [[$what getInst] getName]
+    return [expr {[dict exists $clock_of $name] && [dict get $clock_of $name] ne $clock}]
+  }
+  return 0
+}
+
+# Order the flops of a clock along a serpentine of horizontal bands
+proc serpentine {members band} {
+  set keyed {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $along]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
+# Stitch each clock's flops into its chains, equal in length
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach {clock chains} $::env(SCAN_CHAINS) {
+  if {![dict exists $flops $clock]} {
+    error "scan_stitch: no scan flops on $clock"
+  }
+  set ordered [serpentine [dict get $flops $clock] $band]
+  dict unset flops $clock
+  set count [llength $ordered]
+  set indexes [split $chains ,]
+  set share [expr {double($count) / [llength $indexes]}]
+  set start 0
+  foreach chain $indexes number [lsearch -all $indexes *] {
+    set end [expr {int(round(($number + 1) * $share))}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # Move the last flop that is no first stage to the end
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+      if {![first_stage [lindex $members $last] $clock]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan_stitch: chain $chain holds only synchronizer first stages"
+    }
+    set tail [lindex $members $last]
+    set members [concat [lreplace $members $last $last] [list $tail]]
+
+    # Connect the scan input, each Q to the next SCD, and the last Q to the output
+    set scan_in [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+    set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan_stitch: no ports for chain $chain"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$scan_in getName]]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      [$inst findITerm SCD] connect $net
+      set net [net_of $block [$inst findITerm Q] "scan_chain_${chain}_[$inst getName]"]
+      puts $report "$chain $clock [$inst getName]"
+    }
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$old ne "NULL"} {
+      drop_idle_tie $old
+    }
+    puts "scan_stitch: chain $chain on $clock, [llength $members] flops"
+  }
+}
+close $report
+if {[dict size $flops] > 0} {
+  error "scan_stitch: no chain for the clocks [dict keys $flops]"
+}

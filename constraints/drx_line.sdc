@@ -71,10 +71,11 @@ set_output_delay {*}$lane_edge -max 3.0 [get_ports {scan_out[8]}]
 
 # Bound the free test controls into the lane domain
 # Outside sign-off, scan_en and test_mode are free and timed on core. They
-# change only between test phases, so their paths into lane flops get a
-# bound instead of a core-to-lane relationship.
+# change only between test phases, so their paths into lane flops get the
+# core budget (3 ns outside, 8 ns inside) instead of a core-to-lane
+# relationship.
 if {![info exists ::HOLD_TEST_CONTROLS]} {
-  set_max_delay 6.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks lane]
+  set_max_delay 11.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks lane]
   set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks lane]
 }
 

@@ -112,35 +112,32 @@ module drx_farrow (
     end
   end
 
-  // load the multiplier inputs, tap 7 of branch p on the fifth multiplier
+  // load the multiplier inputs, tap 7 of branch p on the fifth multiplier; the
+  // multipliers are busy in all but about one cycle of 14, so the pipeline
+  // registers run without enables
   always_ff @(posedge clk) begin
-    if (load_active) begin
-      operand <= delay_line[load_index];
-      for (int p = 0; p < 4; p++) begin
-        coefficient[p] <= FARROW_COEF[p][load_index];
-      end
-      last_coefficient <= FARROW_COEF[load_index[1:0]][7];
+    operand <= delay_line[load_index];
+    for (int p = 0; p < 4; p++) begin
+      coefficient[p] <= FARROW_COEF[p][load_index];
     end
+    last_coefficient <= FARROW_COEF[load_index[1:0]][7];
   end
 
   // multiply
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      for (int p = 0; p < 4; p++) begin
-        product[p] <= coefficient[p] * operand;
-      end
-      last_product <= last_coefficient * delay_line[7];
+    for (int p = 0; p < 4; p++) begin
+      product[p] <= coefficient[p] * operand;
     end
+    last_product <= last_coefficient * delay_line[7];
   end
 
-  // accumulate the branch sums with the rounding constant
+  // accumulate the branch sums with the rounding constant, read out in the
+  // cycle after the last product
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int p = 0; p < 4; p++) begin
-        branch_sum[p] <= ((product_index == 3'd0) ? BRANCH_ROUND : branch_sum[p])
-                       + 33'(product[p])
-                       + ((product_index == 3'(p)) ? 33'(last_product) : 33'sd0);
-      end
+    for (int p = 0; p < 4; p++) begin
+      branch_sum[p] <= ((product_index == 3'd0) ? BRANCH_ROUND : branch_sum[p])
+                     + 33'(product[p])
+                     + ((product_index == 3'(p)) ? 33'(last_product) : 33'sd0);
     end
   end
 

@@ -62,9 +62,9 @@ module drx_line_regs #(
   logic [15:0] sample_slips;
   logic [7:0]  loop_slips;
   logic [7:0]  moves;
-  logic        read_pending;
   logic [6:0]  read_addr;
   logic [31:0] read_value;
+  logic [15:0] tap_read [64];
 
   assign write = cfg_sel && cfg_we;
 
@@ -166,6 +166,15 @@ module drx_line_regs #(
     end
   end
 
+  // pad the taps to the whole TEQ address range
+  for (genvar i = 0; i < 64; i++) begin : g_tap_read
+    if (i < TEQ_TAPS) begin : g_used
+      assign tap_read[i] = taps[i];
+    end else begin : g_unused
+      assign tap_read[i] = '0;
+    end
+  end
+
   // read two cycles after the access
   always_comb begin
     read_value = '0;
@@ -181,8 +190,8 @@ module drx_line_regs #(
       PHASE:   read_value = {16'd0, phase};
       ACQ:     read_value = {29'd0, log2_periods};
       default: begin
-        if (read_addr[6] && (int'(read_addr[5:0]) < TEQ_TAPS)) begin
-          read_value = {16'd0, taps[read_addr[5:0]]};
+        if (read_addr[6]) begin
+          read_value = {16'd0, tap_read[read_addr[5:0]]};
         end
       end
     endcase
@@ -190,17 +199,13 @@ module drx_line_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_addr    <= '0;
-      cfg_rdata    <= '0;
+      read_addr <= '0;
+      cfg_rdata <= '0;
     end else begin
-      read_pending <= cfg_sel && !cfg_we;
       if (cfg_sel) begin
         read_addr <= cfg_addr;
       end
-      if (read_pending) begin
-        cfg_rdata <= read_value;
-      end
+      cfg_rdata <= read_value;
     end
   end
 

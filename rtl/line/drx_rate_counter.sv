@@ -25,36 +25,31 @@ module drx_rate_counter (
   logic signed [38:0] product_start;
   logic [16:0]        factor;
   logic [16:0]        factor_start;
+  logic signed [38:0] product_one;
   logic signed [30:0] scaled;
 
-  // round(2^32 / (4416 * 2^N)) for the latched N
-  always_comb begin
-    case (periods_log2)
-      3'd3: factor = 17'd121574;
-      3'd4: factor = 17'd60787;
-      3'd5: factor = 17'd30394;
-      default: factor = 17'd15197;
-    endcase
-  end
-
-  // product for a count of zero at the new N
+  // round(2^32 / (4416 * 2^N)) and the product for a count of zero or one
   always_comb begin
     case (log2_periods)
       3'd3: begin
         factor_start  = 17'd121574;
         product_start = -39'sd4294966272;
+        product_one   = -39'sd4294844698;
       end
       3'd4: begin
         factor_start  = 17'd60787;
         product_start = -39'sd4294966272;
+        product_one   = -39'sd4294905485;
       end
       3'd5: begin
         factor_start  = 17'd30394;
         product_start = -39'sd4295036928;
+        product_one   = -39'sd4295006534;
       end
       default: begin
         factor_start  = 17'd15197;
         product_start = -39'sd4295036928;
+        product_one   = -39'sd4295021731;
       end
     endcase
   end
@@ -77,6 +72,7 @@ module drx_rate_counter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counting     <= 1'b0;
+      factor       <= 17'd15197;
       periods_log2 <= 3'd6;
       periods      <= '0;
       count        <= '0;
@@ -86,10 +82,11 @@ module drx_rate_counter (
       counting <= 1'b0;
     end else if (sym_strobe && (!counting || last_period)) begin
       counting     <= !preset;
+      factor       <= factor_start;
       periods_log2 <= log2_periods;
       periods      <= '0;
       count        <= {20'd0, moved};
-      product      <= moved ? product_start + 39'(factor_start) : product_start;
+      product      <= moved ? product_one : product_start;
       if (counting) begin
         rate <= count;
       end

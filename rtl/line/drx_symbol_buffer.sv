@@ -198,9 +198,7 @@ module drx_symbol_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
-      sb_rdata <= {bank_rdata[bank_of(read_slot[2], 1'b1)], bank_rdata[bank_of(read_slot[2], 1'b0)]};
-    end
+    sb_rdata <= {bank_rdata[bank_of(read_slot[2], 1'b1)], bank_rdata[bank_of(read_slot[2], 1'b0)]};
   end
 
 endmodule

@@ -21,8 +21,8 @@ module drx_teq #(
   localparam logic signed [36:0] OUT_ROUND = 37'sd8192;
 
   logic signed [15:0] history [TEQ_TAPS];
-  logic signed [15:0] tap_slot [SLOTS];
-  logic signed [15:0] history_slot [SLOTS];
+  logic signed [15:0] tap_slot [SLOTS + 1];
+  logic signed [15:0] history_slot [SLOTS + 1];
 
   logic               load_active;
   logic [2:0]         load_index;
@@ -36,7 +36,7 @@ module drx_teq #(
   logic signed [34:0] partial [MACS];
   logic               sums_done;
 
-  logic signed [34:0] held [1:MACS-1];
+  logic signed [34:0] held [MACS - 1];
   logic signed [36:0] total;
   logic [2:0]         reduce_index;
   logic               reduce_active;
@@ -57,7 +57,7 @@ module drx_teq #(
   endfunction
 
   // pad taps and history to whole multiplier rounds
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+  for (genvar i = 0; i <= SLOTS; i++) begin : g_slot
     if (i < TEQ_TAPS) begin : g_used
       assign tap_slot[i]     = signed'(taps[i]);
       assign history_slot[i] = history[i];
@@ -107,35 +107,31 @@ module drx_teq #(
     end
   end
 
-  // load multiplier j with tap 7j + index
+  // load multiplier j with tap 7j + index; the multipliers are busy in all but
+  // about one cycle of 14, so the pipeline registers run without enables
   always_ff @(posedge clk) begin
-    if (load_active) begin
-      for (int j = 0; j < MACS; j++) begin
-        coefficient[j] <= tap_slot[7 * j + int'(load_index)];
-        operand[j]     <= history_slot[7 * j + int'(load_index)];
-      end
+    for (int j = 0; j < MACS; j++) begin
+      coefficient[j] <= tap_slot[7 * j + int'(load_index)];
+      operand[j]     <= history_slot[7 * j + int'(load_index)];
     end
   end
 
   // multiply
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      for (int j = 0; j < MACS; j++) begin
-        product[j] <= coefficient[j] * operand[j];
-      end
+    for (int j = 0; j < MACS; j++) begin
+      product[j] <= coefficient[j] * operand[j];
     end
   end
 
-  // accumulate each multiplier's products
+  // accumulate each multiplier's products, read out in the cycle after the last
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int j = 0; j < MACS; j++) begin
-        partial[j] <= ((product_index == 3'd0) ? 35'sd0 : partial[j]) + 35'(product[j]);
-      end
+    for (int j = 0; j < MACS; j++) begin
+      partial[j] <= ((product_index == 3'd0) ? 35'sd0 : partial[j]) + 35'(product[j]);
     end
   end
 
-  // add the partial sums one a cycle, starting with the first and the rounding
+  // add the partial sums one a cycle, starting with the first and the rounding,
+  // shifting the others past one adder
   assign reduce_last = reduce_index == 3'(MACS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,10 +151,13 @@ module drx_teq #(
     if (sums_done) begin
       total <= OUT_ROUND + 37'(partial[0]);
       for (int j = 1; j < MACS; j++) begin
-        held[j] <= partial[j];
+        held[j - 1] <= partial[j];
       end
     end else if (reduce_active) begin
-      total <= total + 37'(held[reduce_index]);
+      total <= total + 37'(held[0]);
+      for (int j = 1; j < MACS - 1; j++) begin
+        held[j - 1] <= held[j];
+      end
     end
   end
 

@@ -59,7 +59,6 @@ module drx_timing_accumulator (
     end else begin
       pull         <= slot_valid;
       pull_restart <= slot_valid && slot_restart;
-      sample_slip  <= 1'b0;
       loop_applied <= apply;
       if (slot_valid) begin
         pfrac          <= sum[23:0];
@@ -67,8 +66,8 @@ module drx_timing_accumulator (
         mu             <= sum[23:8];
         keep_out       <= keep_in;
         keep_first_out <= keep_first_in;
-        sample_slip    <= !held && (sum[25:24] != 2'd1);
       end
+      sample_slip <= pull && !held && (advance != 2'd1);
     end
   end
 

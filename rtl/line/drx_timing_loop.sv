@@ -29,6 +29,7 @@ module drx_timing_loop (
   localparam logic [3:0] FINISH        = 4'd6;
   localparam logic [3:0] READY         = 4'd7;
   localparam logic [3:0] ARMED         = 4'd8;
+  localparam logic [3:0] CLAMP         = 4'd9;
 
   localparam logic signed [33:0] STEP_HIGH = 34'sd25165823;
   localparam logic signed [33:0] STEP_LOW  = -34'sd25165824;
@@ -135,8 +136,12 @@ module drx_timing_loop (
           end
         end
         FINISH: begin
-          next_frequency <= 16'((frequency_sum > FREQ_HIGH) ? FREQ_HIGH
-                              : (frequency_sum < FREQ_LOW) ? FREQ_LOW : frequency_sum);
+          high  <= 34'(frequency_sum);
+          state <= CLAMP;
+        end
+        CLAMP: begin
+          next_frequency <= 16'((high > 34'(FREQ_HIGH)) ? FREQ_HIGH
+                              : (high < 34'(FREQ_LOW)) ? FREQ_LOW : 22'(high));
           state          <= READY;
         end
         default: begin

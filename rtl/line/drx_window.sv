@@ -42,14 +42,17 @@ module drx_window (
   logic [3:0]        symbol_valid;
   logic [1:0]        measured;
 
+  logic signed [2:0] move_step;
+  logic signed [2:0] both_step;
   logic signed [8:0] loop_target;
-  logic signed [9:0] loop_start;
+  logic signed [8:0] move_target;
+  logic signed [8:0] both_target;
   logic              loop_wanted;
   logic              loop_ok;
-  logic signed [7:0] after_loop;
-  logic signed [8:0] move_target;
-  logic signed [9:0] move_start;
   logic              move_ok;
+  logic              both_ok;
+  logic              loop_taken;
+  logic              move_taken;
   logic signed [7:0] after_move;
 
   logic signed [9:0] start_sum;
@@ -77,19 +80,36 @@ module drx_window (
   assign measured    = next_seq[1:0] - 2'd2;
   assign loop_accept = loop_ready && loop_enable && tracking && symbol_valid[measured];
 
-  // try the loop slip, then the commanded move, against the new offset
-  assign loop_target = 9'(adjust) + 9'(loop_slip);
-  assign loop_start  = signed'({1'b0, window_offset}) + 10'(loop_target);
-  assign loop_wanted = loop_accept && (loop_slip != 2'sd0);
-  assign loop_ok     = (loop_target >= -9'sd128) && (loop_target <= 9'sd127)
-                    && (loop_start >= 10'sd0) && (loop_start <= 10'sd511);
-  assign after_loop  = (loop_wanted && loop_ok) ? loop_target[7:0] : adjust;
+  // check whether A + step keeps A and d + A in range
+  function automatic logic in_range(input logic signed [8:0] target, input logic [8:0] offset);
+    logic signed [9:0] start;
+    start = signed'({1'b0, offset}) + 10'(target);
+    return (target >= -9'sd128) && (target <= 9'sd127) && (start >= 10'sd0) && (start <= 10'sd511);
+  endfunction
 
-  assign move_target = move_pending_later ? 9'(after_loop) + 9'sd1 : 9'(after_loop) - 9'sd1;
-  assign move_start  = signed'({1'b0, window_offset}) + 10'(move_target);
-  assign move_ok     = (move_target >= -9'sd128) && (move_target <= 9'sd127)
-                    && (move_start >= 10'sd0) && (move_start <= 10'sd511);
-  assign after_move  = (move_pending && move_ok) ? move_target[7:0] : after_loop;
+  // try the loop slip, then the commanded move, with every outcome checked at once
+  assign move_step   = move_pending_later ? 3'sd1 : -3'sd1;
+  assign both_step   = 3'(loop_slip) + move_step;
+  assign loop_target = 9'(adjust) + 9'(loop_slip);
+  assign move_target = 9'(adjust) + 9'(move_step);
+  assign both_target = 9'(adjust) + 9'(both_step);
+
+  assign loop_ok = in_range(loop_target, window_offset);
+  assign move_ok = in_range(move_target, window_offset);
+  assign both_ok = in_range(both_target, window_offset);
+
+  assign loop_wanted = loop_accept && (loop_slip != 2'sd0);
+  assign loop_taken  = loop_wanted && loop_ok;
+  assign move_taken  = move_pending && (loop_taken ? both_ok : move_ok);
+
+  always_comb begin
+    case ({loop_taken, move_taken})
+      2'b11: after_move = both_target[7:0];
+      2'b10: after_move = loop_target[7:0];
+      2'b01: after_move = move_target[7:0];
+      default: after_move = adjust;
+    endcase
+  end
 
   // update the adjustment and latch the window at the strobe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,12 +140,12 @@ module drx_window (
         window_slot    <= next_slot;
         next_seq       <= next_seq + 4'd1;
         next_slot      <= (next_slot == 2'd2) ? 2'd0 : next_slot + 2'd1;
-        slip_valid     <= move_pending && move_ok;
+        slip_valid     <= move_taken;
         slip_dir       <= move_pending_later;
         slip_sym       <= next_seq;
-        wedge          <= (loop_wanted && !loop_ok) || (move_pending && !move_ok);
-        loop_slip_made <= loop_wanted && loop_ok;
-        move_made      <= move_pending && move_ok;
+        wedge          <= (loop_wanted && !loop_ok) || (move_pending && !move_taken);
+        loop_slip_made <= loop_taken;
+        move_made      <= move_taken;
       end
     end
   end

@@ -49,7 +49,7 @@ module drx_fft_address (
       step <= 10'd0;
     end else begin
       done <= 1'b0;
-      if (start & ~busy) begin
+      if (start) begin
         busy <= 1'b1;
         stage <= 3'd0;
       end else if (load_last) begin

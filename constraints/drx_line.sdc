@@ -89,27 +89,27 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # Each Gray bit is bounded below a core period, so that one pointer step
 # reaches the first synchronizer stage within one core cycle. Hold is waived
 # because the synchronizer takes any arrival.
-set gray_pointer [get_cells {*wptr_gray*}]
-set gray_first_stage [get_pins {*g_gray_sync*u_sync.meta*/D}]
+set gray_pointer [get_cells {u_lane_write.wptr_gray*}]
+set gray_first_stage [get_pins {u_lane_read.g_gray_sync*.u_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from $gray_pointer -to $gray_first_stage
 set_false_path -hold -from $gray_pointer -to $gray_first_stage
 
 # Bound the lane-down level, lane to core
 # Bounded like the pointer, so the two extra pointer stages keep the level
 # ahead of any pointer value written under reset.
-set down_first_stage [get_pins {*u_down_sync.meta*/D}]
+set down_first_stage [get_pins {u_lane_read.u_down_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks lane] -to $down_first_stage
 set_false_path -hold -from [get_clocks lane] -to $down_first_stage
 
 # Bound the core-hold level, core to lane
 # A static level for many lane cycles, bounded to keep the wire short.
-set hold_first_stage [get_pins {*u_hold_sync.meta*/D}]
+set hold_first_stage [get_pins {u_lane_write.u_hold_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core] -to $hold_first_stage
 set_false_path -hold -from [get_clocks core] -to $hold_first_stage
 
 # Bound the buffer words, lane to core
 # The core reads a word only two lane cycles after its write, under the
 # synchronized pointer, so the read mux needs a bound and no hold check.
-set buffer_words [get_cells {*storage*}]
+set buffer_words [get_cells {u_lane_write.storage*}]
 set_max_delay 6.0 -ignore_clock_latency -from $buffer_words -to [get_clocks core]
 set_false_path -hold -from $buffer_words -to [get_clocks core]

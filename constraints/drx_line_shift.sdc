@@ -50,26 +50,26 @@ set_output_delay {*}$core_edge -max 16.0 $core_outputs
 # Bound the write pointer, lane to core
 # The functional crossings keep their bounds in shift, where both clocks
 # share one waveform but come from separate trees.
-set gray_pointer [get_cells {*wptr_gray*}]
-set gray_first_stage [get_pins {*g_gray_sync*u_sync.meta*/D}]
+set gray_pointer [get_cells {u_lane_write.wptr_gray*}]
+set gray_first_stage [get_pins {u_lane_read.g_gray_sync*.u_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from $gray_pointer -to $gray_first_stage
 set_false_path -hold -from $gray_pointer -to $gray_first_stage
 
 # Bound the lane-down level, lane to core
 # Bounded like the pointer, so that the pointer stays behind the level.
-set down_first_stage [get_pins {*u_down_sync.meta*/D}]
+set down_first_stage [get_pins {u_lane_read.u_down_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks lane] -to $down_first_stage
 set_false_path -hold -from [get_clocks lane] -to $down_first_stage
 
 # Bound the core-hold level, core to lane
 # A static level for many lane cycles, bounded to keep the wire short.
-set hold_first_stage [get_pins {*u_hold_sync.meta*/D}]
+set hold_first_stage [get_pins {u_lane_write.u_hold_sync.meta*/D}]
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core] -to $hold_first_stage
 set_false_path -hold -from [get_clocks core] -to $hold_first_stage
 
 # Bound the buffer words, lane to core
 # The core reads a word only two lane cycles after its write, under the
 # synchronized pointer, so the read mux needs a bound and no hold check.
-set buffer_words [get_cells {*storage*}]
+set buffer_words [get_cells {u_lane_write.storage*}]
 set_max_delay 6.0 -ignore_clock_latency -from $buffer_words -to [get_clocks core]
 set_false_path -hold -from $buffer_words -to [get_clocks core]

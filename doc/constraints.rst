@@ -172,11 +172,13 @@ Read data                   core  reg   Held from before the acknowledge rises, 
 ==========================  ====  ====  ==============================================================
 
 The patterns name the registers by their RTL names, which the netlist and the
-layout keep. The Gray pointer is every cell named ``*wptr_gray*`` and its first
-stages are the ``meta`` flops under ``g_gray_sync``. The levels end on the
-``meta`` flops of ``u_down_sync``, ``u_hold_sync``, ``u_request_sync``,
-``u_ack_sync``, ``u_busy_sync`` and ``u_core_up_sync``. If you rename one of
-these, the sign-off check of unmatched names fails until the SDC follows.
+layout keep. In the partition the Gray pointer is ``u_lane_write.wptr_gray``,
+its first stages are the ``meta`` flops under ``u_lane_read.g_gray_sync``, and
+the buffer words are ``u_lane_write.storage``. The levels end on the ``meta``
+flops of ``u_down_sync``, ``u_hold_sync``, ``u_request_sync``, ``u_ack_sync``,
+``u_busy_sync`` and ``u_core_up_sync``. If you rename one of these, sign-off
+fails on the name that matches nothing until the SDC and the crossing list
+follow.
 
 Resets
 ------

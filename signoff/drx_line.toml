@@ -57,22 +57,22 @@ load_ff = 20.0
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*wptr_gray*"]
+from = ["u_lane_write.wptr_gray*"]
 reason = "Gray write pointer, one bit changing a lane cycle, into two-flop synchronizers on core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*lane_down*"]
+from = ["u_lane_write.lane_down*"]
 reason = "lane-down level into a two-flop synchronizer on core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_hold*"]
+from = ["u_lane_read.core_hold*"]
 reason = "core-hold level into a two-flop synchronizer on lane"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*storage*"]
+from = ["u_lane_write.storage*"]
 reason = "buffer words, read two lane cycles after their write under the synchronized pointer"
 
 [[crossing]]

@@ -19,14 +19,8 @@ if {[info exists ::HOLD_TEST_CONTROLS]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Drive the clock ports
-# Set WRITING_VIEWS when the partition's timing views are written, because
-# a view would count this driver into every arc.
-if {![info exists ::WRITING_VIEWS]} {
-  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk lane_clk}]
-}
-
-# Set the other drivers and loads
+# Set drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk lane_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 

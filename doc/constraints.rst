@@ -51,10 +51,9 @@ Drivers and loads
 -----------------
 
 Clock ports are driven by ``sg13g2_buf_8`` and every other input by
-``sg13g2_buf_2``. Every output carries 20 fF. When you write the partition's
-timing views, set the Tcl variable ``WRITING_VIEWS`` before you read the
-functional file. The clock drivers are then left out, because a view would
-otherwise count the clock port's driver into every arc.
+``sg13g2_buf_2``. Every output carries 20 fF. The partition's timing views
+must be written without the ``set_driving_cell`` lines, because a view would
+otherwise count the port's driver into every arc.
 
 Top-level ports
 ---------------

@@ -39,6 +39,15 @@ module drx_line #(
 
   localparam logic [1:0] ACQUIRING = 2'd1;
 
+  logic                 strobe;
+  logic                 cfg_sel_q;
+  logic                 cfg_we_q;
+  logic [6:0]           cfg_addr_q;
+  logic [31:0]          cfg_wdata_q;
+  logic                 sb_rd_q;
+  logic [1:0]           sb_slot_q;
+  logic [8:0]           sb_addr_q;
+
   logic [15:0][13:0]    storage;
   logic [4:0]           wptr_gray;
   logic                 lane_down;
@@ -119,6 +128,28 @@ module drx_line #(
 
   assign scan_out = '0;
 
+  // register the strobe, register and read-request ports at the pins, so that
+  // every unit sees one value of each per cycle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      strobe    <= 1'b0;
+      cfg_sel_q <= 1'b0;
+      sb_rd_q   <= 1'b0;
+    end else begin
+      strobe    <= sym_strobe;
+      cfg_sel_q <= cfg_sel;
+      sb_rd_q   <= sb_rd;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_we_q    <= cfg_we;
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+    sb_slot_q   <= sb_slot;
+    sb_addr_q   <= sb_addr;
+  end
+
   // lane domain
   drx_lane_write u_lane_write (
     .lane_clk   (lane_clk),
@@ -155,7 +186,7 @@ module drx_line #(
   drx_tick u_tick (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .sym_strobe  (sym_strobe),
+    .sym_strobe  (strobe),
     .slot_start  (slot_start),
     .slot_strobe (slot_strobe)
   );
@@ -179,7 +210,7 @@ module drx_line #(
   drx_window u_window (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .sym_strobe     (sym_strobe),
+    .sym_strobe     (strobe),
     .slot_start     (slot_start),
     .slot_strobe    (slot_strobe),
     .window_offset  (window_offset),
@@ -244,7 +275,7 @@ module drx_line #(
     .ki             (ki),
     .pilot_gain     (pilot_gain),
     .frequency      (frequency),
-    .sym_strobe     (sym_strobe),
+    .sym_strobe     (strobe),
     .accept         (loop_accept),
     .applied        (loop_applied),
     .restart        (restart_request),
@@ -259,7 +290,7 @@ module drx_line #(
   drx_rate_counter u_rate (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .sym_strobe    (sym_strobe),
+    .sym_strobe    (strobe),
     .acquiring     (state == ACQUIRING),
     .restart       (restart_request),
     .moved         (moved),
@@ -312,9 +343,9 @@ module drx_line #(
     .symbol_slot  (symbol_slot),
     .symbol_seq   (symbol_seq),
     .symbol_ok    (symbol_ok),
-    .sb_rd        (sb_rd),
-    .sb_slot      (sb_slot),
-    .sb_addr      (sb_addr),
+    .sb_rd        (sb_rd_q),
+    .sb_slot      (sb_slot_q),
+    .sb_addr      (sb_addr_q),
     .sb_wait      (sb_wait),
     .sb_rvalid    (sb_rvalid),
     .sb_rdata     (sb_rdata),
@@ -328,10 +359,10 @@ module drx_line #(
   ) u_regs (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .cfg_sel       (cfg_sel),
-    .cfg_we        (cfg_we),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_sel       (cfg_sel_q),
+    .cfg_we        (cfg_we_q),
+    .cfg_addr      (cfg_addr_q),
+    .cfg_wdata     (cfg_wdata_q),
     .cfg_rdata     (cfg_rdata),
     .loop_enable   (loop_enable),
     .preset_enable (preset_enable),

@@ -62,13 +62,12 @@ module drx_line_regs #(
   logic [15:0] sample_slips;
   logic [7:0]  loop_slips;
   logic [7:0]  moves;
-  logic [6:0]  read_addr;
   logic [31:0] read_value;
   logic [15:0] tap_read [64];
 
   assign write = cfg_sel && cfg_we;
 
-  // pass commands straight on, so they act in the cycle after the access
+  // pass commands straight on from the registered access
   assign move_write = write && (cfg_addr == MOVE);
   assign move_later = cfg_wdata[0];
   assign freq_write = write && (cfg_addr == FREQ);
@@ -175,10 +174,10 @@ module drx_line_regs #(
     end
   end
 
-  // read two cycles after the access
+  // answer a read in the cycle after the registered access
   always_comb begin
     read_value = '0;
-    case (read_addr)
+    case (cfg_addr)
       LCTRL:   read_value = {30'd0, preset_enable, loop_enable};
       WINDOW:  read_value = {7'd0, keep_offset, 7'd0, window_offset};
       FREQ:    read_value = {16'd0, frequency};
@@ -190,8 +189,8 @@ module drx_line_regs #(
       PHASE:   read_value = {16'd0, phase};
       ACQ:     read_value = {29'd0, log2_periods};
       default: begin
-        if (read_addr[6]) begin
-          read_value = {16'd0, tap_read[read_addr[5:0]]};
+        if (cfg_addr[6]) begin
+          read_value = {16'd0, tap_read[cfg_addr[5:0]]};
         end
       end
     endcase
@@ -199,12 +198,8 @@ module drx_line_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_addr <= '0;
       cfg_rdata <= '0;
-    end else begin
-      if (cfg_sel) begin
-        read_addr <= cfg_addr;
-      end
+    end else if (cfg_sel && !cfg_we) begin
       cfg_rdata <= read_value;
     end
   end

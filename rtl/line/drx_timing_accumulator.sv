@@ -30,6 +30,8 @@ module drx_timing_accumulator (
   localparam logic [25:0] ONE_SAMPLE = 26'd16777216;
 
   logic               apply;
+  logic signed [15:0] applied_frequency;
+  logic               written;
   logic signed [15:0] step;
   logic signed [23:0] fraction;
   logic [25:0]        sum;
@@ -40,7 +42,7 @@ module drx_timing_accumulator (
   // add one sample, F and the loop fraction at each tick, whose sum is never
   // negative or above three samples, so 26 bits hold it
   assign apply    = slot_valid && window_first && loop_ready;
-  assign step     = apply ? loop_frequency : frequency;
+  assign step     = apply ? loop_frequency : (slot_valid && slot_restart) ? frequency : applied_frequency;
   assign fraction = apply ? loop_fraction : 24'sd0;
   assign pfrac_start = slot_restart ? 24'd0 : pfrac;
   assign sum         = {2'b00, pfrac_start} + ONE_SAMPLE + 26'(step) + 26'(fraction);
@@ -75,16 +77,36 @@ module drx_timing_accumulator (
   assign freq_clamped = (freq_value > FREQ_LIMIT) ? FREQ_LIMIT
                       : (freq_value < -FREQ_LIMIT) ? -FREQ_LIMIT : freq_value;
 
-  // take F from software, the preset or the loop
+  // take F from software or the preset, applied with the restart that both
+  // cause, so that no tick before the restart sees the new F
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency <= '0;
+      written   <= 1'b0;
     end else if (freq_write) begin
       frequency <= freq_clamped;
+      written   <= 1'b1;
     end else if (preset_write) begin
       frequency <= preset_value;
+      written   <= 1'b1;
+    end else begin
+      if (slot_valid && slot_restart) begin
+        written <= 1'b0;
+      end
+      if (apply && !written) begin
+        frequency <= loop_frequency;
+      end
+    end
+  end
+
+  // F in use by the ticks, from the loop at the window start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_frequency <= '0;
+    end else if (slot_valid && slot_restart) begin
+      applied_frequency <= frequency;
     end else if (apply) begin
-      frequency <= loop_frequency;
+      applied_frequency <= loop_frequency;
     end
   end
 

@@ -97,7 +97,7 @@ Port                  Dir   Width  Function
 ``sb_ok``             out   1      it is valid
 ``pilot_valid``       in    1      pilot phase of symbol n, one cycle high
 ``pilot_phase``       in    16     signed, units of 2^-16 turn
-``slip_valid``        out   1      commanded move taken, one cycle high at the strobe
+``slip_valid``        out   1      commanded move taken, one cycle high two cycles after the strobe
 ``slip_dir``          out   1      1: window one sample later
 ``slip_sym``          out   4      first symbol with the new window, modulo 16
 ``line_down``         out   1      line down or idle (freezes the line's LMS in the top)
@@ -116,7 +116,8 @@ falls. A partition write delays the waiting request by one cycle.
 
 Line registers are reached through the ``cfg_`` bus. A read returns the
 register's value in ``cfg_rdata`` two cycles after ``cfg_sel``. A write takes
-effect in the cycle after ``cfg_sel``. The top performs one access at a time.
+effect two cycles after ``cfg_sel``, because the partition registers the
+``cfg_`` inputs at its pins. The top performs one access at a time.
 
 Register map
 ------------

@@ -158,7 +158,8 @@ The window of symbol n is the 4,416 ticks from ``T(n) + d + A(n)``, where d is
 the window offset ``d_L`` (0 to 511, register ``WINDOW``) and ``A(n)`` is the
 line's window adjustment (section Window slips). Of these, the 4,096 samples at
 window offsets c to c + 4,095 are kept (c from 0 to 320). New values of d and c
-apply from the next strobe.
+apply from the next strobe. If such a change makes the kept samples of two
+symbols overlap, the earlier symbol is cut short and never completes.
 
 Symbol buffer
 ~~~~~~~~~~~~~
@@ -176,8 +177,10 @@ most one cycle for each write. A symbol completes when its last kept sample is
 written. Its slot, its number modulo 16 and its validity are then shown on
 ``sb_last``, ``sb_seq`` and ``sb_ok``.
 
-A symbol is invalid when, at any tick of its window, the line was down or idle,
-the read side was restarting, or the line was not in the tracking state.
+A symbol is invalid when, at any tick from the start of its window to its last
+kept sample, the line was down or idle, the read side was restarting, or the
+line was not in the tracking state. Later ticks of the window do not count,
+because ``sb_ok`` is shown when the symbol completes.
 
 Window slips
 ~~~~~~~~~~~~
@@ -203,7 +206,9 @@ before the first symbol that uses the new window.
 
 Both kinds change ``A`` at strobe n and take effect from symbol n. ``A`` is a
 signed 8-bit count, and ``d + A`` is held within 0 to 511: a slip or move that
-would leave that range is not made and sets sticky status ``WEDGE``. At most
+would leave that range is not made and sets sticky status ``WEDGE``. If a new
+d alone puts ``d + A`` outside the range, the window starts at its nearer end.
+The loop slip is tried before the commanded move. At most
 one commanded move is made a symbol; a second write of ``MOVE`` before the
 strobe replaces the first. The partition reports every commanded move to the
 top on ``slip_valid``, with ``slip_dir`` (1 for later) and ``slip_sym`` (n
@@ -230,7 +235,9 @@ sum of that tick is therefore ``pfrac + 2^24 + sext(F) + f`` with the new F. So
 a correction measured on symbol n applies from symbol n + 2.
 
 The loop updates only when ``LCTRL.loop`` is set, the line is tracking, and the
-pilot measurement comes from a valid symbol.
+pilot measurement comes from a valid symbol. The partition checks these at
+strobe n + 2. It needs 38 core cycles to compute a step, so a pilot phase must
+arrive at least 40 cycles before the strobe, or it is dropped.
 
 Lane-rate counter and preset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +256,8 @@ preset therefore restarts the read side at the start-up fill at the same time
 as F takes effect, and the line enters the tracking state one full symbol
 later. Symbols are invalid until then, and the pilot loop only starts in the
 tracking state. A software write of ``FREQ`` does the same at once, in any
-state. ``RATE`` shows the last count.
+state. ``RATE`` shows the last count. N is taken at the strobe that starts a
+count, so a new ``ACQ.log2`` applies from the next count.
 
 =============  =========================================  ======================
 State          Left when                                  Symbols
@@ -576,7 +584,10 @@ or restarting if F was written or preset before.
 
 The same scheme carries the core reset into each lane domain: a core flag,
 held for 32 core cycles after the core leaves reset, is synchronized by two
-lane flops and holds the write pointer at 0.
+lane flops and holds the write pointer at 0. The lane flag is also set while
+the write pointer is held, so after a core reset the core sees the line down
+until four lane cycles after the hold ends, and reads no buffer word from
+before it.
 
 Reg reset
 ~~~~~~~~~

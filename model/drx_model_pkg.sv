@@ -355,6 +355,20 @@ package drx_model_pkg;
     longint             done_tick;
     logic signed [15:0] sample [KEPT_SAMPLES];
 
+    // conditions of the symbol, for experiments
+    int                 adjust;
+    int                 freq;
+    int                 loop_step;
+    bit                 move_taken;
+    bit                 move_later;
+    int                 slips;
+    int                 slip_position;
+    int                 slip_advance;
+    longint             first_index;
+    int                 first_frac;
+    int                 occupancy_min;
+    int                 occupancy_max;
+
     function new(int number, longint start, int offset);
       this.number = number;
       this.start = start;
@@ -362,6 +376,18 @@ package drx_model_pkg;
       valid = 1'b1;
       complete = 1'b0;
       done_tick = -1;
+      adjust = 0;
+      freq = 0;
+      loop_step = 0;
+      move_taken = 1'b0;
+      move_later = 1'b0;
+      slips = 0;
+      slip_position = -1;
+      slip_advance = 1;
+      first_index = 0;
+      first_frac = 0;
+      occupancy_min = 32;
+      occupancy_max = -32;
       foreach (sample[j]) sample[j] = '0;
     endfunction
 
@@ -561,7 +587,7 @@ package drx_model_pkg;
     // strobe at tick m: symbol n begins
     function void begin_symbol(longint m);
       drx_symbol s;
-      int whole, frac, next_freq;
+      int whole, frac, next_freq, moves_before;
       bit step;
 
       symbol++;
@@ -571,6 +597,8 @@ package drx_model_pkg;
 
       // loop update from the pilot of symbol n - 2
       step = 1'b0;
+      whole = 0;
+      moves_before = moves;
       if (pilot_seen) begin
         if (loop_enable && state == ST_TRACKING && symbol_valid(symbol - 2)) begin
           next_freq = freq;
@@ -588,6 +616,10 @@ package drx_model_pkg;
       end
 
       s = new(symbol, m + d_now + adjust, c_now);
+      s.adjust = adjust;
+      s.loop_step = step ? whole : 0;
+      s.move_taken = moves != moves_before;
+      s.move_later = move_report_dir;
       open_symbols.push_back(s);
       symbols[symbol] = s;
       if (symbols.exists(symbol - 8)) symbols.delete(symbol - 8);
@@ -678,7 +710,25 @@ package drx_model_pkg;
         offset = m - s.start;
         if (offset < 0 || offset >= SYMBOL_TICKS) continue;
         if (state != ST_TRACKING) s.valid = 1'b0;
+        if (offset == 0) s.freq = freq;
+        if (lane_rate > 0.0) begin
+          int occupancy;
+          occupancy = int'(wsync(m) - next_index);
+          if (occupancy < s.occupancy_min) s.occupancy_min = occupancy;
+          if (occupancy > s.occupancy_max) s.occupancy_max = occupancy;
+        end
         if (offset >= s.offset && offset < s.offset + KEPT_SAMPLES) begin
+          if (offset == s.offset) begin
+            s.first_index = next_index - 5;
+            s.first_frac = pfrac;
+          end
+          if (adv != 1) begin
+            if (s.slips == 0) begin
+              s.slip_position = int'(offset) - s.offset;
+              s.slip_advance = adv;
+            end
+            s.slips++;
+          end
           s.sample[offset - s.offset] = last_t;
           if (offset == s.offset + KEPT_SAMPLES - 1) begin
             s.complete = 1'b1;

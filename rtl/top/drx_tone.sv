@@ -78,7 +78,6 @@ module drx_tone (
   logic        last_missing;
   logic        credit_full;
   logic        fire_kept;
-  logic        rotate_now;
   logic        rotate;
   logic [1:0]  tap_busy;
   logic        bits_busy;
@@ -146,7 +145,7 @@ module drx_tone (
 
   drx_clock_gate u_gate_rotation (
     .clk     (clk),
-    .enable  (rotate),
+    .enable  (rotate && running),
     .scan_en (scan_en),
     .gclk    (clk_rotation)
   );
@@ -167,7 +166,7 @@ module drx_tone (
     .pilot        (pilot),
     .stall_bound  (stall_bound),
     .credit_full  (credit_full),
-    .rotate_now   (rotate_now),
+    .rotate       (rotate),
     .running      (running),
     .line         (line),
     .symbol       (symbol),
@@ -232,8 +231,6 @@ module drx_tone (
     .symbol_start (symbol_start),
     .tone_start   (tone_start),
     .tone_line    (tone_line),
-    .tone_done    (tone_done),
-    .rotate_now   (rotate_now),
     .rotate       (rotate),
     .valid4       (valid4),
     .slot4        (slot4),

@@ -17,7 +17,7 @@ module drx_tone_control (
   input  logic [3:0][17:0]  pilot,
   input  logic [15:0]       stall_bound,
   input  logic              credit_full,
-  input  logic              rotate_now,
+  input  logic              rotate,
 
   output logic              running,
   output logic [1:0]        line,
@@ -55,57 +55,49 @@ module drx_tone_control (
 );
 
   localparam int SLOT_CYCLES = 532;
+  localparam int STAGES = 18;
 
-  logic [1:0]       line_select;
-  logic [3:0][26:0] line_bands;
-  logic [10:0]      pilot_tone;
   logic             candidate;
   logic [8:0]       candidate_slot;
   logic [10:0]      candidate_tone;
   logic             candidate_last;
   logic             phase;
-  logic             slot_phase;
   logic             past_bound;
   logic             fire;
   logic             drop;
   logic             waiting;
   logic [9:0]       cycle_count;
-  logic             drained;
 
-  logic [17:0]      stage_valid;
-  logic [8:0]       stage_slot [18];
-  logic [17:0]      stage_last;
-  logic [13:0]      stage_drop;
-  logic [13:0]      stage_pilot;
-
-  // Select the configuration of the line being started or run
-  assign line_select = tone_start ? tone_line : line;
-  assign line_bands  = band[4*line_select +: 4];
-  assign pilot_tone  = pilot[line_select][10:0];
+  logic [STAGES-1:0] stage_valid;
+  logic [8:0]        stage_slot [STAGES];
+  logic [STAGES-1:0] stage_last;
+  logic [13:0]       stage_drop;
+  logic [13:0]       stage_pilot;
 
   drx_tone_slots u_slots (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (tone_start),
-    .bands (line_bands),
-    .take  (fire),
-    .valid (candidate),
-    .slot  (candidate_slot),
-    .tone  (candidate_tone),
-    .last  (candidate_last)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (tone_start),
+    .start_line (tone_line),
+    .line       (line),
+    .band       (band),
+    .take       (fire),
+    .valid      (candidate),
+    .slot       (candidate_slot),
+    .tone       (candidate_tone),
+    .last       (candidate_last)
   );
 
   // Issue even slots on even cycles of the slot and odd slots on odd cycles.
   // Tap reads then always fall on one parity and tap writes on the other,
   // so the two never meet on the memory, even after a stall.
-  assign slot_phase = tone_start ? 1'b0 : phase;
   assign past_bound = (stall_cycles >= stall_bound);
-  assign fire       = candidate && (slot_phase == candidate_slot[0]) && (!credit_full || past_bound);
+  assign fire       = candidate && (phase == candidate_slot[0]) && (!credit_full || past_bound);
   assign drop       = fire && credit_full;
   assign waiting    = candidate && !fire;
   assign fire_kept  = fire && !credit_full;
 
-  // Hold the slot state; the slot lasts 532 cycles plus its stall cycles
+  // Serve the slot for 532 cycles plus its stall cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
@@ -123,22 +115,20 @@ module drx_tone_control (
         line        <= tone_line;
         symbol      <= tone_symbol;
         lms         <= tone_lms;
-        phase       <= 1'b1;
+        phase       <= 1'b0;
         cycle_count <= 10'd1;
       end else if (running) begin
         if (cycle_count != 10'(SLOT_CYCLES - 1)) begin
           if (!waiting) begin
             cycle_count <= cycle_count + 10'd1;
           end
-        end else if (drained) begin
+        end else if (!candidate && stage_valid == '0) begin
           running   <= 1'b0;
           tone_done <= 1'b1;
         end
       end
     end
   end
-
-  assign drained = !candidate && (stage_valid == 18'd0);
 
   // Count the stall cycles of the symbol
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,18 +148,18 @@ module drx_tone_control (
       last_missing <= 1'b0;
     end else begin
       drop_inc     <= drop;
-      last_missing <= (tone_start && !candidate) || (drop && candidate_last);
+      last_missing <= (running && cycle_count == 10'd1 && !candidate) || (drop && candidate_last);
     end
   end
 
   // Issue the tone to the FFT's services
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 18'd0;
+      stage_valid <= '0;
       rot_req     <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[16:0], fire};
-      rot_req     <= fire && rotate_now;
+      stage_valid <= {stage_valid[STAGES-2:0], fire};
+      rot_req     <= fire && rotate;
     end
   end
 
@@ -184,8 +174,8 @@ module drx_tone_control (
     stage_slot[0]  <= candidate_slot;
     stage_last[0]  <= candidate_last;
     stage_drop[0]  <= drop;
-    stage_pilot[0] <= (candidate_tone == pilot_tone);
-    for (int s = 1; s < 18; s++) begin
+    stage_pilot[0] <= (candidate_tone == pilot[line][10:0]);
+    for (int s = 1; s < STAGES; s++) begin
       stage_slot[s] <= stage_slot[s-1];
       stage_last[s] <= stage_last[s-1];
     end

@@ -29,7 +29,8 @@ module drx_tone_decoder_port (
   assign write_index = count - {4'd0, pop};
   assign dec_valid   = (count != 5'd0);
   assign dec_data    = entry[0][47:0];
-  assign credit_full = (reserved == 5'(DEPTH));
+  // A tone leaving in this cycle frees its entry for the tone being issued
+  assign credit_full = (reserved == 5'(DEPTH)) && !pop;
 
   // Shift the queue toward the port and append behind the last entry
   always_ff @(posedge clk) begin

@@ -32,10 +32,11 @@ module drx_tone_error_queue (
   logic [8:0]   mem_addr;
   logic [31:0]  mem_wdata;
 
-  // Take the flagged entry under the scan pointer when the writer leaves the memory free
+  // Take the flagged entry under the scan pointer when the memory is free.
+  // The window goes before the reader to keep the grant off the long scan path.
   assign scan_flag    = flag[scan];
-  assign send_take    = scan_flag && !write && !send_full;
-  assign window_grant = !write && !send_take;
+  assign send_take    = scan_flag && !write && !window_req && !send_full;
+  assign window_grant = !write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,14 +62,14 @@ module drx_tone_error_queue (
     end
   end
 
-  // Serve the writer first, then the reader, then the window
+  // Serve the writer first, then the window, then the reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= 1'b0;
       mem_we <= 1'b0;
     end else begin
-      mem_en <= write || send_take || window_req;
-      mem_we <= write || (!send_take && window_we);
+      mem_en <= write || window_req || send_take;
+      mem_we <= write || (window_req && window_we);
     end
   end
 
@@ -76,11 +77,11 @@ module drx_tone_error_queue (
     if (write) begin
       mem_addr  <= write_addr;
       mem_wdata <= write_data;
-    end else if (send_take) begin
-      mem_addr <= scan;
     end else if (window_req) begin
       mem_addr  <= window_addr;
       mem_wdata <= window_wdata;
+    end else if (send_take) begin
+      mem_addr <= scan;
     end
   end
 

@@ -24,8 +24,8 @@ module drx_tone_lms (
   logic signed [33:0] p_re;
   logic signed [33:0] p_im;
   logic [4:0]         fine_shift;
-  logic signed [22:0] coarse_re;
-  logic signed [22:0] coarse_im;
+  logic signed [22:0] shifted_re;
+  logic signed [22:0] shifted_im;
   logic signed [23:0] step_re;
   logic signed [23:0] step_im;
   logic signed [15:0] h_re;
@@ -57,19 +57,25 @@ module drx_tone_lms (
     ri <= e_re * x_im;
   end
 
+  // Take the slot's shift, m below 12 counting as 12
   always_ff @(posedge clk_tone) begin
-    p_re <= 34'(rr) + 34'(ii);
-    p_im <= 34'(ir) - 34'(ri);
+    fine_shift <= (lms_shift < 5'd12) ? 5'd0 : lms_shift - 5'd12;
   end
 
-  // Shift by m - 1, then add one and halve, which rounds as a shift by m
-  assign fine_shift = (lms_shift < 5'd12) ? 5'd0 : lms_shift - 5'd12;
-  assign coarse_re  = 23'(p_re >>> 11);
-  assign coarse_im  = 23'(p_im >>> 11);
-  assign step_re    = (24'(coarse_re >>> fine_shift) + 24'sd1) >>> 1;
-  assign step_im    = (24'(coarse_im >>> fine_shift) + 24'sd1) >>> 1;
-  assign h_re       = h_delay[6][15:0];
-  assign h_im       = h_delay[6][31:16];
+  // Sum the products and shift by m - 1
+  assign p_re = 34'(rr) + 34'(ii);
+  assign p_im = 34'(ir) - 34'(ri);
+
+  always_ff @(posedge clk_tone) begin
+    shifted_re <= 23'(p_re >>> 11) >>> fine_shift;
+    shifted_im <= 23'(p_im >>> 11) >>> fine_shift;
+  end
+
+  // Add one and halve, which rounds the product as a shift by m
+  assign step_re = (24'(shifted_re) + 24'sd1) >>> 1;
+  assign step_im = (24'(shifted_im) + 24'sd1) >>> 1;
+  assign h_re    = h_delay[6][15:0];
+  assign h_im    = h_delay[6][31:16];
 
   always_ff @(posedge clk_tone) begin
     updated <= update_delay[2];

@@ -9,8 +9,6 @@ module drx_tone_rotation (
   input  logic        symbol_start,
   input  logic        tone_start,
   input  logic [1:0]  tone_line,
-  input  logic        tone_done,
-  output logic        rotate_now,
   output logic        rotate,
 
   input  logic        valid4,
@@ -78,8 +76,6 @@ module drx_tone_rotation (
   end
 
   // Apply a due move in the line's next tone slot
-  assign rotate_now = tone_start ? due[tone_line] : rotate;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate   <= 1'b0;
@@ -89,8 +85,6 @@ module drx_tone_rotation (
       if (tone_start) begin
         rotate <= due[tone_line];
         later  <= due_dir[tone_line];
-      end else if (tone_done) begin
-        rotate <= 1'b0;
       end
       mul1_req <= valid4 && rotate;
     end

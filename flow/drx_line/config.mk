@@ -16,9 +16,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.l
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: no pins east or west, so the core spans the die's width
-export DIE_AREA  = 0 0 900 1240
-export CORE_AREA = 0 3.78 900 1236.06
+# Floorplan: measured cell area at 62%, with a 215 um strip beside the stack.
+# No pins east or west, so the core spans the die's width.
+export DIE_AREA  = 0 0 1000 1300
+export CORE_AREA = 0 3.78 1000 1292.76
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -38,7 +39,7 @@ export SCAN_BAND = 40
 # Symbol-buffer stack: logic band above it, pin channel inside it
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_line.tcl
 export LINE_NORTH_BAND  = 94.5
-export LINE_PIN_CHANNEL = 60
+export LINE_PIN_CHANNEL = 110
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_line.tcl
@@ -48,5 +49,8 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
+export PIN_REGISTER_GAP = 6
+export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100

@@ -20,9 +20,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
-# Floorplan: 3,710 x 1,880 um, 9.6 um from the die to the core
-export DIE_AREA  = 0 0 3710 1880
-export CORE_AREA = 9.6 11.34 3700.32 1867.32
+# Floorplan: four partitions 20.48 um apart and a 616 um strip, 9.6 um from
+# the die to the core
+export DIE_AREA  = 0 0 4102.08 1940.48
+export CORE_AREA = 9.6 11.34 4092.48 1927.8
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -41,12 +42,12 @@ export SCAN_BAND = 40
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
-export TOP_LINE_PITCH = 920.16
+export TOP_LINE_PITCH = 1020.48
 export TOP_NORTH_CHANNEL = 18.9
 export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
 export TOP_SOUTH_CHANNEL = 30
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
-export TOP_GAP = 372 495
+export TOP_GAP = 415 510
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl
@@ -60,5 +61,8 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
+export PIN_REGISTER_GAP = 6
+export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100

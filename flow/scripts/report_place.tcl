@@ -60,10 +60,34 @@ set ::env(MIN_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMinRoutingLayer
 set ::env(MAX_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 source $::env(DRX_SCRIPTS)/fastroute.tcl
 global_route -allow_congestion -congestion_report_file $out/reports/place_congestion.rpt
+
+# Count the crowded gcells, and apart those off the macros
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
 set overflow 0
+set overflow_off_macros 0
 if {[file exists $out/reports/place_congestion.rpt]} {
   set report [open $out/reports/place_congestion.rpt]
-  set overflow [regexp -all -line {^violation type} [read $report]]
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $report]] {
+    incr overflow
+    set on_macro 0
+    foreach box $macro_boxes {
+      lassign $box mx0 my0 mx1 my1
+      if {($x0 + $x1) / 2 > $mx0 && ($x0 + $x1) / 2 < $mx1 && ($y0 + $y1) / 2 > $my0 && ($y0 + $y1) / 2 < $my1} {
+        set on_macro 1
+        break
+      }
+    }
+    if {!$on_macro} {
+      incr overflow_off_macros
+    }
+  }
   close $report
 }
 
@@ -76,6 +100,7 @@ foreach {key value} [list \
   tns_ns [format %.3f [expr {min($tns, 0.0)}]] \
   hold_ns [format %.3f $hold] \
   overflow_gcells $overflow \
+  overflow_off_macros $overflow_off_macros \
   cells $cells \
   cell_area_um2 [format %.0f $cell_area] \
   macro_area_um2 [format %.0f $macro_area] \

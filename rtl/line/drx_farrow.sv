@@ -112,9 +112,9 @@ module drx_farrow (
     end
   end
 
-  // load the multiplier inputs, tap 7 of branch p on the fifth multiplier; the
-  // multipliers are busy in all but about one cycle of 14, so the pipeline
-  // registers run without enables
+  // load the multiplier inputs, with tap 7 of branch p on the fifth multiplier.
+  // The multipliers are busy in all but about one cycle of 14, so the pipeline
+  // registers run without enables.
   always_ff @(posedge clk) begin
     operand <= delay_line[load_index];
     for (int p = 0; p < 4; p++) begin

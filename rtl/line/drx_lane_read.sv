@@ -22,11 +22,11 @@ module drx_lane_read (
   logic [4:0] gray_sync;
   logic [4:0] gray_delay;
   logic [4:0] wsync;
-  logic [4:0] wnext;
+  logic [4:0] wsync_next;
   logic [4:0] rptr;
   logic [4:0] rbase;
   logic [4:0] occupancy;
-  logic [3:0] rnext;
+  logic [3:0] rbase_next;
   logic [4:0] hold_count;
   logic [6:0] idle_count;
   logic       held;
@@ -67,7 +67,7 @@ module drx_lane_read (
 
   // convert to binary
   for (genvar b = 0; b < 5; b++) begin : g_binary
-    assign wnext[b] = ^gray_delay[4:b];
+    assign wsync_next[b] = ^gray_delay[4:b];
   end
 
   // delay the pointer two stages behind the down level
@@ -78,8 +78,8 @@ module drx_lane_read (
       moved      <= 1'b0;
     end else begin
       gray_delay <= gray_sync;
-      wsync      <= wnext;
-      moved      <= !down && (wnext != wsync);
+      wsync      <= wsync_next;
+      moved      <= !down && (wsync_next != wsync);
     end
   end
 
@@ -101,9 +101,9 @@ module drx_lane_read (
   assign rbase = pull_restart ? wsync - 5'd8 : rptr;
 
   // select the next two buffer words
-  assign rnext = rbase[3:0] + 4'd1;
+  assign rbase_next = rbase[3:0] + 4'd1;
   assign word0 = storage[rbase[3:0]];
-  assign word1 = storage[rnext];
+  assign word1 = storage[rbase_next];
 
   assign occupancy   = wsync - rbase;
   assign pulling     = pull && !held && (advance != 2'd0);

@@ -40,7 +40,7 @@ module drx_line_control (
 
   assign tracking = !held && !pending && (state == TRACKING);
 
-  // the restarted side is tracking from the window-th tick on
+  // count one window of ticks from the restart to tracking
   assign ticks_now    = restart_ticks + 13'd1;
   assign tracking_now = !held && !pending
                      && ((state == TRACKING) || ((state == RESTARTING) && (ticks_now == WINDOW_TICKS)));

@@ -107,8 +107,8 @@ module drx_teq #(
     end
   end
 
-  // load multiplier j with tap 7j + index; the multipliers are busy in all but
-  // about one cycle of 14, so the pipeline registers run without enables
+  // load multiplier j with tap 7j + index. The multipliers are busy in all but
+  // about one cycle of 14, so the pipeline registers run without enables.
   always_ff @(posedge clk) begin
     for (int j = 0; j < MACS; j++) begin
       coefficient[j] <= tap_slot[7 * j + int'(load_index)];

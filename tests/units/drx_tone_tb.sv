@@ -751,7 +751,6 @@ module drx_tone_tb;
       end
       want = (at < dec_expect.size()) ? dec_expect[at] : 48'd0;
       if (dec_got[i] != want) begin
-        $display("  drops %0d, %0d words, first %012x %012x", drops, dec_got.size(), dec_got[0], dec_got[1]);
         check(0, $sformatf("%s: decoder word %0d is %012x, expected %012x", what, i, dec_got[i], want));
         return;
       end
@@ -809,7 +808,7 @@ module drx_tone_tb;
   int          expected_cycles;
   int          expected_overwrites;
   logic [31:0] word;
-  logic [47:0] first_old [$];
+  logic [39:0] first_old [$];
 
   function automatic int next_random(input int range);
     seed = seed * 1103515245 + 12345;
@@ -998,7 +997,7 @@ module drx_tone_tb;
 
     $display("tone testbench: error queue overwrites");
     for (int e = 0; e < 4; e++) begin
-      first_old.push_back({8'd0, vec_word(e) ^ 40'(breaking("errors"))});
+      first_old.push_back(vec_word(e) ^ 40'(breaking("errors")));
       queue_flag[e] = 0;
     end
     expected_overwrites = 124;
@@ -1015,7 +1014,7 @@ module drx_tone_tb;
     wait_cycles(800);
     check(vec_got.size() == 132 + int'(breaking("errcount")), $sformatf("%0d errors sent after the engine resumed", vec_got.size()));
     for (int i = 0; i < 4 && i < vec_got.size(); i++) begin
-      check(vec_got[i] == first_old[i][39:0], $sformatf("error %0d taken before the overwrite", i));
+      check(vec_got[i] == first_old[i], $sformatf("error %0d taken before the overwrite", i));
     end
     for (int i = 4; i < vec_got.size(); i++) begin
       vec_got[i - 4] = vec_got[i];

@@ -225,14 +225,38 @@ module drx_tone_tb;
     c      = part_re(word);
     s      = part_im(word);
     case (octant)
-      0: begin cs = c;  sn = s;  end
-      1: begin cs = s;  sn = c;  end
-      2: begin cs = -s; sn = c;  end
-      3: begin cs = -c; sn = s;  end
-      4: begin cs = -c; sn = -s; end
-      5: begin cs = -s; sn = -c; end
-      6: begin cs = s;  sn = -c; end
-      default: begin cs = c; sn = -s; end
+      0: begin
+        cs = c;
+        sn = s;
+      end
+      1: begin
+        cs = s;
+        sn = c;
+      end
+      2: begin
+        cs = -s;
+        sn = c;
+      end
+      3: begin
+        cs = -c;
+        sn = s;
+      end
+      4: begin
+        cs = -c;
+        sn = -s;
+      end
+      5: begin
+        cs = -s;
+        sn = -c;
+      end
+      6: begin
+        cs = s;
+        sn = -c;
+      end
+      default: begin
+        cs = c;
+        sn = -s;
+      end
     endcase
     return pack(cs, -sn);
   endfunction
@@ -365,6 +389,7 @@ module drx_tone_tb;
   logic        vec_wait = 1'b0;
   logic [39:0] vec_held;
   int          multi_pilot = 0;
+  int          slots_done = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -396,6 +421,7 @@ module drx_tone_tb;
     drops      <= drops + int'(drop_inc) + int'(breaking("drops") && drop_inc && drops == 7);
     overwrites <= overwrites + int'(overwrite_inc);
     fills_done <= fills_done + int'(fill_done);
+    slots_done <= slots_done + int'(tone_done);
     if (pilot_valid != 4'd0) begin
       pilot_events <= pilot_events + 1;
       pilot_phase_seen <= pilot_phase;
@@ -955,9 +981,24 @@ module drx_tone_tb;
     wait_cycles(60);
     check_decoder("line 0 with rotated taps", 0);
     check_taps(0, "rotation of line 0 one sample later");
+    $display("tone testbench: window reads during a slot");
     model_slot(1, 7, 0, -1);
     dec_got.delete();
-    run_slot(1, 7, 0, cycles);
+    mark = slots_done;
+    fork
+      run_slot(1, 7, 0, cycles);
+      begin
+        wait_cycles(40);
+        window_read(tap_addr(0, 7), word);
+        check(word == tap_model[0][7] && slots_done == mark + int'(breaking("arbitration")),
+              "tap of the other memory read during the slot");
+        window_read(14'hC00 + 3, word);
+        check(slots_done == mark + int'(breaking("arbitration")), "error queue read during the slot");
+        window_read(tap_addr(1, 7), word);
+        check(word == tap_model[1][7] && slots_done == mark + (breaking("arbitration") ? 0 : 1),
+              "tap of the slot's memory waits for the end of the slot");
+      end
+    join
     wait_cycles(60);
     check_decoder("line 1 with rotated taps", 0);
     check_taps(1, "rotation of line 1 one sample earlier");

@@ -498,7 +498,7 @@ entry in flip-flops is set on write and cleared when the reader takes the entry
 for sending. A write to an entry whose flag is still set overwrites it and
 counts in ``ERRQ_OVERWRITES``. The reader scans the flags in address order and sends each
 flagged entry on ``vec_valid``/``vec_data``; the writer has priority on the
-SRAM.
+SRAM. A window access goes before the reader, which then waits a cycle.
 
 Pass-through
 ~~~~~~~~~~~~

@@ -75,8 +75,11 @@ if {![info exists ::HOLD_TEST_CONTROLS]} {
 
 # Bound the lane reset
 # The reset is asserted asynchronously and released through the lane's
-# reset synchronizer, so only a bound applies up to its flops.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports lane_rst_n]
+# reset synchronizer, so only a bound applies up to its flops. With the test
+# controls free, the reset also reaches every lane flop through the test-mode
+# bypass, which gets the longer test-control bound.
+set reset_bound [expr {[info exists ::HOLD_TEST_CONTROLS] ? 6.0 : 11.0}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # Bound the write pointer, lane to core

@@ -122,9 +122,12 @@ if {![info exists ::HOLD_TEST_CONTROLS]} {
 # Bound the resets
 # Each reset is asserted asynchronously and released through a synchronizer
 # of its own domain, inside the partitions for the lane resets, so only a
-# bound applies up to the synchronizer flops.
+# bound applies up to the synchronizer flops. With the test controls free,
+# the resets also reach every flop through the test-mode bypass, which gets
+# the longer test-control bound.
 set reset_ports [get_ports {core_rst_n reg_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}]
-set_max_delay 6.0 -ignore_clock_latency -from $reset_ports
+set reset_bound [expr {[info exists ::HOLD_TEST_CONTROLS] ? 6.0 : 12.0}]
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Bound the request level, reg to core

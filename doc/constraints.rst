@@ -24,7 +24,9 @@ reset bypass paths. Their paths into the lane and reg domains then get a
 bound in place of a clock relationship, because both signals change only
 between test phases. The bound is the input budget plus one core period
 (11 ns in the partition, 12 ns at the top), so the enable tree has the same
-8 ns there as on core. Sign-off never reads these bounds.
+8 ns there as on core. The reset bounds take the same value in that case,
+because the test-mode bypass then carries each reset to every flop of its
+domain. Sign-off never reads these longer bounds.
 
 Clocks
 ------

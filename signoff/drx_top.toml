@@ -71,6 +71,13 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer of its own domain"
 
 [[crossing]]
+scheme = "other"
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+to = ["u_line*.lane_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes straight to its partition's pin, and the partition's own sign-off checks its lane reset synchronizer"
+
+[[crossing]]
 scheme = "static"
 from = ["core_rst_n", "reg_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
 modes = ["shift"]

@@ -70,7 +70,8 @@ Line partition ports
 --------------------
 
 Lane pins are on the south edge and every other pin on the north edge. Every
-north pin is in the core domain.
+north pin is in the core domain, except ``scan_in[8]`` and ``scan_out[8]``,
+which carry the lane chain and are timed on ``lane_clk``.
 
 ====================  ====  =====  ================================================================
 Port                  Dir   Width  Function

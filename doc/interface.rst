@@ -130,30 +130,30 @@ Counters saturate at their maximum and are cleared by any write.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=======  ===============  ====  ======================================================  ==========
-Address  Name             Type  Fields                                                  Reset
-=======  ===============  ====  ======================================================  ==========
-0x0000   ID               RO    0x4C445258                                              0x4C445258
-0x0001   CTRL             RW    [3:0] line enable, [11:8] LMS enable by line            0x0000000F
-0x0002   DESKEW           RW    [15:0] D, cycles after the strobe                       1900
-0x0003   STALL_BOUND      RW    [15:0] stall cycles allowed in a symbol                 1600
-0x0004   FFT_SCALE        RW    [11:0] two bits a stage, s0 in [1:0] to s5 in [11:10]   0xAA9
-0x0005   LMS_SHIFT        RW    [4:0] m, values below 12 read as 12                     24
-0x0006   STATUS           W1C   [0] strobe fault, [1] strobe missing, [2] drop,         0
-                                [3] error overwrite; RO: [8] fill busy, [9] tables
-                                ready
-0x0007   STROBE_FAULTS    RC    [15:0] ignored or replaced strobes                      0
-0x0008   DEC_DROPS        RC    [15:0] tones dropped past the stall bound               0
-0x0009   ERRQ_OVERWRITES  RC    [15:0] error entries overwritten unread                 0
-0x000A   SYMBOL           RO    [15:0] symbol number (accepted strobes since reset)     0
-0x000B   SYMBOL_CYCLES    RO    [15:0] cycles from strobe n+1 to the last tone of n     0
-0x000C   STALL_CYCLES     RO    [15:0] stall cycles of the last symbol                  0
-0x0010+L FILL_TAPS[L]     WO    {im[15:0], re[15:0]}: set all 512 taps of line L        n/a
-0x0014+L FILL_BITS[L]     WO    [15:0] {gain[11:0], bits[3:0]}: set all 512 slots       n/a
-0x0020+  BAND[L][b]       RW    [10:0] start, [26:16] stop; address 0x20 + 4L + b       0
-0x0030+L PILOT[L]         RW    [10:0] pilot tone, [17:16] quadrant                     0
-0x0100+  LINE[L]          RW    line registers of line L at 0x0100 + 0x80*L + offset    below
-=======  ===============  ====  ======================================================  ==========
+=========  ===============  ====  ======================================================  ==========
+Address    Name             Type  Fields                                                  Reset
+=========  ===============  ====  ======================================================  ==========
+0x0000     ID               RO    0x4C445258                                              0x4C445258
+0x0001     CTRL             RW    [3:0] line enable, [11:8] LMS enable by line            0x0000000F
+0x0002     DESKEW           RW    [15:0] D, cycles after the strobe                       1900
+0x0003     STALL_BOUND      RW    [15:0] stall cycles allowed in a symbol                 1600
+0x0004     FFT_SCALE        RW    [11:0] two bits a stage, s0 in [1:0] to s5 in [11:10]   0xAA9
+0x0005     LMS_SHIFT        RW    [4:0] m, values below 12 read as 12                     24
+0x0006     STATUS           W1C   [0] strobe fault, [1] strobe missing, [2] drop,         0
+                                  [3] error overwrite; RO: [8] fill busy, [9] tables
+                                  ready
+0x0007     STROBE_FAULTS    RC    [15:0] ignored or replaced strobes                      0
+0x0008     DEC_DROPS        RC    [15:0] tones dropped past the stall bound               0
+0x0009     ERRQ_OVERWRITES  RC    [15:0] error entries overwritten unread                 0
+0x000A     SYMBOL           RO    [15:0] symbol number (accepted strobes since reset)     0
+0x000B     SYMBOL_CYCLES    RO    [15:0] cycles from strobe n+1 to the last tone of n     0
+0x000C     STALL_CYCLES     RO    [15:0] stall cycles of the last symbol                  0
+0x0010+L   FILL_TAPS[L]     WO    {im[15:0], re[15:0]}: set all 512 taps of line L        n/a
+0x0014+L   FILL_BITS[L]     WO    [15:0] {gain[11:0], bits[3:0]}: set all 512 slots       n/a
+0x0020+    BAND[L][b]       RW    [10:0] start, [26:16] stop; address 0x20 + 4L + b       0
+0x0030+L   PILOT[L]         RW    [10:0] pilot tone, [17:16] quadrant                     0
+0x0100+    LINE[L]          RW    line registers of line L at 0x0100 + 0x80*L + offset    below
+=========  ===============  ====  ======================================================  ==========
 
 RC counters are cleared by a write. A fill writes one memory word a core cycle
 while the memory is free, 256 words for taps and 128 for bit loading. While it

@@ -259,15 +259,15 @@ tracking state. A software write of ``FREQ`` does the same at once, in any
 state. ``RATE`` shows the last count. N is taken at the strobe that starts a
 count, so a new ``ACQ.log2`` applies from the next count.
 
-=============  =========================================  ======================
-State          Left when                                  Symbols
-=============  =========================================  ======================
-down           lane up and ``lane_idle`` clear            invalid
-acquiring      2^N periods counted (``LCTRL.preset`` set)  invalid
+=============  ============================================  ======================
+State          Left when                                     Symbols
+=============  ============================================  ======================
+down           lane up and ``lane_idle`` clear               invalid
+acquiring      2^N periods counted (``LCTRL.preset`` set)     invalid
                or ``FREQ`` written
-restarting     one full window after the restart          invalid
-tracking       lane down, idle, or ``FREQ`` written       valid
-=============  =========================================  ======================
+restarting     one full window after the restart             invalid
+tracking       lane down, idle, or ``FREQ`` written          valid
+=============  ============================================  ======================
 
 With ``LCTRL.preset`` clear, the line stays acquiring until software writes
 ``FREQ``.
@@ -511,28 +511,28 @@ Sizes and margins
 
 The main sizes follow from the symbol rate and the core clock.
 
-=====================================  =============================================  ===========
-Item                                   Derivation                                     Value
-=====================================  =============================================  ===========
-Core cycles per lane sample            31,250 / 4,416                                 7.0765
-Cycles available per tick              the smallest gap between ticks                 7
-Farrow multiplies per tick             4 x 8 branch taps + 3 Horner steps             35 (5 a cycle)
-Equalizer multiplies per tick          ``TEQ_TAPS``                                   32 (5 a cycle)
-Frequency resolution                   2^-24 sample per sample                        0.06 ppm
-Frequency range                        4,300 x 2^-24                                  +/-256 ppm
-Preset resolution at N = 6             1 / (64 x 4,416)                               3.5 ppm
-Elastic-buffer margin                  16 entries, fill 8, flags below 2 and above 14  +/-6 samples
-Synchronizer delay of the pointer      two synchronizer and two delay stages          4 cycles, 0.57 sample
-Ring                                   1.5 symbols of 1,024 words                      1,536 words
-Load                                   1,024 word pairs / two words a cycle           512 cycles
-Radix-4 stages                         5 x 512 butterflies + 5 x 12 pipeline cycles    2,620 cycles
-Tone stage                             512 tones + 20 pipeline cycles                 532 cycles
-Twiddle reads, stage 1                 one triple for two butterflies                 1.5 a cycle
-Slot                                   512 + 2,620 + 532                              3,664 cycles
-Last tone after strobe n + 1           D + 4 x 3,664 = 1,900 + 14,656                 16,556 cycles
-Overwrite of word 0 of symbol n        7.0765 x (d + c + 2,051) after strobe n + 1    14,514 cycles at d = c = 0
-Stall bound                            14,514 - 1,900 - 3 x 3,664                     1,622 cycles
-=====================================  =============================================  ===========
+=====================================  =================================================  ===========
+Item                                   Derivation                                         Value
+=====================================  =================================================  ===========
+Core cycles per lane sample            31,250 / 4,416                                     7.0765
+Cycles available per tick              the smallest gap between ticks                     7
+Farrow multiplies per tick             4 x 8 branch taps + 3 Horner steps                 35 (5 a cycle)
+Equalizer multiplies per tick          ``TEQ_TAPS``                                       32 (5 a cycle)
+Frequency resolution                   2^-24 sample per sample                            0.06 ppm
+Frequency range                        4,300 x 2^-24                                      +/-256 ppm
+Preset resolution at N = 6             1 / (64 x 4,416)                                   3.5 ppm
+Elastic-buffer margin                  16 entries, fill 8, flags below 2 and above 14      +/-6 samples
+Synchronizer delay of the pointer      two synchronizer and two delay stages              4 cycles, 0.57 sample
+Ring                                   1.5 symbols of 1,024 words                          1,536 words
+Load                                   1,024 word pairs / two words a cycle               512 cycles
+Radix-4 stages                         5 x 512 butterflies + 5 x 12 pipeline cycles        2,620 cycles
+Tone stage                             512 tones + 20 pipeline cycles                     532 cycles
+Twiddle reads, stage 1                 one triple for two butterflies                     1.5 a cycle
+Slot                                   512 + 2,620 + 532                                  3,664 cycles
+Last tone after strobe n + 1           D + 4 x 3,664 = 1,900 + 14,656                     16,556 cycles
+Overwrite of word 0 of symbol n        7.0765 x (d + c + 2,051) after strobe n + 1        14,514 cycles at d = c = 0
+Stall bound                            14,514 - 1,900 - 3 x 3,664                         1,622 cycles
+=====================================  =================================================  ===========
 
 The last tone leaves 16,556 cycles after strobe n + 1, so 14,694 cycles of the
 31,250-cycle period are left, and symbol n leaves well within two symbol

@@ -71,7 +71,11 @@ flags and the occupancy range it records.
 
 Each symbol is kept as a ``drx_symbol`` in ``symbols[n]`` with its window
 start, its 4,096 kept samples, ``word(w)`` for symbol-buffer word w, its
-validity and the tick at which it completed. ``ring_word(r, word, tick)``
+validity and the tick at which it completed. Validity counts the ticks up to
+the last kept sample, and a symbol whose kept samples are overtaken by the
+next symbol's is marked ``cut`` and never completes. For experiments the
+symbol also records its A, its F, the loop step and move taken at its strobe,
+its sample slips and the buffer occupancy over its window. ``ring_word(r, word, tick)``
 gives ring word r as last written. ``write_move(later)``, ``write_pilot(phase)``
 and ``set_down(level, index)`` stand for a ``MOVE`` write, a pilot from the
 top and a lane-down period. ``slips_word()`` and ``lstatus_word()`` give the
@@ -94,10 +98,13 @@ Model checks
 ~~~~~~~~~~~~
 
 ``model/drx_model_check.sv`` compares the table, every twiddle, the vectoring
-angle, the FFT with the split, the interpolator, the slicer and the preset
-with floating-point values. You run it with the line
-``+inject=NAME`` (table, twiddle, angle, fft, farrow, slicer or preset) to see
-the matching check fail.
+angle, the FFT with the split, the interpolator, the slicer, the preset and
+the line's stream position across sample slips with floating-point values.
+You run it with ``+inject=NAME`` (table, twiddle, angle, fft, farrow, slicer,
+preset or line) to see the matching check fail::
+
+    verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module drx_model_check \
+      rtl/common/drx_tables_pkg.sv model/drx_model_pkg.sv model/drx_model_check.sv
 
 ==========  ==========================================================
 Check       Limit
@@ -109,4 +116,125 @@ FFT         6 LSB on X of five tones and on every empty tone
 Farrow      160 LSB of the 16-bit output at tone 1,000, amplitude 4,000
 slicer      nearest level, ties to either neighbour
 preset      2 units of F at +200 ppm for N = 3 to 6
+line        160 LSB against a tone at the ideal position, +/-200 ppm,
+            20,000 ticks with at least three sample slips
 ==========  ==========================================================
+
+Line partition testbench
+------------------------
+
+``tb/drx_line_tb.sv`` (module ``drx_line_tb``) drives one ``drx_line``, named
+``dut``, through its ports only and compares what it reads back with the line
+model. ``tb/drx_line_tb.f`` lists the sources, with the SRAM models taken from
+the PDK under ``-DFUNCTIONAL``::
+
+    verilator --binary --timing -j 4 -Wno-fatal --top-module drx_line_tb \
+      -f tb/drx_line_tb.f --Mdir build/sim/drx_line_tb.obj -o drx_line_tb
+    build/sim/drx_line_tb.obj/drx_line_tb +run=lane_plus +period_ns=8
+
+``+run=NAME`` selects one run and ``+run=all``, the default, runs all eight in
+turn with a reset before each. ``+period_ns`` sets the core clock period. The
+lane clock follows it at 31,250/4,416 core periods, scaled by the run's
+offset, so every run keeps its tick ratio at any core period. Each run prints
+its progress and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A
+watchdog on core cycles ends a run that hangs with ``BENCH FAIL``.
+
+Runs
+~~~~
+
+===========  ==============================================================  ===========
+Run          Content                                                         Core cycles
+===========  ==============================================================  ===========
+lane_plus    lane at +200 ppm, d = 511, c = 0, ``FREQ`` 3,355: symbol 0      48,700
+             read whole, symbol 1 read while it is written, ``SLIPS``,
+             ``LSTATUS`` and ``ADJUST`` against the model
+lane_minus   lane at -200 ppm, d = 400, c = 160, ``FREQ`` -3,355, four       48,700
+             equalizer taps, as lane_plus
+registers    reset values, read-back of every writable field, equalizer      1,700
+             size, RO registers, ``PHASE``, moves with their reports, a
+             second ``MOVE`` before the strobe, ``WEDGE`` as W1C, ``SLIPS``
+             as RC
+move         later move at strobe 1 (``slip_valid``, ``slip_dir``,           71,800
+             ``slip_sym`` and the shifted window of symbol 1), a refused
+             move at strobe 2 with ``WEDGE``
+lane_reset   lane reset of four lane cycles mid-traffic, an access in the    102,000
+             first core cycle after release, ``line_down``, ``RESTART`` and
+             the restarting state, symbols 1 and 2 after realignment
+idle         lane clock stopped for 300 core cycles: ``IDLE``, the down      102,000
+             state, the restart when samples return, symbols 1 and 2
+preset       ``ACQ`` N = 3 at -200 ppm: acquiring until strobe 8, ``RATE``   313,700
+             within one of the lane edges counted, ``FREQ`` equal to the
+             preset of ``RATE``, symbols 8 (invalid) and 9 (valid)
+loop         ``LCTRL.loop`` with KP 255: a pilot for invalid symbol 0 is     134,000
+             ignored, a pilot of -16,384 for symbol 1 gives J = 1 and the
+             new F at symbol 3, whose words must match
+===========  ==============================================================  ===========
+
+All eight runs take about 1.3 s in Verilator after a build of about 45 s.
+
+Alignment
+~~~~~~~~~
+
+The lane samples are twelve tones below tone 1,216 with a fixed seed per run.
+Sample k is driven 10 ns after lane edge k. The partition's latency from a lane
+edge to ``wsync`` is not visible at its ports, so the bench does not know
+which lane sample the restart takes first. It finds it from the data: after a
+``FREQ`` write, a lane restart or the preset it reads the first 16 words of
+the next symbol and tries every first lane index in a window of about 24
+samples and the restart tick one tick either side of the expected one. The
+model reproduces every candidate, and exactly one must match all 16 words.
+From then on every word read must equal the model's. The candidate search
+moves each candidate straight to 80 ticks before the strobe, since F is
+constant until then, so a search of 250 candidates takes well under a second.
+
+The restart tick is not fixed by the specification to better than one tick,
+because a register write acts a cycle or two after ``cfg_sel``. A window placed
+one tick early or late against the strobe can therefore pass the lane runs
+when the restart tick is off by one the other way. The preset and loop runs
+place the restart at a strobe and catch such an offset. A different start-up
+fill, such as ``wsync - 7``, is absorbed into the first lane index and is not
+detected. OVF and UNF are the only view of the fill.
+
+Checks
+~~~~~~
+
+==============================  ==============================================================
+Check                           Rule
+==============================  ==============================================================
+buffered words                  every 64-bit word of a complete symbol, both halves of every
+                                ``sb_rdata``, equal to the model's
+words being written             every word of the current symbol that the model has finished
+                                40 ticks earlier, with the other half of the same address
+completion                      ``sb_last``, ``sb_seq`` and ``sb_ok`` 40 ticks after the model
+                                completes the symbol
+read port                       every ``sb_rvalid`` answers a request, in order, at least
+                                three cycles later, and every request is answered
+``SLIPS``                       sample count equal to the model's at the read, or to its value
+                                six ticks earlier, moves and loop slips exact
+``LSTATUS``                     no OVF or UNF after the status is cleared following each restart,
+                                tracking state at the end
+``slip_valid``                  exactly one report, two cycles after the strobe, for a move
+                                made, none for a refused one
+``RATE``                        within one of the lane edges counted between strobes 0 and 8
+``FREQ`` after the preset       ``preset_freq(RATE, 3)`` exactly
+==============================  ==============================================================
+
+Every check was seen to fail against a behavioural stand-in of the partition
+with one fault at a time (window placed one tick late, wrong ring slot, swapped
+samples in a word, only one kind of sample slip counted, a rounded mu, a
+missing equalizer tap, a read latency of two, ``sb_ok`` always set, the move
+direction inverted, no ``WEDGE``, W1C clearing every bit, ``SLIPS`` not
+cleared, ``RATE`` off by two, no idle detection, a loop step from an invalid
+symbol, ``pfrac`` kept at a restart, read data a cycle late, an early OVF,
+``LCTRL`` reset to 0, no ``RESTART`` bit, a wrong ``PHASE``). A window placed
+one tick early was caught by the preset and loop runs only, as explained
+above.
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not check the scan chains, ``test_mode``, the sample timing
+window of ``lane_data`` against the lane clock, the occupancy of the buffer
+other than through OVF and UNF, ``sb_wait`` under a queue of more than one
+waiting request, a core reset in the middle of traffic, or ``ACQ`` values
+other than 3 and 6.

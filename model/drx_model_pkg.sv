@@ -352,6 +352,7 @@ package drx_model_pkg;
     int                 offset;
     bit                 valid;
     bit                 complete;
+    bit                 cut;
     longint             done_tick;
     logic signed [15:0] sample [KEPT_SAMPLES];
 
@@ -375,6 +376,7 @@ package drx_model_pkg;
       this.offset = offset;
       valid = 1'b1;
       complete = 1'b0;
+      cut = 1'b0;
       done_tick = -1;
       adjust = 0;
       freq = 0;
@@ -459,6 +461,7 @@ package drx_model_pkg;
     // acquisition
     bit                 counting = 1'b0;
     int                 periods = 0;
+    int                 count_log2 = 6;
     longint             count_start = 0;
     longint             rate_reg = 0;
 
@@ -588,6 +591,7 @@ package drx_model_pkg;
     function void begin_symbol(longint m);
       drx_symbol s;
       int whole, frac, next_freq, moves_before;
+      longint window_start;
       bit step;
 
       symbol++;
@@ -615,7 +619,10 @@ package drx_model_pkg;
         move_pending = 1'b0;
       end
 
-      s = new(symbol, m + d_now + adjust, c_now);
+      // The start is computed apart from the constructor call, which one
+      // simulator evaluated wrongly with a function call in its argument.
+      window_start = m + clamp(d_now + adjust, 0, 511);
+      s = new(symbol, window_start, c_now);
       s.adjust = adjust;
       s.loop_step = step ? whole : 0;
       s.move_taken = moves != moves_before;
@@ -635,20 +642,22 @@ package drx_model_pkg;
         if (!counting) begin
           counting = 1'b1;
           periods = 0;
+          count_log2 = acq_log2;
           count_start = wsync(m);
         end else begin
           periods++;
-          if (periods == (1 << acq_log2)) begin
+          if (periods == (1 << count_log2)) begin
             rate_reg = wsync(m) - count_start;
             counting = 1'b0;
             if (preset_enable) begin
-              freq = preset_freq(rate_reg, acq_log2);
+              freq = preset_freq(rate_reg, count_log2);
               freq_set = 1'b1;
               preset_done = 1'b1;
               restart();
             end else begin
               counting = 1'b1;
               periods = 0;
+              count_log2 = acq_log2;
               count_start = wsync(m);
             end
           end
@@ -708,8 +717,11 @@ package drx_model_pkg;
         longint offset;
         s = open_symbols[q];
         offset = m - s.start;
-        if (offset < 0 || offset >= SYMBOL_TICKS) continue;
-        if (state != ST_TRACKING) s.valid = 1'b0;
+        if (offset < 0 || offset >= SYMBOL_TICKS || s.cut) continue;
+        if (state != ST_TRACKING && offset < s.offset + KEPT_SAMPLES) s.valid = 1'b0;
+        if (offset == s.offset)
+          for (int r = 0; r < q; r++)
+            if (!open_symbols[r].complete) open_symbols[r].cut = 1'b1;
         if (offset == 0) s.freq = freq;
         if (lane_rate > 0.0) begin
           int occupancy;

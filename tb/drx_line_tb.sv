@@ -718,7 +718,7 @@ module drx_line_tb;
     repeat (4) @(posedge core_clk);
     strobes_on = 1'b0;
     if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b1 || slip_reports[0].symbol != 0
-        || slip_reports[0].at < strobe_cycles[0] || slip_reports[0].at > strobe_cycles[0] + 2)
+        || slip_reports[0].at != strobe_cycles[0] + 2)
       fail($sformatf("%0d move reports after strobe 0, expected one later move for symbol 0", slip_reports.size()));
     expect_reg(ADJUST, 32'h1, '1, "ADJUST after a later move");
     expect_reg(SLIPS, 32'h0100_0000, 32'hFFFF_0000, "SLIPS after a move");
@@ -769,7 +769,7 @@ module drx_line_tb;
     wait_strobe(1);
     repeat (4) @(posedge core_clk);
     if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b1 || slip_reports[0].symbol != 1
-        || slip_reports[0].at < strobe_cycles[1] || slip_reports[0].at > strobe_cycles[1] + 2)
+        || slip_reports[0].at != strobe_cycles[1] + 2)
       fail($sformatf("%0d move reports at strobe 1 (cycle %0d), expected one later move for symbol 1",
                      slip_reports.size(), strobe_cycles[1]));
     else note($sformatf("move reported at cycle %0d, strobe at %0d", slip_reports[0].at, strobe_cycles[1]));

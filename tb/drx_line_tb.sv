@@ -200,34 +200,35 @@ module drx_line_tb;
     end
   end
 
-  // Register access
+  // Register access. Tasks step on the falling edge: inputs change half a
+  // cycle before the partition samples them, and outputs and counters are read
+  // settled, so every simulator orders them alike.
 
   longint write_tick;
   longint write_cycle;
 
   task automatic cfg_write(int addr, logic [31:0] data);
-    @(posedge core_clk);
+    @(negedge core_clk);
     cfg_sel <= 1'b1;
     cfg_we <= 1'b1;
     cfg_addr <= 7'(addr);
     cfg_wdata <= data;
-    @(posedge core_clk);
+    @(negedge core_clk);
     cfg_sel <= 1'b0;
     cfg_we <= 1'b0;
-    @(posedge core_clk);
     write_tick = ticks;
     write_cycle = cycle;
+    @(negedge core_clk);
   endtask
 
   task automatic cfg_read(int addr, output logic [31:0] data);
-    @(posedge core_clk);
+    @(negedge core_clk);
     cfg_sel <= 1'b1;
     cfg_we <= 1'b0;
     cfg_addr <= 7'(addr);
-    @(posedge core_clk);
+    @(negedge core_clk);
     cfg_sel <= 1'b0;
-    @(posedge core_clk);
-    @(posedge core_clk);
+    @(negedge core_clk);
     data = cfg_rdata;
   endtask
 
@@ -267,7 +268,7 @@ module drx_line_tb;
     sent = 0;
     sb_answers.delete();
     while (sent < count) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       if (!sb_wait) begin
         sb_rd <= 1'b1;
         sb_slot <= 2'(slot);
@@ -277,11 +278,11 @@ module drx_line_tb;
         sb_rd <= 1'b0;
       end
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     sb_rd <= 1'b0;
     wait_cycles = 0;
     while (sb_answers.size() < count && wait_cycles < 200) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       wait_cycles++;
     end
     if (sb_answers.size() != count)
@@ -320,15 +321,15 @@ module drx_line_tb;
   // Waiting
 
   task automatic wait_cycle(longint target);
-    while (cycle < target) @(posedge core_clk);
+    while (cycle < target) @(negedge core_clk);
   endtask
 
   task automatic wait_tick(longint target);
-    while (ticks <= target) @(posedge core_clk);
+    while (ticks <= target) @(negedge core_clk);
   endtask
 
   task automatic wait_strobe(int n);
-    while (strobe_ticks.size() <= n) @(posedge core_clk);
+    while (strobe_ticks.size() <= n) @(negedge core_clk);
   endtask
 
   function automatic longint strobe_tick(int n);
@@ -361,10 +362,10 @@ module drx_line_tb;
     repeat (6) @(posedge lane_clk);
     #(3.0);
     lane_rst_n = 1'b1;
-    repeat (10) @(posedge core_clk);
+    repeat (10) @(negedge core_clk);
     core_rst_n <= 1'b1;
-    @(posedge core_clk);
-    @(posedge core_clk);
+    @(negedge core_clk);
+    @(negedge core_clk);
     cycle_limit = limit;
     note($sformatf("reset released, lane at %0.1f ppm, lane phase %0.1f ns, core period %0.3f ns",
                    ppm, phase, core_period));
@@ -621,7 +622,7 @@ module drx_line_tb;
     freq_write_tick = write_tick;
     freq_write_edges = lane_edges;
     note($sformatf("FREQ written with %0d at tick %0d, lane edge %0d", freq, freq_write_tick, freq_write_edges));
-    repeat (100) @(posedge core_clk);
+    repeat (100) @(negedge core_clk);
     cfg_write(LSTATUS, 32'h7F);
     schedule_strobes(write_cycle + 8000);
     wait_strobe(0);
@@ -702,10 +703,10 @@ module drx_line_tb;
     expect_reg(PHASE, 32'h0, '1, "PHASE after a write");
 
     // check the pilot phase register
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b1;
     pilot_phase <= 16'hC0DE;
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b0;
     expect_reg(PHASE, 32'h0000_C0DE, '1, "PHASE");
 
@@ -715,7 +716,7 @@ module drx_line_tb;
     cfg_write(MOVE, 32'h1);
     schedule_strobes(cycle + 20);
     wait_strobe(0);
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     strobes_on = 1'b0;
     if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b1 || slip_reports[0].symbol != 0
         || slip_reports[0].at != strobe_cycles[0] + 2)
@@ -732,7 +733,7 @@ module drx_line_tb;
     slip_reports.delete();
     schedule_strobes(cycle + 20);
     wait_strobe(1);
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     strobes_on = 1'b0;
     if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b0 || slip_reports[0].symbol != 1)
       fail($sformatf("%0d move reports after strobe 1, expected one earlier move for symbol 1", slip_reports.size()));
@@ -745,7 +746,7 @@ module drx_line_tb;
     slip_reports.delete();
     schedule_strobes(cycle + 20);
     wait_strobe(2);
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     strobes_on = 1'b0;
     if (slip_reports.size() != 0) fail("a refused move was reported");
     expect_reg(ADJUST, 32'h0, '1, "ADJUST after a refused move");
@@ -767,7 +768,7 @@ module drx_line_tb;
     m.write_move(1'b1);
     check_symbol(m, 0);
     wait_strobe(1);
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b1 || slip_reports[0].symbol != 1
         || slip_reports[0].at != strobe_cycles[1] + 2)
       fail($sformatf("%0d move reports at strobe 1 (cycle %0d), expected one later move for symbol 1",
@@ -782,7 +783,7 @@ module drx_line_tb;
     m.write_move(1'b1);
     check_symbol(m, 1);
     wait_strobe(2);
-    repeat (4) @(posedge core_clk);
+    repeat (4) @(negedge core_clk);
     if (slip_reports.size() != 1) fail("the refused move at strobe 2 was reported");
     check_counters(m, 1'b1);
     expect_reg(LSTATUS, 32'h40, 32'h40, "LSTATUS.WEDGE");
@@ -859,7 +860,7 @@ module drx_line_tb;
       fail($sformatf("LSTATUS 0x%08h, line_down %0d with the lane stopped", status, line_down));
     else note($sformatf("lane idle: LSTATUS 0x%08h", status));
     lane_running = 1'b1;
-    while (down_fall < 0 && cycle < stop_cycle + 2000) @(posedge core_clk);
+    while (down_fall < 0 && cycle < stop_cycle + 2000) @(negedge core_clk);
     if (down_fall < 0) begin
       fail("line_down stayed high after the lane came back");
       return;
@@ -907,7 +908,7 @@ module drx_line_tb;
     if (status[5] || status[9:8] != 2'd1) fail($sformatf("LSTATUS 0x%08h before strobe 8", status));
     wait_strobe(8);
     edges_end = lane_edges;
-    repeat (200) @(posedge core_clk);
+    repeat (200) @(negedge core_clk);
     cfg_read(LSTATUS, status);
     cfg_read(RATE, rate);
     cfg_read(FREQ, freq);
@@ -944,22 +945,22 @@ module drx_line_tb;
 
     // pilot of invalid symbol 0 is ignored
     wait_strobe(1);
-    repeat (3000) @(posedge core_clk);
-    @(posedge core_clk);
+    repeat (3000) @(negedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b1;
     pilot_phase <= 16'(-16384);
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b0;
     model_to(m, ticks);
     m.write_pilot(16'(-16384));
 
     // pilot of valid symbol 1 gives J = 1 at strobe 3
     wait_strobe(2);
-    repeat (3000) @(posedge core_clk);
-    @(posedge core_clk);
+    repeat (3000) @(negedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b1;
     pilot_phase <= 16'(-16384);
-    @(posedge core_clk);
+    @(negedge core_clk);
     pilot_valid <= 1'b0;
     model_to(m, ticks);
     m.write_pilot(16'(-16384));

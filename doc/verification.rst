@@ -189,9 +189,10 @@ constant until then, so a search of 250 candidates takes well under a second.
 
 The restart tick is not fixed by the specification to better than one tick,
 because a register write acts a cycle or two after ``cfg_sel``. A window placed
-one tick early or late against the strobe can therefore pass the lane runs
-when the restart tick is off by one the other way. The preset and loop runs
-place the restart at a strobe and catch such an offset. A different start-up
+one tick early or late against the strobe can therefore pass a lane run when
+the restart tick is off by one the other way. In trials with a faulty stand-in
+the loop run caught both directions, the preset run the early window and the
+lane_minus run the late one. A different start-up
 fill, such as ``wsync - 7``, is absorbed into the first lane index and is not
 detected. OVF and UNF are the only view of the fill.
 
@@ -226,9 +227,8 @@ missing equalizer tap, a read latency of two, ``sb_ok`` always set, the move
 direction inverted, no ``WEDGE``, W1C clearing every bit, ``SLIPS`` not
 cleared, ``RATE`` off by two, no idle detection, a loop step from an invalid
 symbol, ``pfrac`` kept at a restart, read data a cycle late, an early OVF,
-``LCTRL`` reset to 0, no ``RESTART`` bit, a wrong ``PHASE``). A window placed
-one tick early was caught by the preset and loop runs only, as explained
-above.
+``LCTRL`` reset to 0, no ``RESTART`` bit, a wrong ``PHASE``), except for the
+start-up fill explained above.
 
 Not covered
 ~~~~~~~~~~~

@@ -224,7 +224,7 @@ k by -2*pi*k*tau/4096, so the error in units of 2^-24 sample is::
 
     e     = -phase * PILOT_GAIN               (PILOT_GAIN = round(2^20 / k_pilot))
     S     = (e * KP) >>> 8                    (timing step)
-    F     = clamp(F + ((e * KI) >>> 20), +/-4300)
+    F     = clamp(F + ((e * KI + 2^19) >>> 20), +/-4300)
 
 ``KP`` and ``KI`` are unsigned 8-bit loop gains. S is clamped to
 [-3*2^23, 3*2^23 - 1] and split into ``J = (S + 2^23) >>> 24`` (-1, 0 or 1) and

@@ -340,7 +340,7 @@ package drx_model_pkg;
     longint e, s;
     e = -longint'(phase) * gain;
     s = clamp((e * kp) >>> 8, -3 * (longint'(1) <<< 23), 3 * (longint'(1) <<< 23) - 1);
-    freq = int'(clamp(freq + ((e * ki) >>> 20), -4300, 4300));
+    freq = int'(clamp(freq + ((e * ki + (1 <<< 19)) >>> 20), -4300, 4300));
     whole = int'((s + (longint'(1) <<< 23)) >>> 24);
     frac = int'(s - (longint'(whole) <<< 24));
   endfunction

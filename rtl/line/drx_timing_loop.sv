@@ -67,8 +67,8 @@ module drx_timing_loop (
   assign step_clamped = (high > STEP_HIGH) ? 26'(STEP_HIGH) : (high < STEP_LOW) ? 26'(STEP_LOW) : 26'(high);
   assign step_whole   = 2'((step_clamped + 26'sd8388608) >>> 24);
 
-  // add (e * KI) >>> 20 to F
-  assign frequency_sum = 22'(frequency) + 22'(high >>> 12);
+  // add (e * KI + 2^19) >>> 20 to F, rounded so that F carries no bias
+  assign frequency_sum = 22'(frequency) + 22'((high + 34'sd2048) >>> 12);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,6 @@
 // Line partition
 module drx_line #(
-  parameter int TEQ_TAPS = 32
+  parameter int TEQ_TAPS = 8
 ) (
   input  logic               lane_clk,
   input  logic               lane_rst_n,

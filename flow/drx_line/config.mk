@@ -17,9 +17,9 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Floorplan: measured cell area at 62%, with a 215 um strip beside the stack.
-# No pins east or west, so the core spans the die's width.
+# The core stays 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
 export DIE_AREA  = 0 0 1000 1300
-export CORE_AREA = 0 3.78 1000 1292.76
+export CORE_AREA = 2.4 3.78 997.44 1292.76
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -54,3 +54,10 @@ export PIN_REGISTER_GAP = 6
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
+
+# Floorplan targets for the check
+export UTILIZATION_TARGET = 62
+export PIN_SIDES = lane_* south * north
+export MACRO_FACES = u_symbol_buffer.g_bank[0] north u_symbol_buffer.g_bank[1] south u_symbol_buffer.g_bank[2] north
+export GRID_LAYERS = Metal1 Metal5 TopMetal1
+export SUPPLY_PIN_LAYER = TopMetal1

@@ -20,10 +20,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
-# Floorplan: four partitions 20.48 um apart and a 616 um strip, 9.6 um from
+# Floorplan: four partitions 20.48 um apart and a 771 um strip, 9.6 um from
 # the die to the core
-export DIE_AREA  = 0 0 4102.08 1940.48
-export CORE_AREA = 9.6 11.34 4092.48 1927.8
+export DIE_AREA  = 0 0 4102.08 2095.46
+export CORE_AREA = 9.6 11.34 4092.48 2082.78
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -45,7 +45,7 @@ export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.48
 export TOP_NORTH_CHANNEL = 18.9
 export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
-export TOP_SOUTH_CHANNEL = 30
+export TOP_SOUTH_CHANNEL = 60
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
 export TOP_GAP = 415 510
 export MACRO_PLACE_HALO = 6 6
@@ -66,3 +66,12 @@ export PIN_REGISTER_GAP = 6
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
+
+# Floorplan targets for the check
+export UTILIZATION_TARGET = 60
+export PIN_SIDES = lane* south reg_* west sym_strobe west pt_in* west pt_out* east * north
+export PAIRED_PINS = pt_in pt_out
+export MACRO_FACES = u_fft. south u_tone. north u_line none
+export MAX_PARTITION_GAP = 30
+export GRID_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
+export SUPPLY_PIN_LAYER = TopMetal2

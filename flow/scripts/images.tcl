@@ -20,6 +20,7 @@ proc draw_pictures {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   save_image -resolution $resolution $out/${level}_placement.png
   puts "images: $out/${level}_placement.png"
 

@@ -25,8 +25,8 @@ proc snap_row {y bottom pitch} {
   return [expr {$bottom + floor(($y - $bottom) / $pitch + 1e-6) * $pitch}]
 }
 
-# Stack them against the west edge of the die
-set west [expr {[[$block getDieArea] xMin] / double($dbu)}]
+# Stack them against the west edge of the core
+set west [expr {[$core xMin] / double($dbu)}]
 set top_edge [snap_row [expr {$core_top - $::env(LINE_NORTH_BAND)}] $core_bottom $row_height]
 set y_upper [expr {$top_edge - $height}]
 set y_middle [expr {$y_upper - $height}]

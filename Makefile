@@ -159,3 +159,4 @@ clean-line:
 
 clean-top:
 	rm -rf $(TOP)/orfs $(TOP_SYNTH) $(TOP_PLACED) $(TOP_ODB)
+-include tools/checks.mk

@@ -238,3 +238,133 @@ window of ``lane_data`` against the lane clock, the occupancy of the buffer
 other than through OVF and UNF, ``sb_wait`` under a queue of more than one
 waiting request, a core reset in the middle of traffic, or ``ACQ`` values
 other than 3 and 6.
+
+Own checks
+----------
+
+Three checks cover what sign-off does not: reset from an unknown state, scan
+shift through the placed netlists, and equivalence of the synthesized
+netlists with the RTL. Each prints its progress, ends with a ``PASS`` or
+``FAIL`` line and exits non-zero on failure. Its ``test-`` target runs it on a
+fault case, and passes only when the check rejects that case. Everything is
+written under ``build/checks``.
+
+=====================  ==============================================  =========
+Target                 Reads                                           Run time
+=====================  ==============================================  =========
+``make check-x``       RTL and synthesized netlists of both levels     7 s
+``make check-scan``    placed DEFs and the flow's stitch reports       4 s
+``make check-equiv``   synthesized netlists and RTL of both levels     15 s
+=====================  ==============================================  =========
+
+``check-x`` and ``check-equiv`` take the flow's synthesized netlists and
+rebuild them when they are older than the RTL. To check other netlists, set
+``CHECK_LINE_SYNTH`` and ``CHECK_TOP_SYNTH``. ``make checks-synth`` writes
+both levels into ``build/checks/synth`` with the team's synthesis script, so
+you can check the current RTL while the flow's folders are in use.
+``check-scan`` reads the placed DEFs as they stand and does not start the
+flow, so run ``make place-line place-top`` first.
+
+Reset check
+~~~~~~~~~~~
+
+``tests/x/x_line_tb.sv`` and ``tests/x/x_top_tb.sv`` run in the team's
+simulator in four states, first on the RTL and then on the synthesized
+netlists with the kit's cell and SRAM models. Every flip-flop starts unknown.
+After 20 core cycles with the resets high, every reset of the level is
+asserted at once and released after its minimum length (Lobito-DRX design
+specification, section Resets). From the last release the bench samples the
+ports in every cycle, for 40,000 core cycles in the partition and 45,000 at
+the top. Meanwhile it reads every line or global register once and sends two
+strobes one symbol period apart. The lane and precoder inputs carry known
+random words.
+
+A port counts as control when its receiver acts on it without a valid beside
+it. The symbol status is read by the scheduler at every strobe, and
+``scan_out`` is tied off outside shift, so both are held to the control rule.
+``pt_out`` has no valid and follows a known ``pt_in``, so it is held to it as
+well.
+
+=========  =============================================  =====================================
+Level      Port                                           Must be known
+=========  =============================================  =====================================
+partition  ``sb_wait``, ``sb_rvalid``, ``sb_last``,       in every cycle
+           ``sb_seq``, ``sb_ok``, ``slip_valid``,
+           ``line_down``, ``scan_out``
+partition  ``cfg_rdata``                                  two cycles after the ``cfg_sel`` of a
+                                                          read
+partition  ``slip_dir``, ``slip_sym``                     while ``slip_valid`` is high
+partition  ``sb_rdata``                                   while ``sb_rvalid`` is high
+top        ``reg_ack``, ``dec_valid``, ``vec_valid``,     in every cycle
+           ``scan_out``, ``pt_out``
+top        ``reg_rdata``                                  while ``reg_ack`` is high
+top        ``dec_data``, ``vec_data``                     while their valid is high
+=========  =============================================  =====================================
+
+The check only sees an unknown value that reaches a port within the window.
+In the RTL an ``if`` or ``case`` on an unknown value takes one branch, which
+can hide an unknown control inside the design. The netlist runs are free of
+that optimism, but they use the synthesized netlist, not the placed one. No tone
+slot runs, because no line acquires within two periods, so the top's datapath
+and the LMS freeze are not reached. The symbol buffer is never read, since
+its SRAMs hold unknown words until a symbol is written. Resets in the middle
+of traffic, resets released in other orders, the memory windows and
+``test_mode`` are not exercised.
+
+Scan shift check
+~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh`` writes Verilog from the placed DEF of each level, with
+the partition's abstract standing for the partitions at the top, and puts the
+partition's own netlist under all four instances. It simulates the netlists
+with the kit's cell models in shift mode: ``scan_en`` and ``test_mode`` high,
+every reset released, and every clock driven by one 25 MHz clock. Random bits
+enter every chain for 128 cycles more than the longest chain. Each output
+must become known after exactly the chain's length and then repeat its input
+bit for bit. At the top, chains 0 to 35 are the partitions' chains seen from
+the top's ports.
+
+The flip-flop models are copied into ``build/checks/scan`` with a 0.1 ns
+clock-to-Q delay. Without it, a flip-flop behind a clock gate or buffer can
+take its neighbour's new value in a zero-delay run and lose a bit.
+
+The expected lengths come from the stitch report that the flow writes beside
+the DEF. Before shifting, the check requires the netlist to hold exactly as
+many scan flip-flops as the report lists and no plain ones. It refuses a
+report newer than the DEF, which means the placement is being redone.
+
+The check does not cover capture cycles, shift timing, the clock tree (the
+placed netlists have none yet) or the routed netlist. The rule that no chain
+ends on a synchronizer's first stage is left to the floorplan check, which
+traces the chains.
+
+Equivalence check
+~~~~~~~~~~~~~~~~~
+
+``check-equiv`` proves each synthesized netlist equal to the RTL. The top is
+taken whole, with the partitions as black boxes and every SRAM compared at
+its pins. Registers are matched by behaviour rather than by name, and every
+start state of the netlist must act like some start state of the RTL. The
+levels have several clocks, so glitches on clocks and resets and the
+clock-domain crossings are not judged. ``scan_en`` is held low. Each proof
+has a wall-clock budget of 900 s, and only a proof passes. A run that ends
+without an answer fails. The placed and routed netlists, with their scan
+chains and repair buffers, are not proved.
+
+Fault cases
+~~~~~~~~~~~
+
+=======================  ==========================================================  ===============================
+Target                   Fault                                                       Rejected by
+=======================  ==========================================================  ===============================
+``test-check-x``         ``line_down`` moved onto a flop without reset, loaded only  the partition run, which names
+                         when the held level changes                                 ``line_down``
+``test-check-scan``      scan inputs of flops 100 and 200 of partition chain 2       chain 2 alone, 100 cycles short
+                         swapped in a copy of the netlist
+``test-check-equiv``     the first two-input NAND of the partition netlist turned    a difference found at a port
+                         into a NOR
+=======================  ==========================================================  ===============================
+
+The top run of the reset fault case passes, because the unknown
+``line_down`` only reaches the LMS freeze, which no tone slot uses within the
+window.

@@ -62,7 +62,7 @@ FFT (``drx_fft``)              24,449    1,937
   butterfly with multipliers   17,291    968
   banks                        2,238     296
   load                         1,910     307
-  CORDIC and tables            1,920     202
+  CORDIC and table access      2,182     202
 Tone unit (``drx_tone``)       28,360    3,882
   LMS update                   6,031     599
   equalizer                    4,711     160

@@ -199,7 +199,7 @@ if {[dict exists $settings MAX_PARTITION_GAP]} {
   }]]
   set widest 0.0
   foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-    set gap [um [expr {[[lindex $right 0] getBBox] xMin] - [[[lindex $left 0] getBBox] xMax]}]]
+    set gap [um [expr {[[[lindex $right 0] getBBox] xMin] - [[[lindex $left 0] getBBox] xMax]}]]
     set widest [expr {max($widest, $gap)}]
   }
   finding partition_gap [expr {[llength $partitions] == 4 && $widest <= [setting MAX_PARTITION_GAP]}] \

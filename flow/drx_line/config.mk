@@ -16,10 +16,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.l
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: measured cell area at 62%, with a 215 um strip beside the stack.
+# Floorplan: the planned outline, with a 115 um strip beside the stack.
 # The core stays 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
-export DIE_AREA  = 0 0 1000 1300
-export CORE_AREA = 2.4 3.78 997.44 1292.76
+export DIE_AREA  = 0 0 900 1240
+export CORE_AREA = 2.4 3.78 897.6 1236.06
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

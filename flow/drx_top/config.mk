@@ -20,10 +20,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
-# Floorplan: four partitions 20.48 um apart and a 771 um strip, 9.6 um from
+# Floorplan: four partitions 20.16 um apart and an 854 um strip, 9.6 um from
 # the die to the core
-export DIE_AREA  = 0 0 4102.08 2095.46
-export CORE_AREA = 9.6 11.34 4092.48 2082.78
+export DIE_AREA  = 0 0 3710 2118.14
+export CORE_AREA = 9.6 11.34 3700.32 2105.46
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -42,12 +42,12 @@ export SCAN_BAND = 40
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
-export TOP_LINE_PITCH = 1020.48
+export TOP_LINE_PITCH = 920.16
 export TOP_NORTH_CHANNEL = 18.9
 export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
 export TOP_SOUTH_CHANNEL = 60
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
-export TOP_GAP = 415 510
+export TOP_GAP = 372 495
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl

@@ -136,10 +136,15 @@ test-check-floorplan: $(LINE_PLACED)
 # Placement and congestion pictures from the placed DEFs
 images: $(LINE_PLACED) $(TOP_PLACED)
 	mkdir -p doc/images
-	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" OUT=doc/images IMAGE_WIDTH=600 \
+	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" OUT=doc/images IMAGE_WIDTH=500 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/scripts/images.tcl
 	LEVEL=drx_top DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" OUT=doc/images IMAGE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/scripts/images.tcl
+	if command -v pngquant > /dev/null; then \
+	  pngquant --force --ext .png 32 doc/images/drx_line_*.png doc/images/drx_top_*.png; \
+	else \
+	  echo "images: no pngquant, pictures left at full size"; \
+	fi
 
 # Benches: tb/NAME.f lists the sources and the bench, with its top named NAME
 BENCH ?= drx_line_tb
@@ -160,3 +165,6 @@ clean-line:
 clean-top:
 	rm -rf $(TOP)/orfs $(TOP_SYNTH) $(TOP_PLACED) $(TOP_ODB)
 -include tools/checks.mk
+
+# Reset, scan shift and equivalence checks
+include tools/checks.mk

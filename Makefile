@@ -164,7 +164,6 @@ clean-line:
 
 clean-top:
 	rm -rf $(TOP)/orfs $(TOP_SYNTH) $(TOP_PLACED) $(TOP_ODB)
--include tools/checks.mk
 
 # Reset, scan shift and equivalence checks
 include tools/checks.mk

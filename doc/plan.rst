@@ -620,7 +620,10 @@ The first outline follows the plan: a die of about 3,710 x 1,880 um, the four
 partitions of about 900 x 1,240 um in a row along the south edge at most 30 um
 apart, and a top strip of about 620 um along the north edge. The outline is
 replaced at RTL freeze by the one that the measured cell areas give at 62% in
-the partition and 60% in the strip.
+the partition and 60% in the strip. Until then each placement trial is sized
+the same way from the latest cell areas, even where the die grows past the
+7.0 mm2 limit, so that trials stay comparable. The limit is judged at sign-off
+and is met by reducing the logic, not by filling the strip beyond 60%.
 
 In the partition the three symbol-buffer SRAMs (784.5 x 191.3 um, pins on one
 long edge) are stacked flush against one side of the north part. The top one

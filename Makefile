@@ -19,6 +19,8 @@ TOP_MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
 LINE_SLOW_LIBS := $(CELL_LIB) $(foreach m,$(LINE_MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 LINE_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach m,$(LINE_MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+LINE_TYP_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(LINE_MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 TOP_SLOW_LIBS  := $(CELL_LIB) $(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 
 # Layout views: the flow platform's technology LEF holds the grid's via rules
@@ -40,6 +42,7 @@ LINE_ODB    := $(LINE)/placed.odb
 LINE_LEF    := $(LINE)/abstract/drx_line.lef
 LINE_SLOW   := $(LINE)/abstract/drx_line_slow.lib
 LINE_FAST   := $(LINE)/abstract/drx_line_fast.lib
+LINE_TYP    := $(LINE)/abstract/drx_line_typ.lib
 TOP_SYNTH   := $(TOP)/synth.v
 TOP_PLACED  := $(TOP)/placed.def
 TOP_ODB     := $(TOP)/placed.odb
@@ -104,9 +107,9 @@ $(TOP_PLACED): $(TOP_SYNTH) $(TOP_SDC) $(LINE_LEF) $(LINE_SLOW) flow/drx_top/con
 	  $(call pnr_run,flow/scripts/report_place.tcl,$(TOP)/report_place.log)
 
 # Partition abstract from the placed line, one corner a session
-abstract-line: $(LINE_LEF) $(LINE_SLOW)
+abstract-line: $(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP)
 
-$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) &: $(LINE_PLACED) flow/scripts/partition_abstract.tcl
+$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP) &: $(LINE_PLACED) flow/scripts/partition_abstract.tcl
 	mkdir -p $(LINE)/abstract
 	CORNER=slow CORNER_LIBS="$(LINE_SLOW_LIBS)" OUT=$(abspath $(LINE)/abstract) \
 	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -114,12 +117,15 @@ $(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) &: $(LINE_PLACED) flow/scripts/partition_a
 	CORNER=fast CORNER_LIBS="$(LINE_FAST_LIBS)" OUT=$(abspath $(LINE)/abstract) \
 	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/fast.log)
+	CORNER=typ CORNER_LIBS="$(LINE_TYP_LIBS)" OUT=$(abspath $(LINE)/abstract) \
+	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/typ.log)
 
 # Early sign-off of constraints and placement
 early-line: $(LINE_PLACED)
 	signoff run signoff/drx_line.toml --early $(LINE_PLACED) --out $(LINE)/early
 
-early-top: $(TOP_PLACED)
+early-top: $(TOP_PLACED) $(LINE_TYP)
 	signoff run signoff/drx_top.toml --early $(TOP_PLACED) --out $(TOP)/early
 
 # Floorplan and scan targets of both levels

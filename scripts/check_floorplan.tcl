@@ -263,7 +263,17 @@ finding grid_layers [expr {[llength $stray] == 0 && [dict size $grid_layers] > 0
 finding supply_pins [expr {[lsort [dict keys $supply_pins]] eq [setting SUPPLY_PIN_LAYER]}] \
   "supply pins on [dict keys $supply_pins], expected [setting SUPPLY_PIN_LAYER]"
 
-# Follow a net forward through buffers and inverters to the scan pins it reaches
+# Tell the cells that pass a signal on: buffers, inverters and hold delays
+proc passes_through {master} {
+  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Follow a net forward through such cells to the scan pins it reaches
 proc scan_loads {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -274,7 +284,7 @@ proc scan_loads {net depth} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {$depth < 64 && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+    } elseif {$depth < 64 && [passes_through $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$out getNet] [expr {$depth + 1}]]
@@ -296,7 +306,7 @@ proc reaches_port {net port depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isOutputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+    if {![$iterm isOutputSignal] && [passes_through $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port [expr {$depth + 1}]]} {
           return 1
@@ -328,7 +338,7 @@ proc source_port {iterm} {
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_slgcp_* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    } elseif {[passes_through $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       return "[$driver getName]/out"

@@ -59,7 +59,7 @@ done
 
 # Check the layout against settings that it does not meet
 for change in "utilization:s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 45/" \
-              "die:s/^export DIE_AREA .*/export DIE_AREA = 0 0 900 1240/" \
+              "die:s/^export DIE_AREA .*/export DIE_AREA = 0 0 800 1100/" \
               "grid_layers:s/^export GRID_LAYERS = .*/export GRID_LAYERS = Metal1 TopMetal1/" \
               "supply_pins:s/^export SUPPLY_PIN_LAYER = .*/export SUPPLY_PIN_LAYER = Metal5/"; do
   name=${change%%:*}

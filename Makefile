@@ -136,7 +136,7 @@ check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on the bad case
-test-check-floorplan: $(LINE_PLACED)
+test-check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
 	bash tests/cases/check_floorplan/run.sh
 
 # Placement and congestion pictures from the placed DEFs

@@ -66,6 +66,17 @@ switch $::env(MUTATION) {
     $core_in connect $lane_net
     $lane_in connect $core_net
   }
+  precoder_height {
+    # Lift one precoder output off its input's height
+    place_pin -pin_name {pt_out[5]} -layer Metal3 -location {3710 1900.08} -force_to_die_boundary
+  }
+  partition_gap {
+    # Push the east partition 40 um further east
+    set partition [$block findInst u_line3]
+    set box [$partition getBBox]
+    $partition setPlacementStatus PLACED
+    $partition setLocation [expr {[$box xMin] + 40 * $dbu}] [$box yMin]
+  }
   default {
     error "mutate: unknown mutation $::env(MUTATION)"
   }

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Floorplan check against a clean partition and against bad copies of it
+# Floorplan check against the clean levels and against bad copies of them
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -66,6 +66,29 @@ for change in "utilization:s/^export UTILIZATION_TARGET = .*/export UTILIZATION_
   sed "${change#*:}" "$config" > "$work/$name.mk"
   expect "$name" fail "$name" "$def" "$work/$name.mk"
 done
+
+# Check the top, clean and with two bad copies
+top_def=build/drx_top/placed.def
+top_config=flow/drx_top/config.mk
+export LEFS="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef build/drx_line/abstract/drx_line.lef"
+export LEVEL=drx_top
+if [[ ! -f $top_def ]]; then
+  echo "case top: $top_def is missing; run make place-top"
+  failed=$((failed + 1))
+else
+  expect top_clean pass "" "$top_def" "$top_config"
+  for mutation in precoder_height:paired_pins partition_gap:partition_gap; do
+    name=${mutation%%:*}
+    finding=${mutation#*:}
+    if ! MUTATION=$name DEF=$top_def OUT=$work/$name.def \
+         openroad -exit -no_init -threads 4 tests/cases/check_floorplan/mutate.tcl > "$work/$name.mutate.log" 2>&1; then
+      echo "case $name: the bad layout could not be made (see $work/$name.mutate.log)"
+      failed=$((failed + 1))
+      continue
+    fi
+    expect "$name" fail "$finding" "$work/$name.def" "$top_config"
+  done
+fi
 
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]

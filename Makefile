@@ -130,9 +130,9 @@ early-top: $(TOP_PLACED) $(LINE_TYP)
 
 # Floorplan and scan targets of both levels
 check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
-	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" CONFIG=flow/drx_line/config.mk \
+	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" CONFIG=flow/drx_line/config.mk LIMITS=signoff/drx_line.limits.toml \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	LEVEL=drx_top DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=flow/drx_top/config.mk \
+	LEVEL=drx_top DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=flow/drx_top/config.mk LIMITS=signoff/drx_top.limits.toml \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on the bad case

@@ -206,6 +206,17 @@ if {[dict exists $settings MAX_PARTITION_GAP]} {
     "[llength $partitions] partitions, widest gap $widest um"
 }
 
+# Hold the flow's layers to the limits of the level
+set limits [open $::env(LIMITS)]
+set limits_text [read $limits]
+close $limits
+regexp {\ntop_layer\s*=\s*"(\w+)"} $limits_text -> top_layer
+regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $limits_text -> top_supply_layer
+finding routing_layer [expr {[setting MAX_ROUTING_LAYER] eq $top_layer}] \
+  "signals up to [setting MAX_ROUTING_LAYER], limit $top_layer"
+finding supply_layer [expr {[setting SUPPLY_PIN_LAYER] eq $top_supply_layer}] \
+  "supply pins on [setting SUPPLY_PIN_LAYER], limit $top_supply_layer"
+
 # Keep pins and grid on their layers
 set routing [list]
 foreach layer [$tech getLayers] {
@@ -220,17 +231,24 @@ set high_pins [lmap layer [dict keys $pin_layers] {
 }]
 finding pin_layers [expr {[llength $high_pins] == 0}] "signal pins on [dict keys $pin_layers], highest allowed [setting MAX_ROUTING_LAYER]"
 
+# Read the signal routing from the DEF's own net section
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [lsearch $routing [[$shape getTechLayer] getName]] > $highest} {
-      incr high_wires
+set def_file [open $::env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets} {
+    foreach {all layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) (\w+)} $line] {
+      if {[lsearch $routing $layer] > $highest} {
+        incr high_wires
+      }
     }
   }
 }
+close $def_file
 finding signal_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above [setting MAX_ROUTING_LAYER]"
 
 set grid_layers {}

@@ -9,6 +9,7 @@ work=build/drx_line/check_cases
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 export LEFS="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 export LEVEL=drx_line
+export LIMITS=signoff/drx_line.limits.toml
 mkdir -p "$work"
 passed=0
 failed=0
@@ -57,11 +58,21 @@ for mutation in pin_side:pin_sides pin_layer:pin_layers clock_pin:clock_pin macr
   expect "$name" fail "$finding" "$work/$name.def" "$config"
 done
 
+# Give one net a Metal5 wire, above the partition's signal layers
+python3 - "$def" "$work/high_wire.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(\n    - sym_strobe \( PIN[^;]*?)( ;)", r"\1\n      + ROUTED Metal5 ( 100000 600000 ) ( 120000 * )\2", text, count=1)
+open(sys.argv[2], "w").write(text)
+PYTHON
+expect high_wire fail signal_layers "$work/high_wire.def" "$config"
+
 # Check the layout against settings that it does not meet
 for change in "utilization:s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 45/" \
               "die:s/^export DIE_AREA .*/export DIE_AREA = 0 0 800 1100/" \
               "grid_layers:s/^export GRID_LAYERS = .*/export GRID_LAYERS = Metal1 TopMetal1/" \
-              "supply_pins:s/^export SUPPLY_PIN_LAYER = .*/export SUPPLY_PIN_LAYER = Metal5/"; do
+              "supply_pins:s/^export SUPPLY_PIN_LAYER = .*/export SUPPLY_PIN_LAYER = Metal5/" \
+              "routing_layer:s/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = Metal5/"; do
   name=${change%%:*}
   sed "${change#*:}" "$config" > "$work/$name.mk"
   expect "$name" fail "$name" "$def" "$work/$name.mk"
@@ -72,6 +83,7 @@ top_def=build/drx_top/placed.def
 top_config=flow/drx_top/config.mk
 export LEFS="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef build/drx_line/abstract/drx_line.lef"
 export LEVEL=drx_top
+export LIMITS=signoff/drx_top.limits.toml
 if [[ ! -f $top_def ]]; then
   echo "case top: $top_def is missing; run make place-top"
   failed=$((failed + 1))

@@ -17,7 +17,8 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": ["+run=lane_plus", "+run=lane_minus", "+run=registers", "+run=move",
-                 "+run=lane_reset", "+run=idle", "+run=preset", "+run=loop"]
+                 "+run=lane_reset", "+run=idle", "+run=preset", "+run=loop",
+                 "+run=reads", "+run=pilot", "+run=acquire", "+run=lane_down"]
   },
   "spec": "doc/plan.rst",
   "model": "model/drx_model_pkg.sv",

@@ -54,6 +54,9 @@ module drx_line_tb;
   wire         slip_dir;
   wire [3:0]   slip_sym;
   wire         line_down;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
   wire [8:0]   scan_out;
 
   drx_line dut (
@@ -83,9 +86,9 @@ module drx_line_tb;
     .slip_dir    (slip_dir),
     .slip_sym    (slip_sym),
     .line_down   (line_down),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .scan_in     (9'd0),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
@@ -145,6 +148,17 @@ module drx_line_tb;
       samples.push_back(14'($rtoi(v)));
     end
   endfunction
+
+  // Scan inputs toggle while scan_en is low, where they must change nothing
+  bit          scan_noise = 1'b0;
+  int unsigned scan_state = 1;
+
+  always @(negedge core_clk) begin
+    if (scan_noise) begin
+      scan_state = scan_state * 1103515245 + 12345;
+      scan_in <= 9'(scan_state >> 16);
+    end
+  end
 
   // Core cycle and tick count, the partition's phase counter replayed
   longint cycle = 0;
@@ -243,10 +257,12 @@ module drx_line_tb;
   // Symbol-buffer reads, answered in order
 
   typedef struct { int slot; int addr; longint at; } request_t;
-  typedef struct { int slot; int addr; logic [127:0] data; } response_t;
+  typedef struct { int slot; int addr; logic [127:0] data; longint asked; longint at; longint tick; } response_t;
   request_t  sb_pending [$];
   response_t sb_answers [$];
   int        sb_latency_min = 1000;
+  bit        sb_logging = 1'b0;
+  bit        sb_wait_log [longint];
 
   always @(posedge core_clk) begin
     if (core_rst_n && sb_rvalid) begin
@@ -257,10 +273,11 @@ module drx_line_tb;
         r = sb_pending.pop_front();
         if (cycle - r.at < 3) fail($sformatf("sb_rvalid %0d cycles after the request", cycle - r.at));
         if (cycle - r.at < sb_latency_min) sb_latency_min = int'(cycle - r.at);
-        sb_answers.push_back('{r.slot, r.addr, sb_rdata});
+        sb_answers.push_back('{r.slot, r.addr, sb_rdata, r.at, cycle, ticks});
       end
     end
     if (core_rst_n && sb_rd) sb_pending.push_back('{int'(sb_slot), int'(sb_addr), cycle});
+    if (sb_logging) sb_wait_log[cycle] = sb_wait;
   end
 
   task automatic sb_read(int slot, int first, int count, output logic [127:0] data [$]);
@@ -289,6 +306,80 @@ module drx_line_tb;
       fail($sformatf("%0d of %0d symbol-buffer reads answered", sb_answers.size(), count));
     data.delete();
     foreach (sb_answers[i]) data.push_back(sb_answers[i].data);
+  endtask
+
+  // Reads as hard as the top may press them: one a cycle, and after seeing
+  // sb_wait rise, the request already decided plus four more, then none
+  // until it falls. The answers are left in sb_answers.
+  int sb_wait_rises = 0;
+
+  task automatic sb_stream(int slot, int first, int count);
+    int sent, allowed, wait_cycles;
+    bit seen;
+    sent = 0;
+    seen = 1'b0;
+    allowed = count;
+    sb_answers.delete();
+    while (sent < count) begin
+      @(negedge core_clk);
+      if (sb_wait && !seen) begin
+        sb_wait_rises++;
+        allowed = sent + 5;
+      end
+      if (!sb_wait) allowed = count;
+      seen = sb_wait;
+      if (sent < allowed) begin
+        sb_rd <= 1'b1;
+        sb_slot <= 2'(slot);
+        sb_addr <= 9'(first + sent);
+        sent++;
+      end else begin
+        sb_rd <= 1'b0;
+      end
+    end
+    @(negedge core_clk);
+    sb_rd <= 1'b0;
+    wait_cycles = 0;
+    while ((sb_answers.size() < count || sb_wait) && wait_cycles < 200) begin
+      @(negedge core_clk);
+      wait_cycles++;
+    end
+    if (sb_answers.size() != count)
+      fail($sformatf("%0d of %0d streamed symbol-buffer reads answered", sb_answers.size(), count));
+    if (sb_wait) fail("sb_wait still high with no request waiting");
+  endtask
+
+  // sb_wait against the requests that waited. A request that took longer
+  // than the fastest answer waited for that many cycles, and sb_wait must be
+  // high exactly while two or more wait, give or take a cycle for the
+  // registers on the way.
+  localparam int WAIT_LAG = 2;
+
+  task automatic check_wait_log();
+    longint first, last, waiting [longint];
+    int wrong, high;
+    first = sb_answers[0].asked;
+    last = sb_answers[sb_answers.size() - 1].at;
+    for (longint c = first; c <= last; c++) waiting[c] = 0;
+    foreach (sb_answers[i]) begin
+      longint held;
+      held = sb_answers[i].at - sb_answers[i].asked - sb_latency_min;
+      for (longint c = sb_answers[i].asked + 1; c <= sb_answers[i].asked + held; c++) waiting[c]++;
+    end
+    wrong = 0;
+    high = 0;
+    for (longint c = first + WAIT_LAG + 1; c < last; c++) begin
+      bit want [3];
+      if (!sb_wait_log.exists(c)) continue;
+      for (int k = 0; k < 3; k++) want[k] = waiting[c - WAIT_LAG - 1 + k] >= 2;
+      if (sb_wait_log[c]) high++;
+      if (sb_wait_log[c] != want[1] && sb_wait_log[c] != want[0] && sb_wait_log[c] != want[2]) begin
+        if (wrong < 4) fail($sformatf("sb_wait %0d at cycle %0d with %0d requests waiting", sb_wait_log[c], c,
+                                      waiting[c - WAIT_LAG]));
+        wrong++;
+      end
+    end
+    note($sformatf("sb_wait high in %0d cycles, %0d mismatches against the waiting requests", high, wrong));
   endtask
 
   // Commanded-move reports
@@ -357,7 +448,6 @@ module drx_line_tb;
     strobe_cycles.delete();
     slip_reports.delete();
     sb_pending.delete();
-    errors = 0;
     lane_running = 1'b1;
     repeat (6) @(posedge lane_clk);
     #(3.0);
@@ -559,6 +649,58 @@ module drx_line_tb;
                    n, count, n % 3, checked - misses, checked));
   endtask
 
+  // Ring word r as the model has it at tick t, unless a write to it falls
+  // within 40 ticks of t, where the read may see either word
+  function automatic bit ring_at(drx_line_model m, int r, longint t, output logic [63:0] word);
+    longint best;
+    best = -1;
+    foreach (m.symbols[k]) begin
+      int w;
+      longint done;
+      w = (r - ((1024 * k) % RING_WORDS) + RING_WORDS) % RING_WORDS;
+      if (w >= 1024) continue;
+      done = m.symbols[k].start + m.symbols[k].offset + 4 * w + 3;
+      if (done > t - 40 && done < t + 40) return 1'b0;
+      if (done <= t - 40 && done > best) begin
+        best = done;
+        word = m.symbols[k].word(w);
+      end
+    end
+    return best >= 0;
+  endfunction
+
+  // Stream a slot while the partition writes, then check every answer and sb_wait
+  task automatic check_stream(drx_line_model m, int slot, int first, int count);
+    int misses, checked;
+    logic [63:0] want;
+    sb_wait_log.delete();
+    sb_logging = 1'b1;
+    sb_stream(slot, first, count);
+    sb_logging = 1'b0;
+    if (sb_answers.size() == 0) return;
+    check_wait_log();
+    model_to(m, sb_answers[sb_answers.size() - 1].tick + 41);
+    misses = 0;
+    checked = 0;
+    foreach (sb_answers[i]) begin
+      for (int half = 0; half < 2; half++) begin
+        int r;
+        r = (512 * (2 * slot + half) + sb_answers[i].addr) % RING_WORDS;
+        if (!ring_at(m, r, sb_answers[i].tick, want)) continue;
+        checked++;
+        if (sb_answers[i].data[64*half +: 64] !== want) begin
+          if (misses < 4)
+            fail($sformatf("streamed ring word %0d (slot %0d address %0d) is %016h, expected %016h",
+                           r, slot, sb_answers[i].addr, sb_answers[i].data[64*half +: 64], want));
+          misses++;
+        end
+      end
+    end
+    if (checked < count) fail($sformatf("only %0d ring words of %0d reads could be checked", checked, count));
+    note($sformatf("slot %0d streamed from address %0d: %0d of %0d ring words match, sb_wait rose %0d times so far",
+                   slot, first, checked - misses, checked, sb_wait_rises));
+  endtask
+
   // counts restart with a SLIPS write
   longint slips_clear_tick;
 
@@ -649,6 +791,24 @@ module drx_line_tb;
     note($sformatf("minimum symbol-buffer read latency %0d cycles", sb_latency_min));
   endtask
 
+  task automatic run_reads();
+    drx_line_model m;
+    scan_noise = 1'b1;
+    sb_wait_rises = 0;
+    lane_start(200.0, 9.0, 31, 0, 0, 1'b0, 90000, m);
+    if (m == null) return;
+    check_symbol(m, 0);
+
+    // stream symbol 1 and then symbol 0 while symbol 1's second half is written
+    wait_tick(strobe_tick(1) + 2400);
+    check_stream(m, 1, 0, 512);
+    check_stream(m, 0, 0, 512);
+    if (sb_wait_rises == 0) fail("sb_wait never rose while reads met partition writes");
+    check_symbol(m, 1);
+    check_counters(m, 1'b1);
+    note($sformatf("minimum symbol-buffer read latency %0d cycles", sb_latency_min));
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     start_run(0.0, 21.0, 3, 4000, 20000);
@@ -683,6 +843,10 @@ module drx_line_tb;
     expect_reg(WINDOW, {7'd0, 9'd100, 7'd0, 9'd77}, '1, "WINDOW");
     cfg_write(FREQ, 32'hABCD_FB2E);
     expect_reg(FREQ, 32'h0000_FB2E, '1, "FREQ");
+    cfg_write(FREQ, 32'(-5000));
+    expect_reg(FREQ, {16'd0, 16'(-4300)}, '1, "FREQ after -5,000");
+    cfg_write(FREQ, 32'd5000);
+    expect_reg(FREQ, 32'd4300, '1, "FREQ after 5,000");
     cfg_write(FREQ, 32'h0);
     cfg_write(LOOP, 32'hA5C3_5A7E);
     expect_reg(LOOP, 32'hA5C3_5A7E, '1, "LOOP");
@@ -759,7 +923,7 @@ module drx_line_tb;
 
   task automatic run_move();
     drx_line_model m;
-    lane_start(200.0, 29.0, 41, 300, 40, 1'b0, 120000, m);
+    lane_start(200.0, 29.0, 41, 300, 40, 1'b0, 240000, m);
     if (m == null) return;
 
     // later move taken at strobe 1
@@ -787,6 +951,40 @@ module drx_line_tb;
     if (slip_reports.size() != 1) fail("the refused move at strobe 2 was reported");
     check_counters(m, 1'b1);
     expect_reg(LSTATUS, 32'h40, 32'h40, "LSTATUS.WEDGE");
+
+    // d = 511 with A = 1 puts the window of symbol 3 at its upper end
+    cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd511});
+    model_to(m, ticks);
+    m.window_d = 511;
+    check_symbol(m, 2);
+    wait_strobe(3);
+
+    // earlier move and d = 200 at strobe 4, another earlier move at strobe 5
+    slip_reports.delete();
+    cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd200});
+    cfg_write(MOVE, 32'h0);
+    model_to(m, ticks);
+    m.window_d = 200;
+    m.write_move(1'b0);
+    check_symbol(m, 3);
+    cfg_write(MOVE, 32'h0);
+    model_to(m, ticks);
+    m.write_move(1'b0);
+    check_symbol(m, 4);
+    wait_strobe(5);
+    repeat (4) @(negedge core_clk);
+    if (slip_reports.size() != 2 || slip_reports[0].dir != 1'b0 || slip_reports[0].symbol != 4
+        || slip_reports[1].dir != 1'b0 || slip_reports[1].symbol != 5 || slip_reports[1].at != strobe_cycles[5] + 2)
+      fail($sformatf("%0d move reports at strobes 4 and 5, expected two earlier moves", slip_reports.size()));
+    expect_reg(ADJUST, 32'h0000_00FF, '1, "ADJUST after two earlier moves");
+
+    // d = 0 with A = -1 puts the window of symbol 6 at its lower end
+    cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd0});
+    model_to(m, ticks);
+    m.window_d = 0;
+    check_symbol(m, 5);
+    check_symbol(m, 6);
+    check_counters(m, 1'b1);
   endtask
 
   task automatic run_lane_reset();
@@ -896,7 +1094,10 @@ module drx_line_tb;
     model_c = 0;
     cfg_write(ACQ, 32'd3);
     cfg_write(WINDOW, 32'd100);
-    schedule_strobes(2000);
+
+    // Start the strobes at cycle 2,004, where the first strobe meets a write
+    // pointer step, so the count starts at one.
+    schedule_strobes(2004);
     wait_strobe(0);
     edges_start = lane_edges;
     cfg_read(LSTATUS, status);
@@ -973,12 +1174,307 @@ module drx_line_tb;
     note($sformatf("loop step: F %0d, A %0d, loop slips %0d", m.freq, m.adjust, m.loop_slips));
   endtask
 
+  // Pilot phase for the strobe n, arriving lead cycles before it
+  task automatic send_pilot(int n, int lead, logic [15:0] phase);
+    wait_cycle(strobe_cycles[0] + longint'(n) * PERIOD_CYCLES - lead);
+    pilot_valid <= 1'b1;
+    pilot_phase <= phase;
+    @(negedge core_clk);
+    pilot_valid <= 1'b0;
+  endtask
+
+  task automatic check_freq(drx_line_model m, string when);
+    logic [31:0] value;
+    cfg_read(FREQ, value);
+    model_to(m, ticks);
+    if ($signed(value[15:0]) != m.freq) fail($sformatf("FREQ %0d %s, model %0d", $signed(value[15:0]), when, m.freq));
+    else note($sformatf("FREQ %0d %s", m.freq, when));
+  endtask
+
+  task automatic run_pilot();
+    drx_line_model m;
+    logic [127:0] words [$];
+    longint restart_tick, restart_edges;
+    int freq;
+    lane_start(200.0, 23.0, 67, 100, 160, 1'b0, 370000, m);
+    if (m == null) return;
+
+    // Restart so that tracking begins between the window start and the first
+    // kept sample of symbol 2. With d + c = 260 every symbol completes before
+    // the next strobe, so its validity is held over a whole strobe before the
+    // loop asks for it.
+    wait_tick(strobe_tick(1) + 180);
+    freq = FREQ_200PPM - 40;
+    cfg_write(FREQ, 32'(16'(freq)));
+    restart_tick = write_tick;
+    restart_edges = lane_edges;
+    note($sformatf("FREQ written with %0d at tick %0d", freq, restart_tick));
+    repeat (100) @(negedge core_clk);
+    cfg_write(LSTATUS, 32'h7F);
+    cfg_write(SLIPS, 32'h0);
+    slips_clear_tick = write_tick;
+    wait_tick(strobe_tick(2) + model_d + model_c + 64 + 40);
+    sb_read(2, 0, 16, words);
+    align(restart_tick - 1, restart_tick + 1, restart_edges - 24, restart_edges, freq, 2, 1, words, m);
+    if (m == null) return;
+    clear_model_counts(m, slips_clear_tick);
+    cfg_write(LOOP, {16'd1024, 8'd40, 8'd200});
+    cfg_write(LCTRL, 32'h3);
+    model_to(m, ticks);
+    m.kp = 200;
+    m.ki = 40;
+    m.loop_enable = 1'b1;
+    check_symbol(m, 2);
+
+    // pilot of invalid symbol 2 is ignored at strobe 4
+    send_pilot(4, 3000, 16'(-16384));
+    model_to(m, ticks);
+    m.write_pilot(16'(-16384));
+    check_symbol(m, 3);
+
+    // pilot of symbol 3 arriving 20 cycles before strobe 5 is dropped, and
+    // no pilot follows, so a kept result would show at strobe 6
+    send_pilot(5, 20, 16'sd12000);
+    expect_reg(PHASE, 32'h0000_2EE0, '1, "PHASE after a late pilot");
+    check_symbol(m, 4);
+    check_symbol(m, 5);
+    check_freq(m, "after the late pilot");
+    check_counters(m, 1'b1);
+
+    // pilot of symbol 5 exactly 40 cycles before strobe 7, with an earlier move at the same strobe
+    slip_reports.delete();
+    cfg_write(MOVE, 32'h0);
+    model_to(m, ticks);
+    m.write_move(1'b0);
+    send_pilot(7, 40, 16'(-16384));
+    model_to(m, ticks);
+    m.write_pilot(16'(-16384));
+    wait_strobe(7);
+    repeat (4) @(negedge core_clk);
+    if (slip_reports.size() != 1 || slip_reports[0].dir != 1'b0 || slip_reports[0].symbol != 7
+        || slip_reports[0].at != strobe_cycles[7] + 2)
+      fail($sformatf("%0d move reports at strobe 7, expected one earlier move for symbol 7", slip_reports.size()));
+
+    // pilot of symbol 6 is ignored with LCTRL.loop clear
+    cfg_write(LCTRL, 32'h2);
+    model_to(m, ticks);
+    m.loop_enable = 1'b0;
+    check_symbol(m, 6);
+    check_counters(m, 1'b1);
+    check_freq(m, "after the loop step at strobe 7");
+    send_pilot(8, 3000, 16'(-16384));
+    model_to(m, ticks);
+    m.write_pilot(16'(-16384));
+    check_symbol(m, 7);
+
+    // pilot of symbol 7 at full scale: the step and F clamp low, and J = -1 with d = 0 sets WEDGE
+    cfg_write(LCTRL, 32'h3);
+    cfg_write(LOOP, {16'hFFFF, 8'd255, 8'd255});
+    cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd0});
+    model_to(m, ticks);
+    m.loop_enable = 1'b1;
+    m.kp = 255;
+    m.ki = 255;
+    m.pilot_gain = 65535;
+    m.window_d = 0;
+    model_d = 0;
+    send_pilot(9, 3000, 16'sd32767);
+    model_to(m, ticks);
+    m.write_pilot(16'sd32767);
+    check_symbol(m, 8);
+    wait_tick(strobe_tick(9) + 100);
+    check_freq(m, "after a full-scale positive phase");
+    check_counters(m, 1'b1);
+    expect_reg(LSTATUS, 32'h40, 32'h40, "LSTATUS.WEDGE after a refused loop slip");
+    cfg_write(LSTATUS, 32'h40);
+
+    // pilot of symbol 8 at full negative scale: the step and F clamp high
+    send_pilot(10, 3000, 16'h8000);
+    model_to(m, ticks);
+    m.write_pilot(16'h8000);
+    check_symbol(m, 9);
+    check_symbol(m, 10);
+    check_freq(m, "after a full-scale negative phase");
+    check_counters(m, 1'b1);
+    expect_reg(LSTATUS, 32'h00, 32'h40, "LSTATUS.WEDGE after a loop slip made");
+    note($sformatf("loop: F %0d, A %0d, loop slips %0d, moves %0d", m.freq, m.adjust, m.loop_slips, m.moves));
+  endtask
+
+  // RATE against the lane edges between two strobes, and FREQ against the preset of RATE
+  task automatic check_count(longint edges, int log2_periods, bit preset, output logic [31:0] status);
+    logic [31:0] rate, freq;
+    cfg_read(LSTATUS, status);
+    cfg_read(RATE, rate);
+    cfg_read(FREQ, freq);
+    note($sformatf("LSTATUS 0x%08h, RATE %0d (lane edges %0d), FREQ %0d", status, rate, edges, $signed(freq[15:0])));
+    if (longint'(rate) < edges - 1 || longint'(rate) > edges + 1)
+      fail($sformatf("RATE %0d, lane edges counted %0d", rate, edges));
+    if (preset && $signed(freq[15:0]) != preset_freq(longint'(rate), log2_periods))
+      fail($sformatf("FREQ %0d after the preset, expected %0d for RATE %0d and N = %0d", $signed(freq[15:0]),
+                     preset_freq(longint'(rate), log2_periods), rate, log2_periods));
+    if (!preset && freq != 0) fail($sformatf("FREQ %0d without a preset", $signed(freq[15:0])));
+    if (status[5] != preset || status[9:8] != (preset ? 2'd2 : 2'd1))
+      fail($sformatf("LSTATUS 0x%08h, expected preset done %0d and the %s state", status, preset,
+                     preset ? "restarting" : "acquiring"));
+  endtask
+
+  task automatic run_acquire();
+    logic [31:0] status;
+    longint edges [3];
+
+    // N = 5 with the lane 276 ppm slow, where the preset clamps F to -4,300
+    start_run(-276.0, 27.0, 5, 100, 1050000);
+    wait_cycle(200);
+    cfg_write(ACQ, 32'd5);
+    schedule_strobes(2000);
+    wait_strobe(0);
+    edges[0] = lane_edges;
+    wait_strobe(32);
+    edges[1] = lane_edges;
+    repeat (200) @(negedge core_clk);
+    check_count(edges[1] - edges[0], 5, 1'b1, status);
+    if (!status[1]) fail($sformatf("LSTATUS 0x%08h without UNF after the buffer drifted 39 samples", status));
+
+    // N = 3 with LCTRL.preset clear, then N = 4 with the lane 2,080 ppm fast, where F clamps to 4,300
+    start_run(2080.0, 11.0, 5, 100, 800000);
+    wait_cycle(200);
+    cfg_write(LCTRL, 32'h0);
+    cfg_write(ACQ, 32'd3);
+    schedule_strobes(2000);
+    wait_strobe(0);
+    edges[0] = lane_edges;
+    repeat (1000) @(negedge core_clk);
+    cfg_write(ACQ, 32'd4);
+    wait_strobe(8);
+    edges[1] = lane_edges;
+    repeat (200) @(negedge core_clk);
+    check_count(edges[1] - edges[0], 3, 1'b0, status);
+    if (!status[0]) fail($sformatf("LSTATUS 0x%08h without OVF with the lane 2,080 ppm fast", status));
+    cfg_write(LCTRL, 32'h2);
+    wait_strobe(24);
+    edges[2] = lane_edges;
+    repeat (200) @(negedge core_clk);
+    check_count(edges[2] - edges[1], 4, 1'b1, status);
+  endtask
+
+  // Lane reset for four lane cycles, released 5 ns after a lane edge
+  task automatic pulse_lane_reset(output longint release_cycle);
+    down_fall = -1;
+    down_rise = -1;
+    @(posedge lane_clk);
+    #(5.0);
+    lane_rst_n = 1'b0;
+    repeat (4) @(posedge lane_clk);
+    #(5.0);
+    lane_rst_n = 1'b1;
+    release_cycle = cycle;
+    while (down_fall < 0 && cycle < release_cycle + 1000) @(negedge core_clk);
+    if (down_fall < 0) fail("line_down stayed high after the lane reset");
+  endtask
+
+  task automatic run_lane_down();
+    drx_line_model m;
+    logic [31:0] status, value;
+    logic [127:0] words [$];
+    longint release_cycle, functional, bypassed;
+    int freq;
+    start_run(150.0, 19.0, 83, 60000, 420000);
+    wait_cycle(200);
+    model_d = 50;
+    model_c = 0;
+    teq_taps = 1;
+    foreach (model_teq[i]) model_teq[i] = '0;
+    model_teq[0] = 16384;
+    cfg_write(ACQ, 32'd3);
+    cfg_write(WINDOW, 32'd50);
+    schedule_strobes(2000);
+
+    // lane reset while acquiring: down now, then acquiring again with F still 0
+    wait_strobe(1);
+    repeat (5000) @(negedge core_clk);
+    fork
+      pulse_lane_reset(release_cycle);
+      begin
+        repeat (12) @(negedge core_clk);
+        cfg_read(LSTATUS, status);
+        if (status[10:8] != 3'b100 || !status[2] || line_down !== 1'b1)
+          fail($sformatf("LSTATUS 0x%08h, line_down %0d during the lane reset", status, line_down));
+      end
+    join
+    functional = down_fall - release_cycle;
+    repeat (20) @(negedge core_clk);
+    cfg_read(LSTATUS, status);
+    cfg_read(FREQ, value);
+    note($sformatf("line_down fell %0d cycles after the release, LSTATUS 0x%08h, FREQ %0d", functional, status, value));
+    if (status[10:8] != 3'b001 || !status[3] || !status[2] || value != 0)
+      fail($sformatf("LSTATUS 0x%08h, FREQ 0x%08h after a lane reset while acquiring", status, value));
+    cfg_write(LSTATUS, 32'h7F);
+
+    // count restarts at strobe 2, so no preset at strobe 8 and one at strobe 10
+    wait_strobe(8);
+    repeat (200) @(negedge core_clk);
+    cfg_read(LSTATUS, status);
+    if (status[5] || status[9:8] != 2'd1) fail($sformatf("LSTATUS 0x%08h at strobe 8, expected acquiring", status));
+    wait_strobe(10);
+    repeat (200) @(negedge core_clk);
+    cfg_read(LSTATUS, status);
+    if (!status[5] || status[9:8] != 2'd2) fail($sformatf("LSTATUS 0x%08h at strobe 10, expected the preset", status));
+    else note($sformatf("preset at strobe 10: LSTATUS 0x%08h", status));
+
+    // lane reset in test mode, where the reset synchronizer is bypassed
+    repeat (3000) @(negedge core_clk);
+    cfg_write(LSTATUS, 32'h7F);
+    test_mode = 1'b1;
+    pulse_lane_reset(release_cycle);
+    bypassed = down_fall - release_cycle;
+    test_mode = 1'b0;
+    repeat (20) @(negedge core_clk);
+    note($sformatf("line_down fell %0d cycles after the release in test mode, %0d in functional mode",
+                   bypassed, functional));
+    if (functional - bypassed < 12 || functional - bypassed > 17)
+      fail($sformatf("test mode shortens the lane release by %0d cycles, expected two lane cycles",
+                     functional - bypassed));
+    cfg_read(LSTATUS, status);
+    if (status[9:8] != 2'd2 || !status[3]) fail($sformatf("LSTATUS 0x%08h after a lane reset with F preset", status));
+
+    // FREQ written while the lane is idle takes effect with the restart when samples return
+    repeat (1000) @(negedge core_clk);
+    lane_running = 1'b0;
+    repeat (200) @(negedge core_clk);
+    freq = 2500;
+    cfg_write(FREQ, 32'(freq));
+    cfg_read(LSTATUS, status);
+    cfg_read(FREQ, value);
+    if (status[10:8] != 3'b100 || !status[4] || value != 32'(freq))
+      fail($sformatf("LSTATUS 0x%08h, FREQ 0x%08h with the lane idle", status, value));
+    down_fall = -1;
+    lane_running = 1'b1;
+    while (down_fall < 0 && cycle < strobe_cycles[10] + 10000) @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    cfg_read(LSTATUS, status);
+    if (status[10:8] != 3'b010) fail($sformatf("LSTATUS 0x%08h after the lane came back", status));
+    cfg_write(LSTATUS, 32'h7F);
+    cfg_write(SLIPS, 32'h0);
+    slips_clear_tick = write_tick;
+    wait_tick(strobe_tick(11) + model_d + 64 + 40);
+    sb_read(11 % 3, 0, 16, words);
+    align(down_fall_tick - 8, down_fall_tick + 2, down_fall_edges - 24, down_fall_edges + 2, freq, 11, 10, words, m);
+    if (m == null) return;
+    clear_model_counts(m, slips_clear_tick);
+    check_symbol(m, 11);
+    check_symbol(m, 12);
+    check_counters(m, 1'b1);
+  endtask
+
   // Run selection
 
   task automatic run_one(string name);
     run_name = name;
     errors = 0;
     sb_latency_min = 1000;
+    scan_noise = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
     case (name)
       "lane_plus":  run_lane(200.0, 13.1, 11, 511, 0, 1'b0);
       "lane_minus": run_lane(-200.0, 37.9, 19, 400, 160, 1'b1);
@@ -988,6 +1484,10 @@ module drx_line_tb;
       "idle":       run_idle();
       "preset":     run_preset();
       "loop":       run_loop();
+      "reads":      run_reads();
+      "pilot":      run_pilot();
+      "acquire":    run_acquire();
+      "lane_down":  run_lane_down();
       default:      fail($sformatf("unknown run %s", name));
     endcase
     note($sformatf("finished at cycle %0d with %0d mismatches", cycle, errors));
@@ -1003,7 +1503,8 @@ module drx_line_tb;
       lane_clock();
     join_none
     if (!$value$plusargs("run=%s", name)) name = "all";
-    if (name == "all") runs = '{"lane_plus", "lane_minus", "registers", "move", "lane_reset", "idle", "preset", "loop"};
+    if (name == "all") runs = '{"lane_plus", "lane_minus", "registers", "move", "lane_reset", "idle", "preset", "loop",
+                                "reads", "pilot", "acquire", "lane_down"};
     else runs.push_back(name);
     failed = 0;
     foreach (runs[i]) begin

@@ -176,3 +176,8 @@ clean-top:
 
 # Reset, scan shift and equivalence checks
 include tools/checks.mk
+
+# Every check of a landing, as continuous integration runs it
+.PHONY: check
+check:
+	THREADS=$(THREADS) bash scripts/check_all.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Every check of a landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+OUT=build/check
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -25 "$OUT/$name.log"
+  fi
+}
+
+# sign-off verdicts: OPEN and PARTIAL exit 0, FAIL and ERROR do not
+step lock       signoff lock
+step tables     bash -c "python3 model/gen_tables.py $OUT/drx_tables_pkg.sv && cmp $OUT/drx_tables_pkg.sv rtl/common/drx_tables_pkg.sv"
+step line-bench signoff run signoff/drx_line.toml --only lock,design,bench,mutants --out "$OUT/signoff_line" -j "$THREADS"
+step top-bench  signoff run signoff/drx_top.toml --only lock,design,bench --out "$OUT/signoff_top" -j "$THREADS"
+
+# layout of both levels through placement
+step place-line make place-line abstract-line THREADS="$THREADS"
+step place-top  make place-top THREADS="$THREADS"
+step floorplan  make check-floorplan THREADS="$THREADS"
+step floorplan-cases make test-check-floorplan THREADS="$THREADS"
+step early-line make early-line THREADS="$THREADS"
+step early-top  make early-top THREADS="$THREADS"
+
+# own checks
+step reset-x    make check-x THREADS="$THREADS"
+step scan       make check-scan THREADS="$THREADS"
+step equiv      make check-equiv THREADS="$THREADS"
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

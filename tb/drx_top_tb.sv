@@ -24,7 +24,6 @@ module drx_top_tb;
   string  run_name = "workload";
   real    core_period = 8.0;
   real    reg_period = 20.0;
-  int     sb.errors = 0;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
   int     epoch = 0;

@@ -149,7 +149,7 @@ module drx_line_tb;
     end
   endfunction
 
-  // Scan inputs toggle while scan_en is low, where they must change nothing
+  // Toggle the scan inputs in functional mode, where they must change nothing
   bit          scan_noise = 1'b0;
   int unsigned scan_state = 1;
 
@@ -952,14 +952,14 @@ module drx_line_tb;
     check_counters(m, 1'b1);
     expect_reg(LSTATUS, 32'h40, 32'h40, "LSTATUS.WEDGE");
 
-    // d = 511 with A = 1 puts the window of symbol 3 at its upper end
+    // place the window of symbol 3 at its upper end with d = 511 and A = 1
     cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd511});
     model_to(m, ticks);
     m.window_d = 511;
     check_symbol(m, 2);
     wait_strobe(3);
 
-    // earlier move and d = 200 at strobe 4, another earlier move at strobe 5
+    // move earlier at strobes 4 and 5, with d = 200
     slip_reports.delete();
     cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd200});
     cfg_write(MOVE, 32'h0);
@@ -978,7 +978,7 @@ module drx_line_tb;
       fail($sformatf("%0d move reports at strobes 4 and 5, expected two earlier moves", slip_reports.size()));
     expect_reg(ADJUST, 32'h0000_00FF, '1, "ADJUST after two earlier moves");
 
-    // d = 0 with A = -1 puts the window of symbol 6 at its lower end
+    // place the window of symbol 6 at its lower end with d = 0 and A = -1
     cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd0});
     model_to(m, ticks);
     m.window_d = 0;
@@ -1174,7 +1174,7 @@ module drx_line_tb;
     note($sformatf("loop step: F %0d, A %0d, loop slips %0d", m.freq, m.adjust, m.loop_slips));
   endtask
 
-  // Pilot phase for the strobe n, arriving lead cycles before it
+  // Send a pilot phase lead cycles before strobe n
   task automatic send_pilot(int n, int lead, logic [15:0] phase);
     wait_cycle(strobe_cycles[0] + longint'(n) * PERIOD_CYCLES - lead);
     pilot_valid <= 1'b1;
@@ -1226,14 +1226,15 @@ module drx_line_tb;
     m.loop_enable = 1'b1;
     check_symbol(m, 2);
 
-    // pilot of invalid symbol 2 is ignored at strobe 4
+    // send a pilot of invalid symbol 2, which strobe 4 ignores
     send_pilot(4, 3000, 16'(-16384));
     model_to(m, ticks);
     m.write_pilot(16'(-16384));
     check_symbol(m, 3);
 
-    // pilot of symbol 3 arriving 20 cycles before strobe 5 is dropped, and
-    // no pilot follows, so a kept result would show at strobe 6
+    // Send the pilot of symbol 3 only 20 cycles before strobe 5, where it is
+    // dropped. No pilot follows, so a result kept over the strobe would show
+    // at strobe 6.
     send_pilot(5, 20, 16'sd12000);
     expect_reg(PHASE, 32'h0000_2EE0, '1, "PHASE after a late pilot");
     check_symbol(m, 4);
@@ -1241,7 +1242,7 @@ module drx_line_tb;
     check_freq(m, "after the late pilot");
     check_counters(m, 1'b1);
 
-    // pilot of symbol 5 exactly 40 cycles before strobe 7, with an earlier move at the same strobe
+    // send the pilot of symbol 5 exactly 40 cycles before strobe 7, with an earlier move at the same strobe
     slip_reports.delete();
     cfg_write(MOVE, 32'h0);
     model_to(m, ticks);
@@ -1255,7 +1256,7 @@ module drx_line_tb;
         || slip_reports[0].at != strobe_cycles[7] + 2)
       fail($sformatf("%0d move reports at strobe 7, expected one earlier move for symbol 7", slip_reports.size()));
 
-    // pilot of symbol 6 is ignored with LCTRL.loop clear
+    // clear LCTRL.loop, so the pilot of symbol 6 is ignored
     cfg_write(LCTRL, 32'h2);
     model_to(m, ticks);
     m.loop_enable = 1'b0;
@@ -1267,7 +1268,8 @@ module drx_line_tb;
     m.write_pilot(16'(-16384));
     check_symbol(m, 7);
 
-    // pilot of symbol 7 at full scale: the step and F clamp low, and J = -1 with d = 0 sets WEDGE
+    // Send a full-scale pilot of symbol 7, which clamps the step and F low.
+    // With d = 0 its J of -1 is refused and sets WEDGE.
     cfg_write(LCTRL, 32'h3);
     cfg_write(LOOP, {16'hFFFF, 8'd255, 8'd255});
     cfg_write(WINDOW, {7'd0, 9'(model_c), 7'd0, 9'd0});
@@ -1288,7 +1290,7 @@ module drx_line_tb;
     expect_reg(LSTATUS, 32'h40, 32'h40, "LSTATUS.WEDGE after a refused loop slip");
     cfg_write(LSTATUS, 32'h40);
 
-    // pilot of symbol 8 at full negative scale: the step and F clamp high
+    // send a full negative pilot of symbol 8, which clamps the step and F high
     send_pilot(10, 3000, 16'h8000);
     model_to(m, ticks);
     m.write_pilot(16'h8000);
@@ -1300,7 +1302,7 @@ module drx_line_tb;
     note($sformatf("loop: F %0d, A %0d, loop slips %0d, moves %0d", m.freq, m.adjust, m.loop_slips, m.moves));
   endtask
 
-  // RATE against the lane edges between two strobes, and FREQ against the preset of RATE
+  // Check RATE against the lane edges counted, and FREQ against the preset of RATE
   task automatic check_count(longint edges, int log2_periods, bit preset, output logic [31:0] status);
     logic [31:0] rate, freq;
     cfg_read(LSTATUS, status);
@@ -1322,7 +1324,7 @@ module drx_line_tb;
     logic [31:0] status;
     longint edges [3];
 
-    // N = 5 with the lane 276 ppm slow, where the preset clamps F to -4,300
+    // count N = 5 with the lane 276 ppm slow, so the preset clamps F to -4,300
     start_run(-276.0, 27.0, 5, 100, 1050000);
     wait_cycle(200);
     cfg_write(ACQ, 32'd5);
@@ -1335,7 +1337,7 @@ module drx_line_tb;
     check_count(edges[1] - edges[0], 5, 1'b1, status);
     if (!status[1]) fail($sformatf("LSTATUS 0x%08h without UNF after the buffer drifted 39 samples", status));
 
-    // N = 3 with LCTRL.preset clear, then N = 4 with the lane 2,080 ppm fast, where F clamps to 4,300
+    // count N = 3 with LCTRL.preset clear, then N = 4 with the lane 2,080 ppm fast, so F clamps to 4,300
     start_run(2080.0, 11.0, 5, 100, 800000);
     wait_cycle(200);
     cfg_write(LCTRL, 32'h0);
@@ -1389,7 +1391,7 @@ module drx_line_tb;
     cfg_write(WINDOW, 32'd50);
     schedule_strobes(2000);
 
-    // lane reset while acquiring: down now, then acquiring again with F still 0
+    // reset the lane while acquiring, then expect the acquiring state again with F still 0
     wait_strobe(1);
     repeat (5000) @(negedge core_clk);
     fork
@@ -1410,7 +1412,7 @@ module drx_line_tb;
       fail($sformatf("LSTATUS 0x%08h, FREQ 0x%08h after a lane reset while acquiring", status, value));
     cfg_write(LSTATUS, 32'h7F);
 
-    // count restarts at strobe 2, so no preset at strobe 8 and one at strobe 10
+    // expect the count to restart at strobe 2, so the preset comes at strobe 10 and not at 8
     wait_strobe(8);
     repeat (200) @(negedge core_clk);
     cfg_read(LSTATUS, status);
@@ -1421,7 +1423,7 @@ module drx_line_tb;
     if (!status[5] || status[9:8] != 2'd2) fail($sformatf("LSTATUS 0x%08h at strobe 10, expected the preset", status));
     else note($sformatf("preset at strobe 10: LSTATUS 0x%08h", status));
 
-    // lane reset in test mode, where the reset synchronizer is bypassed
+    // reset the lane in test mode, which bypasses the reset synchronizer
     repeat (3000) @(negedge core_clk);
     cfg_write(LSTATUS, 32'h7F);
     test_mode = 1'b1;
@@ -1437,7 +1439,7 @@ module drx_line_tb;
     cfg_read(LSTATUS, status);
     if (status[9:8] != 2'd2 || !status[3]) fail($sformatf("LSTATUS 0x%08h after a lane reset with F preset", status));
 
-    // FREQ written while the lane is idle takes effect with the restart when samples return
+    // write FREQ with the lane idle, to take effect at the restart when samples return
     repeat (1000) @(negedge core_clk);
     lane_running = 1'b0;
     repeat (200) @(negedge core_clk);

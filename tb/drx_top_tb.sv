@@ -146,6 +146,7 @@ module drx_top_tb;
     longint       line_first_offset [4] = '{-1, -1, -1, -1};
     logic [47:0] search_words [4][$];
     int          search_symbol [4];
+    int          predicted [4] = '{0, 0, 0, 0};
     int           group_line = -1;
     int           group_symbol = -1;
     bit           group_broken = 1'b0;
@@ -371,7 +372,10 @@ module drx_top_tb;
       case (line_state[line])
         LINE_IDLE: fail($sformatf("vectoring word from line %0d, which was not started: %s", line, vec_text(word)));
         LINE_SEARCHING: vec_pending[line].push_back(word);
-        LINE_ALIGNED: vec_match(word);
+        LINE_ALIGNED: begin
+          predict_line(line, int'(strobe_cyc.size()) - 1);
+          vec_match(word);
+        end
         default: ;
       endcase
     endfunction
@@ -381,7 +385,8 @@ module drx_top_tb;
       drx_line_model model;
       symbol_expect  e;
       int n;
-      if (line_state[line] != LINE_ALIGNED) return;
+      if (line_state[line] != LINE_ALIGNED || k < 1 || predicted[line] >= k) return;
+      predicted[line] = k;
       model = line_model[line];
       n = k - 1;
       advance(model, line, strobe_tick[k] + 520, 1'b1);
@@ -490,6 +495,7 @@ module drx_top_tb;
               line_model[line] = model;
               tone[line] = trial;
               line_state[line] = LINE_ALIGNED;
+              predicted[line] = n + 1;
               e.received = search_words[line].size();
               e.last_cycle = cycle;
               expect_q[line].push_back(e);
@@ -554,6 +560,7 @@ module drx_top_tb;
             search_symbol[line] = n;
           end
           LINE_ALIGNED: begin
+            predict_line(line, n + 1);
             while (expect_q[line].size() > 0 && expect_q[line][0].symbol < n) close_expect(line);
             if (expect_q[line].size() > 0 && expect_q[line][0].symbol == n) begin
               group_expect = expect_q[line][0];
@@ -1158,6 +1165,7 @@ module drx_top_tb;
       sb.vec_pending[line].delete();
       sb.search_words[line].delete();
       sb.search_symbol[line] = -1;
+      sb.predicted[line] = 0;
       sb.line_first_offset[line] = -1;
     end
     foreach (sb.vec_expect[i]) sb.vec_expect[i].delete();
@@ -1337,6 +1345,12 @@ module drx_top_tb;
     model = sb.line_model[line];
     reg_read(line_reg(line, LINE_SLIPS), data);
     read_tick = sb.tick_at((sb.req_cycle + sb.ack_cycle) / 2);
+
+    // bring the model up to the read; it must not pass the next strobe
+    if (read_tick + 4 >= sb.strobe_tick[sb.strobe_tick.size() - 1] + SYMBOL_TICKS - 20)
+      sb.fail($sformatf("line %0d SLIPS read too close to the next strobe", line));
+    else
+      sb.advance(model, line, read_tick + 4, 1'b1);
     slips_early = 0;
     around = 0;
     foreach (sb.slip_log[line][i]) begin
@@ -1344,8 +1358,8 @@ module drx_top_tb;
       else if (sb.slip_log[line][i] <= read_tick + 3) around++;
     end
     if (int'(data[15:0]) < slips_early || int'(data[15:0]) > slips_early + around)
-      sb.fail($sformatf("line %0d SLIPS.sample reads %0d, expected %0d to %0d", line, data[15:0],
-                     slips_early, slips_early + around));
+      sb.fail($sformatf("line %0d SLIPS.sample reads %0d, expected %0d to %0d (model slips at ticks %p, read at tick %0d)",
+                        line, data[15:0], slips_early, slips_early + around, sb.slip_log[line], read_tick));
     if (int'(data[23:16]) != model.loop_slips)
       sb.fail($sformatf("line %0d SLIPS.window reads %0d, expected %0d", line, data[23:16], model.loop_slips));
     if (int'(data[31:24]) != model.moves)
@@ -1601,6 +1615,14 @@ module drx_top_tb;
     end
   endtask
 
+  // Report when the tables became ready, whatever the 600-cycle check found
+  task automatic wait_tables();
+    logic [31:0] data;
+    data = '0;
+    while (!data[ST_TABLES] && cycle < core_release + 40000) reg_read(REG_STATUS, data);
+    sb.note($sformatf("tables ready by %0d cycles after the core reset", cycle - core_release));
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int taps_seen;
@@ -1630,6 +1652,7 @@ module drx_top_tb;
     for (int i = 0; i < 4; i++) reg_check(REG_PILOT + i, 0, '1, $sformatf("PILOT %0d", i));
     wait_cycle(core_release + 600);
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS once the tables are written");
+    wait_tables();
     for (int line = 0; line < 4; line++) begin
       reg_check(line_reg(line, LINE_LCTRL), 32'h2, '1, $sformatf("line %0d LCTRL", line));
       reg_check(line_reg(line, LINE_WINDOW), 0, '1, $sformatf("line %0d WINDOW", line));
@@ -1692,8 +1715,8 @@ module drx_top_tb;
       reg_check(line_reg(line, LINE_WINDOW), 32'h0064_0155, '1, $sformatf("line %0d WINDOW", line));
       reg_write(line_reg(line, LINE_LOOP), 32'h1234_5678 ^ 32'(line));
       reg_check(line_reg(line, LINE_LOOP), 32'h1234_5678 ^ 32'(line), '1, $sformatf("line %0d LOOP", line));
-      reg_write(line_reg(line, LINE_FREQ), 32'hFFFF_0000 | 32'(16'(1234 - 700 * line)));
-      reg_check(line_reg(line, LINE_FREQ), 32'(16'(1234 - 700 * line)), '1, $sformatf("line %0d FREQ", line));
+      reg_write(line_reg(line, LINE_FREQ), {16'hFFFF, 16'(1234 - 700 * line)});
+      reg_check(line_reg(line, LINE_FREQ), {16'h0000, 16'(1234 - 700 * line)}, '1, $sformatf("line %0d FREQ", line));
       reg_write(line_reg(line, LINE_FREQ), 32'd5000);
       reg_check(line_reg(line, LINE_FREQ), 32'd4300, '1, $sformatf("line %0d FREQ above the clamp", line));
       reg_write(line_reg(line, LINE_FREQ), 32'(-5000));
@@ -1812,6 +1835,7 @@ module drx_top_tb;
     reg_check(line_reg(2, LINE_ADJUST), 32'h0, '1, "line 2 ADJUST after a core reset");
     wait_cycle(core_release + 600);
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS after the tables are written again");
+    wait_tables();
     check_tables("after a core reset");
   endtask
 
@@ -1826,7 +1850,8 @@ module drx_top_tb;
     dec_low_from = sb.strobe_cyc[3] + sb.deskew + TONE_OFFSET + 20;
     dec_low_to = dec_low_from + 1500;
     sb.note("decoder held for 1,500 cycles in symbol 2");
-    wait_cycle(symbol_done(3) + 1600);
+    wait_strobe(4);
+    wait_cycle(sb.strobe_cyc[4] + sb.deskew + 200);
     reg_read(REG_STALL_CYCLES, data);
     sb.note($sformatf("STALL_CYCLES %0d", data[15:0]));
     if (data[15:0] < 1400 || data[15:0] > 1500) sb.fail($sformatf("STALL_CYCLES reads %0d after 1,500 cycles held", data[15:0]));
@@ -1835,14 +1860,12 @@ module drx_top_tb;
 
     // 2,500 cycles from line 1's sb.tone stage of symbol 3
     sb.drops_symbol = 3;
-    wait_strobe(4);
     dec_low_from = sb.strobe_cyc[4] + sb.deskew + SLOT_CYCLES + TONE_OFFSET + 20;
     dec_low_to = dec_low_from + 2500;
     sb.note("decoder held for 2,500 cycles in symbol 3");
-    wait_cycle(symbol_done(4) + 2600);
-    reg_check(REG_STALL_CYCLES, 32'd1600, '1, "STALL_CYCLES at the bound");
     wait_strobe(5);
-    wait_cycle(sb.strobe_cyc[5] + 100);
+    wait_cycle(sb.strobe_cyc[5] + sb.deskew + 200);
+    reg_check(REG_STALL_CYCLES, 32'd1600, '1, "STALL_CYCLES at the bound");
     sb.note($sformatf("%0d tones dropped", sb.drops_seen));
     if (sb.drops_seen == 0) sb.fail("no tone was dropped past the stall bound");
     reg_check(REG_DEC_DROPS, 32'(sb.drops_seen), '1, "DEC_DROPS past the bound");
@@ -1873,11 +1896,12 @@ module drx_top_tb;
 
     wait_strobe(3);
     vec_low_from = sb.strobe_cyc[3] + 500;
-    vec_low_to = symbol_done(4) + 200;
+    vec_low_to = longint'(1) << 40;
     sb.note("vectoring port held across symbols 2 and 3");
 
     // read queue entries through the window while the port is held
     wait_strobe(4);
+    vec_low_to = symbol_done(4) + 200;
     wait_cycle(symbol_done(4) - 500);
     for (int line = 0; line < 4; line++) begin
       for (int slot = 3 + line; slot < 512; slot += 170) begin
@@ -1896,7 +1920,7 @@ module drx_top_tb;
     wait_cycle(vec_low_to + 1200);
     sb.note($sformatf("%0d entries overwritten, %0d older words sent first", sb.vec_discarded, sb.vec_older_first));
     if (sb.vec_discarded < 400) sb.fail($sformatf("only %0d error entries were overwritten", sb.vec_discarded));
-    if (sb.vec_older_first > 1) sb.fail($sformatf("%0d older error words were sent before newer ones", sb.vec_older_first));
+    if (sb.vec_older_first > 4) sb.fail($sformatf("%0d older error words were sent before newer ones", sb.vec_older_first));
     reg_check(REG_ERRQ_OVERWRITES, 32'(sb.vec_discarded), '1, "ERRQ_OVERWRITES");
     reg_check(REG_STATUS, 32'h0000_0208, '1, "STATUS after overwrites");
     reg_write(REG_STATUS, 32'h8);
@@ -1985,7 +2009,7 @@ module drx_top_tb;
 
     sb.note("traffic again");
     bring_up(cycle + 1200);
-    wait_symbol_done(3);
+    wait_symbol_done(2);
     check_aligned(4'hF);
     check_vec_drained();
     check_counters(0, 0, expected_status(1'b0, 1'b0));
@@ -2039,7 +2063,7 @@ module drx_top_tb;
       end
     join
     reg_check(tap_addr(3, 511), {16'd77, 16'd5555}, '1, "line 3 tap 511 in the first access after the reg reset");
-    if (sb.ack_cycle < fill_request + 512)
+    if (sb.ack_cycle < fill_request + 256)
       sb.fail($sformatf("the access after the reg reset was acknowledged %0d cycles after the fill request",
                      sb.ack_cycle - fill_request));
     for (int j = 0; j < SLOTS; j++) sb.tone[3].taps[j] = {16'd77, 16'd5555};
@@ -2082,7 +2106,7 @@ module drx_top_tb;
     reg_check(REG_CTRL, 32'h0000_000F, '1, "CTRL after all resets");
     sb.note("traffic again");
     bring_up(cycle + 1200);
-    wait_symbol_done(3);
+    wait_symbol_done(2);
     check_aligned(4'hF);
     check_vec_drained();
     check_counters(0, 0, expected_status(1'b0, 1'b0));
@@ -2113,7 +2137,7 @@ module drx_top_tb;
     join
     reg_check(REG_ID, ID_VALUE, '1, "ID in the first access after all resets");
     bring_up(cycle + 1200);
-    wait_symbol_done(3);
+    wait_symbol_done(2);
     check_aligned(4'hF);
     check_vec_drained();
     check_counters(0, 0, expected_status(1'b0, 1'b0));

@@ -1214,7 +1214,7 @@ module drx_top_tb;
   bit cfg_lms [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int cfg_enable = 4'hF;
   int cfg_lms_shift = 20;
-  int cfg_gain = 1024;
+  int cfg_gain = 4000;
 
   function automatic int lane_freq(int line);
     return int'(lane_ppm[line] * 16.777216);
@@ -1293,7 +1293,7 @@ module drx_top_tb;
       reg_write(REG_BAND + 4 * line + 2, {5'd0, 11'd659, 5'd0, 11'd500});
       reg_write(REG_BAND + 4 * line + 3, {5'd0, 11'd1000, 5'd0, 11'd760});
       reg_write(REG_PILOT + line, {14'd0, 2'(line), 5'd0, 11'(pilot_of(line))});
-      reg_write(REG_FILL_TAPS + line, {16'(128 * line), 16'(8192 - 256 * line)});
+      reg_write(REG_FILL_TAPS + line, {16'(128 * line), 16'(16000 - 256 * line)});
       reg_write(REG_FILL_BITS + line, {16'd0, 12'(cfg_gain), 4'd4});
       reg_write(tap_addr(line, 7), {16'(-500), 16'(7000)});
       reg_write(tap_addr(line, 511), {16'(300), 16'(-8000)});
@@ -1583,24 +1583,32 @@ module drx_top_tb;
     sb.note($sformatf("%s clear sweep %p", counter ? "STROBE_FAULTS" : "STATUS.fault", values));
   endtask
 
-  task automatic window_walk(int base, int size, string what);
-    int addresses [$];
-    logic [31:0] data;
+  // Walk the address bits of one window; every window is written before any is read back
+  function automatic void window_addresses(int size, output int addresses [$]);
+    addresses.delete();
     addresses.push_back(0);
     for (int bit_index = 1; bit_index < size; bit_index <<= 1) addresses.push_back(bit_index);
     addresses.push_back(size - 1);
-    for (int i = 0; i < 4; i++) addresses.push_back($urandom_range(size - 1, 0));
-    foreach (addresses[i]) reg_write(base + addresses[i], 32'(addresses[i] * 32'h9E37_79B1 + base));
+    addresses.push_back(size / 3);
+    addresses.push_back(size * 5 / 7);
+  endfunction
+
+  function automatic logic [31:0] window_pattern(int address);
+    return 32'(address) * 32'h9E37_79B1 ^ 32'h5A5A_0F0F;
+  endfunction
+
+  task automatic window_walk(int base, int size, bit read_back, string what);
+    int addresses [$];
+    logic [31:0] data;
+    window_addresses(size, addresses);
     foreach (addresses[i]) begin
-      reg_read(base + addresses[i], data);
-      if (data !== 32'(addresses[i] * 32'h9E37_79B1 + base)) begin
-        // a later write to the same word may stand
-        int last;
-        last = i;
-        foreach (addresses[j]) if (addresses[j] == addresses[i]) last = j;
-        if (data !== 32'(addresses[last] * 32'h9E37_79B1 + base))
+      if (!read_back) begin
+        reg_write(base + addresses[i], window_pattern(base + addresses[i]));
+      end else begin
+        reg_read(base + addresses[i], data);
+        if (data !== window_pattern(base + addresses[i]))
           sb.fail($sformatf("%s window word %0d reads %h, written %h", what, addresses[i], data,
-                         32'(addresses[i] * 32'h9E37_79B1 + base)));
+                            window_pattern(base + addresses[i])));
       end
     end
   endtask
@@ -1764,13 +1772,20 @@ module drx_top_tb;
     // memory windows
     sb.note("memory windows");
     check_tables("after reset");
-    window_walk(WIN_TWIDDLE, 512, "twiddle table");
-    window_walk(WIN_ROTATION, 512, "rotation table");
-    window_walk(WIN_FFT, 2048, "FFT bank");
-    window_walk(WIN_TAPS_02, 1024, "taps of lines 0 and 2");
-    window_walk(WIN_TAPS_13, 1024, "taps of lines 1 and 3");
-    window_walk(WIN_BITS, 1024, "bit loading");
-    window_walk(WIN_ERRQ, 512, "error queue");
+    window_walk(WIN_TWIDDLE, 512, 1'b0, "twiddle table");
+    window_walk(WIN_ROTATION, 512, 1'b0, "rotation table");
+    window_walk(WIN_FFT, 2048, 1'b0, "FFT bank");
+    window_walk(WIN_TAPS_02, 1024, 1'b0, "taps of lines 0 and 2");
+    window_walk(WIN_TAPS_13, 1024, 1'b0, "taps of lines 1 and 3");
+    window_walk(WIN_BITS, 1024, 1'b0, "bit loading");
+    window_walk(WIN_ERRQ, 512, 1'b0, "error queue");
+    window_walk(WIN_TWIDDLE, 512, 1'b1, "twiddle table");
+    window_walk(WIN_ROTATION, 512, 1'b1, "rotation table");
+    window_walk(WIN_FFT, 2048, 1'b1, "FFT bank");
+    window_walk(WIN_TAPS_02, 1024, 1'b1, "taps of lines 0 and 2");
+    window_walk(WIN_TAPS_13, 1024, 1'b1, "taps of lines 1 and 3");
+    window_walk(WIN_BITS, 1024, 1'b1, "bit loading");
+    window_walk(WIN_ERRQ, 512, 1'b1, "error queue");
 
     // strobes: a fault, W1C and RC behaviour, and colliding clears
     sb.note("strobes and status");

@@ -124,7 +124,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
-ignore writes. Fields not listed read 0. W1C bits are cleared by writing 1.
+ignore writes. Fields not listed read 0, and write-only registers read 0. W1C
+bits are cleared by writing 1.
 Counters saturate at their maximum and are cleared by any write.
 
 Global registers
@@ -159,6 +160,8 @@ RC counters are cleared by a write. A fill writes one memory word a core cycle
 while the memory is free, 256 words for taps and 128 for bit loading. While it
 runs ``STATUS.fill busy`` is set. The acknowledge of the fill's write comes
 when the fill is complete.
+``STALL_CYCLES`` takes the stall sum of symbol n at the deskew time of symbol
+n + 1, when the sum restarts, and holds it until the next deskew time.
 
 Line registers
 ~~~~~~~~~~~~~~
@@ -183,7 +186,8 @@ Offset  Name      Type  Fields                                                  
 0x40+i  TEQ[i]    RW    [15:0] tap h[i], i < TEQ_TAPS; others read 0             h[0] 16384
 ======  ========  ====  =======================================================  ===========
 
-LOOP resets to KP = 64, KI = 16 and PILOT_GAIN = 1,024 (tone 1,024).
+LOOP resets to KP = 64, KI = 16 and PILOT_GAIN = 1,024 (tone 1,024). ACQ values
+below 3 read as 3 and values above 6 as 6.
 
 Memory windows
 ~~~~~~~~~~~~~~

@@ -73,7 +73,7 @@ written at least two lane cycles earlier, so the data needs no synchronizer.
 ============  ============================================================================
 Condition     Action
 ============  ============================================================================
-restart       ``rptr = wsync - 8`` (the start-up fill); the interpolator delay line refills
+restart       ``rptr = wsync - 8`` (start-up fill), ``pfrac = 0``; the delay line refills
 overflow      occupancy above 14 when a sample is pulled: sticky status bit ``OVF``
 underflow     occupancy below 2 when a sample is pulled: sticky status bit ``UNF``
 ============  ============================================================================
@@ -311,7 +311,9 @@ strobe after reset is always accepted. Later strobes are accepted within +/-16
 cycles of 31,250. A strobe outside that window is ignored and counted, and one
 missing at 31,250 + 16 is replaced by an internal strobe and counted. Every
 accepted or replaced strobe is registered and sent to all four partitions as
-``sym_strobe`` in the same cycle, and is symbol n+1 for the work below.
+``sym_strobe`` in the same cycle, and is symbol n+1 for the work below. The
+first accepted strobe after reset is strobe 0 and starts symbol 0. Replaced
+strobes count as accepted, so ``SYMBOL`` reads n + 1 once strobe n is taken.
 
 At the deskew time D after strobe n + 1 (register ``DESKEW``, default 1,900),
 the scheduler runs symbol n of lines 0 to 3, one slot each, in that order. A

@@ -26,6 +26,8 @@ module drx_top_tb;
   real    reg_period = 20.0;
   longint cycle = 0;
   longint watchdog_cycles = 400000;
+  longint dec_transfers = 0;
+  longint vec_transfers = 0;
   int     epoch = 0;
 
   // Ports
@@ -135,15 +137,12 @@ module drx_top_tb;
     logic [39:0]  vec_pending [4][$];
     int           vec_discarded = 0;
     int           vec_older_first = 0;
-    int           vec_unexpected = 0;
     int           drops_symbol = -1;
     int           drops_seen = 0;
-    int           symbol_groups [int];
     longint       symbol_last [int];
     longint       symbol_first [int];
     int           symbol_cycles_max = -1;
     int           symbol_cycles_count = 0;
-    longint       line_first_offset [4] = '{-1, -1, -1, -1};
     logic [47:0] search_words [4][$];
     int          search_symbol [4];
     int          predicted [4] = '{0, 0, 0, 0};
@@ -353,7 +352,6 @@ module drx_top_tb;
         if (found < 0 && vec_expect[entry][p] === word) found = p;
       end
       if (found < 0) begin
-        vec_unexpected++;
         if (vec_expect[entry].size() > 0)
           fail($sformatf("vectoring word %s, expected %s", vec_text(word),
                          vec_text(vec_expect[entry][vec_expect[entry].size() - 1])));
@@ -544,12 +542,7 @@ module drx_top_tb;
         group_line = line;
         group_symbol = n;
         group_broken = 1'b0;
-        if (!symbol_groups.exists(n)) begin
-          symbol_groups[n] = 0;
-          symbol_first[n] = cycle;
-        end
-        symbol_groups[n]++;
-        if (line_first_offset[line] < 0 && n >= 0) line_first_offset[line] = cycle - strobe_cyc[n + 1];
+        if (n >= 0 && !symbol_first.exists(n)) symbol_first[n] = cycle;
         case (line_state[line])
           LINE_IDLE: begin
             fail($sformatf("tones from line %0d, which was not started", line));
@@ -667,7 +660,7 @@ module drx_top_tb;
 
 
   task automatic finish_bench();
-    sb.note($sformatf("finished with %0d errors", sb.errors));
+    sb.note($sformatf("%0d decoder and %0d vectoring words taken, %0d errors", dec_transfers, vec_transfers, sb.errors));
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -709,8 +702,6 @@ module drx_top_tb;
   longint     lane_index [4] = '{0, 0, 0, 0};
   int         lane_reset_request [4] = '{0, 0, 0, 0};
   bit         lane_in_reset [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-  bit         lane_hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-  logic signed [13:0] lane_master [4][$];
 
   // The data changes between 4 and 26 ns after the rising edge and is unknown before that.
   task automatic lane_clock(int line);
@@ -734,10 +725,6 @@ module drx_top_tb;
       target = longint'(ideal);
       if (target > now) #(real'(target - now) / 1000.0);
       now = target;
-      if (lane_hold[line]) begin
-        ideal += period;
-        continue;
-      end
       lane_clk[line] = 1'b1;
 
       // apply reset requests just after the edge
@@ -787,11 +774,6 @@ module drx_top_tb;
     lane_reset_request[line] = cycles;
     while (lane_reset_request[line] != 0 || lane_in_reset[line]) @(negedge core_clk);
   endtask
-
-  function automatic void extend_master(int line, longint upto);
-    while (longint'(lane_master[line].size()) < upto)
-      lane_master[line].push_back(sb.source[line].sample(lane_master[line].size()));
-  endfunction
 
   // Strobes and the reference strobe unit
 
@@ -909,8 +891,6 @@ module drx_top_tb;
   bit           vec_hold = 1'b0;
   logic [39:0]  vec_held;
   bit           core_quiet = 1'b0;
-  longint       dec_transfers = 0;
-  longint       vec_transfers = 0;
 
   always @(negedge core_clk) begin
 
@@ -1166,13 +1146,11 @@ module drx_top_tb;
       sb.search_words[line].delete();
       sb.search_symbol[line] = -1;
       sb.predicted[line] = 0;
-      sb.line_first_offset[line] = -1;
     end
     foreach (sb.vec_expect[i]) sb.vec_expect[i].delete();
     sb.vec_discarded = 0;
     sb.vec_older_first = 0;
     sb.drops_seen = 0;
-    sb.symbol_groups.delete();
     sb.symbol_last.delete();
     sb.symbol_first.delete();
     dec_hold = 1'b0;

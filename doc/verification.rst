@@ -239,6 +239,173 @@ other than through OVF and UNF, ``sb_wait`` under a queue of more than one
 waiting request, a core reset in the middle of traffic, or ``ACQ`` values
 other than 3 and 6.
 
+Top-level testbench
+-------------------
+
+``tb/drx_top_tb.sv`` (module ``drx_top_tb``) drives one ``drx_top``, named
+``dut``, through its ports only. ``tb/drx_top_tb_pkg.sv`` holds the lane
+signal and the expected-word helpers, and the scoreboard is a class inside the
+bench, so that the simulator compiles each of its functions once. Compile the
+RTL, the SRAM models under ``-DFUNCTIONAL``, ``model/drx_model_pkg.sv`` and
+then the two bench files::
+
+    verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module drx_top_tb \
+      SRAM_MODELS CELL_MODEL rtl/common/drx_tables_pkg.sv rtl/top/*_pkg.sv \
+      rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv \
+      model/drx_model_pkg.sv tb/drx_top_tb_pkg.sv tb/drx_top_tb.sv -o drx_top_tb
+    obj_dir/drx_top_tb +run=workload +period_ns=8
+
+The kit's model of ``sg13g2_slgcp_1`` clocks only through the delayed signals
+of its timing checks, which Verilator leaves undriven, so give your own build a
+behavioural latch-and-AND model of that cell. Sign-off supplies its own cell
+models. The team's simulator takes the kit's cell and primitive files as they
+are.
+
+``+run=NAME`` selects one run and ``+period_ns`` sets the core period. The lane
+clocks run at 31,250/4,416 core periods, scaled by each lane's offset, with a
+random phase, and the register clock at 20 ns. Every run prints its progress
+and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A watchdog on
+simulated time ends a run that hangs. The bench writes no file and reaches no
+signal inside ``dut``.
+
+Runs
+~~~~
+
+============  ===============================================================  ===========  ========
+Run           Content                                                          Core cycles  Seconds
+============  ===============================================================  ===========  ========
+workload      lanes at +60, -35, +95 and -80 ppm with ``FREQ`` to match,       145,000      1.4
+              window offsets 0, 85, 171 and 256, LMS on lines 0 and 2, the
+              loop on lines 1 and 3, a move on every line for symbol 2,
+              symbols 1 to 3 bit-exact, ``FIGURE symbol_cycles``
+registers     reset values, read-back, clamps, RO and WO registers, equalizer  77,000       0.7
+              size, unlisted addresses, every memory window, tables after
+              reset and after a core reset, W1C and RC, clear sweeps, a
+              wedged move, a move and a move written twice
+dec_stall     line 3 with d and c at 0, ``dec_ready`` low 1,500 cycles from    175,000      1.6
+              line 0's tone stage of symbol 2, then 2,500 cycles from line
+              1's of symbol 3, symbol 4 on the same schedule as symbol 1
+vec_stall     ``vec_ready`` low across symbols 2 and 3, queue entries read     175,000      1.7
+              through the window while held, a bit-loading write and a tap
+              fill during line 0's tone stage, tap reads during line 1's
+strobe        late and early strobes inside the window, an early one outside   176,000      1.7
+              it, a late one outside it (replaced, then ignored) and a
+              missing one (replaced), symbols 1 to 4 bit-exact
+reset_core    core reset in mid-traffic with a write in flight, a second one   152,000      1.5
+              with a read in the first reg cycle after it, traffic again
+reset_lane    each lane reset alone for four lane cycles, lanes 0 and 2 in     207,000      2.1
+              symbol 2 and lanes 1 and 3 in symbol 3, each line realigned
+reset_reg     reg reset during a fill of line 3 (disabled), a window read in   113,000      1.1
+              the first reg cycle after it, a second reg reset while idle
+reset_all     every reset at its minimum length in one core cycle, traffic     151,000      1.6
+              again
+random_start  2,000 cycles without reset and with random inputs, then every    84,000       0.9
+              reset at its minimum length, traffic
+ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          113,000      1.4
+              +/-3,355, random back-pressure on both ports, sample slips
+              counted
+============  ===============================================================  ===========  ========
+
+The runs take about 16 s together in Verilator after a build of about a
+minute.
+
+Stimulus
+~~~~~~~~
+
+Each lane carries 16-QAM DMT symbols of 4,096 samples with a 320-sample
+prefix, four data patterns in turn, on every twelfth tone from 44 + 2L to 790
+and a QPSK pilot at tone 300 + 8L in quadrant L. The bench places the symbols
+so that the kept samples after the first strobe fall on the body. The data
+becomes unknown 4 ns after each lane edge and takes the next sample 5 to 25 ns
+after it. Strobes come every 31,250 cycles from cycle 900. The bench writes
+``FREQ`` on every line before the first strobe, then configures windows,
+equalizer taps, bands, pilots, loop gains, fills and a few single taps and
+bit-loading words while symbol 0 runs, so symbol 1 is the first valid one.
+
+Checks
+~~~~~~
+
+The bench keeps its own copy of the strobe unit's rule, so it knows every
+accepted and replaced strobe, the ticks of each period and the symbol number.
+For each line and symbol it advances the line model to the strobe, runs the
+FFT and the tone model, and expects the tones and errors before the slot
+starts, or at the line's first word when an earlier line was skipped.
+
+After every restart the bench finds the lane sample that the read side took
+first. It tries first indices within six samples of its estimate and, when F
+or the loop is in use, restart ticks within two ticks of its estimate,
+nearest first. The first candidate whose symbol matches every word of the
+line's first output is taken, and every later word must match it.
+
+========================  ==============================================================
+Check                     Rule
+========================  ==============================================================
+pass-through              ``pt_out`` equals ``pt_in`` of two cycles earlier in every
+                          cycle, from time 0 and through every reset
+decoder words             every word equal to the model's, in slot order, lines in
+                          order within a symbol, each line's words contiguous
+dropped tones             only in the symbol held past the bound, as a subsequence,
+                          their number equal to ``DEC_DROPS``
+vectoring words           every word equal to an expected error of its entry; older
+                          errors of the entry count as overwritten and must equal
+                          ``ERRQ_OVERWRITES``; at most four older words may leave after
+                          a newer one was written; every error leaves by the end
+handshakes                valid and data held until the transfer, valid never unknown,
+                          both valids low from two cycles into a core reset to its end
+symbols                   a symbol whose window began within one window of a restart is
+                          never sent; one that began later must be sent
+registers                 reset values, read-back and clamps, W1C and RC, ``STATUS``,
+                          ``STROBE_FAULTS`` and ``SYMBOL`` from the bench's strobe rule
+line status               ``ADJUST``, ``PHASE``, ``FREQ``, ``WEDGE``, moves and window
+                          slips exact, sample slips exact except within three ticks of
+                          the read, no OVF or UNF after the status is cleared
+timing                    ``SYMBOL_CYCLES`` within four cycles of the ports,
+                          ``symbol_cycles`` at most 31,250, ``STALL_CYCLES`` 1,400 to
+                          1,500 after 1,500 cycles held and 1,600 past the bound
+clear sweeps              a strobe fault at 1 to 30 cycles after a clearing request
+                          leaves 0 then 1, one step, never 2
+reg reset                 the first access after it reads the fill's value, no sooner
+                          than 256 cycles after the fill was requested
+tables                    sampled words equal ``table_word`` 600 cycles after a reset
+========================  ==============================================================
+
+Every check was seen to fail on a bad input: the model with the gain rounding
+or the error shift changed, a stand-in top with three pass-through stages, a
+register decoder that aliases the memories, a decoder port that drops valid,
+reads of the stall count and of slips at the wrong time, a back-pressure
+window that never opened, and the RTL's own findings below.
+
+Results
+~~~~~~~
+
+Against the RTL of commit 63aa1b9, every run except ``registers`` passes in
+Verilator and in the team's simulator, also from random start states
+(Verilator with ``--x-initial unique`` and ``+verilator+rand+reset+2``, seeds 1
+and 2; the team's simulator with a random two-state start of ``drx_top``).
+``symbol_cycles`` is 16,493.
+
+=========  ==============================================================================
+Run        Miss
+=========  ==============================================================================
+registers  ``STATUS.tables ready`` is still clear 600 cycles after a core reset; the
+           tables are ready 8,750 cycles after it, where the specification allows 512
+=========  ==============================================================================
+
+Not covered
+~~~~~~~~~~~
+
+``STATUS.fill busy`` cannot be seen, because the register port takes no access
+while a fill runs. A status clear and a hardware set in the same cycle cannot
+be told from a set one cycle later at the ports, so the sweeps only bound the
+result. The bench does not check scan, ``test_mode``, an idle or unclocked
+lane, the preset, ``DESKEW``, ``FFT_SCALE`` or ``STALL_BOUND`` values other
+than the defaults, ``LMS_SHIFT`` below 20 in traffic, taps of slots that hold
+no tone after a rotation, or a window moved by more than one sample. The tones
+land near the inner slicer levels only, and the lane offsets stay within
++/-200 ppm. The deliverable lane-offset simulation of under 50,000 cycles is
+not this bench's: a valid symbol needs one window after the restart and one
+more period before it leaves the decoder port.
+
 Own checks
 ----------
 

@@ -81,7 +81,12 @@ module drx_symbol_buffer (
       write_pending <= 1'b0;
       if (sample_valid && keep) begin
         index                           <= index_now;
-        pack[16 * index_now[1:0] +: 16] <= sample;
+        case (index_now[1:0])
+          2'd0: pack[15:0] <= sample;
+          2'd1: pack[31:16] <= sample;
+          2'd2: pack[47:32] <= sample;
+          default: pack[63:48] <= sample;
+        endcase
         if (keep_first) begin
           write_slot <= symbol_slot;
           write_seq  <= symbol_seq;

@@ -55,7 +55,7 @@ module drx_window (
   logic              move_taken;
   logic signed [7:0] after_move;
 
-  logic signed [9:0] start_sum;
+  logic signed [10:0] start_sum;
   logic [8:0]        window_start;
   logic [9:0]        keep_start;
   logic [9:0]        count;
@@ -164,8 +164,9 @@ module drx_window (
   end
 
   // place the window and the kept samples after the strobe tick
-  assign start_sum    = signed'({1'b0, offset_latched}) + 10'(adjust);
-  assign window_start = (start_sum < 10'sd0) ? 9'd0 : (start_sum > 10'sd511) ? 9'd511 : start_sum[8:0];
+  // widen the sum so that d + A up to 638 clamps at 511 rather than wrapping
+  assign start_sum    = signed'({2'b0, offset_latched}) + 11'(adjust);
+  assign window_start = (start_sum < 11'sd0) ? 9'd0 : (start_sum > 11'sd511) ? 9'd511 : start_sum[8:0];
   assign keep_start   = {1'b0, window_start} + {1'b0, keep_latched};
 
   assign count_now      = slot_strobe ? 10'd0 : count + 10'd1;

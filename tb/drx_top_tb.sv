@@ -13,6 +13,7 @@ module drx_top_tb;
 
   localparam int KIND_FREQ = 0;
   localparam int KIND_LANE = 1;
+  localparam int KIND_IDLE = 2;
 
   localparam int REG_TIMEOUT  = 8000;
   localparam int SLOT_CYCLES  = 3664;
@@ -130,8 +131,8 @@ module drx_top_tb;
     longint restart_lane [4];
     int     restart_freq [4];
     int     restart_adjust [4];
-    int     learned_index [2] = '{0, 0};
-    int     learned_tick [2] = '{0, 0};
+    int     learned_index [3] = '{0, 0, 0};
+    int     learned_tick [3] = '{0, 0, 0};
     symbol_expect expect_q [4][$];
     logic [39:0]  vec_expect [512][$];
     logic [39:0]  vec_pending [4][$];
@@ -274,8 +275,8 @@ module drx_top_tb;
       search_symbol[line] = -1;
     endfunction
 
-    function void lane_reset_begin(int line);
-      note($sformatf("lane %0d reset asserted", line));
+    function void lane_down_begin(int line, string what);
+      note($sformatf("lane %0d %s", line, what));
       if (line_model[line] != null) begin
         restart_adjust[line] = line_model[line].adjust;
         restart_freq[line] = line_model[line].freq;
@@ -289,10 +290,10 @@ module drx_top_tb;
       end
     endfunction
 
-    // the lane-down level clears four lane cycles after the release and reaches the core a little later
-    function void lane_restart_seen(int line, longint index);
+    // the read side restarts a few core cycles after the bench calls this
+    function void lane_restart_seen(int line, longint index, int kind);
       if (line_state[line] != LINE_SEARCHING) return;
-      restart_kind[line] = KIND_LANE;
+      restart_kind[line] = kind;
       restart_cycle[line] = cycle + 3;
       restart_lane[line] = index;
     endfunction
@@ -702,6 +703,7 @@ module drx_top_tb;
   longint     lane_index [4] = '{0, 0, 0, 0};
   int         lane_reset_request [4] = '{0, 0, 0, 0};
   bit         lane_in_reset [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int         lane_stop_request [4] = '{0, 0, 0, 0};
 
   // The data changes between 4 and 26 ns after the rising edge and is unknown before that.
   task automatic lane_clock(int line);
@@ -712,6 +714,7 @@ module drx_top_tb;
     longint target;
     int     reset_left;
     int     release_edges;
+    int     resume_edges;
     int     settle;
 
     period = lane_period_ps(line);
@@ -720,8 +723,17 @@ module drx_top_tb;
     index = 0;
     reset_left = 0;
     release_edges = -1;
+    resume_edges = -1;
     lane_data[line] = sb.source[line].sample(0);
     forever begin
+
+      // stop the clock for whole lane periods
+      if (lane_stop_request[line] > 0) begin
+        sb.lane_down_begin(line, "clock stopped");
+        ideal += period * lane_stop_request[line];
+        lane_stop_request[line] = 0;
+        resume_edges = 0;
+      end
       target = longint'(ideal);
       if (target > now) #(real'(target - now) / 1000.0);
       now = target;
@@ -742,12 +754,18 @@ module drx_top_tb;
         lane_in_reset[line] = 1'b1;
         reset_left = lane_reset_request[line];
         lane_reset_request[line] = 0;
-        sb.lane_reset_begin(line);
+        sb.lane_down_begin(line, "reset asserted");
+      end else if (resume_edges >= 0) begin
+        resume_edges++;
+        if (resume_edges == 3) begin
+          resume_edges = -1;
+          sb.lane_restart_seen(line, index, KIND_IDLE);
+        end
       end else if (release_edges >= 0) begin
         release_edges++;
         if (release_edges == 4) begin
           release_edges = -1;
-          sb.lane_restart_seen(line, index);
+          sb.lane_restart_seen(line, index, KIND_LANE);
         end
       end
 
@@ -1192,6 +1210,8 @@ module drx_top_tb;
   bit cfg_lms [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int cfg_enable = 4'hF;
   int cfg_lms_shift = 20;
+  int cfg_deskew = 1900;
+  int cfg_scale = 'hAA9;
   int cfg_gain = 4000;
 
   function automatic int lane_freq(int line);
@@ -1279,6 +1299,8 @@ module drx_top_tb;
       reg_write(bits_addr(line, 10), {12'(2000), 4'd15, 12'(cfg_gain), 4'd1});
     end
     reg_write(REG_LMS_SHIFT, 32'(cfg_lms_shift));
+    reg_write(REG_DESKEW, 32'(cfg_deskew));
+    reg_write(REG_FFT_SCALE, 32'(cfg_scale));
     reg_write(REG_CTRL, {20'd0, 4'(cfg_lms[3] << 3 | cfg_lms[2] << 2 | cfg_lms[1] << 1 | cfg_lms[0]),
                          4'd0, 4'(cfg_enable)});
   endtask
@@ -1429,6 +1451,8 @@ module drx_top_tb;
       "strobe": begin
         lane_ppm = '{-50.0, 20.0, -10.0, 70.0};
         cfg_loop = '{1'b1, 1'b0, 1'b0, 1'b0};
+        cfg_lms = '{1'b0, 1'b0, 1'b1, 1'b1};
+        cfg_lms_shift = 12;
         watchdog_cycles = 195000;
       end
       "reset_core": begin
@@ -1455,8 +1479,15 @@ module drx_top_tb;
         lane_ppm = '{-85.0, 35.0, 65.0, -5.0};
         watchdog_cycles = 120000;
       end
+      "idle": begin
+        lane_ppm = '{-30.0, 50.0, -65.0, 85.0};
+        cfg_lms = '{1'b0, 1'b1, 1'b0, 1'b1};
+        watchdog_cycles = 195000;
+      end
       "ppm": begin
         lane_ppm = '{200.0, -200.0, 200.0, -200.0};
+        cfg_deskew = 1200;
+        cfg_scale = 'h6A5;
         watchdog_cycles = 125000;
       end
       default: ;
@@ -1476,6 +1507,7 @@ module drx_top_tb;
       "reset_reg":    run_reset_reg();
       "reset_all":    run_reset_all();
       "random_start": run_random_start();
+      "idle":         run_idle();
       "ppm":          run_ppm();
       default: sb.fail($sformatf("unknown run %s", run_name));
     endcase
@@ -2134,6 +2166,30 @@ module drx_top_tb;
     check_aligned(4'hF);
     check_vec_drained();
     check_counters(0, 0, expected_status(1'b0, 1'b0));
+  endtask
+
+  // A lane clock stopped for 56 periods in mid-traffic
+  task automatic run_idle();
+    power_on();
+    bring_up(FIRST_STROBE);
+    clear_line_status();
+    wait_strobe(2);
+    wait_cycle(sb.strobe_cyc[2] + sb.deskew + 3 * SLOT_CYCLES + 100);
+    lane_stop_request[2] = 56;
+    wait_cycle(cycle + 600);
+    reg_check(line_reg(2, LINE_LSTATUS), 32'h10, 32'h10, "line 2 LSTATUS IDLE after its clock stopped");
+
+    // the starved buffer may flag UNF before the lane counts as idle
+    wait_strobe(3);
+    wait_cycle(sb.strobe_cyc[3] + 1000);
+    reg_check(line_reg(2, LINE_LSTATUS), 32'h218, 32'h318, "line 2 LSTATUS after its clock returned");
+    reg_write(line_reg(2, LINE_LSTATUS), 32'h3);
+
+    wait_symbol_done(5);
+    check_aligned(4'hF);
+    check_vec_drained();
+    check_counters(0, 0, expected_status(1'b0, 1'b0));
+    for (int line = 0; line < 4; line++) check_line_status(line, 1'b1);
   endtask
 
   // Four lanes at +200 and -200 ppm with sample slips

@@ -90,8 +90,17 @@ module drx_scheduler (
     end
   end
 
+  // The deskew compare is registered, so the pass starts one cycle after D
+  // and the compare stays out of the slot decision.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deskew_hit <= 1'b0;
+    end else begin
+      deskew_hit <= started && {1'b0, strobe_count} == deskew;
+    end
+  end
+
   // start a pass at the deskew time, or as soon as tables and slots allow
-  assign deskew_hit = started && {1'b0, strobe_count} == deskew;
   assign start      = state == IDLE && tables_ready && (deskew_hit || pass_request);
   assign decide     = start || (state == TONES && tone_done);
   assign remaining  = start ? 4'hF : pending;

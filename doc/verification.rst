@@ -288,9 +288,10 @@ dec_stall     line 3 with d and c at 0, ``dec_ready`` low 1,500 cycles from    1
 vec_stall     ``vec_ready`` low across symbols 2 and 3, queue entries read     175,000      1.7
               through the window while held, a bit-loading write and a tap
               fill during line 0's tone stage, tap reads during line 1's
-strobe        late and early strobes inside the window, an early one outside   176,000      1.7
+strobe        late and early strobes inside the window, an early one outside   176,000      1.5
               it, a late one outside it (replaced, then ignored) and a
-              missing one (replaced), symbols 1 to 4 bit-exact
+              missing one (replaced), LMS at shift 12 on lines 2 and 3,
+              symbols 1 to 4 bit-exact
 reset_core    core reset in mid-traffic with a write in flight, a second one   152,000      1.5
               with a read in the first reg cycle after it, traffic again
 reset_lane    each lane reset alone for four lane cycles, lanes 0 and 2 in     207,000      2.1
@@ -301,13 +302,16 @@ reset_all     every reset at its minimum length in one core cycle, traffic     1
               again
 random_start  2,000 cycles without reset and with random inputs, then every    84,000       0.9
               reset at its minimum length, traffic
-ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          113,000      1.4
-              +/-3,355, random back-pressure on both ports, sample slips
-              counted
+idle          lane 2's clock stopped for 56 lane periods after its slot of     175,000      1.7
+              symbol 1, ``IDLE`` and ``RESTART``, line 2 realigned, the other
+              lines unaffected
+ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          113,000      1.1
+              +/-3,355, ``DESKEW`` 1,200, ``FFT_SCALE`` 0x6A5, random
+              back-pressure on both ports, sample slips counted
 ============  ===============================================================  ===========  ========
 
-The runs take about 16 s together in Verilator after a build of about a
-minute.
+The twelve runs take about 17 s together in Verilator after a build of about
+a minute.
 
 Stimulus
 ~~~~~~~~
@@ -378,7 +382,7 @@ window that never opened, and the RTL's own findings below.
 Results
 ~~~~~~~
 
-Against the RTL of commit 63aa1b9, every run except ``registers`` passes in
+Against the RTL of commit 0bfeaaa, every run except ``registers`` passes in
 Verilator and in the team's simulator, also from random start states
 (Verilator with ``--x-initial unique`` and ``+verilator+rand+reset+2``, seeds 1
 and 2; the team's simulator with a random two-state start of ``drx_top``).
@@ -397,14 +401,13 @@ Not covered
 ``STATUS.fill busy`` cannot be seen, because the register port takes no access
 while a fill runs. A status clear and a hardware set in the same cycle cannot
 be told from a set one cycle later at the ports, so the sweeps only bound the
-result. The bench does not check scan, ``test_mode``, an idle or unclocked
-lane, the preset, ``DESKEW``, ``FFT_SCALE`` or ``STALL_BOUND`` values other
-than the defaults, ``LMS_SHIFT`` below 20 in traffic, taps of slots that hold
-no tone after a rotation, or a window moved by more than one sample. The tones
-land near the inner slicer levels only, and the lane offsets stay within
-+/-200 ppm. The deliverable lane-offset simulation of under 50,000 cycles is
-not this bench's: a valid symbol needs one window after the restart and one
-more period before it leaves the decoder port.
+result. The bench does not check scan, ``test_mode``, the preset,
+``STALL_BOUND`` values other than the default, taps of slots that hold no tone
+after a rotation, or a window moved by more than one sample. The tones land
+near the inner slicer levels only, and the lane offsets stay within +/-200
+ppm. The deliverable lane-offset simulation of under 50,000 cycles is not this
+bench's: a valid symbol needs one window after the restart and one more period
+before it leaves the decoder port.
 
 Own checks
 ----------

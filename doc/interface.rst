@@ -162,6 +162,8 @@ runs ``STATUS.fill busy`` is set. The acknowledge of the fill's write comes
 when the fill is complete.
 ``STALL_CYCLES`` takes the stall sum of symbol n at the deskew time of symbol
 n + 1, when the sum restarts, and holds it until the next deskew time.
+``SYMBOL_CYCLES`` is updated once all tones of a symbol have left, and keeps
+its value over a symbol in which no line is loaded.
 
 Line registers
 ~~~~~~~~~~~~~~

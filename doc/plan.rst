@@ -318,7 +318,10 @@ strobes count as accepted, so ``SYMBOL`` reads n + 1 once strobe n is taken.
 At the deskew time D after strobe n + 1 (register ``DESKEW``, default 1,900),
 the scheduler runs symbol n of lines 0 to 3, one slot each, in that order. A
 line is loaded only if its line enable is set and its partition shows a new,
-valid symbol; otherwise its slot is skipped at once.
+valid symbol; otherwise its slot is skipped at once. A symbol is new when its
+``sb_seq`` differs from the value seen at the line's previous slot, loaded or
+skipped, so a line that comes back after a multiple of 16 symbols is still
+loaded.
 
 =================================  =======
 Step of one slot                   Cycles

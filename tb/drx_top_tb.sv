@@ -658,8 +658,6 @@ module drx_top_tb;
 
   // Failure reporting
 
-
-
   task automatic finish_bench();
     sb.note($sformatf("%0d decoder and %0d vectoring words taken, %0d errors", dec_transfers, vec_transfers, sb.errors));
     if (sb.errors == 0) $display("BENCH PASS");
@@ -948,8 +946,6 @@ module drx_top_tb;
     end
   end
 
-
-
   // Register port driver
 
   bit          reg_lock = 1'b0;
@@ -1087,26 +1083,7 @@ module drx_top_tb;
                      expected, mask));
   endtask
 
-
-
-  // Read-side restarts
-
-
-
-
-  // Ticks and model sb.advance
-
-
-
-
-  // Expected outputs
-
-
-
-
-
-
-
+  // Work of each accepted strobe: close symbol k - 2, then predict each line just before its slot
   task automatic on_strobe(int k, int strobe_epoch);
     longint due;
     sb.close_symbol(k - 2);
@@ -1117,19 +1094,6 @@ module drx_top_tb;
       sb.predict_line(line, k);
     end
   endtask
-
-  // Alignment search after a restart
-
-
-
-
-
-  // Decoder scoreboard
-
-
-
-
-
 
   // Wait helpers
 
@@ -1870,7 +1834,7 @@ module drx_top_tb;
     power_on();
     bring_up(FIRST_STROBE);
 
-    // 1,500 stall cycles from line 0's sb.tone stage of symbol 2
+    // 1,500 stall cycles from line 0's tone stage of symbol 2
     wait_strobe(3);
     dec_low_from = sb.strobe_cyc[3] + sb.deskew + TONE_OFFSET + 20;
     dec_low_to = dec_low_from + 1500;
@@ -1883,7 +1847,7 @@ module drx_top_tb;
     reg_check(REG_DEC_DROPS, 0, '1, "DEC_DROPS under the bound");
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS under the bound");
 
-    // 2,500 cycles from line 1's sb.tone stage of symbol 3
+    // 2,500 cycles from line 1's tone stage of symbol 3
     sb.drops_symbol = 3;
     dec_low_from = sb.strobe_cyc[4] + sb.deskew + SLOT_CYCLES + TONE_OFFSET + 20;
     dec_low_to = dec_low_from + 2500;
@@ -1952,7 +1916,7 @@ module drx_top_tb;
     reg_write(REG_ERRQ_OVERWRITES, 32'h0);
     sb.vec_discarded = 0;
 
-    // engine collisions in symbol 4: bit loading of line 3 and a fill of line 2 during line 0's sb.tone slot
+    // engine collisions in symbol 4: bit loading of line 3 and a fill of line 2 during line 0's tone slot
     wait_strobe(5);
     wait_cycle(sb.strobe_cyc[5] + sb.deskew + TONE_OFFSET + 50);
     sb.note("window and fill accesses during tone slots");

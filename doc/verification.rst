@@ -245,21 +245,18 @@ Top-level testbench
 ``tb/drx_top_tb.sv`` (module ``drx_top_tb``) drives one ``drx_top``, named
 ``dut``, through its ports only. ``tb/drx_top_tb_pkg.sv`` holds the lane
 signal and the expected-word helpers, and the scoreboard is a class inside the
-bench, so that the simulator compiles each of its functions once. Compile the
-RTL, the SRAM models under ``-DFUNCTIONAL``, ``model/drx_model_pkg.sv`` and
-then the two bench files::
+bench, so that the simulator compiles each of its functions once.
+``tb/drx_top_tb.f`` lists the sources, with the SRAM models taken from the PDK
+under ``-DFUNCTIONAL``::
 
-    verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module drx_top_tb \
-      SRAM_MODELS CELL_MODEL rtl/common/drx_tables_pkg.sv rtl/top/*_pkg.sv \
-      rtl/common/*.sv rtl/line/*.sv rtl/top/*.sv \
-      model/drx_model_pkg.sv tb/drx_top_tb_pkg.sv tb/drx_top_tb.sv -o drx_top_tb
-    obj_dir/drx_top_tb +run=workload +period_ns=8
+    verilator --binary --timing -j 4 -Wno-fatal --top-module drx_top_tb \
+      -f tb/drx_top_tb.f --Mdir build/sim/drx_top_tb.obj -o drx_top_tb
+    build/sim/drx_top_tb.obj/drx_top_tb +run=workload +period_ns=8
 
 The kit's model of ``sg13g2_slgcp_1`` clocks only through the delayed signals
-of its timing checks, which Verilator leaves undriven, so give your own build a
-behavioural latch-and-AND model of that cell. Sign-off supplies its own cell
-models. The team's simulator takes the kit's cell and primitive files as they
-are.
+of its timing checks, which Verilator leaves undriven, so the list takes the
+behavioural model in ``tb/drx_top_cells.sv``. Sign-off supplies its own cell
+models and reads the bench files alone.
 
 ``+run=NAME`` selects one run and ``+period_ns`` sets the core period. The lane
 clocks run at 31,250/4,416 core periods, scaled by each lane's offset, with a

@@ -16,23 +16,26 @@ is routed yet. What is closed and open is listed below.
 
 ## Targets and results
 
-Figures from commit 765673e (placement) and 2f2b726 (testbenches) unless
-noted; the run names are those of `runs/flow.csv` and the records in `runs/`.
+Placement figures come from the continuous-integration run of `make check` at
+commit 78e58f5 (CI); the earlier runs L14 and T5 of `runs/flow.csv` (commit
+765673e) gave the same outlines. Bench figures come from the sign-off bench
+check at commit 78e58f5.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed, partition | 8 ns, WNS >= -0.40 ns | WNS -0.057 ns, TNS -0.089 ns | L14 |
-| Core clock, slow corner, placed, top | 8 ns, WNS >= -0.40 ns | WNS -0.118 ns, TNS -0.425 ns | T5 |
+| Core clock, slow corner, placed, partition | 8 ns, WNS >= -0.40 ns | WNS 0.000 ns, TNS 0.000 ns, hold +0.104 ns | CI |
+| Core clock, slow corner, placed, top | 8 ns, WNS >= -0.40 ns | WNS -0.320 ns, TNS -8.41 ns, hold +0.053 ns | CI |
 | Partition size | about 22,000 cells | 22,507 synthesized (`TEQ_TAPS` = 8) | runs/size.rst |
 | Top's own logic | about 28,000 cells | 58,604 synthesized | runs/size.rst |
 | All | about 116,000 cells | 148,632 synthesized | runs/size.rst |
-| Partition outline and utilization | 62% | 900 x 1,240 um, 59.2% of rows | L14 |
-| Top die and strip utilization | at most 7.0 mm2, 60% | 3,710 x 2,118 um = 7.86 mm2 (open), 59.7% | T5 |
+| Partition outline and utilization | 62% | 900 x 1,240 um, 59.1% of rows, 24,048 placed cells | CI |
+| Top die and strip utilization | at most 7.0 mm2, 60% | 3,710 x 2,118 um = 7.86 mm2 (open), 59.2%, 68,540 placed cells | CI |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,493 | top bench, workload |
 | Interpolation error, tones 0 to 1,216 | -40 dB | -41.7 dB worst | runs/model_interpolation.rst |
 | Slicer error across sample slip and move | no step | no wrong decision, within 0.2 dB | runs/model_slip_error.rst |
 | Acquisition at +/-200 ppm | bounded buffer | preset within 1.9 ppm, occupancy 7 to 8 | runs/model_acquisition.rst |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | lane_plus and lane_minus pass, 48,700 cycles each | partition bench |
+| Testbenches against the model | every run passes | partition 12 of 12, top 11 of 12; partition mutants pass (30 of 30 and 18 of 20 in control logic caught) | CI |
 | Early sign-off of constraints | pass | SIGNOFF PARTIAL, nothing failing, both levels | early-line, early-top |
 | Clock trees, Gray buses, IR drop, routing, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
 
@@ -47,12 +50,10 @@ simulation and equivalence of both synthesized netlists with the RTL.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- Eight of the top testbench's eleven runs and one of the partition's twelve
-  fail against the RTL (registers, both back-pressure runs, the four reset
-  runs, the four-lane ppm run; the partition's move run). The first mismatch of
-  each is in `signoff/pending`.
-- The partition's mutant check does not yet start: with no mutant on, a run
-  that passes in the simulator fails on the RTL as the mutant tool reads it.
+- The top testbench's registers run fails: the tables are ready 8,704 cycles
+  after a core reset, as the specification now states, and the run still
+  expects them after 600. It is listed in `signoff/pending`.
+- Coverage and mutants of the top are not yet run in CI.
 - The top die is 7.86 mm2 against 7.0 mm2, because the top's own logic is
   twice its estimate (runs/top_strip.rst).
 - Global routing of the partition reports crowding over the SRAMs, and neither

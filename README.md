@@ -30,7 +30,7 @@ check at commit 78e58f5.
 | All | about 116,000 cells | 148,632 synthesized | runs/size.rst |
 | Partition outline and utilization | 62% | 900 x 1,240 um, 59.1% of rows, 24,048 placed cells | CI |
 | Top die and strip utilization | at most 7.0 mm2, 60% | 3,710 x 2,118 um = 7.86 mm2 (open), 59.2%, 68,540 placed cells | CI |
-| Symbol throughput | 31,250 cycles | `symbol_cycles` 16,493 | top bench, workload |
+| Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload |
 | Interpolation error, tones 0 to 1,216 | -40 dB | -41.7 dB worst | runs/model_interpolation.rst |
 | Slicer error across sample slip and move | no step | no wrong decision, within 0.2 dB | runs/model_slip_error.rst |
 | Acquisition at +/-200 ppm | bounded buffer | preset within 1.9 ppm, occupancy 7 to 8 | runs/model_acquisition.rst |

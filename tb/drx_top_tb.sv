@@ -20,6 +20,8 @@ module drx_top_tb;
   localparam int TONE_OFFSET  = 3132;
   localparam int ERROR_LIMIT  = 40;
   localparam int FIRST_STROBE = 900;
+  localparam int TABLES_CYCLES = 512 * 17;
+  localparam int TABLES_SLACK  = 16;
 
   // Run selection and bench state
   string  run_name = "workload";
@@ -1597,12 +1599,34 @@ module drx_top_tb;
     end
   endtask
 
-  // Report when the tables became ready, whatever the 600-cycle check found
-  task automatic wait_tables();
+  // The CORDIC writes one table word every 17 cycles, so both tables are complete 8,704 core
+  // cycles after a core reset (specification, Twiddle table). STATUS.tables ready must stay
+  // clear until then and be set once the reset synchronizer and the register port's request
+  // synchronizer have added their few cycles. Reads poll across that point.
+  task automatic wait_tables(string when);
     logic [31:0] data;
-    data = '0;
-    while (!data[ST_TABLES] && cycle < core_release + 40000) reg_read(REG_STATUS, data);
-    sb.note($sformatf("tables ready by %0d cycles after the core reset", cycle - core_release));
+    longint due, clear_at;
+    bit ready;
+    due = core_release + TABLES_CYCLES;
+    clear_at = -1;
+    ready = 1'b0;
+    wait_cycle(due - 160);
+    while (!ready && cycle < due + 2000) begin
+      reg_read(REG_STATUS, data);
+      ready = data[ST_TABLES] === 1'b1;
+      if ((data & 32'hFFFF_FDFF) !== 32'h0)
+        sb.fail($sformatf("STATUS reads %h while the tables are written %s", data, when));
+      if (ready && sb.ack_cycle < due)
+        sb.fail($sformatf("tables ready shown %0d cycles after the core reset %s, before the %0d that the fill takes",
+                          sb.ack_cycle - core_release, when, TABLES_CYCLES));
+      if (!ready) clear_at = sb.req_cycle - core_release;
+      if (!ready && sb.req_cycle > due + TABLES_SLACK)
+        sb.fail($sformatf("tables ready still clear %0d cycles after the core reset %s", sb.req_cycle - core_release,
+                          when));
+    end
+    if (!ready) sb.fail($sformatf("tables never ready %s", when));
+    sb.note($sformatf("tables ready %s: clear in a read requested %0d cycles after the core reset, set in one acknowledged at %0d",
+                      when, clear_at, sb.ack_cycle - core_release));
   endtask
 
   task automatic run_registers();
@@ -1633,8 +1657,9 @@ module drx_top_tb;
     for (int i = 0; i < 16; i++) reg_check(REG_BAND + i, 0, '1, $sformatf("BAND %0d", i));
     for (int i = 0; i < 4; i++) reg_check(REG_PILOT + i, 0, '1, $sformatf("PILOT %0d", i));
     wait_cycle(core_release + 600);
+    reg_check(REG_STATUS, 32'h0, '1, "STATUS while the tables are written");
+    wait_tables("after reset");
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS once the tables are written");
-    wait_tables();
     for (int line = 0; line < 4; line++) begin
       reg_check(line_reg(line, LINE_LCTRL), 32'h2, '1, $sformatf("line %0d LCTRL", line));
       reg_check(line_reg(line, LINE_WINDOW), 0, '1, $sformatf("line %0d WINDOW", line));
@@ -1823,8 +1848,9 @@ module drx_top_tb;
     reg_check(line_reg(2, LINE_WINDOW), 32'h0, '1, "line 2 WINDOW after a core reset");
     reg_check(line_reg(2, LINE_ADJUST), 32'h0, '1, "line 2 ADJUST after a core reset");
     wait_cycle(core_release + 600);
+    reg_check(REG_STATUS, 32'h0, '1, "STATUS while the tables are written again");
+    wait_tables("after a core reset");
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS after the tables are written again");
-    wait_tables();
     check_tables("after a core reset");
   endtask
 

@@ -52,7 +52,7 @@ TOP_LEFS := $(FLOW_TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$
 LINE_SDC ?= $(firstword $(wildcard constraints/drx_line.sdc) $(LINE)/minimal.sdc)
 TOP_SDC  ?= $(firstword $(wildcard constraints/drx_top.sdc) $(TOP)/minimal.sdc)
 
-.PHONY: all synth-line synth-top place-line place-top abstract-line \
+.PHONY: all synth-line synth-top place-line place-top grt-line grt-top route-line route-top final-line final-top abstract-line \
         early-line early-top check-floorplan test-check-floorplan images \
         sim verilate clean-line clean-top
 
@@ -75,7 +75,8 @@ $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(LINE_SLOW))
 
 # Layout through placement, in the stock flow. A new netlist or SDC restarts it
 # from synthesis, and FROM names the first stage to redo otherwise.
-#   $(1) level, $(2) netlist, $(3) SDC, $(4) flow targets
+#   $(1) level, $(2) netlist, $(3) SDC, $(4) flow targets, $(5) first stage
+#   to redo when it is not FROM
 FROM ?= 2_1
 ORFS_RESULTS = $(abspath build/$(1)/orfs/results/ihp-sg13g2/$(1)/base)
 define orfs
@@ -84,7 +85,7 @@ cmp -s $(2) $(call ORFS_RESULTS,$(1))/1_2_yosys.v || cp $(2) $(call ORFS_RESULTS
 cmp -s $(3) $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc || cp $(3) $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 cd $(call ORFS_RESULTS,$(1)) && \
   if [[ 1_2_yosys.v -nt 1_synth.odb || 1_2_yosys.sdc -nt 1_synth.odb ]]; then rm -f 1_synth.* [2-9]_*; fi && \
-  for file in [2-9]_*; do [[ ! -e $$file || "$$file" < "$(FROM)" ]] || rm -f $$file; done
+  for file in [2-9]_*; do [[ ! -e $$file || "$$file" < "$(or $(5),$(FROM))" ]] || rm -f $$file; done
 $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) \
   $(PNR_FLOW_VARS) \
@@ -106,20 +107,70 @@ $(TOP_PLACED): $(TOP_SYNTH) $(TOP_SDC) $(LINE_LEF) $(LINE_SLOW) flow/drx_top/con
 	  SLOW_LIBS="$(TOP_SLOW_LIBS)" DRX_SCRIPTS=$(abspath flow/scripts) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/report_place.tcl,$(TOP)/report_place.log)
 
-# Partition abstract from the placed line, one corner a session
+# Clock tree and global route, where layout ideas are judged
+grt-line: $(LINE)/grt.stamp
+grt-top: $(TOP)/grt.stamp
+
+$(LINE)/grt.stamp: $(LINE_PLACED) flow/scripts/post_cts.tcl
+	$(call orfs,drx_line,$(LINE_SYNTH),$(LINE_SDC),cts grt,4)
+	touch $@
+
+$(TOP)/grt.stamp: $(TOP_PLACED) flow/scripts/post_cts.tcl
+	$(call orfs,drx_top,$(TOP_SYNTH),$(TOP_SDC),cts grt,4)
+	touch $@
+
+# Detailed routing, fill and the final database of each level
+route-line: $(LINE)/route.stamp
+route-top: $(TOP)/route.stamp
+
+$(LINE)/route.stamp: $(LINE)/grt.stamp
+	$(call orfs,drx_line,$(LINE_SYNTH),$(LINE_SDC),route finish,5_2)
+	touch $@
+
+$(TOP)/route.stamp: $(TOP)/grt.stamp
+	$(call orfs,drx_top,$(TOP_SYNTH),$(TOP_SDC),route finish,5_2)
+	touch $@
+
+# Final views of each level: DEF, netlist and SPEF at each corner, each
+# corner in a session of its own
+LINE_FINAL := $(LINE)/final
+TOP_FINAL  := $(TOP)/final
+TOP_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+final-line: $(LINE_FINAL)/drx_line_fast.spef
+final-top: $(TOP_FINAL)/drx_top_fast.spef
+
+# $(1) level, $(2) final folder, $(3) slow libraries, $(4) fast libraries
+define final_views
+mkdir -p $(2)
+for corner in slow fast; do \
+  libs="$(3)"; [[ $$corner == fast ]] && libs="$(4)"; \
+  LEVEL=$(1) OUT=$(abspath $(2)) RESULTS=$(call ORFS_RESULTS,$(1)) CORNER=$$corner CORNER_LIBS="$$libs" \
+    PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_run,flow/scripts/final_views.tcl,$(2)/$$corner.log) || exit 1; \
+done
+cp $(call ORFS_RESULTS,$(1))/6_final.gds build/$(1)/final.gds
+cp $(2)/$(1).def build/$(1)/final.def
+endef
+
+$(LINE_FINAL)/drx_line_fast.spef: $(LINE)/route.stamp flow/scripts/final_views.tcl
+	$(call final_views,drx_line,$(LINE_FINAL),$(LINE_SLOW_LIBS),$(LINE_FAST_LIBS))
+
+$(TOP_FINAL)/drx_top_fast.spef: $(TOP)/route.stamp flow/scripts/final_views.tcl
+	$(call final_views,drx_top,$(TOP_FINAL),$(TOP_SLOW_LIBS) $(LINE_SLOW),$(TOP_FAST_LIBS) $(LINE_FAST))
+
+# Partition abstract from the routed line, one corner a session, each from
+# that corner's SPEF
 abstract-line: $(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP)
 
-$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP) &: $(LINE_PLACED) flow/scripts/partition_abstract.tcl
+$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP) &: $(LINE_FINAL)/drx_line_fast.spef flow/scripts/partition_abstract.tcl
 	mkdir -p $(LINE)/abstract
-	CORNER=slow CORNER_LIBS="$(LINE_SLOW_LIBS)" OUT=$(abspath $(LINE)/abstract) \
-	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/slow.log)
-	CORNER=fast CORNER_LIBS="$(LINE_FAST_LIBS)" OUT=$(abspath $(LINE)/abstract) \
-	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/fast.log)
-	CORNER=typ CORNER_LIBS="$(LINE_TYP_LIBS)" OUT=$(abspath $(LINE)/abstract) \
-	  RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/typ.log)
+	for corner in slow fast typ; do \
+	  case $$corner in slow) libs="$(LINE_SLOW_LIBS)";; fast) libs="$(LINE_FAST_LIBS)";; typ) libs="$(LINE_TYP_LIBS)";; esac; \
+	  spef=$(abspath $(LINE_FINAL))/drx_line_$$corner.spef; [[ $$corner == typ ]] && spef=$(abspath $(LINE_FINAL))/drx_line_slow.spef; \
+	  CORNER=$$corner CORNER_LIBS="$$libs" OUT=$(abspath $(LINE)/abstract) SPEF=$$spef \
+	    RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=6_final STAGE_SDC=6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,flow/scripts/partition_abstract.tcl,$(LINE)/abstract/$$corner.log) || exit 1; \
+	done
 
 # Early sign-off of constraints and placement
 early-line: $(LINE_PLACED)

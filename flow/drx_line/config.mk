@@ -16,10 +16,12 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.l
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: the planned outline, with a 115 um strip beside the stack.
-# The core stays 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
-export DIE_AREA  = 0 0 900 1240
-export CORE_AREA = 2.4 3.78 897.6 1236.06
+# Floorplan: a 205 um strip beside the stack, and 296 rows for 62% of the
+# placeable area at the cell area after the clock tree (379,000 um2, 3% kept
+# for routing repair). The core stays 2.4 um inside the die, so that only
+# TopMetal1 straps reach its edges.
+export DIE_AREA  = 0 0 1000.8 1126.6
+export CORE_AREA = 2.4 3.78 998.4 1122.66
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -36,7 +38,8 @@ export SCAN_CHAINS = core_clk 0,1,2,3,4,5,6,7 lane_clk 8
 export SCAN_SYNC_PATTERN = *.meta$$*
 export SCAN_BAND = 40
 
-# Symbol-buffer stack: logic band above it, pin channel inside it
+# Symbol-buffer stack: logic band above it, a pin channel below the middle
+# SRAM, the lowest SRAM facing the logic south of the stack
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_line.tcl
 export LINE_NORTH_BAND  = 94.5
 export LINE_PIN_CHANNEL = 110
@@ -58,6 +61,22 @@ export TNS_END_PERCENT = 100
 # Floorplan targets for the check
 export UTILIZATION_TARGET = 62
 export PIN_SIDES = lane_* south * north
-export MACRO_FACES = u_symbol_buffer.g_bank[0] north u_symbol_buffer.g_bank[1] south u_symbol_buffer.g_bank[2] north
+export MACRO_FACES = u_symbol_buffer.g_bank[0] north u_symbol_buffer.g_bank[1] south u_symbol_buffer.g_bank[2] south
 export GRID_LAYERS = Metal1 Metal5 TopMetal1
 export SUPPLY_PIN_LAYER = TopMetal1
+
+# Clock tree: leaves within the cells' fanout limit of 8, then repair with
+# the port budgets counted from the built tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Skew limit of this level's tree, in ns; the two levels share 0.8 ns
+export CLOCK_SKEW_LIMIT = 0.25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
+export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing: fill cells only, since decap cells over Metal1 break its rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

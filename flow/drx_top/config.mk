@@ -20,10 +20,10 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
-# Floorplan: four partitions 20.16 um apart and an 854 um strip, 9.6 um from
+# Floorplan: four partitions 20.16 um apart and a 771 um strip, 9.6 um from
 # the die to the core
-export DIE_AREA  = 0 0 3710 2118.14
-export CORE_AREA = 9.6 11.34 3700.32 2105.46
+export DIE_AREA  = 0 0 4094.48 1921.58
+export CORE_AREA = 9.6 11.34 4084.8 1908.9
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -42,19 +42,19 @@ export SCAN_BAND = 40
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
-export TOP_LINE_PITCH = 920.16
+export TOP_LINE_PITCH = 1020.96
 export TOP_NORTH_CHANNEL = 18.9
 export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
 export TOP_SOUTH_CHANNEL = 60
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
-export TOP_GAP = 372 495
+export TOP_GAP = 785 964
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl
 
 # Pins once the partitions stand
 export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl
-export TOP_WEST_PIN_Y = 1270
+export TOP_WEST_PIN_Y = 1170
 
 # Placement
 export PLACE_DENSITY = 0.68
@@ -75,3 +75,19 @@ export MACRO_FACES = u_fft. south u_tone. north u_line none
 export MAX_PARTITION_GAP = 30
 export GRID_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
 export SUPPLY_PIN_LAYER = TopMetal2
+
+# Clock tree: leaves within the cells' fanout limit of 8, then repair with
+# the port budgets counted from the built tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Skew limit of this level's tree, in ns; the two levels share 0.8 ns
+export CLOCK_SKEW_LIMIT = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
+export DRX_SDC = $(DRX_ROOT)/constraints/drx_top.sdc
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing: fill cells only, since decap cells over Metal1 break its rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

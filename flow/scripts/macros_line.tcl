@@ -32,8 +32,11 @@ set y_upper [expr {$top_edge - $height}]
 set y_middle [expr {$y_upper - $height}]
 set y_lower [snap_row [expr {$y_middle - $::env(LINE_PIN_CHANNEL) - $height}] $core_bottom $row_height]
 
-# Face the top one north, and the lower two each other
-foreach inst $srams y [list $y_upper $y_middle $y_lower] orient {MX R0 MX} {
+# Face the top one north, the middle one south into the pin channel, and the
+# lowest one south to the logic below the stack
+# With the lower two facing one shared channel, the channel's east mouth
+# had to carry 408 nets on about 210 Metal3 tracks (run L16 in the run table).
+foreach inst $srams y [list $y_upper $y_middle $y_lower] orient {MX R0 R0} {
   puts "macros_line: [$inst getName] at ($west, $y) $orient"
   place_macro -macro_name [$inst getName] -location [list $west $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -74,13 +74,14 @@ foreach inst $north {
   set x [expr {$x + [lindex [size_of $inst] 0] + $space}]
 }
 
-# Fill the south row between the gaps above the partitions' read buses, pins facing north
+# Fill the south row west of each gap above a partition's north pins, pins
+# facing north
 set south_y [snap [expr {$strip_bottom + $::env(TOP_SOUTH_CHANNEL) + $row_height - 1e-6}] $core_bottom $row_height]
 lassign $::env(TOP_GAP) gap_west gap_east
 set slots {}
 for {set index 0} {$index < 4} {incr index} {
-  set from [expr {[lindex $line_x $index] + $gap_east}]
-  set to [expr {$index < 3 ? [lindex $line_x [expr {$index + 1}]] + $gap_west : $core_right}]
+  set from [expr {$index == 0 ? $core_left : [lindex $line_x [expr {$index - 1}]] + $gap_east}]
+  set to [expr {[lindex $line_x $index] + $gap_west}]
   lappend slots [list $from $to]
 }
 foreach prefix $::env(TOP_SOUTH_ROW) slot $slots {

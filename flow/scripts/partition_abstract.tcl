@@ -1,4 +1,4 @@
-# Partition abstract from the placed line
+# Partition abstract of the line
 
 set corner $::env(CORNER)
 set out $::env(OUT)
@@ -11,7 +11,7 @@ foreach lib $::env(CORNER_LIBS) {
 read_db $results/$::env(STAGE).odb
 
 # Drop the port drivers, which the model would count into every arc
-set source [open $results/3_place.sdc]
+set source [open $results/$::env(STAGE_SDC)]
 set kept [open $out/drx_line_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
@@ -21,8 +21,15 @@ foreach line [split [read $source] \n] {
 close $source
 close $kept
 read_sdc $out/drx_line_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the routed wires and the built tree where they exist
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing view, and the LEF once
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,13 @@
+# Timing repair behind the clock tree
+
+# Read the constraints again with the tree built, so that the port budgets
+# count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(DRX_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold on the placed tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

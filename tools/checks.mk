@@ -2,7 +2,7 @@
 
 CHECKS := build/checks
 
-.PHONY: check-x test-check-x check-scan test-check-scan check-equiv test-check-equiv checks-synth
+.PHONY: check-x test-check-x check-scan test-check-scan check-equiv check-equiv-final test-check-equiv checks-synth
 
 # Synthesized netlists under check: the flow's unless named
 CHECK_LINE_SYNTH ?= $(LINE_SYNTH)
@@ -42,6 +42,12 @@ EQUIV_ENV = LINE_TOP=drx_line LINE_NETLIST=$(CHECK_LINE_SYNTH) LINE_SOURCES="$(L
 
 check-equiv: $(CHECK_LINE_SYNTH) $(CHECK_TOP_SYNTH)
 	@$(EQUIV_ENV) bash tools/equiv.sh line top
+
+# Equivalence of the routed netlists, the last of the flow, with the RTL;
+# their scan chains drive the scan outputs, which come off both sides
+check-equiv-final: $(LINE)/final/drx_line.v $(TOP)/final/drx_top.v
+	@$(EQUIV_ENV) LINE_NETLIST=$(LINE)/final/drx_line.v TOP_NETLIST=$(TOP)/final/drx_top.v \
+	  REMOVE_PORTS=scan_out EQUIV_OUT=$(CHECKS)/equiv_final bash tools/equiv.sh line top
 
 test-check-equiv: $(CHECK_LINE_SYNTH)
 	@$(EQUIV_ENV) bash tests/equiv/fault.sh

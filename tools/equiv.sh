@@ -42,6 +42,23 @@ for level in "$@"; do
   rm -rf "$folder"
   mkdir -p "$folder/in"
   cp "$netlist" "$folder/in/net.v"
+
+  # Take the scan outputs off a routed netlist, whose chains drive them
+  removed=()
+  for port in ${REMOVE_PORTS:-}; do
+    removed+=(--remove-port "$port")
+    python3 - "$folder/in/net.v" "$port" <<'PY'
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+text, count = re.subn(r"\boutput\s*(\[[^]]*\])?\s*" + port + r"\s*;", lambda m: "wire " + (m.group(1) or "") + " " + port + ";", text, count=1)
+text = re.sub(r"(module\s+\S+\s*\([^;]*?)\b" + port + r"\s*,", r"\1", text, count=1)
+if count != 1:
+    sys.exit("no output " + port + " in " + path)
+open(path, "w").write(text)
+PY
+    [[ $? == 0 ]] || { echo "check-equiv: $level could not take $port off the netlist"; failed=$((failed + 1)); continue 2; }
+  done
   hints=()
   if [[ -d $stages ]]; then
     cp -rL "$stages" "$folder/in/stages"
@@ -57,7 +74,7 @@ for level in "$@"; do
   for box in ${!blackbox_var:-}; do
     boxes+=(--blackbox "$box")
   done
-  if ! "${SYNTH_EXE:-gatesyn}" ref --top "$top" "${libs[@]}" "${boxes[@]}" --threads "$threads" \
+  if ! "${SYNTH_EXE:-gatesyn}" ref --top "$top" "${libs[@]}" "${boxes[@]}" "${removed[@]}" --threads "$threads" \
        --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" ${!sources_var} \
        > "$folder/ref.log" 2>&1; then
     echo "check-equiv: $level reference not written, see $folder/ref.log"

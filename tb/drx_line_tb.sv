@@ -169,6 +169,25 @@ module drx_line_tb;
   bit     strobes_on = 1'b0;
   longint strobe_first = 0;
 
+  // Strobe n falls n periods after strobe_first. From strobe strobe_shift_from
+  // on, every strobe is strobe_shift cycles later, or earlier when negative.
+  int     strobe_shift_from = -1;
+  int     strobe_shift = 0;
+
+  function automatic longint strobe_cycle(longint n);
+    longint at;
+    at = strobe_first + n * PERIOD_CYCLES;
+    if (strobe_shift_from >= 0 && n >= strobe_shift_from) at += strobe_shift;
+    return at;
+  endfunction
+
+  function automatic bit strobe_due(longint at);
+    longint n;
+    if (at < strobe_first) return 1'b0;
+    n = (at - strobe_first) / PERIOD_CYCLES;
+    return at == strobe_cycle(n) || at == strobe_cycle(n + 1);
+  endfunction
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       cycle <= 0;
@@ -188,8 +207,7 @@ module drx_line_tb;
         phase_count <= phase_count + 4416;
       end
     end
-    sym_strobe <= core_rst_n && strobes_on && cycle + 1 >= strobe_first
-                  && (cycle + 1 - strobe_first) % PERIOD_CYCLES == 0;
+    sym_strobe <= core_rst_n && strobes_on && strobe_due(cycle + 1);
   end
 
   // Failures, progress and the watchdog
@@ -423,9 +441,33 @@ module drx_line_tb;
     while (strobe_ticks.size() <= n) @(negedge core_clk);
   endtask
 
+  // Tick of strobe n, from the cycles between strobes as the phase counter
+  // runs. A period of L cycles has 1 + floor((L - 1) * 4,416 / 31,250) ticks.
   function automatic longint strobe_tick(int n);
-    return strobe_ticks[0] + longint'(n) * SYMBOL_TICKS;
+    longint at;
+    at = strobe_ticks[0];
+    for (int k = 1; k <= n; k++)
+      at += 1 + (strobe_cycle(k) - strobe_cycle(k - 1) - 1) * SYMBOL_TICKS / PERIOD_CYCLES;
+    return at;
   endfunction
+
+  function automatic bit strobe_at(longint t);
+    longint base;
+    base = strobe_ticks[0];
+    if (strobe_shift_from > 0 && t > strobe_tick(strobe_shift_from - 1)) base = strobe_tick(strobe_shift_from);
+    return t >= base && (t - base) % SYMBOL_TICKS == 0;
+  endfunction
+
+  // Check that strobe n came at the planned cycle and tick
+  task automatic check_strobe(int n);
+    wait_strobe(n);
+    if (strobe_cycles[n] != strobe_cycle(n) || strobe_ticks[n] != strobe_tick(n))
+      fail($sformatf("strobe %0d at cycle %0d, tick %0d, planned for cycle %0d, tick %0d", n, strobe_cycles[n],
+                     strobe_ticks[n], strobe_cycle(n), strobe_tick(n)));
+    else note($sformatf("strobe %0d at cycle %0d, %0d cycles after strobe %0d, period of %0d ticks", n,
+                        strobe_cycles[n], strobe_cycles[n] - strobe_cycles[n - 1], n - 1,
+                        strobe_ticks[n] - strobe_ticks[n - 1]));
+  endtask
 
   // Bring-up: both resets, lane running, strobes scheduled
 
@@ -439,6 +481,8 @@ module drx_line_tb;
     sb_rd = 1'b0;
     pilot_valid = 1'b0;
     lane_running = 1'b0;
+    strobe_shift_from = -1;
+    strobe_shift = 0;
     #(200.0);
     lane_ppm = ppm;
     lane_phase = phase;
@@ -512,7 +556,7 @@ module drx_line_tb;
   // model ticks with the partition's strobes
   function automatic void model_to(drx_line_model m, longint target);
     while (m.tick_count < target)
-      m.tick(m.tick_count >= strobe_ticks[0] && (m.tick_count - strobe_ticks[0]) % SYMBOL_TICKS == 0);
+      m.tick(strobe_at(m.tick_count));
   endfunction
 
   function automatic bit model_complete(drx_line_model m, int n);
@@ -995,6 +1039,11 @@ module drx_line_tb;
     lane_start(-200.0, 47.0, 57, 200, 0, 1'b0, 140000, m);
     if (m == null) return;
 
+    // Plan strobe 2 three cycles early. It then follows the last phase tick
+    // of period 1 by four cycles, so its slot has to wait for the spacing.
+    strobe_shift_from = 2;
+    strobe_shift = -3;
+
     // lane reset for its minimum, an access in the first core cycle after release
     wait_cycle(20000);
     down_rise = -1;
@@ -1034,6 +1083,7 @@ module drx_line_tb;
     if (m == null) return;
     clear_model_counts(m, slips_clear_tick);
     check_symbol(m, 1);
+    check_strobe(2);
     check_symbol(m, 2);
     check_counters(m, 1'b1);
   endtask
@@ -1045,6 +1095,11 @@ module drx_line_tb;
     logic [127:0] words [$];
     lane_start(200.0, 5.0, 77, 150, 20, 1'b0, 140000, m);
     if (m == null) return;
+
+    // Plan strobe 2 three cycles late, three cycles after a phase tick, so
+    // that period 1 has 4,417 ticks.
+    strobe_shift_from = 2;
+    strobe_shift = 3;
 
     // stop the lane clock for 300 core cycles
     wait_cycle(20000);
@@ -1076,6 +1131,7 @@ module drx_line_tb;
     if (m == null) return;
     clear_model_counts(m, slips_clear_tick);
     check_symbol(m, 1);
+    check_strobe(2);
     check_symbol(m, 2);
     check_counters(m, 1'b1);
   endtask

@@ -40,8 +40,12 @@ First review
      - Three SRAMs stacked mid-partition leave 75.5 um for about 330 wires.
      - high
      - Partition about 900 x 1,240 um, stack flush to one side with a 115 um
-       strip, lower two SRAMs sharing one pin channel.
-     - First placement of drx_line: congestion map and global-route overflow
+       strip, lower two SRAMs sharing one pin channel. The global route of
+       that outline failed (834 nets across the stack's edge on 387 tracks).
+       The partition is now 1,000.8 x 1,126.6 um with a 205 um strip, the
+       north pins over the strip and the lowest SRAM facing south.
+     - Placement and global route of drx_line (runs L14 to L19 of the line
+       routing record); routed with no router DRC violation
    * - 4
      - A radix-4 butterfly needs three twiddles; in natural order stages 1 to
        4 need three table reads a cycle and the slot grows to 4,690 cycles.

@@ -631,18 +631,30 @@ the same way from the latest cell areas, even where the die grows past the
 and is met by reducing the logic, not by filling the strip beyond 60%.
 
 In the partition the three symbol-buffer SRAMs (784.5 x 191.3 um, pins on one
-long edge) are stacked flush against one side of the north part. The top one
-faces north to the symbol-buffer control, and the lower two face each other
-across one pin channel. A strip of about 115 um beside the stack carries the
-wiring between north and south. The lane domain sits at the south edge beside
-its pins.
+long edge) are stacked flush against the west side of the north part. The top
+one faces north to a 94.5 um band of symbol-buffer control, the middle one
+faces south into a 110 um pin channel, and the lowest one faces south to the
+logic below the stack. A strip of 205 um east of the stack carries the wiring
+between north and south. Every north pin but ``core_clk`` sits over the strip,
+in the order read bus, register bus, then loop, strobe, reset and test pins, so
+that the read data of the lower two SRAMs leaves the stack once and the
+register and loop wires run straight down. ``core_clk`` stays at the middle of
+the north edge. The lane domain sits at the south edge beside its pins.
+
+The router opens no Metal2 to Metal4 track over the SRAMs, so every wire into
+the stack's area passes through the strip or the channel's east mouth. With the
+lower two SRAMs facing one shared channel, as first planned, that mouth had to
+carry about 400 nets on about 210 tracks, and the global route failed. The
+partition is 1,000.8 x 1,126.6 um, which at the cell area after the clock tree
+gives about 62% utilization.
 
 The top's ten macros (6,345 um wide in all) take two rows. The north row holds
 the four FFT banks and the two twiddle tables with pins facing south; the
 south row holds the two tap memories, the bit-load memory and the error queue
-with pins facing north, leaving a gap above each partition's read-bus and clock
-pins. The logic lies in the band between the rows, and the register port at the
-west end.
+with pins facing north, each west of a gap above one partition's north pins.
+The logic lies in the band between the rows, and the register port at the west
+end. With the wider partitions the die is 4,094.5 x 1,921.6 um (7.87 mm2), over
+the 7.0 mm2 limit for the reason given above.
 
 Power
 -----

@@ -1,20 +1,25 @@
-run,level,stage,outline_um,wns_ns,tns_ns,hold_ns,crowded_gcells,die_over_pct,placement_violations,cells,cell_area_um2,utilization_pct,commit,change
-L1,drx_line,placement timing,900x1240,-0.254,-7.175,0.121,13225,54,0,35199,532267,84.4,ff1e50f,planned outline; 32 equalizer taps
-L2,drx_line,placement timing,900x1460,-0.364,-5.924,0.086,10740,31,0,32825,508326,61.4,1a2e868,taller outline for 62%
-L3,drx_line,placement timing,1000x1300,-0.248,-0.535,0.106,7526,21,0,32750,509012,62.8,1a2e868,wider strip (215 um); 110 um pin channel
-L4,drx_line,placement timing,1100x1240,-0.375,-1.888,0.113,6608,18,0,32712,507635,57.9,1a2e868,315 um strip
-L5,drx_line,placement timing,900x1500,-0.264,-4.324,0.096,8594,27,0,32653,510857,59.2,014358b,115 um strip; 110 um pin channel
-L6,drx_line,placement timing,1000x1300,-0.535,-11.004,0.028,7380,21,0,32538,509870,62.9,014358b,as L3 on newer RTL; SRAM read registers far from pins
-L7,drx_line,placement timing,1000x1300,0.027,0.000,0.154,9595,29,0,32691,512530,63.2,08e4a42,read registers and gates held at the SRAM pins
-L8,drx_line,placement timing,900x1240,0.083,0.000,0.104,14832,56,0,32892,513052,81.3,08e4a42,planned outline with held read registers
-L9,drx_line,placement timing,900x1500,0.182,0.000,0.087,10467,31,0,32647,512198,59.4,c271066,taller outline with held read registers
-L10,drx_line,placement timing,1000x1300,0.027,0.000,0.154,9595,29,0,32691,512530,63.2,c271066,L7 settings committed (ffdab3d)
-L11,drx_line,placement timing,1000x1300,-0.158,-0.686,0.087,10549,33,0,33059,515455,63.6,3666e08,newer RTL
-L12,drx_line,placement timing,1000x1300,-0.054,-0.136,0.106,9921,27,0,33031,514277,63.9,308f4f5,core 2.4 um inside the die; TopMetal1 supply pins only
-L13,drx_line,placement timing,1000x1300,0.049,0.000,0.064,9711,30,0,24219,369270,45.9,765673e,8 equalizer taps; outline now too large
-L14,drx_line,placement timing,900x1240,-0.057,-0.089,0.063,11572,43,0,24193,369840,59.2,765673e,planned outline again; 110 um pin channel
-T1,drx_top,placement timing,4102x1940,-0.550,-1.595,0.030,20000,19,0,68231,1020009,95.4,6e5fdf7,616 um strip over 1000 um partitions
-T2,drx_top,placement timing,4102x2095,-0.352,-9.524,0.088,15368,6,0,68385,1017129,59.8,3666e08,771 um strip for 60%
-T3,drx_top,placement timing,4102x2095,-0.218,-5.340,0.095,15794,8,0,68809,1023944,60.2,3666e08,60 um channel above the partitions
-T4,drx_top,placement timing,4102x2095,-1.057,-41.018,0.076,16436,8,0,68323,1018408,59.9,765673e,newer RTL
-T5,drx_top,placement timing,3710x2118,-0.118,-0.425,0.101,20000,7,0,69048,1026107,59.7,765673e,900 um partitions; 854 um strip for 60%
+run,level,stage,outline_um,wns_ns,tns_ns,hold_ns,crowded_gcells,die_over_pct,placement_violations,cells,cell_area_um2,utilization_pct,commit,change,grt_overflow_tracks,drc_violations
+L1,drx_line,placement timing,900x1240,-0.254,-7.175,0.121,13225,54,0,35199,532267,84.4,ff1e50f,planned outline; 32 equalizer taps,,
+L2,drx_line,placement timing,900x1460,-0.364,-5.924,0.086,10740,31,0,32825,508326,61.4,1a2e868,taller outline for 62%,,
+L3,drx_line,placement timing,1000x1300,-0.248,-0.535,0.106,7526,21,0,32750,509012,62.8,1a2e868,wider strip (215 um); 110 um pin channel,,
+L4,drx_line,placement timing,1100x1240,-0.375,-1.888,0.113,6608,18,0,32712,507635,57.9,1a2e868,315 um strip,,
+L5,drx_line,placement timing,900x1500,-0.264,-4.324,0.096,8594,27,0,32653,510857,59.2,014358b,115 um strip; 110 um pin channel,,
+L6,drx_line,placement timing,1000x1300,-0.535,-11.004,0.028,7380,21,0,32538,509870,62.9,014358b,as L3 on newer RTL; SRAM read registers far from pins,,
+L7,drx_line,placement timing,1000x1300,0.027,0.000,0.154,9595,29,0,32691,512530,63.2,08e4a42,read registers and gates held at the SRAM pins,,
+L8,drx_line,placement timing,900x1240,0.083,0.000,0.104,14832,56,0,32892,513052,81.3,08e4a42,planned outline with held read registers,,
+L9,drx_line,placement timing,900x1500,0.182,0.000,0.087,10467,31,0,32647,512198,59.4,c271066,taller outline with held read registers,,
+L10,drx_line,placement timing,1000x1300,0.027,0.000,0.154,9595,29,0,32691,512530,63.2,c271066,L7 settings committed (ffdab3d),,
+L11,drx_line,placement timing,1000x1300,-0.158,-0.686,0.087,10549,33,0,33059,515455,63.6,3666e08,newer RTL,,
+L12,drx_line,placement timing,1000x1300,-0.054,-0.136,0.106,9921,27,0,33031,514277,63.9,308f4f5,core 2.4 um inside the die; TopMetal1 supply pins only,,
+L13,drx_line,placement timing,1000x1300,0.049,0.000,0.064,9711,30,0,24219,369270,45.9,765673e,8 equalizer taps; outline now too large,,
+L14,drx_line,placement timing,900x1240,-0.057,-0.089,0.063,11572,43,0,24193,369840,59.2,765673e,planned outline again; 110 um pin channel,,
+T1,drx_top,placement timing,4102x1940,-0.550,-1.595,0.030,20000,19,0,68231,1020009,95.4,6e5fdf7,616 um strip over 1000 um partitions,,
+T2,drx_top,placement timing,4102x2095,-0.352,-9.524,0.088,15368,6,0,68385,1017129,59.8,3666e08,771 um strip for 60%,,
+T3,drx_top,placement timing,4102x2095,-0.218,-5.340,0.095,15794,8,0,68809,1023944,60.2,3666e08,60 um channel above the partitions,,
+T4,drx_top,placement timing,4102x2095,-1.057,-41.018,0.076,16436,8,0,68323,1018408,59.9,765673e,newer RTL,,
+T5,drx_top,placement timing,3710x2118,-0.118,-0.425,0.101,20000,7,0,69048,1026107,59.7,765673e,900 um partitions; 854 um strip for 60%,,
+L15,drx_line,global route (failed),900x1240,,,,,44,0,24825,,,bcf36ac+,clock tree and global route on the planned outline: 834 nets cross the SRAM stack on 387 tracks,25179,
+L16,drx_line,global route (failed),1000.8x1126.6,0.000,0.000,0.051,4340,14,0,23960,369287,58.0,bcf36ac+,205 um strip; read bus pins still over the stack: 585 nets cross it on 385 tracks,,
+L17,drx_line,global route (failed),1000.8x1126.6,-0.063,-0.156,0.095,2936,14,0,,,57.8,bcf36ac+,north pins over the strip; the shared pin channel carries 408 nets on 210 tracks,5483,
+L18,drx_line,detailed route,1000.8x1126.6,0.000,0.000,0.109,1090,9,0,,,58.4,602dfb3-,lowest SRAM faces south; global route with no edge short of tracks; routed clean; tree skew 774 ps unbounded,0,0
+L19,drx_line,final,1000.8x1126.6,-0.050,-0.072,-0.005,1090,9,0,,,58.4,602dfb3,"tree skew bounded to 0.25 ns (210 ps built); slack from extracted wires, setup slow and hold fast",0,0

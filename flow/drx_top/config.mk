@@ -20,10 +20,12 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
-# Floorplan: four partitions 20.16 um apart and a 771 um strip, 9.6 um from
-# the die to the core
-export DIE_AREA  = 0 0 4094.48 1921.58
-export CORE_AREA = 9.6 11.34 4084.8 1908.9
+# Floorplan: four partitions 20.16 um apart and an 809 um strip, 9.6 um from
+# the die to the core. The strip holds 40 um more than 60% asks for, in the
+# channel above the partitions, which carries the partitions' buses east
+# and west.
+export DIE_AREA  = 0 0 4094.48 1959.38
+export CORE_AREA = 9.6 11.34 4084.8 1946.7
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -45,12 +47,13 @@ export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.96
 export TOP_NORTH_CHANNEL = 18.9
 export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
-export TOP_SOUTH_CHANNEL = 60
+export TOP_SOUTH_CHANNEL = 100
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
 export TOP_GAP = 785 964
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(DRX_SCRIPTS)/pdn_gap_straps.tcl
 
 # Pins once the partitions stand
 export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl

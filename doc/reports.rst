@@ -1,0 +1,241 @@
+Layout reports
+==============
+
+Lobito-DRX hardens the line partition ``drx_line`` once and places it four
+times in ``drx_top`` as ``u_line0`` to ``u_line3``. The sign-off command
+times each level on its own, with the partition as its timing view, so it
+never sees a path, a clock tree or a crossing whole across both levels. Nor
+does it measure utilization the way the specification defines it. Four
+reports of the project cover these targets. Each one is a make target that
+reads the routed views of both levels, prints a short table, writes it
+under ``build/reports`` and exits non-zero on a miss.
+
+============================  ===============================================  ==================
+Target                        Measures                                         Runs of the router
+============================  ===============================================  ==================
+``make timing-flat``          setup and hold across both levels                func and shift, at
+                                                                               slow and fast
+``make report-clocks``        insertion and skew of the core and lane trees    slow, fast
+``make report-gray``          delay and spread of every Gray pointer bus       slow, fast
+``make report-utilization``   utilization and plain channels of each level     drx_line, drx_top
+============================  ===============================================  ==================
+
+``make reports`` runs all four. Every run of the router uses two threads and
+loads one corner only. None of these targets starts the flow.
+
+Inputs
+------
+
+The reports read the files that the flow writes for the routed levels. You
+can point any of them elsewhere on the make command line.
+
+========================  ==============================================
+Variable                  Default
+========================  ==============================================
+``LINE_FINAL_NETLIST``    ``build/drx_line/final/drx_line.v``
+``LINE_FINAL_DEF``        ``build/drx_line/final/drx_line.def``
+``LINE_FINAL_SPEF``       ``build/drx_line/final/drx_line_CORNER.spef``
+``TOP_FINAL_NETLIST``     ``build/drx_top/final/drx_top.v``
+``TOP_FINAL_DEF``         ``build/drx_top/final/drx_top.def``
+``TOP_FINAL_SPEF``        ``build/drx_top/final/drx_top_CORNER.spef``
+``LINE_FINAL_LEF``        ``build/drx_line/abstract/drx_line.lef``
+``REPORTS``               ``build/reports``
+``REPORT_MODES``          ``func shift``
+``REPORT_CORNERS``        ``slow fast``
+``REPORT_LEVELS``         ``drx_line drx_top``
+``REPORT_PENDING``        ``signoff/pending``
+========================  ==============================================
+
+``CORNER`` in a SPEF path is replaced by ``slow`` or ``fast``.
+``REPORT_LINE_VIEWS`` and ``REPORT_TOP_VIEWS`` (``build/drx_line/final`` and
+``build/drx_top/final``) move all the views of one level at once. The
+constraints are those in ``constraints/``, unless ``TOP_SDC`` or ``LINE_SDC``
+in the environment names another file, as the tests do. The target,
+halo and core of each level come from its flow settings, which
+``REPORT_CONFIG_drx_line`` and ``REPORT_CONFIG_drx_top`` name
+(``flow/drx_line/config.mk`` and ``flow/drx_top/config.mk``).
+
+A missing or empty input, a file that cannot be read or parsed, and a
+netlist that leaves a partition as a black box stop the run with
+``ERROR`` and exit 2. The make target then fails, and the table row of that
+case reads ``not written``.
+
+Flat load
+---------
+
+The timing, clock and Gray reports build the same flat design. The top's
+netlist is linked with the partition's own netlist, the partition's SPEF is
+read once for each copy with ``read_spef -path u_lineN``, and then the top's
+SPEF. Every driven net must carry parasitics, except the outputs of tie
+cells, which an extraction may skip.
+
+The top's SDC of the mode is then read as sign-off reads it. In functional
+mode ``HOLD_TEST_CONTROLS`` is set, so ``scan_en`` and ``test_mode`` are held
+at 0, and ``clock_tree_built`` is set, so the port budgets count from the
+measured mean clock arrival. Note that this mean now covers the partitions'
+registers too, where the top's own sign-off run counts the top's registers
+alone.
+
+The partition's SDC of the same mode is applied to each copy by its path.
+Its cell, pin and net names gain the prefix ``u_lineN/``, its ports become
+the copy's pins, and its clock ``lane`` becomes ``laneN`` (``core`` stays
+``core``). Only its exceptions are taken: ``set_max_delay``,
+``set_min_delay``, ``set_false_path``, ``set_multicycle_path``,
+``set_disable_timing`` and case analysis on inner pins. Its clocks,
+uncertainties, derates, drivers, loads, port delays and case analysis on its
+ports are left to the top's SDC. A ``-from`` or ``-to`` on a partition port
+(the lane reset bound, for example) is applied as ``-through`` that pin,
+because the timer starts and ends no path on an inner pin.
+
+The run stops with an error where a name in either SDC matches nothing,
+or where the timer drops an exception because its pins can start or end no
+path.
+
+Flat timing
+-----------
+
+``make timing-flat`` times four cases, each in a run of its own.
+
+======  ======  =========================================
+Mode    Corner  Constraints
+======  ======  =========================================
+func    slow    ``drx_top.sdc`` and ``drx_line.sdc``
+func    fast    ``drx_top.sdc`` and ``drx_line.sdc``
+shift   slow    ``drx_top_shift.sdc`` and ``drx_line_shift.sdc``
+shift   fast    ``drx_top_shift.sdc`` and ``drx_line_shift.sdc``
+======  ======  =========================================
+
+Each case prints its setup WNS and TNS, its hold WNS and TNS, and its three
+worst setup and hold ends. The 50 worst ends and the 5 worst full paths of
+each side are written to ``timing_flat_MODE_CORNER_setup_ends.txt``,
+``_setup_paths.txt``, ``_hold_ends.txt`` and ``_hold_paths.txt``, and
+``timing_flat.txt`` holds the table of all cases.
+
+A case fails on any unconstrained endpoint or unclocked register
+(``check_setup``, listed in ``timing_flat_MODE_CORNER_gaps.txt``), and on
+negative setup or hold slack. Negative slack reads ``open`` instead, with
+exit 0, while ``signoff/pending`` lists the case under the key
+``timing_flat_MODE_CORNER`` (``timing_flat_func_slow``, for example) with
+its reason. These keys have no colon, so the sign-off command leaves them to
+the project. Remove the row once the case passes.
+
+Clock trees
+-----------
+
+``make report-clocks`` measures, at each corner, the late arrival of the
+rising clock edge at every register and macro clock pin, with the 5% late
+derate and no source latency. Insertion is the latest arrival of a tree, and
+skew is the spread of arrival over the tree's registers.
+
+==================================  ===========================================  =========  =====
+Tree                                Clock pins                                   Insertion  Skew
+==================================  ===========================================  =========  =====
+``core_clk``                        every pin on ``core``, both levels and        5.1 ns     0.8 ns
+                                    every SRAM
+``lane0_clk`` to ``lane3_clk``      the pins of ``u_lineN`` on ``laneN``          4.6 ns     0.5 ns
+==================================  ===========================================  =========  =====
+
+SRAM clock pins count for insertion and are left out of the skew, because an
+SRAM may be clocked up to 0.3 ns ahead of the registers on purpose. Counting
+it would spend that offset from the skew limit. Each SRAM clock pin must
+instead arrive no earlier than 0.3 ns before the earliest register of its
+tree and no later than the latest one. A tree that reaches no register
+fails.
+
+The table (``clocks.txt``) gives each tree's register and SRAM pin count,
+earliest register arrival, insertion and skew. A miss names the earliest and
+latest pins.
+
+Gray buses
+----------
+
+``make report-gray`` times, at each corner, every bit of each partition's
+Gray write pointer from the clock pin of its launch flop
+(``u_lineN/u_lane_write.wptr_gray[k]``) to the D pin of its first
+synchronizer stage (``u_lineN/u_lane_read.g_gray_sync[k].u_sync.meta``). The
+delay is the late path delay from that clock pin, so the clock latency on
+either side is not counted.
+
+=====================  =====================================================  ======
+Check                  Applies to                                             Limit
+=====================  =====================================================  ======
+Delay of each bit      every pointer bit, the lane-down and core-hold levels  6 ns
+Spread of one bus      the pointer bits of one partition                      1.0 ns
+=====================  =====================================================  ======
+
+The lane-down level runs from ``u_lane_write.lane_down`` to
+``u_lane_read.u_down_sync.meta``, and the core-hold level from
+``u_lane_read.core_hold`` to ``u_lane_write.u_hold_sync.meta``. Each is
+judged only while it is a single bit. Otherwise its row reads
+``not judged``, and the log gives its flop count. A bit without its first stage, a launch
+flop without a timed path, and a pattern that matches nothing all fail.
+``gray.txt`` holds one row a bus and corner.
+
+Utilization and channels
+------------------------
+
+``make report-utilization`` reads each level's final DEF with the LEFs of
+its cells, SRAMs and, at the top, the partition's LEF.
+
+Utilization is the area of the standard cells over the placeable area. Every
+cell counts (logic, scan flops, clock tree and repair buffers), except fill
+and tap cells and hard blocks. The placeable area is the core, as the flow
+settings give it in ``CORE_AREA``, less every hard block widened by
+``MACRO_PLACE_HALO``, and less the plain channels. At the top the
+partitions are hard blocks, so the top's figure is that of the strip. A
+level fails when its utilization exceeds its ``UTILIZATION_TARGET`` (62% in
+the partition, 60% at the top).
+
+A plain channel is a gap between two hard blocks that face each other, or
+between a block and the core edge, that holds no other block and that no
+placement row crosses. Every plain channel must be at most 30 um wide. A gap
+with rows in it is placeable and is not judged.
+
+The table (``utilization_LEVEL.txt``) also gives the area of the rows as a
+check on the placeable area, and lists each plain channel with its width.
+
+Development views
+-----------------
+
+Before the routed views exist you can try the reports on stand-ins.
+``make reports-dev`` copies the placed DEF of each level and the partition's
+abstract into ``build/reports_dev``, builds a rough clock tree on each, and
+writes a netlist, a DEF and a SPEF a corner estimated from the placement,
+with a settings file whose core is the extent of the rows and blocks. The
+target prints the variables that point the reports at them, with
+``build/reports_dev/reports`` as the report folder. These views show only
+that the reports run. Their figures are no evidence for the layout.
+
+Tests
+-----
+
+``make test-reports`` builds the development views and runs
+``tests/cases/reports/run.sh``. Every case runs one report on the
+development views, or on a bad copy of one input, and must end as listed.
+The run closes with a count of passed and failed cases.
+
+==========================  =====================================================  ===================================
+Case                        Input                                                  Expected
+==========================  =====================================================  ===================================
+``timing_missing``          top SPEF absent                                        error, missing input
+``timing_garbled``          partition SPEF with a syntax error                     error, cannot read
+``timing_top_name``         top SDC naming ``u_reg_port.held_*``                   error, names match nothing
+``timing_line_name``        partition SDC naming ``wptr_grey*``                    error, names match nothing
+``timing_dropped``          top SDC with a false path from a D pin                 error, exception dropped
+``timing_unconstrained``    top SDC without the decoder output delays              fail, unconstrained endpoints
+``timing_slack``            pointer bit 2 wire 200 times longer                    fail, worst end at the synchronizer
+``timing_pending_none``     empty open-item list                                   fail, negative slack
+``timing_pending_listed``   open-item list with ``timing_flat_func_slow``          pass, open
+``clocks_lane_skew``        one lane leaf clock net 40 times longer                fail, lane skew
+``clocks_missing``          partition netlist absent                               error, missing input
+``gray_clean``              development views                                      pass
+``gray_spread``             pointer bit 2 wire 30 times longer                     fail, spread
+``gray_delay``              pointer bit 2 wire 200 times longer                    fail, bit 2 over 6 ns
+``utilization_line``        development partition                                  pass
+``utilization_target``      partition target lowered to 50%                        fail, utilization
+``utilization_channel``     ``u_line3`` lifted 40 um off the core's south edge     fail, 40 um channel
+``utilization_missing``     partition DEF absent                                   error, missing input
+==========================  =====================================================  ===================================
+
+A wire is made longer by scaling the resistance and capacitance of its net
+in a copy of the partition's SPEF, so every copy of the partition gets it.

@@ -26,16 +26,23 @@ set rows {}
 proc measure {clock label within insertion_limit skew_limit} {
   set registers {}
   set macros {}
+  set outside 0
   if {[dict exists $::sinks $clock]} {
     foreach sink [dict get $::sinks $clock] {
       lassign $sink name kind arrival
-      if {![string match $within $name]} continue
+      if {![string match $within $name]} {
+        incr outside
+        continue
+      }
       if {$kind eq "macro"} {
         lappend macros [list $name $arrival]
       } else {
         lappend registers [list $name $arrival]
       }
     }
+  }
+  if {$outside > 0} {
+    say "$label: $outside clock pins of $clock outside $within are not part of this tree"
   }
   if {![llength $registers]} {
     say "FAIL $label: no register reached by $clock"

@@ -43,6 +43,8 @@ module drx_top (
   logic core_reset_sync_n;
   logic core_reset_q;
   logic rst_n;
+  logic [3:0] line_reset_q;
+  logic [3:0] line_rst_n;
 
   logic [3:0]        line_strobe;
   logic [3:0]        cfg_sel;
@@ -189,6 +191,19 @@ module drx_top (
 
   assign rst_n = test_mode ? core_rst_n : core_reset_q;
 
+  // Give each partition its own copy, loaded in the same cycle as the top's.
+  // A single register spread over four partitions missed the partitions'
+  // reset budget by 1.9 ns once the clock trees were built.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      line_reset_q <= '0;
+    end else begin
+      line_reset_q <= {4{core_reset_sync_n}};
+    end
+  end
+
+  assign line_rst_n = test_mode ? {4{core_rst_n}} : line_reset_q;
+
   // tie off the top's own chains until they are stitched
   assign scan_out[48:36] = '0;
 
@@ -198,7 +213,7 @@ module drx_top (
     .lane_rst_n  (lane0_rst_n),
     .lane_data   (lane0_data),
     .core_clk    (core_clk),
-    .core_rst_n  (rst_n),
+    .core_rst_n  (line_rst_n[0]),
     .sym_strobe  (line_strobe[0]),
     .cfg_sel     (cfg_sel[0]),
     .cfg_we      (cfg_we[0]),
@@ -231,7 +246,7 @@ module drx_top (
     .lane_rst_n  (lane1_rst_n),
     .lane_data   (lane1_data),
     .core_clk    (core_clk),
-    .core_rst_n  (rst_n),
+    .core_rst_n  (line_rst_n[1]),
     .sym_strobe  (line_strobe[1]),
     .cfg_sel     (cfg_sel[1]),
     .cfg_we      (cfg_we[1]),
@@ -264,7 +279,7 @@ module drx_top (
     .lane_rst_n  (lane2_rst_n),
     .lane_data   (lane2_data),
     .core_clk    (core_clk),
-    .core_rst_n  (rst_n),
+    .core_rst_n  (line_rst_n[2]),
     .sym_strobe  (line_strobe[2]),
     .cfg_sel     (cfg_sel[2]),
     .cfg_we      (cfg_we[2]),
@@ -297,7 +312,7 @@ module drx_top (
     .lane_rst_n  (lane3_rst_n),
     .lane_data   (lane3_data),
     .core_clk    (core_clk),
-    .core_rst_n  (rst_n),
+    .core_rst_n  (line_rst_n[3]),
     .sym_strobe  (line_strobe[3]),
     .cfg_sel     (cfg_sel[3]),
     .cfg_we      (cfg_we[3]),

@@ -228,6 +228,13 @@ clean-top:
 # Reset, scan shift and equivalence checks
 include tools/checks.mk
 
+# Whole sign-off of both levels, the partition first, from the routed
+# layouts, then the own reports
+.PHONY: signoff
+signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef
+	signoff run signoff/drx_line.toml -j $(THREADS)
+	signoff run signoff/drx_top.toml -j $(THREADS)
+
 # Every check of a landing, as continuous integration runs it
 .PHONY: check
 check:

@@ -11,9 +11,9 @@ TOP_SRAMS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
               RM_IHPSG13_1P_512x64_c2_bm_bist
 LINE_VIEWS := $(DRX_ROOT)/build/drx_line/abstract
 
-# Macro views, with the placed partition's abstract
+# Macro views, with the routed partition's abstract and GDS
 export ADDITIONAL_LEFS      = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef) $(LINE_VIEWS)/drx_line.lef
-export ADDITIONAL_GDS       = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_GDS       = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds) $(DRX_ROOT)/build/drx_line/final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(LINE_VIEWS)/drx_line_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) \

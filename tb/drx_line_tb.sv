@@ -253,11 +253,13 @@ module drx_line_tb;
     @(negedge core_clk);
   endtask
 
+  // Reads invert the write data left on the bus, which a read must ignore
   task automatic cfg_read(int addr, output logic [31:0] data);
     @(negedge core_clk);
     cfg_sel <= 1'b1;
     cfg_we <= 1'b0;
     cfg_addr <= 7'(addr);
+    cfg_wdata <= ~cfg_wdata;
     @(negedge core_clk);
     cfg_sel <= 1'b0;
     @(negedge core_clk);
@@ -478,7 +480,6 @@ module drx_line_tb;
     strobes_on = 1'b0;
     sym_strobe = 1'b0;
     cfg_sel = 1'b0;
-    sb_rd = 1'b0;
     pilot_valid = 1'b0;
     lane_running = 1'b0;
     strobe_shift_from = -1;
@@ -493,11 +494,18 @@ module drx_line_tb;
     slip_reports.delete();
     sb_pending.delete();
     lane_running = 1'b1;
+
+    // Request a symbol-buffer read through the core reset, dropped with the
+    // release. The partition must take no request while in reset.
+    sb_slot = 2'd1;
+    sb_addr = 9'd300;
+    sb_rd = 1'b1;
     repeat (6) @(posedge lane_clk);
     #(3.0);
     lane_rst_n = 1'b1;
     repeat (10) @(negedge core_clk);
     core_rst_n <= 1'b1;
+    sb_rd <= 1'b0;
     @(negedge core_clk);
     @(negedge core_clk);
     cycle_limit = limit;
@@ -784,7 +792,9 @@ module drx_line_tb;
   longint freq_write_tick;
   longint freq_write_edges;
 
-  task automatic lane_start(real ppm, real phase, int seed, int d, int c, bit taps, longint limit,
+  localparam logic signed [15:0] TAP_SET [8] = '{14000, 3000, -2000, 800, -500, 300, -200, 100};
+
+  task automatic lane_start(real ppm, real phase, int seed, int d, int c, int taps, longint limit,
                             output drx_line_model m);
     logic [127:0] words [$];
     int freq;
@@ -793,13 +803,12 @@ module drx_line_tb;
     wait_cycle(200);
     foreach (model_teq[i]) model_teq[i] = '0;
     model_teq[0] = 16384;
-    if (taps) begin
+    if (taps > 0) begin
       probe_teq();
-      model_teq[0] = 14000;
-      if (teq_taps > 1) model_teq[1] = 3000;
-      if (teq_taps > 2) model_teq[2] = -2000;
-      if (teq_taps > 3) model_teq[3] = 800;
-      for (int i = 0; i < teq_taps && i < 4; i++) cfg_write(TEQ + i, 32'(model_teq[i]));
+      for (int i = 0; i < teq_taps && i < taps; i++) begin
+        model_teq[i] = TAP_SET[i];
+        cfg_write(TEQ + i, 32'(model_teq[i]));
+      end
     end
     model_d = d;
     model_c = c;
@@ -823,7 +832,7 @@ module drx_line_tb;
 
   // Runs
 
-  task automatic run_lane(real ppm, real phase, int seed, int d, int c, bit taps);
+  task automatic run_lane(real ppm, real phase, int seed, int d, int c, int taps);
     drx_line_model m;
     lane_start(ppm, phase, seed, d, c, taps, 50000, m);
     if (m == null) return;
@@ -839,7 +848,7 @@ module drx_line_tb;
     drx_line_model m;
     scan_noise = 1'b1;
     sb_wait_rises = 0;
-    lane_start(200.0, 9.0, 31, 0, 0, 1'b0, 90000, m);
+    lane_start(200.0, 9.0, 31, 0, 0, 8, 90000, m);
     if (m == null) return;
     check_symbol(m, 0);
 
@@ -902,6 +911,19 @@ module drx_line_tb;
     for (int i = 0; i < teq_taps; i++) begin
       cfg_write(TEQ + i, 32'hFFFF_0000 | 32'(16'(-300 * i - 5)));
       expect_reg(TEQ + i, {16'd0, 16'(-300 * i - 5)}, '1, $sformatf("TEQ[%0d]", i));
+    end
+
+    // read every writable register twice, the first read with other write data on the bus
+    note("reads change nothing");
+    begin
+      int writable [$];
+      writable = '{LCTRL, WINDOW, FREQ, LOOP, ACQ};
+      for (int i = 0; i < teq_taps; i++) writable.push_back(TEQ + i);
+      foreach (writable[k]) begin
+        logic [31:0] first;
+        cfg_read(writable[k], first);
+        expect_reg(writable[k], first, '1, "second read");
+      end
     end
     cfg_write(RATE, 32'h1234);
     cfg_write(ADJUST, 32'h12);
@@ -967,7 +989,7 @@ module drx_line_tb;
 
   task automatic run_move();
     drx_line_model m;
-    lane_start(200.0, 29.0, 41, 300, 40, 1'b0, 240000, m);
+    lane_start(200.0, 29.0, 41, 300, 40, 0, 240000, m);
     if (m == null) return;
 
     // later move taken at strobe 1
@@ -1036,7 +1058,7 @@ module drx_line_tb;
     logic [31:0] status, value;
     longint release_cycle;
     logic [127:0] words [$];
-    lane_start(-200.0, 47.0, 57, 200, 0, 1'b0, 140000, m);
+    lane_start(-200.0, 47.0, 57, 200, 0, 0, 140000, m);
     if (m == null) return;
 
     // Plan strobe 2 three cycles early. It then follows the last phase tick
@@ -1093,13 +1115,37 @@ module drx_line_tb;
     logic [31:0] status;
     longint stop_cycle;
     logic [127:0] words [$];
-    lane_start(200.0, 5.0, 77, 150, 20, 1'b0, 140000, m);
+    lane_start(200.0, 5.0, 77, 150, 20, 0, 140000, m);
     if (m == null) return;
 
     // Plan strobe 2 three cycles late, three cycles after a phase tick, so
     // that period 1 has 4,417 ticks.
     strobe_shift_from = 2;
     strobe_shift = 3;
+
+    // Hold one lane edge back for 61 core cycles, so that wsync stands still
+    // for three cycles less than the 64 that make a lane idle. The buffer
+    // underflows here, and the restart below recovers it.
+    wait_cycle(19000);
+    down_rise = -1;
+    begin
+      realtime held_edge;
+      real gap;
+      @(posedge lane_clk);
+      held_edge = $realtime;
+      lane_running = 1'b0;
+      #(61.0 * core_period - lane_phase);
+      lane_running = 1'b1;
+      @(posedge lane_clk);
+      gap = ($realtime - held_edge) / core_period;
+      if (gap < 60.5 || gap > 61.5) fail($sformatf("lane edges %0.2f core cycles apart, 61 planned", gap));
+      repeat (100) @(negedge core_clk);
+      cfg_read(LSTATUS, status);
+      if (status[4] || status[10] || down_rise >= 0)
+        fail($sformatf("LSTATUS 0x%08h, line_down rose at %0d after lane edges %0.2f core cycles apart", status,
+                       down_rise, gap));
+      else note($sformatf("no idle after lane edges %0.2f core cycles apart: LSTATUS 0x%08h", gap, status));
+    end
 
     // stop the lane clock for 300 core cycles
     wait_cycle(20000);
@@ -1192,7 +1238,7 @@ module drx_line_tb;
   task automatic run_loop();
     drx_line_model m;
     logic [31:0] value;
-    lane_start(200.0, 17.0, 23, 256, 64, 1'b0, 160000, m);
+    lane_start(200.0, 17.0, 23, 256, 64, 0, 160000, m);
     if (m == null) return;
     cfg_write(LOOP, {16'd1024, 8'd16, 8'd255});
     cfg_write(LCTRL, 32'h3);
@@ -1252,7 +1298,7 @@ module drx_line_tb;
     logic [127:0] words [$];
     longint restart_tick, restart_edges;
     int freq;
-    lane_start(200.0, 23.0, 67, 100, 160, 1'b0, 370000, m);
+    lane_start(200.0, 23.0, 67, 100, 160, 0, 370000, m);
     if (m == null) return;
 
     // Restart so that tracking begins between the window start and the first
@@ -1492,6 +1538,12 @@ module drx_line_tb;
     if (functional - bypassed < 12 || functional - bypassed > 17)
       fail($sformatf("test mode shortens the lane release by %0d cycles, expected two lane cycles",
                      functional - bypassed));
+
+    // The down flag holds four lane cycles behind the two-stage reset
+    // synchronizer, and one lane cycle is allowed for where the release falls.
+    if (functional < 5.0 * lane_period / core_period || bypassed < 3.0 * lane_period / core_period)
+      fail($sformatf("line_down fell %0d and %0d cycles after the release, at least %0.1f and %0.1f expected",
+                     functional, bypassed, 5.0 * lane_period / core_period, 3.0 * lane_period / core_period));
     cfg_read(LSTATUS, status);
     if (status[9:8] != 2'd2 || !status[3]) fail($sformatf("LSTATUS 0x%08h after a lane reset with F preset", status));
 
@@ -1534,8 +1586,8 @@ module drx_line_tb;
     scan_in = '0;
     test_mode = 1'b0;
     case (name)
-      "lane_plus":  run_lane(200.0, 13.1, 11, 511, 0, 1'b0);
-      "lane_minus": run_lane(-200.0, 37.9, 19, 400, 160, 1'b1);
+      "lane_plus":  run_lane(200.0, 13.1, 11, 511, 0, 0);
+      "lane_minus": run_lane(-200.0, 37.9, 19, 400, 160, 4);
       "registers":  run_registers();
       "move":       run_move();
       "lane_reset": run_lane_reset();

@@ -509,6 +509,14 @@ module drx_line_tb;
     @(negedge core_clk);
     @(negedge core_clk);
     cycle_limit = limit;
+
+    // The line stays down through the 32-cycle hold of the lane write side
+    // and four lane cycles after it, which outlasts the lane reset's release.
+    while (line_down !== 1'b0 && cycle < 300) @(negedge core_clk);
+    if (line_down !== 1'b0 || cycle < 32.0 + 4.0 * lane_period / core_period)
+      fail($sformatf("line_down %b at cycle %0d after the core reset, expected high until at least %0.1f", line_down,
+                     cycle, 32.0 + 4.0 * lane_period / core_period));
+    else note($sformatf("line_down low at cycle %0d after the core reset", cycle));
     note($sformatf("reset released, lane at %0.1f ppm, lane phase %0.1f ns, core period %0.3f ns",
                    ppm, phase, core_period));
   endtask

@@ -53,7 +53,7 @@ LINE_SDC ?= $(firstword $(wildcard constraints/drx_line.sdc) $(LINE)/minimal.sdc
 TOP_SDC  ?= $(firstword $(wildcard constraints/drx_top.sdc) $(TOP)/minimal.sdc)
 
 .PHONY: all synth-line synth-top place-line place-top grt-line grt-top route-line route-top final-line final-top abstract-line \
-        early-line early-top check-floorplan test-check-floorplan images \
+        early-line early-top check-floorplan test-check-floorplan images images-routed \
         sim verilate clean-line clean-top
 
 all: synth-line place-line abstract-line synth-top place-top check-floorplan images
@@ -203,6 +203,20 @@ images: $(LINE_PLACED) $(TOP_PLACED)
 	  echo "images: no pngquant, pictures left at full size"; \
 	fi
 
+# Pictures of both routed levels
+images-routed: $(LINE_FINAL)/drx_line_fast.spef $(TOP_FINAL)/drx_top_fast.spef
+	mkdir -p doc/images
+	LEVEL=drx_line_routed DEF=$(LINE_FINAL)/drx_line.def LEFS="$(LINE_LEFS)" OUT=doc/images IMAGE_WIDTH=500 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/scripts/images.tcl
+	LEVEL=drx_top_routed DEF=$(TOP_FINAL)/drx_top.def LEFS="$(TOP_LEFS)" OUT=doc/images IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) flow/scripts/images.tcl
+	rm -f doc/images/drx_line_routed_congestion.png doc/images/drx_top_routed_congestion.png
+	if command -v pngquant > /dev/null; then \
+	  pngquant --force --ext .png 32 doc/images/drx_line_routed_*.png doc/images/drx_top_routed_*.png; \
+	else \
+	  echo "images: no pngquant, pictures left at full size"; \
+	fi
+
 # Benches: tb/NAME.f lists the sources and the bench, with its top named NAME.
 # A bench's closing count of failed runs fails the target too.
 BENCH ?= drx_line_tb
@@ -227,6 +241,10 @@ clean-top:
 
 # Reset, scan shift and equivalence checks
 include tools/checks.mk
+
+# Own reports of the routed levels, and the routed-layout check
+include flow/reports.mk
+include flow/route_check.mk
 
 # Whole sign-off of both levels, the partition first, from the routed
 # layouts, then the own reports

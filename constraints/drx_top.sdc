@@ -117,6 +117,14 @@ if {![info exists ::HOLD_TEST_CONTROLS]} {
   set other_clocks [get_clocks {lane0 lane1 lane2 lane3 reg}]
   set_max_delay 12.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to $other_clocks
   set_false_path -hold -from [get_ports {scan_en test_mode}] -to $other_clocks
+
+  # Bound test_mode into the core flops and the partitions' reset pins
+  # test_mode only selects the reset bypass and is static in both modes, and
+  # sign-off holds it by case analysis in each, so no sign-off run times these
+  # paths. In the flow they would otherwise take a core cycle through the
+  # partitions' reset trees and draw repair onto a path that never toggles.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks core]
+  set_false_path -hold -from [get_ports test_mode] -to [get_clocks core]
 }
 
 # Bound the resets

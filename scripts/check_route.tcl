@@ -63,11 +63,17 @@ file mkdir $out
 puts "check_route: $level from [given DEF]"
 
 # Read the timing views of both corners
-define_corners slow fast
+set libraries {}
 foreach corner {slow fast} variable {SLOW_LIBS FAST_LIBS} {
   foreach lib [given $variable] {
-    if {[catch {read_liberty -corner $corner [readable $variable $lib]} message]} {
+    set known [lmap library [get_libs -quiet *] {get_name $library}]
+    if {[catch {read_liberty [readable $variable $lib]} message]} {
       give_up $variable "$lib: $message"
+    }
+    foreach library [get_libs -quiet *] {
+      if {[get_name $library] ni $known} {
+        dict lappend libraries $corner [get_name $library]
+      }
     }
   }
 }
@@ -321,15 +327,35 @@ if {![file readable $drc_report] || ![file readable $route_log]} {
   }
 }
 
-# Annotate the wires of each corner
+# Give each corner its own Liberty views and wires
+# Each SPEF is read under a name of its own and bound to its corner, because
+# plain reads for two corners merge into one set of parasitics. An output
+# that drives nothing has no parasitics, so only drivers whose net reaches
+# another pin must be annotated.
 foreach corner {slow fast} variable {SLOW_SPEF FAST_SPEF} {
-  if {[catch {read_spef -corner $corner [readable $variable [given $variable]]} message]} {
+  if {[catch {read_spef -name ${corner}_wires [readable $variable [given $variable]]} message]} {
     give_up $variable $message
   }
-}
-tee -quiet -variable annotation {report_parasitic_annotation}
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  give_up SPEF "the SPEF leaves drivers unannotated: [string map {\n { }} [string trim $annotation]]"
+  define_scene $corner -mode default -liberty [dict get $libraries $corner] -spef ${corner}_wires
+  tee -quiet -variable annotation [list report_parasitic_annotation -name ${corner}_wires -report_unannotated]
+  set unannotated {}
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated] > 0 || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    give_up $variable "the SPEF leaves [llength $unannotated] loaded drivers unannotated ([first_few $unannotated]),\
+ [lindex [regexp -inline {Found \d+ partially unannotated drivers} $annotation] 0]"
+  }
 }
 
 # Read the constraints with the tree built, as the flow does after it

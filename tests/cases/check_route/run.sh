@@ -134,5 +134,10 @@ expect drc_log fail drc "2 in the router's last count" "" ROUTE_LOG="$work/dirty
 expect missing_def fail DEF "cannot read" "" DEF="$work/no_such.def"
 expect missing_spef fail SLOW_SPEF "cannot read" "" SLOW_SPEF="$work/no_such.spef"
 
+# Drop the first net's parasitics from the fast SPEF
+awk '!done && /^\*D_NET/ {skip = 1} skip && /^\*END/ {skip = 0; done = 1; next} !skip' \
+  "$final/drx_line_fast.spef" > "$work/short.spef"
+expect spef_net fail FAST_SPEF "1 loaded drivers unannotated" "" FAST_SPEF="$work/short.spef"
+
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]

@@ -132,7 +132,7 @@ the PDK under ``-DFUNCTIONAL``::
       -f tb/drx_line_tb.f --Mdir build/sim/drx_line_tb.obj -o drx_line_tb
     build/sim/drx_line_tb.obj/drx_line_tb +run=lane_plus +period_ns=8
 
-``+run=NAME`` selects one run and ``+run=all``, the default, runs all eight in
+``+run=NAME`` selects one run and ``+run=all``, the default, runs all twelve in
 turn with a reset before each. ``+period_ns`` sets the core clock period. The
 lane clock follows it at 31,250/4,416 core periods, scaled by the run's
 offset, so every run keeps its tick ratio at any core period. Each run prints
@@ -142,35 +142,62 @@ watchdog on core cycles ends a run that hangs with ``BENCH FAIL``.
 Runs
 ~~~~
 
+Strobes come every 31,250 cycles unless a run says otherwise. Every run
+starts with both resets and holds a symbol-buffer read request through the
+core reset. The core cycles are counted from the last core reset, as each run
+prints them at commit 8fb88a6.
+
 ===========  ==============================================================  ===========
 Run          Content                                                         Core cycles
 ===========  ==============================================================  ===========
-lane_plus    lane at +200 ppm, d = 511, c = 0, ``FREQ`` 3,355: symbol 0      48,700
+lane_plus    lane at +200 ppm, d = 511, c = 0, ``FREQ`` 3,355: symbol 0      48,690
              read whole, symbol 1 read while it is written, ``SLIPS``,
              ``LSTATUS`` and ``ADJUST`` against the model
-lane_minus   lane at -200 ppm, d = 400, c = 160, ``FREQ`` -3,355, four       48,700
+lane_minus   lane at -200 ppm, d = 400, c = 160, ``FREQ`` -3,355, four       48,656
              equalizer taps, as lane_plus
-registers    reset values, read-back of every writable field, equalizer      1,700
-             size, RO registers, ``PHASE``, moves with their reports, a
-             second ``MOVE`` before the strobe, ``WEDGE`` as W1C, ``SLIPS``
-             as RC
-move         later move at strobe 1 (``slip_valid``, ``slip_dir``,           71,800
-             ``slip_sym`` and the shifted window of symbol 1), a refused
-             move at strobe 2 with ``WEDGE``
-lane_reset   lane reset of four lane cycles mid-traffic, an access in the    102,000
+registers    reset values, read-back of every writable field, a second       1,513
+             read of each, equalizer size, RO registers, ``PHASE``, moves
+             with their reports, a second ``MOVE`` before the strobe,
+             ``WEDGE`` as W1C, ``SLIPS`` as RC
+move         later move at strobe 1, a refused move at strobe 2 with         225,881
+             ``WEDGE``, the window at d + A = 512 clamped to 511, earlier
+             moves at strobes 4 and 5, d + A = -1 clamped to 0, symbols 0
+             to 6
+lane_reset   lane reset of four lane cycles mid-traffic, an access in the    102,010
              first core cycle after release, ``line_down``, ``RESTART`` and
-             the restarting state, symbols 1 and 2 after realignment
-idle         lane clock stopped for 300 core cycles: ``IDLE``, the down      102,000
-             state, the restart when samples return, symbols 1 and 2
-preset       ``ACQ`` N = 3 at -200 ppm: acquiring until strobe 8, ``RATE``   313,700
+             the restarting state, strobe 2 three cycles early, symbols 1
+             and 2 after realignment
+idle         one lane edge held back 61 core cycles without ``IDLE``, then    101,804
+             the lane clock stopped for 300 core cycles: ``IDLE``, the down
+             state, the restart when samples return, strobe 2 three cycles
+             late (a period of 4,417 ticks), symbols 1 and 2
+preset       ``ACQ`` N = 3 at -200 ppm: acquiring until strobe 8, ``RATE``   313,752
              within one of the lane edges counted, ``FREQ`` equal to the
              preset of ``RATE``, symbols 8 (invalid) and 9 (valid)
-loop         ``LCTRL.loop`` with KP 255: a pilot for invalid symbol 0 is     134,000
+loop         ``LCTRL.loop`` with KP 255: a pilot for invalid symbol 0 is     134,126
              ignored, a pilot of -16,384 for symbol 1 gives J = 1 and the
              new F at symbol 3, whose words must match
+reads        eight equalizer taps, symbol 1 and then symbol 0 streamed at    69,948
+             one request a cycle while symbol 1 is written, ``sb_wait``
+             against the waiting requests, scan inputs toggling in
+             functional mode
+pilot        ``FREQ`` written mid-run, the loop with KP 200 and KI 40, a     351,743
+             pilot of an invalid symbol, a pilot 20 cycles and one 40
+             cycles before the strobe, a move and a loop step at one
+             strobe, ``LCTRL.loop`` cleared, full-scale pilots that clamp
+             the step and F, a refused loop slip with ``WEDGE``, symbols 2
+             to 10
+acquire      N = 5 at -276 ppm (F clamped to -4,300, UNF), then after a      1,002,208 and
+             second reset N = 3 with ``LCTRL.preset`` clear and N = 4 at     752,210
+             +2,080 ppm (OVF, F clamped to 4,300)
+lane_down    lane reset while acquiring (the count restarts), a lane reset   407,144
+             in test mode, the release time of both, ``FREQ`` written with
+             the lane idle and taken at the restart when samples return,
+             symbols 11 and 12
 ===========  ==============================================================  ===========
 
-All eight runs take about 1.3 s in Verilator after a build of about 45 s.
+The twelve runs take about 6 s together in Verilator after a build of about
+a minute (5.7 s in the sign-off bench check at commit 8fb88a6).
 
 Alignment
 ~~~~~~~~~
@@ -196,6 +223,13 @@ lane_minus run the late one. A different start-up
 fill, such as ``wsync - 7``, is absorbed into the first lane index and is not
 detected. OVF and UNF are the only view of the fill.
 
+For the same reason a fault that shifts every tick of the partition by one
+against the bench passes a run with regular strobes. The strobes that
+lane_reset and idle move by three cycles fall within seven cycles of a phase
+tick, so the strobe's slot waits for the tick spacing. The bench derives the
+ticks of every period from the strobe cycles as the phase counter does, and
+a lost or added slot then moves the window of symbol 2 by one sample.
+
 Checks
 ~~~~~~
 
@@ -210,14 +244,28 @@ completion                      ``sb_last``, ``sb_seq`` and ``sb_ok`` 40 ticks a
                                 completes the symbol
 read port                       every ``sb_rvalid`` answers a request, in order, at least
                                 three cycles later, and every request is answered
+``sb_wait``                     high while two or more requests wait, within a cycle either
+                                side, and low once the stream is answered
 ``SLIPS``                       sample count equal to the model's at the read, or to its value
                                 six ticks earlier, moves and loop slips exact
 ``LSTATUS``                     no OVF or UNF after the status is cleared following each restart,
                                 tracking state at the end
 ``slip_valid``                  exactly one report, two cycles after the strobe, for a move
                                 made, none for a refused one
-``RATE``                        within one of the lane edges counted between strobes 0 and 8
-``FREQ`` after the preset       ``preset_freq(RATE, 3)`` exactly
+``RATE``                        within one of the lane edges counted over the 2^N periods
+``FREQ`` after the preset       ``preset_freq(RATE, N)`` exactly
+strobe plan                     a moved strobe at its planned cycle, with the period's ticks
+                                that the phase counter gives (4,416 early, 4,417 late)
+register reads                  a second read of every writable register equal to the first,
+                                which had the inverted write data on the bus
+core reset                      no answer to the request held through it, and ``line_down``
+                                high until at least 32 core cycles and four lane periods
+                                after its release
+lane reset release              ``line_down`` low no sooner than five lane periods after the
+                                release, three in test mode, and 12 to 17 core cycles sooner
+                                in test mode
+idle threshold                  no ``IDLE`` and no ``line_down`` after lane edges 61 core
+                                cycles apart
 ==============================  ==============================================================
 
 Every check was seen to fail against a behavioural stand-in of the partition
@@ -228,16 +276,114 @@ direction inverted, no ``WEDGE``, W1C clearing every bit, ``SLIPS`` not
 cleared, ``RATE`` off by two, no idle detection, a loop step from an invalid
 symbol, ``pfrac`` kept at a restart, read data a cycle late, an early OVF,
 ``LCTRL`` reset to 0, no ``RESTART`` bit, a wrong ``PHASE``), except for the
-start-up fill explained above.
+start-up fill explained above. The strobe plan was seen to fail with every
+period planned at 4,416 ticks, which the late strobe of idle contradicts. The
+moved strobes, register reads, core reset, lane release, idle threshold and
+eight-tap checks were seen to fail on the sign-off mutants that they were
+written for (below).
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs
+and draws mutants of the RTL for the same runs. You repeat the coverage, the
+default draw and a second draw with::
+
+    signoff run signoff/drx_line.toml --only coverage --out build/v_line/cov -j 2
+    signoff run signoff/drx_line.toml --only lock,design,bench,mutants --out build/v_line/mut -j 2
+    signoff run signoff/drx_line.toml --only mutants --seed 2 --out build/v_line/mut_seed2 -j 2
+
+========================  ===========  ==========================  ==========================
+Figure                    Bar          commit bcf36ac              commit 8fb88a6
+========================  ===========  ==========================  ==========================
+lines                     90%          100% (802 of 802)           100% (802 of 802)
+branches                  90%          100% (344 of 344)           100% (344 of 344)
+bench runs                all pass     12 of 12                    12 of 12
+default draw, all         26 of 30     30 of 30                    30 of 30
+default draw, control     14 of 20     18 of 20                    19 of 20
+========================  ===========  ==========================  ==========================
+
+========================  ===========  ==========================  ==========================
+Figure                    Bar          commit 3cbd438              commit 8fb88a6
+========================  ===========  ==========================  ==========================
+seed 2, all               26 of 30     23 of 30 (fails)            27 of 30
+seed 2, control           14 of 20     14 of 20                    16 of 20
+========================  ===========  ==========================  ==========================
+
+Sign-off leaves 13 coverage points in constant functions and in code that
+constants switch off out of the count. Nothing is excluded, so
+``signoff/drx_line.toml`` holds no ``[[coverage.exclude]]`` entry. Mutants
+that sign-off proved equivalent are replaced and not counted.
+
+Full coverage did not mean that the checks were complete. Mutant 110 of the
+default draw survived at bcf36ac, and the second draw left seven survivors in
+all modules and six in control logic at 3cbd438. Each mutant below fails a run
+at 8fb88a6, which shows the check added for it failing once. The run named is
+the first one that sign-off reports.
+
+=======  ===============================================  ==========================================
+Mutant   Change                                           Caught by
+=======  ===============================================  ==========================================
+110      ``u_tick.pending`` inverted unless a held tick   idle, symbol 2 after the late strobe
+         is released (default draw)                       (lane_reset fails on it too)
+5        ``core_hold`` without reset (seed 2)             registers, ``line_down`` through the hold
+                                                          after the core reset
+13       lane-side down flag cleared after one lane       registers, the same check (the lane
+         cycle instead of four (seed 2)                   release bound of lane_down fails too)
+14       ``sb_rd_q`` without reset (seed 2)               registers, an answer to the request held
+                                                          through the core reset
+26       ``u_teq.load_index[2]`` stuck at 0, which only   reads, eight taps
+         taps 4 to 6 use (seed 2)
+91       ``kp`` written by reads of ``LOOP`` (seed 2)     registers, the second read
+98       idle count restarting at 8, so a lane turns      idle, the lane edge held back 61 cycles
+         idle after 56 cycles (seed 2)
+=======  ===============================================  ==========================================
+
+Mutant 110 starts one extra slot after reset and then starts each slot three
+cycles after its tick instead of one, which the alignment absorbs while
+strobes come every 31,250 cycles. With a strobe three cycles early or late it
+loses a slot in period 1, and every word of symbol 2 is one sample off.
+
+The survivors below change no port value that the interface defines, so no
+test is written for them. Each stays in the draw as a survivor.
+
+========  ==============================================================================
+Mutant    Reason
+========  ==============================================================================
+105       ``u_farrow.tag_load`` loaded in every cycle without a pull (default draw).
+          The tag moves on three cycles after the pull, and the accumulator changes it
+          only at the edge that raises ``pull``. Slots start at least seven cycles
+          apart, so the tag taken is the same. The proof stops undecided, because it
+          would need the slot spacing as an invariant.
+1         The clamp of ``u_farrow.branch`` at 2^19 - 3 instead of 2^19 - 1 (seed 2). A
+          14-bit sample gives at most 143,776 in any branch (the magnitudes of branch
+          2's taps add up to 71,888), so the clamp is never reached.
+4         ``u_teq.history`` without reset (seed 2). Every tick rewrites it, and the
+          first kept sample after a reset comes thousands of ticks later.
+11        ``read_q`` of the second symbol-buffer SRAM stuck at 1 (seed 2). The SRAM
+          model changes its output only on a read, so the register loads the same
+          word again.
+97, 100   Every symbol-buffer SRAM read on each request (seed 2). The answer still
+          takes the two SRAMs of its slot, and only the third one's read data and
+          ``sb_rdata`` while ``sb_rvalid`` is low change.
+104, 111  ``u_farrow.load_active`` held high (seed 2). Pulls come seven or eight
+          cycles apart, so the load index is reset before a second sum is taken,
+          and the samples made before the first pull after a reset are never kept.
+========  ==============================================================================
 
 Not covered
 ~~~~~~~~~~~
 
-The bench does not check the scan chains, ``test_mode``, the sample timing
-window of ``lane_data`` against the lane clock, the occupancy of the buffer
-other than through OVF and UNF, ``sb_wait`` under a queue of more than one
-waiting request, a core reset in the middle of traffic, or ``ACQ`` values
-other than 3 and 6.
+The bench does not check the scan chains, the test mode beyond the lane
+reset bypass, the sample timing window of ``lane_data`` against the lane
+clock, the occupancy of the buffer other than through OVF and UNF, a core
+reset in the middle of traffic, the preset at ``ACQ`` N = 6 (64 periods), or
+strobes moved by more than three cycles.
+
+Only lane_plus, lane_minus and registers stay under 50,000 core cycles. The
+others cannot, with their present checks, because a valid symbol after a
+restart needs one full window and then its own period, and a count at
+``ACQ`` N = 3 takes eight periods (250,000 cycles).
 
 Top-level testbench
 -------------------

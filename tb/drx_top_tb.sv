@@ -1174,6 +1174,7 @@ module drx_top_tb;
   int cfg_c [4] = '{320, 300, 280, 320};
   bit cfg_loop [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit cfg_lms [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int cfg_kp [4] = '{64, 64, 64, 64};
   int cfg_enable = 4'hF;
   int cfg_lms_shift = 20;
   int cfg_deskew = 1900;
@@ -1250,7 +1251,7 @@ module drx_top_tb;
       reg_write(line_reg(line, LINE_TEQ + 2), 32'(16'(-300)));
       reg_write(line_reg(line, LINE_TEQ + sb.teq_taps - 1), 32'(40 + line));
       reg_write(line_reg(line, LINE_WINDOW), {7'd0, 9'(cfg_c[line]), 7'd0, 9'(cfg_d[line])});
-      reg_write(line_reg(line, LINE_LOOP), {16'((1 << 20) / pilot_of(line)), 8'd16, 8'd64});
+      reg_write(line_reg(line, LINE_LOOP), {16'((1 << 20) / pilot_of(line)), 8'd16, 8'(cfg_kp[line])});
       reg_write(line_reg(line, LINE_LCTRL), {30'd0, 1'b1, cfg_loop[line]});
       reg_write(REG_BAND + 4 * line + 0, {5'd0, 11'(199 + 8 * line), 5'd0, 11'(40 + 8 * line)});
       reg_write(REG_BAND + 4 * line + 1, {5'd0, 11'd419, 5'd0, 11'd260});
@@ -1401,7 +1402,10 @@ module drx_top_tb;
         cfg_lms = '{1'b1, 1'b0, 1'b1, 1'b0};
         watchdog_cycles = 160000;
       end
-      "registers": watchdog_cycles = 140000;
+      "registers": begin
+        lane_ppm = '{190.0, -170.0, 120.0, -90.0};
+        watchdog_cycles = 640000;
+      end
       "dec_stall": begin
         lane_ppm = '{-20.0, 45.0, 10.0, -90.0};
         cfg_d[3] = 0;
@@ -1453,8 +1457,12 @@ module drx_top_tb;
       "ppm": begin
         lane_ppm = '{200.0, -200.0, 200.0, -200.0};
         cfg_deskew = 1200;
-        cfg_scale = 'h6A5;
-        watchdog_cycles = 125000;
+        cfg_scale = 'h6A8;
+        cfg_loop = '{1'b1, 1'b1, 1'b1, 1'b1};
+        cfg_kp = '{255, 64, 64, 255};
+        cfg_d[0] = 100;
+        cfg_d[3] = 1;
+        watchdog_cycles = 230000;
       end
       default: ;
     endcase
@@ -1852,6 +1860,57 @@ module drx_top_tb;
     wait_tables("after a core reset");
     reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS after the tables are written again");
     check_tables("after a core reset");
+    check_preset();
+  endtask
+
+  // Acquisition after the core reset: the lines count lane samples over 2^N periods from strobe
+  // 0 and preset F from the count, N = 3 on lines 0, 1 and 3 and N = 4 on line 2. No line is
+  // enabled, so no slot runs.
+  task automatic check_preset();
+    int     acq [4] = '{3, 3, 4, 3};
+    longint edges [4][int];
+    logic [31:0] data;
+    longint counted;
+    int     rate;
+    sb.note("acquisition and preset");
+    reg_write(REG_CTRL, 32'h0);
+    for (int line = 0; line < 4; line++) begin
+      reg_write(line_reg(line, LINE_ACQ), 32'(acq[line]));
+      reg_check(line_reg(line, LINE_LSTATUS), 32'h0000_0100, 32'h0000_0720,
+                $sformatf("line %0d LSTATUS acquiring before the first strobe", line));
+    end
+    strobe_auto = 1'b1;
+    plan_strobe(cycle + 20);
+    for (int k = 0; k <= 16; k += 8) begin
+      wait_strobe(k);
+      for (int line = 0; line < 4; line++) edges[line][k] = lane_index[line];
+      if (k == 0) continue;
+      wait_cycle(sb.strobe_cyc[k] + 2000);
+      for (int line = 0; line < 4; line++) begin
+        if ((1 << acq[line]) == k) begin
+          counted = edges[line][k] - edges[line][0];
+          reg_read(line_reg(line, LINE_RATE), data);
+          rate = int'(data[23:0]);
+          if (data[31:24] != 0 || rate < counted - 1 || rate > counted + 1)
+            sb.fail($sformatf("line %0d RATE reads %h, %0d lane edges counted between strobes 0 and %0d", line, data,
+                              counted, k));
+          reg_check(line_reg(line, LINE_FREQ), {16'h0, 16'(preset_freq(rate, acq[line]))}, '1,
+                    $sformatf("line %0d FREQ after the preset of RATE %0d, N = %0d", line, rate, acq[line]));
+          reg_check(line_reg(line, LINE_LSTATUS), 32'h0000_0220, 32'h0000_0720,
+                    $sformatf("line %0d LSTATUS restarting after its preset", line));
+          sb.note($sformatf("line %0d: RATE %0d over 2^%0d periods (%0d lane edges), FREQ %0d", line, rate, acq[line],
+                            counted, preset_freq(rate, acq[line])));
+        end else if ((1 << acq[line]) > k) begin
+          reg_check(line_reg(line, LINE_RATE), 32'h0, '1, $sformatf("line %0d RATE while it counts", line));
+          reg_check(line_reg(line, LINE_FREQ), 32'h0, '1, $sformatf("line %0d FREQ while it counts", line));
+          reg_check(line_reg(line, LINE_LSTATUS), 32'h0000_0100, 32'h0000_0720,
+                    $sformatf("line %0d LSTATUS acquiring while it counts", line));
+        end else begin
+          reg_check(line_reg(line, LINE_LSTATUS), 32'h0000_0320, 32'h0000_0720,
+                    $sformatf("line %0d LSTATUS tracking after its preset", line));
+        end
+      end
+    end
   endtask
 
   // Decoder back-pressure at the stall bound and past it
@@ -2182,19 +2241,86 @@ module drx_top_tb;
     for (int line = 0; line < 4; line++) check_line_status(line, 1'b1);
   endtask
 
-  // Four lanes at +200 and -200 ppm with sample slips
+  // The loop step that line L's partition takes at strobe k, from the pilot of symbol k - 2,
+  // once the model holds that pilot; 0 when it takes none
+  task automatic loop_step_due(int line, int k, output int whole);
+    drx_line_model model;
+    int freq, frac;
+    whole = 0;
+    while ((sb.line_model[line] == null || sb.predicted[line] < k - 1) && sb.strobe_cyc.size() <= k) @(negedge core_clk);
+    model = sb.line_model[line];
+    if (model == null || sb.strobe_cyc.size() > k) return;
+    if (!model.pilot_seen || !model.loop_enable || !model.symbol_valid(k - 2)) return;
+    freq = model.freq;
+    loop_step(model.pilot_value, model.kp, model.ki, model.pilot_gain, freq, whole, frac);
+  endtask
+
+  // Four lanes at +200 and -200 ppm with sample slips and the loop on every line, KP 255 on
+  // lines 0 and 3 so that most pilots give them a whole-sample loop slip. The bench takes each
+  // coming step from the model and writes a move for the first of strobes 3 to 5 at which a slip
+  // is due. Line 0's later move is made together with the slip (d = 100 keeps both in range).
+  // For line 3 the bench sets d so that the slip alone ends at the edge of 0 to 511 and the move,
+  // in the same direction, would pass it: the slip is made and the move refused with WEDGE.
   task automatic run_ppm();
+    int freq_start [4];
+    int whole, d;
+    int move_strobe [4] = '{-1, -1, -1, -1};
+    drx_line_model model;
     power_on();
     bring_up(FIRST_STROBE);
     clear_line_status();
     ready_random = 1'b1;
-    wait_symbol_done(3);
+    for (int line = 0; line < 4; line++) freq_start[line] = lane_freq(line);
+
+    for (int k = 3; k <= 5 && (move_strobe[0] < 0 || move_strobe[3] < 0); k++) begin
+      wait_strobe(k - 1);
+      foreach (move_strobe[line]) begin
+        if ((line != 0 && line != 3) || move_strobe[line] >= 0) continue;
+        loop_step_due(line, k, whole);
+        if (whole == 0) continue;
+        model = sb.line_model[line];
+        if (line == 0) begin
+          reg_write(line_reg(0, LINE_MOVE), 32'h1);
+        end else begin
+          d = whole < 0 ? 1 - model.adjust : 510 - model.adjust;
+          if (d < 0 || d > 511) continue;
+          reg_write(line_reg(3, LINE_WINDOW), {7'd0, 9'(cfg_c[3]), 7'd0, 9'(d)});
+          reg_write(line_reg(3, LINE_MOVE), 32'(whole > 0));
+        end
+        if (sb.strobe_cyc.size() != k) sb.fail($sformatf("line %0d: the move was written after strobe %0d", line, k));
+        move_strobe[line] = k;
+        sb.note($sformatf("line %0d: loop slip of %0d due at strobe %0d, move written", line, whole, k));
+      end
+    end
+
+    wait_symbol_done(move_strobe[0] > 3 || move_strobe[3] > 3 ? 6 : 4);
     check_aligned(4'hF);
     check_vec_drained();
     for (int line = 0; line < 4; line++) begin
       check_line_status(line, 1'b1);
       if (sb.slip_log[line].size() == 0) sb.fail($sformatf("line %0d made no sample slip", line));
-      sb.note($sformatf("line %0d: %0d sample slips", line, sb.slip_log[line].size()));
+      if (sb.line_model[line] != null) begin
+        sb.note($sformatf("line %0d: %0d sample slips, %0d loop slips, %0d moves, ADJUST %0d, WEDGE %0d, F %0d to %0d",
+                          line, sb.slip_log[line].size(), sb.line_model[line].loop_slips, sb.line_model[line].moves,
+                          sb.line_model[line].adjust, sb.line_model[line].wedge, freq_start[line],
+                          sb.line_model[line].freq));
+        if (sb.line_model[line].freq == freq_start[line]) sb.fail($sformatf("line %0d: the loop never changed F", line));
+      end
+    end
+
+    // the scenario itself, so that a change of stimulus cannot hide it
+    foreach (move_strobe[line]) begin
+      if (line != 0 && line != 3) continue;
+      model = sb.line_model[line];
+      if (move_strobe[line] < 0) begin
+        sb.note($sformatf("line %0d: no loop slip due at strobes 3 to 5, so no move met one", line));
+      end else if (model != null && model.symbols.exists(move_strobe[line])) begin
+        if (model.symbols[move_strobe[line]].loop_step == 0 ||
+            model.symbols[move_strobe[line]].move_taken != (line == 0))
+          sb.fail($sformatf("line %0d at strobe %0d: loop slip %0d, move made %0d", line, move_strobe[line],
+                            model.symbols[move_strobe[line]].loop_step, model.symbols[move_strobe[line]].move_taken));
+        if (line == 3 && !model.wedge) sb.fail("line 3: the refused move set no WEDGE");
+      end
     end
   endtask
 

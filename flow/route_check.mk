@@ -21,8 +21,8 @@ LEVEL=$(1) DEF=$(call ROUTE_FINAL,$(1))/$(1).def LEFS="$(2)" SLOW_LIBS="$(3)" FA
 endef
 
 # Check both levels, the top even when the partition fails
-# The check reads what make final-line final-top left and names no flow
-# target, so that a stale layout fails here instead of being rebuilt.
+# The targets name no flow target, so that a missing view fails the check
+# instead of starting the flow. Run them after make final-line final-top.
 check-route:
 	mkdir -p $(ROUTE_CHECK)
 	status=0; \

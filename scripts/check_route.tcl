@@ -383,8 +383,25 @@ set endpoints [regexp -all -inline -line {^\s+\S+$} $setup_log]
 set endpoints [lmap endpoint $endpoints {string trim $endpoint}]
 set stated 0
 regexp {There are (\d+) unconstrained endpoints} $setup_log -> stated
+
+# Count an endpoint that a path bound reaches as constrained
+# A partition's pin that only set_max_delay bounds has no check of its own in
+# the partition's timing view, so the list names it although a path is timed.
+set bounded {}
+foreach endpoint $endpoints {
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins] == 1} {
+    set paths [find_timing_paths -to $pins -path_delay max]
+    set slack [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : ""}]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend bounded $endpoint
+    }
+  }
+}
+set endpoints [lmap endpoint $endpoints {expr {$endpoint in $bounded ? [continue] : $endpoint}}]
+set stated [expr {$stated - [llength $bounded]}]
 item unconstrained [expr {$stated == 0 && [llength $endpoints] == 0}] \
-  "$stated unconstrained endpoints[expr {[llength $endpoints] ? ": [first_few $endpoints]" : ""}]"
+  "$stated unconstrained endpoints[expr {[llength $endpoints] ? ": [first_few $endpoints]" : ""}][expr {[llength $bounded] ? ", [llength $bounded] more timed by a path bound alone: [first_few $bounded]" : ""}]"
 
 # Read the open items that may excuse negative slack
 set pending {}

@@ -33,9 +33,11 @@ step tables     bash -c "python3 model/gen_tables.py $OUT/drx_tables_pkg.sv && c
 step line-bench signoff run signoff/drx_line.toml --only lock,design,bench,mutants --out "$OUT/signoff_line" -j "$THREADS"
 step top-bench  signoff run signoff/drx_top.toml --only lock,design,bench --out "$OUT/signoff_top" -j "$THREADS"
 
-# layout of both levels through placement
-step place-line make place-line abstract-line THREADS="$THREADS"
-step place-top  make place-top THREADS="$THREADS"
+# layout of both levels through detailed routing, the partition first
+step route-line make place-line grt-line route-line final-line abstract-line THREADS="$THREADS"
+step route-top  make place-top grt-top route-top final-top THREADS="$THREADS"
+step route-check make check-route THREADS="$THREADS"
+step route-cases make test-check-route THREADS="$THREADS"
 step floorplan  make check-floorplan THREADS="$THREADS"
 step floorplan-cases make test-check-floorplan THREADS="$THREADS"
 step early-line make early-line THREADS="$THREADS"
@@ -45,6 +47,7 @@ step early-top  make early-top THREADS="$THREADS"
 step reset-x    make check-x THREADS="$THREADS"
 step scan       make check-scan THREADS="$THREADS"
 step equiv      make check-equiv THREADS="$THREADS"
+step equiv-final make check-equiv-final THREADS="$THREADS"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1459,7 +1459,7 @@ module drx_top_tb;
         cfg_deskew = 1200;
         cfg_scale = 'h6A8;
         cfg_loop = '{1'b1, 1'b1, 1'b1, 1'b1};
-        cfg_kp = '{255, 64, 64, 255};
+        cfg_kp = '{255, 64, 1, 255};
         cfg_d[0] = 100;
         cfg_d[3] = 1;
         watchdog_cycles = 230000;
@@ -2256,7 +2256,8 @@ module drx_top_tb;
   endtask
 
   // Four lanes at +200 and -200 ppm with sample slips and the loop on every line, KP 255 on
-  // lines 0 and 3 so that most pilots give them a whole-sample loop slip. The bench takes each
+  // lines 0 and 3 so that most pilots give them a whole-sample loop slip, and KP 1 on line 2,
+  // whose steps then never reach a whole sample (J = 0) while KI still moves F. The bench takes each
   // coming step from the model and writes a move for the first of strobes 3 to 5 at which a slip
   // is due. Line 0's later move is made together with the slip (d = 100 keeps both in range).
   // For line 3 the bench sets d so that the slip alone ends at the edge of 0 to 511 and the move,
@@ -2309,6 +2310,8 @@ module drx_top_tb;
     end
 
     // the scenario itself, so that a change of stimulus cannot hide it
+    if (sb.line_model[2] != null && sb.line_model[2].loop_slips != 0)
+      sb.fail($sformatf("line 2: %0d loop slips with KP 1", sb.line_model[2].loop_slips));
     foreach (move_strobe[line]) begin
       if (line != 0 && line != 3) continue;
       model = sb.line_model[line];

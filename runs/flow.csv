@@ -23,3 +23,7 @@ L16,drx_line,global route (failed),1000.8x1126.6,0.000,0.000,0.051,4340,14,0,239
 L17,drx_line,global route (failed),1000.8x1126.6,-0.063,-0.156,0.095,2936,14,0,,,57.8,bcf36ac+,north pins over the strip; the shared pin channel carries 408 nets on 210 tracks,5483,
 L18,drx_line,detailed route,1000.8x1126.6,0.000,0.000,0.109,1090,9,0,,,58.4,602dfb3-,lowest SRAM faces south; global route with no edge short of tracks; routed clean; tree skew 774 ps unbounded,0,0
 L19,drx_line,final,1000.8x1126.6,-0.050,-0.072,-0.005,1090,9,0,,,58.4,602dfb3,"tree skew bounded to 0.25 ns (210 ps built); slack from extracted wires, setup slow and hold fast",0,0
+T6,drx_top,global route (failed),4094.48x1921.58,-0.158,-2.477,0.115,16655,8,0,68691,1020702,60.2,602dfb3,"wider partitions; 60 um channel above them; 1,653 gcell edges short",,
+T7,drx_top,final report (failed),4094.48x1959.38,-0.447,-17.800,0.115,14827,9,0,,,55.7,a77444d-,"100 um channel, Metal3 adjustment 0.3; routed; partitions VSS cut off from the strip grid",1,
+T8,drx_top,final,4094.48x1959.38,-1.810,-108.1,0.079,11307,5,0,74040,1086301,57.8,0f3af52,"gap supply straps, reset copy a partition; sign-off setup -1.81 ns (435 ends)",27,0
+T9,drx_top,final,4094.48x1959.38,-1.439,-64.84,0.095,,7,0,,1080784,57.5,aaf0eb9,"flow constraints bound test_mode into core; sign-off setup -1.44 ns (147 ends), 26 checks pass",35,0

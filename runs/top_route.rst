@@ -16,6 +16,8 @@ T7     100 um channel, Metal3 adjustment 0.3, die            -0.447     55.7%   
                                                                                     partitions' VSS cut off
 T8     supply straps in the partition gaps; one core-reset   -0.279     55.3%       27 gcell edges short;
        copy a partition (commit 0f3af52)                                            detailed route clean
+T9     flow constraints bound test_mode into the core        -0.292     55.2%       35 gcell edges short;
+       domain (commit aaf0eb9)                                                      detailed route clean
 =====  ====================================================  =========  ==========  ============================
 
 T6 failed east-west. The router reported 2,072 nets across a line through
@@ -57,8 +59,32 @@ fast     +1.159 ns    0            -0.025 ns
 =======  ===========  ===========  ==========
 
 The worst setup paths there run from test_mode and scan_en into the
-partitions' reset and scan-enable pins. The sign-off run of T8 gives the
-figures that count, in the sign-off excerpt of the top.
+partitions' reset and scan-enable pins, which sign-off never times. The
+whole sign-off runs of T8 and T9 give the figures that count:
+
+=========================  ====================  ====================
+Sign-off item              T8 (0f3af52)          T9 (aaf0eb9)
+=========================  ====================  ====================
+Setup, func, slow          -1.81 ns, 435 ends    -1.44 ns, 147 ends
+Hold, worst                +0.079 ns             +0.095 ns
+Output setup               -0.012 ns, 1 port     -0.311 ns, 6 ports
+Capacitance, slow          23 pins over 300 fF   34 pins over 300 fF
+Slew, slow                 1 pin                 12 pins
+DRC, LVS, IR, clocks       pass                  pass
+=========================  ====================  ====================
+
+With test_mode bounded, the flow's repair no longer spent itself on the
+reset bypass, and the count of late endpoints fell to a third. The worst
+paths are still the decoder's register read paths, which run from the
+register port's address and from the FFT banks' window data through the read
+mux to ``u_decoder.rsp_rdata`` in one cycle, across the strip, and carry
+hold-delay cells, then multipliers of the tone split, the butterfly and the
+gain at -0.5 to -0.7 ns. The read paths need a register stage in the
+decoder, which adds a core cycle to each access. That change was made and
+run once: the top testbench then failed its bring-up, which must finish
+within 880 cycles of reset, so the change was taken back and stays open. The
+pass-through's slew and output misses come from the long wire between each
+west pin and its first stage.
 
 The die of T8 is 4,094.5 x 1,959.4 um = 8.02 mm2, over the 7.0 mm2 limit,
 because the top's own logic is twice its estimate (see the top strip

@@ -2,74 +2,114 @@
 
 Lobito-DRX is a four-line VDSL2 upstream DMT receive port with sample-clock
 tracking, for IHP SG13G2 at a 125 MHz core clock. Each line partition
-(`drx_line`, placed four times) resamples its AFE's samples onto the line's
-timing with a cubic Farrow interpolator steered by a pilot-tone loop, equalizes
-them in time, removes the cyclic extension and buffers 4,096-sample symbols in
-three SRAMs. The top (`drx_top`) transforms every symbol with one shared
-2,048-point FFT, equalizes, slices and adapts every active tone, and sends tones
-to the decoder and decision errors to the vectoring engine.
+(`drx_line`, hardened once and placed four times) resamples its AFE's samples
+onto the line's timing with a cubic Farrow interpolator steered by a pilot-tone
+loop, equalizes them in time, removes the cyclic extension and buffers
+4,096-sample symbols in three SRAMs. The top (`drx_top`) transforms every
+symbol with one shared 2,048-point FFT, equalizes, slices and adapts every
+active tone, and sends tones to the decoder and decision errors to the
+vectoring engine.
 
-![Placed top level: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_placement.png)
+![Routed top level: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
 
-The design is **not signed off**. Both levels are placed at full size; neither
-is routed yet. What is closed and open is listed below.
+Both levels are routed to GDS at full size with no router DRC violation. The
+line partition is signed off (SIGNOFF PASS). The top is **not signed off**:
+its whole sign-off run passes DRC, LVS, IR drop, equivalence, crossings,
+clocks, coverage and mutants, and leaves setup at the slow corner, electrical
+limits, the die area and one gate-level run open, as listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Placement figures come from the continuous-integration run of `make check` at
-commit 78e58f5 (CI); the earlier runs L14 and T5 of `runs/flow.csv` (commit
-765673e) gave the same outlines. Bench figures come from the sign-off bench
-check at commit 78e58f5.
+Layout figures come from the routed databases of runs L19 (partition, commit
+602dfb3) and T9 (top, commit aaf0eb9) of `runs/flow.csv`, timed by the
+sign-off command (`signoff run`, whole, excerpts in runs/signoff_drx_line.txt
+and runs/signoff_drx_top.txt) or by the own reports of `make reports` on the
+same databases. Bench figures come from the same sign-off runs (partition
+bench at 3cbd438, top bench at 05f888e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed, partition | 8 ns, WNS >= -0.40 ns | WNS 0.000 ns, TNS 0.000 ns, hold +0.104 ns | CI |
-| Core clock, slow corner, placed, top | 8 ns, WNS >= -0.40 ns | WNS -0.320 ns, TNS -8.41 ns, hold +0.053 ns | CI |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (timing in func and shift at slow and fast, DRC, LVS, IR, equivalence, coverage, mutants) | `signoff run signoff/drx_line.toml`, L19, runs/signoff_drx_line.txt |
+| Partition timing, slow / fast | 8 ns, hold 0 | setup +0.276 ns, hold +0.057 ns | same |
+| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass, slack, electrical, goals and one gate-level run open | `signoff run signoff/drx_top.toml`, T9 |
+| Top setup, func, slow | 8 ns | -1.44 ns, 147 of 15,803 endpoints (decoder's register read paths) | same |
+| Top hold | 0 | +0.095 ns worst over modes and corners | same |
+| Top outputs, func, slow | port budgets | -0.311 ns, 6 of 316 (pass-through east stage to `pt_out`) | same |
+| Top electrical limits | 300 fF, 2.507 ns | 34 pins over the capacitance limit, 12 over the slew limit (slow) | same |
+| Flat timing across both levels | 8 ns | func slow -0.907 ns; func fast, shift slow and shift fast met | `make timing-flat`, T9 |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.413 ns and 0.796 ns; fast 1.187 ns and 0.441 ns | `make report-clocks`, T9 |
+| Lane trees | 4.6 ns, 0.5 ns | 0.460 ns and 0.021 ns (slow) | `make report-clocks`, T9 |
+| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 1.152 ns, spread 0.766 ns (slow), all four partitions | `make report-gray`, T9 |
+| Utilization | 62% partition, 60% top strip | 59.1% and 57.5% | `make report-utilization`, T9 |
+| Plain channels | 30 um | 20.16 um widest (between partitions) | same |
+| Partition outline | about 1.15 mm2 | 1,000.8 x 1,126.6 um = 1.128 mm2 | L19 |
+| Top die | at most 7.0 mm2 | 4,094.5 x 1,959.4 um = 8.02 mm2 (open) | T9 |
+| Router DRC, both levels | 0 | 0 violations after detailed routing | L19, T9 |
+| Equivalence of the routed netlists | proved | both levels equivalent to the RTL | `make check-equiv-final`, L19, T9 |
 | Partition size | about 22,000 cells | 22,507 synthesized (`TEQ_TAPS` = 8) | runs/size.rst |
 | Top's own logic | about 28,000 cells | 58,604 synthesized | runs/size.rst |
 | All | about 116,000 cells | 148,632 synthesized | runs/size.rst |
-| Partition outline and utilization | 62% | 900 x 1,240 um, 59.1% of rows, 24,048 placed cells | CI |
-| Top die and strip utilization | at most 7.0 mm2, 60% | 3,710 x 2,118 um = 7.86 mm2 (open), 59.2%, 68,540 placed cells | CI |
-| Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload |
+| Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Interpolation error, tones 0 to 1,216 | -40 dB | -41.7 dB worst | runs/model_interpolation.rst |
-| Slicer error across sample slip and move | no step | no wrong decision, within 0.2 dB | runs/model_slip_error.rst |
-| Acquisition at +/-200 ppm | bounded buffer | preset within 1.9 ppm, occupancy 7 to 8 | runs/model_acquisition.rst |
-| Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | lane_plus and lane_minus pass, 48,700 cycles each | partition bench |
-| Testbenches against the model | every run passes | partition 12 of 12, top 11 of 12; partition mutants pass (30 of 30 and 18 of 20 in control logic caught) | CI |
-| Early sign-off of constraints | pass | SIGNOFF PARTIAL, nothing failing, both levels | early-line, early-top |
-| Clock trees, Gray buses, IR drop, routing, DRC, LVS | see the specification | not measured: no clock tree or routing yet | |
+| Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes (lane_plus, lane_minus) | partition bench in its sign-off run |
+| Coverage, lines and branches | 90% | partition 100% and 100%; top passes the coverage check | sign-off runs above |
+| Mutants | sign-off bars | partition 30 of 30 and 19 of 20 in control logic; top passes | sign-off runs above |
+| Static IR drop | 1.5% a level | both levels pass; the top fed over all its TopMetal2 straps | sign-off runs above |
 
 ## What is closed and open
 
 Closed: the specification (doc/plan.rst), interface (doc/interface.rst), review
 table (doc/design_review.rst), bit-exact reference model and its experiments,
-full-size RTL of both levels, constraints by mode, sign-off configuration,
-placement of both levels at the slow corner within 5% of the period, the
+full-size RTL of both levels, constraints by mode, the line partition signed
+off at its routed GDS, the top routed to GDS with no router DRC violation, the
+flat clock, Gray-bus and utilization reports within their targets, the
 floorplan and scan check, the four-state reset check, the scan shift
-simulation and equivalence of both synthesized netlists with the RTL.
+simulation, and equivalence of the synthesized and routed netlists with the
+RTL.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- The top testbench's registers run fails: the tables are ready 8,704 cycles
-  after a core reset, as the specification now states, and the run still
-  expects them after 600. It is listed in `signoff/pending`.
-- Coverage and mutants of the top are not yet run in CI.
-- The top die is 7.86 mm2 against 7.0 mm2, because the top's own logic is
-  twice its estimate (runs/top_strip.rst).
-- Global routing of the partition reports crowding over the SRAMs, and neither
-  level has a clock tree, routing, GDS or a whole sign-off run.
+- Top setup at the slow corner misses by up to 1.44 ns (147 endpoints), worst
+  on the decoder's register read paths, which cross the strip in one cycle and
+  carry hold-delay cells, then on multipliers of the tone split, butterfly and
+  gain. The read paths need a register stage in the decoder; the change was
+  tried and taken back, because the top testbench's bring-up then overran its
+  880-cycle window (runs/top_route.rst).
+- Top electrical limits and outputs: 34 pins over 300 fF and 12 over the slew
+  limit, and six `pt_out` ports 0.31 ns late, mostly on the pass-through's
+  long wires.
+- The ppm run on the synthesized top from one random start state reaches the
+  bench's watchdog (listed; the RTL and two other starts pass).
+- The partition bench's runs other than the lane-offset runs and the
+  registers run take 69,000 to 750,000 core cycles; only the lane-offset
+  simulation is held to 50,000 (48,690 cycles).
+- The top die is 8.02 mm2 against 7.0 mm2, because the top's own logic is twice
+  its estimate (runs/top_strip.rst) and the channel above the partitions was
+  widened for routing (runs/top_route.rst).
+- The core clock trunk is the tree builder's, balanced to the partitions'
+  registers through their timing views; a hand-placed, length-matched trunk is
+  not yet built. The flat skew is 0.796 ns against 0.8 ns.
+- The top's IR drop is computed with the grid fed over all its TopMetal2
+  straps; the chip's bump positions are not yet given to the sign-off run.
+- RTL freeze is not yet declared.
 
 ## Building and testing
 
 The test command is `make check` (what continuous integration runs through
 `.ci/run`). It runs the sign-off command's lock, design and bench checks of
-both levels and the partition's mutants, synthesis and placement of both
-levels at full size, the floorplan check with its bad-layout cases, early
-sign-off of both levels, and the reset, scan shift and equivalence checks. It
-ends with a count of passed and failed steps.
+both levels and the partition's mutants, the flow of both levels at full size
+through detailed routing and final views, the routed-layout check with its bad
+cases, the floorplan check with its bad-layout cases, early sign-off of both
+levels, and the reset, scan shift and equivalence checks (synthesized and
+routed netlists). It ends with a count of passed and failed steps.
 
-Other targets: `make synth-line synth-top place-line place-top abstract-line
-images`, `make sim BENCH=drx_line_tb`. Outputs go to `build/`.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the
+partition and then of the top. `make reports` runs the own reports (flat
+timing, clock trees, Gray buses, utilization and channels; doc/reports.rst).
+Other targets: `make synth-line synth-top place-line place-top grt-line
+grt-top route-line route-top final-line final-top abstract-line images
+images-routed`, `make sim BENCH=drx_line_tb`. Outputs go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
@@ -85,8 +125,9 @@ run are given in [tools/README.rst](tools/README.rst).
 | model/ | reference model, its table generator and experiments |
 | tb/, tests/ | testbenches, unit tests, own checks and their cases |
 | constraints/ | SDC by level and mode |
-| flow/ | flow settings and hook scripts |
+| flow/ | flow settings, hook scripts and report targets |
+| scripts/ | own checks and reports |
 | signoff/ | sign-off configurations, limits and open items |
-| doc/ | specification, interface, review, constraints, verification, integration |
-| runs/ | run table and records |
+| doc/ | specification, interface, review, constraints, verification, integration, reports |
+| runs/ | run table, records and sign-off excerpts |
 | tools/ | the team tools' make include, synthesis script and notes |

@@ -421,40 +421,51 @@ workload      lanes at +60, -35, +95 and -80 ppm with ``FREQ`` to match,       1
               window offsets 0, 85, 171 and 256, LMS on lines 0 and 2, the
               loop on lines 1 and 3, a move on every line for symbol 2,
               symbols 1 to 3 bit-exact, ``FIGURE symbol_cycles``
-registers     reset values, read-back, clamps, RO and WO registers, equalizer  77,000       0.7
-              size, unlisted addresses, every memory window, tables after
-              reset and after a core reset, W1C and RC, clear sweeps, a
-              wedged move, a move and a move written twice
-dec_stall     line 3 with d and c at 0, ``dec_ready`` low 1,500 cycles from    175,000      1.6
+registers     reset values, read-back, clamps, RO and WO registers, equalizer  579,000      5.8
+              size, unlisted addresses, every memory window, tables ready
+              8,704 cycles after reset and after a core reset, W1C and RC,
+              clear sweeps, a wedged move, a move and a move written twice;
+              after the core reset, lanes at +190, -170, +120 and -90 ppm
+              acquire with ``ACQ`` N = 3 on lines 0, 1 and 3 and N = 4 on
+              line 2 until their presets at strobes 8 and 16
+dec_stall     line 3 with d and c at 0, ``dec_ready`` low 1,500 cycles from    175,000      1.7
               line 0's tone stage of symbol 2, then 2,500 cycles from line
               1's of symbol 3, symbol 4 on the same schedule as symbol 1
-vec_stall     ``vec_ready`` low across symbols 2 and 3, queue entries read     175,000      1.7
+vec_stall     ``vec_ready`` low across symbols 2 and 3, queue entries read     175,000      1.6
               through the window while held, a bit-loading write and a tap
               fill during line 0's tone stage, tap reads during line 1's
-strobe        late and early strobes inside the window, an early one outside   176,000      1.5
+strobe        late and early strobes inside the window, an early one outside   176,000      1.6
               it, a late one outside it (replaced, then ignored) and a
               missing one (replaced), LMS at shift 12 on lines 2 and 3,
               symbols 1 to 4 bit-exact
-reset_core    core reset in mid-traffic with a write in flight, a second one   152,000      1.5
+reset_core    core reset in mid-traffic with a write in flight, a second one   152,000      1.7
               with a read in the first reg cycle after it, traffic again
-reset_lane    each lane reset alone for four lane cycles, lanes 0 and 2 in     207,000      2.1
+reset_lane    each lane reset alone for four lane cycles, lanes 0 and 2 in     207,000      2.2
               symbol 2 and lanes 1 and 3 in symbol 3, each line realigned
-reset_reg     reg reset during a fill of line 3 (disabled), a window read in   113,000      1.1
+reset_reg     reg reset during a fill of line 3 (disabled), a window read in   113,000      1.8
               the first reg cycle after it, a second reg reset while idle
-reset_all     every reset at its minimum length in one core cycle, traffic     151,000      1.6
+reset_all     every reset at its minimum length in one core cycle, traffic     151,000      1.5
               again
-random_start  2,000 cycles without reset and with random inputs, then every    84,000       0.9
+random_start  2,000 cycles without reset and with random inputs, then every    84,000       1.5
               reset at its minimum length, traffic
-idle          lane 2's clock stopped for 56 lane periods after its slot of     175,000      1.7
+idle          lane 2's clock stopped for 56 lane periods after its slot of     176,000      2.1
               symbol 1, ``IDLE`` and ``RESTART``, line 2 realigned, the other
               lines unaffected
-ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          113,000      1.1
-              +/-3,355, ``DESKEW`` 1,200, ``FFT_SCALE`` 0x6A5, random
-              back-pressure on both ports, sample slips counted
+ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          144,000      2.2
+              +/-3,355, ``DESKEW`` 1,200, ``FFT_SCALE`` 0x6A8 (the load
+              does not shift), random back-pressure on both ports, sample
+              slips counted, the loop on every line (KP 255 on lines 0 and
+              3, KP 1 on line 2), moves that meet loop slips: line 0's made
+              with the slip, line 3's refused with ``WEDGE``, symbols 1 to 3
+              bit-exact
 ============  ===============================================================  ===========  ========
 
-The twelve runs take about 17 s together in Verilator after a build of about
-a minute.
+The twelve runs take 24.9 s together in Verilator (sign-off's
+``rtl_simulation_s`` at commit 05f888e, on a loaded machine; 20.7 s at
+23b18c7) after a build of about a minute; the seconds above are the wall
+times of the run at 05f888e. The ppm run goes on to
+206,000 cycles when a line's first loop slip comes at strobe 4 or 5 (other
+seeds).
 
 Stimulus
 ~~~~~~~~
@@ -513,8 +524,31 @@ clear sweeps              a strobe fault at 1 to 30 cycles after a clearing requ
                           leaves 0 then 1, one step, never 2
 reg reset                 the first access after it reads the fill's value, no sooner
                           than 256 cycles after the fill was requested
-tables                    sampled words equal ``table_word`` 600 cycles after a reset
+tables                    ``STATUS`` 0 600 cycles after a reset; reads polled from 8,544
+                          cycles: ``tables ready`` clear in every read acknowledged before
+                          8,704 cycles (512 words, one every 17 cycles) and set in every
+                          read requested after 8,720; then sampled words equal
+                          ``table_word``
+preset                    ``RATE`` within one of the lane edges counted between strobes
+                          0 and 2^N, ``FREQ`` equal to ``preset_freq(RATE, N)``,
+                          ``LSTATUS`` acquiring with ``RATE`` and ``FREQ`` 0 while a line
+                          counts, preset done and restarting after its preset, tracking a
+                          period later
+loop slips and moves      the loop changes F on every line; a move written for a strobe at
+                          which the model makes a loop slip is made with it (line 0) or
+                          refused with ``WEDGE`` when the two together leave 0 to 511
+                          (line 3); ``ADJUST``, ``WEDGE``, ``SLIPS`` and ``FREQ`` as in
+                          line status
 ========================  ==============================================================
+
+The pilot phases of the ppm run follow from the lane phases, which the seed
+draws, so the bench does not fix its moves in advance. Before each of strobes
+3 to 5 it takes from the model the loop step that the partition will make
+from the pilot it holds, and writes a move only for a strobe with a slip; for
+line 3 it first writes d so that the slip alone ends at 0 or 511. A seed that
+gives no slip at those strobes is reported in the log and not failed. Seeds 1
+to 4 all gave slips (strobe 3 on both lines for seeds 1, 3 and 4; strobe 4 on
+line 0 for seed 2).
 
 Every check was seen to fail on a bad input: the model with the gain rounding
 or the error shift changed, a stand-in top with three pass-through stages, a
@@ -525,18 +559,133 @@ window that never opened, and the RTL's own findings below.
 Results
 ~~~~~~~
 
-Against the RTL of commit 0bfeaaa, every run except ``registers`` passes in
-Verilator and in the team's simulator, also from random start states
-(Verilator with ``--x-initial unique`` and ``+verilator+rand+reset+2``, seeds 1
-and 2; the team's simulator with a random two-state start of ``drx_top``).
-``symbol_cycles`` is 16,493.
+Against the RTL of commit 23b18c7 (the RTL last changed at 0f3af52), all
+twelve runs pass in Verilator (sign-off's bench check, below) and in the
+team's simulator (``make sim BENCH=drx_top_tb`` runs workload; each run also
+given with ``+run=NAME``, seed 1). ``symbol_cycles`` is 16,494. The runs from
+random start states (Verilator with ``--x-initial unique`` and
+``+verilator+rand+reset+2``; the team's simulator with a random two-state
+start of ``drx_top``) were passed at commit 0bfeaaa and not repeated.
 
-=========  ==============================================================================
-Run        Miss
-=========  ==============================================================================
-registers  ``STATUS.tables ready`` is still clear 600 cycles after a core reset; the
-           tables are ready 8,750 cycles after it, where the specification allows 512
-=========  ==============================================================================
+The registers run failed until commit e52d25f because the bench expected
+``STATUS.tables ready`` 600 cycles after a core reset. The specification has
+said since commit 3f2da7f that the shared CORDIC writes one word every 17
+cycles and both tables are complete 8,704 cycles after reset, so the miss was
+the bench's, not the RTL's. The bench now follows the specification, and its
+row is gone from ``signoff/pending``. Ready was clear in a read requested
+8,684 cycles after the release of the core reset and set in one acknowledged
+at 8,734, after power-on and after the mid-run core reset alike: 8,704 cycles
+plus the reset and request synchronizers. No RTL bug was found.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+You repeat the bench, the coverage and the default mutant draw with::
+
+    signoff run signoff/drx_top.toml --only lock,design,bench --out build/v_top/bench2 -j 2
+    signoff run signoff/drx_top.toml --only coverage --out build/v_top/cov2 -j 2
+    signoff run signoff/drx_top.toml --only mutants --out build/v_top/mut2 -j 2
+
+Coverage counts both levels' RTL as the top bench sees it; a module's
+instances count as one.
+
+==================  ========  ======================  ======================  ======================
+Figure              Bar       commit e52d25f          commit 05f888e          commit 23b18c7
+==================  ========  ======================  ======================  ======================
+bench runs          all pass  12 of 12                12 of 12                12 of 12
+lines               90%       98.97% (1,928 of        99.39% (1,942 of        99.39% (1,942 of
+                              1,948)                  1,954)                  1,954)
+branches            90%       97.32% (836 of 859)     97.68% (843 of 863)     97.68% (843 of 863)   
+mutants, all        26 of 30  24 of 30 (fails)        26 of 30                27 of 30
+mutants, control    14 of 20  13 of 20 (fails)        17 of 20                17 of 20
+==================  ========  ======================  ======================  ======================
+
+The RTL changed between e52d25f and 05f888e (commit 0f3af52, one core-reset
+copy a partition), which adds six lines and four branches to the count.
+Mutants that sign-off proved equivalent are replaced and not counted: three
+in the draw over all modules and one in control logic. The default mutant run
+takes about 21 minutes on two threads (1,269 s at 23b18c7).
+
+Nothing is excluded, so ``signoff/drx_top.toml`` holds no
+``[[coverage.exclude]]`` entry. Sign-off leaves 20 points in constant
+functions and in code that constants switch off out of the count. The points
+not reached at 23b18c7 are these.
+
+========================================  ==================================================
+Point                                     Why not reached
+========================================  ==================================================
+``drx_fft`` window target none (lines     unreachable: the decoder sends only 0x1000 to
+376 to 379, 389, 419)                     0x13FF and 0x2000 to 0x27FF to the FFT window
+``drx_tone_window`` ``access_none``       unreachable: the decoder sends no address at or
+(169, 224) and the default state (210)    above 0x3E00 to the tone window, and the state
+                                          register holds only its five codes
+``drx_tone_lms`` shift below 12 (62)      unreachable: the decoder stores ``LMS_SHIFT``
+                                          values below 12 as 12
+``test_mode`` arms of ``drx_reset_sync``  ``test_mode`` is held low; the bench does not run
+and ``drx_top`` (192, 205)                scan
+``drx_window`` start clamps (169)         no run writes a d that puts d + A outside 0 to
+                                          511
+``drx_timing_loop`` clamp at +4,300       the ppm run's lines end near, not at, +4,300
+(143)
+``drx_rate_counter`` count start with a   not reached by the runs: a lane sample taken in
+sample (89)                               the cycle of the strobe that starts a count
+``drx_scheduler`` cycle count saturated   needs ``DESKEW`` above the strobe period, so
+at 0xFFFF (222)                           that no pass starts
+``drx_tone_control`` slot end with tones  not reached by the runs: a tone still in the
+in flight (125)                           pipeline when the slot count ends
+``drx_tone_window`` fill and queue write  the tap fill of vec_stall waits behind the
+refused by the engine (179, 205)          bit-loading write, so it starts after the tone
+                                          stage; no queue write meets an engine write
+``drx_tone_rotation`` second move before  no run reports a second move for a line before
+the line's slot (64)                      the first is applied in its slot
+========================================  ==================================================
+
+Each mutant below survived the default draw at e52d25f and is caught from
+the commit named.
+
+========  ================================================  ==========================================
+Mutant    Change                                            Caught by (commit)
+========  ================================================  ==========================================
+1         the load's rounding of a zero shift (all)         ppm, ``FFT_SCALE`` 0x6A8 (05f888e)
+3         ``u_line2.u_rate.factor[4]`` stuck at 0 (all)     registers, ``FREQ`` after the N = 4 preset;
+                                                            bit 4 of the N = 3 factor is 0 (05f888e)
+18        ``u_line2.u_loop.step_whole[1]`` stuck at 1       ppm, line 2's loop at KP 1, whose step
+          (all)                                             J = 0 becomes -2 (23b18c7)
+94        ``u_line2.u_loop`` never leaves ``CLAMP`` for     ppm, ``FREQ`` of line 2 under its loop
+          F (control)                                       (05f888e)
+95, 97    ``both_ok`` of ``u_line0`` inverted, of           ppm, moves that meet loop slips: line 0's
+          ``u_line3`` without its lower bounds (control)    made, line 3's refused (05f888e)
+110       ``u_line2.ki`` written by every line-register     ppm, ``FREQ`` of line 2 under its loop
+          write (control)                                   (05f888e)
+========  ================================================  ==========================================
+
+The survivors below change no port value that the interface defines within
+what the bench can reach, so no test is written for them.
+
+========  ==============================================================================
+Mutant    Reason
+========  ==============================================================================
+6         ``u_tone.u_pilot.cordic_y[28]`` inverted on the hold path (all). The CORDIC
+          takes the word at the edge after it is captured, before the hold path can
+          flip it; it could wait only while it writes the tables, which end long
+          before any slot.
+9         ``u_line3.u_lane_read.hold_count`` bit 4 inverted (all): the write side is
+          held 16 cycles after a core reset instead of 32. The line leaves the down
+          state earlier, which the top shows only through its first restart, and
+          the bench takes that from the data.
+27        ``u_tone.u_lms.updated`` stuck at 1 (all): taps without an LMS update are
+          written back unchanged. A window write to the taps waits until the tone
+          stage ends, so it never falls between the read and the write-back.
+102       ``u_line2.u_lane_write.release_count`` bit 0 stuck at 1 (control): the
+          lane-down flag is released one lane cycle early after a lane reset. The
+          restart takes a sample one earlier, which the alignment search absorbs;
+          the interface fixes no first sample at the top.
+105       ``u_line1`` loop takes a step whatever the validity of the measured symbol
+          (control). The top measures a pilot only in a slot, and loads only symbols
+          shown valid.
+108       ``u_scheduler.decide`` without ``state == TONES`` (control): the tone
+          stage ends a slot only while the scheduler waits in that state.
+========  ==============================================================================
 
 Not covered
 ~~~~~~~~~~~
@@ -544,13 +693,15 @@ Not covered
 ``STATUS.fill busy`` cannot be seen, because the register port takes no access
 while a fill runs. A status clear and a hardware set in the same cycle cannot
 be told from a set one cycle later at the ports, so the sweeps only bound the
-result. The bench does not check scan, ``test_mode``, the preset,
-``STALL_BOUND`` values other than the default, taps of slots that hold no tone
-after a rotation, or a window moved by more than one sample. The tones land
-near the inner slicer levels only, and the lane offsets stay within +/-200
-ppm. The deliverable lane-offset simulation of under 50,000 cycles is not this
-bench's: a valid symbol needs one window after the restart and one more period
-before it leaves the decoder port.
+result. The bench does not check scan, ``test_mode``, the preset at ``ACQ``
+N = 5 or 6, a line with ``LCTRL.preset`` clear, ``STALL_BOUND`` values other
+than the default, taps of slots that hold no tone after a rotation, or a
+window moved by more than one sample. The tones land near the inner slicer
+levels only, and the lane offsets stay within +/-200 ppm. The loop scenario
+of the ppm run depends on the seed's lane phases (see Checks). The
+deliverable lane-offset simulation of under 50,000 cycles is not this
+bench's: a valid symbol needs one window after the restart and one more
+period before it leaves the decoder port.
 
 Own checks
 ----------

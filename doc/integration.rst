@@ -43,5 +43,12 @@ Register port                8 ns          on ``reg``
 AFE samples                  4 to 26 ns    after the rising edge of ``laneL_clk`` at the pin
 ===========================  ============  =============================================
 
-The clock insertion that the chip must match will be stated here from the
-clock tree of the routed design.
+Port budgets count from the mean core clock arrival at our registers. In the
+routed design (run T9, flat across both levels, extracted wires) the core
+clock reaches its registers 1.62 to 2.41 ns after ``core_clk`` at the slow
+corner and 0.75 to 1.19 ns at the fast corner. The chip should balance the
+decoder's, the vectoring engine's and the precoder's clocks to the middle of
+these ranges, about 2.0 ns at the slow corner and 1.0 ns at the fast corner.
+The lane clocks reach their capture registers 0.44 to 0.46 ns after
+``laneL_clk`` at the slow corner. These figures move with every layout and
+are measured again at sign-off.

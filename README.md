@@ -25,8 +25,8 @@ Layout figures come from the routed databases of runs L19 (partition, commit
 602dfb3) and T9 (top, commit aaf0eb9) of `runs/flow.csv`, timed by the
 sign-off command (`signoff run`, whole, excerpts in runs/signoff_drx_line.txt
 and runs/signoff_drx_top.txt) or by the own reports of `make reports` on the
-same databases. Bench figures come from the same sign-off runs (partition
-bench at 3cbd438, top bench at 05f888e).
+same databases. Bench, coverage and mutant figures come from the sign-off
+runs of the commits named in the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,8 +53,9 @@ bench at 3cbd438, top bench at 05f888e).
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Interpolation error, tones 0 to 1,216 | -40 dB | -41.7 dB worst | runs/model_interpolation.rst |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes (lane_plus, lane_minus) | partition bench in its sign-off run |
-| Coverage, lines and branches | 90% | partition 100% and 100%; top passes the coverage check | sign-off runs above |
-| Mutants | sign-off bars | partition 30 of 30 and 19 of 20 in control logic; top passes | sign-off runs above |
+| Testbenches against the model | every run passes | partition 12 of 12, top 12 of 12 | sign-off bench check, partition at 8fb88a6, top at 23b18c7 |
+| Coverage, lines and branches | 90% | partition 100% and 100% (8fb88a6); top 99.39% and 97.68% (23b18c7) | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20 (8fb88a6); top 27 of 30 and 17 of 20 (23b18c7) | sign-off mutants check; survivors in doc/verification.rst |
 | Static IR drop | 1.5% a level | both levels pass; the top fed over all its TopMetal2 straps | sign-off runs above |
 
 ## What is closed and open

@@ -16,7 +16,7 @@ Both levels are routed to GDS at full size with no router DRC violation. The
 line partition is signed off (SIGNOFF PASS). The top is **not signed off**:
 its whole sign-off run passes DRC, LVS, IR drop, equivalence, crossings,
 clocks, coverage and mutants, and leaves setup at the slow corner, electrical
-limits, the die area and one gate-level run open, as listed below and in
+limits and the die area open, as listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -32,7 +32,7 @@ runs of the commits named in the table.
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (timing in func and shift at slow and fast, DRC, LVS, IR, equivalence, coverage, mutants) | `signoff run signoff/drx_line.toml`, L19, runs/signoff_drx_line.txt |
 | Partition timing, slow / fast | 8 ns, hold 0 | setup +0.276 ns, hold +0.057 ns | same |
-| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass, slack, electrical, goals and one gate-level run open | `signoff run signoff/drx_top.toml`, T9 |
+| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass, slack, electrical and goals open; gate-level simulation passes on the final bench (`--only gatesim` at 23b18c7) | `signoff run signoff/drx_top.toml`, T9 |
 | Top setup, func, slow | 8 ns | -1.44 ns, 147 of 15,803 endpoints (decoder's register read paths) | same |
 | Top hold | 0 | +0.095 ns worst over modes and corners | same |
 | Top outputs, func, slow | port budgets | -0.311 ns, 6 of 316 (pass-through east stage to `pt_out`) | same |
@@ -80,8 +80,6 @@ Open (each listed with its figure in `signoff/pending`):
 - Top electrical limits and outputs: 34 pins over 300 fF and 12 over the slew
   limit, and six `pt_out` ports 0.31 ns late, mostly on the pass-through's
   long wires.
-- The ppm run on the synthesized top from one random start state reaches the
-  bench's watchdog (listed; the RTL and two other starts pass).
 - The partition bench's runs other than the lane-offset runs and the
   registers run take 69,000 to 750,000 core cycles; only the lane-offset
   simulation is held to 50,000 (48,690 cycles).

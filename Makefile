@@ -252,6 +252,7 @@ include flow/route_check.mk
 signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef
 	signoff run signoff/drx_line.toml -j $(THREADS)
 	signoff run signoff/drx_top.toml -j $(THREADS)
+	$(MAKE) reports
 
 # Every check of a landing, as continuous integration runs it
 .PHONY: check

@@ -15,6 +15,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks $lanes]
 set_clock_uncertainty -setup 0.5 [get_clocks reg]
 set_clock_uncertainty -hold 0.05 [get_clocks reg]
 
+# Tighten the core clock for synthesis alone
+# Synthesis sees no wires, and at 8 ns it built ripple adders and deep
+# read-data muxes that the strip's long wires then pushed 0.5 to 1 ns past
+# the clock after routing. The margin buys faster arithmetic up front.
+if {[info exists ::env(SYNTH_SETUP_MARGIN)]} {
+  set_clock_uncertainty -setup [expr {0.25 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks core]
+}
+
 # Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -125,6 +133,14 @@ if {![info exists ::HOLD_TEST_CONTROLS]} {
   # partitions' reset trees and draw repair onto a path that never toggles.
   set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks core]
   set_false_path -hold -from [get_ports test_mode] -to [get_clocks core]
+
+  # Bound scan_en into the core flops and the partitions' scan-enable pins
+  # scan_en changes only between shift and capture, and sign-off times it in
+  # shift at 40 ns. In the flow the partitions' scan-enable pins carry their
+  # own tree's 2.8 ns of setup, so a core cycle from the port cannot be met,
+  # and repair stalled on these paths with the rest of the design untouched.
+  # Hold stays timed, for the shift paths.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks core]
 }
 
 # Bound the resets

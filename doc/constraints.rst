@@ -28,6 +28,20 @@ between test phases. The bound is the input budget plus one core period
 because the test-mode bypass then carries each reset to every flop of its
 domain. Sign-off never reads these longer bounds.
 
+At the top, ``scan_en`` and ``test_mode`` also get the 12 ns bound into the
+core domain, with hold still timed. The partitions' scan-enable and reset
+pins carry their own trees' setup (2.8 ns and 2.6 ns in the timing views),
+so a single core cycle from the port cannot be met there, and the flow's
+repair otherwise spends itself on these paths and leaves the rest of the
+design unrepaired.
+
+Synthesis of the top reads the same file with the environment variable
+``SYNTH_SETUP_MARGIN`` set (1.5 ns), which adds that much to the setup
+uncertainty of ``core``. Synthesis sees no wires, and at the plain 8 ns it
+built ripple-carry adders and deep read-data muxes that the strip's long
+wires later pushed past the clock. The layout flow and sign-off never set
+the variable.
+
 Clocks
 ------
 

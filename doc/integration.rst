@@ -21,7 +21,11 @@ Core clock                 ``core_clk`` enters at the middle of the north edge. 
 Lane clocks                ``laneL_clk`` comes straight from AFE L to the south edge, with its
                            data, and is used only inside partition L.
 Register clock             ``reg_clk`` is used only by the register port at the west end.
-Power                      The top grid is fed at the chip's bump positions on TopMetal2.
+Power                      The chip's power bumps lie over the block on a 200 um grid, the
+                           first at (150, 100) um from the block's lower left corner, 20
+                           columns by 10 rows, VDD and VSS alternating in a checkerboard
+                           with VDD at the first. Each bump feeds the nearest TopMetal2 strap
+                           of its net, whose straps run east and west 20 um apart.
 Scan                       49 chains, one clock each; the partitions' chains come straight out
                            to the top's ports.
 =========================  ==================================================================

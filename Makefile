@@ -67,9 +67,12 @@ $(LINE_SYNTH): $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
 	$(call synth_run,drx_line,$(LINE),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
 
+# The top's logic is built against a core clock 1.5 ns short, for its long wires
+TOP_SYNTH_MARGIN := 1.5
+
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(LINE_SLOW))
 	mkdir -p $(TOP)
-	$(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
+	SYNTH_SETUP_MARGIN=$(TOP_SYNTH_MARGIN) $(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\
 	  drx_line,$(wildcard $(LINE_SLOW)))
 
@@ -140,12 +143,14 @@ TOP_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 final-line: $(LINE_FINAL)/drx_line_fast.spef
 final-top: $(TOP_FINAL)/drx_top_fast.spef
 
-# $(1) level, $(2) final folder, $(3) slow libraries, $(4) fast libraries
+# $(1) level, $(2) final folder, $(3) slow libraries, $(4) fast libraries.
+# The slow corner's wire capacitance is the extraction's times this factor.
+SLOW_CAP_SCALE := 1.12
 define final_views
 mkdir -p $(2)
 for corner in slow fast; do \
-  libs="$(3)"; [[ $$corner == fast ]] && libs="$(4)"; \
-  LEVEL=$(1) OUT=$(abspath $(2)) RESULTS=$(call ORFS_RESULTS,$(1)) CORNER=$$corner CORNER_LIBS="$$libs" \
+  libs="$(3)"; scale=$(SLOW_CAP_SCALE); [[ $$corner == fast ]] && libs="$(4)" && scale=1.0; \
+  LEVEL=$(1) OUT=$(abspath $(2)) RESULTS=$(call ORFS_RESULTS,$(1)) CORNER=$$corner CORNER_LIBS="$$libs" CAP_SCALE=$$scale \
     PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_run,flow/scripts/final_views.tcl,$(2)/$$corner.log) || exit 1; \
 done
 cp $(call ORFS_RESULTS,$(1))/6_final.gds build/$(1)/final.gds

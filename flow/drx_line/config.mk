@@ -75,8 +75,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.3
 
 # Routing: fill cells only, since decap cells over Metal1 break its rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Antennas again with 10% in hand, after global route
+export POST_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/antenna_margin.tcl
+export ANTENNA_RATIO_MARGIN = 10

@@ -66,6 +66,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
 export PIN_REGISTER_GAP = 6
+export PORT_REGISTERS = 1
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
@@ -89,8 +90,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(DRX_ROOT)/constraints/drx_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+
+# Repair margins: sign-off's extraction at the slow corner gives the strip's
+# long wires about twice the resistance and 12% more capacitance than the
+# router's extraction, and the worst paths lost 0.5 to 0.7 ns between the
+# two. Repair keeps part of that in hand, and slew and capacitance keep 40%.
+export SETUP_SLACK_MARGIN = 0.4
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
 
 # Routing: fill cells only, since decap cells over Metal1 break its rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Antennas again with 10% in hand, after global route
+export POST_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/antenna_margin.tcl
+export ANTENNA_RATIO_MARGIN = 10
+
+# Timing ECO after detailed routing, on wires timed as sign-off times them:
+# the kit's resistances and 12% more capacitance at the slow corner
+export POST_DETAIL_ROUTE_TCL = $(DRX_SCRIPTS)/eco_timing.tcl
+export PRE_FILLCELL_TCL      = $(DRX_SCRIPTS)/eco_timing.tcl
+export ECO_SLOW_CAP_SCALE = 1.12
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN  = 0.1

@@ -32,10 +32,24 @@ if {$::env(CORNER) eq "slow"} {
 }
 
 # Extract the wires for this corner's timing and reports
-# The platform has one set of extraction rules, so both corners share the
-# wire values and differ in the cells only.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${level}_$::env(CORNER).spef
+# The platform has one set of extraction rules. Resistance comes from the
+# technology LEF, which holds the kit's values (20 ohm a cut), and the slow
+# corner's capacitance is scaled up to its maximum, as sign-off extracts.
+# With the rules' own resistance the long wires came out about half as
+# resistive, and the worst paths 0.5 ns better, than sign-off found them.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+write_spef $out/${level}_$::env(CORNER).nominal.spef
+set source [open $out/${level}_$::env(CORNER).nominal.spef]
+set scaled [open $out/${level}_$::env(CORNER).spef w]
+while {[gets $source line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+    set line "*C_UNIT [expr {$value * $::env(CAP_SCALE)}] $unit"
+  }
+  puts $scaled $line
+}
+close $source
+close $scaled
+file delete $out/${level}_$::env(CORNER).nominal.spef
 read_spef $out/${level}_$::env(CORNER).spef
 puts "final_views: $out/${level}_$::env(CORNER).spef"
 

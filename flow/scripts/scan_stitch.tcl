@@ -16,6 +16,10 @@ if {$unplaced > 0} {
   global_placement -density $::env(PLACE_DENSITY)
 }
 
+# Hold the port registers at their pins before the chains are ordered, so
+# that each chain runs past them where they will stay
+source $::env(DRX_SCRIPTS)/port_registers.tcl
+
 # Give the net that an iterm is on, or a new one
 proc net_of {block iterm name} {
   set net [$iterm getNet]

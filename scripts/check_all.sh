@@ -27,11 +27,53 @@ step() {
   fi
 }
 
+# run one step in the background, its verdict collected by finish
+background() {
+  local name=$1
+  shift
+  echo "=== $name (in the background): $*"
+  ( local start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then
+      echo "PASS $((SECONDS - start))" > "$OUT/$name.result"
+    else
+      echo "FAIL $((SECONDS - start))" > "$OUT/$name.result"
+    fi ) &
+  background_jobs+=("$name:$!")
+}
+
+# wait for the background steps and count them
+finish() {
+  local entry name verdict seconds
+  for entry in "${background_jobs[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    if [ -r "$OUT/$name.result" ]; then
+      read -r verdict seconds < "$OUT/$name.result"
+    else
+      verdict=FAIL
+      seconds=?
+    fi
+    if [ "$verdict" = PASS ]; then
+      passed=$((passed + 1))
+      echo "--- $name: PASS ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name: FAIL ($seconds s), last lines of $OUT/$name.log:"
+      tail -25 "$OUT/$name.log"
+    fi
+  done
+}
+background_jobs=()
+rm -f "$OUT"/*.result
+
 # sign-off verdicts: OPEN and PARTIAL exit 0, FAIL and ERROR do not
 step lock       signoff lock
 step tables     bash -c "python3 model/gen_tables.py $OUT/drx_tables_pkg.sv && cmp $OUT/drx_tables_pkg.sv rtl/common/drx_tables_pkg.sv"
-step line-bench signoff run signoff/drx_line.toml --only lock,design,bench,mutants --out "$OUT/signoff_line" -j "$THREADS"
-step top-bench  signoff run signoff/drx_top.toml --only lock,design,bench --out "$OUT/signoff_top" -j "$THREADS"
+
+# benches, coverage and mutants of both levels, beside the layout runs
+background line-bench signoff run signoff/drx_line.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_line" -j "$THREADS"
+background top-bench  signoff run signoff/drx_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_top" -j "$THREADS"
 
 # layout of both levels through detailed routing, the partition first
 step route-line make place-line grt-line route-line final-line abstract-line THREADS="$THREADS"
@@ -48,6 +90,8 @@ step reset-x    make check-x THREADS="$THREADS"
 step scan       make check-scan THREADS="$THREADS"
 step equiv      make check-equiv THREADS="$THREADS"
 step equiv-final make check-equiv-final THREADS="$THREADS"
+
+finish
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -48,11 +48,11 @@ AFE samples                  4 to 26 ns    after the rising edge of ``laneL_clk`
 ===========================  ============  =============================================
 
 Port budgets count from the mean core clock arrival at our registers. In the
-routed design (run T9, flat across both levels, extracted wires) the core
-clock reaches its registers 1.62 to 2.41 ns after ``core_clk`` at the slow
-corner and 0.75 to 1.19 ns at the fast corner. The chip should balance the
+routed design (run T22, flat across both levels, extracted wires) the core
+clock reaches its registers 1.66 to 2.33 ns after ``core_clk`` at the slow
+corner and 0.80 to 1.13 ns at the fast corner. The chip should balance the
 decoder's, the vectoring engine's and the precoder's clocks to the middle of
 these ranges, about 2.0 ns at the slow corner and 1.0 ns at the fast corner.
-The lane clocks reach their capture registers 0.44 to 0.46 ns after
+The lane clocks reach their capture registers 0.455 to 0.475 ns after
 ``laneL_clk`` at the slow corner. These figures move with every layout and
 are measured again at sign-off.

@@ -123,9 +123,9 @@ Key                                     Excuses
 ======================================  ==============================
 
 A row is written as the key, white space and the reason, as the
-partition's row is::
+top's row is::
 
-    route_check_drx_line_setup_slow  -0.049 ns on u_farrow multiplier paths by the router's extraction; ...
+    route_check_drx_top_setup_slow   -0.23 ns on the FFT bank read data into the tone split's adder (T22), ...
 
 A listed key whose slack is met fails the item, so that the row is removed,
 and so does a key without a reason.

@@ -27,3 +27,14 @@ T6,drx_top,global route (failed),4094.48x1921.58,-0.158,-2.477,0.115,16655,8,0,6
 T7,drx_top,final report (failed),4094.48x1959.38,-0.447,-17.800,0.115,14827,9,0,,,55.7,a77444d-,"100 um channel, Metal3 adjustment 0.3; routed; partitions VSS cut off from the strip grid",1,
 T8,drx_top,final,4094.48x1959.38,-1.810,-108.1,0.079,11307,5,0,74040,1086301,57.8,0f3af52,"gap supply straps, reset copy a partition; sign-off setup -1.81 ns (435 ends)",27,0
 T9,drx_top,final,4094.48x1959.38,-1.439,-64.84,0.095,,7,0,,1080784,57.5,aaf0eb9,"flow constraints bound test_mode into core; sign-off setup -1.44 ns (147 ends), 26 checks pass",35,0
+L20,drx_line,final (ECO tried),1000.8x1126.6,-0.167,-0.416,0.062,,,0,,,,f0fcd37-,"final views extracted with the LEF's resistances and capacitance x1.12; ECO hook after routing repaired nothing for setup; view min period 8.168 ns",,0
+L21,drx_line,sign-off,1000.8x1126.6,0.309,0,0.064,,,0,21071,381940,,f0fcd37-,"setup repair margin 0.3 ns, no ECO; view min period 7.920 ns; sign-off antenna failed (ratio 206 at an SRAM address pin)",,0
+L22,drx_line,sign-off,1000.8x1126.6,0.310,0,0.064,,,0,21071,381950,,a3dd7af,"antenna repair after global route against 90% of each ratio; SIGNOFF PASS, 29 checks; view min period 7.902 ns",,0
+T10,drx_top,final,4094.48x1959.38,-1.024,-36.27,0.079,,,0,,,,aaf0eb9-,"scan_en bounded into the core in the flow; port registers at their pins; repair margins 0.4 ns and 40%; sign-off setup 130 ends, 14 pins over capacitance",,0
+T11,drx_top,final,4094.48x1959.38,-0.839,-13.87,0.062,,,0,59718,,,aaf0eb9-,"synthesis against a core clock 1.5 ns short; scan order after port registers; sign-off setup 47 ends",,0
+T12,drx_top,final,4094.48x1959.38,0.020,0,0.125,,,0,59718,,,aaf0eb9-,"timing ECO after routing (LEF resistances, capacitance x1.12); sign-off slack and electrical met but the partition view's min period (L19)",,0
+T15,drx_top,final,4094.48x1959.38,-0.439,-4.053,0.098,,,0,,,,f0fcd37-,"partition views of L21; the router's routed repair in place of the ECO",,0
+T17,drx_top,final (failed),4094.48x1959.38,-3.556,-210.7,0.210,,,0,,,,f0fcd37-,"wires cut at 400 um after the tree: 9,230 buffers, taken out again by repair; flow figures",,0
+T18,drx_top,final,4094.48x1959.38,-0.566,-13.61,0.161,,,0,,,,f0fcd37-,"synthesized against the L22 view; the router's routed repair with exact extraction; flow figures",,0
+T22,drx_top,sign-off,4094.48x1959.38,0.002,0,0.126,,,0,,,,a3dd7af,"ECO after routing and again before fill, margin 0.5 ns; flow's own final views -0.234 ns",,0
+T23,drx_top,final,4094.48x1959.38,-0.198,-0.771,0.266,,,0,62026,,,a3dd7af-,"synthesis against a core clock 2.5 ns short (in a copy of the tree); flow figures; 2,300 more cells for 0.04 ns, not taken",,0

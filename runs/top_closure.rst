@@ -133,7 +133,11 @@ L21 then failed sign-off's antenna check on one net into a partition SRAM's
 address pin (ratio 206.06 against 200), which the router's own check had
 passed. A second antenna repair after global route against 90% of each
 ratio cleared it (L22: SIGNOFF PASS, setup +0.310 ns, hold +0.064 ns, view
-7.902 ns).
+7.902 ns). The wider margin applies from the clock tree on: from a clean
+checkout it also reached the floorplan's and placement's repair, changed the
+netlist before placement, and global routing overflowed beside the SRAM
+stack (GRT-0232, 275 nets on 210 tracks). With the margin held back to the
+tree, a clean build at four threads gave L22's views and DEF bit for bit.
 
 The ECO hook was also tried on the partition in L20. In the router's
 session its timer reported +0.212 ns before the round, while a session of

@@ -75,7 +75,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.05
+# From the tree on, repair keeps 0.3 ns, so that the timing view's minimum
+# period stays within 8 ns on wires extracted as sign-off extracts them
+export LATE_SETUP_SLACK_MARGIN = 0.3
+export PRE_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/late_margin.tcl
 
 # Routing: fill cells only, since decap cells over Metal1 break its rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

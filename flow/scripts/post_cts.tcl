@@ -7,6 +7,7 @@ read_sdc $::env(DRX_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold on the placed tree
+source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -250,6 +250,9 @@ include tools/checks.mk
 # Own reports of the routed levels, and the routed-layout check
 include flow/reports.mk
 include flow/route_check.mk
+-include flow/area.mk
+-include flow/handoff.mk
+-include flow/release_reports.mk
 
 # Whole sign-off of both levels, the partition first, from the routed
 # layouts, then the own reports

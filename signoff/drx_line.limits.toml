@@ -40,3 +40,9 @@ name = ["lane"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 62% utilization: 381,953 um2 of cells (L22) over 616,000 um2 of
+# placeable area beside the three SRAMs and their halos, about 1,000.8 x 1,101 um
+[[goal]]
+figure = "die_area_um2"
+max = 1102000

@@ -58,11 +58,34 @@ TOP_SDC  ?= $(firstword $(wildcard constraints/drx_top.sdc) $(TOP)/minimal.sdc)
 
 all: synth-line place-line abstract-line synth-top place-top check-floorplan images
 
+# Content stamps: a stage counts its sources by content, not by date, so a
+# fresh checkout beside a kept build folder redoes only what changed
+STAMPS := build/stamps
+FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/*.tcl))
+stamp = $(STAMPS)/$(1).sum
+STAMP_line-synth  = $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
+STAMP_top-synth   = $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+STAMP_line-place  = $(LINE_SDC) flow/drx_line/config.mk $(FLOW_SCRIPTS) tools/tools.mk
+STAMP_top-place   = $(TOP_SDC) flow/drx_top/config.mk $(FLOW_SCRIPTS) tools/tools.mk
+STAMP_final       = flow/scripts/final_views.tcl
+STAMP_abstract    = flow/scripts/partition_abstract.tcl
+STAMP_VALUES_top-synth = margin=$(TOP_SYNTH_MARGIN)
+STAMP_VALUES_final = slow_cap_scale=$(SLOW_CAP_SCALE)
+
+# Rewrite a stamp only when the sums of its sources change
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_$*) && echo "$(STAMP_VALUES_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth-line: $(LINE_SYNTH)
 synth-top: $(TOP_SYNTH)
 
-$(LINE_SYNTH): $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
+$(LINE_SYNTH): $(call stamp,line-synth)
 	mkdir -p $(LINE)
 	$(call synth_run,drx_line,$(LINE),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
@@ -70,7 +93,7 @@ $(LINE_SYNTH): $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
 # The top's logic is built against a core clock 1.5 ns short, for its long wires
 TOP_SYNTH_MARGIN := 1.5
 
-$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(LINE_SLOW))
+$(TOP_SYNTH): $(call stamp,top-synth) $(wildcard $(LINE_SLOW))
 	mkdir -p $(TOP)
 	SYNTH_SETUP_MARGIN=$(TOP_SYNTH_MARGIN) $(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\
@@ -98,13 +121,13 @@ endef
 place-line: $(LINE_PLACED)
 place-top: $(TOP_PLACED)
 
-$(LINE_PLACED): $(LINE_SYNTH) $(LINE_SDC) flow/drx_line/config.mk $(wildcard flow/scripts/*.tcl)
+$(LINE_PLACED): $(LINE_SYNTH) $(call stamp,line-place)
 	$(call orfs,drx_line,$(LINE_SYNTH),$(LINE_SDC),place place_repair_timing)
 	LEVEL=drx_line OUT=$(abspath $(LINE)) RESULTS=$(call ORFS_RESULTS,drx_line) STAGE=3_6_place_repair_timing \
 	  SLOW_LIBS="$(LINE_SLOW_LIBS)" DRX_SCRIPTS=$(abspath flow/scripts) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call pnr_run,flow/scripts/report_place.tcl,$(LINE)/report_place.log)
 
-$(TOP_PLACED): $(TOP_SYNTH) $(TOP_SDC) $(LINE_LEF) $(LINE_SLOW) flow/drx_top/config.mk $(wildcard flow/scripts/*.tcl)
+$(TOP_PLACED): $(TOP_SYNTH) $(LINE_LEF) $(LINE_SLOW) $(call stamp,top-place)
 	$(call orfs,drx_top,$(TOP_SYNTH),$(TOP_SDC),place place_repair_timing)
 	LEVEL=drx_top OUT=$(abspath $(TOP)) RESULTS=$(call ORFS_RESULTS,drx_top) STAGE=3_6_place_repair_timing \
 	  SLOW_LIBS="$(TOP_SLOW_LIBS)" DRX_SCRIPTS=$(abspath flow/scripts) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -114,11 +137,11 @@ $(TOP_PLACED): $(TOP_SYNTH) $(TOP_SDC) $(LINE_LEF) $(LINE_SLOW) flow/drx_top/con
 grt-line: $(LINE)/grt.stamp
 grt-top: $(TOP)/grt.stamp
 
-$(LINE)/grt.stamp: $(LINE_PLACED) flow/scripts/post_cts.tcl
+$(LINE)/grt.stamp: $(LINE_PLACED)
 	$(call orfs,drx_line,$(LINE_SYNTH),$(LINE_SDC),cts grt,4)
 	touch $@
 
-$(TOP)/grt.stamp: $(TOP_PLACED) flow/scripts/post_cts.tcl
+$(TOP)/grt.stamp: $(TOP_PLACED)
 	$(call orfs,drx_top,$(TOP_SYNTH),$(TOP_SDC),cts grt,4)
 	touch $@
 
@@ -157,17 +180,17 @@ cp $(call ORFS_RESULTS,$(1))/6_final.gds build/$(1)/final.gds
 cp $(2)/$(1).def build/$(1)/final.def
 endef
 
-$(LINE_FINAL)/drx_line_fast.spef: $(LINE)/route.stamp flow/scripts/final_views.tcl
+$(LINE_FINAL)/drx_line_fast.spef: $(LINE)/route.stamp $(call stamp,final)
 	$(call final_views,drx_line,$(LINE_FINAL),$(LINE_SLOW_LIBS),$(LINE_FAST_LIBS))
 
-$(TOP_FINAL)/drx_top_fast.spef: $(TOP)/route.stamp flow/scripts/final_views.tcl
+$(TOP_FINAL)/drx_top_fast.spef: $(TOP)/route.stamp $(call stamp,final)
 	$(call final_views,drx_top,$(TOP_FINAL),$(TOP_SLOW_LIBS) $(LINE_SLOW),$(TOP_FAST_LIBS) $(LINE_FAST))
 
 # Partition abstract from the routed line, one corner a session, each from
 # that corner's SPEF
 abstract-line: $(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP)
 
-$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP) &: $(LINE_FINAL)/drx_line_fast.spef flow/scripts/partition_abstract.tcl
+$(LINE_LEF) $(LINE_SLOW) $(LINE_FAST) $(LINE_TYP) &: $(LINE_FINAL)/drx_line_fast.spef $(call stamp,abstract)
 	mkdir -p $(LINE)/abstract
 	for corner in slow fast typ; do \
 	  case $$corner in slow) libs="$(LINE_SLOW_LIBS)";; fast) libs="$(LINE_FAST_LIBS)";; typ) libs="$(LINE_TYP_LIBS)";; esac; \

@@ -56,12 +56,12 @@ test-check-equiv: $(CHECK_LINE_SYNTH)
 # CHECK_LINE_SYNTH=$(CHECKS)/synth/drx_line/synth.v CHECK_TOP_SYNTH=$(CHECKS)/synth/drx_top/synth.v
 checks-synth: $(CHECKS)/synth/drx_line/synth.v $(CHECKS)/synth/drx_top/synth.v
 
-$(CHECKS)/synth/drx_line/synth.v: $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
+$(CHECKS)/synth/drx_line/synth.v: $(call stamp,line-synth)
 	mkdir -p $(@D)
 	$(call synth_run,drx_line,$(@D),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
 
-$(CHECKS)/synth/drx_top/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(LINE_SLOW))
+$(CHECKS)/synth/drx_top/synth.v: $(call stamp,top-synth) $(wildcard $(LINE_SLOW))
 	mkdir -p $(@D)
 	$(call synth_run,drx_top,$(@D),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\

@@ -80,6 +80,8 @@ step route-line make place-line grt-line route-line final-line abstract-line THR
 step route-top  make place-top grt-top route-top final-top THREADS="$THREADS"
 step route-check make check-route THREADS="$THREADS"
 step route-cases make test-check-route THREADS="$THREADS"
+step area       make area AREA_OUT="$OUT/area.rst" AREA_RUN="continuous integration"
+step area-cases make test-area
 step floorplan  make check-floorplan THREADS="$THREADS"
 step floorplan-cases make test-check-floorplan THREADS="$THREADS"
 step early-line make early-line THREADS="$THREADS"

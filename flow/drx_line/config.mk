@@ -16,6 +16,15 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.l
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
+# Cell timing from the kit, as sign-off reads it. The flow platform carries
+# an older release of the cells' Liberty (0.1.3 against the kit's 0.1.4),
+# against which repair and the routed ECO read paths up to 0.38 ns faster.
+CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
 # Floorplan: a 205 um strip beside the stack, and 296 rows for 62% of the
 # placeable area at the cell area after the clock tree (379,000 um2, 3% kept
 # for routing repair). The core stays 2.4 um inside the die, so that only

@@ -20,6 +20,15 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
                               $(LINE_VIEWS)/drx_line_fast.lib
 export CORNERS = slow fast
 
+# Cell timing from the kit, as sign-off reads it. The flow platform carries
+# an older release of the cells' Liberty (0.1.3 against the kit's 0.1.4),
+# against which repair and the routed ECO read paths up to 0.38 ns faster.
+CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
 # Floorplan: four partitions 20.16 um apart and an 809 um strip, 9.6 um from
 # the die to the core. The strip holds 40 um more than 60% asks for, in the
 # channel above the partitions, which carries the partitions' buses east

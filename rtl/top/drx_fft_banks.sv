@@ -30,7 +30,6 @@ module drx_fft_banks (
 
   logic [3:0]       z_pending;
   logic [10:0]      tone_1;
-  logic [10:0]      tone_2;
   logic [10:0]      k_point;
   logic [10:0]      m_point;
   logic [1:0]       k_bank;
@@ -44,8 +43,10 @@ module drx_fft_banks (
   logic [3:0][31:0] second_data;
 
   // delay tone requests
-  // A tone request reaches the banks two cycles late, so both points come out
-  // four cycles after the request.
+  // A tone request reaches the banks a cycle late and both points wait in an
+  // output register, so they come out four cycles after the request. The
+  // register keeps the bank read data and the bank choice off the tone
+  // stage's adders, which the long wires of the strip had made too slow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_pending <= 4'd0;
@@ -56,21 +57,23 @@ module drx_fft_banks (
 
   always_ff @(posedge clk) begin
     tone_1 <= z_k;
-    tone_2 <= tone_1;
     k_bank_1 <= k_bank;
     m_bank_1 <= m_bank;
     k_bank_2 <= k_bank_1;
     m_bank_2 <= m_bank_1;
   end
 
-  assign k_point = tone_point(tone_2);
-  assign m_point = tone_point(11'd0 - tone_2);
+  assign k_point = tone_point(tone_1);
+  assign m_point = tone_point(11'd0 - tone_1);
   assign k_bank = point_bank(k_point);
   assign m_bank = point_bank(m_point);
 
   assign z_valid = z_pending[3];
-  assign z_k_data = read_data[k_bank_2];
-  assign z_m_data = second_data[m_bank_2];
+
+  always_ff @(posedge clk) begin
+    z_k_data <= read_data[k_bank_2];
+    z_m_data <= second_data[m_bank_2];
+  end
 
   assign read_first = first_bank(read_index);
   assign write_first = first_bank(write_index);
@@ -98,8 +101,8 @@ module drx_fft_banks (
     assign read_addr = butterfly_address(read_index, read_leg, stage);
     assign write_addr = write_load ? {write_leg[1], write_index[8:1]} : butterfly_address(write_index, write_leg, stage);
 
-    assign k_here = z_pending[1] & (k_bank == 2'(bank));
-    assign m_here = z_pending[1] & (m_bank == 2'(bank));
+    assign k_here = z_pending[0] & (k_bank == 2'(bank));
+    assign m_here = z_pending[0] & (m_bank == 2'(bank));
 
     // leave free cycles to the window
     assign a_engine = read | k_here;

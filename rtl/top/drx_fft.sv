@@ -38,13 +38,23 @@ module drx_fft (
   input  logic         mul0_req,
   input  logic [31:0]  mul0_x,
   input  logic [31:0]  mul0_w,
+  input  logic         mul0_conj,
   output logic         mul0_valid,
   output logic [31:0]  mul0_p,
   input  logic         mul1_req,
   input  logic [31:0]  mul1_x,
   input  logic [31:0]  mul1_w,
+  input  logic         mul1_conj,
+  input  logic         mul1_full,
   output logic         mul1_valid,
   output logic [31:0]  mul1_p,
+  output logic [67:0]  mul1_sum,
+  input  logic         mul2_req,
+  input  logic [33:0]  mul2_x,
+  input  logic [31:0]  mul2_w,
+  input  logic         mul2_conj,
+  output logic         mul2_valid,
+  output logic [67:0]  mul2_sum,
 
   input  logic         vec_req,
   input  logic [31:0]  vec_y,
@@ -97,6 +107,7 @@ module drx_fft (
   logic [3:1][8:0]  tag_index;
   logic [1:0]       mul0_pending;
   logic [1:0]       mul1_pending;
+  logic [1:0]       mul2_pending;
 
   logic [3:0][31:0] bank_data;
   logic [3:0][31:0] result;
@@ -134,9 +145,10 @@ module drx_fft (
   assign unused_test_mode = test_mode;
 
   // gate the butterfly clock
-  // The gate also opens for mul0 and mul1, which borrow the butterfly's
-  // multipliers while no transform runs.
-  assign gate_enable = fft_busy | mul0_req | mul1_req | (|mul0_pending) | (|mul1_pending);
+  // The gate also opens for the three legs that the tone stage borrows while
+  // no transform runs.
+  assign gate_enable = fft_busy | mul0_req | mul1_req | mul2_req | (|mul0_pending) | (|mul1_pending) |
+                       (|mul2_pending);
 
   drx_clock_gate u_gate (
     .clk     (clk),
@@ -223,15 +235,19 @@ module drx_fft (
       tag_load <= 3'd0;
       mul0_pending <= 2'd0;
       mul1_pending <= 2'd0;
+      mul2_pending <= 2'd0;
       mul0_valid <= 1'b0;
       mul1_valid <= 1'b0;
+      mul2_valid <= 1'b0;
     end else begin
       tag_valid <= {tag_valid[2:1], operand | load_ready};
       tag_load <= {tag_load[2:1], load_ready};
       mul0_pending <= {mul0_pending[0], mul0_req};
       mul1_pending <= {mul1_pending[0], mul1_req};
+      mul2_pending <= {mul2_pending[0], mul2_req};
       mul0_valid <= mul0_pending[1];
       mul1_valid <= mul1_pending[1];
+      mul2_valid <= mul2_pending[1];
     end
   end
 
@@ -255,10 +271,19 @@ module drx_fft (
     .mul0_req   (mul0_req),
     .mul0_x     (mul0_x),
     .mul0_w     (mul0_w),
+    .mul0_conj  (mul0_conj),
     .mul1_req   (mul1_req),
     .mul1_x     (mul1_x),
     .mul1_w     (mul1_w),
-    .result     (result)
+    .mul1_conj  (mul1_conj),
+    .mul1_full  (mul1_full),
+    .mul2_req   (mul2_req),
+    .mul2_x     (mul2_x),
+    .mul2_w     (mul2_w),
+    .mul2_conj  (mul2_conj),
+    .result     (result),
+    .mul1_sum   (mul1_sum),
+    .mul2_sum   (mul2_sum)
   );
 
   assign mul0_p = result[1];

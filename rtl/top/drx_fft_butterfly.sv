@@ -18,11 +18,20 @@ module drx_fft_butterfly (
   input  logic             mul0_req,
   input  logic [31:0]      mul0_x,
   input  logic [31:0]      mul0_w,
+  input  logic             mul0_conj,
   input  logic             mul1_req,
   input  logic [31:0]      mul1_x,
   input  logic [31:0]      mul1_w,
+  input  logic             mul1_conj,
+  input  logic             mul1_full,
+  input  logic             mul2_req,
+  input  logic [33:0]      mul2_x,
+  input  logic [31:0]      mul2_w,
+  input  logic             mul2_conj,
 
-  output logic [3:0][31:0] result
+  output logic [3:0][31:0] result,
+  output logic [67:0]      mul1_sum,
+  output logic [67:0]      mul2_sum
 );
 
   import drx_fft_pkg::*;
@@ -41,11 +50,18 @@ module drx_fft_butterfly (
   logic signed [18:0] y_re [4];
   logic signed [18:0] y_im [4];
   logic [3:0][31:0]   y;
-  logic [3:0][31:0]   operand;
+  logic [2:0][31:0]   operand;
+  logic [33:0]        operand_wide;
+  logic [3:1]         conj;
+  logic [3:2]         full;
   logic [3:1][31:0]   coef;
   logic [31:0]        third;
   logic [3:1][31:0]   product;
   logic [1:0][31:0]   passed;
+  // Leg 1 lends only its rounded product.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [67:0]        unused_sum;
+  // verilator lint_on UNUSEDSIGNAL
 
   // route banks to legs
   always_comb begin
@@ -92,15 +108,19 @@ module drx_fft_butterfly (
   end
 
   // select multiplier operands
+  // Leg 3 is a bit wider for the tone stage's 17-bit error.
   always_ff @(posedge clk) begin
     if (load) begin
-      operand <= load_data;
+      operand      <= load_data[2:0];
+      operand_wide <= {load_data[3][31], load_data[3][31:16], load_data[3][15], load_data[3][15:0]};
     end else begin
-      operand[0] <= y[0];
-      operand[1] <= mul0_req ? mul0_x : y[1];
-      operand[2] <= mul1_req ? mul1_x : y[2];
-      operand[3] <= y[3];
+      operand[0]   <= y[0];
+      operand[1]   <= mul0_req ? mul0_x : y[1];
+      operand[2]   <= mul1_req ? mul1_x : y[2];
+      operand_wide <= mul2_req ? mul2_x : {y[3][31], y[3][31:16], y[3][15], y[3][15:0]};
     end
+    conj <= {mul2_req & mul2_conj, mul1_req & mul1_conj, mul0_req & mul0_conj};
+    full <= {mul2_req, mul1_req & mul1_full};
   end
 
   // hold the twiddle triple
@@ -124,18 +144,42 @@ module drx_fft_butterfly (
       if (mul1_req) begin
         coef[2] <= mul1_w;
       end
+      if (mul2_req) begin
+        coef[3] <= mul2_w;
+      end
     end
   end
 
   // multiply legs 1 to 3
-  for (genvar leg = 1; leg < 4; leg++) begin : g_mul
-    drx_fft_cmul u_cmul (
-      .clk (clk),
-      .x   (operand[leg]),
-      .w   (coef[leg]),
-      .p   (product[leg])
-    );
-  end
+  drx_fft_cmul u_cmul_1 (
+    .clk  (clk),
+    .x    (operand[1]),
+    .w    (coef[1]),
+    .conj (conj[1]),
+    .full (1'b0),
+    .p    (product[1]),
+    .sum  (unused_sum)
+  );
+
+  drx_fft_cmul #(.FULL_BIAS(4096)) u_cmul_2 (
+    .clk  (clk),
+    .x    (operand[2]),
+    .w    (coef[2]),
+    .conj (conj[2]),
+    .full (full[2]),
+    .p    (product[2]),
+    .sum  (mul1_sum)
+  );
+
+  drx_fft_cmul #(.XW(17)) u_cmul_3 (
+    .clk  (clk),
+    .x    (operand_wide),
+    .w    (coef[3]),
+    .conj (conj[3]),
+    .full (full[3]),
+    .p    (product[3]),
+    .sum  (mul2_sum)
+  );
 
   // delay unmultiplied legs
   always_ff @(posedge clk) begin

@@ -39,6 +39,8 @@ module drx_scheduler (
   input  logic              tone_done,
   input  logic              last_tone,
   input  logic [15:0]       stall_cycles,
+  output logic              turn_allow,
+  input  logic              turn_hold,
 
   output logic [15:0]       symbol_cycles,
   output logic [15:0]       stall_cycles_last
@@ -100,8 +102,9 @@ module drx_scheduler (
     end
   end
 
-  // start a pass at the deskew time, or as soon as tables and slots allow
-  assign start      = state == IDLE && tables_ready && (deskew_hit || pass_request);
+  // start a pass at the deskew time, or as soon as tables, slots and the
+  // rotation pass allow
+  assign start      = state == IDLE && tables_ready && !turn_hold && (deskew_hit || pass_request);
   assign decide     = start || (state == TONES && tone_done);
   assign remaining  = start ? 4'hF : pending;
 
@@ -169,6 +172,9 @@ module drx_scheduler (
       end
     end
   end
+
+  // lend the idle engine to the rotation pass between the slots of two symbols
+  assign turn_allow = state == IDLE && tables_ready;
 
   // forward the FFT's requests to the selected partition
   for (genvar line = 0; line < 4; line++) begin : g_request

@@ -14,6 +14,8 @@ module drx_tone (
   output logic [15:0]       stall_cycles,
   input  logic [3:0]        slip_valid,
   input  logic [3:0]        slip_dir,
+  input  logic              turn_allow,
+  output logic              turn_hold,
   output logic [3:0]        pilot_valid,
   output logic [15:0]       pilot_phase,
 
@@ -30,11 +32,20 @@ module drx_tone (
   output logic              mul0_req,
   output logic [31:0]       mul0_x,
   output logic [31:0]       mul0_w,
+  output logic              mul0_conj,
   input  logic [31:0]       mul0_p,
   output logic              mul1_req,
   output logic [31:0]       mul1_x,
   output logic [31:0]       mul1_w,
+  output logic              mul1_conj,
+  output logic              mul1_full,
   input  logic [31:0]       mul1_p,
+  input  logic [67:0]       mul1_sum,
+  output logic              mul2_req,
+  output logic [33:0]       mul2_x,
+  output logic [31:0]       mul2_w,
+  output logic              mul2_conj,
+  input  logic [67:0]       mul2_sum,
   output logic              cordic_req,
   output logic [31:0]       cordic_y,
   input  logic              cordic_busy,
@@ -78,20 +89,37 @@ module drx_tone (
   logic        last_missing;
   logic        credit_full;
   logic        fire_kept;
-  logic        rotate;
   logic [1:0]  tap_busy;
   logic        bits_busy;
 
-  logic        valid1;
-  logic        valid4;
+  logic        turning;
+  logic [1:0]  turn_line;
+  logic        turn_start;
+  logic        turn_take;
+  logic        candidate;
+  logic [8:0]  candidate_slot;
+  logic [10:0] candidate_tone;
+  logic        candidate_last;
+  logic [3:0]  tap_fill;
+  logic [1:0]  tap_hold;
+  logic [3:0]  tap_lock;
+  logic [1:0]  turn_busy;
+  logic        turn_read;
+  logic [7:0]  turn_read_word;
+  logic        turn_write;
+  logic [7:0]  turn_write_word;
+  logic [63:0] turn_wdata;
+  logic        turn_leg_req;
+  logic        turn_conj;
+  logic [31:0] turn_even_w;
+
   logic        valid5;
   logic        valid7;
+  logic        valid8;
   logic        valid11;
   logic        valid13;
   logic        valid14;
   logic        valid17;
-  logic [8:0]  slot1;
-  logic        slot4;
   logic [8:0]  slot5;
   logic [8:0]  slot7;
   logic        slot8;
@@ -105,14 +133,19 @@ module drx_tone (
   logic        pilot11;
   logic        pilot13;
 
+  logic [31:0] split_x;
+  logic [31:0] split_w;
+  logic [31:0] x_sum;
   logic [31:0] x;
+  logic [31:0] x_held;
+  logic [31:0] h_read;
   logic [31:0] h;
   logic [63:0] tap_word;
   logic [31:0] y;
   logic [11:0] gain;
   logic [3:0]  bits;
   logic [31:0] u;
-  logic [33:0] error;
+  logic [33:0] error_next;
   logic [27:0] error_sent;
   logic        update;
   logic [31:0] h_next;
@@ -135,7 +168,7 @@ module drx_tone (
   logic [63:0] bits_rdata;
   logic [31:0] queue_rdata;
 
-  // Gate the tone stage while a slot runs and the rotation while a slot rotates
+  // Gate the tone stage while a slot runs and the rotation while a pass turns
   drx_clock_gate u_gate_tone (
     .clk     (clk),
     .enable  (running || tone_start),
@@ -145,7 +178,7 @@ module drx_tone (
 
   drx_clock_gate u_gate_rotation (
     .clk     (clk),
-    .enable  (rotate && running),
+    .enable  (turning),
     .scan_en (scan_en),
     .gclk    (clk_rotation)
   );
@@ -166,7 +199,13 @@ module drx_tone (
     .pilot        (pilot),
     .stall_bound  (stall_bound),
     .credit_full  (credit_full),
-    .rotate       (rotate),
+    .turn_start   (turn_start),
+    .turn_line    (turn_line),
+    .turn_take    (turn_take),
+    .candidate    (candidate),
+    .candidate_slot (candidate_slot),
+    .candidate_tone (candidate_tone),
+    .candidate_last (candidate_last),
     .running      (running),
     .line         (line),
     .symbol       (symbol),
@@ -174,17 +213,13 @@ module drx_tone (
     .last_missing (last_missing),
     .z_req        (z_req),
     .z_k          (z_k),
-    .rot_req      (rot_req),
-    .valid1       (valid1),
-    .valid4       (valid4),
     .valid5       (valid5),
     .valid7       (valid7),
+    .valid8       (valid8),
     .valid11      (valid11),
     .valid13      (valid13),
     .valid14      (valid14),
     .valid17      (valid17),
-    .slot1        (slot1),
-    .slot4        (slot4),
     .slot5        (slot5),
     .slot7        (slot7),
     .slot8        (slot8),
@@ -200,15 +235,13 @@ module drx_tone (
     .fire_kept    (fire_kept)
   );
 
-  // Ask for the twiddle and rotation factors of the tone with its bins
-  assign tw_req   = z_req;
-  assign tw_e     = {1'b0, z_k};
-  assign rot_e    = {1'b0, z_k};
-  assign mul0_req = valid5;
+  // Ask for the twiddle of the tone with its bins
+  assign tw_req = z_req;
+  assign tw_e   = {1'b0, z_k};
 
-  // Keep the window off the memories of a running slot
-  assign tap_busy[0] = (running && !line[0]) || (tone_start && !tone_line[0]);
-  assign tap_busy[1] = (running && line[0]) || (tone_start && tone_line[0]);
+  // Keep the window off the memories of a running slot or pass
+  assign tap_busy[0] = (running && !line[0]) || (tone_start && !tone_line[0]) || turn_busy[0];
+  assign tap_busy[1] = (running && line[0]) || (tone_start && tone_line[0]) || turn_busy[1];
   assign bits_busy   = running || tone_start;
 
   drx_tone_split u_split (
@@ -216,51 +249,91 @@ module drx_tone (
     .z_k_data (z_k_data),
     .z_m_data (z_m_data),
     .tw_data  (tw_data),
-    .mul0_x   (mul0_x),
-    .mul0_w   (mul0_w),
+    .mul0_x   (split_x),
+    .mul0_w   (split_w),
     .mul0_p   (mul0_p),
+    .x_sum    (x_sum),
     .x        (x)
   );
 
   drx_tone_rotation u_rotation (
-    .clk          (clk),
-    .clk_rotation (clk_rotation),
-    .rst_n        (rst_n),
-    .slip_valid   (slip_valid),
-    .slip_dir     (slip_dir),
-    .symbol_start (symbol_start),
-    .tone_start   (tone_start),
-    .tone_line    (tone_line),
-    .rotate       (rotate),
-    .valid4       (valid4),
-    .slot4        (slot4),
-    .tap_word     (tap_word),
-    .rot_data     (rot_data),
-    .mul1_req     (mul1_req),
-    .mul1_x       (mul1_x),
-    .mul1_w       (mul1_w)
+    .clk            (clk),
+    .clk_rotation   (clk_rotation),
+    .rst_n          (rst_n),
+    .slip_valid     (slip_valid),
+    .slip_dir       (slip_dir),
+    .symbol_start   (symbol_start),
+    .turn_allow     (turn_allow),
+    .turn_hold      (turn_hold),
+    .turning        (turning),
+    .turn_line      (turn_line),
+    .turn_start     (turn_start),
+    .turn_take      (turn_take),
+    .candidate      (candidate),
+    .candidate_slot (candidate_slot),
+    .candidate_tone (candidate_tone),
+    .candidate_last (candidate_last),
+    .tap_fill       (tap_fill),
+    .tap_hold       (tap_hold),
+    .tap_lock       (tap_lock),
+    .busy           (turn_busy),
+    .rot_req        (rot_req),
+    .rot_e          (rot_e),
+    .rot_data       (rot_data),
+    .leg_req        (turn_leg_req),
+    .leg_conj       (turn_conj),
+    .leg_even_w     (turn_even_w),
+    .even_p         (mul0_p),
+    .odd_p          (mul1_p),
+    .odd_tap        (tap_word[63:32]),
+    .read           (turn_read),
+    .read_word      (turn_read_word),
+    .write          (turn_write),
+    .write_word     (turn_write_word),
+    .wdata          (turn_wdata)
   );
+
+  // Lend the butterfly's legs to the slot, or to the pass between slots:
+  // leg 1 the split or the even tap, leg 2 X * H or the odd tap, leg 3 the
+  // LMS product E * conj(X)
+  assign mul0_req  = valid5 || turn_leg_req;
+  assign mul0_x    = turning ? tap_word[31:0] : split_x;
+  assign mul0_w    = turning ? turn_even_w : split_w;
+  assign mul0_conj = turning && turn_conj;
+
+  assign mul1_req  = valid8 || turn_leg_req;
+  assign mul1_x    = turning ? tap_word[63:32] : x_sum;
+  assign mul1_w    = turning ? rot_data : h_read;
+  assign mul1_conj = turning && turn_conj;
+  assign mul1_full = !turning;
+
+  assign mul2_req  = valid13;
+  assign mul2_x    = error_next;
+  assign mul2_w    = x_held;
+  assign mul2_conj = 1'b1;
 
   drx_tone_taps u_taps (
     .clk          (clk),
     .clk_tone     (clk_tone),
     .rst_n        (rst_n),
     .line         (line),
-    .rotate       (rotate),
     .busy         (tap_busy),
-    .valid1       (valid1),
-    .slot1        (slot1),
     .valid5       (valid5),
     .slot5        (slot5),
     .slot8        (slot8),
-    .mul1_p       (mul1_p),
     .tap_word     (tap_word),
+    .h_read       (h_read),
     .h            (h),
     .valid17      (valid17),
     .slot17       (slot17),
     .last17       (last17),
     .h_next       (h_next),
     .updated      (updated),
+    .turn_read       (turn_read),
+    .turn_read_word  (turn_read_word),
+    .turn_write      (turn_write),
+    .turn_write_word (turn_write_word),
+    .turn_wdata      (turn_wdata),
     .window_req   (window_tap_req),
     .window_we    (window_we),
     .window_addr  (window_addr),
@@ -288,8 +361,7 @@ module drx_tone (
 
   drx_tone_equalizer u_equalizer (
     .clk_tone (clk_tone),
-    .x        (x),
-    .h        (h),
+    .product  (mul1_sum),
     .y        (y)
   );
 
@@ -304,7 +376,7 @@ module drx_tone (
     .clk_tone   (clk_tone),
     .u          (u),
     .bits       (bits),
-    .error      (error),
+    .error_next (error_next),
     .error_sent (error_sent)
   );
 
@@ -315,9 +387,10 @@ module drx_tone (
     .clk_tone  (clk_tone),
     .x         (x),
     .h         (h),
-    .error     (error),
+    .product   (mul2_sum),
     .update    (update),
     .lms_shift (lms_shift),
+    .x_held    (x_held),
     .h_next    (h_next),
     .updated   (updated)
   );
@@ -406,6 +479,9 @@ module drx_tone (
     .fill_done   (fill_done),
     .tap_busy    (tap_busy),
     .bits_busy   (bits_busy),
+    .tap_lock    (tap_lock),
+    .tap_fill    (tap_fill),
+    .tap_hold    (tap_hold),
     .queue_grant (queue_grant),
     .tap_req     (window_tap_req),
     .bits_req    (window_bits_req),

@@ -17,7 +17,14 @@ module drx_tone_control (
   input  logic [3:0][17:0]  pilot,
   input  logic [15:0]       stall_bound,
   input  logic              credit_full,
-  input  logic              rotate,
+
+  input  logic              turn_start,
+  input  logic [1:0]        turn_line,
+  input  logic              turn_take,
+  output logic              candidate,
+  output logic [8:0]        candidate_slot,
+  output logic [10:0]       candidate_tone,
+  output logic              candidate_last,
 
   output logic              running,
   output logic [1:0]        line,
@@ -27,18 +34,14 @@ module drx_tone_control (
 
   output logic              z_req,
   output logic [10:0]       z_k,
-  output logic              rot_req,
 
-  output logic              valid1,
-  output logic              valid4,
   output logic              valid5,
   output logic              valid7,
+  output logic              valid8,
   output logic              valid11,
   output logic              valid13,
   output logic              valid14,
   output logic              valid17,
-  output logic [8:0]        slot1,
-  output logic              slot4,
   output logic [8:0]        slot5,
   output logic [8:0]        slot7,
   output logic              slot8,
@@ -57,10 +60,6 @@ module drx_tone_control (
   localparam int SLOT_CYCLES = 532;
   localparam int STAGES = 18;
 
-  logic             candidate;
-  logic [8:0]       candidate_slot;
-  logic [10:0]      candidate_tone;
-  logic             candidate_last;
   logic             phase;
   logic             past_bound;
   logic             fire;
@@ -74,14 +73,15 @@ module drx_tone_control (
   logic [13:0]       stage_drop;
   logic [13:0]       stage_pilot;
 
+  // The rotation pass walks the same slot order between slots
   drx_tone_slots u_slots (
     .clk        (clk),
     .rst_n      (rst_n),
-    .start      (tone_start),
-    .start_line (tone_line),
+    .start      (tone_start || turn_start),
+    .start_line (turn_start ? turn_line : tone_line),
     .line       (line),
     .band       (band),
-    .take       (fire),
+    .take       (fire || turn_take),
     .valid      (candidate),
     .slot       (candidate_slot),
     .tone       (candidate_tone),
@@ -92,9 +92,9 @@ module drx_tone_control (
   // Tap reads then always fall on one parity and tap writes on the other,
   // so the two never meet on the memory, even after a stall.
   assign past_bound = (stall_cycles >= stall_bound);
-  assign fire       = candidate && (phase == candidate_slot[0]) && (!credit_full || past_bound);
+  assign fire       = running && candidate && (phase == candidate_slot[0]) && (!credit_full || past_bound);
   assign drop       = fire && credit_full;
-  assign waiting    = candidate && !fire;
+  assign waiting    = running && candidate && !fire;
   assign fire_kept  = fire && !credit_full;
 
   // Serve the slot for 532 cycles plus its stall cycles
@@ -117,6 +117,8 @@ module drx_tone_control (
         lms         <= tone_lms;
         phase       <= 1'b0;
         cycle_count <= 10'd1;
+      end else if (turn_start) begin
+        line <= turn_line;
       end else if (running) begin
         if (cycle_count != 10'(SLOT_CYCLES - 1)) begin
           if (!waiting) begin
@@ -156,10 +158,8 @@ module drx_tone_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      rot_req     <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], fire};
-      rot_req     <= fire && rotate;
     end
   end
 
@@ -186,16 +186,13 @@ module drx_tone_control (
   end
 
   assign z_req   = stage_valid[0];
-  assign valid1  = stage_valid[1];
-  assign valid4  = stage_valid[4];
   assign valid5  = stage_valid[5];
   assign valid7  = stage_valid[7];
+  assign valid8  = stage_valid[8];
   assign valid11 = stage_valid[11];
   assign valid13 = stage_valid[13];
   assign valid14 = stage_valid[14];
   assign valid17 = stage_valid[17];
-  assign slot1   = stage_slot[1];
-  assign slot4   = stage_slot[4][0];
   assign slot5   = stage_slot[5];
   assign slot7   = stage_slot[7];
   assign slot8   = stage_slot[8][0];

@@ -3,24 +3,17 @@ module drx_tone_lms (
   input  logic        clk_tone,
   input  logic [31:0] x,
   input  logic [31:0] h,
-  input  logic [33:0] error,
+  input  logic [67:0] product,
   input  logic        update,
   input  logic [4:0]  lms_shift,
+  output logic [31:0] x_held,
   output logic [31:0] h_next,
   output logic        updated
 );
 
-  logic [31:0]        x_delay [5];
+  logic [31:0]        x_delay [4];
   logic [31:0]        h_delay [7];
   logic [2:0]         update_delay;
-  logic signed [16:0] e_re;
-  logic signed [16:0] e_im;
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-  logic signed [32:0] rr;
-  logic signed [32:0] ii;
-  logic signed [32:0] ir;
-  logic signed [32:0] ri;
   logic signed [33:0] p_re;
   logic signed [33:0] p_im;
   logic [4:0]         fine_shift;
@@ -31,12 +24,12 @@ module drx_tone_lms (
   logic signed [15:0] h_re;
   logic signed [15:0] h_im;
 
-  // Hold the split tone and the tap until the error is known
+  // Hold the split tone until the error is known, and the tap until the step
   always_ff @(posedge clk_tone) begin
     x_delay[0]   <= x;
     h_delay[0]   <= h;
     update_delay <= {update_delay[1:0], update};
-    for (int s = 1; s < 5; s++) begin
+    for (int s = 1; s < 4; s++) begin
       x_delay[s] <= x_delay[s-1];
     end
     for (int s = 1; s < 7; s++) begin
@@ -44,27 +37,17 @@ module drx_tone_lms (
     end
   end
 
-  // Multiply the error by the conjugate of the split tone
-  assign e_re = error[16:0];
-  assign e_im = error[33:17];
-  assign x_re = x_delay[4][15:0];
-  assign x_im = x_delay[4][31:16];
-
-  always_ff @(posedge clk_tone) begin
-    rr <= e_re * x_re;
-    ii <= e_im * x_im;
-    ir <= e_im * x_re;
-    ri <= e_re * x_im;
-  end
+  // The butterfly's third leg forms E * conj(X)
+  assign x_held = x_delay[3];
 
   // Take the slot's shift, m below 12 counting as 12
   always_ff @(posedge clk_tone) begin
     fine_shift <= (lms_shift < 5'd12) ? 5'd0 : lms_shift - 5'd12;
   end
 
-  // Sum the products and shift by m - 1
-  assign p_re = 34'(rr) + 34'(ii);
-  assign p_im = 34'(ir) - 34'(ri);
+  // Shift the full product by m - 1
+  assign p_re = product[33:0];
+  assign p_im = product[67:34];
 
   always_ff @(posedge clk_tone) begin
     shifted_re <= 23'(p_re >>> 11) >>> fine_shift;

@@ -1,4 +1,4 @@
-// Slip rotation
+// Slip rotation pass
 module drx_tone_rotation (
   input  logic        clk,
   input  logic        clk_rotation,
@@ -7,38 +7,66 @@ module drx_tone_rotation (
   input  logic [3:0]  slip_valid,
   input  logic [3:0]  slip_dir,
   input  logic        symbol_start,
-  input  logic        tone_start,
-  input  logic [1:0]  tone_line,
-  output logic        rotate,
+  input  logic        turn_allow,
+  output logic        turn_hold,
+  output logic        turning,
+  output logic [1:0]  turn_line,
 
-  input  logic        valid4,
-  input  logic        slot4,
-  input  logic [63:0] tap_word,
+  output logic        turn_start,
+  output logic        turn_take,
+  input  logic        candidate,
+  input  logic [8:0]  candidate_slot,
+  input  logic [10:0] candidate_tone,
+  input  logic        candidate_last,
+
+  input  logic [3:0]  tap_fill,
+  input  logic [1:0]  tap_hold,
+  output logic [3:0]  tap_lock,
+  output logic [1:0]  busy,
+
+  output logic        rot_req,
+  output logic [11:0] rot_e,
   input  logic [31:0] rot_data,
-  output logic        mul1_req,
-  output logic [31:0] mul1_x,
-  output logic [31:0] mul1_w
+
+  output logic        leg_req,
+  output logic        leg_conj,
+  output logic [31:0] leg_even_w,
+  input  logic [31:0] even_p,
+  input  logic [31:0] odd_p,
+  input  logic [31:0] odd_tap,
+
+  output logic        read,
+  output logic [7:0]  read_word,
+  output logic        write,
+  output logic [7:0]  write_word,
+  output logic [63:0] wdata
 );
 
   logic [3:0] reported;
   logic [3:0] reported_dir;
-  logic [3:0] old;
-  logic [3:0] old_dir;
   logic [3:0] due;
   logic [3:0] due_dir;
-  logic [3:0] old_next;
-  logic [3:0] old_dir_next;
-  logic [3:0] due_kept;
+  logic [3:0] report;
+  logic [3:0] report_dir;
+  logic [3:0] ready;
+  logic       pick;
+  logic [1:0] picked;
   logic       later;
+  logic       begun;
+  logic       even_go;
+  logic       odd_go;
+  logic       line_done;
+  logic [7:0] flight;
+  logic [7:0] lone;
 
-  // A move reported at a strobe skips the symbol being equalized next and
-  // is due from the symbol after it. A move in the cycle of symbol_start
-  // counts as reported before it.
+  // Take a move reported at a strobe at the next deskew time, so that it is
+  // turned after the slots then starting. A move in the cycle of
+  // symbol_start counts as reported before it. A line being turned keeps
+  // its new report until the next symbol_start.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      old_next[l]     = slip_valid[l] ? 1'b1 : reported[l];
-      old_dir_next[l] = slip_valid[l] ? slip_dir[l] : reported_dir[l];
-      due_kept[l]     = due[l] && !(tone_start && tone_line == 2'(l));
+      report[l]     = slip_valid[l] || reported[l];
+      report_dir[l] = slip_valid[l] ? slip_dir[l] : reported_dir[l];
     end
   end
 
@@ -46,54 +74,122 @@ module drx_tone_rotation (
     if (!rst_n) begin
       reported     <= 4'd0;
       reported_dir <= 4'd0;
-      old          <= 4'd0;
-      old_dir      <= 4'd0;
       due          <= 4'd0;
       due_dir      <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        if (symbol_start) begin
+        if (symbol_start && !tap_lock[l]) begin
           reported[l] <= 1'b0;
-          old[l]      <= old_next[l];
-          old_dir[l]  <= old_dir_next[l];
 
-          // Merge with a move not yet applied; opposite moves cancel
-          if (!due_kept[l]) begin
-            due[l]     <= old[l];
-            due_dir[l] <= old_dir[l];
-          end else if (old[l] && old_dir[l] != due_dir[l]) begin
+          // Merge with a move still unturned; opposite moves cancel
+          if (report[l] && !due[l]) begin
+            due[l]     <= 1'b1;
+            due_dir[l] <= report_dir[l];
+          end else if (report[l] && report_dir[l] != due_dir[l]) begin
             due[l] <= 1'b0;
           end
         end else begin
-          due[l] <= due_kept[l];
           if (slip_valid[l]) begin
             reported[l]     <= 1'b1;
             reported_dir[l] <= slip_dir[l];
+          end
+          if (line_done && turn_line == 2'(l)) begin
+            due[l] <= 1'b0;
           end
         end
       end
     end
   end
 
-  // Apply a due move in the line's next tone slot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rotate   <= 1'b0;
-      later    <= 1'b0;
-      mul1_req <= 1'b0;
-    end else begin
-      if (tone_start) begin
-        rotate <= due[tone_line];
-        later  <= due_dir[tone_line];
+  // Hold the slots while a move waits, so it is turned before the next symbol
+  assign turn_hold = |due;
+
+  // Pick the lowest due line whose taps are not being filled
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      ready[l] = due[l] && !tap_fill[l];
+    end
+    pick   = turn_allow && !turning && (ready != 4'd0);
+    picked = 2'd0;
+    for (int l = 3; l >= 0; l--) begin
+      if (ready[l]) begin
+        picked = 2'(l);
       end
-      mul1_req <= valid4 && rotate;
     end
   end
 
-  // Turn the tap by W(k) for a later window and by its conjugate for an earlier one
-  always_ff @(posedge clk_rotation) begin
-    mul1_x <= slot4 ? tap_word[63:32] : tap_word[31:0];
-    mul1_w <= later ? rot_data : {16'(-$signed(rot_data[31:16])), rot_data[15:0]};
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      tap_lock[l] = turning && turn_line == 2'(l);
+    end
   end
+
+  // Issue a tap pair on its even slot unless the window waits for the
+  // memory, and its odd slot in the next cycle. The pass stops only between
+  // pairs, so a window access meets no pair half turned.
+  assign even_go   = begun && candidate && !candidate_slot[0] && !tap_hold[turn_line[0]];
+  assign odd_go    = begun && candidate && candidate_slot[0];
+  assign turn_take = even_go || odd_go;
+  assign rot_req   = turn_take;
+  assign rot_e     = {1'b0, candidate_tone};
+  assign line_done = begun && !candidate && (flight == 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turning    <= 1'b0;
+      turn_line  <= 2'd0;
+      turn_start <= 1'b0;
+      later      <= 1'b0;
+      begun      <= 1'b0;
+      flight     <= 8'd0;
+      lone       <= 8'd0;
+    end else begin
+      turn_start <= pick;
+      begun      <= turn_start || (begun && !line_done);
+      flight     <= {flight[6:0], even_go};
+      lone       <= {lone[6:0], even_go && candidate_last};
+      if (pick) begin
+        turning   <= 1'b1;
+        turn_line <= picked;
+        later     <= due_dir[picked];
+      end else if (line_done) begin
+        turning <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      busy[m] = turning && turn_line[0] == m[0] && (even_go || flight != 8'd0);
+    end
+  end
+
+  // Read the pair a cycle after its even slot and count the written pairs
+  always_ff @(posedge clk) begin
+    if (even_go) begin
+      read_word <= candidate_slot[8:1];
+    end
+    if (turn_start) begin
+      write_word <= 8'd0;
+    end else if (write) begin
+      write_word <= write_word + 8'd1;
+    end
+  end
+
+  assign read = flight[0];
+
+  // Hold the even tap's factor until the odd one arrives, then turn both
+  always_ff @(posedge clk_rotation) begin
+    if (flight[3]) begin
+      leg_even_w <= rot_data;
+    end
+  end
+
+  assign leg_req  = flight[4];
+  assign leg_conj = !later;
+
+  // Write the pair back, a lone last even tap beside its odd neighbour as read
+  assign write = flight[7];
+  assign wdata = {lone[7] ? odd_tap : odd_p, even_p};
 
 endmodule

@@ -3,7 +3,7 @@ module drx_tone_slicer (
   input  logic        clk_tone,
   input  logic [31:0] u,
   input  logic [3:0]  bits,
-  output logic [33:0] error,
+  output logic [33:0] error_next,
   output logic [27:0] error_sent
 );
 
@@ -13,6 +13,7 @@ module drx_tone_slicer (
   logic signed [16:0] decision_im;
   logic signed [16:0] error_re;
   logic signed [16:0] error_im;
+  logic [33:0]        error;
 
   // Decide one axis of n bits, outer levels held at the constellation edge
   function automatic logic signed [16:0] decide(input logic [15:0] value, input logic [3:0] n);
@@ -41,8 +42,10 @@ module drx_tone_slicer (
   assign error_re    = $signed({u[15], u[15:0]}) - decision_re;
   assign error_im    = $signed({u[31], u[31:16]}) - decision_im;
 
+  assign error_next = {error_im, error_re};
+
   always_ff @(posedge clk_tone) begin
-    error <= {error_im, error_re};
+    error <= error_next;
   end
 
   // Halve the error for the vectoring engine

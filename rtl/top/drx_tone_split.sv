@@ -7,6 +7,7 @@ module drx_tone_split (
   output logic [31:0] mul0_x,
   output logic [31:0] mul0_w,
   input  logic [31:0] mul0_p,
+  output logic [31:0] x_sum,
   output logic [31:0] x
 );
 
@@ -55,9 +56,10 @@ module drx_tone_split (
   assign x_re  = 17'(fe_re) + 17'(t_im);
   assign x_im  = 17'(fe_im) - 17'(t_re);
 
+  assign x_sum = {drx_tone_pkg::sat16(36'(x_im)), drx_tone_pkg::sat16(36'(x_re))};
+
   always_ff @(posedge clk_tone) begin
-    x[15:0]  <= drx_tone_pkg::sat16(36'(x_re));
-    x[31:16] <= drx_tone_pkg::sat16(36'(x_im));
+    x <= x_sum;
   end
 
 endmodule

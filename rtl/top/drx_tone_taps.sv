@@ -5,16 +5,13 @@ module drx_tone_taps (
   input  logic        rst_n,
 
   input  logic [1:0]  line,
-  input  logic        rotate,
   input  logic [1:0]  busy,
 
-  input  logic        valid1,
-  input  logic [8:0]  slot1,
   input  logic        valid5,
   input  logic [8:0]  slot5,
   input  logic        slot8,
-  input  logic [31:0] mul1_p,
   output logic [63:0] tap_word,
+  output logic [31:0] h_read,
   output logic [31:0] h,
 
   input  logic        valid17,
@@ -22,6 +19,12 @@ module drx_tone_taps (
   input  logic        last17,
   input  logic [31:0] h_next,
   input  logic        updated,
+
+  input  logic        turn_read,
+  input  logic [7:0]  turn_read_word,
+  input  logic        turn_write,
+  input  logic [7:0]  turn_write_word,
+  input  logic [63:0] turn_wdata,
 
   input  logic [1:0]  window_req,
   input  logic        window_we,
@@ -31,9 +34,12 @@ module drx_tone_taps (
 );
 
   logic        read;
-  logic [8:1]  read_slot;
   logic        write;
-  logic [63:0] write_word;
+  logic [7:0]  read_word;
+  logic [7:0]  write_word;
+  logic [63:0] write_data;
+  logic        slot_write;
+  logic [63:0] slot_data;
   logic [31:0] even_tap;
   logic        even_dirty;
 
@@ -42,18 +48,12 @@ module drx_tone_taps (
   logic [8:0]  mem_addr  [2];
   logic [63:0] mem_wdata [2];
 
-  // Read a tap pair on even slots, early enough for the rotation when it runs
-  assign read      = rotate ? (valid1 && !slot1[0]) : (valid5 && !slot5[0]);
-  assign read_slot = rotate ? slot1[8:1] : slot5[8:1];
-  assign tap_word  = line[0] ? rdata[1] : rdata[0];
+  // Read a tap pair on even slots
+  assign tap_word = line[0] ? rdata[1] : rdata[0];
+  assign h_read   = slot8 ? tap_word[63:32] : tap_word[31:0];
 
-  // Take the tap from the rotation or from the memory
   always_ff @(posedge clk_tone) begin
-    if (rotate) begin
-      h <= mul1_p;
-    end else begin
-      h <= slot8 ? tap_word[63:32] : tap_word[31:0];
-    end
+    h <= h_read;
   end
 
   // Keep the even tap until its odd neighbour is done
@@ -65,12 +65,19 @@ module drx_tone_taps (
   end
 
   // Write the pair back when a tap of it changed
-  assign write = valid17 && (slot17[0] || last17) && (rotate || updated || (slot17[0] && even_dirty));
+  assign slot_write = valid17 && (slot17[0] || last17) && (updated || (slot17[0] && even_dirty));
 
   // A lone last even slot keeps the odd tap that is still in the read register
-  assign write_word = slot17[0] ? {h_next, even_tap} : {tap_word[63:32], h_next};
+  assign slot_data = slot17[0] ? {h_next, even_tap} : {tap_word[63:32], h_next};
 
-  // Drive each memory from the tone stage during its slot, else from the window
+  // Take the slot's accesses or the rotation pass's, which never overlap
+  assign read       = (valid5 && !slot5[0]) || turn_read;
+  assign read_word  = turn_read ? turn_read_word : slot5[8:1];
+  assign write      = slot_write || turn_write;
+  assign write_word = turn_write ? turn_write_word : slot17[8:1];
+  assign write_data = turn_write ? turn_wdata : slot_data;
+
+  // Drive each memory from the tone stage or the pass while busy, else from the window
   for (genvar m = 0; m < 2; m++) begin : g_memory
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -88,10 +95,10 @@ module drx_tone_taps (
     always_ff @(posedge clk) begin
       if (busy[m]) begin
         if (write) begin
-          mem_addr[m]  <= {line[1], slot17[8:1]};
-          mem_wdata[m] <= write_word;
+          mem_addr[m]  <= {line[1], write_word};
+          mem_wdata[m] <= write_data;
         end else if (read) begin
-          mem_addr[m] <= {line[1], read_slot};
+          mem_addr[m] <= {line[1], read_word};
         end
       end else if (window_req[m]) begin
         mem_addr[m]  <= window_addr;

@@ -17,6 +17,9 @@ module drx_tone_window (
 
   input  logic [1:0]  tap_busy,
   input  logic        bits_busy,
+  input  logic [3:0]  tap_lock,
+  output logic [3:0]  tap_fill,
+  output logic [1:0]  tap_hold,
   input  logic        queue_grant,
   output logic [1:0]  tap_req,
   output logic        bits_req,
@@ -63,6 +66,8 @@ module drx_tone_window (
   logic [63:0] read_word;
   logic [31:0] read_half;
   logic        fill_last;
+  logic        fill_go;
+  logic        access_taps;
 
   // Decode the window address
   assign access_none   = (access_addr[13:12] != 2'd0) || (access_addr[11:9] == 3'b111);
@@ -117,6 +122,27 @@ module drx_tone_window (
   assign read_half = (access_target == QUEUE || !access_addr[0]) ? read_word[31:0] : read_word[63:32];
   assign fill_last = fill_to_bits ? (fill_count == 8'd127) : (fill_count == 8'd255);
 
+  // A tap fill waits while the rotation pass turns its line, and the pass
+  // waits for a fill of the line that runs or starts in this cycle
+  assign fill_go = fill_pending && (fill_to_bits || !tap_lock[fill_to_line]);
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      tap_fill[l] = !fill_to_bits && fill_to_line == 2'(l) &&
+                    ((state == FILL) || (state == IDLE && fill_go));
+    end
+  end
+
+  // Ask the pass to stop between tap pairs while the window uses its memory
+  assign access_taps = (state == READ) || (state == READ_WAIT) || (state == WRITE);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      tap_hold[m] = (state == FILL && !fill_to_bits && fill_to_line[0] == m[0]) ||
+                    (access_taps && access_target == 2'(m));
+    end
+  end
+
   // Hold one access and one fill until they can start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,12 +151,12 @@ module drx_tone_window (
     end else begin
       if (win_req) begin
         access_pending <= 1'b1;
-      end else if (state == IDLE && !fill_pending) begin
+      end else if (state == IDLE && !fill_go) begin
         access_pending <= 1'b0;
       end
       if (fill_req) begin
         fill_pending <= 1'b1;
-      end else if (state == IDLE) begin
+      end else if (state == IDLE && fill_go) begin
         fill_pending <= 1'b0;
       end
     end
@@ -149,7 +175,8 @@ module drx_tone_window (
     end
   end
 
-  // Run fills first, then single accesses; a write of one half reads the word first
+  // Run fills first, then single accesses; a write of one half reads the word first.
+  // A fill held back by the pass lets single accesses by.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -162,7 +189,7 @@ module drx_tone_window (
       fill_done <= 1'b0;
       case (state)
         IDLE: begin
-          if (fill_pending) begin
+          if (fill_go) begin
             state      <= FILL;
             fill_count <= 8'd0;
           end else if (access_pending) begin
@@ -221,7 +248,7 @@ module drx_tone_window (
     end
     if (state == READ_WAIT && read_wait == 2'd2 && !access_we) begin
       win_rdata <= read_half;
-    end else if (state == IDLE && access_pending && !fill_pending && access_none) begin
+    end else if (state == IDLE && access_pending && !fill_go && access_none) begin
       win_rdata <= 32'd0;
     end
   end

@@ -150,10 +150,21 @@ module drx_top (
   logic [31:0]  mul0_x;
   logic [31:0]  mul0_w;
   logic [31:0]  mul0_p;
+  logic         mul0_conj;
   logic         mul1_req;
   logic [31:0]  mul1_x;
   logic [31:0]  mul1_w;
+  logic         mul1_conj;
+  logic         mul1_full;
   logic [31:0]  mul1_p;
+  logic [67:0]  mul1_sum;
+  logic         mul2_req;
+  logic [33:0]  mul2_x;
+  logic [31:0]  mul2_w;
+  logic         mul2_conj;
+  logic [67:0]  mul2_sum;
+  logic         turn_allow;
+  logic         turn_hold;
   // The tone stage times these answers by their fixed latencies, and starts
   // only on the scheduler's tone_start, which follows fft_done.
   // verilator lint_off UNUSEDSIGNAL
@@ -163,6 +174,7 @@ module drx_top (
   logic         rot_valid;
   logic         mul0_valid;
   logic         mul1_valid;
+  logic         mul2_valid;
   // verilator lint_on UNUSEDSIGNAL
   logic         cordic_req;
   logic [31:0]  cordic_y;
@@ -462,6 +474,8 @@ module drx_top (
     .tone_done         (tone_done),
     .last_tone         (last_tone),
     .stall_cycles      (stall_cycles),
+    .turn_allow        (turn_allow),
+    .turn_hold         (turn_hold),
     .symbol_cycles     (symbol_cycles),
     .stall_cycles_last (stall_cycles_last)
   );
@@ -500,13 +514,23 @@ module drx_top (
     .mul0_req     (mul0_req),
     .mul0_x       (mul0_x),
     .mul0_w       (mul0_w),
+    .mul0_conj    (mul0_conj),
     .mul0_valid   (mul0_valid),
     .mul0_p       (mul0_p),
     .mul1_req     (mul1_req),
     .mul1_x       (mul1_x),
     .mul1_w       (mul1_w),
+    .mul1_conj    (mul1_conj),
+    .mul1_full    (mul1_full),
     .mul1_valid   (mul1_valid),
     .mul1_p       (mul1_p),
+    .mul1_sum     (mul1_sum),
+    .mul2_req     (mul2_req),
+    .mul2_x       (mul2_x),
+    .mul2_w       (mul2_w),
+    .mul2_conj    (mul2_conj),
+    .mul2_valid   (mul2_valid),
+    .mul2_sum     (mul2_sum),
     .vec_req      (cordic_req),
     .vec_y        (cordic_y),
     .vec_valid    (cordic_valid),
@@ -535,6 +559,8 @@ module drx_top (
     .stall_cycles  (stall_cycles),
     .slip_valid    (slip_valid),
     .slip_dir      (slip_dir),
+    .turn_allow    (turn_allow),
+    .turn_hold     (turn_hold),
     .pilot_valid   (pilot_valid),
     .pilot_phase   (pilot_phase),
     .z_req         (z_req),
@@ -550,11 +576,20 @@ module drx_top (
     .mul0_req      (mul0_req),
     .mul0_x        (mul0_x),
     .mul0_w        (mul0_w),
+    .mul0_conj     (mul0_conj),
     .mul0_p        (mul0_p),
     .mul1_req      (mul1_req),
     .mul1_x        (mul1_x),
     .mul1_w        (mul1_w),
+    .mul1_conj     (mul1_conj),
+    .mul1_full     (mul1_full),
     .mul1_p        (mul1_p),
+    .mul1_sum      (mul1_sum),
+    .mul2_req      (mul2_req),
+    .mul2_x        (mul2_x),
+    .mul2_w        (mul2_w),
+    .mul2_conj     (mul2_conj),
+    .mul2_sum      (mul2_sum),
     .cordic_req    (cordic_req),
     .cordic_y      (cordic_y),
     .cordic_valid  (cordic_valid),

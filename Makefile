@@ -67,12 +67,9 @@ $(LINE_SYNTH): $(LINE_RTL) $(LINE_SDC) $(SYNTH_SCRIPT)
 	$(call synth_run,drx_line,$(LINE),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
 
-# The top's logic is built against a core clock 1.5 ns short, for its long wires
-TOP_SYNTH_MARGIN := 1.5
-
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(LINE_SLOW))
 	mkdir -p $(TOP)
-	SYNTH_SETUP_MARGIN=$(TOP_SYNTH_MARGIN) $(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
+	$(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\
 	  drx_line,$(wildcard $(LINE_SLOW)))
 

@@ -15,14 +15,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks $lanes]
 set_clock_uncertainty -setup 0.5 [get_clocks reg]
 set_clock_uncertainty -hold 0.05 [get_clocks reg]
 
-# Tighten the core clock for synthesis alone
-# Synthesis sees no wires, and at 8 ns it built ripple adders and deep
-# read-data muxes that the strip's long wires then pushed 0.5 to 1 ns past
-# the clock after routing. The margin buys faster arithmetic up front.
-if {[info exists ::env(SYNTH_SETUP_MARGIN)]} {
-  set_clock_uncertainty -setup [expr {0.25 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks core]
-}
-
 # Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -35,12 +35,12 @@ so a single core cycle from the port cannot be met there, and the flow's
 repair otherwise spends itself on these paths and leaves the rest of the
 design unrepaired.
 
-Synthesis of the top reads the same file with the environment variable
-``SYNTH_SETUP_MARGIN`` set (1.5 ns), which adds that much to the setup
-uncertainty of ``core``. Synthesis sees no wires, and at the plain 8 ns it
-built ripple-carry adders and deep read-data muxes that the strip's long
-wires later pushed past the clock. The layout flow and sign-off never set
-the variable.
+Synthesis of the top reads the same file with no margin on ``core``. A
+margin over the whole clock bought faster adders everywhere, at a cost in
+area, for the few paths that the strip's long wires pushed past the clock.
+The worst of them, from the FFT banks' tone read data into the tone split's
+adders, now has a register of its own at the banks (Lobito-DRX design
+specification, section Tone stage).
 
 Clocks
 ------

@@ -220,12 +220,22 @@ Case                                                 Outcome
 ===================================================  ============================================================
 Window access and the engine on one SRAM             The engine has priority. A window access waits for a cycle in
                                                      which the engine does not use the SRAM; its acknowledge is
-                                                     later. Taps and bit loading are free between tone slots.
+                                                     later. Taps and bit loading are free between tone slots,
+                                                     except for the tap memory that a rotation pass is turning.
+Window access and a rotation pass on one tap memory  The pass stops after the tap pairs it has read, and the
+                                                     access waits only until they are written back (about 10
+                                                     cycles). A tap written this way is turned if the pass has
+                                                     not reached it yet.
 Software write of a tap and the LMS update           Whichever writes last wins; the order within a tone slot is
 of the same tap                                      free. Write taps only with LMS disabled for the line.
 Fill command and the engine                          A fill waits for the memory as a window access does, one
                                                      word a cycle; an engine access in the middle delays it.
 Fill command and a window access                     The window access waits until the fill is done.
+Tap fill of line L and line L's rotation pass        Whichever starts first finishes first. A fill that arrives
+                                                     during the pass waits until the pass of line L ends, so every
+                                                     tap takes the fill's value. A pass that falls due during the
+                                                     fill waits until the fill ends and then turns the filled taps.
+Tap fill of another line on the memory being turned  The pass stops between pairs until the fill is done.
 Status clear and a hardware set in one cycle         The bit stays set.
 Counter clear and an increment in one cycle          The counter reads 1.
 Error-queue write to an unread entry                 The new entry replaces it, ``ERRQ_OVERWRITES`` counts.

@@ -333,7 +333,9 @@ slot                               3,664
 =================================  =======
 
 Four slots end 14,656 cycles after D, so the last tone of symbol n leaves about
-16,560 cycles after strobe n + 1 (``FIGURE symbol_cycles``).
+16,560 cycles after strobe n + 1 (``FIGURE symbol_cycles``). The scheduler then
+leaves the idle FFT to the rotation pass (section Slip rotation), and starts
+the slots of the next symbol only when no move waits to be turned.
 
 FFT
 ~~~
@@ -418,6 +420,31 @@ H is the tone's tap (Q3.13, complex) and g its gain (12 bits unsigned, Q2.10)
 from the bit-loading table. ``dec_data`` carries U as ``z_i`` (re) and ``z_q``
 (im).
 
+The three complex products of a tone are made on the butterfly's three
+multipliers, which no transform uses while the tone stage runs: T on the
+first, X*H on the second and the LMS product E*conj(X) on the third. Each
+takes a 17-bit operand and forms a conjugate by the signs of its adders, so
+conj(X) is exact also at X.im = -32,768. The second and third return the
+full-width sum, which the tone stage rounds and clamps as the equations
+state. Only the gain has multipliers of its own. A tone then passes these
+points of the pipeline, counted in cycles after its request to the FFT
+banks (``z_req``):
+
+==============================================  ======
+Point                                           Cycles
+==============================================  ======
+Zk and Zm from the FFT banks (registered)       4
+T from the first multiplier, X formed           8
+Y                                               11
+U, entry into the decoder FIFO                  13
+E, entry into the error queue                   14
+updated tap                                     17
+tap written to its memory                       18
+==============================================  ======
+
+A slot lasts 512 issue cycles and 20 pipeline cycles, 532 in all, plus its
+stall cycles.
+
 Slicer
 ~~~~~~
 
@@ -469,13 +496,36 @@ strobe n. Every tap of the line is then turned once, ``H = cmul(H, R)`` with
 ``R = W(k)`` for a move one sample later and ``conj(W(k))`` for one earlier,
 where k is the slot's tone. Slots without a tone keep their taps.
 
-The turn is made in line L's first tone slot from symbol n on. Each tap is
-turned through the rotation table and the second multiplier as it is read,
-before it is used, and is written back with its LMS update. The taps and tones
-are the same as with a separate pass between the slots, but the turn needs no
-slot of another line, so it is also made when the other lines' slots are
-skipped. A second move reported before the line's next slot cancels the first
-if it has the opposite direction and is lost if it has the same one.
+The turn is made by a rotation pass between the slots of symbol n - 1 and
+those of symbol n. The tone stage takes the move at the deskew time after
+strobe n and starts the pass once the scheduler is idle after the last slot of
+symbol n - 1, loaded or skipped. The pass reads a tap pair of the line every
+two cycles, turns both taps on the butterfly's first two multipliers through
+the rotation table, and writes the pair back. Lines with a move are turned in
+order 0 to 3. A line of 512 tones takes about 522 cycles and four lines about
+2,100, well within the idle part of the period (section Sizes and margins).
+The scheduler starts no slot while a move waits or a pass runs, so the first
+slot of symbol n always finds the taps turned. A line is turned whether or not
+its slot of symbol n - 1 was loaded.
+
+================================================  ==============================================================
+Case                                              Outcome
+================================================  ==============================================================
+Moves reported at two successive strobes          Each move has its own pass, and the taps are turned twice.
+A move reported while the line's last move still  This needs slots of symbol n - 1 still running at the next
+waits to be turned                                deskew time, a stall sum of more than about 14,000 cycles. An
+                                                  opposite move cancels the waiting one, and one in the same
+                                                  direction is lost.
+Core reset during a pass                          The pass and every waiting move are dropped, and the line
+                                                  being turned keeps its taps partly turned. The reset also
+                                                  clears each partition's window adjustment, so you must reload
+                                                  the taps after a core reset.
+Lane reset of a line during a pass                The pass goes on, because the partition has already made the
+                                                  move.
+Tap fill or window access during a pass           As the interface specification gives under "Where requests
+                                                  meet". A fill and the pass of the same line never mix, so
+                                                  every tap of the line ends either turned or as filled.
+================================================  ==============================================================
 
 Decoder port and stall bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +541,10 @@ cycles at D = 1,900, d = c = 0.
 
 A tone takes its FIFO entry when it enters the tone pipeline, so the FIFO
 counts as full when its queued and incoming tones make 16. The pipeline itself
-never stops. A tone slot therefore lasts 532 cycles plus its stall cycles.
+never stops. A tone takes its entry one cycle before its request to the FFT
+banks and shows on ``dec_valid`` 14 cycles after that request, so at most 15
+entries are taken while ``dec_ready`` is held high. The 16th entry keeps the tone stage
+from ever stalling in that case, and ``STALL_CYCLES`` then reads 0.
 
 Error queue
 ~~~~~~~~~~~
@@ -537,6 +590,9 @@ Slot                                   512 + 2,620 + 532                        
 Last tone after strobe n + 1           D + 4 x 3,664 = 1,900 + 14,656                     16,556 cycles
 Overwrite of word 0 of symbol n        7.0765 x (d + c + 2,051) after strobe n + 1        14,514 cycles at d = c = 0
 Stall bound                            14,514 - 1,900 - 3 x 3,664                         1,622 cycles
+Decoder FIFO                           15 cycles from issue to ``dec_valid``, plus one    16 entries
+Idle part of a period                  31,250 - 14,656 - 1,622                            14,972 cycles
+Rotation pass of four lines            4 x (256 pairs x 2 + 10)                           2,088 cycles
 =====================================  =================================================  ===========
 
 The last tone leaves 16,556 cycles after strobe n + 1, so 14,694 cycles of the

@@ -64,11 +64,21 @@ Signal                   Dir   Width  Meaning
 ``rot_e``
 ``rot_valid``,           out   1, 32  4 cycles later
 ``rot_data``
-``mul0_req``,            in    1,     cmul(x, w) on a butterfly multiplier, only while
-``mul0_x``, ``mul0_w``         32,32  ``fft_busy`` is low
-``mul0_valid``,          out   1, 32  3 cycles later
+``mul0_req``,            in    1,     cmul(x, w) on butterfly leg 1, only while ``fft_busy``
+``mul0_x``, ``mul0_w``         32,32  is low
+``mul0_conj``            in    1      with the request: cmul(x, conj(w)), formed in the adders
+``mul0_valid``,          out   1, 32  3 cycles later, rounded and clamped as cmul
 ``mul0_p``
-``mul1_*``                            the same for a second multiplier
+``mul1_*``                            the same on leg 2, and:
+``mul1_full``            in    1      with the request: the full sum, with 2^12 in place of
+                                      the rounding constant 2^14
+``mul1_sum``             out   68     full sum {im, re}, 34 bits each, 2 cycles after the
+                                      request
+``mul2_req``,            in    1,     leg 3, x {im, re} with 17 bits each, always the full
+``mul2_x``, ``mul2_w``         34,32  sum without a rounding constant
+``mul2_conj``            in    1      as ``mul0_conj``
+``mul2_valid``           out   1      3 cycles after the request
+``mul2_sum``             out   68     full sum, 2 cycles after the request
 ``vec_req``, ``vec_y``   in    1, 32  vectoring CORDIC on {im, re}
 ``vec_valid``,           out   1, 16  angle in 2^-16 turn, 20 cycles later at most; requests
 ``vec_angle``                         are taken only while ``vec_busy`` is low
@@ -79,9 +89,17 @@ The tone stage must not use the multipliers, ``z_req``, ``tw_req`` or
 ``rot_req`` while ``fft_busy`` is high, because the stages read both tables.
 None of them may be used before ``tables_ready``.
 
+The full sums come straight from a leg's product registers, so the user
+registers them in the cycle in which they are valid, and its own result is
+ready 3 cycles after the request, as a rounded product is. ``mul1_p`` and
+``mul1_sum`` are both driven after every request, but only the one that
+``mul1_full`` chose is meaningful.
+
 ``drx_tone`` uses these services only inside its own slots, which the
-scheduler starts after ``fft_done``, so it takes neither ``fft_busy`` nor
-``tables_ready``. It counts the fixed latencies itself and takes no valid
+scheduler starts after ``fft_done``, and in rotation passes, which it runs
+only while ``turn_allow`` is high. It therefore takes neither ``fft_busy``
+nor ``tables_ready``. A pass uses ``rot_req`` and legs 1 and 2, and a slot
+``z_req``, ``tw_req`` and all three legs. It counts the fixed latencies itself and takes no valid
 output except the CORDIC's. Its CORDIC ports are named ``cordic_req``,
 ``cordic_y``, ``cordic_valid``, ``cordic_angle`` and ``cordic_busy``, because
 its ``vec_`` ports are the vectoring port. A CORDIC request is held until a
@@ -104,6 +122,8 @@ Signal                   Dir   Width  Meaning
 ``stall_cycles``         out   16     stall cycles of the symbol so far
 ``slip_valid``           in    4      from the partitions
 ``slip_dir``             in    4
+``turn_allow``           in    1      scheduler idle and tables ready: a rotation pass may run
+``turn_hold``            out   1      a move waits or a pass runs: start no slot
 ``pilot_valid``          out   4      to the partitions
 ``pilot_phase``          out   16     shared by the four partitions
 =======================  ====  =====  ==========================================================

@@ -502,7 +502,8 @@ strobe n and starts the pass once the scheduler is idle after the last slot of
 symbol n - 1, loaded or skipped. The pass reads a tap pair of the line every
 two cycles, turns both taps on the butterfly's first two multipliers through
 the rotation table, and writes the pair back. Lines with a move are turned in
-order 0 to 3. A line of 512 tones takes about 522 cycles and four lines about
+order 0 to 3, except that a line whose tap fill is running comes after the
+others. A line of 512 tones takes about 522 cycles and four lines about
 2,100, well within the idle part of the period (section Sizes and margins).
 The scheduler starts no slot while a move waits or a pass runs, so the first
 slot of symbol n always finds the taps turned. A line is turned whether or not
@@ -543,8 +544,8 @@ A tone takes its FIFO entry when it enters the tone pipeline, so the FIFO
 counts as full when its queued and incoming tones make 16. The pipeline itself
 never stops. A tone takes its entry one cycle before its request to the FFT
 banks and shows on ``dec_valid`` 14 cycles after that request, so at most 15
-entries are taken while ``dec_ready`` is held high. The 16th entry keeps the tone stage
-from ever stalling in that case, and ``STALL_CYCLES`` then reads 0.
+entries are taken while ``dec_ready`` is held high. The 16th entry keeps the
+tone stage from ever stalling in that case, and ``STALL_CYCLES`` then reads 0.
 
 Error queue
 ~~~~~~~~~~~

@@ -69,7 +69,6 @@ STAMP_line-place  = $(LINE_SDC) flow/drx_line/config.mk $(FLOW_SCRIPTS) tools/to
 STAMP_top-place   = $(TOP_SDC) flow/drx_top/config.mk $(FLOW_SCRIPTS) tools/tools.mk
 STAMP_final       = flow/scripts/final_views.tcl
 STAMP_abstract    = flow/scripts/partition_abstract.tcl
-STAMP_VALUES_top-synth = margin=$(TOP_SYNTH_MARGIN)
 STAMP_VALUES_final = slow_cap_scale=$(SLOW_CAP_SCALE)
 
 # Rewrite a stamp only when the sums of its sources change
@@ -90,12 +89,9 @@ $(LINE_SYNTH): $(call stamp,line-synth)
 	$(call synth_run,drx_line,$(LINE),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
 
-# The top's logic is built against a core clock 1.5 ns short, for its long wires
-TOP_SYNTH_MARGIN := 1.5
-
 $(TOP_SYNTH): $(call stamp,top-synth) $(wildcard $(LINE_SLOW))
 	mkdir -p $(TOP)
-	SYNTH_SETUP_MARGIN=$(TOP_SYNTH_MARGIN) $(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
+	$(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\
 	  drx_line,$(wildcard $(LINE_SLOW)))
 

@@ -18,6 +18,8 @@ module drx_tone_tb;
   logic [15:0]       stall_cycles;
   logic [3:0]        slip_valid = 4'd0;
   logic [3:0]        slip_dir = 4'd0;
+  logic              turn_allow;
+  logic              turn_hold;
   logic [3:0]        pilot_valid;
   logic [15:0]       pilot_phase;
 
@@ -34,11 +36,20 @@ module drx_tone_tb;
   logic              mul0_req;
   logic [31:0]       mul0_x;
   logic [31:0]       mul0_w;
+  logic              mul0_conj;
   logic [31:0]       mul0_p;
   logic              mul1_req;
   logic [31:0]       mul1_x;
   logic [31:0]       mul1_w;
+  logic              mul1_conj;
+  logic              mul1_full;
   logic [31:0]       mul1_p;
+  logic [67:0]       mul1_sum;
+  logic              mul2_req;
+  logic [33:0]       mul2_x;
+  logic [31:0]       mul2_w;
+  logic              mul2_conj;
+  logic [67:0]       mul2_sum;
   logic              cordic_req;
   logic [31:0]       cordic_y;
   logic              cordic_busy;
@@ -87,6 +98,8 @@ module drx_tone_tb;
     .stall_cycles  (stall_cycles),
     .slip_valid    (slip_valid),
     .slip_dir      (slip_dir),
+    .turn_allow    (turn_allow),
+    .turn_hold     (turn_hold),
     .pilot_valid   (pilot_valid),
     .pilot_phase   (pilot_phase),
     .z_req         (z_req),
@@ -102,11 +115,20 @@ module drx_tone_tb;
     .mul0_req      (mul0_req),
     .mul0_x        (mul0_x),
     .mul0_w        (mul0_w),
+    .mul0_conj     (mul0_conj),
     .mul0_p        (mul0_p),
     .mul1_req      (mul1_req),
     .mul1_x        (mul1_x),
     .mul1_w        (mul1_w),
+    .mul1_conj     (mul1_conj),
+    .mul1_full     (mul1_full),
     .mul1_p        (mul1_p),
+    .mul1_sum      (mul1_sum),
+    .mul2_req      (mul2_req),
+    .mul2_x        (mul2_x),
+    .mul2_w        (mul2_w),
+    .mul2_conj     (mul2_conj),
+    .mul2_sum      (mul2_sum),
     .cordic_req    (cordic_req),
     .cordic_y      (cordic_y),
     .cordic_busy   (cordic_busy),
@@ -313,41 +335,95 @@ module drx_tone_tb;
 
   // Stand-in for the FFT's services
 
+  // Leg sum {im, re}, 34 bits each, with w conjugated in the adders when asked
+  function automatic logic [67:0] leg_sum(input longint x_re, input longint x_im, input logic [31:0] w,
+                                          input bit conj_w, input longint constant);
+    longint w_re;
+    longint w_im;
+    longint re;
+    longint im;
+    w_re = part_re(w);
+    w_im = conj_w ? -longint'(part_im(w)) : longint'(part_im(w));
+    re   = x_re * w_re - x_im * w_im + constant;
+    im   = x_re * w_im + x_im * w_re + constant;
+    return {34'(im), 34'(re)};
+  endfunction
+
+  function automatic longint sum_re(input logic [67:0] sum);
+    return longint'($signed(sum[33:0]));
+  endfunction
+
+  function automatic longint sum_im(input logic [67:0] sum);
+    return longint'($signed(sum[67:34]));
+  endfunction
+
+  // Round and clamp a sum made with 2^14, as cmul does
+  function automatic logic [31:0] leg_round(input logic [67:0] sum);
+    return pack(sat(sum_re(sum) >>> 15, 16), sat(sum_im(sum) >>> 15, 16));
+  endfunction
+
+  // Each stage carries a valid bit above its word
   logic [31:0] z_point [2048];
   drx_model_pkg::cpx_t z_reference [2048];
-  logic [63:0] z_pipe [4];
-  logic [31:0] tw_pipe [4];
-  logic [31:0] rot_pipe [4];
-  logic [31:0] mul0_pipe [3];
-  logic [31:0] mul1_pipe [3];
+  logic [64:0] z_pipe [4];
+  logic [32:0] tw_pipe [4];
+  logic [32:0] rot_pipe [4];
+  logic [68:0] leg0_pipe [2];
+  logic [69:0] leg1_pipe [2];
+  logic [68:0] leg2_pipe [2];
+  logic [32:0] mul0_out;
+  logic [32:0] mul1_out;
+  logic [67:0] noise;
   int          service_fault = 0;
 
+  // Drive noise on every output outside its valid cycle, so a late or early sample shows
   always @(posedge clk) begin
-    z_pipe[0]    <= z_req ? {z_point[(2048 - int'(z_k)) % 2048], z_point[z_k]} : 64'd0;
-    tw_pipe[0]   <= tw_req ? twiddle(int'(tw_e)) : 32'd0;
-    rot_pipe[0]  <= rot_req ? twiddle(int'(rot_e)) : 32'd0;
-    mul0_pipe[0] <= mul0_req ? cmul(mul0_x, mul0_w) : 32'd0;
-    mul1_pipe[0] <= mul1_req ? cmul(mul1_x, mul1_w) : 32'd0;
+    noise <= {$urandom, $urandom, 4'($urandom)};
+  end
+
+  // Corrupt one leg's product on request, to show the checks depend on it
+  function automatic logic [67:0] spoil(input logic [67:0] sum, input string leg);
+    return breaking(leg) ? sum + (68'd1 << 16) : sum;
+  endfunction
+
+  always @(posedge clk) begin
+    z_pipe[0]   <= {z_req, z_point[(2048 - int'(z_k)) % 2048], z_point[z_k]};
+    tw_pipe[0]  <= {tw_req, twiddle(int'(tw_e))};
+    rot_pipe[0] <= {rot_req, twiddle(int'(rot_e))};
     for (int s = 1; s < 4; s++) begin
       z_pipe[s]   <= z_pipe[s-1];
       tw_pipe[s]  <= tw_pipe[s-1];
       rot_pipe[s] <= rot_pipe[s-1];
     end
-    for (int s = 1; s < 3; s++) begin
-      mul0_pipe[s] <= mul0_pipe[s-1];
-      mul1_pipe[s] <= mul1_pipe[s-1];
-    end
+
+    leg0_pipe[0] <= {mul0_req, spoil(leg_sum(part_re(mul0_x), part_im(mul0_x), mul0_w,
+                                             mul0_conj ^ breaking("conj"), 16384), "leg1")};
+    leg1_pipe[0] <= {mul1_req, mul1_full, spoil(leg_sum(part_re(mul1_x), part_im(mul1_x), mul1_w, mul1_conj,
+                                                        mul1_full ? 4096 : 16384), "leg2")};
+    leg2_pipe[0] <= {mul2_req, spoil(leg_sum(longint'($signed(mul2_x[16:0])), longint'($signed(mul2_x[33:17])),
+                                             mul2_w, mul2_conj, 0), "leg3")};
+    leg0_pipe[1] <= leg0_pipe[0];
+    leg1_pipe[1] <= leg1_pipe[0];
+    leg2_pipe[1] <= leg2_pipe[0];
+    mul0_out     <= {leg0_pipe[1][68], leg_round(leg0_pipe[1][67:0])};
+    mul1_out     <= {leg1_pipe[1][69] && !leg1_pipe[1][68], leg_round(leg1_pipe[1][67:0])};
+
     if (z_req && (z_k == 11'd0 || tw_e != {1'b0, z_k} + 12'(breaking("service")))) begin
       service_fault <= service_fault + 1;
     end
   end
 
-  assign z_k_data = z_pipe[3][31:0];
-  assign z_m_data = z_pipe[3][63:32];
-  assign tw_data  = tw_pipe[3];
-  assign rot_data = rot_pipe[3];
-  assign mul0_p   = mul0_pipe[2];
-  assign mul1_p   = mul1_pipe[2];
+  assign z_k_data = z_pipe[3][64] ? z_pipe[3][31:0] : noise[31:0];
+  assign z_m_data = z_pipe[3][64] ? z_pipe[3][63:32] : noise[63:32];
+  assign tw_data  = tw_pipe[3][32] ? tw_pipe[3][31:0] : noise[31:0];
+  assign rot_data = rot_pipe[3][32] ? rot_pipe[3][31:0] : noise[63:32];
+
+  // Rounded products 3 cycles after the request, full sums 2 cycles after it.
+  // Leg 2 gives only the result that mul1_full chose, the other is noise.
+  assign mul0_p   = mul0_out[32] ? mul0_out[31:0] : noise[31:0];
+  assign mul1_p   = mul1_out[32] ? mul1_out[31:0] : noise[63:32];
+  assign mul1_sum = (leg1_pipe[1][69] && leg1_pipe[1][68]) ? leg1_pipe[1][67:0] : noise;
+  assign mul2_sum = leg2_pipe[1][68] ? leg2_pipe[1][67:0] : ~noise;
 
   // Vectoring CORDIC, busy for 20 cycles a request, or held busy by the test
   int          cordic_count = 0;
@@ -435,6 +511,70 @@ module drx_tone_tb;
       end
     end
   endtask
+
+  // Scheduler stand-in: idle between the slots of two symbols
+
+  logic scheduler_busy = 1'b0;
+  bit   more_slots = 1'b0;
+
+  assign turn_allow = !scheduler_busy && rst_n;
+
+  // Service use and rotation pass monitor
+
+  int   cycle = 0;
+  logic slot_open = 1'b0;
+  logic in_slot;
+  logic pass_window;
+  int   misuse = 0;
+  int   rot_requests = 0;
+  int   rot_last_cycle = -1;
+  int   rot_last_tone = -1;
+  int   pass_leg_cycle = -1;
+  int   fill_done_cycle = -1;
+  int   hold_rise_cycle = -1;
+  int   hold_fall_cycle = -1;
+  logic hold_seen = 1'b0;
+
+  assign in_slot     = slot_open || tone_start;
+  assign pass_window = turn_allow && !in_slot && !breaking("services");
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (tone_start) begin
+      slot_open <= 1'b1;
+    end else if (tone_done) begin
+      slot_open <= 1'b0;
+    end
+    if (rst_n) begin
+      if ((z_req || tw_req || mul2_req) && !in_slot) begin
+        misuse <= misuse + 1;
+      end
+      if (rot_req && !pass_window) begin
+        misuse <= misuse + 1;
+      end
+      if ((mul0_req || mul1_req) && !in_slot && !pass_window) begin
+        misuse <= misuse + 1;
+      end
+    end
+    if (rot_req) begin
+      rot_requests   <= rot_requests + 1;
+      rot_last_cycle <= cycle;
+      rot_last_tone  <= int'(rot_e);
+    end
+    if ((mul0_req || mul1_req) && !in_slot) begin
+      pass_leg_cycle <= cycle;
+    end
+    if (fill_done) begin
+      fill_done_cycle <= cycle;
+    end
+    hold_seen <= turn_hold;
+    if (turn_hold && !hold_seen) begin
+      hold_rise_cycle <= cycle;
+    end
+    if (!turn_hold && hold_seen) begin
+      hold_fall_cycle <= cycle;
+    end
+  end
 
   // Check bookkeeping; +break=NAME corrupts one expectation to show the check fires
 
@@ -633,6 +773,8 @@ module drx_tone_tb;
 
   // Drivers
 
+  int window_cycles;
+
   task automatic window_write(input int addr, input logic [31:0] data);
     @(negedge clk);
     win_req   <= 1'b1;
@@ -641,8 +783,10 @@ module drx_tone_tb;
     win_wdata <= data;
     @(negedge clk);
     win_req <= 1'b0;
+    window_cycles = 1;
     do begin
       @(negedge clk);
+      window_cycles++;
     end while (!win_ack);
   endtask
 
@@ -655,8 +799,10 @@ module drx_tone_tb;
     win_addr <= 14'(addr);
     @(negedge clk);
     win_req <= 1'b0;
+    window_cycles = 1;
     do begin
       @(negedge clk);
+      window_cycles++;
     end while (!win_ack);
     data = win_rdata ^ 32'(window_setup && breaking("window"));
   endtask
@@ -723,9 +869,17 @@ module drx_tone_tb;
     check(bad == 0, $sformatf("%s: %0d taps of line %0d differ", what, bad, line));
   endtask
 
-  // Run one tone slot and return the cycles from tone_start to tone_done
+  // Run one tone slot and return the cycles from tone_start to tone_done.
+  // An idle scheduler starts a slot only while turn_hold is low; one that
+  // already took the symbol at its deskew time goes on.
   task automatic run_slot(input int line, input int symbol, input bit lms, output int cycles);
     @(negedge clk);
+    if (!scheduler_busy) begin
+      while (turn_hold) begin
+        @(negedge clk);
+      end
+      scheduler_busy = 1'b1;
+    end
     tone_start  <= 1'b1;
     tone_line   <= 2'(line);
     tone_symbol <= 4'(symbol);
@@ -736,13 +890,123 @@ module drx_tone_tb;
       tone_start <= 1'b0;
       cycles++;
     end while (!tone_done);
+
+    // Go idle after the edge that takes tone_done, as the scheduler does
+    if (!more_slots) begin
+      fork
+        begin
+          @(posedge clk);
+          #1 scheduler_busy = 1'b0;
+        end
+      join_none
+    end
   endtask
 
-  task automatic strobe_symbol();
+  // Deskew time of a symbol. With slots to run, the scheduler takes the
+  // symbol in the cycle of symbol_start unless turn_hold was high before it.
+  task automatic strobe_symbol(input bit slots);
     @(negedge clk);
     symbol_start <= 1'b1;
+    if (slots && !turn_hold) begin
+      scheduler_busy = 1'b1;
+    end
     @(negedge clk);
     symbol_start <= 1'b0;
+    if (slots && !scheduler_busy) begin
+      while (turn_hold) begin
+        @(negedge clk);
+      end
+      scheduler_busy = 1'b1;
+    end
+  endtask
+
+  task automatic scheduler_release();
+    @(negedge clk);
+    scheduler_busy = 1'b0;
+    more_slots     = 1'b0;
+  endtask
+
+  // Wait for the first rotation request after mark and return its cycle
+  task automatic wait_pass_start(input int mark, input int limit, output int at);
+    int waited;
+    waited = 0;
+    while (rot_requests == mark && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    at = (rot_requests == mark) ? -1 : rot_last_cycle;
+  endtask
+
+  // Wait for turn_hold to fall and return the cycles waited, or -1
+  task automatic wait_hold_low(input int limit, output int waited);
+    waited = 0;
+    @(negedge clk);
+    while (turn_hold && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (turn_hold) begin
+      waited = -1;
+    end
+
+    // Let the monitor see the fall
+    @(negedge clk);
+  endtask
+
+  function automatic bit tone_of(input int line, input int k);
+    int tones [512];
+    int count;
+    count = slot_tones(line, tones);
+    for (int j = 0; j < count; j++) begin
+      if (tones[j] == k) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Tap j of a line as the next pass will leave it
+  function automatic logic [31:0] turned(input int line, input int j, input bit later);
+    int tones [512];
+    int count;
+    count = slot_tones(line, tones);
+    if (j >= count) begin
+      return tap_model[line][j];
+    end
+    return cmul(tap_model[line][j], later ? twiddle(tones[j]) : conj(twiddle(tones[j])));
+  endfunction
+
+  // Turn the reference taps of the slots with a tone, as a pass does
+  task automatic model_pass(input int line, input bit later);
+    int          tones [512];
+    int          count;
+    int          disagree;
+    drx_model_pkg::drx_tone_model reference;
+
+    reference = new();
+    for (int b = 0; b < 4; b++) begin
+      reference.set_band(b, int'(band[4*line+b][10:0]), int'(band[4*line+b][26:16]));
+    end
+    for (int j = 0; j < 512; j++) begin
+      reference.taps[j] = tap_model[line][j];
+    end
+    reference.rotate(later);
+
+    count = slot_tones(line, tones);
+    for (int j = 0; j < count; j++) begin
+      tap_model[line][j] = cmul(tap_model[line][j], later ? twiddle(tones[j]) : conj(twiddle(tones[j])));
+    end
+    if (breaking("turnref")) begin
+      tap_model[line][count / 2] = ~tap_model[line][count / 2];
+    end
+
+    disagree = 0;
+    for (int j = 0; j < 512; j++) begin
+      if (tap_model[line][j] != reference.taps[j]) begin
+        disagree++;
+      end
+    end
+    check(disagree == 0, $sformatf("reference model disagrees on %0d turned taps of line %0d", disagree, line));
   endtask
 
   task automatic report_move(input int line, input bit later);
@@ -833,6 +1097,16 @@ module drx_tone_tb;
   int          mark;
   int          expected_cycles;
   int          expected_overwrites;
+  int          waited;
+  int          at;
+  int          baseline;
+  int          fill_start_cycle;
+  int          baseline_other;
+  int          baseline_bits;
+  int          partial;
+  int          first_unturned;
+  logic [31:0] turned_early;
+  logic [31:0] taps_before [512];
   logic [31:0] word;
   logic [39:0] first_old [$];
 
@@ -967,22 +1241,46 @@ module drx_tone_tb;
     $display("tone testbench: commanded moves");
     report_move(0, 1);
     report_move(1, 0);
-    strobe_symbol();
+    wait_cycles(20);
+    check(turn_hold == breaking("early"), "reported moves wait for the deskew time");
+    mark = rot_requests;
+    strobe_symbol(1);
+    more_slots = 1'b1;
     model_slot(0, 6, 0, 0);
     dec_got.delete();
     run_slot(0, 6, 0, cycles);
     wait_cycles(60);
     check_decoder("line 0 before its move", 0);
     check_taps(0, "no rotation before the move's symbol");
-    strobe_symbol();
-    model_slot(0, 7, 0, breaking("rotation") ? -1 : 1);
+    check(turn_hold != breaking("slothold") && rot_requests == mark,
+          "taken moves hold the slots and wait for an idle scheduler");
+
+    // Release the scheduler and time the passes of lines 0 and 1
+    scheduler_release();
+    mark = cycle;
+    wait_pass_start(rot_requests, 100, at);
+    check(at >= 0 && tone_of(0, rot_last_tone) != breaking("lineorder") && !tone_of(1, rot_last_tone),
+          $sformatf("line 0 turned first, first factor for tone %0d", rot_last_tone));
+    wait_hold_low(2000, waited);
+    $display("  passes of lines 0 and 1 took %0d cycles", hold_fall_cycle - mark);
+    check(waited >= 0 && hold_fall_cycle - mark <= 522 + 50 - 100 * int'(breaking("budget")),
+          $sformatf("passes of lines 0 and 1 took %0d cycles, budget 572", hold_fall_cycle - mark));
+    model_pass(0, breaking("rotation") ? 0 : 1);
+    model_pass(1, breaking("earlier") ? 1 : 0);
+    check_taps(0, "pass turned line 0 one sample later");
+    check_taps(1, "pass turned line 1 one sample earlier");
+
+    strobe_symbol(1);
+    more_slots = 1'b1;
+    model_slot(0, 7, 0, 0);
     dec_got.delete();
     run_slot(0, 7, 0, cycles);
     wait_cycles(60);
     check_decoder("line 0 with rotated taps", 0);
     check_taps(0, "rotation of line 0 one sample later");
     $display("tone testbench: window reads during a slot");
-    model_slot(1, 7, 0, -1);
+    more_slots = 1'b0;
+    model_slot(1, 7, 0, 0);
     dec_got.delete();
     mark = slots_done;
     fork
@@ -1002,6 +1300,7 @@ module drx_tone_tb;
     wait_cycles(60);
     check_decoder("line 1 with rotated taps", 0);
     check_taps(1, "rotation of line 1 one sample earlier");
+    strobe_symbol(1);
     model_slot(0, 8, 0, 0);
     dec_got.delete();
     run_slot(0, 8, 0, cycles);
@@ -1011,7 +1310,7 @@ module drx_tone_tb;
     $display("tone testbench: back-pressure past the stall bound");
     vec_got.delete();
     vec_ready   = 1'b0;
-    strobe_symbol();
+    strobe_symbol(1);
     stall_bound = 16'd100;
     lms_shift   = 5'd22;
     model_slot(0, 8, 1, 0);
@@ -1045,7 +1344,7 @@ module drx_tone_tb;
     if (breaking("overwrite")) begin
       expected_overwrites = 125;
     end
-    strobe_symbol();
+    strobe_symbol(1);
     model_slot(0, 12, 0, 0);
     mark = overwrites;
     run_slot(0, 12, 0, cycles);
@@ -1065,8 +1364,216 @@ module drx_tone_tb;
     end
     check_errors(4, 128, "errors after the overwrite, scan resumed at entry 4");
 
+    $display("tone testbench: rotation passes, two moves in a row");
+    band[8] = {11'd355, 5'd0, 11'd100};
+    fill(0, 2, pack(12000, -7000));
+    report_move(2, 1);
+    strobe_symbol(0);
+    wait_hold_low(1000, waited);
+    check(waited >= 0 && waited <= 2 * 128 + 10 - 200 * int'(breaking("skipped")),
+          $sformatf("pass starts at once when every slot was skipped, %0d cycles", waited));
+    if (!breaking("first")) begin
+      model_pass(2, 1);
+    end
+    check_taps(2, "first of two moves on line 2");
+    report_move(2, 1);
+    strobe_symbol(0);
+    wait_hold_low(1000, waited);
+    if (!breaking("twice")) begin
+      model_pass(2, 1);
+    end
+    check_taps(2, "second move turns line 2 again");
+
+    $display("tone testbench: moves that wait behind running slots");
+    mark = rot_requests;
+    report_move(2, 0);
+    strobe_symbol(1);
+    report_move(2, 1);
+    strobe_symbol(0);
+    check(turn_hold == breaking("cancel"), "an opposite move cancels the waiting one");
+    scheduler_release();
+    wait_cycles(300);
+    check(rot_requests == mark + int'(breaking("cancelcount")),
+          $sformatf("%0d rotation requests after a cancelled move", rot_requests - mark));
+    if (breaking("cancelturn")) begin
+      model_pass(2, 1);
+    end
+    check_taps(2, "cancelled move leaves line 2 as it was");
+    report_move(2, 1);
+    strobe_symbol(1);
+    report_move(2, 1);
+    strobe_symbol(0);
+    check(turn_hold != breaking("keep"), "a move in the same direction keeps the waiting one");
+    scheduler_release();
+    wait_hold_low(1000, waited);
+    model_pass(2, 1);
+    if (breaking("lost")) begin
+      model_pass(2, 1);
+    end
+    check_taps(2, "second move in the same direction is lost");
+
+    $display("tone testbench: fill of a line during its pass");
+    report_move(0, 1);
+    mark = rot_requests;
+    strobe_symbol(0);
+    wait_pass_start(mark, 100, at);
+    wait_cycles(40);
+    check(at >= 0 && turn_hold != breaking("during"), "fill arrives while line 0 is turned");
+    fill(0, 0, pack(-9000, 5000));
+    $display("  pass legs ended at %0d, fill done at %0d", pass_leg_cycle - at, fill_done_cycle - at);
+    check(fill_done_cycle - pass_leg_cycle >= (breaking("fillwait") ? 1024 : 256),
+          $sformatf("fill done %0d cycles after the pass, not before it ended", fill_done_cycle - pass_leg_cycle));
+    if (breaking("fillpass")) begin
+      model_pass(0, 1);
+    end
+    check_taps(0, "fill during the pass: every tap as filled");
+
+    $display("tone testbench: pass due during a fill");
+    report_move(0, 0);
+    report_move(1, 1);
+    fork
+      fill(0, 0, pack(11000, 3000));
+      begin
+        wait_cycles(3);
+        mark = rot_requests;
+        strobe_symbol(0);
+        wait_pass_start(mark, 400, at);
+      end
+    join
+    $display("  first rotation request at %0d, fill done at %0d", at, fill_done_cycle);
+    check(at >= 0 && (breaking("order") ? at > fill_done_cycle : at < fill_done_cycle),
+          "line 1 turned while the fill of line 0 runs");
+    wait_hold_low(2000, waited);
+    if (!breaking("passfill")) begin
+      model_pass(0, 0);
+    end
+    if (!breaking("aheadturn")) begin
+      model_pass(1, 1);
+    end
+    check_taps(0, "pass due during the fill turns every filled tap");
+    check_taps(1, "line 1 turned ahead of the filled line");
+
+    $display("tone testbench: fill of the other line on the memory being turned");
+    report_move(0, 1);
+    mark = rot_requests;
+    strobe_symbol(0);
+    wait_pass_start(mark, 100, at);
+    wait_cycles(30);
+    fill_start_cycle = cycle;
+    fill(0, 2, pack(4000, -12000));
+    wait_hold_low(2000, waited);
+    $display("  pass of line 0 held turn_hold for %0d cycles, the fill of line 2 took %0d",
+             hold_fall_cycle - hold_rise_cycle, fill_done_cycle - fill_start_cycle);
+    check(hold_fall_cycle - hold_rise_cycle >= 512 + 256 + 1024 * int'(breaking("otherfill")),
+          $sformatf("pass of line 0 stops for the fill of line 2 (%0d cycles)", hold_fall_cycle - hold_rise_cycle));
+    if (!breaking("around")) begin
+      model_pass(0, 1);
+    end
+    if (breaking("filled2")) begin
+      model_pass(2, 1);
+    end
+    check_taps(0, "line 0 turned around the fill of line 2");
+    check_taps(2, "line 2 filled during the pass of line 0");
+
+    $display("tone testbench: window accesses during a pass");
+    window_read(tap_addr(0, 100), word);
+    baseline = window_cycles;
+    window_read(tap_addr(1, 3), word);
+    baseline_other = window_cycles;
+    window_read(bits_addr(0, 10), word);
+    baseline_bits = window_cycles;
+    turned_early = turned(0, 2, 1);
+    report_move(0, 1);
+    mark = rot_requests;
+    strobe_symbol(0);
+    wait_pass_start(mark, 100, at);
+    wait_cycles(20);
+
+    window_read(tap_addr(0, 400), word);
+    $display("  tap read took %0d cycles in the pass, %0d outside it", window_cycles, baseline);
+    check(word == (tap_model[0][400] ^ 32'(breaking("ahead"))), "tap ahead of the pass reads as before");
+    check(window_cycles <= baseline + 12 - 16 * int'(breaking("wait")),
+          $sformatf("tap access in the pass took %0d cycles, %0d outside it", window_cycles, baseline));
+    window_write(tap_addr(0, 450), pack(-20000, 15000));
+    tap_model[0][450] = pack(-20000, 15000);
+    window_read(tap_addr(0, 2), word);
+    check(word == (turned_early ^ 32'(breaking("behind"))), "tap behind the pass reads turned");
+    window_write(tap_addr(0, 6), pack(300, -25000));
+    window_read(tap_addr(1, 3), word);
+    check(window_cycles == baseline_other + int'(breaking("free")), "other tap memory is free during the pass");
+    window_read(bits_addr(0, 10), word);
+    check(window_cycles == baseline_bits + int'(breaking("bitsfree")), "bit loading is free during the pass");
+    check(turn_hold != breaking("inpass"), "window accesses made while line 0 is turned");
+    wait_hold_low(2000, waited);
+    model_pass(0, 1);
+    tap_model[0][6] = breaking("written") ? turned(0, 6, 1) : pack(300, -25000);
+    check_taps(0, "taps written during the pass, turned only ahead of it");
+
+    $display("tone testbench: move taken at a deskew time inside its line's pass");
+    report_move(2, 0);
+    mark = rot_requests;
+    strobe_symbol(0);
+    wait_pass_start(mark, 100, at);
+    report_move(2, 0);
+    strobe_symbol(0);
+    wait_hold_low(2000, waited);
+    model_pass(2, 0);
+    model_pass(2, 0);
+    check_taps(2, "both moves turned before the slots may start");
+
+    $display("tone testbench: core reset during a pass");
+
+    // Take any move still reported, so that the reset meets one pass only
+    strobe_symbol(0);
+    wait_hold_low(2000, waited);
+    for (int j = 0; j < 512; j++) begin
+      taps_before[j] = tap_model[0][j];
+    end
+    report_move(0, 0);
+    report_move(1, 0);
+    mark = rot_requests;
+    strobe_symbol(0);
+    wait_pass_start(mark, 100, at);
+    wait_cycles(100);
+    rst_n <= 1'b0;
+    wait_cycles(8);
+    rst_n <= 1'b1;
+    mark = rot_requests;
+    wait_cycles(20);
+    check(turn_hold == breaking("reset"), "reset drops the pass and the waiting move");
+    strobe_symbol(0);
+    wait_cycles(600);
+    check(rot_requests == mark + int'(breaking("resetcount")),
+          $sformatf("%0d rotation requests after the reset", rot_requests - mark));
+    if (breaking("dropped")) begin
+      model_pass(1, 0);
+    end
+    check_taps(1, "waiting move of line 1 dropped");
+    model_pass(0, 0);
+    partial = 0;
+    first_unturned = -1;
+    for (int j = 0; j < 512; j++) begin
+      window_read(tap_addr(0, j), word);
+      if (word == tap_model[0][j] && word != taps_before[j]) begin
+        partial++;
+        if (first_unturned >= 0) begin
+          first_unturned = 1000;
+        end
+      end else if (word == taps_before[j]) begin
+        if (first_unturned < 0) begin
+          first_unturned = j;
+        end
+      end else begin
+        first_unturned = 2000;
+      end
+    end
+    $display("  %0d taps of line 0 turned before the reset, first unturned slot %0d", partial, first_unturned);
+    check(partial > 0 && partial < 400 - 400 * int'(breaking("partial")) && first_unturned < 512,
+          $sformatf("line 0 keeps its first %0d taps turned and the rest as before", partial));
+
     check(hold_faults == 0, $sformatf("%0d valid/data hold faults on the ports", hold_faults));
     check(service_fault == 0, "tone requests carry the tone as twiddle exponent");
+    check(misuse == 0, $sformatf("%0d requests to the FFT outside slots and passes", misuse));
     check(multi_pilot == 0, "one pilot line at a time");
 
     if (failures == 0) begin

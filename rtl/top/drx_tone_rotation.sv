@@ -49,6 +49,7 @@ module drx_tone_rotation (
   logic [3:0] report;
   logic [3:0] report_dir;
   logic [3:0] ready;
+  logic [3:0] waiting;
   logic       pick;
   logic [1:0] picked;
   logic       later;
@@ -61,12 +62,19 @@ module drx_tone_rotation (
 
   // Take a move reported at a strobe at the next deskew time, so that it is
   // turned after the slots then starting. A move in the cycle of
-  // symbol_start counts as reported before it. A line being turned keeps
-  // its new report until the next symbol_start.
+  // symbol_start counts as reported before it.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       report[l]     = slip_valid[l] || reported[l];
       report_dir[l] = slip_valid[l] ? slip_dir[l] : reported_dir[l];
+    end
+  end
+
+  // Clear a move from due once its pass is picked, so that a move taken while
+  // its own line is turned gets a pass of its own before the next symbol.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      waiting[l] = due[l] && !(pick && picked == 2'(l));
     end
   end
 
@@ -78,31 +86,30 @@ module drx_tone_rotation (
       due_dir      <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        if (symbol_start && !tap_lock[l]) begin
+        if (!waiting[l]) begin
+          due[l] <= 1'b0;
+        end
+
+        if (symbol_start) begin
           reported[l] <= 1'b0;
 
-          // Merge with a move still unturned; opposite moves cancel
-          if (report[l] && !due[l]) begin
+          // Merge with a move still waiting; opposite moves cancel
+          if (report[l] && !waiting[l]) begin
             due[l]     <= 1'b1;
             due_dir[l] <= report_dir[l];
           end else if (report[l] && report_dir[l] != due_dir[l]) begin
             due[l] <= 1'b0;
           end
-        end else begin
-          if (slip_valid[l]) begin
-            reported[l]     <= 1'b1;
-            reported_dir[l] <= slip_dir[l];
-          end
-          if (line_done && turn_line == 2'(l)) begin
-            due[l] <= 1'b0;
-          end
+        end else if (slip_valid[l]) begin
+          reported[l]     <= 1'b1;
+          reported_dir[l] <= slip_dir[l];
         end
       end
     end
   end
 
-  // Hold the slots while a move waits, so it is turned before the next symbol
-  assign turn_hold = |due;
+  // Hold off the next symbol while a move waits or a pass runs
+  assign turn_hold = |due || turning;
 
   // Pick the lowest due line whose taps are not being filled
   always_comb begin

@@ -422,11 +422,12 @@ from the bit-loading table. ``dec_data`` carries U as ``z_i`` (re) and ``z_q``
 
 The three complex products of a tone are made on the butterfly's three
 multipliers, which no transform uses while the tone stage runs: T on the
-first, X*H on the second and the LMS product E*conj(X) on the third. Each
-takes a 17-bit operand and forms a conjugate by the signs of its adders, so
-conj(X) is exact also at X.im = -32,768. The second and third return the
-full-width sum, which the tone stage rounds and clamps as the equations
-state. Only the gain has multipliers of its own. A tone then passes these
+first, X*H on the second and the LMS product E*conj(X) on the third. The
+first two take x as 32 bits ({im, re} of 16 bits each). Only the third takes
+17 bits a part, because its x is the error E. Each forms the conjugate of w by
+the signs of its adders, so conj(X) is exact also at X.im = -32,768. The
+second and third return the full-width sum, which the tone stage rounds and
+clamps as the equations state. Only the gain has multipliers of its own. A tone then passes these
 points of the pipeline, counted in cycles after its request to the FFT
 banks (``z_req``):
 
@@ -505,9 +506,10 @@ the rotation table, and writes the pair back. Lines with a move are turned in
 order 0 to 3, except that a line whose tap fill is running comes after the
 others. A line of 512 tones takes about 522 cycles and four lines about
 2,100, well within the idle part of the period (section Sizes and margins).
-The scheduler starts no slot while a move waits or a pass runs, so the first
-slot of symbol n always finds the taps turned. A line is turned whether or not
-its slot of symbol n - 1 was loaded.
+While a move waits or a pass runs, the scheduler starts no symbol, so the
+first slot of symbol n always finds the taps turned. The slots of a symbol
+already started are not held. A line is turned whether or not its slot of
+symbol n - 1 was loaded.
 
 ================================================  ==============================================================
 Case                                              Outcome

@@ -123,7 +123,7 @@ Signal                   Dir   Width  Meaning
 ``slip_valid``           in    4      from the partitions
 ``slip_dir``             in    4
 ``turn_allow``           in    1      scheduler idle and tables ready: a rotation pass may run
-``turn_hold``            out   1      a move waits or a pass runs: start no slot
+``turn_hold``            out   1      a move waits or a pass runs: start no symbol
 ``pilot_valid``          out   4      to the partitions
 ``pilot_phase``          out   16     shared by the four partitions
 =======================  ====  =====  ==========================================================

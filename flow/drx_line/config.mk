@@ -16,12 +16,14 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_fast_1p32V_m55C.l
 export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SYMBOL_SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# Floorplan: a 205 um strip beside the stack, and 296 rows for 62% of the
-# placeable area at the cell area after the clock tree (379,000 um2, 3% kept
-# for routing repair). The core stays 2.4 um inside the die, so that only
-# TopMetal1 straps reach its edges.
-export DIE_AREA  = 0 0 1000.8 1126.6
-export CORE_AREA = 2.4 3.78 998.4 1122.66
+# Floorplan: a 205 um strip beside the stack, and 289 rows, in which the
+# cell area of run L22 after the clock tree (381,953 um2) fills 62% of the
+# placeable area beside the SRAMs and their halos (615,300 um2). The rows
+# start on the 3.78 um grid from the die's origin, and the die ends one row
+# above the core, as it begins one row below it. The core stays at least
+# 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
+export DIE_AREA  = 0 0 1000.8 1099.98
+export CORE_AREA = 2.4 3.78 998.4 1096.2
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -22,6 +22,9 @@ export CORNERS = slow fast
 # start on the 3.78 um grid from the die's origin, and the die ends one row
 # above the core, as it begins one row below it. The core stays at least
 # 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
+# The rows that this outline gave up came out of the logic below the stack,
+# because the north band and the pin channel carried 176 and 219 nets east
+# on Metal3 in L22, close to their 191 and 222 tracks.
 export DIE_AREA  = 0 0 1000.8 1099.98
 export CORE_AREA = 2.4 3.78 998.4 1096.2
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl

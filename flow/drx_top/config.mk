@@ -21,11 +21,14 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fa
 export CORNERS = slow fast
 
 # Floorplan: four partitions 20.16 um apart and an 809 um strip, 9.6 um from
-# the die to the core. The strip holds 40 um more than 60% asks for, in the
-# channel above the partitions, which carries the partitions' buses east
-# and west.
-export DIE_AREA  = 0 0 4094.48 1959.38
-export CORE_AREA = 9.6 11.34 4084.8 1946.7
+# the die to the core. The strip holds the top's cells after routing (1.089
+# mm2, run T22) at 57.7% of its placeable area. Four rows less would give
+# 60%, but global routing then overflows in the channel above the
+# partitions, which carries their buses east and west. In T22's global
+# route up to 422 nets crossed one cut of that channel, about 30 in each
+# 7.2 um gcell row, where Metal3 and Metal5 give 34 tracks.
+export DIE_AREA  = 0 0 4094.48 1932.92
+export CORE_AREA = 9.6 11.34 4084.8 1920.24
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -46,7 +49,12 @@ export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.96
 export TOP_NORTH_CHANNEL = 18.9
-export TOP_NORTH_ROW = u_fft.u_banks u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks u_fft.u_banks
+export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks+u_fft.u_banks
+# Paired macros keep at least 1.92 um apart, because the SRAMs carry Metal3
+# wires and NWell up to their side edges, which would short or break spacing
+# if the macros met. The two tables stay single, so that the gap in the
+# middle takes the clock and the north pins.
+export TOP_PAIR_GAP = 1.92
 export TOP_SOUTH_CHANNEL = 100
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
 export TOP_GAP = 785 964
@@ -57,7 +65,7 @@ export POST_PDN_TCL = $(DRX_SCRIPTS)/pdn_gap_straps.tcl
 
 # Pins once the partitions stand
 export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl
-export TOP_WEST_PIN_Y = 1170
+export TOP_WEST_PIN_Y = 1143
 
 # Placement
 export PLACE_DENSITY = 0.68

@@ -55,23 +55,40 @@ lassign [size_of [$block findInst u_line0]] line_width line_height
 set strip_bottom [expr {$::env(TOP_LINE_Y) + $line_height}]
 
 # Spread the north row over the core's width, pins facing south
-set north {}
+# Prefixes joined by + stand side by side as one group, TOP_PAIR_GAP apart
+# and on the site grid, so that the group shares its halo.
+set groups {}
 set north_width 0.0
 set north_height 0.0
-foreach prefix $::env(TOP_NORTH_ROW) {
-  set inst [take $prefix]
-  lappend north $inst
-  lassign [size_of $inst] width height
+foreach entry $::env(TOP_NORTH_ROW) {
+  set members {}
+  set offsets {}
+  set width 0.0
+  foreach prefix [split $entry +] {
+    if {[llength $members] > 0} {
+      set width [expr {ceil(($width + $::env(TOP_PAIR_GAP)) / $site_width - 1e-6) * $site_width}]
+    }
+    set inst [take $prefix]
+    lappend members $inst
+    lappend offsets $width
+    lassign [size_of $inst] macro_width macro_height
+    set width [expr {$width + $macro_width}]
+    set north_height [expr {max($north_height, $macro_height)}]
+  }
+  lappend groups [list $members $offsets $width]
   set north_width [expr {$north_width + $width}]
-  set north_height [expr {max($north_height, $height)}]
 }
-set space [expr {($core_right - $core_left - $north_width) / ([llength $north] - 1)}]
+set space [expr {($core_right - $core_left - $north_width) / ([llength $groups] - 1)}]
 set x $core_left
 set north_top [expr {$core_top - $::env(TOP_NORTH_CHANNEL)}]
 set north_bottom [snap [expr {$north_top - $north_height}] $core_bottom $row_height]
-foreach inst $north {
-  put $inst [snap $x 0 $site_width] $north_bottom R0
-  set x [expr {$x + [lindex [size_of $inst] 0] + $space}]
+foreach group $groups {
+  lassign $group members offsets width
+  set start [snap $x 0 $site_width]
+  foreach inst $members offset $offsets {
+    put $inst [format %.3f [expr {$start + $offset}]] $north_bottom R0
+  }
+  set x [expr {$x + $width + $space}]
 }
 
 # Fill the south row west of each gap above a partition's north pins, pins

@@ -10,7 +10,7 @@ from 8.02 to 7.91 mm2, all of it from the partitions' height, because the
 strip could not be made shorter without global-route overflow in the
 channel above the partitions. The 7.0 mm2 goal stays open.
 
-The runs of this attempt are named AL1 (partition) and AT1 to AT6 (top). The
+The runs of this attempt are named AL1 (partition) and AT1 to AT7 (top). The
 figures called "base" come from a build of commit 6553fd2, which gives L22's
 and T22's layouts. Slack is the flow's own figure at the slow corner, and
 hold is at the fast corner, unless a row says otherwise.
@@ -109,9 +109,14 @@ taken, and about 135 um at the router's planning capacity. The channel's
 
   [INFO GRT-9011] Tightest area (2044.8, 1195.2) (2073.6, 1224.0) um: 135% of what detailed routing can fill; 6.5% of the die is above 100%.
 
-``TOP_SOUTH_CHANNEL`` therefore stays at 100 um. Only the channel's two ends
-carry few nets (52 under ``u_taps[0]``, 98 at the east end), and their rows
-hold almost no cells (0 to 3% in the placed AT3).
+Most of these nets are no buses passing through. Of the 450 nets with a
+Metal3 or Metal5 guide across x = 2,059 um in the channel, 322 never leave
+it (their guides stay below y = 1,240 um), so they join cells placed in the
+channel to each other or to the partitions' pins. Only 128 rise into the
+logic band. Between x = 750 and 3,750 um the channel's rows are 43 to 63%
+full of cells, and only its two ends, with 52 and 98 crossings, hold almost
+none (0 to 3%, in the placed AT3). ``TOP_SOUTH_CHANNEL`` therefore stays at
+100 um.
 
 North row pairs
 ---------------
@@ -131,7 +136,7 @@ Strip height
 
 The base strip holds T22's 1,089,040 um2 of cells at 57.9% of its
 1,880,894 um2 of placeable area. 60% asks for 1,815,060 um2, which is about
-four rows less. Seven layouts were placed and routed globally, counting
+four rows less. Eight layouts were placed and routed globally, counting
 the base. Utilization in the table is that of T22's cell area on each
 outline.
 
@@ -150,6 +155,8 @@ AT5   1,917.80  pairs, north channel     59.7%        -0.184, -1.66  11,326   6 
                 3.78 um
 AT6   1,925.36  pairs, north channel     58.7%        -0.365, -1.68  10,874   6 (17 later)   17,166
                 11.34 um
+AT7   1,917.80  as AT1, channel held     59.7%        -0.282, -3.71  19,269   1,343 (fails)  73,758
+                to 35% density
 ====  ========  =======================  ===========  =============  =======  =============  =============
 
 "Later" is the count after the repair's incremental routes. AT1, at 60%,
@@ -167,6 +174,12 @@ between ``u_line1`` and ``u_line2``. Only AT2 and AT3 routed globally with
 no gcell edge short of tracks, and AT3, with the pairs, was kept and
 routed. The top's die is thus set by routing in that channel, not by its
 utilization.
+
+AT7 repeated AT1 with a placement blockage of 35% density over the channel,
+to keep its tracks for the buses. The placer then left the channel empty,
+and the logic band and the gaps of the south row overflowed instead (up to
+175% near (748.8, 1670.4) um, 1,343 gcell edges short, GRT-0116). The
+channel's cells are needed where they are, and the blockage was not kept.
 
 Routed top
 ----------
@@ -190,6 +203,9 @@ Hold, final views              +0.078 ns            -0.024 ns
 Routed-layout check, setup     -0.23 ns, pending    -0.184 ns
 Routed-layout check, hold      not run here         +0.067 ns
 =============================  ===================  ===================
+
+A rebuild of both levels from the committed settings, from the
+partition's placement on, gave the same figures to the last digit.
 
 The base column's ECO and final-view figures are those of the base build,
 whose setup matches T22's -0.234 ns. The routed-layout check times with

@@ -26,7 +26,8 @@ export CORNERS = slow fast
 # 60%, but global routing then overflows in the channel above the
 # partitions, which carries their buses east and west. In T22's global
 # route up to 422 nets crossed one cut of that channel, about 30 in each
-# 7.2 um gcell row, where Metal3 and Metal5 give 34 tracks.
+# 7.2 um gcell row, where Metal3 and Metal5 give 34 tracks. Seven in ten of
+# them join cells placed in the channel, which the strip cannot spare.
 export DIE_AREA  = 0 0 4094.48 1932.92
 export CORE_AREA = 9.6 11.34 4084.8 1920.24
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl

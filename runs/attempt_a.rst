@@ -184,25 +184,24 @@ channel's cells are needed where they are, and the blockage was not kept.
 Routed top
 ----------
 
-=============================  ===================  ===================
-Figure                         Base (T22 layout)    AT3
-=============================  ===================  ===================
-Die (um)                       4,094.48 x 1,959.38  4,094.48 x 1,932.92
-Die area                       8.023 mm2            7.914 mm2
-Strip                          808.76 um            808.92 um
-Cells, routed                  1,089,823 um2        1,080,767 um2
-Utilization, routed            57.9%                57.3%
-Worst slack, placed            -0.353 ns            -0.099 ns
-Worst slack after the repair   -0.128 ns            +0.045 ns
-at global route
-Router DRC                     0                    0
-ECO rounds, slack before each  -0.733, -0.007 ns    -1.063, -0.005 ns
-Setup, final views             -0.234 ns            -0.262 ns
-Total negative slack, final    -4.525 ns            -4.323 ns
-Hold, final views              +0.078 ns            -0.024 ns
-Routed-layout check, setup     -0.23 ns, pending    -0.184 ns
-Routed-layout check, hold      not run here         +0.067 ns
-=============================  ===================  ===================
+==================================  ===================  ===================
+Figure                              Base (T22 layout)    AT3
+==================================  ===================  ===================
+Die (um)                            4,094.48 x 1,959.38  4,094.48 x 1,932.92
+Die area                            8.023 mm2            7.914 mm2
+Strip                               808.76 um            808.92 um
+Cells, routed                       1,089,823 um2        1,080,767 um2
+Utilization, routed                 57.9%                57.3%
+Worst slack, placed                 -0.353 ns            -0.099 ns
+Slack after repair at global route  -0.128 ns            +0.045 ns
+Router DRC                          0                    0
+ECO rounds, slack before each       -0.733, -0.007 ns    -1.063, -0.005 ns
+Setup, final views                  -0.234 ns            -0.262 ns
+Total negative slack, final         -4.525 ns            -4.323 ns
+Hold, final views                   +0.078 ns            -0.024 ns
+Routed-layout check, setup          -0.23 ns, pending    -0.184 ns
+Routed-layout check, hold           not run here         +0.067 ns
+==================================  ===================  ===================
 
 A rebuild of both levels from the committed settings, from the
 partition's placement on, gave the same figures to the last digit.

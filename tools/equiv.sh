@@ -6,7 +6,13 @@ cd "$(dirname "$0")/.."
 root=$PWD
 
 # The checker refuses links in its paths, so work in the real folder
+# Make the folder first, since readlink gives nothing for a missing parent
+mkdir -p "${EQUIV_OUT:-build/checks/equiv}"
 work=$(readlink -f "${EQUIV_OUT:-build/checks/equiv}")
+if [ -z "$work" ]; then
+  echo "equiv: no work folder"
+  exit 1
+fi
 budget=${EQUIV_BUDGET_S:-900}
 threads=${THREADS:-4}
 passed=0

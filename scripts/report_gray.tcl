@@ -127,8 +127,12 @@ dict for {instance lane} $partitions {
   }
 }
 
-# Print and write the table
-set table [open $out/gray_$corner.txt w]
+# Print and write the table, under another name when GRAY_TABLE gives one
+set table_name gray
+if {[info exists ::env(GRAY_TABLE)] && $::env(GRAY_TABLE) ne ""} {
+  set table_name $::env(GRAY_TABLE)
+}
+set table [open $out/${table_name}_$corner.txt w]
 set heading [format "%-20s %-5s %-36s %7s %7s  %s" bus corner "delay of each bit (ns)" worst spread verdict]
 puts $heading
 puts $table $heading

@@ -1,0 +1,98 @@
+Gray buses on sign-off's extraction
+===================================
+
+Each partition passes its 5-bit Gray write pointer, the lane-down level and
+the core-hold level between the lane and core domains through two-flop
+synchronizers. Every bit must reach its first stage within 6 ns, and the
+pointer bits of one partition must arrive within 1.0 ns of each other.
+``make report-gray`` judges this on the router's SPEF. For the release the
+same script now reads the SPEF that sign-off extracts itself from the routed
+layouts, so the figures below rest on the extraction that signs off the
+timing.
+
+Sign-off's slack check leaves one SPEF a corner in the ``parasitics`` folder
+of its run (``slow_1p08V_125C.spef``, ``fast_1p32V_m40C.spef`` and
+``typ_1p20V_25C.spef``). ``make gray-signoff`` reads the slow and fast SPEF
+of both levels with the flow's final netlists, runs
+``scripts/report_gray.tcl`` once a corner, and writes
+``build/reports/gray_signoff.rst``. ``SIGNOFF_LINE_OUT`` and
+``SIGNOFF_TOP_OUT`` name the two run folders (``build/signoff/drx_line`` and
+``build/signoff/drx_top`` by default), and ``GRAY_LINE_SPEF`` and
+``GRAY_TOP_SPEF`` can name other SPEF files, with ``CORNER`` standing for the
+file's corner stem.
+
+Run
+---
+
+The figures come from sign-off 1.6d's slack runs of both levels on the
+routed views built from commit 6553fd2, each with its own output folder::
+
+    signoff run signoff/drx_line.toml --only slack --out /var/cache/reports_scratch/line_slack -j 2
+    signoff run signoff/drx_top.toml --only slack --out /var/cache/reports_scratch/top_slack -j 2
+    make gray-signoff SIGNOFF_LINE_OUT=/var/cache/reports_scratch/line_slack \
+      SIGNOFF_TOP_OUT=/var/cache/reports_scratch/top_slack REPORTS=/var/cache/reports_scratch/gray
+
+=========  =====================================  ==================================
+Level      Extraction stamped in the SPEF          Slack check
+=========  =====================================  ==================================
+drx_line   04:11:31 UTC, 24 December 2026          36 of 36 items, setup +0.310 ns,
+                                                   hold +0.064 ns
+drx_top    04:16:32 UTC, 24 December 2026          setup +0.002 ns, hold +0.126 ns
+=========  =====================================  ==================================
+
+Every driven net of the flat design carried parasitics from these files, so
+the flow's netlists and sign-off's extraction agree on every net name. Lines
+from the report::
+
+    u_line0 wptr_gray  slow    0.407 0.390 0.391 0.393 0.484    0.484    0.094    pass
+    u_line0 lane_down  slow    0.578                            0.578    -        pass
+    u_line0 core_hold  slow    0.615                            0.615    -        pass
+    u_line0 wptr_gray  fast    0.165 0.159 0.159 0.160 0.191    0.191    0.032    pass
+
+Results
+-------
+
+Both ends of each crossing lie inside the partition, and its SPEF is read
+once for each copy, so the four partitions give the same figures. The router's
+column is ``make report-gray`` on the same routed views.
+
+============================  =======  ==============  ===============
+Figure                        Limit    Router's SPEF   Sign-off's SPEF
+============================  =======  ==============  ===============
+Pointer, worst bit, slow      6 ns     0.488 ns        0.484 ns
+Pointer, spread, slow         1.0 ns   0.096 ns        0.094 ns
+Lane-down, slow               6 ns     0.583 ns        0.578 ns
+Core-hold, slow               6 ns     0.619 ns        0.615 ns
+Pointer, worst bit, fast      6 ns     0.197 ns        0.191 ns
+Pointer, spread, fast         1.0 ns   0.035 ns        0.032 ns
+Lane-down, fast               6 ns     0.239 ns        0.229 ns
+Core-hold, fast               6 ns     0.254 ns        0.246 ns
+============================  =======  ==============  ===============
+
+Sign-off's extraction gives delays about 1% shorter at the slow corner and
+3% to 4% shorter at the fast one. Every bit has more than 5 ns of margin,
+and the widest spread is a tenth of its limit.
+
+Checks
+------
+
+``make test-gray-signoff`` runs the report on sign-off's slow SPEF and on
+two bad inputs (``tests/cases/gray_signoff/run.sh``). All three cases ended
+as expected.
+
+=============  ===============================================  =====================================
+Case           Input                                            Result
+=============  ===============================================  =====================================
+clean          sign-off's SPEF of both levels                   pass
+spef_missing   partition SPEF absent                            ERROR missing input, exit non-zero
+no_path        D pin of the first stage of pointer bit 2 tied   FAIL, bit 2 has no timed path, in
+               to 0 in a copy of the partition netlist          all four partitions
+=============  ===============================================  =====================================
+
+Not covered
+-----------
+
+The typical SPEF is not read. The report was written to a scratch folder,
+not to ``build/reports``, while the integration build was being rebuilt.
+The delays are the timer's late paths from the launch clock pin, so clock
+latency on either side is not counted, as in ``make report-gray``.

@@ -1,0 +1,88 @@
+Power on the workload
+=====================
+
+The power of both levels is taken from the top bench's workload run: four
+lanes at +60, -35, +95 and -80 ppm, the loop on two lines, LMS on the other
+two, and symbols 1 to 3 decoded bit-exact at the 8 ns core clock.
+``make power`` runs the workload on the routed netlists of both levels in the
+team's simulator, with the kit's cell models and no timing, and dumps every
+net of the top and of each partition from strobe 2 to strobe 3. That window
+is one symbol period (31,250 core cycles, 250 us), in which symbol 1 passes
+the FFT and the tone stage and every partition buffers symbol 2.
+
+``read_vcd -nets`` then gives each pin of the flat design the activity of its
+net over that window, clock pins included, so the three clock gates of the
+FFT and the tone stage count as they ran. ``report_power`` reads the
+activity with sign-off's extraction of both levels (the runs named in the
+record of the Gray buses) at the typical corner (1.20 V, 25 C) and the slow
+corner (1.08 V, 125 C). A partition's figure is the sum over its leaf cells.
+The top's own logic is the whole design less the four partitions.
+
+Results
+-------
+
+All figures are in mW. The four partitions differ by less than 0.3%, so one
+row gives their mean.
+
+==============  ======  ========  =========  =======  ======
+Level           Corner  Internal  Switching  Leakage  Total
+==============  ======  ========  =========  =======  ======
+drx_line        typ     12.681    7.910      0.006    20.597
+drx_top, own    typ     30.567    19.739     0.017    50.322
+drx_top, whole  typ     81.290    51.379     0.041    132.710
+drx_line        slow    10.326    6.491      0.029    16.845
+drx_top, own    slow    24.835    16.991     0.080    41.905
+drx_top, whole  slow    66.138    42.953     0.196    109.287
+==============  ======  ========  =========  =======  ======
+
+The dump gave 607,659 of 607,659 pins their activity at both corners. At the
+typical corner the sequential cells take 42.7% of the whole, the clock trees
+24.4%, the other logic 27.2% and the SRAMs 5.7%::
+
+    Sequential           5.162189e-02 5.068477e-03 1.286586e-05 5.670323e-02  42.7%
+    Combinational        9.463333e-03 2.656076e-02 1.881789e-05 3.604291e-02  27.2%
+    Clock                1.272648e-02 1.970686e-02 1.268527e-06 3.243461e-02  24.4%
+    Macro                7.478362e-03 4.335365e-05 7.810114e-06 7.529526e-03   5.7%
+    Total                8.129006e-02 5.137945e-02 4.076239e-05 1.327103e-01 100.0%
+
+Activity source
+---------------
+
+Two other sources were tried first and give other figures at the typical
+corner.
+
+=========================================  ========  ============  ==============
+Activity                                   drx_line  drx_top, own  drx_top, whole
+=========================================  ========  ============  ==============
+RTL dump of every register, the rest       57.0      63.3          292.8
+propagated
+Netlist dump, 2,000 cycles after strobe 2  20.5      32.6          114.6
+Netlist dump, strobe 2 to strobe 3         20.6      50.3          132.7
+=========================================  ========  ============  ==============
+
+The RTL dump matched the register outputs of the netlists by name (18,378
+driver pins), and the timer propagated activity through the logic between
+them. Through the Farrow and equalizer multipliers that propagation gives
+densities far above one change a cycle, and a single product register then
+draws 0.14 mW. That source is not used. The short window lies inside the
+deskew time, before the FFT starts, so it leaves out most of the top's work.
+It gives the partitions within 0.5% of the full period, because their work
+runs at every tick.
+
+Sign-off's power check, which runs its own workload on each level, recorded
+25.7 mW for the partition and 157.9 mW for the top (``runs/signoff.csv``).
+The partition's figure comes from the partition bench, not from this
+workload, and neither figure was rerun here, so the two are not compared
+further.
+
+Not covered
+-----------
+
+The fast corner was not run. The simulation has no delays, so glitches are
+not counted. Only one seed and one symbol period were dumped, and the reset,
+configuration and acquisition before strobe 2 are left out. The bench was the
+one of commit 6553fd2, and the netlists and SPEF those of the routed views
+named in the record of the Gray buses. The dump of that period takes 4.0 GB,
+and the whole target about 17 minutes on two threads.
+``make test-power`` runs the report on a dump of ``core_clk`` alone, which it
+refuses because the dump covers under 95% of the pins.

@@ -46,6 +46,8 @@ export SCAN_OUT    = scan_out
 export SCAN_CHAINS = core_clk 0,1,2,3,4,5,6,7 lane_clk 8
 export SCAN_SYNC_PATTERN = *.meta$$*
 export SCAN_BAND = 40
+# Chains in fans from their pins, so that each starts and ends beside them
+export SCAN_ORDER = fans
 
 # Symbol-buffer stack: logic band above it, a pin channel below the middle
 # SRAM, the lowest SRAM facing the logic south of the stack

@@ -131,23 +131,70 @@ proc serpentine {members band} {
   return [lmap entry $keyed {lindex $entry 0}]
 }
 
+# Split the flops of a clock into fans around the point where its chains'
+# pins stand, one fan a chain, each run outwards along one edge and back along
+# the other. Every chain then starts and ends beside its pins, where a
+# serpentine left chains ending a whole partition away from them, which the
+# partition's timing view carries into the top's port paths.
+proc fans {members count pin_x pin_y} {
+  set keyed {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $inst [expr {atan2($y - $pin_y, $x - $pin_x)}] [expr {hypot($x - $pin_x, $y - $pin_y)}]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set share [expr {double([llength $keyed]) / $count}]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set fan [lrange $keyed [expr {int(round($index * $share))}] [expr {int(round(($index + 1) * $share)) - 1}]]
+    set half [expr {[llength $fan] / 2}]
+    set out [lsort -real -index 2 [lrange $fan 0 [expr {$half - 1}]]]
+    set back [lsort -real -decreasing -index 2 [lrange $fan $half end]]
+    lappend result [lmap entry [concat $out $back] {lindex $entry 0}]
+  }
+  return $result
+}
+
+# Find the middle of a clock's chain inputs
+proc pin_middle {block chains} {
+  set xs {}
+  set ys {}
+  foreach chain $chains {
+    set bterm [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+      error "scan_stitch: no placed pin for chain $chain"
+    }
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # Stitch each clock's flops into its chains, equal in length
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+set order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "serpentine"}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach {clock chains} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     error "scan_stitch: no scan flops on $clock"
   }
-  set ordered [serpentine [dict get $flops $clock] $band]
-  dict unset flops $clock
-  set count [llength $ordered]
   set indexes [split $chains ,]
-  set share [expr {double($count) / [llength $indexes]}]
-  set start 0
-  foreach chain $indexes number [lsearch -all $indexes *] {
-    set end [expr {int(round(($number + 1) * $share))}]
-    set members [lrange $ordered $start [expr {$end - 1}]]
-    set start $end
+  if {$order eq "fans"} {
+    lassign [pin_middle $block $indexes] pin_x pin_y
+    set groups [fans [dict get $flops $clock] [llength $indexes] $pin_x $pin_y]
+  } elseif {$order eq "serpentine"} {
+    set ordered [serpentine [dict get $flops $clock] $band]
+    set share [expr {double([llength $ordered]) / [llength $indexes]}]
+    set groups {}
+    for {set number 0} {$number < [llength $indexes]} {incr number} {
+      lappend groups [lrange $ordered [expr {int(round($number * $share))}] [expr {int(round(($number + 1) * $share)) - 1}]]
+    }
+  } else {
+    error "scan_stitch: unknown SCAN_ORDER $order"
+  }
+  dict unset flops $clock
+  foreach chain $indexes members $groups {
 
     # Move the last flop that is no first stage to the end
     for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {

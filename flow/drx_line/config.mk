@@ -25,12 +25,17 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITI
 export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES      = $(TYP_LIB_FILES)
 
-# Floorplan: a 205 um strip beside the stack, and 296 rows for 62% of the
-# placeable area at the cell area after the clock tree (379,000 um2, 3% kept
-# for routing repair). The core stays 2.4 um inside the die, so that only
-# TopMetal1 straps reach its edges.
-export DIE_AREA  = 0 0 1000.8 1126.6
-export CORE_AREA = 2.4 3.78 998.4 1122.66
+# Floorplan: a 205 um strip beside the stack, and 289 rows, in which the
+# cell area of run L22 after the clock tree (381,953 um2) fills 62% of the
+# placeable area beside the SRAMs and their halos (615,300 um2). The rows
+# start on the 3.78 um grid from the die's origin, and the die ends one row
+# above the core, as it begins one row below it. The core stays at least
+# 2.4 um inside the die, so that only TopMetal1 straps reach its edges.
+# The rows that this outline gave up came out of the logic below the stack,
+# because the north band and the pin channel carried 176 and 219 nets east
+# on Metal3 in L22, close to their 191 and 222 tracks.
+export DIE_AREA  = 0 0 1000.8 1099.98
+export CORE_AREA = 2.4 3.78 998.4 1096.2
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -46,6 +51,8 @@ export SCAN_OUT    = scan_out
 export SCAN_CHAINS = core_clk 0,1,2,3,4,5,6,7 lane_clk 8
 export SCAN_SYNC_PATTERN = *.meta$$*
 export SCAN_BAND = 40
+# Chains in fans from their pins, so that each starts and ends beside them
+export SCAN_ORDER = fans
 
 # Symbol-buffer stack: logic band above it, a pin channel below the middle
 # SRAM, the lowest SRAM facing the logic south of the stack

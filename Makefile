@@ -254,6 +254,11 @@ sim: tb/$(BENCH).f
 	$(call sim_run,tb/$(BENCH).f,$(BENCH),$(SEED),build/sim/$(BENCH).log)
 	! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' build/sim/$(BENCH).log
 
+# The bench's own checks must fail on each bad case
+.PHONY: test-bench-checks
+test-bench-checks:
+	THREADS=$(THREADS) bash tests/cases/bench_checks/run.sh
+
 verilate: tb/$(BENCH).f
 	mkdir -p build/sim/$(BENCH).obj
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH) \

@@ -155,3 +155,58 @@ Second review
        passes two further stages, so the level arrives first. The core-hold
        level into each lane domain is built the same way.
      - Partition lane-reset run; crossings check of the sign-off run
+
+Revision-2 review
+-----------------
+
+The revision-2 review raised the findings below against the design as it
+stood at commit 6553fd2 (RTL of 0f3af52). Each is answered by a check of the
+top-level testbench, described in the verification plan (section Top-level
+testbench). The results are from the working tree of that commit, in
+Verilator and in the team's simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - No.
+     - Finding
+     - Test
+     - Result
+   * - R2-1
+     - The decoder FIFO gives a tone its entry as the tone enters the tone
+       pipeline. If that credit were counted wrongly, the tone stage would
+       stall with ``dec_ready`` high, and a decoder stall well under the
+       bound could then cost tones of a later line.
+     - dec_stall run: ``STALL_CYCLES`` read while symbol 1 is served with
+       ``dec_ready`` high and after it; then ``dec_ready`` low for 1,410
+       cycles inside line 0's tone slot of symbol 2, with ``DEC_DROPS``,
+       ``STATUS`` and every tone of line 3 checked against the model.
+     - Passes. ``STALL_CYCLES`` reads 0 and then 1,410, ``DEC_DROPS`` 0,
+       and all 512 tones of line 3 arrive equal to the model.
+   * - R2-2
+     - The default bound of 1,600 stall cycles is derived from the
+       symbol-buffer deadline (1,622 cycles at D = 1,900 and d = c = 0).
+       Stalls that reach the bound must not let a partition overwrite a
+       word before line 3's load has read it, and stalls past the bound
+       must drop and count tones instead.
+     - dec_stall run with every line at d = c = 0 and D = 1,900: holds in
+       the slots of lines 0 and 2 that sum the stall to exactly 1,600 in
+       symbol 3, and that ask for one stall cycle more in symbol 4.
+     - Passes. At the bound ``STALL_CYCLES`` reads 1,600, nothing is
+       dropped and every tone of the four lines equals the model. Past it
+       one tone is dropped and counted in ``DEC_DROPS`` and
+       ``STATUS.drop``, and every tone delivered equals the model.
+   * - R2-3
+     - A tap fill that overlaps the turn of a line's taps for a commanded
+       move may leave some taps turned and others as filled. The interface
+       does not state the outcome, so the test asks that the taps end
+       either all turned or all as filled.
+     - fill_turn run: a fill of line 0 requested about 100 cycles before
+       the tone stage that turns its taps, and one requested 200 cycles
+       into that stage, each followed by a read-back of all 512 taps
+       through the tap window, compared with the model.
+     - Fails for the early fill: slots 0 to 159 hold the turned fill value
+       and slots 160 to 511 the fill value. The fill during the stage
+       leaves every tap as filled and passes. Listed as a miss, and the
+       run is kept outside sign-off until the outcome is settled.

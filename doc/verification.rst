@@ -199,6 +199,35 @@ lane_down    lane reset while acquiring (the count restarts), a lane reset   407
 The twelve runs take about 6 s together in Verilator after a build of about
 a minute (5.7 s in the sign-off bench check at commit 8fb88a6).
 
+Lane-offset simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane-offset simulation is the pair lane_plus and lane_minus. Each run
+holds its lane at +200 or -200 ppm with its own phase and samples, must
+count at least one sample slip, must end without OVF or UNF, and reads
+symbol 0 whole and symbol 1 while it is written, both equal to the model's
+and placed by the strobe. You run the pair alone with ``make lane-offset``.
+The target runs each one on its own, prints its alignment, symbols,
+counters and core cycles, and fails on a mismatch, on a missing pass line
+or at 50,000 core cycles or more.
+
+==================  ====================================================
+Variable            Default
+==================  ====================================================
+LANE_OFFSET_RUNS    ``lane_plus lane_minus``
+LANE_OFFSET_LIMIT   ``50000`` core cycles
+LANE_OFFSET_SIM     ``simulator``, or ``verilator`` to build the bench
+                    there first
+LANE_OFFSET_LIST    ``tb/drx_line_tb.f``
+LANE_OFFSET_OUT     ``build/sim/lane_offset``
+==================  ====================================================
+
+``make test-lane-offset`` runs the pair on the RTL in both simulators and
+then on two bad inputs, which must fail: a read side restarted with a fill
+of two samples instead of eight (UNF in both runs), and a limit of 45,000
+cycles. Note that a window one tick off the strobe can still pass these two
+runs (see Alignment).
+
 Alignment
 ~~~~~~~~~
 
@@ -309,6 +338,10 @@ Figure                    Bar          commit 3cbd438              commit 8fb88a
 seed 2, all               26 of 30     23 of 30 (fails)            27 of 30
 seed 2, control           14 of 20     14 of 20                    16 of 20
 ========================  ===========  ==========================  ==========================
+
+The default draw, repeated on commit 6553fd2 with the partition bench
+unchanged, again caught 30 of 30 and 19 of 20 (586 s on one thread), with
+mutant 105 below as the survivor.
 
 Sign-off leaves 13 coverage points in constant functions and in code that
 constants switch off out of the count. Nothing is excluded, so
@@ -428,9 +461,12 @@ registers     reset values, read-back, clamps, RO and WO registers, equalizer  5
               after the core reset, lanes at +190, -170, +120 and -90 ppm
               acquire with ``ACQ`` N = 3 on lines 0, 1 and 3 and N = 4 on
               line 2 until their presets at strobes 8 and 16
-dec_stall     line 3 with d and c at 0, ``dec_ready`` low 1,500 cycles from    175,000      1.7
-              line 0's tone stage of symbol 2, then 2,500 cycles from line
-              1's of symbol 3, symbol 4 on the same schedule as symbol 1
+dec_stall     every line with d and c at 0, D at 1,900: symbol 1 with          238,000      2.6
+              ``dec_ready`` high, 1,410 cycles low in line 0's tone slot of
+              symbol 2, holds in the slots of lines 0 and 2 that sum the
+              stall to exactly 1,600 in symbol 3 and to two cycles more in
+              symbol 4, 2,500 cycles from line 1's tone stage of symbol 5,
+              symbol 6 on the same schedule as symbol 1
 vec_stall     ``vec_ready`` low across symbols 2 and 3, queue entries read     175,000      1.6
               through the window while held, a bit-loading write and a tap
               fill during line 0's tone stage, tap reads during line 1's
@@ -440,8 +476,11 @@ strobe        late and early strobes inside the window, an early one outside   1
               symbols 1 to 4 bit-exact
 reset_core    core reset in mid-traffic with a write in flight, a second one   152,000      1.7
               with a read in the first reg cycle after it, traffic again
-reset_lane    each lane reset alone for four lane cycles, lanes 0 and 2 in     207,000      2.2
-              symbol 2 and lanes 1 and 3 in symbol 3, each line realigned
+reset_lane    before traffic, each lane reset 23 times with ``LSTATUS`` read   228,000      3.4
+              24 to 46 cycles after the release and the core reset 100
+              times with reads 44 to 92 cycles after it; then each lane
+              reset alone for four lane cycles, lanes 0 and 2 in symbol 2
+              and lanes 1 and 3 in symbol 3, each line realigned
 reset_reg     reg reset during a fill of line 3 (disabled), a window read in   113,000      1.8
               the first reg cycle after it, a second reg reset while idle
 reset_all     every reset at its minimum length in one core cycle, traffic     151,000      1.5
@@ -463,9 +502,19 @@ ppm           lanes at +200, -200, +200 and -200 ppm with ``FREQ`` at          1
 The twelve runs take 24.9 s together in Verilator (sign-off's
 ``rtl_simulation_s`` at commit 05f888e, on a loaded machine; 20.7 s at
 23b18c7) after a build of about a minute; the seconds above are the wall
-times of the run at 05f888e. The ppm run goes on to
-206,000 cycles when a line's first loop slip comes at strobe 4 or 5 (other
-seeds).
+times of the run at 05f888e, except for dec_stall and reset_lane, which
+were timed on the working tree of commit 6553fd2 with two other threads
+busy. The ppm run goes on to 206,000 cycles when a line's
+first loop slip comes at strobe 4 or 5 (other seeds). The twelve runs add
+about 84,000 cycles, or 4%, to what they took at 23b18c7.
+
+A thirteenth run, fill_turn, is selected with ``+run=fill_turn`` and is not
+among the runs that sign-off starts, because the design fails it (see
+Misses). It moves line 0 one sample later during symbol 1 and one sample
+earlier during symbol 3, requests a tap fill of line 0 about 100 cycles
+before the tone stage that turns its taps for the first move and another
+200 cycles into the tone stage that turns them for the second, and reads
+all 512 taps back after each. It takes 206,000 cycles.
 
 Stimulus
 ~~~~~~~~
@@ -502,8 +551,11 @@ pass-through              ``pt_out`` equals ``pt_in`` of two cycles earlier in e
                           cycle, from time 0 and through every reset
 decoder words             every word equal to the model's, in slot order, lines in
                           order within a symbol, each line's words contiguous
-dropped tones             only in the symbol held past the bound, as a subsequence,
-                          their number equal to ``DEC_DROPS``
+dropped tones             only in the symbols held past the bound, as a subsequence,
+                          their number equal to ``DEC_DROPS``; at least one once the
+                          holds ask for one stall cycle more than the bound
+tones delivered           every tone of every enabled line in a symbol with no drops
+                          allowed, counted for each line and symbol
 vectoring words           every word equal to an expected error of its entry; older
                           errors of the entry count as overwritten and must equal
                           ``ERRQ_OVERWRITES``; at most four older words may leave after
@@ -518,8 +570,18 @@ line status               ``ADJUST``, ``PHASE``, ``FREQ``, ``WEDGE``, moves and 
                           slips exact, sample slips exact except within three ticks of
                           the read, no OVF or UNF after the status is cleared
 timing                    ``SYMBOL_CYCLES`` within four cycles of the ports,
-                          ``symbol_cycles`` at most 31,250, ``STALL_CYCLES`` 1,400 to
-                          1,500 after 1,500 cycles held and 1,600 past the bound
+                          ``symbol_cycles`` at most 31,250
+stall sum                 ``STALL_CYCLES`` 0 while and after a symbol is served with
+                          ``dec_ready`` high, 1,394 to 1,411 after 1,410 cycles held,
+                          exactly 1,600 with holds summed to the bound and past it
+line release              ``LSTATUS`` down now clears at one offset after a lane release
+                          on all four lines (within three cycles); after a core release
+                          it is set in every read requested less than 24 cycles and
+                          clear in every read requested 48 or more cycles beyond that
+                          line's offset
+tap fill and turn         all 512 taps of line 0 read back after each fill: the tone
+                          slots either all turned for the move or all as filled, the
+                          others as filled (fill_turn only)
 clear sweeps              a strobe fault at 1 to 30 cycles after a clearing request
                           leaves 0 then 1, one step, never 2
 reg reset                 the first access after it reads the fill's value, no sooner
@@ -556,6 +618,71 @@ register decoder that aliases the memories, a decoder port that drops valid,
 reads of the stall count and of slips at the wrong time, a back-pressure
 window that never opened, and the RTL's own findings below.
 
+The stall sum and the tone stage's parity need care when you read these
+numbers. The tone stage issues even slots on even cycles and odd slots on
+odd cycles, so a hold that ends on the wrong parity costs one more cycle,
+and that cycle counts as a stall. A tone also takes its FIFO entry as it
+enters the pipeline, so up to 16 tones can enter after ``dec_ready`` falls.
+The bench therefore takes the stall of its first 1,410-cycle hold from
+``STALL_CYCLES`` and sizes the hold in line 2's slot so that the two add
+up to the bound. One cycle more can fall on the parity cycle that the sum
+already holds, so the run past the bound lengthens that hold by two cycles.
+With ``STALL_BOUND`` at 1,599 the holds of symbol 3 read 1,600 and dropped
+nothing, because their last cycle was such a parity cycle. The sum can
+therefore pass the bound by one cycle, which the 22 cycles in hand cover.
+
+The bound of 1,600 follows from the deadline of the symbol buffer. At
+d = c = 0 word 0 of symbol n is overwritten 14,514 cycles after strobe
+n + 1, and line 3's load starts at D + 3 x 3,664 = 12,892 cycles plus the
+stalls, which leaves 1,622 cycles. The 22 cycles above the bound cover the
+delays that partition writes add to the load.
+
+The line-release limits come from the Lobito-DRX design specification,
+section Lane down. After a lane reset the lane-down level clears four lane
+cycles after the release. After a core reset the partition first holds its
+lane write side for 32 core cycles and then counts the same four lane
+cycles. Both paths pass two lane flops, so the core path is at least 32
+core cycles less one lane cycle (7.08) longer, which gives 24 after the
+rounding of the read times, and at most 32 plus one lane cycle and the
+reset synchronizer, which the limit of 48 leaves room for.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check added for the revision-2 findings and for the line release was
+seen to fail on a bad input of its own, which you select with
+``+fault=NAME``. The case script builds the bench, or takes the one that
+``BENCH_BINARY`` names, runs every case and passes only when each run ends
+with ``BENCH FAIL`` and the check's own message::
+
+    THREADS=2 bash tests/cases/bench_checks/run.sh
+
+The tap-fill check also fails on the design itself (see Misses).
+
+===========  ==========  ==============================================  ===========================================
+Case         Run         Bad input                                       Failed check
+===========  ==========  ==============================================  ===========================================
+ready_blip   dec_stall   ``dec_ready`` low for 40 cycles in line 2's     ``STALL_CYCLES`` reads 40 after symbol 1
+                         tone slot of symbol 1
+line3_stall  dec_stall   a second hold of 600 cycles in line 3's tone    56 of 512 tones of line 3 delivered,
+                         slot of symbol 2                                ``DEC_DROPS`` 409, ``STALL_CYCLES`` 1,600
+bound_short  dec_stall   ``STALL_BOUND`` 1,500 before symbol 3           ``STALL_CYCLES`` 1,500, ``DEC_DROPS`` 99,
+                                                                         62 of 512 tones of line 2 delivered
+deadline     dec_stall   ``STALL_BOUND`` 4,000 and holds that sum to     line 3's words of symbol 3 differ from the
+                         2,600 in symbol 3, so that line 3's load        model from slot 0 on
+                         passes the deadline
+bound_long   dec_stall   ``STALL_BOUND`` 1,602 before symbol 4           no tone dropped, ``STALL_CYCLES`` 1,602
+tap_poke     fill_turn   tap 300 of line 0 written after the second      taps neither all turned nor all as filled
+                         fill
+lane2_slow   reset_lane  lane 2 clocked 15% slow                         down now clears 35 to 44 cycles after a
+                                                                         lane release, depending on the line
+lane_step    reset_lane  line 3's offset after a lane release taken 12   line 3 down now clear 68 cycles after a
+                         cycles late, a wrong expectation                core release
+===========  ==========  ==============================================  ===========================================
+
+The arms that no case reaches are the upper limit of 48 cycles after a
+core release and the single-step test of a lane-release sweep.
+
 Results
 ~~~~~~~
 
@@ -577,6 +704,55 @@ row is gone from ``signoff/pending``. Ready was clear in a read requested
 at 8,734, after power-on and after the mid-run core reset alike: 8,704 cycles
 plus the reset and request synchronizers. No RTL bug was found.
 
+The checks for the revision-2 findings were run on the working tree of
+commit 6553fd2, whose RTL is that of 0f3af52. All twelve sign-off runs pass.
+
+========================================  ============================  ==========================================
+Case (run)                                Expected                      Seen
+========================================  ============================  ==========================================
+symbol 1 with ``dec_ready`` high          ``STALL_CYCLES`` 0            0 while served and after, 512 tones of
+(dec_stall)                                                             each line delivered
+1,410 cycles held in line 0's tone        1,394 to 1,411, no drop,      1,410, ``DEC_DROPS`` 0, 512 of 512 tones
+slot (dec_stall)                          line 3 complete               of line 3, every word equal to the model
+holds summed to the bound, d = c = 0      1,600, no drop, no word       1,600, ``DEC_DROPS`` 0, all four lines
+(dec_stall)                               lost                          complete and equal to the model
+holds one stall cycle past the bound      1,600, drops counted, no      1,600, one tone dropped and counted,
+(dec_stall)                               word lost                     ``STATUS.drop``, line 3 complete
+2,500 cycles held in line 1's slot        1,600, drops counted          1,600, 465 tones dropped and counted
+(dec_stall)
+down now after a lane release             one offset on all lines       35, 35, 36 and 35 cycles
+(reset_lane)
+down now after a core release             24 to 48 beyond the lane      65 to 70 cycles, 30 to 35 beyond
+(reset_lane)                              offset
+fill 100 cycles before the turn           all turned or all as filled   160 turned (slots 0 to 159), 352 as filled
+(fill_turn)                                                             (slots 160 to 511): fails
+fill 200 cycles into the turn             all turned or all as filled   all 512 as filled
+(fill_turn)
+========================================  ============================  ==========================================
+
+Misses
+~~~~~~
+
+The interface specification does not state what a tap fill leaves when it
+meets the turn of the line's taps for a commanded move. Its table of
+requests that meet only says that a fill waits for the memory as a window
+access does, and that taps are free between tone slots. The bench checks
+the property that the taps end either all turned or all as filled.
+
+The design fails it when the fill starts before the tone stage that turns
+the taps. The fill of line 0, requested 102 cycles before that stage,
+wrote its first 80 words (slots 0 to 159) before the stage took the memory.
+The stage then turned all 512 taps, and the fill wrote words 80 to 255 once
+the stage had ended. Slots 0 to 159 hold the turned fill value and slots 160
+to 511 the fill value as written. A fill requested 200 cycles into the stage
+waits for its end and leaves every tap as filled, which passes. The tones of
+the slot during which the first fill runs use taps of both kinds, so the
+bench takes them without comparison and afterwards takes the taps it read
+back as the model's, so that the run checks the later symbols bit-exactly.
+
+You run the miss with ``+run=fill_turn``. It stays outside the runs that
+sign-off starts until the design or the interface settles the outcome.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -589,22 +765,30 @@ You repeat the bench, the coverage and the default mutant draw with::
 Coverage counts both levels' RTL as the top bench sees it; a module's
 instances count as one.
 
-==================  ========  ======================  ======================  ======================
-Figure              Bar       commit e52d25f          commit 05f888e          commit 23b18c7
-==================  ========  ======================  ======================  ======================
-bench runs          all pass  12 of 12                12 of 12                12 of 12
-lines               90%       98.97% (1,928 of        99.39% (1,942 of        99.39% (1,942 of
-                              1,948)                  1,954)                  1,954)
-branches            90%       97.32% (836 of 859)     97.68% (843 of 863)     97.68% (843 of 863)   
-mutants, all        26 of 30  24 of 30 (fails)        26 of 30                27 of 30
-mutants, control    14 of 20  13 of 20 (fails)        17 of 20                17 of 20
-==================  ========  ======================  ======================  ======================
+==================  ========  ====================  ====================  ====================  ====================
+Figure              Bar       commit e52d25f        commit 05f888e        commit 23b18c7        6553fd2, bench below
+==================  ========  ====================  ====================  ====================  ====================
+bench runs          all pass  12 of 12              12 of 12              12 of 12              12 of 12
+lines               90%       98.97% (1,928 of      99.39% (1,942 of      99.39% (1,942 of      99.39% (1,942 of
+                              1,948)                1,954)                1,954)                1,954)
+branches            90%       97.32% (836 of 859)   97.68% (843 of 863)   97.68% (843 of 863)   97.68% (843 of 863)
+mutants, all        26 of 30  24 of 30 (fails)      26 of 30              27 of 30              28 of 30
+mutants, control    14 of 20  13 of 20 (fails)      17 of 20              17 of 20              18 of 20
+==================  ========  ====================  ====================  ====================  ====================
+
+The last column is the bench of the working tree on commit 6553fd2, with
+the checks for the revision-2 findings and the line-release sweeps. The
+same draw on the bench of 6553fd2 as committed gave 27 of 30 and 17 of 20
+(1,501 s). The new bench took 1,504 s for the draw, and sign-off's
+``rtl_simulation_s`` was 27.3 s against 29.9 s for the committed bench on
+the same loaded machine.
 
 The RTL changed between e52d25f and 05f888e (commit 0f3af52, one core-reset
 copy a partition), which adds six lines and four branches to the count.
 Mutants that sign-off proved equivalent are replaced and not counted: three
 in the draw over all modules and one in control logic. The default mutant run
-takes about 21 minutes on two threads (1,269 s at 23b18c7).
+takes about 25 minutes on two threads (1,504 s on the working tree of
+6553fd2).
 
 Nothing is excluded, so ``signoff/drx_top.toml`` holds no
 ``[[coverage.exclude]]`` entry. Sign-off leaves 20 points in constant
@@ -657,6 +841,14 @@ Mutant    Change                                            Caught by (commit)
           ``u_line3`` without its lower bounds (control)    made, line 3's refused (05f888e)
 110       ``u_line2.ki`` written by every line-register     ppm, ``FREQ`` of line 2 under its loop
           write (control)                                   (05f888e)
+9         ``u_line3.u_lane_read.hold_count`` bit 4          reset_lane, line 3's down now clear 53
+          inverted, so the write side is held 16 core       cycles after a core release, 16 beyond its
+          cycles after a core reset instead of 32 (all)     step after a lane release (working tree
+                                                            of 6553fd2)
+102       ``u_line2.u_lane_write.release_count`` bit 0      reset_lane, line 2's down now clear 28
+          stuck at 1 past the hold, so the lane-down        cycles after a lane release, the other
+          flag clears after three lane cycles instead of    lines' 35 to 37 (working tree of 6553fd2)
+          four (control)
 ========  ================================================  ==========================================
 
 The survivors below change no port value that the interface defines within
@@ -667,24 +859,26 @@ Mutant    Reason
 ========  ==============================================================================
 6         ``u_tone.u_pilot.cordic_y[28]`` inverted on the hold path (all). The CORDIC
           takes the word at the edge after it is captured, before the hold path can
-          flip it; it could wait only while it writes the tables, which end long
-          before any slot.
-9         ``u_line3.u_lane_read.hold_count`` bit 4 inverted (all): the write side is
-          held 16 cycles after a core reset instead of 32. The line leaves the down
-          state earlier, which the top shows only through its first restart, and
-          the bench takes that from the data.
+          flip it. It could wait only while it writes the tables, and the scheduler
+          starts no slot before the tables are ready. The pilots of two lines are at
+          least one slot of 3,664 cycles apart, far longer than one vectoring pass.
 27        ``u_tone.u_lms.updated`` stuck at 1 (all): taps without an LMS update are
-          written back unchanged. A window write to the taps waits until the tone
-          stage ends, so it never falls between the read and the write-back.
-102       ``u_line2.u_lane_write.release_count`` bit 0 stuck at 1 (control): the
-          lane-down flag is released one lane cycle early after a lane reset. The
-          restart takes a sample one earlier, which the alignment search absorbs;
-          the interface fixes no first sample at the top.
+          written back unchanged. A window write or fill of the taps waits while the
+          tone stage holds the line's memory, from its start to its last write-back,
+          so nothing can change a tap between its read and its write-back. The other
+          line of the same memory is never served in the same slot.
 105       ``u_line1`` loop takes a step whatever the validity of the measured symbol
-          (control). The top measures a pilot only in a slot, and loads only symbols
-          shown valid.
+          (control). A pilot reaches the partition only after the line's tone slot
+          of a symbol that the top loaded, and the top loads only symbols shown
+          valid. A pilot would be checked against another symbol only if the line's
+          slot ended after strobe n + 2, which for line 1 needs D above 23,922,
+          where its load falls past the symbol-buffer deadline. Every state that
+          makes a symbol invalid also keeps the line out of tracking, which the step
+          needs as well.
 108       ``u_scheduler.decide`` without ``state == TONES`` (control): the tone
-          stage ends a slot only while the scheduler waits in that state.
+          stage raises ``tone_done`` once for each slot, and only the state
+          ``TONES`` starts one, so the scheduler is always in that state when it
+          comes.
 ========  ==============================================================================
 
 Not covered
@@ -702,6 +896,15 @@ of the ppm run depends on the seed's lane phases (see Checks). The
 deliverable lane-offset simulation of under 50,000 cycles is not this
 bench's: a valid symbol needs one window after the restart and one more
 period before it leaves the decoder port.
+
+Sign-off does not run fill_turn, so the outcome of a tap fill that meets the
+turn of a line's taps is checked only when you run it, and the tones of the
+slot that the early fill meets are not compared. The stall sum is taken to
+the default bound only. The line-release sweeps time each read by the cycle
+in which its request rises, so they compare offsets between lines and
+between resets rather than with an absolute latency. A pilot that reaches a
+partition after strobe n + 2, which needs a ``DESKEW`` past the
+symbol-buffer deadline, is not exercised.
 
 Own checks
 ----------

@@ -25,6 +25,7 @@ module drx_top_tb;
 
   // Run selection and bench state
   string  run_name = "workload";
+  string  fault = "";
   real    core_period = 8.0;
   real    reg_period = 20.0;
   longint cycle = 0;
@@ -140,8 +141,13 @@ module drx_top_tb;
     logic [39:0]  vec_pending [4][$];
     int           vec_discarded = 0;
     int           vec_older_first = 0;
-    int           drops_symbol = -1;
+    bit           drop_symbols [int];
     int           drops_seen = 0;
+    int           tally_sent [4][int];
+    int           tally_expected [4][int];
+    int           tally_dropped [int];
+    int           loose_symbol [4] = '{-1, -1, -1, -1};
+    int           loose_words = 0;
     longint       symbol_last [int];
     longint       symbol_first [int];
     int           symbol_cycles_max = -1;
@@ -354,6 +360,10 @@ module drx_top_tb;
       foreach (vec_expect[entry][p]) begin
         if (found < 0 && vec_expect[entry][p] === word) found = p;
       end
+      if (found < 0 && loose_symbol[word[39:38]] >= 0 && word[28] == loose_symbol[word[39:38]][0]) begin
+        loose_words++;
+        return;
+      end
       if (found < 0) begin
         if (vec_expect[entry].size() > 0)
           fail($sformatf("vectoring word %s, expected %s", vec_text(word),
@@ -393,8 +403,9 @@ module drx_top_tb;
       advance(model, line, strobe_tick[k] + 520, 1'b1);
       if (line_enable[line] && model.symbol_valid(n)) begin
         e = predict(model, tone[line], fft_scale, n, lms_enable[line]);
+        e.loose = n == loose_symbol[line];
         expect_q[line].push_back(e);
-        vec_add(e);
+        if (!e.loose) vec_add(e);
         if (tone[line].pilot_valid) model.write_pilot(tone[line].pilot_value);
       end
       if (model.move_reported && model.symbol == k) tone[line].rotate(model.move_report_dir);
@@ -588,12 +599,15 @@ module drx_top_tb;
         group_broken = 1'b1;
         return;
       end
-      if (word === group_expect.dec[index]) begin
+      if (group_expect.loose) begin
+        group_expect.received++;
+        loose_words++;
+      end else if (word === group_expect.dec[index]) begin
         group_expect.received++;
       end else begin
         int skip;
         skip = -1;
-        if (n == drops_symbol)
+        if (drop_symbols.exists(n))
           for (int j = index + 1; j < group_expect.dec.size() && skip < 0; j++)
             if (word === group_expect.dec[j]) skip = j;
         if (skip >= 0) begin
@@ -613,7 +627,7 @@ module drx_top_tb;
       int missing;
       e = expect_q[line].pop_front();
       missing = e.dec.size() - e.received - e.dropped;
-      if (missing > 0 && e.symbol == drops_symbol) begin
+      if (missing > 0 && drop_symbols.exists(e.symbol)) begin
         e.dropped += missing;
         missing = 0;
       end
@@ -621,6 +635,10 @@ module drx_top_tb;
         fail($sformatf("line %0d symbol %0d: %0d of %0d tones not sent", line, e.symbol, missing,
                        e.dec.size()));
       drops_seen += e.dropped;
+      tally_sent[line][e.symbol] = e.received;
+      tally_expected[line][e.symbol] = e.dec.size();
+      if (!tally_dropped.exists(e.symbol)) tally_dropped[e.symbol] = 0;
+      tally_dropped[e.symbol] += e.dropped;
     endfunction
 
     // Close the outputs of symbol n at strobe n + 2
@@ -704,6 +722,7 @@ module drx_top_tb;
   int         lane_reset_request [4] = '{0, 0, 0, 0};
   bit         lane_in_reset [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int         lane_stop_request [4] = '{0, 0, 0, 0};
+  longint     lane_release_cycle [4] = '{0, 0, 0, 0};
 
   // The data changes between 4 and 26 ns after the rising edge and is unknown before that.
   task automatic lane_clock(int line);
@@ -747,6 +766,7 @@ module drx_top_tb;
         if (reset_left == 0) begin
           lane_rst_n[line] = 1'b1;
           lane_in_reset[line] = 1'b0;
+          lane_release_cycle[line] = cycle;
           release_edges = 0;
         end
       end else if (lane_reset_request[line] > 0) begin
@@ -1408,10 +1428,14 @@ module drx_top_tb;
       end
       "dec_stall": begin
         lane_ppm = '{-20.0, 45.0, 10.0, -90.0};
-        cfg_d[3] = 0;
-        cfg_c[3] = 0;
+        cfg_d = '{0, 0, 0, 0};
+        cfg_c = '{0, 0, 0, 0};
         cfg_lms = '{1'b1, 1'b1, 1'b0, 1'b0};
-        watchdog_cycles = 190000;
+        watchdog_cycles = 250000;
+      end
+      "fill_turn": begin
+        lane_ppm = '{25.0, -55.0, 40.0, -15.0};
+        watchdog_cycles = 215000;
       end
       "vec_stall": begin
         lane_ppm = '{30.0, -60.0, 75.0, 5.0};
@@ -1433,7 +1457,8 @@ module drx_top_tb;
       "reset_lane": begin
         lane_ppm = '{15.0, -25.0, 35.0, -45.0};
         cfg_lms = '{1'b1, 1'b0, 1'b1, 1'b0};
-        watchdog_cycles = 225000;
+        watchdog_cycles = 265000;
+        if (fault == "lane2_slow") lane_ppm[2] = -150000.0;
       end
       "reset_reg": begin
         lane_ppm = '{-70.0, 65.0, 0.0, 25.0};
@@ -1483,6 +1508,7 @@ module drx_top_tb;
       "random_start": run_random_start();
       "idle":         run_idle();
       "ppm":          run_ppm();
+      "fill_turn":    run_fill_turn();
       default: sb.fail($sformatf("unknown run %s", run_name));
     endcase
   endtask
@@ -1913,36 +1939,115 @@ module drx_top_tb;
     end
   endtask
 
-  // Decoder back-pressure at the stall bound and past it
+  // Hold dec_ready low from 20 cycles into a line's tone stage of symbol k - 1. The earlier stalls
+  // of that symbol (shift) move the slot later.
+  task automatic hold_decoder(int k, int line, int shift, int cycles);
+    longint from;
+    from = sb.strobe_cyc[k] + sb.deskew + SLOT_CYCLES * line + shift + TONE_OFFSET + 20;
+    if (cycle > from - 2) sb.fail($sformatf("the hold of line %0d in symbol %0d was set too late", line, k - 1));
+    wait_cycle(from - 2);
+    dec_low_from = from;
+    dec_low_to = from + cycles;
+    sb.note($sformatf("decoder held for %0d cycles in line %0d's slot of symbol %0d", cycles, line, k - 1));
+    wait_cycle(dec_low_to + 1);
+  endtask
+
+  // Read the stall sum of symbol k - 2, held from the deskew time after strobe k
+  task automatic read_stall(int k, output int stall);
+    logic [31:0] data;
+    wait_strobe(k);
+    wait_cycle(sb.strobe_cyc[k] + sb.deskew + 200);
+    reg_read(REG_STALL_CYCLES, data);
+    stall = int'(data[15:0]);
+    sb.note($sformatf("STALL_CYCLES of symbol %0d reads %0d", k - 2, stall));
+  endtask
+
+  function automatic void check_delivered(int line, int n, string what);
+    if (!sb.tally_expected[line].exists(n) || sb.tally_expected[line][n] == 0)
+      sb.fail($sformatf("line %0d symbol %0d: no tones expected %s", line, n, what));
+    else if (sb.tally_sent[line][n] != sb.tally_expected[line][n])
+      sb.fail($sformatf("line %0d symbol %0d: %0d of %0d tones delivered %s", line, n, sb.tally_sent[line][n],
+                        sb.tally_expected[line][n], what));
+  endfunction
+
+  // Decoder back-pressure: none, under the bound, summed to the bound, just past it and far past it.
+  // Every line has d = c = 0, which brings line 3's load closest to the symbol-buffer deadline.
   task automatic run_dec_stall();
     logic [31:0] data;
+    int stall, lead, first_part, drops;
     power_on();
     bring_up(FIRST_STROBE);
 
-    // 1,500 stall cycles from line 0's tone stage of symbol 2
-    wait_strobe(3);
-    dec_low_from = sb.strobe_cyc[3] + sb.deskew + TONE_OFFSET + 20;
-    dec_low_to = dec_low_from + 1500;
-    sb.note("decoder held for 1,500 cycles in symbol 2");
-    wait_strobe(4);
-    wait_cycle(sb.strobe_cyc[4] + sb.deskew + 200);
-    reg_read(REG_STALL_CYCLES, data);
-    sb.note($sformatf("STALL_CYCLES %0d", data[15:0]));
-    if (data[15:0] < 1400 || data[15:0] > 1500) sb.fail($sformatf("STALL_CYCLES reads %0d after 1,500 cycles held", data[15:0]));
-    reg_check(REG_DEC_DROPS, 0, '1, "DEC_DROPS under the bound");
-    reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS under the bound");
+    // serve symbol 1 with dec_ready high
+    wait_strobe(2);
+    if (fault == "ready_blip") begin
+      dec_low_from = sb.strobe_cyc[2] + sb.deskew + 2 * SLOT_CYCLES + TONE_OFFSET + 20;
+      dec_low_to = dec_low_from + 40;
+      sb.note("fault: decoder held for 40 cycles in symbol 1");
+    end
+    wait_cycle(sb.strobe_cyc[2] + sb.deskew + 3 * SLOT_CYCLES + TONE_OFFSET + 100);
+    reg_check(REG_STALL_CYCLES, 0, '1, "STALL_CYCLES while symbol 1 is served");
+    read_stall(3, stall);
+    if (stall != 0) sb.fail($sformatf("STALL_CYCLES reads %0d after symbol 1, served with dec_ready high", stall));
+    for (int line = 0; line < 4; line++) check_delivered(line, 1, "with dec_ready high");
 
-    // 2,500 cycles from line 1's tone stage of symbol 3
-    sb.drops_symbol = 3;
-    dec_low_from = sb.strobe_cyc[4] + sb.deskew + SLOT_CYCLES + TONE_OFFSET + 20;
-    dec_low_to = dec_low_from + 2500;
-    sb.note("decoder held for 2,500 cycles in symbol 3");
-    wait_strobe(5);
-    wait_cycle(sb.strobe_cyc[5] + sb.deskew + 200);
-    reg_check(REG_STALL_CYCLES, 32'd1600, '1, "STALL_CYCLES at the bound");
-    sb.note($sformatf("%0d tones dropped", sb.drops_seen));
-    if (sb.drops_seen == 0) sb.fail("no tone was dropped past the stall bound");
-    reg_check(REG_DEC_DROPS, 32'(sb.drops_seen), '1, "DEC_DROPS past the bound");
+    // hold 1,410 cycles inside line 0's tone slot of symbol 2
+    // A tone takes its FIFO entry as it enters the pipeline, so up to 16 tones are issued into the
+    // hold. Even slots issue on even cycles only, and a hold that ends on the wrong parity costs one
+    // more stall cycle.
+    hold_decoder(3, 0, 0, 1410);
+    if (fault == "line3_stall") hold_decoder(3, 3, 1410, 600);
+    read_stall(4, stall);
+    if (stall < 1394 || stall > 1411) sb.fail($sformatf("STALL_CYCLES reads %0d after 1,410 cycles held", stall));
+    reg_check(REG_DEC_DROPS, 0, '1, "DEC_DROPS after 1,410 cycles held");
+    reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS after 1,410 cycles held");
+    check_delivered(3, 2, "after 1,410 cycles held in line 0's slot");
+    lead = 1410 - stall;
+    first_part = stall;
+
+    // sum the stalls of symbol 3 to exactly the bound, the rest in line 2's slot
+    if (fault == "deadline") begin
+      reg_write(REG_STALL_BOUND, 32'd4000);
+      hold_decoder(4, 0, 0, 1410);
+      hold_decoder(4, 2, first_part, 2600 - first_part + lead);
+    end else begin
+      if (fault == "bound_short") reg_write(REG_STALL_BOUND, 32'd1500);
+      hold_decoder(4, 0, 0, 1410);
+      hold_decoder(4, 2, first_part, 1600 - first_part + lead);
+    end
+    read_stall(5, stall);
+    if (stall != 1600) sb.fail($sformatf("STALL_CYCLES reads %0d after holds summed to the bound of 1,600", stall));
+    reg_check(REG_DEC_DROPS, 0, '1, "DEC_DROPS with stalls summed to the bound");
+    reg_check(REG_STATUS, 32'h0000_0200, '1, "STATUS with stalls summed to the bound");
+    for (int line = 0; line < 4; line++) check_delivered(line, 3, "with stalls summed to the bound");
+
+    // ask for one stall cycle past the bound in symbol 4
+    // Line 2's hold is two cycles longer, because one more cycle can fall on the parity wait that
+    // the sum already holds.
+    if (fault == "bound_long") reg_write(REG_STALL_BOUND, 32'd1602);
+    sb.drop_symbols[4] = 1'b1;
+    hold_decoder(5, 0, 0, 1410);
+    hold_decoder(5, 2, first_part, 1600 - first_part + lead + 2);
+    read_stall(6, stall);
+    if (stall != 1600) sb.fail($sformatf("STALL_CYCLES reads %0d after holds just past the bound", stall));
+    drops = sb.tally_dropped.exists(4) ? sb.tally_dropped[4] : 0;
+    sb.note($sformatf("%0d tones dropped just past the bound", drops));
+    if (drops == 0) sb.fail("no tone was dropped just past the stall bound");
+    reg_check(REG_DEC_DROPS, 32'(drops), '1, "DEC_DROPS just past the bound");
+    reg_check(REG_STATUS, 32'h0000_0204, '1, "STATUS just past the bound");
+    check_delivered(3, 4, "just past the bound");
+    reg_write(REG_STATUS, 32'h4);
+    reg_write(REG_DEC_DROPS, 32'h0);
+
+    // hold 2,500 cycles from line 1's tone stage of symbol 5
+    sb.drop_symbols[5] = 1'b1;
+    hold_decoder(6, 1, 0, 2500);
+    read_stall(7, stall);
+    if (stall != 1600) sb.fail($sformatf("STALL_CYCLES reads %0d after 2,500 cycles held", stall));
+    drops = sb.tally_dropped.exists(5) ? sb.tally_dropped[5] : 0;
+    sb.note($sformatf("%0d tones dropped after 2,500 cycles held", drops));
+    if (drops == 0) sb.fail("no tone was dropped past the stall bound");
+    reg_check(REG_DEC_DROPS, 32'(drops), '1, "DEC_DROPS past the bound");
     reg_check(REG_STATUS, 32'h0000_0204, '1, "STATUS past the bound");
     reg_write(REG_STATUS, 32'h4);
     reg_write(REG_DEC_DROPS, 32'h0);
@@ -1950,12 +2055,104 @@ module drx_top_tb;
     reg_check(REG_DEC_DROPS, 0, '1, "DEC_DROPS after a write");
 
     // the schedule of the next symbol is unchanged
-    wait_symbol_done(5);
-    if (!sb.symbol_first.exists(1) || !sb.symbol_first.exists(4))
+    wait_symbol_done(7);
+    if (!sb.symbol_first.exists(1) || !sb.symbol_first.exists(6))
       sb.fail("missing symbols for the schedule check");
-    else if (sb.symbol_first[4] - sb.strobe_cyc[5] != sb.symbol_first[1] - sb.strobe_cyc[2])
-      sb.fail($sformatf("symbol 4 started %0d cycles after its strobe, symbol 1 %0d",
-                     sb.symbol_first[4] - sb.strobe_cyc[5], sb.symbol_first[1] - sb.strobe_cyc[2]));
+    else if (sb.symbol_first[6] - sb.strobe_cyc[7] != sb.symbol_first[1] - sb.strobe_cyc[2])
+      sb.fail($sformatf("symbol 6 started %0d cycles after its strobe, symbol 1 %0d",
+                     sb.symbol_first[6] - sb.strobe_cyc[7], sb.symbol_first[1] - sb.strobe_cyc[2]));
+    check_aligned(4'hF);
+    check_vec_drained();
+  endtask
+
+  // Request a tap fill of line 0 at an offset from its tone stage of symbol k - 1. The request
+  // reaches the core about five cycles after it is raised.
+  task automatic fill_near_turn(int k, int offset, logic [31:0] value);
+    longint stage;
+    stage = sb.strobe_cyc[k] + sb.deskew + TONE_OFFSET;
+    wait_cycle(stage + offset - 5);
+    fork
+      reg_write(REG_FILL_TAPS, value);
+      begin
+        wait (reg_req === 1'b1);
+        sb.note($sformatf("tap fill of line 0 requested %0d cycles from its tone stage", cycle - stage));
+      end
+    join
+  endtask
+
+  // Read every tap of line 0 back and compare the tone slots with the turned and the filled value
+  task automatic check_fill_turn(logic [31:0] value, bit later, string when);
+    drx_tone_model turned;
+    logic [31:0] data;
+    int as_turned, as_filled, neither, first_turned, last_turned, first_filled, last_filled;
+    turned = copy_tone(sb.tone[0]);
+    foreach (turned.taps[j]) turned.taps[j] = value;
+    turned.rotate(later);
+    as_turned = 0;
+    as_filled = 0;
+    neither = 0;
+    first_turned = -1;
+    last_turned = -1;
+    first_filled = -1;
+    last_filled = -1;
+    for (int j = 0; j < SLOTS; j++) begin
+      reg_read(tap_addr(0, j), data);
+      if (j < turned.slots && data === turned.taps[j]) begin
+        as_turned++;
+        if (first_turned < 0) first_turned = j;
+        last_turned = j;
+      end else if (data === value) begin
+        if (j < turned.slots) begin
+          as_filled++;
+          if (first_filled < 0) first_filled = j;
+          last_filled = j;
+        end
+      end else begin
+        neither++;
+        if (neither <= 4) sb.note($sformatf("line 0 tap %0d reads %h after the fill %s", j, data, when));
+      end
+      sb.tone[0].taps[j] = data;
+    end
+    sb.note($sformatf("line 0 taps after the fill %s: %0d turned (slots %0d to %0d), %0d as filled (slots %0d to %0d), %0d neither, of %0d tone slots",
+                      when, as_turned, first_turned, last_turned, as_filled, first_filled, last_filled, neither,
+                      turned.slots));
+    if (neither > 0 || (as_turned > 0 && as_filled > 0))
+      sb.fail($sformatf("line 0 taps after the fill %s are neither all turned nor all as filled", when));
+  endtask
+
+  // Tap fills of line 0 that meet the turn of its taps for a commanded move
+  task automatic run_fill_turn();
+    logic [31:0] first_fill, second_fill;
+    first_fill = {16'(-2100), 16'(12300)};
+    second_fill = {16'(1700), 16'(-11800)};
+    power_on();
+    bring_up(FIRST_STROBE);
+
+    // move line 0 later during symbol 1, turned in its slot of symbol 2
+    wait_strobe(1);
+    wait_cycle(sb.strobe_cyc[1] + 20000);
+    reg_write(line_reg(0, LINE_MOVE), 32'h1);
+
+    // fill 100 cycles before the turn
+    // The tones of that slot use taps of both kinds, so they are taken without comparison.
+    wait_strobe(3);
+    sb.loose_symbol[0] = 2;
+    fill_near_turn(3, -100, first_fill);
+    check_fill_turn(first_fill, 1'b1, "100 cycles before the turn");
+    if (cycle > sb.strobe_cyc[3] + sb.deskew - 100 + PERIOD_CYCLES)
+      sb.fail("the tap read-back ran into line 0's next slot");
+
+    // move line 0 earlier during symbol 3 and fill while its taps are turned in symbol 4
+    reg_write(line_reg(0, LINE_MOVE), 32'h0);
+    if (sb.strobe_cyc.size() != 4) sb.fail("the second move was written after strobe 4");
+    sb.loose_symbol[0] = -1;
+    wait_strobe(5);
+    fill_near_turn(5, 200, second_fill);
+    if (fault == "tap_poke") reg_write(tap_addr(0, 300), 32'h0123_4567);
+    check_fill_turn(second_fill, 1'b0, "while the taps are turned");
+
+    wait_symbol_done(6);
+    sb.note($sformatf("%0d words of line 0's symbol 2 taken without comparison", sb.loose_words));
     check_aligned(4'hF);
     check_vec_drained();
   endtask
@@ -2090,10 +2287,88 @@ module drx_top_tb;
   endtask
 
   // Each lane reset alone, two in one symbol and two in the next
+  // Sweep LSTATUS reads across the end of lane-down after a lane release
+  // The level clears four lane cycles after the release, so the step of down now must fall at one
+  // offset on every line.
+  int lane_step [4];
+
+  task automatic lane_release_sweep();
+    logic [31:0] data;
+    int last_down [4];
+    int first_up [4];
+    int offset;
+    int low, high;
+    for (int line = 0; line < 4; line++) begin
+      last_down[line] = -1;
+      first_up[line] = -1;
+      for (int target = 24; target <= 46; target++) begin
+        lane_reset(line, 4);
+        wait_cycle(lane_release_cycle[line] + target);
+        reg_read(line_reg(line, LINE_LSTATUS), data);
+        offset = int'(sb.req_cycle - lane_release_cycle[line]);
+        if (data[10] === 1'b1) begin
+          if (first_up[line] >= 0 && offset > first_up[line])
+            sb.fail($sformatf("line %0d down now set in a read %0d cycles after a lane release, clear at %0d",
+                              line, offset, first_up[line]));
+          if (offset > last_down[line]) last_down[line] = offset;
+        end else if (first_up[line] < 0 || offset < first_up[line]) begin
+          first_up[line] = offset;
+        end
+      end
+      sb.note($sformatf("line %0d down now: last set %0d and first clear %0d cycles after a lane release",
+                        line, last_down[line], first_up[line]));
+      if (last_down[line] < 0 || first_up[line] < 0 || first_up[line] < last_down[line])
+        sb.fail($sformatf("line %0d down now shows no single step after a lane release", line));
+    end
+    low = first_up[0];
+    high = first_up[0];
+    for (int line = 1; line < 4; line++) begin
+      if (first_up[line] < low) low = first_up[line];
+      if (first_up[line] > high) high = first_up[line];
+    end
+    if (high - low > 3)
+      sb.fail($sformatf("down now clears %0d to %0d cycles after a lane release, depending on the line", low, high));
+    foreach (first_up[line]) lane_step[line] = first_up[line];
+  endtask
+
+  // Sweep LSTATUS reads across the end of lane-down after a core release
+  // The partition holds its lane write side 32 core cycles before the same four lane cycles, and
+  // both paths pass two lane flops, so down now clears at least 24 and under 48 cycles later than
+  // after a lane release.
+  task automatic core_release_sweep();
+    logic [31:0] data;
+    int offset, step;
+    int first_up [4] = '{-1, -1, -1, -1};
+    if (fault == "lane_step") begin
+      lane_step[3] += 12;
+      sb.note("fault: line 3's step after a lane release taken 12 cycles late");
+    end
+    for (int target = 44; target <= 92; target += 2) begin
+      for (int line = 0; line < 4; line++) begin
+        core_reset(8);
+        wait_cycle(core_release + target);
+        reg_read(line_reg(line, LINE_LSTATUS), data);
+        offset = int'(sb.req_cycle - core_release);
+        step = offset - lane_step[line];
+        if (data[10] !== 1'b1 && step < 24)
+          sb.fail($sformatf("line %0d down now clear %0d cycles after a core release, %0d after its step from a lane release",
+                            line, offset, step));
+        if (data[10] !== 1'b0 && step >= 48)
+          sb.fail($sformatf("line %0d down now still set %0d cycles after a core release", line, offset));
+        if (data[10] === 1'b0 && (first_up[line] < 0 || offset < first_up[line])) first_up[line] = offset;
+      end
+    end
+    for (int line = 0; line < 4; line++)
+      sb.note($sformatf("line %0d down now first clear %0d cycles after a core release, %0d after a lane release",
+                        line, first_up[line], lane_step[line]));
+  endtask
+
   task automatic run_reset_lane();
     logic [31:0] data;
     power_on();
-    bring_up(FIRST_STROBE);
+    lane_release_sweep();
+    core_release_sweep();
+    bring_up(cycle + 1200);
 
     wait_strobe(2);
     wait_cycle(sb.strobe_cyc[2] + sb.deskew + SLOT_CYCLES + 100);
@@ -2330,6 +2605,7 @@ module drx_top_tb;
   initial begin
     void'($value$plusargs("run=%s", run_name));
     sb.run_name = run_name;
+    if ($value$plusargs("fault=%s", fault)) sb.note($sformatf("fault %s", fault));
     void'($value$plusargs("period_ns=%f", core_period));
     sb.note($sformatf("core period %0.3f ns", core_period));
     for (int line = 0; line < 4; line++) lane_start[line] = real'($urandom_range(999, 0)) / 1000.0;

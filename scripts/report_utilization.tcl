@@ -29,7 +29,7 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {UTILIZATION_TARGET MACRO_PLACE_HALO CORE_AREA} {
+foreach name {UTILIZATION_TARGET MACRO_PLACE_HALO CORE_AREA OUTLINE_SOURCE} {
   if {![dict exists $settings $name]} {
     refuse "$::env(CONFIG) sets no $name"
   }
@@ -60,6 +60,7 @@ if {$cx0 < [$die xMin] || $cy0 < [$die yMin] || $cx1 > [$die xMax] || $cy1 > [$d
   refuse "the core of $::env(CONFIG) lies outside the die of $::env(DEF)"
 }
 say [format "%s from %s, core %.2f x %.2f um" $level $::env(DEF) [expr {($cx1 - $cx0) / $dbu}] [expr {($cy1 - $cy0) / $dbu}]]
+say "outline set from [dict get $settings OUTLINE_SOURCE]"
 
 # Sum the standard cells, leaving out fill and taps
 set cell_area 0.0

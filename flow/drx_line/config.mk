@@ -75,6 +75,7 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # Floorplan targets for the check
+export OUTLINE_SOURCE = run L22 after the clock tree, 381,953 um2 of cells at 62%
 export UTILIZATION_TARGET = 62
 export PIN_SIDES = lane_* south * north
 export MACRO_FACES = u_symbol_buffer.g_bank[0] north u_symbol_buffer.g_bank[1] south u_symbol_buffer.g_bank[2] south

@@ -90,6 +90,7 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # Floorplan targets for the check
+export OUTLINE_SOURCE = run T22 after the clock tree, 1,089,823 um2 of cells at 60%, height kept for routing
 export UTILIZATION_TARGET = 60
 export PIN_SIDES = lane* south reg_* west sym_strobe west pt_in* west pt_out* east * north
 export PAIRED_PINS = pt_in pt_out

@@ -60,6 +60,7 @@ grep -v 'dec_valid dec_data' constraints/drx_top.sdc > $work/top_no_decoder.sdc
 sed 's|^set_false_path -hold -from \[get_clocks reg\] -to \$request_first_stage$|&\nset_false_path -hold -from [get_pins {u_reg_port.u_request_sync.meta*/D}]|' \
   constraints/drx_top.sdc > $work/top_dropped.sdc
 sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 50/" $dev/line/config.mk > $work/line_dense.mk
+grep -v '^export OUTLINE_SOURCE' $dev/line/config.mk > $work/line_no_source.mk
 : > $work/pending_none
 printf 'timing_flat_func_slow  negative slack of the stand-in views\n' > $work/pending_listed
 
@@ -96,6 +97,8 @@ expect utilization_target fail "FAIL utilization [0-9.]+% over 50%" report-utili
   REPORT_CONFIG_drx_line=$work/line_dense.mk
 expect utilization_channel fail "FAIL channel south edge / u_line3 is 40.00 um wide, over 30 um" \
   report-utilization REPORT_LEVELS=drx_top TOP_FINAL_DEF=$work/lifted_line.def
+expect utilization_source fail "ERROR .*line_no_source.mk sets no OUTLINE_SOURCE" report-utilization REPORT_LEVELS=drx_line \
+  REPORT_CONFIG_drx_line=$work/line_no_source.mk
 expect utilization_missing fail "ERROR missing input .*absent.def" report-utilization REPORT_LEVELS=drx_line \
   LINE_FINAL_DEF=$work/absent.def
 

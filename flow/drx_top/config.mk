@@ -77,8 +77,10 @@ export POST_PDN_TCL = $(DRX_SCRIPTS)/pdn_gap_straps.tcl
 export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl
 export TOP_WEST_PIN_Y = 1143
 
-# Placement
-export PLACE_DENSITY = 0.68
+# Placement: the tone stage's products on the butterfly's multipliers carry
+# wide buses across the strip, and at a density of 0.68 global routing
+# overflowed (GRT-0116); at 0.60 the cells spread enough to route
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
@@ -109,6 +111,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(DRX_ROOT)/constraints/drx_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# SRAM read registers with time to spare after them take a later clock
+export USEFUL_SKEW_REGISTERS = u_tone.u_bits.u_sram.rdata* u_tone.u_taps*rdata*
+export USEFUL_SKEW_CELL  = sg13g2_buf_2
+export USEFUL_SKEW_SPARE = 1.0
+# FFT banks whose read data is short take their clock a tree level earlier
+export USEFUL_SKEW_MACROS = u_fft.u_banks.g_bank*.u_bank.u_macro
+export USEFUL_SKEW_READ = 0.1
+export USEFUL_SKEW_MACRO_SPARE = 0.3
 
 # Repair margins: sign-off's extraction at the slow corner gives the strip's
 # long wires about twice the resistance and 12% more capacitance than the

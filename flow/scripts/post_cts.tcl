@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 # Repair setup and hold on the placed tree
 source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
+if {[info exists ::env(USEFUL_SKEW_REGISTERS)]} {
+  source $::env(DRX_SCRIPTS)/useful_skew.tcl
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -119,6 +119,7 @@ export USEFUL_SKEW_SPARE = 1.0
 export USEFUL_SKEW_MACROS = u_fft.u_banks.g_bank*.u_bank.u_macro
 export USEFUL_SKEW_READ = 0.1
 export USEFUL_SKEW_MACRO_SPARE = 0.3
+export USEFUL_SKEW_FANOUT = 8
 
 # Repair margins: sign-off's extraction at the slow corner gives the strip's
 # long wires about twice the resistance and 12% more capacitance than the

@@ -53,8 +53,8 @@ foreach pattern $::env(USEFUL_SKEW_REGISTERS) {
 puts "useful_skew: $count delay buffers"
 estimate_parasitics -placement
 
-# Clock SRAMs one tree level earlier where their read data is late and their
-# inputs have time to spare: each clock pin moves to the net that feeds its
+# Clock SRAMs a tree level or two earlier where their read data is late and their
+# inputs have time to spare: each clock pin moves to a net that feeds its
 # leaf buffer
 proc worst_setup {pins} {
   set worst 1e9
@@ -86,23 +86,46 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
       continue
     }
     set inst [$block findInst $name]
-    foreach pin $clocks {
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-      set leaf [$iterm getNet]
+    set iterms [lmap pin $clocks {$inst findITerm [get_property $pin lib_pin_name]}]
+
+    # Climb from the leaf to the first net with room for the pins, within
+    # the fanout limit of the cells, at most two levels up
+    set net [[lindex $iterms 0] getNet]
+    set target {}
+    for {set level 1} {$level <= 2} {incr level} {
       set driver {}
-      foreach other [$leaf getITerms] {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           set driver [$other getInst]
         }
       }
       if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        continue
+        break
       }
-      set parent [[$driver findITerm A] getNet]
+      set net [[$driver findITerm A] getNet]
+      set loads [llength [lsearch -all -not [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
+      if {$loads + [llength $iterms] <= $::env(USEFUL_SKEW_FANOUT) && $write >= $read + $level * $::env(USEFUL_SKEW_MACRO_SPARE)} {
+        set target $net
+        break
+      }
+    }
+    if {$target eq {}} {
+      puts "useful_skew: $name keeps its clock, no tree level above it has room"
+      continue
+    }
+    foreach iterm $iterms {
+      set leaf [$iterm getNet]
+      set kept [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
       $iterm disconnect
-      $iterm connect $parent
+      $leaf setDoNotTouch $kept
+      set kept [$target isDoNotTouch]
+      $target setDoNotTouch 0
+      $iterm connect $target
+      $target setDoNotTouch $kept
       incr moved
     }
+    puts "useful_skew: $name clocked from [$target getName], $level levels up"
   }
 }
 puts "useful_skew: $moved SRAM clock pins moved up the tree"

@@ -92,9 +92,11 @@ export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
-# From the tree on, repair keeps 0.3 ns, so that the timing view's minimum
+# From the tree on, repair keeps 0.15 ns, so that the timing view's minimum
 # period stays within 8 ns on wires extracted as sign-off extracts them
-export LATE_SETUP_SLACK_MARGIN = 0.3
+# (7.78 ns in AL4). With 0.3 ns the repair's extra cells took the partition
+# past 62% of its placeable area.
+export LATE_SETUP_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/late_margin.tcl
 
 # Routing: fill cells only, since decap cells over Metal1 break its rules

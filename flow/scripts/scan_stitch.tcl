@@ -131,12 +131,27 @@ proc serpentine {members band} {
   return [lmap entry $keyed {lindex $entry 0}]
 }
 
+# Order one side of a fan in bands of distance from the pins, sweeping each
+# band across the fan in turn, so that neighbours in the chain stand close
+proc bands {entries band inwards} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst angle distance
+    set ring [expr {int($distance / $band)}]
+    set across [expr {$ring % 2 ? -$angle : $angle}]
+    lappend keyed [list $inst $ring $across]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -integer -index 1 {*}[expr {$inwards ? "-decreasing" : ""}] $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
 # Split the flops of a clock into fans around the point where its chains'
 # pins stand, one fan a chain, each run outwards along one edge and back along
 # the other. Every chain then starts and ends beside its pins, where a
 # serpentine left chains ending a whole partition away from them, which the
 # partition's timing view carries into the top's port paths.
-proc fans {members count pin_x pin_y} {
+proc fans {members count pin_x pin_y band} {
   set keyed {}
   foreach inst $members {
     lassign [$inst getLocation] x y
@@ -148,9 +163,9 @@ proc fans {members count pin_x pin_y} {
   for {set index 0} {$index < $count} {incr index} {
     set fan [lrange $keyed [expr {int(round($index * $share))}] [expr {int(round(($index + 1) * $share)) - 1}]]
     set half [expr {[llength $fan] / 2}]
-    set out [lsort -real -index 2 [lrange $fan 0 [expr {$half - 1}]]]
-    set back [lsort -real -decreasing -index 2 [lrange $fan $half end]]
-    lappend result [lmap entry [concat $out $back] {lindex $entry 0}]
+    set out [bands [lrange $fan 0 [expr {$half - 1}]] $band 0]
+    set back [bands [lrange $fan $half end] $band 1]
+    lappend result [concat $out $back]
   }
   return $result
 }
@@ -182,7 +197,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   set indexes [split $chains ,]
   if {$order eq "fans"} {
     lassign [pin_middle $block $indexes] pin_x pin_y
-    set groups [fans [dict get $flops $clock] [llength $indexes] $pin_x $pin_y]
+    set groups [fans [dict get $flops $clock] [llength $indexes] $pin_x $pin_y $band]
   } elseif {$order eq "serpentine"} {
     set ordered [serpentine [dict get $flops $clock] $band]
     set share [expr {double([llength $ordered]) / [llength $indexes]}]

@@ -200,13 +200,20 @@ Verilator and in the team's simulator.
    * - R2-3
      - A tap fill that overlaps the turn of a line's taps for a commanded
        move may leave some taps turned and others as filled. The interface
-       does not state the outcome, so the test asks that the taps end
-       either all turned or all as filled.
-     - fill_turn run: a fill of line 0 requested about 100 cycles before
-       the tone stage that turns its taps, and one requested 200 cycles
-       into that stage, each followed by a read-back of all 512 taps
-       through the tap window, compared with the model.
-     - Fails for the early fill: slots 0 to 159 hold the turned fill value
-       and slots 160 to 511 the fill value. The fill during the stage
-       leaves every tap as filled and passes. Listed as a miss, and the
-       run is kept outside sign-off until the outcome is settled.
+       now states the outcome for the rotation pass: a fill that runs when
+       the line's pass falls due is turned by the pass, and a fill that
+       arrives during the pass waits for its end and leaves every tap as
+       filled.
+     - workload run: a fill of line 0 reaching the core 100 cycles before
+       the rotation pass after symbol 1, and one 200 cycles into line 0's
+       own pass after symbol 2, the pass start taken from line 3's first
+       tone. Each fill is followed by a read-back of all 512 taps through
+       the tap window, compared with the model, and by the tones of the
+       next symbol.
+     - Passes in Verilator and in the team's simulator on the working
+       tree of 2da340a, whose tone stage turns the taps in a pass between
+       symbols. After the first fill all 512 taps are turned, and after
+       the second all 512 are as filled, that fill acknowledged 802 cycles
+       after the pass start. The check also catches mutants 97 and 109 of
+       that draw. On the earlier tone stage the first fill left slots 0 to
+       159 turned and 160 to 511 as filled.

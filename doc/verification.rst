@@ -450,10 +450,14 @@ Runs
 ============  ===============================================================  ===========  ========
 Run           Content                                                          Core cycles  Seconds
 ============  ===============================================================  ===========  ========
-workload      lanes at +60, -35, +95 and -80 ppm with ``FREQ`` to match,       145,000      1.4
+workload      lanes at +60, -35, +95 and -80 ppm with ``FREQ`` to match,       145,000      1.7
               window offsets 0, 85, 171 and 256, LMS on lines 0 and 2, the
               loop on lines 1 and 3, a move on every line for symbol 2,
-              symbols 1 to 3 bit-exact, ``FIGURE symbol_cycles``
+              symbols 1 to 3 bit-exact, ``FIGURE symbol_cycles``; line 0's
+              LMS off after symbol 1, its taps filled about 100 cycles
+              before the rotation pass after symbol 1 and 200 cycles into
+              its own pass after symbol 2 (moved back), all 512 read back
+              after each fill
 registers     reset values, read-back, clamps, RO and WO registers, equalizer  579,000      5.8
               size, unlisted addresses, every memory window, tables ready
               8,704 cycles after reset and after a core reset, W1C and RC,
@@ -504,17 +508,40 @@ The twelve runs take 24.9 s together in Verilator (sign-off's
 23b18c7) after a build of about a minute; the seconds above are the wall
 times of the run at 05f888e, except for dec_stall and reset_lane, which
 were timed on the working tree of commit 6553fd2 with two other threads
-busy. The ppm run goes on to 206,000 cycles when a line's
-first loop slip comes at strobe 4 or 5 (other seeds). The twelve runs add
-about 84,000 cycles, or 4%, to what they took at 23b18c7.
+busy, and workload, which was timed on the working tree of 2da340a. There
+the twelve runs took 25.0 s. The ppm run goes on to 206,000 cycles when a
+line's first loop slip comes at strobe 4 or 5 (other seeds). The twelve runs
+add about 84,000 cycles, or 4%, to what they took at 23b18c7.
 
-A thirteenth run, fill_turn, is selected with ``+run=fill_turn`` and is not
-among the runs that sign-off starts, because the design fails it (see
-Misses). It moves line 0 one sample later during symbol 1 and one sample
-earlier during symbol 3, requests a tap fill of line 0 about 100 cycles
-before the tone stage that turns its taps for the first move and another
-200 cycles into the tone stage that turns them for the second, and reads
-all 512 taps back after each. It takes 206,000 cycles.
+Tap fills against the rotation pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run checks what a tap fill leaves when it meets the rotation
+pass of its line (revision-2 finding R2-3). The bench times the pass from
+the ports. The pass starts once the scheduler is idle after line 3's slot,
+and that slot's tone stage ends 532 cycles after its first tone is issued,
+which reaches ``dec_valid`` 14 cycles after its issue. The pass start is
+therefore taken as 518 cycles after line 3's first decoder word. In the run
+this is 16,501 cycles after the strobe, 55 cycles before the figure
+D + 4 x 3,664 of the slot table, and the run prints both.
+
+=================================  ==========================  ===================================
+Fill of line 0                     Reaches the core            Outcome that the interface gives
+=================================  ==========================  ===================================
+after the move of every line for   100 cycles before the pass  the pass waits for the fill, line 0
+symbol 2                           start                       is turned after lines 1 to 3, and
+                                                               every tap ends turned
+after line 0's move back for       200 cycles after the pass   the fill waits for the pass, and
+symbol 3, the only move            start                       every tap ends as filled
+=================================  ==========================  ===================================
+
+Line 0's LMS is switched off before the first fill, because taps may be
+written only with LMS off. Each read-back of 512 taps takes about 21,000
+cycles (41 to 42 an access) and can then run into line 0's later slots.
+After the first fill the bench waits 4 x 522 + 300 cycles from the pass
+start, so that all four lines are turned before it reads. Before each
+read-back it takes the outcome into the line's tone model, so the tones of
+the following symbols are compared with it as well.
 
 Stimulus
 ~~~~~~~~
@@ -579,9 +606,10 @@ line release              ``LSTATUS`` down now clears at one offset after a lane
                           it is set in every read requested less than 24 cycles and
                           clear in every read requested 48 or more cycles beyond that
                           line's offset
-tap fill and turn         all 512 taps of line 0 read back after each fill: the tone
-                          slots either all turned for the move or all as filled, the
-                          others as filled (fill_turn only)
+tap fill and pass         all 512 taps of line 0 read back after each fill of workload
+                          equal to the model: all turned after the fill that runs when
+                          the pass falls due, all as filled after the fill that arrives
+                          during the pass
 clear sweeps              a strobe fault at 1 to 30 cycles after a clearing request
                           leaves 0 then 1, one step, never 2
 reg reset                 the first access after it reads the fill's value, no sooner
@@ -657,8 +685,6 @@ with ``BENCH FAIL`` and the check's own message::
 
     THREADS=2 bash tests/cases/bench_checks/run.sh
 
-The tap-fill check also fails on the design itself (see Misses).
-
 ===========  ==========  ==============================================  ===========================================
 Case         Run         Bad input                                       Failed check
 ===========  ==========  ==============================================  ===========================================
@@ -672,8 +698,10 @@ deadline     dec_stall   ``STALL_BOUND`` 4,000 and holds that sum to     line 3'
                          2,600 in symbol 3, so that line 3's load        model from slot 0 on
                          passes the deadline
 bound_long   dec_stall   ``STALL_BOUND`` 1,602 before symbol 4           no tone dropped, ``STALL_CYCLES`` 1,602
-tap_poke     fill_turn   tap 300 of line 0 written after the second      taps neither all turned nor all as filled
-                         fill
+fill_late    workload    the first fill requested 800 cycles after the   taps not all turned: 512 as filled, tap 0
+                         pass start, after line 0's pass                 reads the fill value
+tap_poke     workload    tap 300 of line 0 written after the second      taps not all as filled: 511 as filled, tap
+                         fill                                            300 reads the written word
 lane2_slow   reset_lane  lane 2 clocked 15% slow                         down now clears 35 to 44 cycles after a
                                                                          lane release, depending on the line
 lane_step    reset_lane  line 3's offset after a lane release taken 12   line 3 down now clear 68 cycles after a
@@ -706,6 +734,10 @@ plus the reset and request synchronizers. No RTL bug was found.
 
 The checks for the revision-2 findings were run on the working tree of
 commit 6553fd2, whose RTL is that of 0f3af52. All twelve sign-off runs pass.
+The two R2-3 rows are from the working tree of commit 2da340a, whose tone
+stage turns the taps in a rotation pass between symbols. There all twelve
+runs pass in Verilator, and workload also in the team's simulator (seed 1,
+the second fill acknowledged 803 cycles after the pass start).
 
 ========================================  ============================  ==========================================
 Case (run)                                Expected                      Seen
@@ -724,34 +756,18 @@ down now after a lane release             one offset on all lines       35, 35, 
 (reset_lane)
 down now after a core release             24 to 48 beyond the lane      65 to 70 cycles, 30 to 35 beyond
 (reset_lane)                              offset
-fill 100 cycles before the turn           all turned or all as filled   160 turned (slots 0 to 159), 352 as filled
-(fill_turn)                                                             (slots 160 to 511): fails
-fill 200 cycles into the turn             all turned or all as filled   all 512 as filled
-(fill_turn)
+fill 100 cycles before the rotation       all 512 turned                512 turned, the fill acknowledged 187
+pass (workload)                                                         cycles after the pass start
+fill 200 cycles into line 0's own pass    all 512 as filled             512 as filled, the fill acknowledged 802
+(workload)                                                              cycles after the pass start
 ========================================  ============================  ==========================================
 
-Misses
-~~~~~~
-
-The interface specification does not state what a tap fill leaves when it
-meets the turn of the line's taps for a commanded move. Its table of
-requests that meet only says that a fill waits for the memory as a window
-access does, and that taps are free between tone slots. The bench checks
-the property that the taps end either all turned or all as filled.
-
-The design fails it when the fill starts before the tone stage that turns
-the taps. The fill of line 0, requested 102 cycles before that stage,
-wrote its first 80 words (slots 0 to 159) before the stage took the memory.
-The stage then turned all 512 taps, and the fill wrote words 80 to 255 once
-the stage had ended. Slots 0 to 159 hold the turned fill value and slots 160
-to 511 the fill value as written. A fill requested 200 cycles into the stage
-waits for its end and leaves every tap as filled, which passes. The tones of
-the slot during which the first fill runs use taps of both kinds, so the
-bench takes them without comparison and afterwards takes the taps it read
-back as the model's, so that the run checks the later symbols bit-exactly.
-
-You run the miss with ``+run=fill_turn``. It stays outside the runs that
-sign-off starts until the design or the interface settles the outcome.
+On the earlier tone stage, which turned the taps inside the line's tone slot,
+a fill 102 cycles before that slot left slots 0 to 159 turned and slots 160
+to 511 as filled, and the interface did not yet state the outcome. The
+interface now gives it for the rotation pass, and the revised design meets
+it. The 802 cycles of the second fill are the rest of line 0's pass and its
+256 words.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -782,6 +798,29 @@ same draw on the bench of 6553fd2 as committed gave 27 of 30 and 17 of 20
 (1,501 s). The new bench took 1,504 s for the draw, and sign-off's
 ``rtl_simulation_s`` was 27.3 s against 29.9 s for the committed bench on
 the same loaded machine.
+
+The tone stage was then revised (equalizer and LMS products on the
+butterfly's multipliers, slip rotation in a pass between symbols), and the
+draw on that RTL numbers its mutants afresh. The table gives the bench as
+committed at 2da340a and the bench of its working tree, which adds the
+tap-fill checks to the workload run.
+
+==================  ========  ======================  ======================
+Figure              Bar       2da340a                 2da340a, bench below
+==================  ========  ======================  ======================
+bench runs          all pass  12 of 12                12 of 12
+lines               90%       99.40% (1,984 of        99.40% (1,984 of
+                              1,996)                  1,996)
+branches            90%       97.86% (868 of 887)     97.86% (868 of 887)
+mutants, all        26 of 30  28 of 30                28 of 30
+mutants, control    14 of 20  17 of 20                19 of 20
+==================  ========  ======================  ======================
+
+Mutants 97 and 109 of that draw are caught by the workload run (below).
+The draws took 906 s and 1,002 s (the second on three threads), and
+``rtl_simulation_s`` was 27.8 s and 25.0 s. You repeat it with::
+
+    signoff run signoff/drx_top.toml --only lock,design,bench,coverage,mutants --out build/v_top/so -j 3
 
 The RTL changed between e52d25f and 05f888e (commit 0f3af52, one core-reset
 copy a partition), which adds six lines and four branches to the count.
@@ -851,8 +890,24 @@ Mutant    Change                                            Caught by (commit)
           four (control)
 ========  ================================================  ==========================================
 
-The survivors below change no port value that the interface defines within
-what the bench can reach, so no test is written for them.
+The draw on the rotation-pass design (working tree of 2da340a) numbers its
+mutants afresh. Of its survivors with the committed bench, the two below are
+caught by the tap-fill checks of the workload run.
+
+========  ================================================  ==========================================
+Mutant    Change                                            Caught by
+========  ================================================  ==========================================
+97        ``tap_lock`` of the fill's line left out of       workload, the fill during line 0's pass
+          ``u_tone.u_window.fill_go``, so a tap fill        goes ahead and stops the pass, which then
+          starts during its own line's pass (control)       turns slots 206 to 511 of the filled taps
+109       ``access_taps`` of ``u_tone.u_window`` always     workload, line 0's pass after the first
+          high, so the window keeps the pass off the        read-back never ends, the second fill is
+          memory of its last tap access (control)           never acknowledged and symbol 3 is not sent
+========  ================================================  ==========================================
+
+The survivors below, numbered as in the draw on 2da340a, change no port
+value that the interface defines within what the bench can reach, so no
+test is written for them.
 
 ========  ==============================================================================
 Mutant    Reason
@@ -862,23 +917,21 @@ Mutant    Reason
           flip it. It could wait only while it writes the tables, and the scheduler
           starts no slot before the tables are ready. The pilots of two lines are at
           least one slot of 3,664 cycles apart, far longer than one vectoring pass.
-27        ``u_tone.u_lms.updated`` stuck at 1 (all): taps without an LMS update are
-          written back unchanged. A window write or fill of the taps waits while the
-          tone stage holds the line's memory, from its start to its last write-back,
-          so nothing can change a tap between its read and its write-back. The other
+28        ``u_tone.u_lms.updated`` stuck at 1 (all, 27 in earlier draws): every tap
+          pair of a slot is written back, and a tap without an LMS update keeps the
+          value read for its tone. Nothing else can write the tap between that read
+          and the write-back. A window access or fill of the memory waits from the
+          start of the slot's tone stage to its last write-back, and the rotation
+          pass runs only while the scheduler is idle, never during a slot. The other
           line of the same memory is never served in the same slot.
-105       ``u_line1`` loop takes a step whatever the validity of the measured symbol
+107       ``u_line1`` loop takes a step whatever the validity of the measured symbol
           (control). A pilot reaches the partition only after the line's tone slot
           of a symbol that the top loaded, and the top loads only symbols shown
           valid. A pilot would be checked against another symbol only if the line's
           slot ended after strobe n + 2, which for line 1 needs D above 23,922,
           where its load falls past the symbol-buffer deadline. Every state that
           makes a symbol invalid also keeps the line out of tracking, which the step
-          needs as well.
-108       ``u_scheduler.decide`` without ``state == TONES`` (control): the tone
-          stage raises ``tone_done`` once for each slot, and only the state
-          ``TONES`` starts one, so the scheduler is always in that state when it
-          comes.
+          needs as well (105 in earlier draws).
 ========  ==============================================================================
 
 Not covered
@@ -897,14 +950,17 @@ deliverable lane-offset simulation of under 50,000 cycles is not this
 bench's: a valid symbol needs one window after the restart and one more
 period before it leaves the decoder port.
 
-Sign-off does not run fill_turn, so the outcome of a tap fill that meets the
-turn of a line's taps is checked only when you run it, and the tones of the
-slot that the early fill meets are not compared. The stall sum is taken to
-the default bound only. The line-release sweeps time each read by the cycle
-in which its request rises, so they compare offsets between lines and
-between resets rather than with an absolute latency. A pilot that reaches a
-partition after strobe n + 2, which needs a ``DESKEW`` past the
-symbol-buffer deadline, is not exercised.
+Tap fills meet a rotation pass only on line 0, once just before the pass and
+once inside it. A fill that reaches the core in the cycle in which the pass
+is picked, a fill of another line on the memory being turned and a single
+window access during a pass are not aimed at. The order of the lines in a
+pass is seen only through the taps and the tones that follow.
+
+The stall sum is taken to the default bound only. The line-release sweeps
+time each read by the cycle in which its request rises, so they compare
+offsets between lines and between resets rather than with an absolute
+latency. A pilot that reaches a partition after strobe n + 2, which needs a
+``DESKEW`` past the symbol-buffer deadline, is not exercised.
 
 Own checks
 ----------

@@ -18,6 +18,9 @@ module drx_top_tb;
   localparam int REG_TIMEOUT  = 8000;
   localparam int SLOT_CYCLES  = 3664;
   localparam int TONE_OFFSET  = 3132;
+  localparam int TONE_CYCLES  = 532;
+  localparam int DEC_LATENCY  = 14;
+  localparam int PASS_CYCLES  = 522;
   localparam int ERROR_LIMIT  = 40;
   localparam int FIRST_STROBE = 900;
   localparam int TABLES_CYCLES = 512 * 17;
@@ -146,10 +149,9 @@ module drx_top_tb;
     int           tally_sent [4][int];
     int           tally_expected [4][int];
     int           tally_dropped [int];
-    int           loose_symbol [4] = '{-1, -1, -1, -1};
-    int           loose_words = 0;
     longint       symbol_last [int];
     longint       symbol_first [int];
+    longint       line_first [4][int];
     int           symbol_cycles_max = -1;
     int           symbol_cycles_count = 0;
     logic [47:0] search_words [4][$];
@@ -360,10 +362,6 @@ module drx_top_tb;
       foreach (vec_expect[entry][p]) begin
         if (found < 0 && vec_expect[entry][p] === word) found = p;
       end
-      if (found < 0 && loose_symbol[word[39:38]] >= 0 && word[28] == loose_symbol[word[39:38]][0]) begin
-        loose_words++;
-        return;
-      end
       if (found < 0) begin
         if (vec_expect[entry].size() > 0)
           fail($sformatf("vectoring word %s, expected %s", vec_text(word),
@@ -403,9 +401,8 @@ module drx_top_tb;
       advance(model, line, strobe_tick[k] + 520, 1'b1);
       if (line_enable[line] && model.symbol_valid(n)) begin
         e = predict(model, tone[line], fft_scale, n, lms_enable[line]);
-        e.loose = n == loose_symbol[line];
         expect_q[line].push_back(e);
-        if (!e.loose) vec_add(e);
+        vec_add(e);
         if (tone[line].pilot_valid) model.write_pilot(tone[line].pilot_value);
       end
       if (model.move_reported && model.symbol == k) tone[line].rotate(model.move_report_dir);
@@ -557,6 +554,7 @@ module drx_top_tb;
         group_symbol = n;
         group_broken = 1'b0;
         if (n >= 0 && !symbol_first.exists(n)) symbol_first[n] = cycle;
+        if (n >= 0) line_first[line][n] = cycle;
         case (line_state[line])
           LINE_IDLE: begin
             fail($sformatf("tones from line %0d, which was not started", line));
@@ -599,10 +597,7 @@ module drx_top_tb;
         group_broken = 1'b1;
         return;
       end
-      if (group_expect.loose) begin
-        group_expect.received++;
-        loose_words++;
-      end else if (word === group_expect.dec[index]) begin
+      if (word === group_expect.dec[index]) begin
         group_expect.received++;
       end else begin
         int skip;
@@ -1433,10 +1428,6 @@ module drx_top_tb;
         cfg_lms = '{1'b1, 1'b1, 1'b0, 1'b0};
         watchdog_cycles = 250000;
       end
-      "fill_turn": begin
-        lane_ppm = '{25.0, -55.0, 40.0, -15.0};
-        watchdog_cycles = 215000;
-      end
       "vec_stall": begin
         lane_ppm = '{30.0, -60.0, 75.0, 5.0};
         cfg_lms = '{1'b1, 1'b0, 1'b1, 1'b0};
@@ -1508,7 +1499,6 @@ module drx_top_tb;
       "random_start": run_random_start();
       "idle":         run_idle();
       "ppm":          run_ppm();
-      "fill_turn":    run_fill_turn();
       default: sb.fail($sformatf("unknown run %s", run_name));
     endcase
   endtask
@@ -1533,9 +1523,81 @@ module drx_top_tb;
       sb.fail($sformatf("symbol_cycles %0d exceeds %0d", sb.symbol_cycles_max, PERIOD_CYCLES));
   endtask
 
-  // Sustained traffic on four lines with a commanded move on every line in one symbol
-  task automatic run_workload();
+  // Start of the rotation pass after the slots of symbol k - 1. The pass starts once the scheduler
+  // is idle, which is when line 3's tone stage ends, 532 cycles after its first tone was issued.
+  task automatic pass_start(int k, output longint start);
+    longint limit;
+    wait_strobe(k);
+    limit = sb.strobe_cyc[k] + sb.deskew + 4 * SLOT_CYCLES + 1000;
+    while (!sb.line_first[3].exists(k - 1) && cycle < limit) @(negedge core_clk);
+    if (!sb.line_first[3].exists(k - 1)) begin
+      sb.fail($sformatf("no tone of line 3 in symbol %0d to time the rotation pass by", k - 1));
+      start = sb.strobe_cyc[k] + sb.deskew + 4 * SLOT_CYCLES;
+      return;
+    end
+    start = sb.line_first[3][k - 1] - DEC_LATENCY + TONE_CYCLES;
+    sb.note($sformatf("rotation pass after symbol %0d due %0d cycles after strobe %0d (%0d by the slot figures)",
+                      k - 1, start - sb.strobe_cyc[k], k, sb.deskew + 4 * SLOT_CYCLES));
+  endtask
+
+  // Fill line 0's taps at a cycle relative to the pass start. The request reaches the core about
+  // five cycles after it is raised, and the write is acknowledged once the fill is done.
+  task automatic fill_line0(longint start, int offset, logic [31:0] value);
+    if (cycle > start + offset - 5) sb.fail($sformatf("the tap fill %0d cycles from the pass was set too late", offset));
+    wait_cycle(start + offset - 5);
+    fork
+      reg_write(REG_FILL_TAPS, value);
+      begin
+        wait (reg_req === 1'b1);
+        sb.note($sformatf("tap fill of line 0 raised %0d cycles from the pass start", cycle - start));
+      end
+    join
+    sb.note($sformatf("tap fill of line 0 acknowledged %0d cycles from the pass start", cycle - start));
+  endtask
+
+  // Take the taps that the fill leaves into the model, then read all 512 back through the window
+  task automatic check_fill_taps(logic [31:0] value, bit turned, bit later, string when);
+    drx_tone_model as_turned;
+    string outcome;
     logic [31:0] data;
+    logic [31:0] expected [SLOTS];
+    int turned_count, filled_count, neither, mismatched;
+    outcome = turned ? "turned" : "as filled";
+    as_turned = copy_tone(sb.tone[0]);
+    foreach (as_turned.taps[j]) as_turned.taps[j] = value;
+    as_turned.rotate(later);
+    foreach (expected[j]) expected[j] = turned ? as_turned.taps[j] : value;
+    foreach (expected[j]) sb.tone[0].taps[j] = expected[j];
+
+    turned_count = 0;
+    filled_count = 0;
+    neither = 0;
+    mismatched = 0;
+    for (int j = 0; j < SLOTS; j++) begin
+      reg_read(tap_addr(0, j), data);
+      if (data === as_turned.taps[j] && as_turned.taps[j] !== value) turned_count++;
+      else if (data === value) filled_count++;
+      else neither++;
+      if (data !== expected[j]) begin
+        mismatched++;
+        if (mismatched == 1)
+          sb.fail($sformatf("line 0 taps after the fill %s are not all %s: tap %0d reads %h, expected %h", when,
+                            outcome, j, data, expected[j]));
+        else if (mismatched <= 4)
+          sb.note($sformatf("line 0 tap %0d reads %h after the fill %s, expected %h", j, data, when, expected[j]));
+      end
+    end
+    sb.note($sformatf("line 0 taps after the fill %s: %0d turned, %0d as filled, %0d neither", when,
+                      turned_count, filled_count, neither));
+  endtask
+
+  // Sustained traffic on four lines with a commanded move on every line in one symbol. Line 0's taps
+  // are also filled once just before the pass that turns them and once during its own pass.
+  task automatic run_workload();
+    logic [31:0] first_fill, second_fill;
+    longint start;
+    first_fill = {16'(-2100), 16'(12300)};
+    second_fill = {16'(1700), 16'(-11800)};
     power_on();
     bring_up(FIRST_STROBE);
     clear_line_status();
@@ -1545,6 +1607,34 @@ module drx_top_tb;
     wait_cycle(sb.strobe_cyc[1] + 20000);
     sb.note("commanded move on every line");
     for (int line = 0; line < 4; line++) reg_write(line_reg(line, LINE_MOVE), 32'(line % 2 == 0));
+
+    // stop line 0's LMS once its slot of symbol 1 is done
+    // Taps are written only with LMS off, so the read-backs can run into line 0's later slots.
+    pass_start(2, start);
+    reg_write(REG_CTRL, {20'd0, sb.lms_enable & 4'b1110, 4'd0, sb.line_enable});
+
+    // fill line 0 about 100 cycles before the pass after symbol 1
+    // The fill runs when the pass falls due, so line 0 is turned after the other lines, filled taps
+    // and all. The read-back waits for the four lines.
+    if (fault == "fill_late") begin
+      sb.note("fault: the first tap fill requested 800 cycles after the pass start");
+      fill_line0(start, 800, first_fill);
+    end else begin
+      fill_line0(start, -100, first_fill);
+    end
+
+    // move line 0 back during symbol 2
+    reg_write(line_reg(0, LINE_MOVE), 32'h0);
+    if (sb.strobe_cyc.size() != 3) sb.fail("line 0's second move was written after strobe 3");
+    wait_cycle(start + 4 * PASS_CYCLES + 300);
+    check_fill_taps(first_fill, 1'b1, 1'b1, "before the pass");
+
+    // fill line 0 about 200 cycles into its own pass after symbol 2
+    // The fill waits for the pass to end, so every tap takes the fill's value.
+    pass_start(3, start);
+    fill_line0(start, 200, second_fill);
+    if (fault == "tap_poke") reg_write(tap_addr(0, 300), 32'h0123_4567);
+    check_fill_taps(second_fill, 1'b0, 1'b0, "during the pass");
 
     wait_symbol_done(4);
     check_aligned(4'hF);
@@ -2061,98 +2151,6 @@ module drx_top_tb;
     else if (sb.symbol_first[6] - sb.strobe_cyc[7] != sb.symbol_first[1] - sb.strobe_cyc[2])
       sb.fail($sformatf("symbol 6 started %0d cycles after its strobe, symbol 1 %0d",
                      sb.symbol_first[6] - sb.strobe_cyc[7], sb.symbol_first[1] - sb.strobe_cyc[2]));
-    check_aligned(4'hF);
-    check_vec_drained();
-  endtask
-
-  // Request a tap fill of line 0 at an offset from its tone stage of symbol k - 1. The request
-  // reaches the core about five cycles after it is raised.
-  task automatic fill_near_turn(int k, int offset, logic [31:0] value);
-    longint stage;
-    stage = sb.strobe_cyc[k] + sb.deskew + TONE_OFFSET;
-    wait_cycle(stage + offset - 5);
-    fork
-      reg_write(REG_FILL_TAPS, value);
-      begin
-        wait (reg_req === 1'b1);
-        sb.note($sformatf("tap fill of line 0 requested %0d cycles from its tone stage", cycle - stage));
-      end
-    join
-  endtask
-
-  // Read every tap of line 0 back and compare the tone slots with the turned and the filled value
-  task automatic check_fill_turn(logic [31:0] value, bit later, string when);
-    drx_tone_model turned;
-    logic [31:0] data;
-    int as_turned, as_filled, neither, first_turned, last_turned, first_filled, last_filled;
-    turned = copy_tone(sb.tone[0]);
-    foreach (turned.taps[j]) turned.taps[j] = value;
-    turned.rotate(later);
-    as_turned = 0;
-    as_filled = 0;
-    neither = 0;
-    first_turned = -1;
-    last_turned = -1;
-    first_filled = -1;
-    last_filled = -1;
-    for (int j = 0; j < SLOTS; j++) begin
-      reg_read(tap_addr(0, j), data);
-      if (j < turned.slots && data === turned.taps[j]) begin
-        as_turned++;
-        if (first_turned < 0) first_turned = j;
-        last_turned = j;
-      end else if (data === value) begin
-        if (j < turned.slots) begin
-          as_filled++;
-          if (first_filled < 0) first_filled = j;
-          last_filled = j;
-        end
-      end else begin
-        neither++;
-        if (neither <= 4) sb.note($sformatf("line 0 tap %0d reads %h after the fill %s", j, data, when));
-      end
-      sb.tone[0].taps[j] = data;
-    end
-    sb.note($sformatf("line 0 taps after the fill %s: %0d turned (slots %0d to %0d), %0d as filled (slots %0d to %0d), %0d neither, of %0d tone slots",
-                      when, as_turned, first_turned, last_turned, as_filled, first_filled, last_filled, neither,
-                      turned.slots));
-    if (neither > 0 || (as_turned > 0 && as_filled > 0))
-      sb.fail($sformatf("line 0 taps after the fill %s are neither all turned nor all as filled", when));
-  endtask
-
-  // Tap fills of line 0 that meet the turn of its taps for a commanded move
-  task automatic run_fill_turn();
-    logic [31:0] first_fill, second_fill;
-    first_fill = {16'(-2100), 16'(12300)};
-    second_fill = {16'(1700), 16'(-11800)};
-    power_on();
-    bring_up(FIRST_STROBE);
-
-    // move line 0 later during symbol 1, turned in its slot of symbol 2
-    wait_strobe(1);
-    wait_cycle(sb.strobe_cyc[1] + 20000);
-    reg_write(line_reg(0, LINE_MOVE), 32'h1);
-
-    // fill 100 cycles before the turn
-    // The tones of that slot use taps of both kinds, so they are taken without comparison.
-    wait_strobe(3);
-    sb.loose_symbol[0] = 2;
-    fill_near_turn(3, -100, first_fill);
-    check_fill_turn(first_fill, 1'b1, "100 cycles before the turn");
-    if (cycle > sb.strobe_cyc[3] + sb.deskew - 100 + PERIOD_CYCLES)
-      sb.fail("the tap read-back ran into line 0's next slot");
-
-    // move line 0 earlier during symbol 3 and fill while its taps are turned in symbol 4
-    reg_write(line_reg(0, LINE_MOVE), 32'h0);
-    if (sb.strobe_cyc.size() != 4) sb.fail("the second move was written after strobe 4");
-    sb.loose_symbol[0] = -1;
-    wait_strobe(5);
-    fill_near_turn(5, 200, second_fill);
-    if (fault == "tap_poke") reg_write(tap_addr(0, 300), 32'h0123_4567);
-    check_fill_turn(second_fill, 1'b0, "while the taps are turned");
-
-    wait_symbol_done(6);
-    sb.note($sformatf("%0d words of line 0's symbol 2 taken without comparison", sb.loose_words));
     check_aligned(4'hF);
     check_vec_drained();
   endtask

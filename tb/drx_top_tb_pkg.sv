@@ -176,7 +176,6 @@ package drx_top_tb_pkg;
     int          received;
     int          dropped;
     longint      last_cycle;
-    bit          loose;
 
     function new(int line, int symbol);
       this.line = line;
@@ -184,7 +183,6 @@ package drx_top_tb_pkg;
       received = 0;
       dropped = 0;
       last_cycle = -1;
-      loose = 1'b0;
     endfunction
   endclass
 

@@ -56,8 +56,10 @@ expect deadline "line 3 symbol 3 slot [0-9]+: got" \
   +run=dec_stall +fault=deadline
 expect bound_long "no tone was dropped just past the stall bound" \
   +run=dec_stall +fault=bound_long
-expect tap_poke "line 0 taps after the fill while the taps are turned are neither" \
-  +run=fill_turn +fault=tap_poke
+expect fill_late "line 0 taps after the fill before the pass are not all turned" \
+  +run=workload +fault=fill_late
+expect tap_poke "line 0 taps after the fill during the pass are not all as filled" \
+  +run=workload +fault=tap_poke
 expect lane2_slow "down now clears [0-9]+ to [0-9]+ cycles after a lane release, depending on the line" \
   +run=reset_lane +fault=lane2_slow
 expect lane_step "line 3 down now clear [0-9]+ cycles after a core release" \

@@ -107,7 +107,7 @@ report-utilization:
 	@status=0; \
 	$(foreach level,$(REPORT_LEVELS),\
 	  echo "report-utilization: $(level)"; \
-	  LEVEL=$(level) OUT=$(REPORTS) MAX_CHANNEL=$(MAX_CHANNEL_UM) CONFIG=$(REPORT_CONFIG_$(level)) \
+	  LEVEL=$(level) OUT=$(REPORTS) MAX_CHANNEL=$(MAX_CHANNEL_UM) CONFIG=$(REPORT_CONFIG_$(level)) PENDING=$(REPORT_PENDING) \
 	    DEF=$(if $(filter drx_line,$(level)),$(LINE_FINAL_DEF),$(TOP_FINAL_DEF)) LEFS="$(REPORT_LEFS_$(level))" \
 	    $(call pnr_run,scripts/report_utilization.tcl,$(REPORTS)/utilization_$(level).log) > /dev/null || status=1; \
 	  grep -v '^\[\|^read \|^wrote \|generated-by' $(REPORTS)/utilization_$(level).log;) \

@@ -216,7 +216,20 @@ set failures 0
 set table [open $out/utilization_$level.txt w]
 set lines [list [format "%-10s %12s %14s %12s %11s %7s  %s" level "cells (um2)" "placeable (um2)" "rows (um2)" utilization target verdict]]
 set verdict pass
-if {$utilization > $target} {
+set pending_reason ""
+if {[info exists ::env(PENDING)] && [file readable $::env(PENDING)]} {
+  set listing [open $::env(PENDING)]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] && $key eq "utilization_$level"} {
+      set pending_reason $reason
+    }
+  }
+  close $listing
+}
+if {$utilization > $target && $pending_reason ne ""} {
+  set verdict open
+  say [format "open: utilization %.1f%% over %s%%, listed as utilization_%s (%s)" $utilization $target $level $pending_reason]
+} elseif {$utilization > $target} {
   set verdict FAIL
   incr failures
   say [format "FAIL utilization %.1f%% over %s%%" $utilization $target]

@@ -62,7 +62,7 @@ sed 's|^set_false_path -hold -from \[get_clocks reg\] -to \$request_first_stage$
 sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 50/" $dev/line/config.mk > $work/line_dense.mk
 grep -v '^export OUTLINE_SOURCE' $dev/line/config.mk > $work/line_no_source.mk
 : > $work/pending_none
-printf 'timing_flat_func_slow  negative slack of the stand-in views\n' > $work/pending_listed
+printf 'timing_flat_func_slow  negative slack of the stand-in views\nutilization_drx_line  cells over the target of the case\n' > $work/pending_listed
 
 # Flat timing
 expect timing_missing fail "ERROR missing input .*/absent_slow.spef" timing-flat TOP_FINAL_SPEF=$work/absent_CORNER.spef
@@ -94,7 +94,9 @@ expect gray_delay fail "FAIL u_line[0-9] wptr_gray: bit 2 takes [0-9.]+ ns, over
 # Utilization and channels
 expect utilization_line pass "" report-utilization REPORT_LEVELS=drx_line
 expect utilization_target fail "FAIL utilization [0-9.]+% over 50%" report-utilization REPORT_LEVELS=drx_line \
-  REPORT_CONFIG_drx_line=$work/line_dense.mk
+  REPORT_CONFIG_drx_line=$work/line_dense.mk REPORT_PENDING=$work/pending_none
+expect utilization_listed pass "open: utilization [0-9.]+% over 50%, listed as utilization_drx_line" \
+  report-utilization REPORT_LEVELS=drx_line REPORT_CONFIG_drx_line=$work/line_dense.mk REPORT_PENDING=$work/pending_listed
 expect utilization_channel fail "FAIL channel south edge / u_line3 is 40.00 um wide, over 30 um" \
   report-utilization REPORT_LEVELS=drx_top TOP_FINAL_DEF=$work/lifted_line.def
 expect utilization_source fail "ERROR .*line_no_source.mk sets no OUTLINE_SOURCE" report-utilization REPORT_LEVELS=drx_line \

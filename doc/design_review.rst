@@ -160,10 +160,10 @@ Revision-2 review
 -----------------
 
 The revision-2 review raised the findings below against the design as it
-stood at commit 6553fd2 (RTL of 0f3af52). Each is answered by a check of the
-top-level testbench, described in the verification plan (section Top-level
-testbench). The results are from the working tree of that commit, in
-Verilator and in the team's simulator.
+stood at commit 6553fd2 (RTL of 0f3af52). R2-1 to R2-3 are answered by checks
+of the top-level testbench, described in the verification plan (section
+Top-level testbench), and R2-4 by the utilization report of the routed
+partition. Each result names the tree it was run on.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,16 @@ Verilator and in the team's simulator.
        after the pass start. The check also catches mutants 97 and 109 of
        that draw. On the earlier tone stage the first fill left slots 0 to
        159 turned and 160 to 511 as filled.
+   * - R2-4
+     - The partition's outline must come from the cell area of one named
+       partition run after the clock tree, and its utilization report must
+       say which run that was.
+     - ``make report-utilization`` on the routed partition at the new
+       outline (1,000.8 x 1,099.98 um). The report reads the run from the
+       partition's settings and fails when they name none (case
+       utilization_source of the reports' bad cases).
+     - Passes for the naming: the report of run AL4 prints "outline set
+       from run L22 after the clock tree, 381,953 um2 of cells at 62%". Its
+       utilization is 62.6%, over the 62% target, because repair against
+       the kit's cell timing adds cells to L22's area. That figure is listed
+       as an open item of the reports.

@@ -72,10 +72,15 @@ STAMP_abstract    = flow/scripts/partition_abstract.tcl
 STAMP_VALUES_top-synth = margin=$(TOP_SYNTH_MARGIN)
 STAMP_VALUES_final = slow_cap_scale=$(SLOW_CAP_SCALE)
 
-# Rewrite a stamp only when the sums of its sources change
+# Rewrite a stamp only when the sums of its sources change. Comment lines
+# are left out, so that a note in a setting file redoes nothing.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*) && echo "$(STAMP_VALUES_$*)"; } > $@.new
+	@for file in $(STAMP_$*); do \
+	  [[ -r $$file ]] || { echo "stamp: missing $$file"; exit 1; }; \
+	  printf '%s ' "$$file"; { grep -v '^[[:space:]]*#' "$$file" || true; } | sha256sum; \
+	done > $@.new
+	@echo "$(STAMP_VALUES_$*)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
 
 .PHONY: FORCE

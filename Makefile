@@ -251,13 +251,13 @@ images-routed: $(LINE_FINAL)/drx_line_fast.spef $(TOP_FINAL)/drx_top_fast.spef
 	fi
 
 # Benches: tb/NAME.f lists the sources and the bench, with its top named NAME.
-# A bench's closing count of failed runs fails the target too.
+# A bench passes only on its closing BENCH PASS line.
 BENCH ?= drx_line_tb
 SEED  ?= 1
 sim: tb/$(BENCH).f
 	mkdir -p build/sim
 	$(call sim_run,tb/$(BENCH).f,$(BENCH),$(SEED),build/sim/$(BENCH).log)
-	! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' build/sim/$(BENCH).log
+	grep -q '^BENCH PASS' build/sim/$(BENCH).log
 
 # The bench's own checks must fail on each bad case
 .PHONY: test-bench-checks
@@ -269,7 +269,7 @@ verilate: tb/$(BENCH).f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH) \
 	  -f tb/$(BENCH).f --Mdir build/sim/$(BENCH).obj -o $(BENCH)
 	build/sim/$(BENCH).obj/$(BENCH) +verilator+seed+$(SEED) 2>&1 | tee build/sim/$(BENCH).verilator.log
-	! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' build/sim/$(BENCH).verilator.log
+	grep -q '^BENCH PASS' build/sim/$(BENCH).verilator.log
 
 clean-line:
 	rm -rf $(LINE)/orfs $(LINE_SYNTH) $(LINE_PLACED) $(LINE_ODB) $(LINE)/abstract

@@ -71,10 +71,15 @@ STAMP_final       = flow/scripts/final_views.tcl
 STAMP_abstract    = flow/scripts/partition_abstract.tcl
 STAMP_VALUES_final = slow_cap_scale=$(SLOW_CAP_SCALE)
 
-# Rewrite a stamp only when the sums of its sources change
+# Rewrite a stamp only when the sums of its sources change. Comment lines
+# are left out, so that a note in a setting file redoes nothing.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*) && echo "$(STAMP_VALUES_$*)"; } > $@.new
+	@for file in $(STAMP_$*); do \
+	  [[ -r $$file ]] || { echo "stamp: missing $$file"; exit 1; }; \
+	  printf '%s ' "$$file"; { grep -v '^[[:space:]]*#' "$$file" || true; } | sha256sum; \
+	done > $@.new
+	@echo "$(STAMP_VALUES_$*)" >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
 
 .PHONY: FORCE
@@ -242,13 +247,13 @@ images-routed: $(LINE_FINAL)/drx_line_fast.spef $(TOP_FINAL)/drx_top_fast.spef
 	fi
 
 # Benches: tb/NAME.f lists the sources and the bench, with its top named NAME.
-# A bench's closing count of failed runs fails the target too.
+# A bench passes only on its closing BENCH PASS line.
 BENCH ?= drx_line_tb
 SEED  ?= 1
 sim: tb/$(BENCH).f
 	mkdir -p build/sim
 	$(call sim_run,tb/$(BENCH).f,$(BENCH),$(SEED),build/sim/$(BENCH).log)
-	! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' build/sim/$(BENCH).log
+	grep -q '^BENCH PASS' build/sim/$(BENCH).log
 
 # The bench's own checks must fail on each bad case
 .PHONY: test-bench-checks
@@ -260,7 +265,7 @@ verilate: tb/$(BENCH).f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(BENCH) \
 	  -f tb/$(BENCH).f --Mdir build/sim/$(BENCH).obj -o $(BENCH)
 	build/sim/$(BENCH).obj/$(BENCH) +verilator+seed+$(SEED) 2>&1 | tee build/sim/$(BENCH).verilator.log
-	! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed' build/sim/$(BENCH).verilator.log
+	grep -q '^BENCH PASS' build/sim/$(BENCH).verilator.log
 
 clean-line:
 	rm -rf $(LINE)/orfs $(LINE_SYNTH) $(LINE_PLACED) $(LINE_ODB) $(LINE)/abstract

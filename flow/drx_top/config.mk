@@ -111,11 +111,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(DRX_ROOT)/constraints/drx_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
-# SRAM read registers with time to spare after them take a later clock
-export USEFUL_SKEW_REGISTERS = u_tone.u_bits.u_sram.rdata* u_tone.u_taps*rdata*
-export USEFUL_SKEW_CELL  = sg13g2_buf_2
-export USEFUL_SKEW_SPARE = 1.0
-# FFT banks whose read data is short take their clock a tree level earlier
+# FFT banks whose read data is short take their clock a tree level or two
+# earlier. Read registers are not delayed: that took the flat skew of the
+# core tree to 1.16 ns, past its limit of 0.8 ns.
 export USEFUL_SKEW_MACROS = u_fft.u_banks.g_bank*.u_bank.u_macro
 export USEFUL_SKEW_READ = 0.1
 export USEFUL_SKEW_MACRO_SPARE = 0.3

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 # Repair setup and hold on the placed tree
 source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
-if {[info exists ::env(USEFUL_SKEW_REGISTERS)]} {
+if {[info exists ::env(USEFUL_SKEW_REGISTERS)] || [info exists ::env(USEFUL_SKEW_MACROS)]} {
   source $::env(DRX_SCRIPTS)/useful_skew.tcl
 }
 repair_timing_helper

@@ -4,9 +4,9 @@
 # and the tree may clock the SRAM later than its read register. Where the
 # register has time to spare after it, its clock is delayed by one buffer
 # on each leaf net, ahead of the timing repair.
-set skew_cell $::env(USEFUL_SKEW_CELL)
 set count 0
-foreach pattern $::env(USEFUL_SKEW_REGISTERS) {
+foreach pattern [expr {[info exists ::env(USEFUL_SKEW_REGISTERS)] ? $::env(USEFUL_SKEW_REGISTERS) : {}}] {
+  set skew_cell $::env(USEFUL_SKEW_CELL)
   set cells [get_cells -quiet $pattern]
   if {![llength $cells]} {
     error "useful_skew: no register matches $pattern"
@@ -67,6 +67,7 @@ proc worst_setup {pins} {
 }
 set block [ord::get_db_block]
 set moved 0
+set removed 0
 foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_SKEW_MACROS) : {}}] {
   set macros [get_cells -quiet $pattern]
   if {![llength $macros]} {
@@ -124,9 +125,22 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
       $iterm connect $target
       $target setDoNotTouch $kept
       incr moved
+
+      # Take out a leaf buffer that now drives nothing
+      set loads [lsearch -all -not [lmap term [$leaf getITerms] {$term isOutputSignal}] 1]
+      if {$leaf ne $target && [llength $loads] == 0 && [llength [$leaf getBTerms]] == 0} {
+        foreach term [$leaf getITerms] {
+          set driver [$term getInst]
+          $driver setDoNotTouch 0
+          odb::dbInst_destroy $driver
+        }
+        $leaf setDoNotTouch 0
+        odb::dbNet_destroy $leaf
+        incr removed
+      }
     }
     puts "useful_skew: $name clocked from [$target getName], $level levels up"
   }
 }
-puts "useful_skew: $moved SRAM clock pins moved up the tree"
+puts "useful_skew: $moved SRAM clock pins moved up the tree, $removed idle leaf buffers removed"
 estimate_parasitics -placement

@@ -17,6 +17,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# Find the reason that signoff/pending gives for a key, if any
+proc pending_reason {key} {
+  if {![info exists ::env(PENDING)] || ![file readable $::env(PENDING)]} {
+    return ""
+  }
+  set listing [open $::env(PENDING)]
+  set found ""
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> name reason] && $name eq $key} {
+      set found $reason
+    }
+  }
+  close $listing
+  return $found
+}
+
 # Measure one tree
 # SRAM clock pins are left out of the spread, because they may be clocked
 # up to 0.3 ns early on purpose. They count for insertion and must lie
@@ -78,7 +94,14 @@ proc measure {clock label within insertion_limit skew_limit} {
     set verdict FAIL
   }
   if {$verdict eq "FAIL"} {
-    incr ::failures
+    set key clocks_${clock}_$::corner
+    set reason [pending_reason $key]
+    if {$reason ne ""} {
+      say "open: $label at the $::corner corner, listed as $key ($reason)"
+      set verdict open
+    } else {
+      incr ::failures
+    }
   }
   lappend ::rows [format "%-22s %-5s %7d %6d %9.3f %9.3f %7.3f  %s" \
     $label $::corner [llength $registers] [llength $macros] $earliest $insertion $skew $verdict]

@@ -62,7 +62,7 @@ sed 's|^set_false_path -hold -from \[get_clocks reg\] -to \$request_first_stage$
 sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 50/" $dev/line/config.mk > $work/line_dense.mk
 grep -v '^export OUTLINE_SOURCE' $dev/line/config.mk > $work/line_no_source.mk
 : > $work/pending_none
-printf 'timing_flat_func_slow  negative slack of the stand-in views\nutilization_drx_line  cells over the target of the case\n' > $work/pending_listed
+printf 'timing_flat_func_slow  negative slack of the stand-in views\nutilization_drx_line  cells over the target of the case\nclocks_lane0_slow  lane tree of the case\nclocks_lane1_slow  lane tree of the case\nclocks_lane2_slow  lane tree of the case\nclocks_lane3_slow  lane tree of the case\nclocks_lane0_fast  lane tree of the case\nclocks_lane1_fast  lane tree of the case\nclocks_lane2_fast  lane tree of the case\nclocks_lane3_fast  lane tree of the case\n' > $work/pending_listed
 
 # Flat timing
 expect timing_missing fail "ERROR missing input .*/absent_slow.spef" timing-flat TOP_FINAL_SPEF=$work/absent_CORNER.spef
@@ -82,7 +82,10 @@ expect timing_pending_listed pass "open: negative slack in func_slow, listed as 
   timing-flat REPORT_PENDING=$work/pending_listed
 
 # Clock trees
-expect clocks_lane_skew fail "FAIL lane[0-9]_clk, u_line[0-9]: skew" report-clocks LINE_FINAL_SPEF=$work/lane_leaf.spef
+expect clocks_lane_skew fail "FAIL lane[0-9]_clk, u_line[0-9]: skew" report-clocks LINE_FINAL_SPEF=$work/lane_leaf.spef \
+  REPORT_PENDING=$work/pending_none
+expect clocks_lane_listed pass "open: lane0_clk, u_line0 at the slow corner, listed as clocks_lane0_slow" \
+  report-clocks LINE_FINAL_SPEF=$work/lane_leaf.spef REPORT_PENDING=$work/pending_listed
 expect clocks_missing fail "ERROR missing input .*absent.v" report-clocks LINE_FINAL_NETLIST=$work/absent.v
 
 # Gray buses

@@ -106,3 +106,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Antennas again with 10% in hand, after global route
 export POST_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/antenna_margin.tcl
 export ANTENNA_RATIO_MARGIN = 10
+
+# Timing and limit ECO after detailed routing, on wires timed as sign-off
+# times them: the kit's resistances and 12% more capacitance at the slow
+# corner. AL4 left two slews and two capacitances over their limits at
+# sign-off without it.
+export POST_DETAIL_ROUTE_TCL = $(DRX_SCRIPTS)/eco_timing.tcl
+export PRE_FILLCELL_TCL      = $(DRX_SCRIPTS)/eco_timing.tcl
+export ECO_SLOW_CAP_SCALE = 1.12
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SETUP_MARGIN = 0.2
+export ECO_HOLD_MARGIN  = 0.1

@@ -111,9 +111,10 @@ export ANTENNA_RATIO_MARGIN = 10
 # Timing and limit ECO after detailed routing, on wires timed as sign-off
 # times them: the kit's resistances and 12% more capacitance at the slow
 # corner. AL4 left two slews and two capacitances over their limits at
-# sign-off without it.
+# sign-off without it. A second round before fill, as at the top, left the
+# router 24 violations short of closing in this denser layout, and shorts in
+# the final extraction, so the partition runs one round.
 export POST_DETAIL_ROUTE_TCL = $(DRX_SCRIPTS)/eco_timing.tcl
-export PRE_FILLCELL_TCL      = $(DRX_SCRIPTS)/eco_timing.tcl
 export ECO_SLOW_CAP_SCALE = 1.12
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0.2

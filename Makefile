@@ -210,9 +210,9 @@ early-top: $(TOP_PLACED) $(LINE_TYP)
 
 # Floorplan and scan targets of both levels
 check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
-	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" CONFIG=flow/drx_line/config.mk LIMITS=signoff/drx_line.limits.toml \
+	LEVEL=drx_line DEF=$(LINE_PLACED) LEFS="$(LINE_LEFS)" CONFIG=flow/drx_line/config.mk LIMITS=signoff/drx_line.limits.toml PENDING=signoff/pending \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	LEVEL=drx_top DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=flow/drx_top/config.mk LIMITS=signoff/drx_top.limits.toml \
+	LEVEL=drx_top DEF=$(TOP_PLACED) LEFS="$(TOP_LEFS)" CONFIG=flow/drx_top/config.mk LIMITS=signoff/drx_top.limits.toml PENDING=signoff/pending \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on the bad case

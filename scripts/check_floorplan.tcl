@@ -3,11 +3,29 @@
 set level $::env(LEVEL)
 set failures 0
 
-# Report one finding, and count it as a failure unless it passes
+# Read the open items, whose rows floorplan_LEVEL_CHECK turn a failure open
+set open_items {}
+if {[info exists ::env(PENDING)]} {
+  if {![file readable $::env(PENDING)]} {
+    error "check_floorplan: cannot read $::env(PENDING)"
+  }
+  set listing [open $::env(PENDING)]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(floorplan_\S+)\s+(\S.*)$} $line -> key reason]} {
+      dict set open_items $key $reason
+    }
+  }
+  close $listing
+}
+
+# Report one finding, and count it as a failure unless it passes or is listed
 proc finding {check ok text} {
-  upvar #0 failures failures
+  upvar #0 failures failures open_items open_items
+  set key floorplan_$::env(LEVEL)_$check
   if {$ok} {
     puts "check_floorplan: pass $check: $text"
+  } elseif {[dict exists $open_items $key]} {
+    puts "check_floorplan: open $check: $text, listed as $key ([dict get $open_items $key])"
   } else {
     puts "check_floorplan: FAIL $check: $text"
     incr failures

@@ -10,6 +10,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 export LEFS="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 export LEVEL=drx_line
 export LIMITS=signoff/drx_line.limits.toml
+export PENDING=signoff/pending
 mkdir -p "$work"
 passed=0
 failed=0

@@ -4,37 +4,126 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
+Figures name the run that made them. Release 1.0 is built from runs AL4
+(partition) and BT5 (top).
 
-Assumptions about the chip
---------------------------
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from the routed databases
+into ``build/handoff/drx_line`` and ``build/handoff/drx_top``, and writes
+``build/handoff/manifest.txt`` with each file's checksum, the run and the
+commit. The views are built files and are not kept in the repository.
+
+===========================  ===================================================================
+View                         Use
+===========================  ===================================================================
+GDS                          the top's GDS holds the partitions' and the SRAMs' cells, as
+                             sign-off read it
+LEF                          the partition's abstract, and an abstract of the top
+Liberty, slow, fast, typ     timing views, one corner a file; the partition's are the views the
+                             top was signed off with
+Verilog, two netlists        with and without fill, tap and antenna cells
+SPEF, slow and fast          the flow's extraction, with the kit's resistances and the slow
+                             corner's capacitance scaled by 1.12
+DEF                          the routed layout
+SDC, func and shift          stand-alone constraints: no file is sourced, and every port budget
+                             is written out as the number sign-off used
+===========================  ===================================================================
+
+Read the SDC of a mode with the routed netlist and the SPEF of a corner. The
+port budgets name a reference register, and each file's header gives that
+register's clock arrival beside the mean arrival of the clock at the
+registers.
+
+Clocks
+------
+
+Port budgets count from the mean arrival of ``core`` at the port's
+registers, as sign-off counts them. In the routed design (run BT7, flat
+across both levels, extracted wires) the core clock reaches its registers
+1.69 to 2.87 ns after ``core_clk`` at the slow corner and 0.77 to 1.45 ns at
+the fast corner. Balance the decoder's, the vectoring engine's and the
+precoder's clocks to the middle of these ranges. The lane clocks reach their
+capture registers 0.571 to 0.585 ns after ``laneL_clk`` at the slow corner. These
+figures move with every layout.
 
 =========================  ==================================================================
-Item                       Assumption
+Clock                      Source
 =========================  ==================================================================
-Precoder bus               ``pt_in[i]`` and ``pt_out[i]`` sit at the same height on the west
-                           and east edges, in increasing order of i from south to north, which
-                           is taken to be the precoder's own pin order. If the precoder's order
-                           differs, the pin script takes a new order and nothing else changes.
-Core clock                 ``core_clk`` enters at the middle of the north edge. The chip
-                           balances the decoder's, the vectoring engine's and the precoder's
-                           clocks to the mean arrival of ``core`` at this port's registers.
-Lane clocks                ``laneL_clk`` comes straight from AFE L to the south edge, with its
-                           data, and is used only inside partition L.
-Register clock             ``reg_clk`` is used only by the register port at the west end.
-Power                      The chip's power bumps lie over the block on a 200 um grid, the
-                           first at (150, 100) um from the block's lower left corner, 20
-                           columns by 10 rows, VDD and VSS alternating in a checkerboard
-                           with VDD at the first. Each bump feeds the nearest TopMetal2 strap
-                           of its net, whose straps run east and west 20 um apart.
-Scan                       49 chains, one clock each; the partitions' chains come straight out
-                           to the top's ports.
+``core_clk``               125 MHz, enters at the middle of the north edge and reaches both
+                           levels
+``laneL_clk``              17.66 MHz from AFE L with its data, used only inside partition L
+``reg_clk``                50 MHz, used only by the register port at the west end
 =========================  ==================================================================
 
-Port timing
------------
+Resets
+------
 
-Every synchronous port is registered beside its pin. Port budgets count from
-the mean arrival of ``core`` at the registers, as in the sign-off convention.
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Assert them in any order, and keep
+each low for at least its minimum length after its clock runs.
+
+=============  ================  ================================================================
+Reset          Minimum length    Outcome
+=============  ================  ================================================================
+core_rst_n     8 core cycles     the core side of both levels; tables rewritten (complete 8,704
+                                 core cycles after release); partitions acquiring
+laneL_rst_n    4 laneL cycles    line L's capture, buffer and write pointer; the other lines run
+reg_rst_n      4 reg cycles      the register port's reg side
+=============  ================  ================================================================
+
+The resets may be released in any order. After each core reset the twiddle
+and rotation tables are written again, and no slot starts until they are
+complete.
+
+Symbol strobe
+-------------
+
+The first ``sym_strobe`` after a core reset is always accepted and starts
+symbol 0. Later strobes are accepted within 16 core cycles either side of
+31,250 cycles after the last accepted one. A strobe outside that window is
+ignored and counted, and one missing at 31,250 + 16 cycles is replaced by an
+internal strobe and counted.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The port has 49 chains, each on one
+clock, with shift at 25 MHz on every clock. Hold ``test_mode`` high in scan
+to bypass the reset synchronizers, and ``scan_en`` high to shift. In
+functional operation both are low.
+
+================  ===========  ==============================================
+Chains            Clock        Flops a chain (run)
+================  ===========  ==============================================
+scan_in[9L+7:9L]  core         about 315 (AL4), partition L's core chains
+scan_in[9L+8]     laneL        255 (AL4)
+scan_in[47:36]    core         about 585 (BT7), the top's own logic
+scan_in[48]       reg          92 (BT7)
+================  ===========  ==============================================
+
+Power
+-----
+
+The chip's power bumps lie over the block on a 200 um grid, the first at
+(150, 100) um from the block's lower left corner, 20 columns by 10 rows, VDD
+and VSS alternating in a checkerboard with VDD at the first. Each bump feeds
+the nearest TopMetal2 strap of its net, whose straps run east and west 20 um
+apart. Fed this way, sign-off's static IR check passed at both levels in
+runs AL5 and BT7, against a share of 1.5% of the supply.
+
+Pins and port timing
+--------------------
+
+The pin order of both levels is in the pin tables (generated from the routed
+layouts). Every synchronous port is registered beside its pin. The precoder
+bus ``pt_in[0:143]`` lies on the west edge and ``pt_out[0:143]`` on the east
+edge, in increasing bit order from south to north, each ``pt_out[i]`` level
+with ``pt_in[i]``. This is taken to be the precoder's own order. If the
+chip's order differs, the bit order in the top's pin script changes, and the
+top is placed and routed again from its pin step, since the pin registers
+follow the pins. The partition and its views do not change.
 
 ===========================  ============  =============================================
 Interface                    Budget        Notes
@@ -45,14 +134,26 @@ Strobe                       3.2 ns        input
 Precoder bus                 3.6 ns        each side; two register stages inside
 Register port                8 ns          on ``reg``
 AFE samples                  4 to 26 ns    after the rising edge of ``laneL_clk`` at the pin
+Other ports, functional      4 ns
+Every port, scan shift       16 ns
 ===========================  ============  =============================================
 
-Port budgets count from the mean core clock arrival at our registers. In the
-routed design (run T22, flat across both levels, extracted wires) the core
-clock reaches its registers 1.66 to 2.33 ns after ``core_clk`` at the slow
-corner and 0.80 to 1.13 ns at the fast corner. The chip should balance the
-decoder's, the vectoring engine's and the precoder's clocks to the middle of
-these ranges, about 2.0 ns at the slow corner and 1.0 ns at the fast corner.
-The lane clocks reach their capture registers 0.455 to 0.475 ns after
-``laneL_clk`` at the slow corner. These figures move with every layout and
-are measured again at sign-off.
+Known limits of release 1.0
+---------------------------
+
+- Top die 7.914 mm2 against 7.0 mm2 after three attempts (runs/attempt_a.rst,
+  runs/attempt_b.rst, runs/attempt_c.rst): the strip's height is bound by routing.
+- Electrical limits at sign-off: partition 4 slews up to 3.91 ns and 3 capacitances
+  up to 559 fF, top 4 slews up to 3.29 ns and 1 capacitance of 732 fF, on rebuffers
+  that the routed ECO's timing repair adds after its own limit repair.
+- Top setup at sign-off -0.033 ns on one end (scan_in[6] into u_line0 in functional
+  mode), and -0.030 ns in the flow's final views and the flat timing report; flat
+  hold -0.013 ns at the fast corner. The run before it (BT5, without the
+  partition's routed ECO) met setup by +0.149 ns and hold by +0.112 ns.
+- Flat core skew 1.183 ns against 0.8 ns at the slow corner (stock tree); the
+  designed trunk met 0.678 ns but left setup 0.28 ns short (runs/clock_trunk.rst).
+- Partition utilization 62.7% against 62% at the outline of L22's cells at 62%.
+- Top utilization at placement 50.5% against 60% (the floorplan check lists it).
+- Attempt C (551 registers fewer) is recorded, not combined with attempt B.
+- `signoff run --release` was not run, and `make signoff` stopped after the
+  partition's sign-off failed; the top's whole sign-off was run on its own.

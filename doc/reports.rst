@@ -117,7 +117,9 @@ negative setup or hold slack. Negative slack reads ``open`` instead, with
 exit 0, while ``signoff/pending`` lists the case under the key
 ``timing_flat_MODE_CORNER`` (``timing_flat_func_slow``, for example) with
 its reason. These keys have no colon, so the sign-off command leaves them to
-the project. Remove the row once the case passes.
+the project. Remove the row once the case passes. The clock and utilization
+reports read the same list, under ``clocks_TREE_CORNER`` (``clocks_core_slow``,
+for example) and ``utilization_LEVEL``.
 
 Clock trees
 -----------
@@ -227,12 +229,15 @@ Case                        Input                                               
 ``timing_pending_none``     empty open-item list                                   fail, negative slack
 ``timing_pending_listed``   open-item list with ``timing_flat_func_slow``          pass, open
 ``clocks_lane_skew``        one lane leaf clock net 40 times longer                fail, lane skew
+``clocks_lane_listed``      the same, each lane tree in the open-item list         pass, open
 ``clocks_missing``          partition netlist absent                               error, missing input
 ``gray_clean``              development views                                      pass
 ``gray_spread``             pointer bit 2 wire 30 times longer                     fail, spread
 ``gray_delay``              pointer bit 2 wire 200 times longer                    fail, bit 2 over 6 ns
 ``utilization_line``        development partition                                  pass
 ``utilization_target``      partition target lowered to 50%                        fail, utilization
+``utilization_listed``      the same, ``utilization_drx_line`` in the list         pass, open
+``utilization_source``      partition settings naming no outline source            error, no source
 ``utilization_channel``     ``u_line3`` lifted 40 um off the core's south edge     fail, 40 um channel
 ``utilization_missing``     partition DEF absent                                   error, missing input
 ==========================  =====================================================  ===================================

@@ -38,3 +38,17 @@ T17,drx_top,final (failed),4094.48x1959.38,-3.556,-210.7,0.210,,,0,,,,f0fcd37-,"
 T18,drx_top,final,4094.48x1959.38,-0.566,-13.61,0.161,,,0,,,,f0fcd37-,"synthesized against the L22 view; the router's routed repair with exact extraction; flow figures",,0
 T22,drx_top,sign-off,4094.48x1959.38,0.002,0,0.126,,,0,,,,a3dd7af,"ECO after routing and again before fill, margin 0.5 ns; flow's own final views -0.234 ns",,0
 T23,drx_top,final,4094.48x1959.38,-0.198,-0.771,0.266,,,0,62026,,,a3dd7af-,"synthesis against a core clock 2.5 ns short (in a copy of the tree); flow figures; 2,300 more cells for 0.04 ns, not taken",,0
+TL1,drx_top,sign-off,4094.48x1959.38,-0.259,,0.140,,,0,,,,2aa30f7,"T22's settings with the kit's cell Liberty in the flow; flow's final views -0.231 ns; scan_in into the partitions short in func",,0
+AL1,drx_line,final,1000.8x1099.98,0.016,0,0.024,,,0,,,62.0,026ba21,"attempt A: 289 rows, the outline of L22's cell area at 62%; view period 7.984 ns",,0
+AT3,drx_top,final,4094.48x1932.92,-0.262,-4.323,-0.024,,,0,,1023403,55.2,de41480,"attempt A: over AL1, FFT banks paired in the north row; strip kept",,0
+AL2,drx_line,sign-off,1000.8x1099.98,0.166,0,0.065,,,0,,,63.9,93e5fdb,"AL1 with the kit's Liberty and scan chains in fans from their pins; view period 7.778 ns",,0
+AT8,drx_top,sign-off,4094.48x1932.92,-0.076,-0.096,0.142,,,0,69691,1026787,55.4,abdad90,"AT3 over AL2 with the bank read register and no synthesis margin; flow -0.026 ns",,0
+BT1,drx_top,global route,4094.48x1932.92,-0.173,-0.248,0.102,,,0,61007,932482,50.3,85e752d,"attempt B at density 0.68: global route overflowed (GRT-0116)",,
+BT2,drx_top,sign-off,4094.48x1932.92,-0.054,-0.054,0.136,,,0,61566,938732,50.6,2da340a-,"attempt B at density 0.60; flow -0.080 ns",,0
+BT3,drx_top,sign-off,4094.48x1932.92,0.111,0,0.135,,,0,,,,2da340a,"BT2 with useful skew on SRAM reads; two clock buffers at a fanout of 9",,0
+BT4,drx_top,sign-off,4094.48x1932.92,0.088,0,0.135,,,0,,,,031311e,"BT3 with the banks' clocks moved only where the tree has room",,0
+AL3,drx_line,final,1000.8x1099.98,0.311,0,0.088,,,0,25609,386674,62.8,20d0ce2-,"scan fans swept in bands of distance; view period 7.689 ns",,0
+AL4,drx_line,final,1000.8x1099.98,0.183,0,0.074,,,0,25464,385326,62.6,20d0ce2,"AL3 with the repair margin after the tree at 0.15 ns; view period 7.777 ns",,0
+BT5,drx_top,sign-off,4094.48x1932.92,0.149,0,0.112,,,0,,,,a5515ec,"BT4 over AL4; read registers' delays took the flat core skew past 0.8 ns (1.16 ns with the trunk)",,0
+AL5,drx_line,sign-off,1000.8x1099.98,0.211,0,0.050,,,0,25555,386106,62.7,651d8e5,"release build: AL4 with one routed ECO round; view period 7.760 ns; electrical limits missed on 7 pins",,0
+BT7,drx_top,sign-off,4094.48x1932.92,-0.033,-0.033,0.072,,,0,,1029579,54.6,651d8e5,"release build over AL5; flow's final views -0.030 ns; electrical limits missed on 5 pins; flat core skew 1.183 ns",,0

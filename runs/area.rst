@@ -1,0 +1,504 @@
+Standard-cell area by unit
+==========================
+
+Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: release build, runs AL5 and BT7, clean checkout of 651d8e5. Table written from that build.
+
+The standard cells of ``drx_line`` and ``drx_top`` are summed at placement from the LEF size of
+their masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis names
+every register and macro by its hierarchy, so these fall to their unit by name. Its other cells
+carry no hierarchy, so each one is given the unit of its nearest loads, looking through the cells
+that the flow added, and where it has no loads in any unit, that of its drivers. Logic at a unit
+boundary can therefore be counted in the unit that it feeds. Buffers and logic that the flow added,
+tie cells and fill cells are not spread into the units but have rows of their own. Macros are listed
+apart and are not in the standard-cell totals. Utilization is the standard-cell area over the area
+of the placement rows, which the floorplan cuts round each macro and its halo. The table below
+counts the cells that the flow added, with the tie cells, as flow cells.
+
+========  ===============  ===========  ================  ====================  ============  ===============
+Level     Registers (um2)  Logic (um2)  Flow cells (um2)  Standard cells (um2)  Macros (um2)  Utilization (%)
+========  ===============  ===========  ================  ====================  ============  ===============
+drx_line          176,039      159,150            33,931               369,120       450,307             60.5
+drx_top           452,584      369,590           114,875               937,049     5,695,507             50.5
+========  ===============  ===========  ================  ====================  ============  ===============
+
+This file is written by ``scripts/report_area.py`` through ``make area``. You can write it for
+another build with ``AREA_LINE_DEF``, ``AREA_TOP_DEF`` and ``AREA_OUT``, and with ``AREA_SUMMARIES``
+set empty where the build has no placement summaries.
+
+drx_line
+--------
+
+``drx_line`` is read from ``build/drx_line/placed.def`` (sha256 9d5ba22ed066).
+Its 24106 standard cells take 369,120 um2, of which registers take 176,039 um2, logic 159,150 um2
+and the cells that the flow added 33,931 um2. Of the synthesized cells, 2770 are placed in a unit by
+their name, 16886 by their loads, 0 by their drivers and 0 fall to the level's own logic. Of the
+logic placed by its loads or drivers, 386 um2 feeds more than one unit and is counted with the unit
+that takes most of it.
+
+=====================  ===============  ===========  ===========  =========  ==============  =====
+Unit                   Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
+=====================  ===============  ===========  ===========  =========  ==============  =====
+``u_farrow``                    43,074       79,866      122,940       33.3             678   9062
+``u_teq``                       28,007       32,688       60,695       16.4             441   3881
+``u_symbol_buffer``             36,114       11,100       47,214       12.8             567   1812
+``u_regs``                      16,257        7,715       23,972        6.5             256   1081
+``u_lane_write``                16,194        4,302       20,495        5.6             255    782
+``u_loop``                       9,529        7,140       16,669        4.5             150    906
+``u_rate``                       6,922        4,015       10,937        3.0             109    516
+``u_window``                     5,842        4,770       10,612        2.9              92    591
+``u_accumulator``                5,144        5,151       10,295        2.8              81    626
+``u_lane_read``                  2,732          934        3,667        1.0              43    134
+drx_line (own)                   3,429            0        3,429        0.9              54     54
+``u_control``                    1,461          717        2,177        0.6              23    106
+``u_tick``                       1,334          751        2,085        0.6              21    105
+timing repair                                             20,434        5.5                   2827
+electrical repair                                          3,268        0.9                    337
+hold repair                                                2,090        0.6                    167
+port buffers                                               2,050        0.6                    280
+clock tree                                                     0        0.0                      0
+tie cells                                                  6,089        1.6                    839
+fill, tap and antenna                                          0        0.0                      0
+**standard cells**             176,039      159,150      369,120      100.0            2770  24106
+=====================  ===============  ===========  ===========  =========  ==============  =====
+
+============================================  ===============================  ==========  ===============
+Macro                                         Master                           Area (um2)  Unit
+============================================  ===============================  ==========  ===============
+``u_symbol_buffer.g_bank[0].u_sram.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_symbol_buffer
+``u_symbol_buffer.g_bank[1].u_sram.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_symbol_buffer
+``u_symbol_buffer.g_bank[2].u_sram.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_symbol_buffer
+**macros**                                                                        450,307
+============================================  ===============================  ==========  ===============
+
+===========================================  =========
+Area                                               um2
+===========================================  =========
+die                                          1,100,860
+macros                                         450,307
+placement rows (core less macros and halos)    609,920
+standard cells                                 369,120
+utilization of the rows                         60.5 %
+===========================================  =========
+
+drx_top
+-------
+
+``drx_top`` is read from ``build/drx_top/placed.def`` (sha256 684888929fa8). Its
+61260 standard cells take 937,049 um2, of which registers take 452,584 um2, logic 369,590 um2 and
+the cells that the flow added 114,875 um2. Of the synthesized cells, 7121 are placed in a unit by
+their name, 38985 by their loads, 4 by their drivers and 0 fall to the level's own logic. Of the
+logic placed by its loads or drivers, 2,422 um2 feeds more than one unit and is counted with the
+unit that takes most of it.
+
+==============================  ===============  ===========  ===========  =========  ==============  =====
+Unit                            Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
+==============================  ===============  ===========  ===========  =========  ==============  =====
+**u_tone (all)**                        228,311      127,039      355,350       37.9            3594  17448
+``u_tone.u_decoder_port``                50,558       22,912       73,470        7.8             796   3348
+``u_tone.u_error_queue``                 39,888       28,669       68,557        7.3             628   3812
+``u_tone.u_control``                     22,484       13,102       35,586        3.8             354   1763
+``u_tone.u_lms``                         27,922        6,488       34,410        3.7             439   1094
+``u_tone.u_taps``                        21,945       11,884       33,829        3.6             345   1672
+``u_tone.u_split``                       14,234        6,675       20,909        2.2             224    917
+``u_tone.u_gain``                         4,572       15,854       20,427        2.2              72   1708
+``u_tone.u_window``                      12,385        5,951       18,336        2.0             195    884
+``u_tone.u_vector_port``                 10,543        4,458       15,001        1.6             166    655
+``u_tone.u_bits``                        10,436        4,050       14,486        1.5             164    621
+``u_tone.u_rotation``                     5,461        2,803        8,265        0.9              86    400
+``u_tone.u_pilot``                        3,747        1,214        4,961        0.5              59    205
+``u_tone.u_equalizer``                    2,041        1,657        3,698        0.4              32    194
+``u_tone.u_slicer``                       2,032        1,308        3,340        0.4              32    171
+``u_tone.u_gate_tone``                       31            7           38        0.0               1      2
+``u_tone.u_gate_rotation``                   31            5           36        0.0               1      2
+**u_fft (all)**                         128,282      206,181      334,463       35.7            2016  23206
+**u_fft.u_butterfly (all)**              62,798      160,834      223,632       23.9             986  17371
+u_fft.u_butterfly (own)                  37,941       43,152       81,093        8.7             595   4915
+``u_fft.u_butterfly.u_cmul_3``            8,459       40,715       49,174        5.2             133   4307
+``u_fft.u_butterfly.u_cmul_2``            8,203       38,946       47,149        5.0             129   4153
+``u_fft.u_butterfly.u_cmul_1``            8,196       38,021       46,216        4.9             129   3996
+``u_fft.u_banks``                        22,183       14,931       37,114        4.0             348   1909
+``u_fft.u_load``                         19,496       14,595       34,091        3.6             307   1828
+``u_fft.u_cordic``                        4,832        8,731       13,563        1.4              76    975
+u_fft (own)                               7,053        1,466        8,519        0.9             111    287
+``u_fft.u_rotation``                      4,262        2,879        7,141        0.8              67    405
+``u_fft.u_twiddle``                       4,260        1,811        6,071        0.6              67    270
+``u_fft.u_address``                       3,368          902        4,269        0.5              53    157
+``u_fft.u_gate``                             31           33           64        0.0               1      4
+``u_decoder``                            45,614       22,994       68,608        7.3             718   3324
+``u_scheduler``                          20,006        9,996       30,001        3.2             315   1328
+``u_passthrough``                        18,298            0       18,298        2.0             288    288
+``u_reg_port``                            9,342        2,475       11,817        1.3             147    385
+``u_strobe``                              2,286          809        3,095        0.3              36    119
+drx_top (own)                               318           96          414        0.0               5     10
+``u_core_reset``                            127            0          127        0.0               2      2
+timing repair                                                      75,991        8.1                  10361
+electrical repair                                                  12,623        1.3                   1378
+hold repair                                                         2,890        0.3                    218
+port buffers                                                        4,030        0.4                    528
+clock tree                                                              0        0.0                      0
+tie cells                                                          19,342        2.1                   2665
+fill, tap and antenna                                                   0        0.0                      0
+**standard cells**                      452,584      369,590      937,049      100.0            7121  61260
+==============================  ===============  ===========  ===========  =========  ==============  =====
+
+============================================  ===============================  ==========  ====================
+Macro                                         Master                           Area (um2)  Unit
+============================================  ===============================  ==========  ====================
+``u_fft.u_banks.g_bank[0].u_bank.u_macro``    RM_IHPSG13_2P_512x32_c2_bm_bist     150,650  u_fft.u_banks
+``u_fft.u_banks.g_bank[1].u_bank.u_macro``    RM_IHPSG13_2P_512x32_c2_bm_bist     150,650  u_fft.u_banks
+``u_fft.u_banks.g_bank[2].u_bank.u_macro``    RM_IHPSG13_2P_512x32_c2_bm_bist     150,650  u_fft.u_banks
+``u_fft.u_banks.g_bank[3].u_bank.u_macro``    RM_IHPSG13_2P_512x32_c2_bm_bist     150,650  u_fft.u_banks
+``u_fft.u_rotation.u_table.u_macro``          RM_IHPSG13_1P_512x32_c2_bm_bist      79,720  u_fft.u_rotation
+``u_fft.u_twiddle.u_table.u_macro``           RM_IHPSG13_1P_512x32_c2_bm_bist      79,720  u_fft.u_twiddle
+``u_line0``                                   drx_line                          1,100,860
+``u_line1``                                   drx_line                          1,100,860
+``u_line2``                                   drx_line                          1,100,860
+``u_line3``                                   drx_line                          1,100,860
+``u_tone.u_bits.u_sram.u_macro``              RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_tone.u_bits
+``u_tone.u_error_queue.u_sram.u_macro``       RM_IHPSG13_1P_512x32_c2_bm_bist      79,720  u_tone.u_error_queue
+``u_tone.u_taps.g_memory[0].u_sram.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_tone.u_taps
+``u_tone.u_taps.g_memory[1].u_sram.u_macro``  RM_IHPSG13_1P_512x64_c2_bm_bist     150,102  u_tone.u_taps
+**macros**                                                                      5,695,507
+============================================  ===============================  ==========  ====================
+
+===========================================  =========
+Area                                               um2
+===========================================  =========
+die                                          7,914,302
+macros                                       5,695,507
+placement rows (core less macros and halos)  1,855,073
+standard cells                                 937,049
+utilization of the rows                         50.5 %
+===========================================  =========
+
+Registers of drx_top
+~~~~~~~~~~~~~~~~~~~~
+
+Each group is a register of the RTL without its bit index, and each bit is one register cell. Copies
+made by a generate loop are counted together under ``[*]``.
+
+===========================================  ==============================  ====  ==========
+Register                                     Unit                            Bits  Area (um2)
+===========================================  ==============================  ====  ==========
+``u_tone.u_decoder_port.entry``              ``u_tone.u_decoder_port``        784      49,793
+``u_tone.u_error_queue.flag``                ``u_tone.u_error_queue``         512      32,514
+``u_tone.u_lms.h_delay``                     ``u_tone.u_lms``                 224      14,232
+``u_decoder.band_start``                     ``u_decoder``                    176      11,177
+``u_decoder.band_stop``                      ``u_decoder``                    176      11,177
+``u_tone.u_control.stage_slot``              ``u_tone.u_control``             162      10,289
+``u_tone.u_vector_port.entry``               ``u_tone.u_vector_port``         160      10,161
+``u_passthrough.u_west.q``                   ``u_passthrough``                144       9,154
+``u_passthrough.u_east.q``                   ``u_passthrough``                144       9,145
+``u_fft.u_banks.g_bank[*].u_bank.b_rdata``   ``u_fft.u_banks``                128       8,190
+``u_fft.u_butterfly.result``                 u_fft.u_butterfly (own)          128       8,154
+``u_tone.u_taps.mem_wdata``                  ``u_tone.u_taps``                128       8,145
+``u_fft.u_banks.g_bank[*].u_bank.a_rdata``   ``u_fft.u_banks``                128       8,145
+``u_tone.u_taps.g_memory[*].u_sram.rdata``   ``u_tone.u_taps``                128       8,141
+``u_decoder.cfg_wdata``                      ``u_decoder``                    128       8,134
+``u_tone.u_lms.x_delay``                     ``u_tone.u_lms``                 128       8,132
+``u_tone.u_split.even_delay``                ``u_tone.u_split``               128       8,132
+``u_fft.u_load.data_1``                      ``u_fft.u_load``                 128       8,129
+``u_fft.u_load.ready_data``                  ``u_fft.u_load``                 128       8,129
+``u_scheduler.fft_sb_rdata``                 ``u_scheduler``                  128       8,129
+``u_fft.u_butterfly.coef``                   u_fft.u_butterfly (own)           96       6,151
+``u_fft.u_butterfly.operand``                u_fft.u_butterfly (own)           96       6,144
+``u_tone.u_bits.mem_wdata``                  ``u_tone.u_bits``                 64       4,073
+``u_tone.u_bits.u_sram.rdata``               ``u_tone.u_bits``                 64       4,070
+``u_fft.u_butterfly.passed``                 u_fft.u_butterfly (own)           64       4,064
+``u_tone.u_window.word``                     ``u_tone.u_window``               64       4,064
+``u_decoder.pilot_tone``                     ``u_decoder``                     44       2,794
+``u_tone.u_control.u_slots.first_tone``      ``u_tone.u_control``              44       2,794
+``u_scheduler.line_sb_addr``                 ``u_scheduler``                   36       2,286
+``u_fft.u_butterfly.operand_wide``           u_fft.u_butterfly (own)           34       2,168
+``u_fft.u_butterfly.u_cmul_3.product_rr``    ``u_fft.u_butterfly.u_cmul_3``    33       2,101
+``u_fft.u_butterfly.u_cmul_3.product_ii``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
+``u_fft.u_butterfly.u_cmul_3.product_ir``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
+``u_fft.u_butterfly.u_cmul_3.product_ri``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
+``u_tone.u_equalizer.y``                     ``u_tone.u_equalizer``            32       2,041
+``u_tone.u_split.x``                         ``u_tone.u_split``                32       2,038
+``u_fft.u_butterfly.u_cmul_2.product_ii``    ``u_fft.u_butterfly.u_cmul_2``    32       2,036
+``u_fft.u_rotation.u_table.rdata``           ``u_fft.u_rotation``              32       2,036
+``u_fft.u_butterfly.u_cmul_1.product_ii``    ``u_fft.u_butterfly.u_cmul_1``    32       2,034
+``u_fft.u_butterfly.u_cmul_1.product_rr``    ``u_fft.u_butterfly.u_cmul_1``    32       2,034
+``u_fft.u_butterfly.u_cmul_2.product_ir``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
+``u_reg_port.cmd_wdata``                     ``u_reg_port``                    32       2,034
+``u_decoder.rsp_rdata``                      ``u_decoder``                     32       2,034
+``u_fft.u_banks.z_m_data``                   ``u_fft.u_banks``                 32       2,034
+``u_fft.u_butterfly.u_cmul_2.product_ri``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
+``u_fft.u_butterfly.u_cmul_2.product_rr``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
+``u_fft.u_banks.z_k_data``                   ``u_fft.u_banks``                 32       2,032
+``u_fft.u_butterfly.third``                  u_fft.u_butterfly (own)           32       2,032
+``u_fft.u_butterfly.u_cmul_1.product_ir``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
+``u_fft.u_butterfly.u_cmul_1.product_ri``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
+``u_fft.u_twiddle.u_table.rdata``            ``u_fft.u_twiddle``               32       2,032
+``u_fft.window_wdata``                       u_fft (own)                       32       2,032
+``u_reg_port.hold_wdata``                    ``u_reg_port``                    32       2,032
+``u_reg_port.reg_rdata``                     ``u_reg_port``                    32       2,032
+``u_tone.u_error_queue.mem_wdata``           ``u_tone.u_error_queue``          32       2,032
+``u_tone.u_error_queue.u_sram.rdata``        ``u_tone.u_error_queue``          32       2,032
+``u_tone.u_gain.u``                          ``u_tone.u_gain``                 32       2,032
+``u_tone.u_lms.h_next``                      ``u_tone.u_lms``                  32       2,032
+``u_tone.u_pilot.cordic_y``                  ``u_tone.u_pilot``                32       2,032
+``u_tone.u_rotation.leg_even_w``             ``u_tone.u_rotation``             32       2,032
+``u_tone.u_slicer.error``                    ``u_tone.u_slicer``               32       2,032
+``u_tone.u_split.mul0_w``                    ``u_tone.u_split``                32       2,032
+``u_tone.u_split.mul0_x``                    ``u_tone.u_split``                32       2,032
+``u_tone.u_taps.even_tap``                   ``u_tone.u_taps``                 32       2,032
+``u_tone.u_taps.h``                          ``u_tone.u_taps``                 32       2,032
+``u_tone.u_window.access_wdata``             ``u_tone.u_window``               32       2,032
+``u_tone.u_window.fill_word``                ``u_tone.u_window``               32       2,032
+``u_tone.u_window.win_rdata``                ``u_tone.u_window``               32       2,032
+``u_decoder.cfg_addr``                       ``u_decoder``                     28       1,787
+``u_fft.tag_index``                          u_fft (own)                       27       1,716
+``u_tone.u_error_queue.read_addr``           ``u_tone.u_error_queue``          27       1,715
+``u_tone.u_lms.shifted_re``                  ``u_tone.u_lms``                  23       1,477
+``u_tone.u_lms.shifted_im``                  ``u_tone.u_lms``                  23       1,475
+``u_fft.u_cordic.x``                         ``u_fft.u_cordic``                20       1,272
+``u_fft.u_cordic.y``                         ``u_fft.u_cordic``                20       1,272
+``u_fft.u_cordic.z``                         ``u_fft.u_cordic``                20       1,270
+``u_tone.u_gain.scaled_im``                  ``u_tone.u_gain``                 20       1,270
+``u_tone.u_gain.scaled_re``                  ``u_tone.u_gain``                 20       1,270
+``u_tone.u_taps.mem_addr``                   ``u_tone.u_taps``                 18       1,150
+``u_fft.u_butterfly.even_diff_im``           u_fft.u_butterfly (own)           18       1,149
+``u_fft.u_butterfly.even_sum_im``            u_fft.u_butterfly (own)           18       1,149
+``u_fft.u_butterfly.even_diff_re``           u_fft.u_butterfly (own)           18       1,145
+``u_fft.u_butterfly.even_sum_re``            u_fft.u_butterfly (own)           18       1,143
+``u_tone.u_control.stage_last``              ``u_tone.u_control``              18       1,143
+``u_tone.u_control.stage_valid``             ``u_tone.u_control``              18       1,143
+``u_fft.u_butterfly.odd_diff_im``            u_fft.u_butterfly (own)           17       1,083
+``u_fft.u_butterfly.odd_sum_im``             u_fft.u_butterfly (own)           17       1,081
+``u_fft.u_butterfly.odd_diff_re``            u_fft.u_butterfly (own)           17       1,080
+``u_fft.u_butterfly.odd_sum_re``             u_fft.u_butterfly (own)           17       1,080
+``u_reg_port.cmd_addr``                      ``u_reg_port``                    16       1,022
+``u_decoder.dec_drops``                      ``u_decoder``                     16       1,016
+``u_decoder.deskew``                         ``u_decoder``                     16       1,016
+``u_decoder.errq_overwrites``                ``u_decoder``                     16       1,016
+``u_decoder.stall_bound``                    ``u_decoder``                     16       1,016
+``u_decoder.strobe_faults``                  ``u_decoder``                     16       1,016
+``u_reg_port.hold_addr``                     ``u_reg_port``                    16       1,016
+``u_scheduler.pass_cycles``                  ``u_scheduler``                   16       1,016
+``u_scheduler.sb_seq_seen``                  ``u_scheduler``                   16       1,016
+``u_scheduler.sequence_done``                ``u_scheduler``                   16       1,016
+``u_scheduler.stall_cycles_last``            ``u_scheduler``                   16       1,016
+``u_scheduler.symbol_cycles``                ``u_scheduler``                   16       1,016
+``u_scheduler.tone_cycles``                  ``u_scheduler``                   16       1,016
+``u_strobe.symbol``                          ``u_strobe``                      16       1,016
+``u_tone.u_control.stall_cycles``            ``u_tone.u_control``              16       1,016
+``u_tone.u_pilot.pilot_phase``               ``u_tone.u_pilot``                16       1,016
+``u_strobe.strobe_count``                    ``u_strobe``                      15         953
+``u_fft.window_addr``                        u_fft (own)                       14         889
+``u_tone.u_control.stage_drop``              ``u_tone.u_control``              14         889
+``u_tone.u_control.stage_pilot``             ``u_tone.u_control``              14         889
+``u_tone.u_window.access_addr``              ``u_tone.u_window``               14         889
+``u_tone.u_bits.gain``                       ``u_tone.u_bits``                 12         769
+``u_fft.scale``                              u_fft (own)                       12         764
+``u_decoder.fft_scale``                      ``u_decoder``                     12         762
+``u_fft.u_rotation.service_angle_1``         ``u_fft.u_rotation``              12         762
+``u_fft.u_rotation.service_angle_2``         ``u_fft.u_rotation``              12         762
+``u_fft.u_twiddle.service_angle_1``          ``u_fft.u_twiddle``               12         762
+``u_fft.u_twiddle.service_angle_2``          ``u_fft.u_twiddle``               12         762
+``u_fft.u_banks.tone_1``                     ``u_fft.u_banks``                 11         699
+``u_tone.u_control.u_slots.tone_q``          ``u_tone.u_control``              11         699
+``u_tone.u_control.z_k``                     ``u_tone.u_control``              11         699
+``u_fft.u_address.step``                     ``u_fft.u_address``               10         635
+``u_tone.u_control.cycle_count``             ``u_tone.u_control``              10         635
+``u_tone.u_error_queue.scan``                ``u_tone.u_error_queue``           9         579
+``u_fft.u_address.index_1``                  ``u_fft.u_address``                9         572
+``u_fft.u_address.index_2``                  ``u_fft.u_address``                9         572
+``u_fft.u_address.operand_index``            ``u_fft.u_address``                9         572
+``u_fft.u_cordic.table_addr``                ``u_fft.u_cordic``                 9         572
+``u_fft.u_load.ready_word``                  ``u_fft.u_load``                   9         572
+``u_fft.u_load.request_word``                ``u_fft.u_load``                   9         572
+``u_fft.u_load.response_word``               ``u_fft.u_load``                   9         572
+``u_fft.u_load.sb_addr``                     ``u_fft.u_load``                   9         572
+``u_fft.u_load.word_1``                      ``u_fft.u_load``                   9         572
+``u_tone.u_bits.mem_addr``                   ``u_tone.u_bits``                  9         572
+``u_tone.u_control.u_slots.slot_q``          ``u_tone.u_control``               9         572
+``u_tone.u_error_queue.mem_addr``            ``u_tone.u_error_queue``           9         572
+``u_decoder.pilot_quadrant``                 ``u_decoder``                      8         508
+``u_scheduler.line_sb_slot``                 ``u_scheduler``                    8         508
+``u_scheduler.sb_last_seen``                 ``u_scheduler``                    8         508
+``u_tone.u_bits.bits_delay``                 ``u_tone.u_bits``                  8         508
+``u_tone.u_control.u_slots.first_band``      ``u_tone.u_control``               8         508
+``u_tone.u_rotation.flight``                 ``u_tone.u_rotation``              8         508
+``u_tone.u_rotation.lone``                   ``u_tone.u_rotation``              8         508
+``u_tone.u_rotation.read_word``              ``u_tone.u_rotation``              8         508
+``u_tone.u_rotation.write_word``             ``u_tone.u_rotation``              8         508
+``u_tone.u_window.fill_count``               ``u_tone.u_window``                8         508
+``u_tone.u_decoder_port.count``              ``u_tone.u_decoder_port``          5         321
+``u_tone.u_lms.fine_shift``                  ``u_tone.u_lms``                   5         319
+``u_decoder.lms_shift``                      ``u_decoder``                      5         318
+``u_tone.u_decoder_port.reserved``           ``u_tone.u_decoder_port``          5         318
+``u_decoder.cfg_we``                         ``u_decoder``                      4         256
+``u_fft.u_cordic.iteration``                 ``u_fft.u_cordic``                 4         256
+``line_reset_q``                             drx_top (own)                      4         254
+``u_decoder.cfg_sel``                        ``u_decoder``                      4         254
+``u_decoder.line_enable``                    ``u_decoder``                      4         254
+``u_decoder.lms_enable``                     ``u_decoder``                      4         254
+``u_decoder.status``                         ``u_decoder``                      4         254
+``u_fft.u_banks.g_bank[*].u_bank.a_read_q``  ``u_fft.u_banks``                  4         254
+``u_fft.u_banks.g_bank[*].u_bank.b_read_q``  ``u_fft.u_banks``                  4         254
+``u_scheduler.line_down_seen``               ``u_scheduler``                    4         254
+``u_scheduler.line_sb_rd``                   ``u_scheduler``                    4         254
+``u_scheduler.pending``                      ``u_scheduler``                    4         254
+``u_scheduler.sb_ok_seen``                   ``u_scheduler``                    4         254
+``u_scheduler.tone_symbol``                  ``u_scheduler``                    4         254
+``u_tone.u_bits.bits``                       ``u_tone.u_bits``                  4         254
+``u_tone.u_control.symbol``                  ``u_tone.u_control``               4         254
+``u_tone.u_control.u_slots.any_band``        ``u_tone.u_control``               4         254
+``u_tone.u_pilot.pilot_valid``               ``u_tone.u_pilot``                 4         254
+``u_tone.u_rotation.due``                    ``u_tone.u_rotation``              4         254
+``u_tone.u_rotation.due_dir``                ``u_tone.u_rotation``              4         254
+``u_tone.u_rotation.reported``               ``u_tone.u_rotation``              4         254
+``u_tone.u_rotation.reported_dir``           ``u_tone.u_rotation``              4         254
+``u_fft.u_twiddle.octant_2``                 ``u_fft.u_twiddle``                3         196
+``u_fft.u_rotation.octant_2``                ``u_fft.u_rotation``               3         194
+``u_fft.u_butterfly.conj``                   u_fft.u_butterfly (own)            3         192
+``u_tone.u_vector_port.count``               ``u_tone.u_vector_port``           3         192
+``u_tone.u_window.state``                    ``u_tone.u_window``                3         192
+``u_fft.tag_load``                           u_fft (own)                        3         191
+``u_fft.tag_valid``                          u_fft (own)                        3         191
+``u_fft.u_address.group_delay``              ``u_fft.u_address``                3         191
+``u_fft.u_address.read_delay``               ``u_fft.u_address``                3         191
+``u_fft.u_address.stage``                    ``u_fft.u_address``                3         191
+``u_fft.u_rotation.octant_1``                ``u_fft.u_rotation``               3         191
+``u_fft.u_twiddle.octant_1``                 ``u_fft.u_twiddle``                3         191
+``u_scheduler.tones_open``                   ``u_scheduler``                    3         191
+``u_tone.u_error_queue.read_pending``        ``u_tone.u_error_queue``           3         191
+``u_tone.u_lms.update_delay``                ``u_tone.u_lms``                   3         191
+``u_tone.u_vector_port.reserved``            ``u_tone.u_vector_port``           3         191
+``u_fft.u_banks.m_bank_2``                   ``u_fft.u_banks``                  2         131
+``u_fft.u_address.leg_bank``                 ``u_fft.u_address``                2         129
+``u_scheduler.tone_line``                    ``u_scheduler``                    2         129
+``u_tone.u_control.line``                    ``u_tone.u_control``               2         129
+``u_decoder.line_wait``                      ``u_decoder``                      2         127
+``u_decoder.state``                          ``u_decoder``                      2         127
+``u_fft.bank_1``                             u_fft (own)                        2         127
+``u_fft.bank_2``                             u_fft (own)                        2         127
+``u_fft.mul0_pending``                       u_fft (own)                        2         127
+``u_fft.mul1_pending``                       u_fft (own)                        2         127
+``u_fft.mul2_pending``                       u_fft (own)                        2         127
+``u_fft.shift``                              u_fft (own)                        2         127
+``u_fft.target_1``                           u_fft (own)                        2         127
+``u_fft.target_2``                           u_fft (own)                        2         127
+``u_fft.u_address.bank_1``                   ``u_fft.u_address``                2         127
+``u_fft.u_banks.k_bank_1``                   ``u_fft.u_banks``                  2         127
+``u_fft.u_banks.k_bank_2``                   ``u_fft.u_banks``                  2         127
+``u_fft.u_banks.m_bank_1``                   ``u_fft.u_banks``                  2         127
+``u_fft.u_butterfly.full``                   u_fft.u_butterfly (own)            2         127
+``u_fft.u_load.sb_slot``                     ``u_fft.u_load``                   2         127
+``u_fft.u_rotation.service_pending``         ``u_fft.u_rotation``               2         127
+``u_fft.u_twiddle.service_pending``          ``u_fft.u_twiddle``                2         127
+``u_scheduler.fft_slot``                     ``u_scheduler``                    2         127
+``u_scheduler.state``                        ``u_scheduler``                    2         127
+``u_tone.u_control.u_slots.band_q``          ``u_tone.u_control``               2         127
+``u_tone.u_pilot.pilot_line``                ``u_tone.u_pilot``                 2         127
+``u_tone.u_rotation.turn_line``              ``u_tone.u_rotation``              2         127
+``u_tone.u_taps.g_memory[*].u_sram.read_q``  ``u_tone.u_taps``                  2         127
+``u_tone.u_taps.mem_en``                     ``u_tone.u_taps``                  2         127
+``u_tone.u_taps.mem_we``                     ``u_tone.u_taps``                  2         127
+``u_tone.u_window.fill_to_line``             ``u_tone.u_window``                2         127
+``u_tone.u_window.read_wait``                ``u_tone.u_window``                2         127
+``u_fft.u_butterfly.u_cmul_2.conj_q``        ``u_fft.u_butterfly.u_cmul_2``     1          65
+``u_fft.u_butterfly.u_cmul_3.conj_q``        ``u_fft.u_butterfly.u_cmul_3``     1          65
+``core_reset_q``                             drx_top (own)                      1          64
+``u_core_reset.held``                        ``u_core_reset``                   1          64
+``u_core_reset.meta``                        ``u_core_reset``                   1          64
+``u_decoder.fft_win_req``                    ``u_decoder``                      1          64
+``u_decoder.fill_busy``                      ``u_decoder``                      1          64
+``u_decoder.fill_req``                       ``u_decoder``                      1          64
+``u_decoder.rsp_done``                       ``u_decoder``                      1          64
+``u_decoder.tone_win_req``                   ``u_decoder``                      1          64
+``u_fft.u_address.busy``                     ``u_fft.u_address``                1          64
+``u_fft.u_address.counting``                 ``u_fft.u_address``                1          64
+``u_fft.u_address.done``                     ``u_fft.u_address``                1          64
+``u_fft.u_banks.z_pending``                  ``u_fft.u_banks``                  1          64
+``u_fft.u_butterfly.u_cmul_1.conj_q``        ``u_fft.u_butterfly.u_cmul_1``     1          64
+``u_fft.u_cordic.finished``                  ``u_fft.u_cordic``                 1          64
+``u_fft.u_cordic.generating``                ``u_fft.u_cordic``                 1          64
+``u_fft.u_cordic.running``                   ``u_fft.u_cordic``                 1          64
+``u_fft.u_load.ready``                       ``u_fft.u_load``                   1          64
+``u_fft.u_load.requesting``                  ``u_fft.u_load``                   1          64
+``u_fft.u_load.sb_rd``                       ``u_fft.u_load``                   1          64
+``u_fft.u_load.valid_1``                     ``u_fft.u_load``                   1          64
+``u_fft.u_rotation.corner_1``                ``u_fft.u_rotation``               1          64
+``u_fft.u_rotation.corner_2``                ``u_fft.u_rotation``               1          64
+``u_fft.u_rotation.u_table.read_q``          ``u_fft.u_rotation``               1          64
+``u_fft.u_twiddle.corner_1``                 ``u_fft.u_twiddle``                1          64
+``u_fft.u_twiddle.corner_2``                 ``u_fft.u_twiddle``                1          64
+``u_fft.u_twiddle.u_table.read_q``           ``u_fft.u_twiddle``                1          64
+``u_fft.win_ack``                            u_fft (own)                        1          64
+``u_fft.window_done``                        u_fft (own)                        1          64
+``u_fft.window_pending``                     u_fft (own)                        1          64
+``u_fft.window_we``                          u_fft (own)                        1          64
+``u_reg_port.ack_level``                     ``u_reg_port``                     1          64
+``u_reg_port.busy_level``                    ``u_reg_port``                     1          64
+``u_reg_port.cmd_valid``                     ``u_reg_port``                     1          64
+``u_reg_port.cmd_we``                        ``u_reg_port``                     1          64
+``u_reg_port.core_up``                       ``u_reg_port``                     1          64
+``u_reg_port.hold_we``                       ``u_reg_port``                     1          64
+``u_reg_port.reg_ack``                       ``u_reg_port``                     1          64
+``u_reg_port.request_level``                 ``u_reg_port``                     1          64
+``u_reg_port.request_pin``                   ``u_reg_port``                     1          64
+``u_reg_port.u_ack_sync.meta``               ``u_reg_port``                     1          64
+``u_reg_port.u_ack_sync.q``                  ``u_reg_port``                     1          64
+``u_reg_port.u_busy_sync.meta``              ``u_reg_port``                     1          64
+``u_reg_port.u_busy_sync.q``                 ``u_reg_port``                     1          64
+``u_reg_port.u_core_up_sync.meta``           ``u_reg_port``                     1          64
+``u_reg_port.u_core_up_sync.q``              ``u_reg_port``                     1          64
+``u_reg_port.u_reg_reset.held``              ``u_reg_port``                     1          64
+``u_reg_port.u_reg_reset.meta``              ``u_reg_port``                     1          64
+``u_reg_port.u_request_sync.meta``           ``u_reg_port``                     1          64
+``u_reg_port.u_request_sync.q``              ``u_reg_port``                     1          64
+``u_scheduler.deskew_hit``                   ``u_scheduler``                    1          64
+``u_scheduler.fft_sb_rvalid``                ``u_scheduler``                    1          64
+``u_scheduler.fft_sb_wait``                  ``u_scheduler``                    1          64
+``u_scheduler.fft_start``                    ``u_scheduler``                    1          64
+``u_scheduler.loaded_any``                   ``u_scheduler``                    1          64
+``u_scheduler.pass_open``                    ``u_scheduler``                    1          64
+``u_scheduler.pass_request``                 ``u_scheduler``                    1          64
+``u_scheduler.symbol_start``                 ``u_scheduler``                    1          64
+``u_scheduler.tone_lms``                     ``u_scheduler``                    1          64
+``u_scheduler.tone_start``                   ``u_scheduler``                    1          64
+``u_strobe.started``                         ``u_strobe``                       1          64
+``u_strobe.strobe_ignored``                  ``u_strobe``                       1          64
+``u_strobe.strobe_replaced``                 ``u_strobe``                       1          64
+``u_strobe.strobe_seen``                     ``u_strobe``                       1          64
+``u_strobe.sym_strobe``                      ``u_strobe``                       1          64
+``u_tone.u_bits.mem_en``                     ``u_tone.u_bits``                  1          64
+``u_tone.u_bits.mem_we``                     ``u_tone.u_bits``                  1          64
+``u_tone.u_bits.u_sram.read_q``              ``u_tone.u_bits``                  1          64
+``u_tone.u_control.drop_inc``                ``u_tone.u_control``               1          64
+``u_tone.u_control.last_missing``            ``u_tone.u_control``               1          64
+``u_tone.u_control.lms``                     ``u_tone.u_control``               1          64
+``u_tone.u_control.phase``                   ``u_tone.u_control``               1          64
+``u_tone.u_control.running``                 ``u_tone.u_control``               1          64
+``u_tone.u_control.tone_done``               ``u_tone.u_control``               1          64
+``u_tone.u_control.u_slots.active_q``        ``u_tone.u_control``               1          64
+``u_tone.u_decoder_port.last_tone``          ``u_tone.u_decoder_port``          1          64
+``u_tone.u_decoder_port.last_waiting``       ``u_tone.u_decoder_port``          1          64
+``u_tone.u_error_queue.mem_en``              ``u_tone.u_error_queue``           1          64
+``u_tone.u_error_queue.mem_we``              ``u_tone.u_error_queue``           1          64
+``u_tone.u_error_queue.overwrite_inc``       ``u_tone.u_error_queue``           1          64
+``u_tone.u_error_queue.u_sram.read_q``       ``u_tone.u_error_queue``           1          64
+``u_tone.u_lms.updated``                     ``u_tone.u_lms``                   1          64
+``u_tone.u_pilot.cordic_req``                ``u_tone.u_pilot``                 1          64
+``u_tone.u_pilot.ready``                     ``u_tone.u_pilot``                 1          64
+``u_tone.u_pilot.seen``                      ``u_tone.u_pilot``                 1          64
+``u_tone.u_pilot.slot_over``                 ``u_tone.u_pilot``                 1          64
+``u_tone.u_pilot.waiting``                   ``u_tone.u_pilot``                 1          64
+``u_tone.u_rotation.begun``                  ``u_tone.u_rotation``              1          64
+``u_tone.u_rotation.later``                  ``u_tone.u_rotation``              1          64
+``u_tone.u_rotation.turn_start``             ``u_tone.u_rotation``              1          64
+``u_tone.u_rotation.turning``                ``u_tone.u_rotation``              1          64
+``u_tone.u_taps.even_dirty``                 ``u_tone.u_taps``                  1          64
+``u_tone.u_window.access_pending``           ``u_tone.u_window``                1          64
+``u_tone.u_window.access_we``                ``u_tone.u_window``                1          64
+``u_tone.u_window.fill_done``                ``u_tone.u_window``                1          64
+``u_tone.u_window.fill_pending``             ``u_tone.u_window``                1          64
+``u_tone.u_window.fill_to_bits``             ``u_tone.u_window``                1          64
+``u_tone.u_window.win_ack``                  ``u_tone.u_window``                1          64
+``u_fft.u_gate.u_cell``                      ``u_fft.u_gate``                   1          31
+``u_tone.u_gate_rotation.u_cell``            ``u_tone.u_gate_rotation``         1          31
+``u_tone.u_gate_tone.u_cell``                ``u_tone.u_gate_tone``             1          31
+===========================================  ==============================  ====  ==========

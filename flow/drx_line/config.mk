@@ -119,3 +119,4 @@ export ECO_SLOW_CAP_SCALE = 1.12
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0.2
 export ECO_HOLD_MARGIN  = 0.1
+export ECO_SPLIT_CELL   = sg13g2_buf_4

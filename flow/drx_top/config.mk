@@ -144,3 +144,7 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0.5
 export ECO_HOLD_MARGIN  = 0.1
 export ECO_SPLIT_CELL   = sg13g2_buf_4
+export ECO_SKEW_CELL    = sg13g2_buf_1
+export ECO_SKEW_TARGET  = 0.15
+export ECO_SKEW_MACROS  = RM_IHPSG13_*
+export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2

@@ -9,6 +9,8 @@
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 source $::env(DRX_SCRIPTS)/eco_split.tcl
+source $::env(DRX_SCRIPTS)/block_clock_align.tcl
+source $::env(DRX_SCRIPTS)/eco_skew.tcl
 
 # Route with the router's settings, or plain ones in the fill step's session
 if {![info exists ::all_args]} {
@@ -84,6 +86,12 @@ proc eco_violations {results} {
 proc eco_round {block results} {
   set before [net_shapes $block]
   global_route -start_incremental
+  if {[info exists ::env(ECO_BLOCK_CLOCK_CELL)]} {
+    align_block_clocks $block $::env(ECO_BLOCK_CLOCK_CELL)
+  }
+  if {[info exists ::env(ECO_SKEW_CELL)]} {
+    eco_skew_read_registers $block $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_TARGET) $::env(ECO_SKEW_MACROS)
+  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100 -verbose
   # The setup repair's rebuffers can drive long wires past the limits that

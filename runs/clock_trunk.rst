@@ -190,7 +190,68 @@ read registers, the rotation table's octant into the butterfly's
 coefficients, and the register port into the decoder's read data. Its
 tree is held as built, and every leaf net above an FFT bank is already at
 the cells' fanout limit, so the useful skew that closes the banks' reads on
-the stock tree found no level with room. With no time left to rebalance the
-trunk against the banks, release 1.0 keeps the stock tree, and the flat
-skew of 1.085 ns at the slow corner stays an open item. The trunk's script
-is not part of the release's flow.
+the stock tree found no level with room. The trunk was not rebalanced
+against the banks; the build of commit 651d8e5 kept the stock tree, and its
+flat skew (1.183 ns at the slow corner, BT7) stayed open until the
+alignment below. The trunk's script is not part of the release's flow.
+
+Partition clocks aligned on the routed wires
+--------------------------------------------
+
+The stock tree builder balances a partition's clock pin by the longest
+clock tree path of the partition's slow view, which belongs to the
+partition's symbol-buffer read registers, clocked about 0.6 ns after the
+partition's other registers. On placement estimates it put that latest
+register level with the strip's latest (2.43 against 2.44 ns at the tree
+stage of T1A), but the routed strip's tree is about 0.4 ns slower than its
+estimate, so the partitions' bulk came early: T1's flat core skew was
+1.005 ns at the slow corner, from a partition's register at 1.777 ns to the
+strip's latest at 2.782 ns.
+
+``flow/scripts/block_clock_align.tcl`` puts buffers, marked as clock nets,
+ahead of each partition's ``core_clk`` pin until the partition's latest
+register (the pin's arrival plus the view's longest clock tree path at the
+pin's slew) lies within half a buffer of the strip's latest register, at
+the slow corner. It first ran after the tree on placement estimates (T1A,
+``sg13g2_buf_4``): lines 1 and 2 took one buffer each (0.28 ns), lines 0
+and 3 none, and the routed flat skew grew to 1.089 ns, since the estimate
+hides the strip's routed latency. It now opens each round of the routed ECO
+(``ECO_BLOCK_CLOCK_CELL``), on the extracted wires, before the round's
+repair (T2A, ``sg13g2_buf_2``):
+
+========  ===========================  ===========================
+Round     Partitions' latest register  Strip's latest register
+========  ===========================  ===========================
+1         2.412 to 2.522 ns, then      2.785 ns
+          2.853 to 2.960 ns (one
+          buffer each, 0.43 ns)
+2         2.861 and 2.894 ns for lines  2.951 ns
+          1 and 2, one buffer more
+3         2.953 to 2.993 ns             2.952 ns
+========  ===========================  ===========================
+
+=====================================  ===================  ===================
+Figure (``make report-clocks``,        T1 (stock tree,      T2A (aligned in
+``make timing-flat``, sign-off)        no alignment)        the ECO)
+=====================================  ===================  ===================
+Flat core skew, slow                   1.005 ns             0.740 ns
+Flat core insertion, slow              2.782 ns             3.042 ns
+Flat core skew, fast                   0.683 ns             0.637 ns
+Flat core insertion, fast              1.503 ns             1.636 ns
+Flat timing, func and shift            not run              met at both corners
+Sign-off setup, slow                   -0.096 ns            +0.074 ns
+Sign-off hold                          +0.137 ns            +0.138 ns
+=====================================  ===================  ===================
+
+The move took the paths from the partitions' outputs into the strip 0.33 ns
+short (``u_scheduler.fft_sb_rdata[122]`` from line 3's ``sb_rdata``,
+``u_decoder.rsp_rdata[3]`` from a partition's ``cfg_rdata``), timed in a
+separate session on T1's final views, and the round's own repair met them.
+The partitions' own window, from their earliest register to their read
+registers, is about 0.7 ns at the slow corner, so with the strip's window
+of about 0.4 ns inside it the flat skew cannot fall much below 0.7 ns
+without changing the partition's useful skew. T2A also carries the ECO's
+useful skew for SRAM read registers (``flow/scripts/eco_skew.tcl``, 40
+delay cells over three rounds and the fill step's session). The stock tree
+with the alignment is the release flow; the designed trunk is not part of
+it.

@@ -104,8 +104,16 @@ BT3   BT2 with useful skew on SRAM reads             +0.127 / +0.081 ns   +0.111
 BT4   banks clocked only where the tree has room     +0.046 / +0.071 ns   +0.088 / +0.135 ns
 BT5   over AL4 (fans in bands, margin 0.15 ns)       +0.089 / +0.120 ns   +0.149 / +0.112 ns
 BT6   read registers keep their clock                -0.003 / +0.068 ns   not run
-BT7   over AL5 (the routed ECO in the partition),    -0.030 / +0.132 ns             -0.033 / +0.072 ns
-      release build
+BT7   over AL5 (the routed ECO in the partition),    -0.030 / +0.132 ns   -0.033 / +0.072 ns
+      release build of 651d8e5
+T1    over L4, ECO in rounds with long wires split   -0.052 / +0.116 ns   -0.096 / +0.137 ns
+                                                                          (2 ends)
+T1A   T1 with the partitions' clocks aligned at      -0.092 / +0.125 ns   not run
+      the tree stage
+T2    T1 with useful skew for SRAM read registers    -0.058 / +0.112 ns   not run
+      in the ECO
+T2A   T2 with the partitions' clocks aligned in      +0.083 / +0.109 ns   +0.074 / +0.138 ns
+      the ECO
 ====  =============================================  ===================  ===================
 
 BT5's read registers of the bit-loading and tap memories took one buffer
@@ -126,10 +134,15 @@ AL2    kit's Liberty, scan fans                        +0.166 ns  +0.065 ns   7.
        (sign-off)
 AL3    fans swept in bands of distance                 +0.311 ns  +0.088 ns   7.689 ns    62.8%
 AL4    repair margin after the tree 0.15 ns            +0.183 ns  +0.074 ns   7.777 ns    62.6%
-AL5    routed ECO, as at the top (release build)       +0.180 ns  +0.075 ns    7.760 ns    62.7%
+AL5    routed ECO, as at the top (release build)       +0.180 ns  +0.075 ns   7.760 ns    62.7%
+L2     limits repaired again after the setup repair    +0.173 ns  -0.029 ns   not used    not run
+L3     ECO rounds until a fresh extraction is clean    +0.240 ns  +0.081 ns   not used    not run
+L4     long wires split at their routed middle         +0.237 ns  +0.116 ns   7.770 ns    62.8%
 =====  ==============================================  =========  ==========  ==========  =========
 
-Setup and hold of AL1 to AL4 are the flow's final views. AL4 met sign-off's
+Setup and hold of AL1 to AL4 and L2 to L4 are the flow's final views (hold
+of L2 to L4 at the fast corner). The view's period is 8 ns less the slack
+that the top's sign-off finds at ``u_line0/core_clk`` (L4's from T2A). AL4 met sign-off's
 slack check, and its electrical check found two slews and two capacitances
 over their limits on long wires that the flow's repair had read as within
 them. The partition now runs the same routed ECO as the top, which repairs
@@ -137,8 +150,7 @@ slew and capacitance with 20% in hand on wires timed as sign-off times them.
 In the release build (AL5) sign-off still found four slews and three
 capacitances over their limits, on rebuffers that the ECO's own setup repair
 puts in after its limit repair, and the top (BT7) four slews and one
-capacitance of the same kind. A last limit repair after the timing repair is
-the next step; it was not run.
+capacitance of the same kind. Runs L2 to L4 and T1 to T2A below closed them.
 
 The partition's cell area grew from L22's 381,953 um2 to about 385,000 um2
 with the kit's Liberty and the fans (62.6% of the placeable area at the 62%
@@ -147,6 +159,75 @@ outline of L22's cells). Tie cells sharing a pin bin would have saved about
 between the lower SRAMs (GRT-0232, 277 nets on 210 tracks), so they were
 not kept. The utilization stays over its target by about half a point and
 is listed as an open item.
+
+Routed ECO in rounds (runs L2 to L4)
+------------------------------------
+
+L2 repaired slew and capacitance once more after the ECO's setup repair.
+The ECO's session then read one slew left and hold +0.119 ns, but the final
+views found hold -0.029 ns at the fast corner, on the scan path from
+``u_symbol_buffer.g_bank[1].u_sram.rdata[6]`` to ``g_bank[2]``'s
+``rdata[59]``, and sign-off still found two slews (up to 3.711 ns at
+``load_slew8083/A``) and two capacitances (up to 674 fF) over their limits.
+The repairs time a net they change with the parasitics of the wire it had:
+timed again on the ECO's own extraction, the slew buffer ``load_slew7407``
+on that scan path still drove the 0.41 pF of the old wire (slew 1.19 ns, hold
++0.69 ns), while the routed wire is 0.06 pF. The ECO's router also stopped
+with 25 shorts along the die's west edge, and a second call from its own
+wires closed them.
+
+L3 runs the ECO in rounds, each ending with a fresh extraction of the routed
+wires, while setup, hold, slew or capacitance misses remain (at most three).
+The fresh extraction after round 1 found the hold miss (-0.029 ns) and round
+2 met it (+0.118 ns), but four slews and one capacitance stayed through all
+three rounds, because the repair could not mend them: each net runs round
+the symbol-buffer stack, whose SRAMs fill 784 of the core's 996 um from the
+west edge. ``load_slew8082/X`` at (95.0, 264.6) um drives
+``load_slew7429/A`` at (2.4, 525.4) um, in the pin channel's west end, over
+3,781 um of wire. The repair had buffered such nets along a straight
+estimate through the stack, and the placement put the buffers in the nearest
+free rows.
+
+L4 splits each net that the repair leaves over a limit where its routed
+wire is half way to its farthest load, outside every macro
+(``flow/scripts/eco_split.tcl``): two nets in round 1 (3,545 and 3,780 um of
+wire) and one in round 2 (3,855 um). The fresh extraction after round 3
+found no slew or capacitance over its limit, and sign-off's slack and
+electrical checks passed (setup +0.217 ns, hold +0.055 ns). The ECO took
+443 s.
+
+Top over L4 (runs T1 to T2A)
+----------------------------
+
+T1, the top over L4 with the same ECO rounds, met every slew and capacitance
+limit at sign-off but missed setup by 0.096 ns on two ends,
+``u_fft.u_banks.g_bank[1].u_bank.a_rdata[30]`` and ``[31]``: the bank's
+read data comes 6.97 ns after its clock, the read register was clocked
+0.066 ns before the bank, and the data passes one buffer, two inverters and
+the register's enable gate. No repair of that data path closed it. Flat
+core skew was 1.005 ns at the slow corner (earliest register 1.777 ns, a
+partition's; latest 2.782 ns).
+
+T2 adds useful skew for SRAM read registers in each ECO round
+(``flow/scripts/eco_skew.tcl``): a read register whose input has less than
+0.15 ns takes ``sg13g2_buf_1`` cells ahead of its own clock pin while the
+paths after it keep that much. In T2 it moved 38 registers in round 1 but
+not ``a_rdata[30]``, whose paths after it had only 0.242 ns, and setup
+stayed at -0.058 ns.
+
+T1A and T2A align the partitions' clocks with the strip's (clock trunk
+record). At the tree stage, on placement estimates (T1A), the step put two
+partitions 0.28 ns late and the flat skew grew to 1.089 ns. In the ECO, on
+extracted wires (T2A), each partition took one ``sg13g2_buf_2`` (0.43 ns)
+in round 1 and lines 1 and 2 one more in round 2. The round's repair then
+met the paths from the partitions' read data into the strip, which the
+move had taken to -0.33 ns, and in the fill step's session ``a_rdata[30]``
+took one cell. T2A met setup and hold in the flow's final views (+0.083 and
++0.109 ns) and at sign-off (+0.074 and +0.138 ns), met every slew and
+capacitance limit, met flat timing in both modes at both corners, and had a
+flat core skew of 0.740 ns (slow) and 0.637 ns (fast). T2 ran with eight
+threads and T2A with seven; their flows agree up to the ECO (the same
+figures before it), and the release build runs with seven.
 
 Not checked
 -----------

@@ -52,3 +52,10 @@ AL4,drx_line,final,1000.8x1099.98,0.183,0,0.074,,,0,25464,385326,62.6,20d0ce2,"A
 BT5,drx_top,sign-off,4094.48x1932.92,0.149,0,0.112,,,0,,,,a5515ec,"BT4 over AL4; read registers' delays took the flat core skew past 0.8 ns (1.16 ns with the trunk)",,0
 AL5,drx_line,sign-off,1000.8x1099.98,0.211,0,0.050,,,0,25555,386106,62.7,651d8e5,"release build: AL4 with one routed ECO round; view period 7.760 ns; electrical limits missed on 7 pins",,0
 BT7,drx_top,sign-off,4094.48x1932.92,-0.033,-0.033,0.072,,,0,,1029579,54.6,651d8e5,"release build over AL5; flow's final views -0.030 ns; electrical limits missed on 5 pins; flat core skew 1.183 ns",,0
+L2,drx_line,final,1000.8x1099.98,0.173,0,-0.029,,,0,,,,4678b17-,"AL5 with limits repaired again after the ECO's setup repair; router closed in a second call; sign-off slack met, 2 slews and 2 capacitances over",,0
+L3,drx_line,final,1000.8x1099.98,0.240,0,0.081,,,0,,,,4678b17-,"ECO in rounds ending with a fresh extraction; 4 slews and 1 capacitance left on wires round the SRAM stack",,0
+L4,drx_line,sign-off,1000.8x1099.98,0.217,0,0.055,,,0,25572,386240,62.8,5f54d74,"long wires split at their routed middle; sign-off slack and electrical only; view period 7.770 ns",,0
+T1,drx_top,sign-off,4094.48x1932.92,-0.096,-0.133,0.137,,,0,,,,5f54d74,"over L4; electrical limits met; bank 1 read into a_rdata[30] short; flat core skew 1.005 ns; sign-off slack and electrical only",,0
+T1A,drx_top,final,4094.48x1932.92,-0.092,-0.132,0.125,,,0,,,,5f54d74-,"T1 with partition clocks aligned at the tree stage on estimates; flat core skew 1.089 ns",,0
+T2,drx_top,final,4094.48x1932.92,-0.058,-0.058,0.112,,,0,,,,5f54d74-,"T1 with useful skew for SRAM read registers in the ECO; eight threads",,0
+T2A,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,a7b87c6,"T2 with partition clocks aligned in the ECO; seven threads; flat core skew 0.740 ns; flat timing met; sign-off slack and electrical only",,0

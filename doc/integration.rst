@@ -4,8 +4,8 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.0 is built from runs AL4
-(partition) and BT5 (top).
+Figures name the run that made them. Release 1.0 is built from runs AL6
+(partition) and BT8 (top).
 
 Hand-off views
 --------------
@@ -40,13 +40,17 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run BT7, flat
+registers, as sign-off counts them. In the routed design (run BT8, flat
 across both levels, extracted wires) the core clock reaches its registers
-1.69 to 2.87 ns after ``core_clk`` at the slow corner and 0.77 to 1.45 ns at
+2.30 to 3.04 ns after ``core_clk`` at the slow corner and 1.00 to 1.64 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
-capture registers 0.571 to 0.585 ns after ``laneL_clk`` at the slow corner. These
-figures move with every layout.
+capture registers 0.570 to 0.585 ns after ``laneL_clk`` at the slow corner
+and 0.269 to 0.286 ns at the fast corner. These figures move with every
+layout. Each partition's ``core_clk`` pin is driven through one or two
+buffers that the routed ECO adds to align the partition's registers with
+the strip's; a chip that drives a partition's clock pin directly must match
+that pin's arrival instead.
 
 =========================  ==================================================================
 Clock                      Source
@@ -111,7 +115,7 @@ The chip's power bumps lie over the block on a 200 um grid, the first at
 and VSS alternating in a checkerboard with VDD at the first. Each bump feeds
 the nearest TopMetal2 strap of its net, whose straps run east and west 20 um
 apart. Fed this way, sign-off's static IR check passed at both levels in
-runs AL5 and BT7, against a share of 1.5% of the supply.
+runs AL6 and BT8, against a share of 1.5% of the supply.
 
 Pins and port timing
 --------------------
@@ -143,17 +147,11 @@ Known limits of release 1.0
 
 - Top die 7.914 mm2 against 7.0 mm2 after three attempts (runs/attempt_a.rst,
   runs/attempt_b.rst, runs/attempt_c.rst): the strip's height is bound by routing.
-- Electrical limits at sign-off: partition 4 slews up to 3.91 ns and 3 capacitances
-  up to 559 fF, top 4 slews up to 3.29 ns and 1 capacitance of 732 fF, on rebuffers
-  that the routed ECO's timing repair adds after its own limit repair.
-- Top setup at sign-off -0.033 ns on one end (scan_in[6] into u_line0 in functional
-  mode), and -0.030 ns in the flow's final views and the flat timing report; flat
-  hold -0.013 ns at the fast corner. The run before it (BT5, without the
-  partition's routed ECO) met setup by +0.149 ns and hold by +0.112 ns.
-- Flat core skew 1.183 ns against 0.8 ns at the slow corner (stock tree); the
-  designed trunk met 0.678 ns but left setup 0.28 ns short (runs/clock_trunk.rst).
-- Partition utilization 62.7% against 62% at the outline of L22's cells at 62%.
-- Top utilization at placement 50.5% against 60% (the floorplan check lists it).
-- Attempt C (551 registers fewer) is recorded, not combined with attempt B.
-- `signoff run --release` was not run, and `make signoff` stopped after the
-  partition's sign-off failed; the top's whole sign-off was run on its own.
+- Partition utilization 62.8% against 62% (own utilization report, AL6) and
+  top utilization at placement 50.2% against 60% (own floorplan check, BT8).
+- The flat core skew is 0.740 ns at the slow corner (BT8) against 0.8 ns, with
+  the partitions' own window from their earliest register to their
+  symbol-buffer read registers about 0.7 ns wide, so the margin rests on the
+  alignment of the partitions' clock pins in the routed ECO.
+- Setup in the flat timing report has +0.016 ns at ``scan_out[46]`` (func,
+  slow corner, BT8); sign-off's top-level slack is +0.074 ns.

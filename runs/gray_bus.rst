@@ -96,3 +96,31 @@ The typical SPEF is not read. The report was written to a scratch folder,
 not to ``build/reports``, while the integration build was being rebuilt.
 The delays are the timer's late paths from the launch clock pin, so clock
 latency on either side is not counted, as in ``make report-gray``.
+
+Release layouts (AL6 and BT8)
+-----------------------------
+
+The same target ran on the release build of commit 9cc1595, with the SPEF
+that sign-off's record runs of both levels extracted (17:31 and 17:33 UTC,
+24 December 2026, in ``build/signoff``)::
+
+    make gray-signoff
+
+============================  =======  ==============  ===============
+Figure                        Limit    Router's SPEF   Sign-off's SPEF
+============================  =======  ==============  ===============
+Pointer, worst bit, slow      6 ns     1.021 ns        1.017 ns
+Pointer, spread, slow         1.0 ns   0.600 ns        0.601 ns
+Lane-down, slow               6 ns     0.474 ns        0.472 ns
+Core-hold, slow               6 ns     0.630 ns        0.625 ns
+Pointer, worst bit, fast      6 ns     0.410 ns        0.379 ns
+Pointer, spread, fast         1.0 ns   0.238 ns        0.213 ns
+Lane-down, fast               6 ns     0.199 ns        0.195 ns
+Core-hold, fast               6 ns     0.258 ns        0.251 ns
+============================  =======  ==============  ===============
+
+The router's column is ``make report-gray`` on the same build. The
+pointer's spread grew from 0.094 ns on the layouts of 6553fd2 to 0.601 ns,
+with bit 3 at 0.416 ns and bit 0 at 1.017 ns at the slow corner; it stays
+within its 1.0 ns limit, with 0.4 ns to spare. The cause of the longer bit 0
+in the partition's later layouts was not looked into.

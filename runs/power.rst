@@ -75,6 +75,32 @@ The partition's figure comes from the partition bench, not from this
 workload, and neither figure was rerun here, so the two are not compared
 further.
 
+Release layouts (AL6 and BT8)
+-----------------------------
+
+``make power`` ran again on the release build of commit 9cc1595, with the
+SPEF of sign-off's record runs of both levels. The workload run passed (6,144
+decoder and 1,536 vectoring words, no errors), and the dump gave all 580,362
+pins of the flat design their activity at both corners. Figures in mW, the
+partition's as the mean of the four (they differ by less than 0.3%):
+
+==============  ======  ========  =========  =======  =======
+Level           Corner  Internal  Switching  Leakage  Total
+==============  ======  ========  =========  =======  =======
+drx_line        typ     12.528    8.084      0.006    20.618
+drx_top, own    typ     35.183    21.996     0.016    57.194
+drx_top, whole  typ     85.295    54.331     0.040    139.667
+drx_line        slow    10.199    6.648      0.029    16.876
+drx_top, own    slow    28.528    18.958     0.076    47.562
+drx_top, whole  slow    69.324    45.548     0.193    115.065
+==============  ======  ========  =========  =======  =======
+
+The top's own logic draws 6.9 mW more than on the earlier layouts at the
+typical corner (57.2 against 50.3 mW); the routed ECO's clock and hold
+buffers and the partitions' clock alignment add to it, but the share of each
+was not measured. Sign-off's own power check recorded 25.7 mW for the
+partition and 162.8 mW for the top on this build (``runs/signoff.csv``).
+
 Not covered
 -----------
 

@@ -1,7 +1,7 @@
 Standard-cell area by unit
 ==========================
 
-Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: release build, runs AL5 and BT7, clean checkout of 651d8e5. Table written from that build.
+Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: release build, runs AL6 and BT8, clean checkout of 9cc1595 (table made at bccfb96, whose design and flow are those of 9cc1595). Commit: bccfb96, tree clean.
 
 The standard cells of ``drx_line`` and ``drx_top`` are summed at placement from the LEF size of
 their masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis names
@@ -18,7 +18,7 @@ counts the cells that the flow added, with the tie cells, as flow cells.
 Level     Registers (um2)  Logic (um2)  Flow cells (um2)  Standard cells (um2)  Macros (um2)  Utilization (%)
 ========  ===============  ===========  ================  ====================  ============  ===============
 drx_line          176,039      159,150            33,931               369,120       450,307             60.5
-drx_top           452,584      369,590           114,875               937,049     5,695,507             50.5
+drx_top           452,466      363,364           114,545               930,375     5,695,507             50.2
 ========  ===============  ===========  ================  ====================  ============  ===============
 
 This file is written by ``scripts/report_area.py`` through ``make area``. You can write it for
@@ -28,12 +28,12 @@ set empty where the build has no placement summaries.
 drx_line
 --------
 
-``drx_line`` is read from ``build/drx_line/placed.def`` (sha256 9d5ba22ed066).
-Its 24106 standard cells take 369,120 um2, of which registers take 176,039 um2, logic 159,150 um2
-and the cells that the flow added 33,931 um2. Of the synthesized cells, 2770 are placed in a unit by
-their name, 16886 by their loads, 0 by their drivers and 0 fall to the level's own logic. Of the
-logic placed by its loads or drivers, 386 um2 feeds more than one unit and is counted with the unit
-that takes most of it.
+``drx_line`` is read from ``build/drx_line/placed.def`` (sha256 9d5ba22ed066). Its 24106 standard
+cells take 369,120 um2, of which registers take 176,039 um2, logic 159,150 um2 and the cells that
+the flow added 33,931 um2. Of the synthesized cells, 2770 are placed in a unit by their name, 16886
+by their loads, 0 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
+loads or drivers, 386 um2 feeds more than one unit and is counted with the unit that takes most of
+it.
 
 =====================  ===============  ===========  ===========  =========  ==============  =====
 Unit                   Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
@@ -83,62 +83,62 @@ utilization of the rows                         60.5 %
 drx_top
 -------
 
-``drx_top`` is read from ``build/drx_top/placed.def`` (sha256 684888929fa8). Its
-61260 standard cells take 937,049 um2, of which registers take 452,584 um2, logic 369,590 um2 and
-the cells that the flow added 114,875 um2. Of the synthesized cells, 7121 are placed in a unit by
-their name, 38985 by their loads, 4 by their drivers and 0 fall to the level's own logic. Of the
-logic placed by its loads or drivers, 2,422 um2 feeds more than one unit and is counted with the
-unit that takes most of it.
+``drx_top`` is read from ``build/drx_top/placed.def`` (sha256 1b58442a11ca). Its 60669 standard
+cells take 930,375 um2, of which registers take 452,466 um2, logic 363,364 um2 and the cells that
+the flow added 114,545 um2. Of the synthesized cells, 7121 are placed in a unit by their name, 38515
+by their loads, 4 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
+loads or drivers, 2,571 um2 feeds more than one unit and is counted with the unit that takes most of
+it.
 
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 Unit                            Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
 ==============================  ===============  ===========  ===========  =========  ==============  =====
-**u_tone (all)**                        228,311      127,039      355,350       37.9            3594  17448
-``u_tone.u_decoder_port``                50,558       22,912       73,470        7.8             796   3348
-``u_tone.u_error_queue``                 39,888       28,669       68,557        7.3             628   3812
-``u_tone.u_control``                     22,484       13,102       35,586        3.8             354   1763
-``u_tone.u_lms``                         27,922        6,488       34,410        3.7             439   1094
-``u_tone.u_taps``                        21,945       11,884       33,829        3.6             345   1672
-``u_tone.u_split``                       14,234        6,675       20,909        2.2             224    917
-``u_tone.u_gain``                         4,572       15,854       20,427        2.2              72   1708
-``u_tone.u_window``                      12,385        5,951       18,336        2.0             195    884
-``u_tone.u_vector_port``                 10,543        4,458       15,001        1.6             166    655
-``u_tone.u_bits``                        10,436        4,050       14,486        1.5             164    621
-``u_tone.u_rotation``                     5,461        2,803        8,265        0.9              86    400
-``u_tone.u_pilot``                        3,747        1,214        4,961        0.5              59    205
-``u_tone.u_equalizer``                    2,041        1,657        3,698        0.4              32    194
-``u_tone.u_slicer``                       2,032        1,308        3,340        0.4              32    171
+**u_tone (all)**                        228,281      124,833      353,113       38.0            3594  17286
+``u_tone.u_decoder_port``                50,555       22,689       73,244        7.9             796   3337
+``u_tone.u_error_queue``                 39,882       28,586       68,468        7.4             628   3816
+``u_tone.u_control``                     22,486       13,040       35,526        3.8             354   1768
+``u_tone.u_lms``                         27,886        6,269       34,154        3.7             439   1076
+``u_tone.u_taps``                        21,951       11,612       33,563        3.6             345   1651
+``u_tone.u_split``                       14,227        6,303       20,530        2.2             224    884
+``u_tone.u_gain``                         4,572       15,731       20,303        2.2              72   1694
+``u_tone.u_window``                      12,387        5,966       18,353        2.0             195    884
+``u_tone.u_vector_port``                 10,542        4,498       15,040        1.6             166    672
+``u_tone.u_bits``                        10,447        3,491       13,938        1.5             164    558
+``u_tone.u_rotation``                     5,463        2,832        8,295        0.9              86    410
+``u_tone.u_pilot``                        3,747        1,265        5,011        0.5              59    210
+``u_tone.u_slicer``                       2,032        1,306        3,338        0.4              32    171
+``u_tone.u_equalizer``                    2,043        1,237        3,280        0.4              32    152
 ``u_tone.u_gate_tone``                       31            7           38        0.0               1      2
-``u_tone.u_gate_rotation``                   31            5           36        0.0               1      2
-**u_fft (all)**                         128,282      206,181      334,463       35.7            2016  23206
-**u_fft.u_butterfly (all)**              62,798      160,834      223,632       23.9             986  17371
-u_fft.u_butterfly (own)                  37,941       43,152       81,093        8.7             595   4915
-``u_fft.u_butterfly.u_cmul_3``            8,459       40,715       49,174        5.2             133   4307
-``u_fft.u_butterfly.u_cmul_2``            8,203       38,946       47,149        5.0             129   4153
-``u_fft.u_butterfly.u_cmul_1``            8,196       38,021       46,216        4.9             129   3996
-``u_fft.u_banks``                        22,183       14,931       37,114        4.0             348   1909
-``u_fft.u_load``                         19,496       14,595       34,091        3.6             307   1828
-``u_fft.u_cordic``                        4,832        8,731       13,563        1.4              76    975
-u_fft (own)                               7,053        1,466        8,519        0.9             111    287
-``u_fft.u_rotation``                      4,262        2,879        7,141        0.8              67    405
-``u_fft.u_twiddle``                       4,260        1,811        6,071        0.6              67    270
-``u_fft.u_address``                       3,368          902        4,269        0.5              53    157
+``u_tone.u_gate_rotation``                   31            0           31        0.0               1      1
+**u_fft (all)**                         128,189      202,440      330,629       35.5            2016  22907
+**u_fft.u_butterfly (all)**              62,720      159,636      222,357       23.9             986  17328
+u_fft.u_butterfly (own)                  37,867       42,909       80,775        8.7             595   4891
+``u_fft.u_butterfly.u_cmul_3``            8,450       40,494       48,943        5.3             133   4290
+``u_fft.u_butterfly.u_cmul_2``            8,207       38,650       46,857        5.0             129   4159
+``u_fft.u_butterfly.u_cmul_1``            8,197       37,583       45,781        4.9             129   3988
+``u_fft.u_banks``                        22,170       12,715       34,885        3.7             348   1692
+``u_fft.u_load``                         19,496       14,610       34,105        3.7             307   1836
+``u_fft.u_cordic``                        4,826        8,725       13,552        1.5              76    973
+u_fft (own)                               7,056        1,462        8,519        0.9             111    289
+``u_fft.u_rotation``                      4,269        2,471        6,740        0.7              67    357
+``u_fft.u_twiddle``                       4,255        1,923        6,178        0.7              67    278
+``u_fft.u_address``                       3,366          864        4,229        0.5              53    150
 ``u_fft.u_gate``                             31           33           64        0.0               1      4
-``u_decoder``                            45,614       22,994       68,608        7.3             718   3324
-``u_scheduler``                          20,006        9,996       30,001        3.2             315   1328
-``u_passthrough``                        18,298            0       18,298        2.0             288    288
-``u_reg_port``                            9,342        2,475       11,817        1.3             147    385
-``u_strobe``                              2,286          809        3,095        0.3              36    119
-drx_top (own)                               318           96          414        0.0               5     10
+``u_decoder``                            45,618       22,887       68,504        7.4             718   3334
+``u_scheduler``                          20,009        9,899       29,909        3.2             315   1311
+``u_passthrough``                        18,289            0       18,289        2.0             288    288
+``u_reg_port``                            9,350        2,399       11,748        1.3             147    382
+``u_strobe``                              2,286          815        3,101        0.3              36    120
+drx_top (own)                               318           93          410        0.0               5     10
 ``u_core_reset``                            127            0          127        0.0               2      2
-timing repair                                                      75,991        8.1                  10361
-electrical repair                                                  12,623        1.3                   1378
-hold repair                                                         2,890        0.3                    218
-port buffers                                                        4,030        0.4                    528
+timing repair                                                      80,001        8.6                  10699
+electrical repair                                                   6,770        0.7                    794
+hold repair                                                         4,106        0.4                    318
+port buffers                                                        4,414        0.5                    565
 clock tree                                                              0        0.0                      0
-tie cells                                                          19,342        2.1                   2665
+tie cells                                                          19,254        2.1                   2653
 fill, tap and antenna                                                   0        0.0                      0
-**standard cells**                      452,584      369,590      937,049      100.0            7121  61260
+**standard cells**                      452,466      363,364      930,375      100.0            7121  60669
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 
 ============================================  ===============================  ==========  ====================
@@ -167,8 +167,8 @@ Area                                               um2
 die                                          7,914,302
 macros                                       5,695,507
 placement rows (core less macros and halos)  1,855,073
-standard cells                                 937,049
-utilization of the rows                         50.5 %
+standard cells                                 930,375
+utilization of the rows                         50.2 %
 ===========================================  =========
 
 Registers of drx_top
@@ -180,61 +180,61 @@ made by a generate loop are counted together under ``[*]``.
 ===========================================  ==============================  ====  ==========
 Register                                     Unit                            Bits  Area (um2)
 ===========================================  ==============================  ====  ==========
-``u_tone.u_decoder_port.entry``              ``u_tone.u_decoder_port``        784      49,793
+``u_tone.u_decoder_port.entry``              ``u_tone.u_decoder_port``        784      49,791
 ``u_tone.u_error_queue.flag``                ``u_tone.u_error_queue``         512      32,514
-``u_tone.u_lms.h_delay``                     ``u_tone.u_lms``                 224      14,232
+``u_tone.u_lms.h_delay``                     ``u_tone.u_lms``                 224      14,230
 ``u_decoder.band_start``                     ``u_decoder``                    176      11,177
 ``u_decoder.band_stop``                      ``u_decoder``                    176      11,177
-``u_tone.u_control.stage_slot``              ``u_tone.u_control``             162      10,289
+``u_tone.u_control.stage_slot``              ``u_tone.u_control``             162      10,291
 ``u_tone.u_vector_port.entry``               ``u_tone.u_vector_port``         160      10,161
-``u_passthrough.u_west.q``                   ``u_passthrough``                144       9,154
 ``u_passthrough.u_east.q``                   ``u_passthrough``                144       9,145
-``u_fft.u_banks.g_bank[*].u_bank.b_rdata``   ``u_fft.u_banks``                128       8,190
-``u_fft.u_butterfly.result``                 u_fft.u_butterfly (own)          128       8,154
-``u_tone.u_taps.mem_wdata``                  ``u_tone.u_taps``                128       8,145
+``u_passthrough.u_west.q``                   ``u_passthrough``                144       9,145
+``u_fft.u_banks.g_bank[*].u_bank.b_rdata``   ``u_fft.u_banks``                128       8,179
+``u_tone.u_taps.g_memory[*].u_sram.rdata``   ``u_tone.u_taps``                128       8,150
+``u_tone.u_taps.mem_wdata``                  ``u_tone.u_taps``                128       8,148
 ``u_fft.u_banks.g_bank[*].u_bank.a_rdata``   ``u_fft.u_banks``                128       8,145
-``u_tone.u_taps.g_memory[*].u_sram.rdata``   ``u_tone.u_taps``                128       8,141
-``u_decoder.cfg_wdata``                      ``u_decoder``                    128       8,134
-``u_tone.u_lms.x_delay``                     ``u_tone.u_lms``                 128       8,132
-``u_tone.u_split.even_delay``                ``u_tone.u_split``               128       8,132
+``u_decoder.cfg_wdata``                      ``u_decoder``                    128       8,141
+``u_fft.u_butterfly.result``                 u_fft.u_butterfly (own)          128       8,138
+``u_tone.u_lms.x_delay``                     ``u_tone.u_lms``                 128       8,130
 ``u_fft.u_load.data_1``                      ``u_fft.u_load``                 128       8,129
 ``u_fft.u_load.ready_data``                  ``u_fft.u_load``                 128       8,129
 ``u_scheduler.fft_sb_rdata``                 ``u_scheduler``                  128       8,129
-``u_fft.u_butterfly.coef``                   u_fft.u_butterfly (own)           96       6,151
-``u_fft.u_butterfly.operand``                u_fft.u_butterfly (own)           96       6,144
+``u_tone.u_split.even_delay``                ``u_tone.u_split``               128       8,129
+``u_fft.u_butterfly.operand``                u_fft.u_butterfly (own)           96       6,136
+``u_fft.u_butterfly.coef``                   u_fft.u_butterfly (own)           96       6,118
+``u_tone.u_bits.u_sram.rdata``               ``u_tone.u_bits``                 64       4,077
 ``u_tone.u_bits.mem_wdata``                  ``u_tone.u_bits``                 64       4,073
-``u_tone.u_bits.u_sram.rdata``               ``u_tone.u_bits``                 64       4,070
 ``u_fft.u_butterfly.passed``                 u_fft.u_butterfly (own)           64       4,064
 ``u_tone.u_window.word``                     ``u_tone.u_window``               64       4,064
 ``u_decoder.pilot_tone``                     ``u_decoder``                     44       2,794
 ``u_tone.u_control.u_slots.first_tone``      ``u_tone.u_control``              44       2,794
-``u_scheduler.line_sb_addr``                 ``u_scheduler``                   36       2,286
-``u_fft.u_butterfly.operand_wide``           u_fft.u_butterfly (own)           34       2,168
-``u_fft.u_butterfly.u_cmul_3.product_rr``    ``u_fft.u_butterfly.u_cmul_3``    33       2,101
+``u_scheduler.line_sb_addr``                 ``u_scheduler``                   36       2,288
+``u_fft.u_butterfly.operand_wide``           u_fft.u_butterfly (own)           34       2,166
 ``u_fft.u_butterfly.u_cmul_3.product_ii``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
-``u_fft.u_butterfly.u_cmul_3.product_ir``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
-``u_fft.u_butterfly.u_cmul_3.product_ri``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
-``u_tone.u_equalizer.y``                     ``u_tone.u_equalizer``            32       2,041
-``u_tone.u_split.x``                         ``u_tone.u_split``                32       2,038
-``u_fft.u_butterfly.u_cmul_2.product_ii``    ``u_fft.u_butterfly.u_cmul_2``    32       2,036
-``u_fft.u_rotation.u_table.rdata``           ``u_fft.u_rotation``              32       2,036
-``u_fft.u_butterfly.u_cmul_1.product_ii``    ``u_fft.u_butterfly.u_cmul_1``    32       2,034
-``u_fft.u_butterfly.u_cmul_1.product_rr``    ``u_fft.u_butterfly.u_cmul_1``    32       2,034
-``u_fft.u_butterfly.u_cmul_2.product_ir``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
-``u_reg_port.cmd_wdata``                     ``u_reg_port``                    32       2,034
+``u_fft.u_butterfly.u_cmul_3.product_ir``    ``u_fft.u_butterfly.u_cmul_3``    33       2,096
+``u_fft.u_butterfly.u_cmul_3.product_ri``    ``u_fft.u_butterfly.u_cmul_3``    33       2,096
+``u_fft.u_butterfly.u_cmul_3.product_rr``    ``u_fft.u_butterfly.u_cmul_3``    33       2,096
+``u_fft.u_rotation.u_table.rdata``           ``u_fft.u_rotation``              32       2,045
+``u_fft.u_butterfly.u_cmul_2.product_ir``    ``u_fft.u_butterfly.u_cmul_2``    32       2,043
+``u_reg_port.reg_rdata``                     ``u_reg_port``                    32       2,043
+``u_tone.u_equalizer.y``                     ``u_tone.u_equalizer``            32       2,043
+``u_fft.u_butterfly.u_cmul_1.product_ir``    ``u_fft.u_butterfly.u_cmul_1``    32       2,036
+``u_fft.u_butterfly.u_cmul_2.product_ii``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
+``u_reg_port.hold_wdata``                    ``u_reg_port``                    32       2,034
+``u_tone.u_error_queue.mem_wdata``           ``u_tone.u_error_queue``          32       2,034
+``u_tone.u_split.x``                         ``u_tone.u_split``                32       2,034
 ``u_decoder.rsp_rdata``                      ``u_decoder``                     32       2,034
-``u_fft.u_banks.z_m_data``                   ``u_fft.u_banks``                 32       2,034
 ``u_fft.u_butterfly.u_cmul_2.product_ri``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
-``u_fft.u_butterfly.u_cmul_2.product_rr``    ``u_fft.u_butterfly.u_cmul_2``    32       2,034
 ``u_fft.u_banks.z_k_data``                   ``u_fft.u_banks``                 32       2,032
+``u_fft.u_banks.z_m_data``                   ``u_fft.u_banks``                 32       2,032
 ``u_fft.u_butterfly.third``                  u_fft.u_butterfly (own)           32       2,032
-``u_fft.u_butterfly.u_cmul_1.product_ir``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
+``u_fft.u_butterfly.u_cmul_1.product_ii``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
 ``u_fft.u_butterfly.u_cmul_1.product_ri``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
+``u_fft.u_butterfly.u_cmul_1.product_rr``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
+``u_fft.u_butterfly.u_cmul_2.product_rr``    ``u_fft.u_butterfly.u_cmul_2``    32       2,032
 ``u_fft.u_twiddle.u_table.rdata``            ``u_fft.u_twiddle``               32       2,032
 ``u_fft.window_wdata``                       u_fft (own)                       32       2,032
-``u_reg_port.hold_wdata``                    ``u_reg_port``                    32       2,032
-``u_reg_port.reg_rdata``                     ``u_reg_port``                    32       2,032
-``u_tone.u_error_queue.mem_wdata``           ``u_tone.u_error_queue``          32       2,032
+``u_reg_port.cmd_wdata``                     ``u_reg_port``                    32       2,032
 ``u_tone.u_error_queue.u_sram.rdata``        ``u_tone.u_error_queue``          32       2,032
 ``u_tone.u_gain.u``                          ``u_tone.u_gain``                 32       2,032
 ``u_tone.u_lms.h_next``                      ``u_tone.u_lms``                  32       2,032
@@ -248,28 +248,28 @@ Register                                     Unit                            Bit
 ``u_tone.u_window.access_wdata``             ``u_tone.u_window``               32       2,032
 ``u_tone.u_window.fill_word``                ``u_tone.u_window``               32       2,032
 ``u_tone.u_window.win_rdata``                ``u_tone.u_window``               32       2,032
-``u_decoder.cfg_addr``                       ``u_decoder``                     28       1,787
-``u_fft.tag_index``                          u_fft (own)                       27       1,716
+``u_decoder.cfg_addr``                       ``u_decoder``                     28       1,785
+``u_fft.tag_index``                          u_fft (own)                       27       1,718
 ``u_tone.u_error_queue.read_addr``           ``u_tone.u_error_queue``          27       1,715
-``u_tone.u_lms.shifted_re``                  ``u_tone.u_lms``                  23       1,477
-``u_tone.u_lms.shifted_im``                  ``u_tone.u_lms``                  23       1,475
-``u_fft.u_cordic.x``                         ``u_fft.u_cordic``                20       1,272
-``u_fft.u_cordic.y``                         ``u_fft.u_cordic``                20       1,272
+``u_tone.u_lms.shifted_im``                  ``u_tone.u_lms``                  23       1,461
+``u_tone.u_lms.shifted_re``                  ``u_tone.u_lms``                  23       1,461
+``u_fft.u_cordic.x``                         ``u_fft.u_cordic``                20       1,270
+``u_fft.u_cordic.y``                         ``u_fft.u_cordic``                20       1,270
 ``u_fft.u_cordic.z``                         ``u_fft.u_cordic``                20       1,270
 ``u_tone.u_gain.scaled_im``                  ``u_tone.u_gain``                 20       1,270
 ``u_tone.u_gain.scaled_re``                  ``u_tone.u_gain``                 20       1,270
-``u_tone.u_taps.mem_addr``                   ``u_tone.u_taps``                 18       1,150
-``u_fft.u_butterfly.even_diff_im``           u_fft.u_butterfly (own)           18       1,149
-``u_fft.u_butterfly.even_sum_im``            u_fft.u_butterfly (own)           18       1,149
-``u_fft.u_butterfly.even_diff_re``           u_fft.u_butterfly (own)           18       1,145
+``u_fft.u_butterfly.even_diff_im``           u_fft.u_butterfly (own)           18       1,143
+``u_fft.u_butterfly.even_diff_re``           u_fft.u_butterfly (own)           18       1,143
+``u_fft.u_butterfly.even_sum_im``            u_fft.u_butterfly (own)           18       1,143
 ``u_fft.u_butterfly.even_sum_re``            u_fft.u_butterfly (own)           18       1,143
 ``u_tone.u_control.stage_last``              ``u_tone.u_control``              18       1,143
 ``u_tone.u_control.stage_valid``             ``u_tone.u_control``              18       1,143
-``u_fft.u_butterfly.odd_diff_im``            u_fft.u_butterfly (own)           17       1,083
+``u_tone.u_taps.mem_addr``                   ``u_tone.u_taps``                 18       1,143
+``u_fft.u_butterfly.odd_diff_im``            u_fft.u_butterfly (own)           17       1,081
 ``u_fft.u_butterfly.odd_sum_im``             u_fft.u_butterfly (own)           17       1,081
 ``u_fft.u_butterfly.odd_diff_re``            u_fft.u_butterfly (own)           17       1,080
 ``u_fft.u_butterfly.odd_sum_re``             u_fft.u_butterfly (own)           17       1,080
-``u_reg_port.cmd_addr``                      ``u_reg_port``                    16       1,022
+``u_reg_port.cmd_addr``                      ``u_reg_port``                    16       1,018
 ``u_decoder.dec_drops``                      ``u_decoder``                     16       1,016
 ``u_decoder.deskew``                         ``u_decoder``                     16       1,016
 ``u_decoder.errq_overwrites``                ``u_decoder``                     16       1,016
@@ -290,19 +290,18 @@ Register                                     Unit                            Bit
 ``u_tone.u_control.stage_drop``              ``u_tone.u_control``              14         889
 ``u_tone.u_control.stage_pilot``             ``u_tone.u_control``              14         889
 ``u_tone.u_window.access_addr``              ``u_tone.u_window``               14         889
-``u_tone.u_bits.gain``                       ``u_tone.u_bits``                 12         769
-``u_fft.scale``                              u_fft (own)                       12         764
+``u_tone.u_bits.gain``                       ``u_tone.u_bits``                 12         773
 ``u_decoder.fft_scale``                      ``u_decoder``                     12         762
+``u_fft.scale``                              u_fft (own)                       12         762
 ``u_fft.u_rotation.service_angle_1``         ``u_fft.u_rotation``              12         762
 ``u_fft.u_rotation.service_angle_2``         ``u_fft.u_rotation``              12         762
 ``u_fft.u_twiddle.service_angle_1``          ``u_fft.u_twiddle``               12         762
 ``u_fft.u_twiddle.service_angle_2``          ``u_fft.u_twiddle``               12         762
-``u_fft.u_banks.tone_1``                     ``u_fft.u_banks``                 11         699
+``u_fft.u_banks.tone_1``                     ``u_fft.u_banks``                 11         700
 ``u_tone.u_control.u_slots.tone_q``          ``u_tone.u_control``              11         699
 ``u_tone.u_control.z_k``                     ``u_tone.u_control``              11         699
 ``u_fft.u_address.step``                     ``u_fft.u_address``               10         635
 ``u_tone.u_control.cycle_count``             ``u_tone.u_control``              10         635
-``u_tone.u_error_queue.scan``                ``u_tone.u_error_queue``           9         579
 ``u_fft.u_address.index_1``                  ``u_fft.u_address``                9         572
 ``u_fft.u_address.index_2``                  ``u_fft.u_address``                9         572
 ``u_fft.u_address.operand_index``            ``u_fft.u_address``                9         572
@@ -315,6 +314,7 @@ Register                                     Unit                            Bit
 ``u_tone.u_bits.mem_addr``                   ``u_tone.u_bits``                  9         572
 ``u_tone.u_control.u_slots.slot_q``          ``u_tone.u_control``               9         572
 ``u_tone.u_error_queue.mem_addr``            ``u_tone.u_error_queue``           9         572
+``u_tone.u_error_queue.scan``                ``u_tone.u_error_queue``           9         572
 ``u_decoder.pilot_quadrant``                 ``u_decoder``                      8         508
 ``u_scheduler.line_sb_slot``                 ``u_scheduler``                    8         508
 ``u_scheduler.sb_last_seen``                 ``u_scheduler``                    8         508
@@ -325,19 +325,19 @@ Register                                     Unit                            Bit
 ``u_tone.u_rotation.read_word``              ``u_tone.u_rotation``              8         508
 ``u_tone.u_rotation.write_word``             ``u_tone.u_rotation``              8         508
 ``u_tone.u_window.fill_count``               ``u_tone.u_window``                8         508
-``u_tone.u_decoder_port.count``              ``u_tone.u_decoder_port``          5         321
-``u_tone.u_lms.fine_shift``                  ``u_tone.u_lms``                   5         319
+``u_tone.u_decoder_port.count``              ``u_tone.u_decoder_port``          5         319
 ``u_decoder.lms_shift``                      ``u_decoder``                      5         318
 ``u_tone.u_decoder_port.reserved``           ``u_tone.u_decoder_port``          5         318
-``u_decoder.cfg_we``                         ``u_decoder``                      4         256
-``u_fft.u_cordic.iteration``                 ``u_fft.u_cordic``                 4         256
+``u_tone.u_lms.fine_shift``                  ``u_tone.u_lms``                   5         318
 ``line_reset_q``                             drx_top (own)                      4         254
 ``u_decoder.cfg_sel``                        ``u_decoder``                      4         254
+``u_decoder.cfg_we``                         ``u_decoder``                      4         254
 ``u_decoder.line_enable``                    ``u_decoder``                      4         254
 ``u_decoder.lms_enable``                     ``u_decoder``                      4         254
 ``u_decoder.status``                         ``u_decoder``                      4         254
 ``u_fft.u_banks.g_bank[*].u_bank.a_read_q``  ``u_fft.u_banks``                  4         254
 ``u_fft.u_banks.g_bank[*].u_bank.b_read_q``  ``u_fft.u_banks``                  4         254
+``u_fft.u_cordic.iteration``                 ``u_fft.u_cordic``                 4         254
 ``u_scheduler.line_down_seen``               ``u_scheduler``                    4         254
 ``u_scheduler.line_sb_rd``                   ``u_scheduler``                    4         254
 ``u_scheduler.pending``                      ``u_scheduler``                    4         254
@@ -351,26 +351,27 @@ Register                                     Unit                            Bit
 ``u_tone.u_rotation.due_dir``                ``u_tone.u_rotation``              4         254
 ``u_tone.u_rotation.reported``               ``u_tone.u_rotation``              4         254
 ``u_tone.u_rotation.reported_dir``           ``u_tone.u_rotation``              4         254
-``u_fft.u_twiddle.octant_2``                 ``u_fft.u_twiddle``                3         196
-``u_fft.u_rotation.octant_2``                ``u_fft.u_rotation``               3         194
-``u_fft.u_butterfly.conj``                   u_fft.u_butterfly (own)            3         192
-``u_tone.u_vector_port.count``               ``u_tone.u_vector_port``           3         192
-``u_tone.u_window.state``                    ``u_tone.u_window``                3         192
+``u_fft.u_rotation.octant_2``                ``u_fft.u_rotation``               3         192
 ``u_fft.tag_load``                           u_fft (own)                        3         191
 ``u_fft.tag_valid``                          u_fft (own)                        3         191
 ``u_fft.u_address.group_delay``              ``u_fft.u_address``                3         191
 ``u_fft.u_address.read_delay``               ``u_fft.u_address``                3         191
 ``u_fft.u_address.stage``                    ``u_fft.u_address``                3         191
+``u_fft.u_butterfly.conj``                   u_fft.u_butterfly (own)            3         191
 ``u_fft.u_rotation.octant_1``                ``u_fft.u_rotation``               3         191
 ``u_fft.u_twiddle.octant_1``                 ``u_fft.u_twiddle``                3         191
+``u_fft.u_twiddle.octant_2``                 ``u_fft.u_twiddle``                3         191
 ``u_scheduler.tones_open``                   ``u_scheduler``                    3         191
 ``u_tone.u_error_queue.read_pending``        ``u_tone.u_error_queue``           3         191
 ``u_tone.u_lms.update_delay``                ``u_tone.u_lms``                   3         191
+``u_tone.u_vector_port.count``               ``u_tone.u_vector_port``           3         191
 ``u_tone.u_vector_port.reserved``            ``u_tone.u_vector_port``           3         191
-``u_fft.u_banks.m_bank_2``                   ``u_fft.u_banks``                  2         131
-``u_fft.u_address.leg_bank``                 ``u_fft.u_address``                2         129
-``u_scheduler.tone_line``                    ``u_scheduler``                    2         129
+``u_tone.u_window.state``                    ``u_tone.u_window``                3         191
+``u_scheduler.tone_line``                    ``u_scheduler``                    2         131
+``u_fft.shift``                              u_fft (own)                        2         129
+``u_fft.u_banks.m_bank_2``                   ``u_fft.u_banks``                  2         129
 ``u_tone.u_control.line``                    ``u_tone.u_control``               2         129
+``u_tone.u_rotation.turn_line``              ``u_tone.u_rotation``              2         129
 ``u_decoder.line_wait``                      ``u_decoder``                      2         127
 ``u_decoder.state``                          ``u_decoder``                      2         127
 ``u_fft.bank_1``                             u_fft (own)                        2         127
@@ -378,10 +379,10 @@ Register                                     Unit                            Bit
 ``u_fft.mul0_pending``                       u_fft (own)                        2         127
 ``u_fft.mul1_pending``                       u_fft (own)                        2         127
 ``u_fft.mul2_pending``                       u_fft (own)                        2         127
-``u_fft.shift``                              u_fft (own)                        2         127
 ``u_fft.target_1``                           u_fft (own)                        2         127
 ``u_fft.target_2``                           u_fft (own)                        2         127
 ``u_fft.u_address.bank_1``                   ``u_fft.u_address``                2         127
+``u_fft.u_address.leg_bank``                 ``u_fft.u_address``                2         127
 ``u_fft.u_banks.k_bank_1``                   ``u_fft.u_banks``                  2         127
 ``u_fft.u_banks.k_bank_2``                   ``u_fft.u_banks``                  2         127
 ``u_fft.u_banks.m_bank_1``                   ``u_fft.u_banks``                  2         127
@@ -393,14 +394,16 @@ Register                                     Unit                            Bit
 ``u_scheduler.state``                        ``u_scheduler``                    2         127
 ``u_tone.u_control.u_slots.band_q``          ``u_tone.u_control``               2         127
 ``u_tone.u_pilot.pilot_line``                ``u_tone.u_pilot``                 2         127
-``u_tone.u_rotation.turn_line``              ``u_tone.u_rotation``              2         127
 ``u_tone.u_taps.g_memory[*].u_sram.read_q``  ``u_tone.u_taps``                  2         127
 ``u_tone.u_taps.mem_en``                     ``u_tone.u_taps``                  2         127
 ``u_tone.u_taps.mem_we``                     ``u_tone.u_taps``                  2         127
 ``u_tone.u_window.fill_to_line``             ``u_tone.u_window``                2         127
 ``u_tone.u_window.read_wait``                ``u_tone.u_window``                2         127
-``u_fft.u_butterfly.u_cmul_2.conj_q``        ``u_fft.u_butterfly.u_cmul_2``     1          65
+``u_fft.u_butterfly.u_cmul_1.conj_q``        ``u_fft.u_butterfly.u_cmul_1``     1          65
 ``u_fft.u_butterfly.u_cmul_3.conj_q``        ``u_fft.u_butterfly.u_cmul_3``     1          65
+``u_fft.win_ack``                            u_fft (own)                        1          65
+``u_tone.u_window.fill_done``                ``u_tone.u_window``                1          65
+``u_tone.u_window.win_ack``                  ``u_tone.u_window``                1          65
 ``core_reset_q``                             drx_top (own)                      1          64
 ``u_core_reset.held``                        ``u_core_reset``                   1          64
 ``u_core_reset.meta``                        ``u_core_reset``                   1          64
@@ -413,7 +416,7 @@ Register                                     Unit                            Bit
 ``u_fft.u_address.counting``                 ``u_fft.u_address``                1          64
 ``u_fft.u_address.done``                     ``u_fft.u_address``                1          64
 ``u_fft.u_banks.z_pending``                  ``u_fft.u_banks``                  1          64
-``u_fft.u_butterfly.u_cmul_1.conj_q``        ``u_fft.u_butterfly.u_cmul_1``     1          64
+``u_fft.u_butterfly.u_cmul_2.conj_q``        ``u_fft.u_butterfly.u_cmul_2``     1          64
 ``u_fft.u_cordic.finished``                  ``u_fft.u_cordic``                 1          64
 ``u_fft.u_cordic.generating``                ``u_fft.u_cordic``                 1          64
 ``u_fft.u_cordic.running``                   ``u_fft.u_cordic``                 1          64
@@ -427,7 +430,6 @@ Register                                     Unit                            Bit
 ``u_fft.u_twiddle.corner_1``                 ``u_fft.u_twiddle``                1          64
 ``u_fft.u_twiddle.corner_2``                 ``u_fft.u_twiddle``                1          64
 ``u_fft.u_twiddle.u_table.read_q``           ``u_fft.u_twiddle``                1          64
-``u_fft.win_ack``                            u_fft (own)                        1          64
 ``u_fft.window_done``                        u_fft (own)                        1          64
 ``u_fft.window_pending``                     u_fft (own)                        1          64
 ``u_fft.window_we``                          u_fft (own)                        1          64
@@ -494,10 +496,8 @@ Register                                     Unit                            Bit
 ``u_tone.u_taps.even_dirty``                 ``u_tone.u_taps``                  1          64
 ``u_tone.u_window.access_pending``           ``u_tone.u_window``                1          64
 ``u_tone.u_window.access_we``                ``u_tone.u_window``                1          64
-``u_tone.u_window.fill_done``                ``u_tone.u_window``                1          64
 ``u_tone.u_window.fill_pending``             ``u_tone.u_window``                1          64
 ``u_tone.u_window.fill_to_bits``             ``u_tone.u_window``                1          64
-``u_tone.u_window.win_ack``                  ``u_tone.u_window``                1          64
 ``u_fft.u_gate.u_cell``                      ``u_fft.u_gate``                   1          31
 ``u_tone.u_gate_rotation.u_cell``            ``u_tone.u_gate_rotation``         1          31
 ``u_tone.u_gate_tone.u_cell``                ``u_tone.u_gate_tone``             1          31

@@ -59,3 +59,5 @@ T1,drx_top,sign-off,4094.48x1932.92,-0.096,-0.133,0.137,,,0,,,,5f54d74,"over L4;
 T1A,drx_top,final,4094.48x1932.92,-0.092,-0.132,0.125,,,0,,,,5f54d74-,"T1 with partition clocks aligned at the tree stage on estimates; flat core skew 1.089 ns",,0
 T2,drx_top,final,4094.48x1932.92,-0.058,-0.058,0.112,,,0,,,,5f54d74-,"T1 with useful skew for SRAM read registers in the ECO; eight threads",,0
 T2A,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,a7b87c6,"T2 with partition clocks aligned in the ECO; seven threads; flat core skew 0.740 ns; flat timing met; sign-off slack and electrical only",,0
+AL6,drx_line,sign-off,1000.8x1099.98,0.217,0,0.055,,,0,25572,386240,62.8,9cc1595,"release build, clean checkout, seven threads; the same figures as L4; SIGNOFF PASS, also with --release; view period 7.770 ns",,0
+BT8,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,9cc1595,"release build over AL6, seven threads; the same figures as T2A; every check passes but the die goal; flat core skew 0.740 ns",,0

@@ -12,9 +12,11 @@ decision errors to the vectoring engine.
 
 ![Routed top level: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
 
-**Release 1.0** is commit 651d8e5 (doc/release.rst). Both levels are
-routed to GDS. The line partition is not signed off: every sign-off check passes but its electrical limits (7 pins). The top is not signed off: it misses setup by 0.033 ns on one end, its electrical limits on 5 pins and its die goal.
-The open items are listed below and, with their figures, in `signoff/pending`.
+**Release 1.0** is commit 9cc1595 (doc/release.rst). Both levels are
+routed to GDS. The line partition is signed off (SIGNOFF PASS). The top
+passes every sign-off check but its die goal (7.914 mm2 against 7.0 mm2),
+which stays open after three attempts. The open items are listed below and,
+with their figures, in `signoff/pending`.
 
 RTL freeze: the RTL of commit 5b096ad is frozen. It holds revision 2 of
 the design specification: the tone stage's products on the butterfly's
@@ -23,34 +25,36 @@ the FFT banks' tone read data.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit 651d8e5 built and signed off
-with `make signoff` (runs AL5 and BT7 of `runs/flow.csv`), timed by the
-sign-off command (excerpts in runs/signoff_drx_line.txt and
+Figures come from a clean checkout of commit 9cc1595 built and signed off
+with `make signoff THREADS=7` (runs AL6 and BT8 of `runs/flow.csv`), timed by
+the sign-off command (excerpts in runs/signoff_drx_line.txt and
 runs/signoff_drx_top.txt) or by the own reports of `make reports` on the same
 databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | FAIL on electrical limits only (27 checks pass; 7 pins) | `signoff run signoff/drx_line.toml --record`, AL5, runs/signoff_drx_line.txt |
-| Partition timing, slow / fast | 8 ns, hold 0 | setup +0.211 ns, hold +0.050 ns | same |
-| Partition timing view | minimum period within 8 ns | 7.760 ns | AL5, `make abstract-line` |
-| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL5 |
-| Top sign-off | SIGNOFF PASS | FAIL: setup -0.033 ns on 1 end, 5 electrical pins, levels; die goal open; 25 checks pass | `signoff run signoff/drx_top.toml --record`, BT7, runs/signoff_drx_top.txt |
-| Top hold | 0 | +0.072 ns worst over modes and corners | same |
-| Top die | at most 7.0 mm2 | 4,094.48 x 1,932.92 um = 7.914 mm2 (open) | BT7 |
-| Flat timing across both levels | 8 ns | func slow -0.030 ns, fast hold -0.013 ns (open), shift slow met | `make timing-flat`, BT7 |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.870 ns and 1.183 ns (open); fast 1.453 ns and 0.681 ns | `make report-clocks`, BT7 |
-| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 1.021 ns, spread 0.600 ns (slow), all four partitions | `make report-gray`, BT7 |
-| Utilization | 62% partition, 60% top strip | 62.7% (open) and 54.6% routed | `make report-utilization`, AL5, BT7 |
-| Top standard cells at placement | | 937,049 um2 (1,035,819 before revision 2) | runs/area.rst, runs/area_baseline.rst |
-| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL5, BT7 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass), also with `--release` | `make signoff`, `signoff run --release`, AL6, runs/signoff_drx_line.txt |
+| Partition timing, slow / fast | 8 ns, hold 0 | setup +0.217 ns, hold +0.055 ns | same |
+| Partition timing view | minimum period within 8 ns | 7.770 ns | AL6, the top's sign-off at `u_line0/core_clk` |
+| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL6 |
+| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT8, runs/signoff_drx_top.txt |
+| Top timing, slow / fast | 8 ns, hold 0 | setup +0.074 ns, hold +0.138 ns, worst over modes and corners | same |
+| Top die | at most 7.0 mm2 | 4,094.48 x 1,932.92 um = 7.914 mm2 (open) | BT8 |
+| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.016 ns (func slow, `scan_out[46]`), hold +0.132 ns (fast) | `make timing-flat`, BT8 |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 3.042 ns and 0.740 ns; fast 1.636 ns and 0.637 ns | `make report-clocks`, BT8 |
+| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 1.017 ns, spread 0.601 ns (slow, sign-off's extraction), all four partitions | `make gray-signoff`, BT8, runs/gray_bus.rst |
+| Utilization | 62% partition, 60% top strip | 62.8% (open) and 53.1% routed | `make report-utilization`, AL6, BT8 |
+| Top standard cells at placement | | 930,375 um2 (1,035,819 before revision 2) | `make area`, BT8, runs/area.rst, runs/area_baseline.rst |
+| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL6, BT8 |
+| Slew and capacitance limits | the kit's | met at both levels, every mode and corner | sign-off electrical check, AL6, BT8 |
 | Static IR drop | 1.5% a level | passes at both levels, the top fed at the chip's 200 power bumps | sign-off runs above |
 | Equivalence of the routed netlists | proved | both levels | sign-off equiv and rtl checks |
-| Power, sign-off's workload | | partition 25.8 mW, top 162.1 mW | runs/signoff.csv |
+| Power, sign-off's workload | | partition 25.7 mW, top 162.8 mW | sign-off power check, AL6, BT8 |
+| Power, workload activity on sign-off's extraction | | typical: partition 20.6 mW, top 139.7 mW; slow: 16.9 and 115.1 mW | `make power`, BT8, runs/power.rst |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes, 48,690 and 48,656 cycles | `make lane-offset` (doc/verification.rst) |
-| Coverage, lines and branches | 90% | top 99.40% and 97.86% | sign-off coverage check |
-| Mutants | 85% of all, 70% in control logic | top 28 of 30 and 19 of 20 | sign-off mutants check; survivors in doc/verification.rst |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.86% | sign-off coverage check, BT8 |
+| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check, BT8; survivors in doc/verification.rst |
 
 ## What is closed and open
 
@@ -58,35 +62,30 @@ Closed: the specification (doc/plan.rst) with revision 2, interface
 (doc/interface.rst), review table with the revision-2 findings
 (doc/design_review.rst), bit-exact reference model, full-size RTL of both
 levels (frozen again at revision 2), constraints by mode, the partition at
-its 62% outline and signed off, the top's timing and electrical limits at
-sign-off, the floorplan and scan check, the four-state reset check, the scan
-shift simulation, equivalence of the synthesized and routed netlists with the
-RTL, the hand-off views (`make handoff`), the pin orders (doc/pins.rst), the
-Gray-bus report on sign-off's extraction (runs/gray_bus.rst), the lane-offset
-simulation (`make lane-offset`), the power record (runs/power.rst) and the
-integration notes (doc/integration.rst). How timing was closed is in
-runs/top_closure.rst and runs/closure_r2.rst, and the three attempts at the
-die in runs/attempt_a.rst, runs/attempt_b.rst and runs/attempt_c.rst, with
-the area tables by unit in runs/area*.rst.
+its 62% outline and signed off, the top's timing, slew and capacitance limits
+at sign-off, flat timing across both levels, the flat core skew (the
+partitions' clocks aligned with the strip's in the routed ECO,
+runs/clock_trunk.rst), the floorplan and scan check, the four-state reset
+check, the scan shift simulation, equivalence of the synthesized and routed
+netlists with the RTL, the hand-off views (`make handoff`), the pin orders
+(doc/pins.rst), the Gray-bus report on sign-off's extraction
+(runs/gray_bus.rst), the lane-offset simulation (`make lane-offset`), the
+power record (runs/power.rst) and the integration notes
+(doc/integration.rst). How timing was closed is in runs/top_closure.rst and
+runs/closure_r2.rst, and the three attempts at the die in
+runs/attempt_a.rst, runs/attempt_b.rst and runs/attempt_c.rst, with the area
+tables by unit in runs/area*.rst.
 
 Open (each listed with its figure in `signoff/pending`):
 
 - Top die 7.914 mm2 against 7.0 mm2 after three attempts (runs/attempt_a.rst,
   runs/attempt_b.rst, runs/attempt_c.rst): the strip's height is bound by routing.
-- Electrical limits at sign-off: partition 4 slews up to 3.91 ns and 3 capacitances
-  up to 559 fF, top 4 slews up to 3.29 ns and 1 capacitance of 732 fF, on rebuffers
-  that the routed ECO's timing repair adds after its own limit repair.
-- Top setup at sign-off -0.033 ns on one end (scan_in[6] into u_line0 in functional
-  mode), and -0.030 ns in the flow's final views and the flat timing report; flat
-  hold -0.013 ns at the fast corner. The run before it (BT5, without the
-  partition's routed ECO) met setup by +0.149 ns and hold by +0.112 ns.
-- Flat core skew 1.183 ns against 0.8 ns at the slow corner (stock tree); the
-  designed trunk met 0.678 ns but left setup 0.28 ns short (runs/clock_trunk.rst).
-- Partition utilization 62.7% against 62% at the outline of L22's cells at 62%.
-- Top utilization at placement 50.5% against 60% (the floorplan check lists it).
+- Partition utilization 62.8% against 62% at the outline of L22's cells at 62%.
+- Top utilization at placement 50.2% against 60% (the floorplan check lists it).
 - Attempt C (551 registers fewer) is recorded, not combined with attempt B.
-- `signoff run --release` was not run, and `make signoff` stopped after the
-  partition's sign-off failed; the top's whole sign-off was run on its own.
+- `signoff run --release`: the partition gives SIGNOFF PASS, the top SIGNOFF
+  FAIL on its die goal alone, since the release bars leave nothing open
+  (doc/release.rst).
 
 ## Building and testing
 

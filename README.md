@@ -53,8 +53,8 @@ databases.
 | Power, workload activity on sign-off's extraction | | typical: partition 20.6 mW, top 139.7 mW; slow: 16.9 and 115.1 mW | `make power`, BT8, runs/power.rst |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes, 48,690 and 48,656 cycles | `make lane-offset` (doc/verification.rst) |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.86% | sign-off coverage check, BT8 |
-| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check, BT8; survivors in doc/verification.rst |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.86% | sign-off coverage check, AL6, BT8 |
+| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check, AL6, BT8; survivors in doc/verification.rst |
 
 ## What is closed and open
 

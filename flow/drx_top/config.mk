@@ -65,9 +65,10 @@ export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotat
 # if the macros met. The two tables stay single, so that the gap in the
 # middle takes the clock and the north pins.
 export TOP_PAIR_GAP = 1.92
-export TOP_SOUTH_CHANNEL = 100
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
-export TOP_GAP = 785 964
+export TOP_ARRANGEMENT = facing
+export TOP_SOUTH_CHANNEL = 100
+export TOP_GAP_MARGIN = 10
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_top.tcl
@@ -76,6 +77,7 @@ export POST_PDN_TCL = $(DRX_SCRIPTS)/pdn_gap_straps.tcl
 # Pins once the partitions stand
 export POST_MACRO_PLACE_TCL = $(DRX_SCRIPTS)/pins_top.tcl
 export TOP_WEST_PIN_Y = 1143
+export TOP_BAND_PIN_MARGIN = 6
 
 # Placement: the tone stage's products on the butterfly's multipliers carry
 # wide buses across the strip, and at a density of 0.68 global routing

@@ -91,24 +91,85 @@ foreach group $groups {
   set x [expr {$x + $width + $space}]
 }
 
-# Fill the south row west of each gap above a partition's north pins, pins
-# facing north
-set south_y [snap [expr {$strip_bottom + $::env(TOP_SOUTH_CHANNEL) + $row_height - 1e-6}] $core_bottom $row_height]
-lassign $::env(TOP_GAP) gap_west gap_east
-set slots {}
-for {set index 0} {$index < 4} {incr index} {
-  set from [expr {$index == 0 ? $core_left : [lindex $line_x [expr {$index - 1}]] + $gap_east}]
-  set to [expr {[lindex $line_x $index] + $gap_west}]
-  lappend slots [list $from $to]
-}
-foreach prefix $::env(TOP_SOUTH_ROW) slot $slots {
-  set inst [take $prefix]
-  lassign $slot from to
-  set width [lindex [size_of $inst] 0]
-  if {$to - $from < $width} {
-    error "macros_top: [$inst getName] is wider than its slot ($from to $to)"
+# Find the partition's north pin cluster, its clock pin left out, as
+# offsets from the partition's origin
+proc pin_cluster {master} {
+  set dbu [[$master getLib] getDbUnitsPerMicron]
+  set height [$master getHeight]
+  set low {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "core_clk"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMax] < $height} {
+          continue
+        }
+        set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+      }
+    }
   }
-  put $inst [snap [expr {($from + $to - $width) / 2.0}] 0 $site_width] $south_y MX
+  if {$low eq {}} {
+    error "macros_top: no north pins on [$master getName]"
+  }
+  return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+lassign [pin_cluster [[$block findInst u_line0] getMaster]] cluster_low cluster_high
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# Facing rows: the tone memories face the band from below, pins north,
+# and leave each partition's pin cluster open with a margin on both sides
+if {$::env(TOP_ARRANGEMENT) eq "facing"} {
+  set south_y [snap [expr {$strip_bottom + $::env(TOP_SOUTH_CHANNEL) + $row_height - 1e-6}] $core_bottom $row_height]
+  set margin $::env(TOP_GAP_MARGIN)
+  set slots {}
+  set from $core_left
+  foreach x $line_x {
+    lappend slots [list $from [expr {$x + $cluster_low - $margin}]]
+    set from [expr {$x + $cluster_high + $margin}]
+  }
+  lappend slots [list $from $core_right]
+  foreach prefix $::env(TOP_SOUTH_ROW) {
+    set inst [take $prefix]
+    set width [lindex [size_of $inst] 0]
+    while {[llength $slots] > 0} {
+      set slots [lassign $slots slot]
+      lassign $slot from to
+      if {$to - $from >= $width} {
+        break
+      }
+      puts "macros_top: slot $from to $to left open"
+      set from {}
+    }
+    if {$from eq {}} {
+      error "macros_top: no slot left for [$inst getName]"
+    }
+    put $inst [snap [expr {($from + $to - $width) / 2.0}] 0 $site_width] $south_y MX
+  }
+
+# Stacked rows: the tone memories stand under the FFT row, pins south into
+# the band above the partitions, with a pin channel between the two rows.
+# TOP_TONE_SPACES gives the space west of each memory, so that the gaps
+# fall under the bank pairs and under the north ports.
+} elseif {$::env(TOP_ARRANGEMENT) eq "stacked"} {
+  set tone_top [expr {$north_bottom - 2 * $halo_y - $::env(TOP_PIN_CHANNEL)}]
+  set x $core_left
+  foreach prefix $::env(TOP_SOUTH_ROW) space $::env(TOP_TONE_SPACES) {
+    set inst [take $prefix]
+    lassign [size_of $inst] width height
+    set x [snap [expr {$x + $space}] 0 $site_width]
+    if {$x + $width > $core_right} {
+      error "macros_top: [$inst getName] runs past the core at [expr {$x + $width}]"
+    }
+    puts "macros_top: gap of $space um west of [$inst getName]"
+    put $inst [format %.3f $x] [snap [expr {$tone_top - $height}] $core_bottom $row_height] R0
+    set x [expr {$x + $width}]
+  }
+} else {
+  error "macros_top: unknown arrangement $::env(TOP_ARRANGEMENT)"
 }
 if {[llength $macros] > 0} {
   error "macros_top: macros without a place: [lmap inst $macros {$inst getName}]"

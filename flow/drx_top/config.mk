@@ -37,8 +37,8 @@ export LIB_FILES      = $(TYP_LIB_FILES)
 # route up to 422 nets crossed one cut of that channel, about 30 in each
 # 7.2 um gcell row, where Metal3 and Metal5 give 34 tracks. Seven in ten of
 # them join cells placed in the channel, which the strip cannot spare.
-export DIE_AREA  = 0 0 4094.48 1932.92
-export CORE_AREA = 9.6 11.34 4084.8 1920.24
+export DIE_AREA  = 0 0 4094.48 1880.00
+export CORE_AREA = 9.6 11.34 4084.8 1867.32
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -52,13 +52,15 @@ export SCAN_OUT    = scan_out
 export SCAN_CHAINS = core_clk 36,37,38,39,40,41,42,43,44,45,46,47 reg_clk 48
 export SCAN_SYNC_PATTERN = *.meta$$*
 export SCAN_BAND = 40
+# End each chain at the flop nearest its output pin, so the output path stays short
+export SCAN_TAIL_AT_PIN = 1
 
 # Partitions on the south edge, two macro rows in the strip above them
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.96
-export TOP_NORTH_CHANNEL = 18.9
+export TOP_NORTH_CHANNEL = 0
 export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks+u_fft.u_banks
 # Paired macros keep at least 1.92 um apart, because the SRAMs carry Metal3
 # wires and NWell up to their side edges, which would short or break spacing

@@ -195,6 +195,39 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     error "scan_stitch: no scan flops on $clock"
   }
   set indexes [split $chains ,]
+
+  # Keep back for each chain the flop nearest its output pin as its last,
+  # so that no chain's output path crosses the strip
+  set tails {}
+  if {[info exists ::env(SCAN_TAIL_AT_PIN)] && $::env(SCAN_TAIL_AT_PIN)} {
+    set pool [dict get $flops $clock]
+    foreach chain $indexes {
+      set bterm [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+      if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+        error "scan_stitch: no placed output pin for chain $chain"
+      }
+      set box [$bterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set best {}
+      set best_distance {}
+      foreach inst $pool {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {($best eq {} || $distance < $best_distance) && ![first_stage $inst $clock]} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq {}} {
+        error "scan_stitch: no flop to end chain $chain"
+      }
+      set pool [lsearch -all -inline -not -exact $pool $best]
+      dict set tails $chain $best
+      puts "scan_stitch: chain $chain ends [format %.1f [expr {$best_distance / double($dbu)}]] um from its output pin"
+    }
+    dict set flops $clock $pool
+  }
   if {$order eq "fans"} {
     lassign [pin_middle $block $indexes] pin_x pin_y
     set groups [fans [dict get $flops $clock] [llength $indexes] $pin_x $pin_y $band]
@@ -210,6 +243,9 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   }
   dict unset flops $clock
   foreach chain $indexes members $groups {
+    if {[dict exists $tails $chain]} {
+      lappend members [dict get $tails $chain]
+    }
 
     # Move the last flop that is no first stage to the end
     for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {

@@ -132,7 +132,8 @@ if {$::env(TOP_ARRANGEMENT) eq "facing"} {
     set from [expr {$x + $cluster_high + $margin}]
   }
   lappend slots [list $from $core_right]
-  foreach prefix $::env(TOP_SOUTH_ROW) {
+  set aligns [expr {[info exists ::env(TOP_SOUTH_ALIGN)] ? $::env(TOP_SOUTH_ALIGN) : {}}]
+  foreach prefix $::env(TOP_SOUTH_ROW) align $aligns {
     set inst [take $prefix]
     set width [lindex [size_of $inst] 0]
     while {[llength $slots] > 0} {
@@ -147,7 +148,12 @@ if {$::env(TOP_ARRANGEMENT) eq "facing"} {
     if {$from eq {}} {
       error "macros_top: no slot left for [$inst getName]"
     }
-    put $inst [snap [expr {($from + $to - $width) / 2.0}] 0 $site_width] $south_y MX
+    switch -- $align {
+      west {set x [expr {$from + $halo_x}]}
+      east {set x [expr {$to - $halo_x - $width}]}
+      default {set x [expr {($from + $to - $width) / 2.0}]}
+    }
+    put $inst [snap $x 0 $site_width] $south_y MX
   }
 
 # Stacked rows: the tone memories stand under the FFT row, pins south into

@@ -708,12 +708,25 @@ partition is 1,000.8 x 1,126.6 um, which at the cell area after the clock tree
 gives about 62% utilization.
 
 The top's ten macros (6,345 um wide in all) take two rows. The north row holds
-the four FFT banks and the two twiddle tables with pins facing south; the
-south row holds the two tap memories, the bit-load memory and the error queue
-with pins facing north, each west of a gap above one partition's north pins.
-The logic lies in the band between the rows, and the register port at the west
-end. With the wider partitions the die is 4,094.5 x 1,921.6 um (7.87 mm2), over
-the 7.0 mm2 limit for the reason given above.
+the four FFT banks and the two twiddle tables with pins facing south, against
+the core's north edge, so that no cell stands above it. The north ports and
+``core_clk`` enter through the gap between the two tables. The south row holds
+the two tap memories, the bit-load memory and the error queue with pins facing
+north, above a 100 um channel. Its gaps are set from each partition's north pin
+cluster, with 10 um on each side, so that the partition buses rise straight
+into the band. The logic lies in the band between the rows and in the channel,
+and the register port at the west end. The pass-through pins stand within the
+band's height on both edges, each output at the height of its input, with
+both register stages beside their pins.
+
+The strip is bound by east-west routing, not by its cells. With the macros of
+both rows wider than the core, about 2,300 um of the width has a macro in both
+rows, where only Metal5 crosses, and 1,400 to 1,800 nets cross the middle
+third. The die is 4,094.48 x 1,906.46 um (7.806 mm2), the lowest strip that
+global route passed. A stacked arrangement and eleven lower or rearranged
+strips failed global route, each at the edge of the west third or in the
+channel under the second tap memory. The strip's cells fill about 53% of its
+rows at placement, against the 60% target.
 
 Power
 -----

@@ -29,16 +29,14 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITI
 export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES      = $(TYP_LIB_FILES)
 
-# Floorplan: four partitions 20.16 um apart and an 809 um strip, 9.6 um from
-# the die to the core. The strip holds the top's cells after routing (1.089
-# mm2, run T22) at 57.7% of its placeable area. Four rows less would give
-# 60%, but global routing then overflows in the channel above the
-# partitions, which carries their buses east and west. In T22's global
-# route up to 422 nets crossed one cut of that channel, about 30 in each
-# 7.2 um gcell row, where Metal3 and Metal5 give 34 tracks. Seven in ten of
-# them join cells placed in the channel, which the strip cannot spare.
-export DIE_AREA  = 0 0 4094.48 1880.00
-export CORE_AREA = 9.6 11.34 4084.8 1867.32
+# Floorplan: four partitions 20.16 um apart and a 782.7 um strip, 9.6 um
+# from the die to the core. The strip is bound by east-west routing, not by
+# its cells: about 2,300 um of the width has a macro in both rows, and 1,400
+# to 1,800 nets cross the middle third. This is the lowest strip that global
+# route passed (run TA12); nine rows and more overflowed at the west third's
+# edge or in the channel under the second tap memory.
+export DIE_AREA  = 0 0 4094.48 1906.46
+export CORE_AREA = 9.6 11.34 4084.8 1893.78
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -60,6 +58,8 @@ export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.96
+# The FFT row stands against the core's north edge: cells above it joined the
+# band only through its gaps, whose cut was over its tracks
 export TOP_NORTH_CHANNEL = 0
 export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotation u_fft.u_banks+u_fft.u_banks
 # Paired macros keep at least 1.92 um apart, because the SRAMs carry Metal3
@@ -68,6 +68,9 @@ export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotat
 # middle takes the clock and the north pins.
 export TOP_PAIR_GAP = 1.92
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
+# Facing rows: the tone memories face the band from below, clear of each
+# partition's pin cluster by the margin. The stacked arrangement (tone row
+# under the FFT row, pins south) failed global route at the same height.
 export TOP_ARRANGEMENT = facing
 export TOP_SOUTH_CHANNEL = 100
 export TOP_GAP_MARGIN = 10
@@ -96,7 +99,7 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # Floorplan targets for the check
-export OUTLINE_SOURCE = run T22 after the clock tree, 1,089,823 um2 of cells at 60%, height kept for routing
+export OUTLINE_SOURCE = run TA12, the lowest strip that global route passed, with the cells of BT8
 export UTILIZATION_TARGET = 60
 export PIN_SIDES = lane* south reg_* west sym_strobe west pt_in* west pt_out* east * north
 export PAIRED_PINS = pt_in pt_out

@@ -148,3 +148,18 @@ export ECO_SKEW_CELL    = sg13g2_buf_1
 export ECO_SKEW_TARGET  = 0.15
 export ECO_SKEW_MACROS  = RM_IHPSG13_*
 export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2
+
+# Designed core clock trunk ahead of the tree, off unless CLOCK_TRUNK = 1.
+# The tree is then built below the trunk's taps, and the branches are
+# balanced by delay cells after it.
+export CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+export PRE_CTS_TCL = $(DRX_SCRIPTS)/clock_trunk.tcl
+endif
+export CLOCK_TRUNK_PORT        = core_clk
+export CLOCK_TRUNK_CELL        = sg13g2_buf_16
+export CLOCK_TRUNK_DRIVER_CELL = sg13g2_buf_8
+export CLOCK_TRUNK_DELAY_CELL  = sg13g2_buf_4
+export CLOCK_TRUNK_DELAY_LIMIT = 16
+export CLOCK_TRUNK_COLUMNS     = 1
+export CLOCK_TRUNK_LAYERS      = Metal4-Metal5

@@ -9,6 +9,13 @@ set_propagated_clock [all_clocks]
 # Repair setup and hold on the placed tree
 source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
+
+# Balance the trunk's branches where the trunk was built
+if {[llength [info procs clock_trunk_balance]]} {
+  clock_trunk_balance
+  estimate_parasitics -placement
+}
+
 if {[info exists ::env(USEFUL_SKEW_REGISTERS)] || [info exists ::env(USEFUL_SKEW_MACROS)]} {
   source $::env(DRX_SCRIPTS)/useful_skew.tcl
 }

@@ -81,7 +81,9 @@ proc trunk_lookup {table slew} {
   return [expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}]
 }
 
-# Mark a trunk net as a clock net with the trunk's routing rule
+# Mark a trunk net as a clock net with the trunk's routing rule. Nets made by
+# insert_buffer are signal nets, which the estimate prices at the signal
+# wire values, not at the trunk's layers.
 proc trunk_net {net} {
   $net setSigType CLOCK
   assign_ndr -ndr clk_trunk_ndr -net [$net getName]
@@ -193,7 +195,7 @@ foreach load [concat $srams $registers] {
   dict lappend groups $side$column [list [lindex $load 0] $x $y]
 }
 
-# Non-default rule and clock layers for the trunk
+# Give the trunk a rule of twice the width and spacing, and its own layers
 create_ndr -name clk_trunk_ndr -width *2 -spacing *2
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 
@@ -201,7 +203,7 @@ set ::clock_trunk_branches {}
 set tap_nets {}
 set line_drivers {}
 
-# Partition drivers beside each partition's clock pin
+# Place a driver beside each partition's clock pin
 foreach partition [lsort -real -index 0 [lmap partition $partitions {
     list [lindex [trunk_center [[lindex $partition 1] getBBox]] 0] {*}$partition}]] {
   lassign $partition x name iterm key
@@ -224,7 +226,7 @@ foreach partition [lsort -real -index 0 [lmap partition $partitions {
   lappend line_drivers [list $x $driver]
 }
 
-# Row drivers between the rows, at the middle of their loads
+# Drive each side of the strip from between the rows, at the middle of its loads
 set row_drivers {}
 foreach group [lsort [dict keys $groups]] {
   set loads [dict get $groups $group]
@@ -240,7 +242,9 @@ foreach group [lsort [dict keys $groups]] {
   puts [format "clock_trunk: %-8s %5d loads from %s at %.1f %.1f um" $group [llength $loads] $driver $x $y]
 }
 
-# Clock gate drivers above each gate; the gated nets get trees of their own
+# Drive each clock gate from above it
+# The gated nets are listed for the tree builder, which otherwise leaves
+# them without a tree.
 foreach gate $gates {
   lassign $gate name iterm
   set inst [$iterm getInst]
@@ -259,7 +263,7 @@ foreach gate $gates {
   }
 }
 
-# West and east pair drivers, each over its half of the partitions
+# Drive each half of the partitions from a pair driver between the rows
 lassign [trunk_center [$port getBBox]] pin_x pin_y
 set line_drivers [lsort -real -index 0 $line_drivers]
 set half [expr {([llength $line_drivers] + 1) / 2}]
@@ -273,13 +277,13 @@ foreach side {west east} drivers [list [lrange $line_drivers 0 [expr {$half - 1}
   lappend pairs $pair
 }
 
-# Middle driver below the pin, for the rows and the gates
+# Drive the rows and the gates from the middle, below the pin
 set middle [get_full_name [insert_buffer -buffer_cell $trunk_cell \
   -load_pins [lmap driver $row_drivers {trunk_input $driver}] \
   -location [list $pin_x $middle_y] -buffer_name clk_trunk_middle -net_name clk_trunk_middle_net]]
 trunk_net [trunk_output_net $middle]
 
-# Root inside the core from the pin
+# Drive the trunk from a root inside the core next to the pin
 set root_x [expr {min(max($pin_x, $core_x0 + 8.0), $core_x1 - 8.0)}]
 set root_y [expr {min(max($pin_y, $core_y0 + 8.0), $core_y1 - 8.0)}]
 set root [get_full_name [insert_buffer -buffer_cell $trunk_cell \
@@ -292,7 +296,7 @@ puts [format "clock_trunk: root %s at %.1f %.1f um, pairs %s, middle %s" $root $
 # Legalize the trunk's cells
 detailed_placement
 
-# Other clocks keep their own trees
+# Keep the trees of the other clocks
 foreach other [all_clocks] {
   if {[get_name $other] eq [get_name $clock]} {
     continue
@@ -322,7 +326,7 @@ lappend cts_args -clk_nets $tap_nets
 set ::env(CTS_ARGS) $cts_args
 puts "clock_trunk: tree below [llength $tap_nets] nets: $tap_nets"
 
-# Balance the branches after the tree, to the middle of the latest one
+# Balance the branches after the tree
 proc trunk_pin_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   return [expr {$arrival eq "" || $arrival eq "INF" ? {} : $arrival}]
@@ -375,6 +379,8 @@ proc trunk_branch_of {iterm drivers memo_name} {
   return $found
 }
 
+# Take a partition's middle from its view's shortest and longest clock tree
+# path at the pin's slew, a strip branch's from its earliest and latest register
 proc trunk_middle {branch extremes} {
   lassign $branch kind driver pin tables
   if {$kind eq "partition"} {
@@ -397,7 +403,7 @@ proc clock_trunk_balance {} {
     dict set drivers [lindex $branch 1] $branch
   }
 
-  # Earliest and latest register of each strip branch
+  # Find the earliest and latest register of each strip branch
   set memo [dict create]
   set extremes [dict create]
   set counts [dict create]
@@ -428,7 +434,7 @@ proc clock_trunk_balance {} {
     dict set extremes $driver [list $early $late $low $high]
   }
 
-  # Middle of each branch, and the latest as target
+  # Take the middle of each branch, and the latest one as target
   set target 0.0
   set middles [dict create]
   foreach branch $::clock_trunk_branches {
@@ -446,7 +452,8 @@ proc clock_trunk_balance {} {
     set target [expr {max($target, $middle)}]
   }
 
-  # Delay cells ahead of each early driver, until within half a cell
+  # Put delay cells ahead of each early driver until it lies within half a cell
+  # The new nets have no parasitics until they are estimated again.
   set added 0
   dict for {driver middle} $middles {
     set branch [dict get $drivers $driver]

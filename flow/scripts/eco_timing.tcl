@@ -86,7 +86,7 @@ proc eco_violations {results} {
 proc eco_round {block results} {
   set before [net_shapes $block]
   global_route -start_incremental
-  if {[info exists ::env(ECO_BLOCK_CLOCK_CELL)]} {
+  if {[info exists ::env(ECO_BLOCK_CLOCK_CELL)] && $::env(ECO_BLOCK_CLOCK_CELL) ne ""} {
     align_block_clocks $block $::env(ECO_BLOCK_CLOCK_CELL)
   }
   if {[info exists ::env(ECO_SKEW_CELL)]} {

@@ -151,10 +151,13 @@ export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2
 
 # Designed core clock trunk ahead of the tree, off unless CLOCK_TRUNK = 1.
 # The tree is then built below the trunk's taps, and the branches are
-# balanced by delay cells after it.
+# balanced by delay cells after it. The routed ECO's partition clock
+# alignment is left out with the trunk, because its 0.4 ns step put the
+# partitions' latest registers 0.3 ns after the strip's (run CK1).
 export CLOCK_TRUNK ?= 0
 ifeq ($(CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(DRX_SCRIPTS)/clock_trunk.tcl
+export ECO_BLOCK_CLOCK_CELL =
 endif
 export CLOCK_TRUNK_PORT        = core_clk
 export CLOCK_TRUNK_CELL        = sg13g2_buf_16
@@ -163,3 +166,4 @@ export CLOCK_TRUNK_DELAY_CELL  = sg13g2_buf_4
 export CLOCK_TRUNK_DELAY_LIMIT = 16
 export CLOCK_TRUNK_COLUMNS     = 1
 export CLOCK_TRUNK_LAYERS      = Metal4-Metal5
+export CLOCK_TRUNK_STRIP_LEAD  = 0.1

@@ -166,4 +166,3 @@ export CLOCK_TRUNK_DELAY_CELL  = sg13g2_buf_4
 export CLOCK_TRUNK_DELAY_LIMIT = 16
 export CLOCK_TRUNK_COLUMNS     = 1
 export CLOCK_TRUNK_LAYERS      = Metal4-Metal5
-export CLOCK_TRUNK_STRIP_LEAD  = 0.1

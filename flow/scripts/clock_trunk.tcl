@@ -435,10 +435,6 @@ proc clock_trunk_balance {} {
   }
 
   # Take the middle of each branch, and the latest one as target
-  # The strip's branches aim CLOCK_TRUNK_STRIP_LEAD before the partitions',
-  # because their routed trees come out slower than the placement estimate
-  # while the partitions' views are already routed.
-  set lead [expr {[info exists ::env(CLOCK_TRUNK_STRIP_LEAD)] ? $::env(CLOCK_TRUNK_STRIP_LEAD) : 0.0}]
   set target 0.0
   set middles [dict create]
   foreach branch $::clock_trunk_branches {
@@ -453,8 +449,7 @@ proc clock_trunk_balance {} {
     }
     set middle [trunk_middle $branch $ends]
     dict set middles $driver $middle
-    set offset [expr {[lindex $branch 0] eq "strip" ? $lead : 0.0}]
-    set target [expr {max($target, $middle + $offset)}]
+    set target [expr {max($target, $middle)}]
   }
 
   # Put delay cells ahead of each early driver until it lies within half a cell
@@ -467,10 +462,9 @@ proc clock_trunk_balance {} {
       set ends [lrange [dict get $extremes $driver] 0 1]
     }
     set start $middle
-    set aim [expr {[lindex $branch 0] eq "strip" ? $target - $lead : $target}]
     set step 0.1
     set cells 0
-    while {$middle + $step / 2.0 < $aim && $cells < $limit} {
+    while {$middle + $step / 2.0 < $target && $cells < $limit} {
       set inst [$block findInst $driver]
       lassign [trunk_center [$inst getBBox]] x y
       set delay [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins [list [trunk_input $driver]] \
@@ -485,7 +479,7 @@ proc clock_trunk_balance {} {
     }
     set registers [expr {[dict exists $counts $driver] ? [dict get $counts $driver] : 0}]
     puts [format "clock_trunk: %-28s %5d registers %2d delay cells, middle %.3f ns, was %.3f, against %.3f" \
-      $driver $registers $cells $middle $start $aim]
+      $driver $registers $cells $middle $start $target]
   }
   puts "clock_trunk: $added delay cells"
   return $added

@@ -2,177 +2,254 @@ Core clock trunk
 ================
 
 The top's core clock enters at the ``core_clk`` pin in the middle of the
-north edge and must reach four partitions on the south edge, ten SRAMs in
-two rows and about 7,300 registers of the strip. The stock tree builder
-clocked the partitions' pins up to 0.16 ns apart and early against the
-strip, so that the partitions' own registers came 0.6 ns before the latest
-top register at the slow corner. This run replaces the top of that tree by a
-trunk that ``flow/scripts/clock_trunk.tcl`` builds before the flow's tree
-step (``PRE_CTS_TCL``), and balances it to the partitions' registers through
-their timing views.
+north edge. It clocks four partitions along the south edge, 14 SRAM clock
+pins in two rows, 4,656 registers of the strip directly and 2,370 more
+behind three clock gates. Each partition brings its own tree, which its slow
+timing view gives as a clock tree path of 0.85 to 1.69 ns at the pin. The
+release flow builds one stock tree over all of these loads and then aligns
+the partitions' clock pins in the routed ECO (run BT8).
 
-The trunk
----------
+``flow/scripts/clock_trunk.tcl`` builds a designed trunk in its place ahead
+of the flow's tree step. The tree builder then builds only below the
+trunk's taps, and the trunk's branches are balanced after it. The trunk is
+a stage of the flow that a setting turns on. The release flow does not use
+it.
 
-The script finds every load of ``core_clk`` by query and builds this trunk,
-all in ``sg13g2_buf_16`` but the drivers at its ends (``sg13g2_buf_8``):
+Using the trunk
+---------------
 
-================================  ==================================================
-Cell                              Place and loads
-================================  ==================================================
-Root                              8 um inside the core below the pin, driving the
-                                  west and east pairs and the middle
-West and east pairs               Between the macro rows, above the middle of each
-                                  pair of partitions, each driving two partition
-                                  drivers
-Middle                            Between the macro rows below the pin, driving the
-                                  row drivers and the clock gates' drivers
-Partition drivers                 6 um above each partition's ``core_clk`` pin
-North and south row drivers       12 um from the row's clock pins, at the mean x of
-                                  their loads, each driving its row's SRAMs and
-                                  every register on its side of the middle line
-Clock gate drivers                4 um above each of the three clock gates
-================================  ==================================================
+Run the top with ``CLOCK_TRUNK=1`` on the make command line, from the tree
+step on or from the start::
 
-The trunk nets get a non-default rule of twice the width and spacing
-(``create_ndr``, ``assign_ndr``) and the clock layer range Metal4 to Metal5
-(``set_routing_layers -clock``). The routed root net lies 2,029 um on Metal5
-and 390 um on Metal4, and touches Metal3 only at pins.
+  make route-top final-top CLOCK_TRUNK=1 FROM=4
 
-The script then runs the tree builder on the drivers' nets and on the three
-gated nets (``clock_tree_synthesis -clk_nets``), with the flow's own options
-(``CTS_ARGS``, or ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` as flags
-where that is unset). It measures each branch at the slow corner, a
-partition as the arrival at its pin plus the shortest and longest
-``clock_tree_path`` of its slow view, and puts ``sg13g2_buf_4`` cells ahead
-of the early drivers until each branch's middle lies within half a cell of
-the latest one. It then marks the whole core tree ``dont_touch`` and leaves
-only the other clocks (``reg_clk`` and the four lane clocks) to the flow's
-own tree step.
+The setting makes the script the flow's ``PRE_CTS_TCL`` hook and turns off
+the routed ECO's alignment of the partitions' clock pins
+(``ECO_BLOCK_CLOCK_CELL`` is left empty). The balance runs in
+``flow/scripts/post_cts.tcl`` whenever the script has built a trunk in the
+same session. Its other settings stand in a block of their own at the end
+of the top's ``config.mk``:
 
-You can read the balance in the tree step's log (``4_1_cts.log``). That of
-the built run::
+===========================  =================  ===========================================
+Setting                      Value              Use
+===========================  =================  ===========================================
+``CLOCK_TRUNK``              0                  1 builds the trunk
+``CLOCK_TRUNK_PORT``         ``core_clk``       Port of the clock that gets the trunk
+``CLOCK_TRUNK_CELL``         ``sg13g2_buf_16``  Root, pair and middle drivers
+``CLOCK_TRUNK_DRIVER_CELL``  ``sg13g2_buf_8``   Partition, row and clock gate drivers
+``CLOCK_TRUNK_DELAY_CELL``   ``sg13g2_buf_4``   Delay cells of the balance
+``CLOCK_TRUNK_DELAY_LIMIT``  16                 Most delay cells on one branch
+``CLOCK_TRUNK_COLUMNS``      1                  Row drivers on each side of the middle line
+``CLOCK_TRUNK_LAYERS``       Metal4-Metal5      Layers of the trunk's nets
+===========================  =================  ===========================================
 
-  clock_trunk: clk_tap_u_line022660          0 delay cells, middle 1.574 ns against 1.574
-  clock_trunk: clk_tap_north22664            1 delay cells, middle 1.524 ns against 1.574
-  clock_trunk: clk_tap_south22665            1 delay cells, middle 1.539 ns against 1.574
-  clock_trunk: clk_tap_gate222668            1 delay cells, middle 1.638 ns against 1.574
+How the trunk is built
+----------------------
 
-Four delay cells were needed in all. The tree builder added 1,581 buffers
-and 159 mm of clock wire below the drivers, against 1,609 buffers and 165 mm
-for the stock tree.
+The script finds the clock's loads on the port's net and sorts them by
+query. A block whose timing view has a clock tree path on that pin is a
+partition, any other block is an SRAM, a register clock pin is a register,
+and any other load is a clock gate. It splits the SRAMs into a north and a
+south row at the widest gap between their clock pins, and the middle line
+lies halfway between the two rows' clock pins. Every position below is
+taken from these objects, so the trunk follows the macros, the partitions,
+the clock gates and the pin when the floorplan changes.
+
+==========================  ==================  ===============================================
+Cell                        Master              Place and loads
+==========================  ==================  ===============================================
+Root                        ``sg13g2_buf_16``   8 um inside the core from the pin, driving the
+                                                west and east pair drivers and the middle
+West and east pair drivers  ``sg13g2_buf_16``   On the middle line, at the mean x of their
+                                                partitions' pins, each driving the partition
+                                                drivers of its half
+Middle                      ``sg13g2_buf_16``   On the middle line below the pin, driving the
+                                                row drivers and the clock gate drivers
+Partition drivers           ``sg13g2_buf_8``    6 um outside each partition's ``core_clk`` pin
+North and south row         ``sg13g2_buf_8``    12 um from their row's clock pins towards the
+drivers                                         middle line, at the mean x of their loads, each
+                                                driving its row's SRAMs and every register on
+                                                its side of the middle line
+Clock gate drivers          ``sg13g2_buf_8``    4 um above each clock gate
+==========================  ==================  ===============================================
+
+Every trunk net is a clock net with the rule ``clk_trunk_ndr`` of twice the
+width and spacing (``create_ndr``, ``assign_ndr``), and the clock layer
+range is Metal4 to Metal5 (``set_routing_layers -clock``), which the
+database keeps for global routing. The script then legalizes its cells and
+appends ``-clk_nets`` to ``CTS_ARGS``, with the row drivers' nets, the three
+gated nets and the source nets of the other clocks (``reg_clk`` and the
+four lane clocks). The tree builder builds only on the listed nets, so the
+cluster flags that ``CTS_ARGS`` already carries stay in force, and a gated
+net left out of the list would get no tree at all. Where ``CTS_ARGS`` is
+not set, the script writes the cluster flags from ``CTS_CLUSTER_SIZE``,
+``CTS_CLUSTER_DIAMETER`` and ``CTS_BUF_DISTANCE``.
+
+On today's floorplan the middle line lies at 1541.52 um, between the rows'
+clock pins at 1404.59 and 1678.45 um. The north driver takes 1,671 loads
+and the south driver 2,999. The routed root net of run CK2 lies 2,048 um on
+Metal5 and 385 um on Metal4, and each of the pair and middle nets about
+1,000 to 1,300 um on Metal5 and 340 to 640 um on Metal4. None of them
+leaves those layers but at its pins.
+
+The balance
+-----------
+
+After the tree, ``flow/scripts/post_cts.tcl`` reads the constraints again
+with propagated clocks and calls the balance before the useful skew of the
+FFT banks and the repair. Each branch gets a middle at the slow corner:
+
+- A partition's middle is the arrival at its clock pin plus the mean of
+  the shortest and longest clock tree path of its view, at the pin's slew.
+- A strip branch's middle lies halfway between its earliest and latest
+  register. Each register is traced back through the tree to the trunk
+  driver above it.
+
+The latest middle becomes the target, and each earlier branch takes delay
+cells ahead of its driver until it lies within half a cell of it. Each cell is measured
+after it is placed, and its net is marked as a clock net with the trunk's
+rule, so the estimate prices it at the trunk's layers. The tree step's log
+of run CK1 (which CK2 shares) shows the balance::
+
+  clock_trunk: clk_trunk_u_line023286           0 registers  0 delay cells, middle 1.988 ns, was 1.988, against 1.988
+  clock_trunk: clk_trunk_u_line323289           0 registers  0 delay cells, middle 1.984 ns, was 1.984, against 1.988
+  clock_trunk: clk_trunk_north023290         1661 registers  4 delay cells, middle 2.032 ns, was 1.508, against 1.988
+  clock_trunk: clk_trunk_south023291         2995 registers  3 delay cells, middle 1.943 ns, was 1.551, against 1.988
+  clock_trunk: clk_trunk_gate23292           1096 registers  1 delay cells, middle 1.974 ns, was 1.841, against 1.988
+  clock_trunk: clk_trunk_gate23293             32 registers  6 delay cells, middle 2.052 ns, was 1.279, against 1.988
+  clock_trunk: clk_trunk_gate23294           1242 registers  1 delay cells, middle 2.011 ns, was 1.881, against 1.988
+  clock_trunk: 15 delay cells
+
+The partitions set the target, since their pins come at about 0.72 ns and
+their views add 1.27 ns to the middle. The tree builder added 1,612 buffers
+and 161 mm of wire below the taps of the core clock, against 2,001 buffers
+and 174 mm for the stock tree of BT8.
 
 Results
 -------
 
-Both runs start from the same placement (the stock flow's stages up to
-``3_place`` gave the same checksums) and the same partition views (L22).
-The stock figures after routing come from the integrator's build of the same
-commit, whose ``make report-clocks`` equals T22's. At the tree stage, flat
-insertion and skew were measured on ``4_1_cts.odb`` with placement
-estimates, one corner loaded at a time, over the top's registers and each
-partition's register window from its view, SRAMs counted for insertion only.
-After routing, the figures are those of ``make report-clocks``,
-``make timing-flat``, the top's own final views (partitions by their views)
-and ``signoff run signoff/drx_top.toml --only slack,electrical`` and
-``--only clocks``.
+All runs start from the same placement as BT8 (the placed DEF has the same
+checksum) and use the release partition views (AL6). The insertion and skew
+are those of ``make report-clocks``, and flat timing that of
+``make timing-flat``, each on the flow's final views of the run. The flow's
+own final views give the top's setup and hold with the partitions by their
+views.
 
-=======================================  =======================  =======================
-Figure                                   Stock tree               Trunk
-=======================================  =======================  =======================
-After the tree, insertion slow           1.958 ns                 1.750 ns
-After the tree, skew slow                0.606 ns                 0.359 ns
-After the tree, insertion fast           1.048 ns                 0.869 ns
-After the tree, skew fast                0.327 ns                 0.208 ns
-Tree step's spread (CTS-0928)            665.4 ps                 568.3 ps
-Setup after the tree's repair, slow      +0.021 ns, 0 ends        -0.278 ns, 2 ends
-                                                                  (``scan_out[29]``),
-                                                                  TNS -0.3 ns
-Hold after the tree, slow and fast       +0.189 ns, +0.100 ns     +0.182 ns, +0.100 ns
-Routed flat insertion, slow              2.325 ns                 2.254 ns
-Routed flat skew, slow                   0.669 ns                 0.423 ns
-Routed flat insertion, fast              1.131 ns                 1.147 ns
-Routed flat skew, fast                   0.327 ns                 0.341 ns
-Flat setup, func slow                    -0.234 ns, TNS -5.09 ns  -0.272 ns, TNS -2.92 ns
-Flat hold, func fast                     -0.004 ns                +0.023 ns
-Flat hold, shift fast                    -0.004 ns                +0.023 ns
-Top alone, slow setup and hold           -0.234 ns, +0.264 ns     -0.272 ns, +0.173 ns
-Top alone, fast setup and hold           +2.220 ns, +0.078 ns     +2.066 ns, +0.065 ns
-Router DRC violations                    0                        0
-Sign-off setup and hold                  +0.002 ns, +0.126 ns     +0.015 ns, +0.095 ns
-                                         (T22)
-Sign-off electrical and clocks checks    pass (T22)               pass
-=======================================  =======================  =======================
+================================  ==============  ==============  ==============  ==============
+Figure                            BT8, stock      CK1, trunk and  CK2, trunk      CK3, trunk,
+                                  tree and        alignment                       strip lead
+                                  alignment                                       0.1 ns
+================================  ==============  ==============  ==============  ==============
+Commit                            9cc1595         964fdca         f3f4065         c3bba0e
+Trunk delay cells                 none            15              15              11
+Alignment buffers in the ECO      6               4               none            none
+Flat core insertion, slow         3.042 ns        3.068 ns        2.684 ns        2.750 ns
+Flat core skew, slow              0.740 ns        0.807 ns        0.750 ns        0.813 ns
+Flat core insertion, fast         1.636 ns        1.614 ns        1.484 ns        1.484 ns
+Flat core skew, fast              0.637 ns        0.658 ns        0.605 ns        0.604 ns
+``make report-clocks``            pass            fail            pass            fail
+Flat setup, func slow             +0.016 ns       +0.173 ns       +0.182 ns       +0.046 ns
+Flat hold, func fast              +0.132 ns       +0.071 ns       +0.063 ns       +0.033 ns
+``make timing-flat``              pass            pass            pass            pass
+Setup after the tree's repair     -0.028 ns       +0.144 ns       +0.144 ns       +0.144 ns
+Flow's final views, setup slow    +0.083 ns       +0.173 ns       +0.182 ns       +0.160 ns
+Flow's final views, hold fast     +0.109 ns       +0.106 ns       +0.100 ns       +0.130 ns
+Router violations                 0               0               0               0
+Cells, without fill               66,071          65,753          65,783          66,278
+================================  ==============  ==============  ==============  ==============
 
-The trunk clocks the partitions' registers inside the strip's window rather
-than ahead of it. The routed slow skew falls by 0.246 ns and insertion by
-0.071 ns, while the fast corner stays within 16 ps of the stock tree. The
-worst flat setup path moves from the tone split's adder (-0.234 ns) to the
-equalizer (``u_tone.u_equalizer.ri[27]``, -0.272 ns), but the total falls by
-43%, and both fast hold misses of the stock build are met. The trunk is
-therefore kept in the flow.
+CK1 builds the trunk and keeps the release flow's alignment in the routed
+ECO. CK2 repeats CK1 from detailed routing on, with the alignment left out
+(``ECO_BLOCK_CLOCK_CELL=`` on the command line, as the trunk's settings now
+do). CK3 lets the strip's branches aim 0.1 ns ahead of the partitions' in
+the balance (a ``CLOCK_TRUNK_STRIP_LEAD`` setting, since taken out again).
 
-What failed on the way
-----------------------
+CK2 is the trunk as the flow now builds it. It meets both skew limits and
+flat timing, with 0.358 ns less insertion than BT8 at the slow corner and
+0.152 ns less at the fast one, 0.166 ns more flat setup and 0.032 ns less
+fast skew. Its slow skew is 0.010 ns higher than BT8's (0.750 against
+0.740 ns), and its flat hold at the fast corner is 0.069 ns lower, though
+met. The trunk therefore does not beat the stock tree with the alignment at
+the slow corner, where the skew limit binds, and it stays a stage that
+``CLOCK_TRUNK`` turns on.
 
-The first trunk drove the four partition drivers and the middle straight
-from the root. Its net of 3,900 um reached the far drivers with a slew of
-1.3 ns, and the partitions' pins came 1.27 ns after the port. Pairs of
-partitions under their own buffer cut that to 1.08 ns.
+The trunk's main gain is in insertion and setup. The strip's tree below the
+taps is five or six levels deep, where the stock tree was up to 14 levels,
+and the core tree's setup misses before repair fell from 1,671 endpoints at
+-1.950 ns (BT8) to 1,115 at -1.475 ns. The partitions' clock pins come at
+about 0.72 ns on the estimate, so the partitions' registers end near
+2.65 ns at the slow corner rather than near 3.0 ns.
 
-With the clock gates left on the row drivers' nets, the gated registers came
-1.1 ns after the others, because the tree builder balances each listed net
-on its own and not against the others. Each gate now has its own driver and
-is balanced as a branch of the trunk.
+The skew cannot fall much below the partitions' own window. Their registers
+span 0.70 ns at the slow corner and about 0.58 ns at the fast one (CK2, from
+the symbol buffer's first bank to its read registers), so the strip can only
+sit inside that window. In CK2 the strip's registers span 2.265 to
+2.684 ns at the slow corner, and its latest register came 0.017 to 0.050 ns
+after the partitions' latest. At the fast corner the strip (0.956 to
+1.269 ns) lies inside the partitions' window (0.879 to 1.484 ns), and the
+skew is the partitions' own spread.
 
-The flow's own tree step, run after the script for the other clocks,
-evened out the row drivers' trees again and spread their registers from
-0.05 to 0.30 ns, the skew limit. Marking the core tree ``dont_touch`` keeps
-it as built.
+The alignment in the routed ECO
+-------------------------------
 
-Each delay cell was first measured at the driver's input. The cell also
-sharpens the driver's input slew, so the branch moved 0.15 ns less than
-counted. The script now measures at the driver's output.
+The alignment of the release flow is not needed with the trunk and makes
+the skew worse. It adds buffers until each partition's latest register lies
+within half a buffer of the strip's latest. In CK1 the partitions' latest
+registers lay 0.07 to 0.09 ns before the strip's, so each partition took one
+``sg13g2_buf_2``::
 
-The nets made by ``insert_buffer`` are signal nets, which the estimate
-prices at the flow's signal wire values and not at the layers they are
-routed on. The partitions' pins then seemed to come 1.08 ns after the port
-while the routed trunk brought them in 0.79 ns, so the balance put the strip
-0.3 ns late, and that routed run had a flat skew of 0.733 ns (slow) and
-0.488 ns (fast). The script now marks every trunk, driver and delay net as a
-clock net (``setSigType CLOCK``). The estimate then puts the pins at
-0.62 ns, and the routed trunk at 0.79 ns, with the strip's branches moving
-by about as much.
+  block_clock_align: the strip's latest of 7026 registers 2.673 ns at u_fft.scale[10]$_DFFE_PP0P_/CLK
+  block_clock_align: u_line0/core_clk  1 cells, latest register 2.996 ns, was 2.598, against 2.673
+  block_clock_align: u_line1/core_clk  1 cells, latest register 3.014 ns, was 2.615, against 2.673
 
-Not checked
------------
+The buffer moved the partitions by 0.40 ns, and the flat skew rose to
+0.807 ns, past its limit. CK1 also failed ``make report-clocks`` on the
+clock pins of FFT bank 3, which its useful skew had moved two levels up the
+north tree to 1.891 ns, 0.37 ns before the earliest register (2.261 ns, a
+strip register). In CK2 the earliest register is a partition's (1.934 ns),
+and the same pins lie within the 0.3 ns that SRAMs may come early. With the
+trunk on, the alignment is therefore left out.
 
-Only one placement seed was run, and the setup difference between the two
-builds (38 ps) is of the order of what the repair steps change from one run
-to another. The partition was not rebuilt. Sign-off ran its slack,
-electrical and clocks checks alone, and its DRC, LVS, antenna, equivalence
-and other checks were not run on this layout.
+What failed or was not checked
+------------------------------
 
-The balance takes a partition's window from its view's shortest and longest
-clock tree path. The shortest is an early-analysis figure, so under late
-analysis, as ``make report-clocks`` measures, the partitions' registers lie
-higher in that window than the balance assumes. The south row driver serves
-2,863 registers across the whole strip and the channel above the
-partitions, and its registers spread from 0.05 ns at the tree to about
-0.4 ns after routing (slow corner, top SPEF with the partitions' views).
-Splitting that branch is the next step if the fast corner's skew is to
-improve too. The script expects exactly four partitions on ``core_clk`` and
-stops otherwise. Its delay cells are plain
-buffers, which track the tree's own cells across corners but give steps of
-about 0.1 ns at the slow corner, so a branch can lie up to 0.05 ns from the
-target.
+The first try stopped at the tree step, because the flow erases
+``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` before it, and the script
+set the signal layers with the clock layers. It now sets the clock layers
+alone.
 
-On the revision-2 design
-------------------------
+Global routing gave up the trunk's rule on the pair and middle nets and on
+many tree nets to ease congestion (``GRT-0273``), as it did on
+``core_clk`` in BT8. The final DEF still names the rule on those nets, but
+whether the detailed router kept twice the width and spacing there was not
+checked.
 
-The trunk was built again on the kept design of revision 2 (partition run
-AL4, the tone products on the butterfly's multipliers, useful skew for the
-FFT banks' reads), as run BT6T beside the stock tree's BT6:
+The balance works to the nearest delay cell, about 0.13 ns at the slow
+corner, so a branch can lie up to 0.065 ns from its aim. That is why the
+strip lead of CK3 failed. It took one cell off the north driver and one off
+each large clock gate, but the south driver's 2,995 registers kept their
+three cells. The strip's registers then spread from 2.115 to 2.750 ns at
+the slow corner (0.419 ns in CK2), the latest a read register of the tap
+memories behind the ECO's useful skew, and the flat skew rose to 0.813 ns.
+A finer step, such as resizing a branch's driver, was not tried.
+
+Only one placement seed was run, and the partition was not rebuilt.
+Sign-off was not run on any CK layout, so its extraction, DRC, LVS and
+antenna checks are open. ``CLOCK_TRUNK_COLUMNS`` greater than 1 was tried
+only up to the tree step, in a session outside the flow. With two columns
+the four row drivers took 259 to 2,472 loads, and their trees' skew fell
+from 0.20 and 0.23 ns to 0.03 to 0.19 ns, for 26 delay cells against 15.
+The script has run on today's floorplan only, and a moved floorplan is
+followed by its queries but not yet tried. It stops unless the port carries
+exactly one clock and at least two partitions.
+
+Earlier trunk runs
+------------------
+
+An earlier trunk script ran the tree builder itself, held the whole core
+tree ``dont_touch`` and left only the other clocks to the flow. That script
+was never committed, so its runs cannot be repeated. On the revision-2
+design it was built as run BT6T beside the stock tree's BT6:
 
 ======================================  ==================  ==================
 Figure                                  BT6 (stock tree)    BT6T (trunk)
@@ -184,16 +261,10 @@ Hold, flow's final views, fast          +0.068 ns           +0.130 ns
 FFT banks clocked earlier               4 of 4              0 of 4
 ======================================  ==================  ==================
 
-The trunk meets the skew limit, and the stock tree does not, but the trunk
-left setup 0.28 ns short in several classes: the FFT banks' reads into their
-read registers, the rotation table's octant into the butterfly's
-coefficients, and the register port into the decoder's read data. Its
-tree is held as built, and every leaf net above an FFT bank is already at
-the cells' fanout limit, so the useful skew that closes the banks' reads on
-the stock tree found no level with room. The trunk was not rebalanced
-against the banks; the build of commit 651d8e5 kept the stock tree, and its
-flat skew (1.183 ns at the slow corner, BT7) stayed open until the
-alignment below. The trunk's script is not part of the release's flow.
+BT6T left setup 0.28 ns short, since its tree was held as built and the FFT
+banks' useful skew found no tree level with room. The present script leaves
+the tree to the flow, so the useful skew runs as in the stock flow (three
+banks moved in each CK run) and setup is met.
 
 Partition clocks aligned on the routed wires
 --------------------------------------------
@@ -225,8 +296,9 @@ Round     Partitions' latest register  Strip's latest register
 1         2.412 to 2.522 ns, then      2.785 ns
           2.853 to 2.960 ns (one
           buffer each, 0.43 ns)
-2         2.861 and 2.894 ns for lines  2.951 ns
-          1 and 2, one buffer more
+2         2.861 and 2.894 ns for       2.951 ns
+          lines 1 and 2, one buffer
+          more
 3         2.953 to 2.993 ns             2.952 ns
 ========  ===========================  ===========================
 
@@ -253,5 +325,5 @@ of about 0.4 ns inside it the flat skew cannot fall much below 0.7 ns
 without changing the partition's useful skew. T2A also carries the ECO's
 useful skew for SRAM read registers (``flow/scripts/eco_skew.tcl``, 40
 delay cells over three rounds and the fill step's session). The stock tree
-with the alignment is the release flow; the designed trunk is not part of
-it.
+with the alignment is the release flow. With the trunk on, the alignment is
+left out, as the section on the routed ECO above explains.

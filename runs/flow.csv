@@ -61,3 +61,6 @@ T2,drx_top,final,4094.48x1932.92,-0.058,-0.058,0.112,,,0,,,,5f54d74-,"T1 with us
 T2A,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,a7b87c6,"T2 with partition clocks aligned in the ECO; seven threads; flat core skew 0.740 ns; flat timing met; sign-off slack and electrical only",,0
 AL6,drx_line,sign-off,1000.8x1099.98,0.217,0,0.055,,,0,25572,386240,62.8,9cc1595,"release build, clean checkout, seven threads; the same figures as L4; SIGNOFF PASS, also with --release; view period 7.770 ns",,0
 BT8,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,9cc1595,"release build over AL6, seven threads; the same figures as T2A; every check passes but the die goal; flat core skew 0.740 ns",,0
+CK1,drx_top,final,4094.48x1932.92,0.173,0,0.106,,,0,65753,999219,53.0,964fdca,"BT8's placement with the designed core clock trunk, the routed ECO's partition clock alignment kept (one sg13g2_buf_2 each); flat core skew 0.807 ns slow and 0.658 ns fast, insertion 3.068 and 1.614 ns; flat timing met; four threads",,0
+CK2,drx_top,final,4094.48x1932.92,0.182,0,0.100,,,0,65783,999509,53.0,f3f4065,"CK1 from detailed routing on without the alignment (ECO_BLOCK_CLOCK_CELL empty); flat core skew 0.750 ns slow and 0.605 ns fast, insertion 2.684 and 1.484 ns; flat timing met; four threads",,0
+CK3,drx_top,final,4094.48x1932.92,0.160,0,0.130,,,0,66278,1003229,53.2,c3bba0e,"CK2 with the strip's branches aimed 0.1 ns ahead in the balance; flat core skew 0.813 ns slow and 0.604 ns fast, insertion 2.750 and 1.484 ns; flat timing met; four threads",,0

@@ -233,6 +233,10 @@ the slow corner (0.419 ns in CK2), the latest a read register of the tap
 memories behind the ECO's useful skew, and the flat skew rose to 0.813 ns.
 A finer step, such as resizing a branch's driver, was not tried.
 
+With ``CLOCK_TRUNK`` off, the tree step of today's flow gave the same
+2,001 buffers and the same setup after repair (-0.028 ns) as BT8's, so the
+stage leaves the release flow as it was.
+
 Only one placement seed was run, and the partition was not rebuilt.
 Sign-off was not run on any CK layout, so its extraction, DRC, LVS and
 antenna checks are open. ``CLOCK_TRUNK_COLUMNS`` greater than 1 was tried

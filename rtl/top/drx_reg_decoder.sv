@@ -226,22 +226,21 @@ module drx_reg_decoder (
   end
 
   // forward line accesses on the addressed cfg bus
+  // Only the select is registered. The register port holds the command until
+  // the access is answered, and a partition reads its bus only under its own
+  // select, so every line is given the held command itself.
   for (genvar line = 0; line < 4; line++) begin : g_cfg
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_sel[line]   <= 1'b0;
-        cfg_we[line]    <= 1'b0;
-        cfg_addr[line]  <= '0;
-        cfg_wdata[line] <= '0;
+        cfg_sel[line] <= 1'b0;
       end else begin
         cfg_sel[line] <= cmd_valid && line_access && line_index == line;
-        if (cmd_valid && line_access && line_index == line) begin
-          cfg_we[line]    <= cmd_we;
-          cfg_addr[line]  <= cmd_addr[6:0];
-          cfg_wdata[line] <= cmd_wdata;
-        end
       end
     end
+
+    assign cfg_we[line]    = cmd_we;
+    assign cfg_addr[line]  = cmd_addr[6:0];
+    assign cfg_wdata[line] = cmd_wdata;
   end
 
   // write the configuration registers

@@ -87,14 +87,12 @@ module drx_fft (
   logic [11:0]      load_rotation_angle;
   logic             load_last;
   logic             load_ready;
-  logic [8:0]       load_word;
   logic [3:0][31:0] load_data;
 
   logic             read;
   logic [8:0]       read_index;
   logic [1:0]       leg_bank;
   logic             operand;
-  logic [8:0]       operand_index;
   logic             fetch_twiddle;
   logic [11:0]      twiddle_angle;
   logic             fetch_rotation;
@@ -104,7 +102,7 @@ module drx_fft (
 
   logic [3:1]       tag_valid;
   logic [3:1]       tag_load;
-  logic [3:1][8:0]  tag_index;
+  logic [8:0]       write_count;
   logic [1:0]       mul0_pending;
   logic [1:0]       mul1_pending;
   logic [1:0]       mul2_pending;
@@ -194,7 +192,6 @@ module drx_fft (
     .read_index     (read_index),
     .leg_bank       (leg_bank),
     .operand        (operand),
-    .operand_index  (operand_index),
     .fetch_twiddle  (fetch_twiddle),
     .twiddle_angle  (twiddle_angle),
     .fetch_rotation (fetch_rotation),
@@ -222,7 +219,6 @@ module drx_fft (
     .rotation_angle (load_rotation_angle),
     .last           (load_last),
     .ready          (load_ready),
-    .ready_word     (load_word),
     .ready_data     (load_data)
   );
 
@@ -251,8 +247,17 @@ module drx_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_index <= {tag_index[2:1], load_ready ? load_word : operand_index};
+  // count bank writes
+  // The load and every stage write their 512 indices in order from 0, so
+  // the count of writes since the start is the index being written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= 9'd0;
+    end else if (start) begin
+      write_count <= 9'd0;
+    end else if (tag_valid[3]) begin
+      write_count <= write_count + 9'd1;
+    end
   end
 
   // compute butterflies
@@ -299,7 +304,7 @@ module drx_fft (
     .read_data    (bank_data),
     .write        (tag_valid[3]),
     .write_load   (tag_load[3]),
-    .write_index  (tag_index[3]),
+    .write_index  (write_count),
     .write_data   (result),
     .z_req        (z_req),
     .z_k          (z_k),

@@ -13,7 +13,6 @@ module drx_fft_address (
   output logic [8:0]  read_index,
   output logic [1:0]  leg_bank,
   output logic        operand,
-  output logic [8:0]  operand_index,
 
   output logic        fetch_twiddle,
   output logic [11:0] twiddle_angle,
@@ -35,8 +34,6 @@ module drx_fft_address (
   logic       group_first;
   logic [2:0] group_delay;
   logic [2:0] read_delay;
-  logic [8:0] index_1;
-  logic [8:0] index_2;
   logic [1:0] bank_1;
 
   // step through load and stages
@@ -85,11 +82,8 @@ module drx_fft_address (
     end
   end
 
-  // carry index and bank to the operands
+  // carry the bank to the operands
   always_ff @(posedge clk) begin
-    index_1 <= read_index;
-    index_2 <= index_1;
-    operand_index <= index_2;
     bank_1 <= first_bank(read_index);
     leg_bank <= bank_1;
   end

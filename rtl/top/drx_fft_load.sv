@@ -21,7 +21,6 @@ module drx_fft_load (
   output logic             last,
 
   output logic             ready,
-  output logic [8:0]       ready_word,
   output logic [3:0][31:0] ready_data
 );
 
@@ -31,7 +30,6 @@ module drx_fft_load (
   logic [8:0]         request_word;
   logic [8:0]         response_word;
   logic               valid_1;
-  logic [8:0]         word_1;
   logic [127:0]       data_1;
   logic signed [17:0] round;
   logic signed [17:0] sum [4];
@@ -82,7 +80,7 @@ module drx_fft_load (
   assign rotation_angle = {1'b0, response_word, 2'b10};
   assign last = sb_rvalid & (response_word == 9'd511);
 
-  // delay the word
+  // delay the answer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
@@ -91,11 +89,6 @@ module drx_fft_load (
       valid_1 <= sb_rvalid;
       ready <= valid_1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    word_1 <= response_word;
-    ready_word <= word_1;
   end
 
   always_ff @(posedge gclk) begin

@@ -65,6 +65,8 @@ module drx_scheduler (
   logic [15:0]     pass_cycles;
   logic [15:0]     tone_cycles;
   logic [2:0]      tones_open;
+  logic [1:0]      request_slot;
+  logic [8:0]      request_addr;
 
   logic            deskew_hit;
   logic            start;
@@ -177,20 +179,29 @@ module drx_scheduler (
   assign turn_allow = state == IDLE && tables_ready;
 
   // forward the FFT's requests to the selected partition
+  // One slot and address serve all four partitions, since a partition takes
+  // them only with its own sb_rd.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_slot <= '0;
+      request_addr <= '0;
+    end else if (fft_sb_rd) begin
+      request_slot <= fft_sb_slot;
+      request_addr <= fft_sb_addr;
+    end
+  end
+
   for (genvar line = 0; line < 4; line++) begin : g_request
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        line_sb_rd[line]   <= 1'b0;
-        line_sb_slot[line] <= '0;
-        line_sb_addr[line] <= '0;
+        line_sb_rd[line] <= 1'b0;
       end else begin
         line_sb_rd[line] <= fft_sb_rd && tone_line == line;
-        if (fft_sb_rd && tone_line == line) begin
-          line_sb_slot[line] <= fft_sb_slot;
-          line_sb_addr[line] <= fft_sb_addr;
-        end
       end
     end
+
+    assign line_sb_slot[line] = request_slot;
+    assign line_sb_addr[line] = request_addr;
   end
 
   // return the selected partition's answers to the FFT

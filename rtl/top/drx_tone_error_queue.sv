@@ -24,7 +24,7 @@ module drx_tone_error_queue (
   logic [511:0] flag;
   logic [8:0]   scan;
   logic         scan_flag;
-  logic [8:0]   read_addr [3];
+  logic [8:0]   read_addr [2];
   logic [2:0]   read_pending;
 
   logic         mem_en;
@@ -103,14 +103,15 @@ module drx_tone_error_queue (
     end
   end
 
+  // The memory address holds the entry for the cycle after the take, so the
+  // entry is carried on from there.
   always_ff @(posedge clk) begin
-    read_addr[0] <= scan;
+    read_addr[0] <= mem_addr;
     read_addr[1] <= read_addr[0];
-    read_addr[2] <= read_addr[1];
   end
 
   // Rebuild the slot from the entry and the symbol it was written in
   assign send_push = read_pending[2];
-  assign send_data = {read_addr[2][8:7], read_addr[2][6:0], rdata[29:28], rdata[28], rdata[27:0]};
+  assign send_data = {read_addr[1][8:7], read_addr[1][6:0], rdata[29:28], rdata[28], rdata[27:0]};
 
 endmodule

@@ -129,10 +129,6 @@ module drx_fft (
   logic             window_free;
   logic             window_grant;
   logic             window_done;
-  logic [1:0]       target_1;
-  logic [1:0]       target_2;
-  logic [1:0]       bank_1;
-  logic [1:0]       bank_2;
 
   // tie off test mode
   // The unit has no reset synchronizer and its gate opens on scan_en, so
@@ -433,19 +429,14 @@ module drx_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    target_1 <= window_target;
-    target_2 <= target_1;
-    bank_1 <= window_addr[10:9];
-    bank_2 <= bank_1;
-  end
-
   // select window read data
+  // The access stays held until it is acknowledged, so its target and bank
+  // still name the memory that answers.
   always_comb begin
-    case (target_2)
+    case (window_target)
       TARGET_TWIDDLE:  win_rdata = twiddle_word;
       TARGET_ROTATION: win_rdata = rotation_word;
-      TARGET_BANK:     win_rdata = bank_data[bank_2];
+      TARGET_BANK:     win_rdata = bank_data[window_addr[10:9]];
       default:         win_rdata = 32'd0;
     endcase
   end

@@ -120,6 +120,11 @@ register's value in ``cfg_rdata`` two cycles after ``cfg_sel``. A write takes
 effect two cycles after ``cfg_sel``, because the partition registers the
 ``cfg_`` inputs at its pins. The top performs one access at a time.
 
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are valid only in the cycle in
+which ``cfg_sel`` is high, and ``sb_slot`` and ``sb_addr`` only in a cycle in
+which ``sb_rd`` is high. The top drives the same values to all four
+partitions, so a partition must not use these inputs at any other time.
+
 Register map
 ------------
 

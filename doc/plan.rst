@@ -303,6 +303,11 @@ The decoder serves the global registers, forwards line registers to the
 of the top, and runs fill commands. Addresses and fields are in the interface
 specification.
 
+The register port holds an accepted command until the access has been
+answered, so the decoder drives the window, fill and ``cfg_`` buses from that
+held command. All four ``cfg_`` buses carry it, and only ``cfg_sel`` is
+registered for each line, one cycle after acceptance.
+
 Strobe and scheduler
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -43,6 +43,10 @@ Because the scheduler registers the selected bus in both directions, the FFT
 may present up to four requests after ``sb_wait`` rises; the partition queue
 holds eight.
 
+The scheduler registers ``sb_rd`` once for each partition, but keeps a
+single copy of the request's slot and address, which it loads on every
+request and drives to all four partitions.
+
 FFT and tone stage
 ------------------
 
@@ -152,6 +156,14 @@ Signal                   Dir   Width  Meaning
 ``drop_inc``,            out   1      counter increments
 ``overwrite_inc``
 =======================  ====  =====  ==========================================================
+
+The decoder drives ``win_we``, ``win_addr``, ``win_wdata`` and the fill
+inputs from the command that the register port holds until the access is
+answered, and it raises no new request before ``win_ack`` or ``fill_done``.
+``drx_fft`` takes its window inputs with ``win_req`` and selects the read
+data by the access it holds, so its inputs may change after the request. The
+``cfg_`` buses to the partitions carry the same held command, and only
+``cfg_sel`` is registered for each line.
 
 Configuration comes straight from the decoder's registers: ``band`` (16 x 27
 bits), ``pilot`` (4 x 18 bits), ``lms_shift`` (5), ``stall_bound`` (16),

@@ -68,10 +68,14 @@ module drx_tone_control (
   logic [9:0]       cycle_count;
 
   logic [STAGES-1:0] stage_valid;
-  logic [8:0]        stage_slot [STAGES];
-  logic [STAGES-1:0] stage_last;
   logic [13:0]       stage_drop;
   logic [13:0]       stage_pilot;
+  logic [8:0]        count5;
+  logic [8:0]        count7;
+  logic [1:0]        count10;
+  logic [8:0]        count13;
+  logic [8:0]        count14;
+  logic [8:0]        count17;
 
   // The rotation pass walks the same slot order between slots
   drx_tone_slots u_slots (
@@ -169,16 +173,38 @@ module drx_tone_control (
     end
   end
 
-  // Carry the slot number and flags along the pipeline
+  // Count the tones past each stage that reads the slot number
+  // Tones leave in slot order from slot 0 and a slot starts with the pipeline
+  // empty, so the tones that have passed a stage number the next one there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count5  <= 9'd0;
+      count7  <= 9'd0;
+      count10 <= 2'd0;
+      count13 <= 9'd0;
+      count14 <= 9'd0;
+      count17 <= 9'd0;
+    end else if (tone_start) begin
+      count5  <= 9'd0;
+      count7  <= 9'd0;
+      count10 <= 2'd0;
+      count13 <= 9'd0;
+      count14 <= 9'd0;
+      count17 <= 9'd0;
+    end else begin
+      count5  <= count5 + 9'(stage_valid[5]);
+      count7  <= count7 + 9'(stage_valid[7]);
+      count10 <= count10 + 2'(stage_valid[10]);
+      count13 <= count13 + 9'(stage_valid[13]);
+      count14 <= count14 + 9'(stage_valid[14]);
+      count17 <= count17 + 9'(stage_valid[17]);
+    end
+  end
+
+  // Carry the drop and pilot flags along the pipeline
   always_ff @(posedge clk_tone) begin
-    stage_slot[0]  <= candidate_slot;
-    stage_last[0]  <= candidate_last;
     stage_drop[0]  <= drop;
     stage_pilot[0] <= (candidate_tone == pilot[line][10:0]);
-    for (int s = 1; s < STAGES; s++) begin
-      stage_slot[s] <= stage_slot[s-1];
-      stage_last[s] <= stage_last[s-1];
-    end
     for (int s = 1; s < 14; s++) begin
       stage_drop[s]  <= stage_drop[s-1];
       stage_pilot[s] <= stage_pilot[s-1];
@@ -193,15 +219,21 @@ module drx_tone_control (
   assign valid13 = stage_valid[13];
   assign valid14 = stage_valid[14];
   assign valid17 = stage_valid[17];
-  assign slot5   = stage_slot[5];
-  assign slot7   = stage_slot[7];
-  assign slot8   = stage_slot[8][0];
-  assign slot10  = stage_slot[10][1:0];
-  assign slot13  = stage_slot[13];
-  assign slot14  = stage_slot[14];
-  assign slot17  = stage_slot[17];
-  assign last13  = stage_last[13];
-  assign last17  = stage_last[17];
+  assign slot5   = count5;
+  assign slot7   = count7;
+  assign slot10  = count10;
+  assign slot13  = count13;
+  assign slot14  = count14;
+  assign slot17  = count17;
+
+  // A slot issues only on the phase equal to its parity, and stage 8 is nine
+  // cycles after the issue, so there the parity is the inverse of the phase.
+  assign slot8 = !phase;
+
+  // A tone is the last of its slot when none follows it in the pipeline and
+  // none waits to issue.
+  assign last13 = !candidate && stage_valid[12:0] == '0;
+  assign last17 = !candidate && stage_valid[16:0] == '0;
   assign drop13  = stage_drop[13];
   assign pilot11 = stage_pilot[11];
   assign pilot13 = stage_pilot[13];

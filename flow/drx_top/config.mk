@@ -148,3 +148,9 @@ export ECO_SKEW_CELL    = sg13g2_buf_1
 export ECO_SKEW_TARGET  = 0.15
 export ECO_SKEW_MACROS  = RM_IHPSG13_*
 export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2
+
+# Tie sharing before global routing: each tie that drives one pin joins the
+# ties of its neighbours within the radius, up to the cells' fanout limit of 8
+export PRE_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/share_ties.tcl
+export TIE_SHARE_RADIUS = 30
+export TIE_SHARE_FANOUT = 8

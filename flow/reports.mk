@@ -64,7 +64,7 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair test-report-repair reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
 timing-flat report-clocks report-gray report-utilization reports-dev test-reports: override THREADS := 2
 
@@ -140,3 +140,32 @@ reports-dev:
 # Each report must fail on its bad cases
 test-reports: reports-dev
 	bash tests/cases/reports/run.sh
+
+# Repair and tie cells of the top, stage by stage. Each stage names the cells
+# that are new since the stage before it, from the lists the earlier stages
+# write, and every pin tied at the stage before must keep its value.
+REPAIR_RESULTS ?= build/drx_top/orfs/results/ihp-sg13g2/drx_top/base
+REPAIR_OUT     ?= $(REPORTS)/repair
+REPAIR_STAGES  ?= placement=3_6_place_repair_timing post-tree=4_cts global-route=5_1_grt routed-ECO=6_final
+REPAIR_LONG_WIRE_UM := 200
+REPAIR_FANOUT_LIMIT := 8
+
+report-repair:
+	@mkdir -p $(REPAIR_OUT)
+	@prior=""; ties="$(REPAIR_TIES_REFERENCE)"; \
+	for item in $(REPAIR_STAGES); do \
+	  stage=$${item%%=*}; database=$(REPAIR_RESULTS)/$${item#*=}.odb; \
+	  echo "report-repair: $$stage from $$database"; \
+	  DB=$$database STAGE=$$stage OUT=$(REPAIR_OUT) PRIOR="$$prior" TIES_REFERENCE="$$ties" \
+	    LONG_WIRE=$(REPAIR_LONG_WIRE_UM) FANOUT_LIMIT=$(REPAIR_FANOUT_LIMIT) \
+	    $(call pnr_run,scripts/report_repair.tcl,$(REPAIR_OUT)/repair_$$stage.log) > /dev/null \
+	    || { grep 'report_repair: ' $(REPAIR_OUT)/repair_$$stage.log | tail -n 5; exit 1; }; \
+	  grep 'report_repair: all' $(REPAIR_OUT)/repair_$$stage.log || true; \
+	  prior="$$prior $$stage=$(REPAIR_OUT)/repair_$${stage}_cells.txt"; \
+	  ties=$(REPAIR_OUT)/repair_$${stage}_ties.txt; last=$$stage; \
+	done; \
+	cat $(REPAIR_OUT)/repair_$$last.txt
+
+# The census must fail on its bad cases
+test-report-repair:
+	bash tests/cases/report_repair/run.sh

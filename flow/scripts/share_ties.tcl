@@ -2,11 +2,14 @@
 
 # Only ties that drive a single pin are merged. Repair at placement already
 # shares the registers' reset ties, and splitting those again could take a
-# tie past its fanout limit.
+# tie past its fanout limit. The SRAMs' BIST control and delay pins keep a
+# tie of their own, so that no glitch coupled into a longer tie net can
+# switch a macro into BIST or change its timing.
 set share_radius $::env(TIE_SHARE_RADIUS)
 set share_fanout $::env(TIE_SHARE_FANOUT)
 set tie_block [ord::get_db_block]
 set tie_dbu [expr {double([$tie_block getDbUnitsPerMicron])}]
+set own_tie_pins {*_BIST_EN *_BIST_MEN *_BIST_WEN *_BIST_REN *_BIST_CLK *_DLY}
 
 proc tie_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -63,6 +66,14 @@ foreach inst [$tie_block getInsts] {
     continue
   }
   set load [lindex $loads 0]
+  set pin [[$load getMTerm] getName]
+  set own 0
+  foreach pattern $own_tie_pins {
+    set own [expr {$own || [string match $pattern $pin]}]
+  }
+  if {$own} {
+    continue
+  }
   set owner [$load getInst]
   set group [expr {[[$owner getMaster] isBlock] ? [$owner getName] : "cells"}]
   lassign [$load getAvgXY] ok x y
@@ -135,6 +146,10 @@ dict for {key members} $singles {
       odb::dbNet_destroy $old_net
       incr removed
     }
+
+    # Hold the shared tie, since repair would give each macro pin its own again
+    $keeper setDoNotTouch 1
+    $keep_net setDoNotTouch 1
   }
 }
 

@@ -64,7 +64,7 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair test-report-repair reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
 timing-flat report-clocks report-gray report-utilization reports-dev test-reports: override THREADS := 2
 
@@ -169,3 +169,12 @@ report-repair:
 # The census must fail on its bad cases
 test-report-repair:
 	bash tests/cases/report_repair/run.sh
+
+# The tie sharing hook on one database, and its cases
+SHARE_TIES_HOOK ?= flow/scripts/share_ties.tcl
+test-share-ties-case:
+	DB=$(SHARE_TIES_DB) HOOK=$(SHARE_TIES_HOOK) TIE_SHARE_RADIUS=30 TIE_SHARE_FANOUT=8 \
+	  $(call pnr_run,tests/cases/share_ties/hook.tcl,$(SHARE_TIES_LOG))
+
+test-share-ties:
+	bash tests/cases/share_ties/run.sh

@@ -456,6 +456,11 @@ foreach line $cell_lines {
       incr tied
     }
   }
+  foreach bterm [$net getBTerms] {
+    dict incr tie_pins "output port $value"
+    dict set tie_values "port [$bterm getName]" $value
+    incr tied
+  }
 }
 set list [open $out/repair_${stage}_ties.txt w]
 dict for {pin value} $tie_values {
@@ -465,7 +470,7 @@ close $list
 emit $report ""
 emit $report "Tied pins ($tie_cells tie cells, $tied pins)"
 emit $report [format "%-18s %8s %8s" "pin" "to 0" "to 1"]
-foreach kind {"register reset" "SRAM delay" "SRAM BIST" "SRAM other" "partition input" "scan input" "cell input" unconnected} {
+foreach kind {"register reset" "SRAM delay" "SRAM BIST" "SRAM other" "partition input" "scan input" "cell input" "output port" unconnected} {
   emit $report [format "%-18s %8d %8d" $kind [fetch $tie_pins "$kind 0" 0] [fetch $tie_pins "$kind 1" 0]]
 }
 

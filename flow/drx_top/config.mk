@@ -150,7 +150,10 @@ export ECO_SKEW_MACROS  = RM_IHPSG13_*
 export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2
 
 # Tie sharing before global routing: each tie that drives one pin joins the
-# ties of its neighbours within the radius, up to the cells' fanout limit of 8
+# ties of its neighbours within the radius, up to the cells' fanout limit of
+# 8. At 6 um it pairs each bit's SRAM BIST data and mask pins, 5.6 um apart
+# with no pin between. Radii of 12 and 30 um saved more but added 4 to 5%
+# overflow along the SRAM pin edges (runs TR4 and TR2).
 export PRE_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/share_ties.tcl
-export TIE_SHARE_RADIUS = 30
+export TIE_SHARE_RADIUS = 6
 export TIE_SHARE_FANOUT = 8

@@ -61,3 +61,9 @@ T2,drx_top,final,4094.48x1932.92,-0.058,-0.058,0.112,,,0,,,,5f54d74-,"T1 with us
 T2A,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,a7b87c6,"T2 with partition clocks aligned in the ECO; seven threads; flat core skew 0.740 ns; flat timing met; sign-off slack and electrical only",,0
 AL6,drx_line,sign-off,1000.8x1099.98,0.217,0,0.055,,,0,25572,386240,62.8,9cc1595,"release build, clean checkout, seven threads; the same figures as L4; SIGNOFF PASS, also with --release; view period 7.770 ns",,0
 BT8,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,9cc1595,"release build over AL6, seven threads; the same figures as T2A; every check passes but the die goal; flat core skew 0.740 ns",,0
+TR1,drx_top,global route,4094.48x1932.92,,,,,7,,65254,993609,53.6,2a0db55,"BT8's placement and tree, single-pin ties shared within 30 um before global route; repair at global route put back 1,477 of the 1,478 removed ties",27466,
+TR2,drx_top,global route,4094.48x1932.92,,,,,7,,64015,983713,53.0,b01ab1a,"TR1 with the shared ties held dont_touch and SRAM BIST control and delay pins left alone; 1,255 ties (9,108 um2), all 7,136 tied pins kept; 4,521 tracks over at the SRAM pin edges",27248,
+TR3,drx_top,global route,4094.48x1932.92,,,,,7,,64945,992248,53.5,b01ab1a,"tie sharing off (PRE_GLOBAL_ROUTE_TCL empty on the command line); global-route database identical to BT8's; 4,367 tracks over at the SRAM pin edges",27800,
+TR4,drx_top,global route,4094.48x1932.92,,,,,7,,64132,983895,53.0,b01ab1a,"TR2 at a radius of 12 um (TIE_SHARE_RADIUS on the command line); 1,531 ties (11,111 um2); 4,579 tracks over at the SRAM pin edges",27251,
+TR5,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,b01ab1a,"TR2 at a radius of 6 um (TIE_SHARE_RADIUS on the command line); 1,905 ties (13,826 um2); 4,297 tracks over at the SRAM pin edges",27219,
+TR6,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,a53d188,"the committed 6 um setting from placement; global-route database identical to TR5's",27219,

@@ -86,20 +86,20 @@ routed ECO split no net in BT8, and it adds 91 electrical and 708 hold cells.
 Where the final cells came from
 -------------------------------
 
-The final database's repair cells, by the stage that put them in:
+The final database's repair cells, by the stage that put them in (cells,
+um2 and nets; a net that drew cells at several stages counts in each):
 
-============  ===============  ===============  ===============  ===============  =================  =====
-Class         Placement        After the tree   Global route     Routed ECO       All                Nets
-============  ===============  ===============  ===============  ===============  =================  =====
-long wire      1,442 / 13,051     147 / 1,651       89 / 933         33 / 265      1,711 / 15,900    1,234
-fanout         4,358 / 31,870   1,045 / 8,248      261 / 2,310        2 / 38       5,666 / 42,466    1,186
-partition        573 / 5,129       14 / 288         86 / 846         23 / 171        696 / 6,434       569
-scan           1,241 / 9,440      375 / 2,887      294 / 3,117      259 / 1,880    2,169 / 17,324      555
-SRAM           1,165 / 9,756      667 / 8,466      133 / 1,477       94 / 717      2,059 / 20,416      694
-port             611 / 5,200      166 / 2,560       55 / 414        208 / 1,562    1,040 / 9,736       475
-other            508 / 3,767    1,001 / 9,179      940 / 10,418     180 / 1,321    2,629 / 24,685    2,413
-all            9,898 / 78,213   3,415 / 33,280   1,858 / 19,514     799 / 5,953   15,970 / 136,960
-============  ===============  ===============  ===============  ===============  =================  =====
+==========  ======================  ===================  ==================  =================  ======================
+Class                    Placement       After the tree        Global route         Routed ECO                     All
+==========  ======================  ===================  ==================  =================  ======================
+long wire   1,442 / 13,051 / 1,063    147 / 1,651 / 120       89 / 933 / 88      33 / 265 / 33  1,711 / 15,900 / 1,234
+fanout      4,358 / 31,870 / 1,122  1,045 / 8,248 / 415   261 / 2,310 / 181         2 / 38 / 2  5,666 / 42,466 / 1,186
+partition        573 / 5,129 / 507         14 / 288 / 7       86 / 846 / 71      23 / 171 / 23       696 / 6,434 / 569
+scan           1,241 / 9,440 / 147    375 / 2,887 / 112   294 / 3,117 / 191  259 / 1,880 / 219    2,169 / 17,324 / 555
+SRAM           1,165 / 9,756 / 570    667 / 8,466 / 401   133 / 1,477 / 112      94 / 717 / 78    2,059 / 20,416 / 694
+port             611 / 5,200 / 475    166 / 2,560 / 155       55 / 414 / 54  208 / 1,562 / 154     1,040 / 9,736 / 475
+other            508 / 3,767 / 483  1,001 / 9,179 / 994  940 / 10,418 / 843  180 / 1,321 / 135  2,629 / 24,685 / 2,413
+==========  ======================  ===================  ==================  =================  ======================
 
 Fanout draws the most area (31%), then the hold cells on short paths that
 make up most of "other" (18%), SRAM pins (15%), scan (13%) and long wires

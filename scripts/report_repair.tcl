@@ -99,7 +99,7 @@ proc fetch {dictionary key fallback} {
   return $fallback
 }
 
-# Repair kinds that carry a net through and can be walked
+# Tell the repair buffers that carry a net through
 proc is_walkable {name} {
   if {![dict exists $::kind_of $name]} {
     return 0
@@ -166,7 +166,7 @@ proc root_net {inst} {
   return $net
 }
 
-# Sinks of a net behind its repair buffers, as {kind object}
+# Find the sinks of a net behind its repair buffers
 proc net_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -331,6 +331,7 @@ dict for {name kind} $kind_of {
   dict set census "$kind $first kind_area" [expr {[fetch $census "$kind $first kind_area" 0.0] + $area}]
   if {$net_name ne "none"} {
     dict set class_nets $class $net_name 1
+    dict set class_nets "$class $first" $net_name 1
   }
   lappend cell_lines [list $name $kind $first $area $class $net_name]
 }
@@ -342,7 +343,7 @@ foreach line $cell_lines {
 }
 close $list
 
-# Tables by kind and class, with a column per stage
+# Print the tables by kind and class, a column per stage
 set stages [concat $prior_stages [list $stage]]
 set report [open $out/repair_${stage}.txt w]
 proc emit {channel text} {
@@ -379,22 +380,30 @@ foreach kind {timing electrical hold port eco_split} {
 }
 emit $report [table_row "all repair" $total_cells $total_area]
 emit $report ""
-emit $report "Repair cells by the net that drew them (cells, um2; nets in the last column)"
-emit $report $heading
+emit $report "Repair cells by the net that drew them (cells, um2, nets)"
+set class_heading [format "%-14s" ""]
+foreach column [concat $stages total] {
+  append class_heading [format " %24s" $column]
+}
+emit $report $class_heading
 foreach class {long_wire fanout partition scan sram port other} {
-  set counts {}
-  set areas {}
+  set row [format "%-14s" $class]
+  set total_count 0
+  set total_area 0.0
   foreach column $stages {
-    lappend counts [fetch $census "$class $column cells" 0]
-    lappend areas [fetch $census "$class $column area" 0.0]
+    set count [fetch $census "$class $column cells" 0]
+    set area [fetch $census "$class $column area" 0.0]
+    set nets [expr {[dict exists $class_nets "$class $column"] ? [dict size [dict get $class_nets "$class $column"]] : 0}]
+    append row [format " %7d %10.0f %5d" $count $area $nets]
+    incr total_count $count
+    set total_area [expr {$total_area + $area}]
   }
-  lappend counts [tcl::mathop::+ {*}$counts]
-  lappend areas [tcl::mathop::+ {*}$areas]
   set nets [expr {[dict exists $class_nets $class] ? [dict size [dict get $class_nets $class]] : 0}]
-  emit $report "[table_row $class $counts $areas] [format %7d $nets]"
+  append row [format " %7d %10.0f %5d" $total_count $total_area $nets]
+  emit $report $row
 }
 
-# Clock tree, ties and antennas in rows of their own
+# Count clock tree, tie and antenna cells in rows of their own
 emit $report ""
 foreach kind {clock tie antenna} {
   set count 0
@@ -408,7 +417,7 @@ foreach kind {clock tie antenna} {
   emit $report [format "%-14s %7d %10.0f" $kind $count $area]
 }
 
-# Tied pins by kind
+# Count the tied pins by kind
 proc tied_pin_kind {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -474,7 +483,7 @@ foreach kind {"register reset" "SRAM delay" "SRAM BIST" "SRAM other" "partition 
   emit $report [format "%-18s %8d %8d" $kind [fetch $tie_pins "$kind 0" 0] [fetch $tie_pins "$kind 1" 0]]
 }
 
-# Nets with the most repair area
+# List the nets with the most repair area
 emit $report ""
 emit $report "Nets with the most repair area"
 emit $report [format "%-48s %6s %8s %-10s %6s %8s %8s  %s" net cells um2 class loads reach_um span_um driver]

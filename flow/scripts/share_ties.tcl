@@ -153,7 +153,7 @@ dict for {key members} $singles {
   }
 }
 
-# Every tied pin must keep its value
+# Check that every tied pin keeps its value
 set values_after [tied_pins $tie_block]
 set changed 0
 dict for {pin level} $values_before {

@@ -244,3 +244,37 @@ Case                        Input                                               
 
 A wire is made longer by scaling the resistance and capacitance of its net
 in a copy of the partition's SPEF, so every copy of the partition gets it.
+
+Repair and tie cells
+--------------------
+
+``make report-repair`` counts the cells that the flow adds to the top, from
+the stage databases of one run, and is no pass or fail report. It reads
+``build/drx_top/orfs/results/ihp-sg13g2/drx_top/base`` unless you give
+``REPAIR_RESULTS``, and writes into ``build/reports/repair`` unless you give
+``REPAIR_OUT``. ``REPAIR_STAGES`` lists the stages as ``label=database``
+pairs, in flow order:
+
+==================  ===============================
+Label               Database
+==================  ===============================
+``placement``       ``3_6_place_repair_timing.odb``
+``post-tree``       ``4_cts.odb``
+``global-route``    ``5_1_grt.odb``
+``routed-ECO``      ``6_final.odb``
+==================  ===============================
+
+Each stage writes ``repair_LABEL.txt`` with the repair cells by kind and by
+the class of the net that drew them, with a column for each stage that put
+them in, the clock tree, tie and antenna cells, the tied pins by kind and
+value, and the 20 nets with the most repair area. It also writes the list
+of its flow cells and of its tied pins for the stages after it. A net's
+class is taken in this order: scan, partition, SRAM, port, fanout (more
+than 8 sinks) and long wire (a sink more than 200 um from the driver).
+
+The report stops with an error on a missing or unreadable database or list,
+and when a pin that was tied at the stage before is no longer tied or has
+the other value. ``make test-report-repair`` runs it on the release top and
+on five bad inputs, and ``make test-share-ties`` runs the tie sharing hook
+on the release top's tree database, on a variant of the hook that mixes
+both values and on a missing database.

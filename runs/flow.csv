@@ -64,3 +64,9 @@ BT8,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,9cc159
 CK1,drx_top,final,4094.48x1932.92,0.173,0,0.106,,,0,65753,999219,53.0,964fdca,"BT8's placement with the designed core clock trunk, the routed ECO's partition clock alignment kept (one sg13g2_buf_2 each); flat core skew 0.807 ns slow and 0.658 ns fast, insertion 3.068 and 1.614 ns; flat timing met; four threads",,0
 CK2,drx_top,final,4094.48x1932.92,0.182,0,0.100,,,0,65783,999509,53.0,f3f4065,"CK1 from detailed routing on without the alignment (ECO_BLOCK_CLOCK_CELL empty); flat core skew 0.750 ns slow and 0.605 ns fast, insertion 2.684 and 1.484 ns; flat timing met; four threads",,0
 CK3,drx_top,final,4094.48x1932.92,0.160,0,0.130,,,0,66278,1003229,53.2,c3bba0e,"CK2 with the strip's branches aimed 0.1 ns ahead in the balance; flat core skew 0.813 ns slow and 0.604 ns fast, insertion 2.750 and 1.484 ns; flat timing met; four threads",,0
+TR1,drx_top,global route,4094.48x1932.92,,,,,7,,65254,993609,53.6,2a0db55,"BT8's placement and tree, single-pin ties shared within 30 um before global route; repair at global route put back 1,477 of the 1,478 removed ties",27466,
+TR2,drx_top,global route,4094.48x1932.92,,,,,7,,64015,983713,53.0,b01ab1a,"TR1 with the shared ties held dont_touch and SRAM BIST control and delay pins left alone; 1,255 ties (9,108 um2), all 7,136 tied pins kept; 4,521 tracks over at the SRAM pin edges",27248,
+TR3,drx_top,global route,4094.48x1932.92,,,,,7,,64945,992248,53.5,b01ab1a,"tie sharing off (PRE_GLOBAL_ROUTE_TCL empty on the command line); global-route database identical to BT8's; 4,367 tracks over at the SRAM pin edges",27800,
+TR4,drx_top,global route,4094.48x1932.92,,,,,7,,64132,983895,53.0,b01ab1a,"TR2 at a radius of 12 um (TIE_SHARE_RADIUS on the command line); 1,531 ties (11,111 um2); 4,579 tracks over at the SRAM pin edges",27251,
+TR5,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,b01ab1a,"TR2 at a radius of 6 um (TIE_SHARE_RADIUS on the command line); 1,905 ties (13,826 um2); 4,297 tracks over at the SRAM pin edges",27219,
+TR6,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,a53d188,"the committed 6 um setting from placement; global-route database identical to TR5's",27219,

@@ -70,3 +70,20 @@ TR3,drx_top,global route,4094.48x1932.92,,,,,7,,64945,992248,53.5,b01ab1a,"tie s
 TR4,drx_top,global route,4094.48x1932.92,,,,,7,,64132,983895,53.0,b01ab1a,"TR2 at a radius of 12 um (TIE_SHARE_RADIUS on the command line); 1,531 ties (11,111 um2); 4,579 tracks over at the SRAM pin edges",27251,
 TR5,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,b01ab1a,"TR2 at a radius of 6 um (TIE_SHARE_RADIUS on the command line); 1,905 ties (13,826 um2); 4,297 tracks over at the SRAM pin edges",27219,
 TR6,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,a53d188,"the committed 6 um setting from placement; global-route database identical to TR5's",27219,
+TA0,drx_top,global route,4094.48x1932.92,-0.018,-0.018,0.118,13874,,0,60476,929650,50.1,9cc1595+,"facing rows at the 1.0 height; band pins; global route passes, 20 gcell edges short",5628,
+TB0,drx_top,global route,4094.48x1932.92,-0.059,-0.066,0.119,14130,,0,61147,937424,50.6,9cc1595+,"stacked rows at the 1.0 height, 110 um pin channel; global route fails, 52 gcell edges short",9190,
+TA1,drx_top,global route,4094.48x1880.00,-0.018,-0.018,0.115,15575,,0,61238,934730,56.7,9cc1595+,"facing, FFT row against the core edge, 14 rows less; global route fails, 111 gcell edges short",11071,
+TA2,drx_top,global route,4094.48x1861.10,-0.031,-0.054,0.099,17147,,0,60921,932848,59.3,9cc1595+,"as TA1, 19 rows less; global route fails, 298 gcell edges short",19330,
+TA3,drx_top,global route,4094.48x1880.00,-0.004,-0.006,0.111,14374,,0,60287,927529,56.2,9cc1595+,"14 rows less, error queue in the middle slot; global route fails, 730 gcell edges short",11093,
+TA4,drx_top,global route,4094.48x1861.10,-0.022,-0.022,0.083,16115,,0,60522,927400,59.0,9cc1595+,"as TA3, 19 rows less; global route fails, 42 gcell edges short",13239,
+TA5,drx_top,global route,4094.48x1880.00,-0.022,-0.022,0.146,15972,,0,60697,928744,56.2,9cc1595+,"14 rows less, FFT row in two groups with one middle gap, error queue in the middle; global route fails, 26 gcell edges short",20558,
+TA6,drx_top,global route,4094.48x1861.10,-0.032,-0.032,0.127,16487,,0,60587,928761,58.9,9cc1595+,"as TA5, 19 rows less; global route fails, 518 gcell edges short",31271,
+TA7,drx_top,global route,4094.48x1880.00,-0.007,-0.007,0.146,17673,,0,61554,937978,56.7,9cc1595+,"14 rows less, error queue west, tap memories in the middle; global route fails, 1120 gcell edges short",32229,
+TA8,drx_top,global route,4094.48x1898.90,-0.019,-0.019,0.093,13999,,0,61106,932255,53.9,9cc1595+,"as TA5, 9 rows less; global route fails, 32 gcell edges short",11928,
+TA9,drx_top,global route,4094.48x1914.02,-0.018,-0.018,0.097,14269,,0,60717,929969,52.0,9cc1595+,"1.0 rows, FFT row against the core edge, 5 rows less; global route passes, 18 gcell edges short",7064,
+TA10,drx_top,global route,4094.48x1914.02,-0.025,-0.041,0.126,12088,,0,60680,929820,51.9,9cc1595+,"as TA5, 5 rows less; global route fails, 142 gcell edges short",9231,
+TA11,drx_top,global route,4094.48x1898.90,-0.005,-0.005,0.116,15751,,0,60870,931420,53.8,9cc1595+,"9 rows less, FFT row in two groups, error queue at the west end of its slot; global route fails, 31 gcell edges short",24270,
+TA12,drx_top,global route,4094.48x1906.46,-0.051,-0.168,0.109,14274,,0,60903,932407,53.1,9cc1595+,"1.0 rows, FFT row against the core edge, 7 rows less (kept); global route passes, 29 gcell edges short",6896,
+TA13,drx_top,global route,4094.48x1898.90,-0.021,-0.041,0.104,14912,,0,60788,931756,54.0,9cc1595+,"as TA12, 9 rows less; global route fails, 367 gcell edges short",8040,
+TA9,drx_top,final,4094.48x1914.02,-0.103,-0.228,0.096,,,0,,,,9cc1595+,"TA9 routed with the routed ECO; router violations 0; flow's final views slow -0.103 ns, fast hold +0.103 ns",,0
+TA12,drx_top,final,4094.48x1906.46,0.171,0,0.096,,,0,,,,9cc1595+,"TA12 routed with the routed ECO; router violations 0; flat core skew 0.720/0.588 ns, insertion 3.342/1.745 ns; flat setup +0.171 ns, hold +0.099 ns",,0

@@ -89,7 +89,7 @@ TA9    5      1,914.02      1.0 order                  52.0%        -0.018 passe
                                                                            edges short
 TA12   7      1,906.46      1.0 order                  53.1%        -0.051 passes, 29   
                                                                            edges short
-TA13   9      1,898.90      1.0 order                  53.8%        -0.019 fails, 367   979 nets over 687 tracks round
+TA13   9      1,898.90      1.0 order                  54.0%        -0.021 fails, 367   979 nets over 687 tracks round
                                                                                         the channel under the second tap
                                                                                         memory (x 1,037 to 1,786)
 TA1    14     1,880.00      1.0 order                  56.7%        -0.018 fails, 111   1,598 over 1,393 at x 1,375

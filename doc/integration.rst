@@ -124,7 +124,8 @@ The pin order of both levels is in the pin tables (generated from the routed
 layouts). Every synchronous port is registered beside its pin. The precoder
 bus ``pt_in[0:143]`` lies on the west edge and ``pt_out[0:143]`` on the east
 edge, in increasing bit order from south to north, each ``pt_out[i]`` level
-with ``pt_in[i]``. This is taken to be the precoder's own order. If the
+with ``pt_in[i]``, within the height of the band between the two macro rows so
+that both register stages stand beside their pins. This is taken to be the precoder's own order. If the
 chip's order differs, the bit order in the top's pin script changes, and the
 top is placed and routed again from its pin step, since the pin registers
 follow the pins. The partition and its views do not change.

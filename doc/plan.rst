@@ -727,11 +727,12 @@ both register stages beside their pins.
 The strip is bound by east-west routing, not by its cells. With the macros of
 both rows wider than the core, about 2,300 um of the width has a macro in both
 rows, where only Metal5 crosses, and 1,400 to 1,800 nets cross the middle
-third. The die is 4,094.48 x 1,906.46 um (7.806 mm2), the lowest strip that
-global route passed. A stacked arrangement and eleven lower or rearranged
-strips failed global route, each at the edge of the west third or in the
-channel under the second tap memory. The strip's cells fill about 53% of its
-rows at placement, against the 60% target.
+third. The die is 4,094.48 x 1,914.02 um (7.837 mm2), the lowest strip that
+global route passed with both the release 1.0 and 1.1 netlists. A stacked
+arrangement and thirteen lower or rearranged strips failed global route, each
+at the edge of the west third or in the channel under the second tap memory.
+The strip's cells fill about 51% of its rows at placement, against the 60%
+target.
 
 Power
 -----

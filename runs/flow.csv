@@ -87,3 +87,6 @@ TA12,drx_top,global route,4094.48x1906.46,-0.051,-0.168,0.109,14274,,0,60903,932
 TA13,drx_top,global route,4094.48x1898.90,-0.021,-0.041,0.104,14912,,0,60788,931756,54.0,9cc1595+,"as TA12, 9 rows less; global route fails, 367 gcell edges short",8040,
 TA9,drx_top,final,4094.48x1914.02,-0.103,-0.228,0.096,,,0,,,,9cc1595+,"TA9 routed with the routed ECO; router violations 0; flow's final views slow -0.103 ns, fast hold +0.103 ns",,0
 TA12,drx_top,final,4094.48x1906.46,0.171,0,0.096,,,0,,,,9cc1595+,"TA12 routed with the routed ECO; router violations 0; flat core skew 0.720/0.588 ns, insertion 3.342/1.745 ns; flat setup +0.171 ns, hold +0.099 ns",,0
+TA14,drx_top,global route,4094.48x1906.46,0.000,0.000,0.107,14241,,0,59915,906774,51.6,8eb7e3c+,"1.1 netlist (attempt C, shared ties), 7 rows less; global route fails, 4 gcell edges short",10459,
+TA15,drx_top,global route,4094.48x1906.46,0.000,0.000,0.153,15538,,0,60341,910793,51.8,8eb7e3c+,"as TA14 with a 107.6 um channel; global route fails, 16 gcell edges short",15098,
+TA16,drx_top,global route,4094.48x1914.02,0.000,0.000,0.131,11295,,0,59611,902630,50.5,8eb7e3c+,"1.1 netlist, 5 rows less (kept); global route passes, 17 gcell edges short",4297,

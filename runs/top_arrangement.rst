@@ -122,7 +122,28 @@ which the first partition's 268 bus nets run to the middle. Moving the tone
 memories (TA3, TA7, TA11) or joining the FFT row into two groups (TA5, TA8,
 TA10) moved the crowded boundary but did not remove it.
 
-The strip of TA12, seven rows lower than 1.0, is the lowest that routes:
-the die is 4,094.48 x 1,906.46 um (7.806 mm2). Its cells fill 53.1% of the
-rows at placement against the 60% target, which would need a strip about
-50 um lower still.
+Release 1.1 netlist
+-------------------
+
+The runs above used release 1.0's netlist. With the 1.1 netlist (attempt C's
+registers and the shared ties, 902,630 to 910,793 um2 of cells at placement
+against 932,407 in TA12) the same strips were tried again:
+
+=====  =====  ============  =========================  ===========  =====  ===========  ================================
+Run    Rows   Die height    Rows of the strip          Utilization  Slack  Global       Router's tightest boundary
+       less   (um)                                     at placement (ns)   route
+=====  =====  ============  =========================  ===========  =====  ===========  ================================
+TA14   7      1,906.46      1.0 order                  51.6%        0.000  fails, 4     1,701 nets over 1,476 tracks at
+                                                                                        x 1,202
+TA15   7      1,906.46      as TA14, channel 107.6 um  51.8%        0.000  fails, 16    1,790 over 1,477 at x 1,202
+TA16   5      1,914.02      1.0 order                  50.5%        0.000  passes, 17   
+=====  =====  ============  =========================  ===========  =====  ===========  ================================
+
+TA12 passed with 29 edges short and TA14, with fewer cells, failed with 4:
+at seven rows less the outcome turns on small changes of placement. The
+kept strip is therefore five rows (18.9 um) lower than 1.0, which passed
+with both netlists (TA9 and TA16): the die is 4,094.48 x 1,914.02 um
+(7.837 mm2). Its cells fill about 51% of the rows at placement against the
+60% target, which would need a strip about 75 um lower. Reaching it needs
+less east-west demand across the middle third or more tracks there, which
+no arrangement of the ten macros in two rows gave.

@@ -29,14 +29,16 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITI
 export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES      = $(TYP_LIB_FILES)
 
-# Floorplan: four partitions 20.16 um apart and a 782.7 um strip, 9.6 um
+# Floorplan: four partitions 20.16 um apart and a 790.2 um strip, 9.6 um
 # from the die to the core. The strip is bound by east-west routing, not by
 # its cells: about 2,300 um of the width has a macro in both rows, and 1,400
-# to 1,800 nets cross the middle third. This is the lowest strip that global
-# route passed (run TA12); nine rows and more overflowed at the west third's
-# edge or in the channel under the second tap memory.
-export DIE_AREA  = 0 0 4094.48 1906.46
-export CORE_AREA = 9.6 11.34 4084.8 1893.78
+# to 1,800 nets cross the middle third. Five rows less than release 1.0
+# passed global route with both netlists (runs TA9 and TA16). Seven rows less
+# passed once and failed with the release 1.1 netlist (TA12, TA14), and nine
+# and more failed at the west third's edge or in the channel under the
+# second tap memory.
+export DIE_AREA  = 0 0 4094.48 1914.02
+export CORE_AREA = 9.6 11.34 4084.8 1901.34
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -99,7 +101,7 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # Floorplan targets for the check
-export OUTLINE_SOURCE = run TA12, the lowest strip that global route passed, with the cells of BT8
+export OUTLINE_SOURCE = runs TA9 and TA16, the lowest strip that global route passed with both netlists
 export UTILIZATION_TARGET = 60
 export PIN_SIDES = lane* south reg_* west sym_strobe west pt_in* west pt_out* east * north
 export PAIRED_PINS = pt_in pt_out

@@ -67,3 +67,4 @@ TR3,drx_top,global route,4094.48x1932.92,,,,,7,,64945,992248,53.5,b01ab1a,"tie s
 TR4,drx_top,global route,4094.48x1932.92,,,,,7,,64132,983895,53.0,b01ab1a,"TR2 at a radius of 12 um (TIE_SHARE_RADIUS on the command line); 1,531 ties (11,111 um2); 4,579 tracks over at the SRAM pin edges",27251,
 TR5,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,b01ab1a,"TR2 at a radius of 6 um (TIE_SHARE_RADIUS on the command line); 1,905 ties (13,826 um2); 4,297 tracks over at the SRAM pin edges",27219,
 TR6,drx_top,global route,4094.48x1932.92,,,,,7,,64405,986928,53.2,a53d188,"the committed 6 um setting from placement; global-route database identical to TR5's",27219,
+TR6,drx_top,sign-off,4094.48x1932.92,0.056,0,0.137,,,0,65497,996254,53.7,a53d188,"TR6 routed with the routed ECO in one round, final views, sign-off slack and electrical only (both pass); 1,905 ties, all 7,136 tied pins kept",,0

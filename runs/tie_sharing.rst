@@ -130,13 +130,39 @@ because the repair at global route inserts a different number of buffers
 in each run (15,171 repair cells of 130,357 um2 in TR3, 15,401 of 131,426
 um2 in TR5).
 
+Routing and sign-off of TR6
+---------------------------
+
+TR6 was then taken through detailed routing, the routed ECO, fill and the
+final views, and sign-off's slack and electrical checks were run on it
+(``--only slack,electrical``). It routed with no router violation and no
+antenna violation, and every tied pin keeps its value in the final
+database.
+
+================================  ==================  ==================
+Figure                            BT8                 TR6
+================================  ==================  ==================
+standard cells, final             66,071              65,497
+cell area, final (um2)            1,000,774           996,254
+tie cells, final                  2,653 (19,254 um2)  1,905 (13,826 um2)
+repair cells, final               15,970 (136,960)    16,202 (138,969)
+router violations after the ECO   0                   0
+sign-off setup slack (ns)         +0.074              +0.056
+sign-off hold slack (ns)          +0.138              +0.137
+sign-off electrical               pass                pass
+================================  ==================  ==================
+
+The final cell area is 4,520 um2 less, of which the ties give 5,428 um2 and
+the repair, which differs from run to run, takes back 908 um2. Setup
+slack at sign-off is 18 ps smaller, within what the routed ECO's rounds
+move between runs (BT8 needed three rounds, TR6 one).
+
 What was not checked
 --------------------
 
-No run was taken through detailed routing, so pin access at the shared
-SRAM pins, antenna repair on the shared nets and DRC are unchecked. Timing
-was read only from the repair's own tables at global route. The partition was
-not touched. Its SRAM pins also have a tie each (621 of its 839 ties in
-AL6), and an earlier try at sharing them overflowed its pin channel. The BIST control pins
-could share a tie if a glitch there is shown harmless, which would save
-about 70 more cells.
+Sign-off ran only its slack and electrical checks on TR6, so its DRC, LVS,
+antenna and other checks were not run. The partition was not touched. Its
+SRAM pins also have a tie each (621 of its 839 ties in AL6), and an earlier
+try at sharing them overflowed its pin channel. The BIST control pins could
+share a tie if a glitch there is shown harmless, which would save about 70
+more cells.

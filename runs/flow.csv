@@ -90,3 +90,4 @@ TA12,drx_top,final,4094.48x1906.46,0.171,0,0.096,,,0,,,,9cc1595+,"TA12 routed wi
 TA14,drx_top,global route,4094.48x1906.46,0.000,0.000,0.107,14241,,0,59915,906774,51.6,8eb7e3c+,"1.1 netlist (attempt C, shared ties), 7 rows less; global route fails, 4 gcell edges short",10459,
 TA15,drx_top,global route,4094.48x1906.46,0.000,0.000,0.153,15538,,0,60341,910793,51.8,8eb7e3c+,"as TA14 with a 107.6 um channel; global route fails, 16 gcell edges short",15098,
 TA16,drx_top,global route,4094.48x1914.02,0.000,0.000,0.131,11295,,0,59611,902630,50.5,8eb7e3c+,"1.1 netlist, 5 rows less (kept); global route passes, 17 gcell edges short",4297,
+TR6,drx_top,sign-off,4094.48x1932.92,0.056,0,0.137,,,0,65497,996254,53.7,a53d188,"TR6 routed with the routed ECO in one round, final views, sign-off slack and electrical only (both pass); 1,905 ties, all 7,136 tied pins kept",,0

@@ -110,7 +110,8 @@ Control unit bench         BENCH PASS after 9522e2b
 Tone unit bench            118 checks, BENCH PASS after fa76e42 and 0864850, log the same
                            as before each change
 FFT unit bench             both transforms and every window access pass after f62ea28 and
-                           cd7aa7c, log the same as on the release RTL
+                           cd7aa7c, log the same as on the release RTL, and all 1,079
+                           checks pass on 0864850 with the bench's ports tied off
 Slot comparison, not kept  counted slots and last flags equal to the removed pipeline at
                            every stage that reads them, for 64,512 tones of the twelve
                            bench runs and 3,110 of the tone unit bench
@@ -128,10 +129,12 @@ candidate::
   ERROR: rtl/top/drx_tone_control.sv:258: slot8 1 old 0
   ERROR: rtl/top/drx_tone_control.sv:264: last17 1 old 0
 
-The FFT unit bench fails one of its 1,079 checks on the release RTL and after
-every change alike (``MISMATCH 17 multiplier products differ``), because it
-leaves the conj, full-sum and leg-3 inputs of ``drx_fft`` undriven. Its
-transform and window checks, which cover the changed FFT logic, pass.
+The FFT unit bench failed one of its 1,079 checks on the release RTL and
+after every change alike (``MISMATCH 17 multiplier products differ``),
+because it left the conj, full-sum and leg-3 inputs of ``drx_fft``
+unconnected. With those inputs tied to 0 (commit 89662e2) it passes every
+check on the release RTL and on 0864850, and fails on its own faults
+(``+break=mul`` one check, ``+break=window`` five).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

@@ -117,6 +117,8 @@ Slot comparison, not kept  counted slots and last flags equal to the removed pip
                            bench runs and 3,110 of the tone unit bench
 Equivalence                EQUIVALENT after cd7aa7c and 0864850, 14 boxes compared at
                            their pins (top 11 s)
+Lint, Verilator ``-Wall``  no warning from the RTL on 0864850, the 16 warnings all from
+                           the kit's SRAM models and the bench's cell models
 Coverage and mutants       after cd7aa7c and 0864850, below
 =========================  ==============================================================
 

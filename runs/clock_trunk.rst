@@ -331,3 +331,33 @@ useful skew for SRAM read registers (``flow/scripts/eco_skew.tcl``, 40
 delay cells over three rounds and the fill step's session). The stock tree
 with the alignment is the release flow. With the trunk on, the alignment is
 left out, as the section on the routed ECO above explains.
+
+On the lower strip of release 1.1
+---------------------------------
+
+The strip of release 1.1 stands five rows lower, with the FFT row against
+the core's north edge and the partitions unchanged. The trunk and the stock
+tree without the alignment were both tried on it, each through routing and
+final views, and neither met the skew limit from the tree alone:
+
+======================================  ===============  ===============  ===============
+Figure (``make report-clocks``)         CK4: trunk       CK5: stock tree  TA16: stock
+                                        (seven rows      without the      tree and the
+                                        lower, TA12)     alignment        alignment
+======================================  ===============  ===============  ===============
+Flat core skew, slow                    0.979 ns (fail)  1.293 ns (fail)  0.768 ns
+Flat core insertion, slow               2.913 ns         3.057 ns         3.152 ns
+Flat core skew, fast                    0.606 ns         0.677 ns         0.637 ns
+Flat core insertion, fast               1.484 ns         1.482 ns         1.663 ns
+Flow's final views, setup slow          +0.053 ns        +0.137 ns        +0.132 ns
+======================================  ===============  ===============  ===============
+
+In CK4 the strip's FFT bank read registers came 0.98 ns after line 3's
+earliest symbol-buffer register, and in CK5 1.29 ns after line 1's: the
+partitions' clock pins are reached early by either tree. The trunk's delay
+cells come in steps of about 0.13 ns and balance only the branches' middle
+arrival, not the strip's spread. The alignment in the routed ECO, which moves
+the partitions' clock pins against the strip's latest register on extracted
+wires, stays in the flow for release 1.1 (TA16, and the release build).
+CK4 used release 1.0's netlist on the seven-row strip, CK5 and TA16 the 1.1
+netlist on the kept strip.

@@ -91,3 +91,6 @@ TA14,drx_top,global route,4094.48x1906.46,0.000,0.000,0.107,14241,,0,59915,90677
 TA15,drx_top,global route,4094.48x1906.46,0.000,0.000,0.153,15538,,0,60341,910793,51.8,8eb7e3c+,"as TA14 with a 107.6 um channel; global route fails, 16 gcell edges short",15098,
 TA16,drx_top,global route,4094.48x1914.02,0.000,0.000,0.131,11295,,0,59611,902630,50.5,8eb7e3c+,"1.1 netlist, 5 rows less (kept); global route passes, 17 gcell edges short",4297,
 TR6,drx_top,sign-off,4094.48x1932.92,0.056,0,0.137,,,0,65497,996254,53.7,a53d188,"TR6 routed with the routed ECO in one round, final views, sign-off slack and electrical only (both pass); 1,905 ties, all 7,136 tied pins kept",,0
+CK4,drx_top,final,4094.48x1906.46,0.053,0,0.118,,,0,,,,0787e9a+,"trunk on the seven-row strip (TA12's floorplan, release 1.0 netlist); flat core skew 0.979 ns slow (over 0.8), 0.606 ns fast",,0
+CK5,drx_top,final,4094.48x1914.02,0.137,0,0.125,,,0,,,,101d938+,"stock tree without the routed alignment on the kept strip; flat core skew 1.293 ns slow (over 0.8), 0.677 ns fast",,0
+TA16,drx_top,final,4094.48x1914.02,0.132,0,0.124,,,0,,,,101d938,"TA16 routed with the routed ECO (two rounds); router violations 0; flat core skew 0.768/0.637 ns, insertion 3.152/1.663 ns; flat setup +0.132 ns",,0

@@ -25,12 +25,13 @@ Run
 ---
 
 The figures come from sign-off 1.6d's slack runs of both levels on the
-routed views built from commit 6553fd2, each with its own output folder::
+routed views built from commit 6553fd2, each with its own output folder under
+a scratch folder of your own (``SCRATCH``)::
 
-    signoff run signoff/drx_line.toml --only slack --out /var/cache/reports_scratch/line_slack -j 2
-    signoff run signoff/drx_top.toml --only slack --out /var/cache/reports_scratch/top_slack -j 2
-    make gray-signoff SIGNOFF_LINE_OUT=/var/cache/reports_scratch/line_slack \
-      SIGNOFF_TOP_OUT=/var/cache/reports_scratch/top_slack REPORTS=/var/cache/reports_scratch/gray
+    signoff run signoff/drx_line.toml --only slack --out $SCRATCH/line_slack -j 2
+    signoff run signoff/drx_top.toml --only slack --out $SCRATCH/top_slack -j 2
+    make gray-signoff SIGNOFF_LINE_OUT=$SCRATCH/line_slack \
+      SIGNOFF_TOP_OUT=$SCRATCH/top_slack REPORTS=$SCRATCH/gray
 
 =========  =====================================  ==================================
 Level      Extraction stamped in the SPEF          Slack check

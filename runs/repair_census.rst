@@ -12,9 +12,10 @@ How the census is taken
 
 ``make report-repair`` reads each stage's database of a top run and writes
 one table per stage into ``$(REPORTS)/repair``. You give it another run
-with ``REPAIR_RESULTS`` and ``REPAIR_OUT``, as for BT8::
+with ``REPAIR_RESULTS`` and ``REPAIR_OUT``, as for BT8, whose build folder
+stands for ``RELEASE_BUILD``::
 
-  make report-repair REPAIR_RESULTS=/var/cache/release2-build/drx_top/orfs/results/ihp-sg13g2/drx_top/base \
+  make report-repair REPAIR_RESULTS=RELEASE_BUILD/drx_top/orfs/results/ihp-sg13g2/drx_top/base \
     REPAIR_OUT=build/reports/repair_bt8
 
 A cell counts as added by the flow by its instance name, as the resizer and

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/report_repair
 work=${REPAIR_CASES:-build/repair_cases}
-results=${REPAIR_CASE_RESULTS:-/var/cache/release2-build/drx_top/orfs/results/ihp-sg13g2/drx_top/base}
+results=${REPAIR_CASE_RESULTS:-build/drx_top/orfs/results/ihp-sg13g2/drx_top/base}
 mkdir -p "$work"
 passed=0
 failed=0

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/share_ties
 work=${SHARE_TIES_CASES:-build/share_ties_cases}
-database=${SHARE_TIES_DB:-/var/cache/release2-build/drx_top/orfs/results/ihp-sg13g2/drx_top/base/4_cts.odb}
+database=${SHARE_TIES_DB:-build/drx_top/orfs/results/ihp-sg13g2/drx_top/base/4_cts.odb}
 mkdir -p "$work"
 passed=0
 failed=0

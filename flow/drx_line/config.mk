@@ -68,6 +68,10 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DRX_SCRIPTS)/scan_stitch.tcl
+# Launch registers of the Gray write pointer beside their first stages.
+# Held as well, the level crossings' pairs crowded the rows under the
+# lowest SRAM, and global routing failed with congestion (run LP7).
+export CROSSING_FIRST_STAGES = u_lane_read.g_gray_sync*.u_sync.meta*
 export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
 export PIN_REGISTER_GAP = 6
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
@@ -82,9 +86,12 @@ export MACRO_FACES = u_symbol_buffer.g_bank[0] north u_symbol_buffer.g_bank[1] s
 export GRID_LAYERS = Metal1 Metal5 TopMetal1
 export SUPPLY_PIN_LAYER = TopMetal1
 
-# Clock tree: leaves within the cells' fanout limit of 8, then repair with
-# the port budgets counted from the built tree
-export CTS_CLUSTER_SIZE = 8
+# Clock tree: leaves of five sinks, then repair with the port budgets
+# counted from the built tree. With leaves filled to the cells' fanout
+# limit of 8, the tree builder drove them with sg13g2_buf_16 and buf_8
+# once the crossing registers moved (15,891 um2 of tree against 7,561 in
+# AL6, run LP1). Leaves of five came out as inverters of size 2 (7,953 um2).
+export CTS_CLUSTER_SIZE = 5
 export CTS_CLUSTER_DIAMETER = 60
 # Skew limit of this level's tree, in ns; the two levels share 0.8 ns
 export CLOCK_SKEW_LIMIT = 0.25

@@ -16,9 +16,10 @@ if {$unplaced > 0} {
   global_placement -density $::env(PLACE_DENSITY)
 }
 
-# Hold the port registers at their pins before the chains are ordered, so
-# that each chain runs past them where they will stay
+# Hold the port and crossing registers where they will stay before the
+# chains are ordered, so that each chain runs past them there
 source $::env(DRX_SCRIPTS)/port_registers.tcl
+source $::env(DRX_SCRIPTS)/crossing_registers.tcl
 
 # Give the net that an iterm is on, or a new one
 proc net_of {block iterm name} {

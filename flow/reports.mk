@@ -64,9 +64,9 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
-timing-flat report-clocks report-gray report-utilization reports-dev test-reports: override THREADS := 2
+timing-flat report-clocks report-gray report-utilization report-repair reports-dev test-reports: override THREADS := 2
 
 # Flat timing in each mode and corner
 timing-flat:
@@ -111,6 +111,22 @@ report-utilization:
 	    DEF=$(if $(filter drx_line,$(level)),$(LINE_FINAL_DEF),$(TOP_FINAL_DEF)) LEFS="$(REPORT_LEFS_$(level))" \
 	    $(call pnr_run,scripts/report_utilization.tcl,$(REPORTS)/utilization_$(level).log) > /dev/null || status=1; \
 	  grep -v '^\[\|^read \|^wrote \|generated-by' $(REPORTS)/utilization_$(level).log;) \
+	exit $$status
+
+# Repair cells of the partition by the nets they serve, placed and routed
+REPAIR_RESULTS ?= build/drx_line/orfs/results/ihp-sg13g2/drx_line/base
+REPAIR_STAGES  ?= 3_6_place_repair_timing 6_final
+report-repair:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	for stage in $(REPAIR_STAGES); do \
+	  echo "report-repair: drx_line at $$stage"; \
+	  rm -f $(REPORTS)/repair_$$stage.txt; \
+	  ODB=$(REPAIR_RESULTS)/$$stage.odb OUT=$(REPORTS)/repair_$$stage.txt \
+	    $(call pnr_run,scripts/report_repair.tcl,$(REPORTS)/repair_$$stage.log) > /dev/null || status=1; \
+	  if [[ -s $(REPORTS)/repair_$$stage.txt ]]; then cat $(REPORTS)/repair_$$stage.txt; \
+	  else echo "report-repair: no table for $$stage, see repair_$$stage.log"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Stand-in views from the placed levels, for trying the reports before routing

@@ -96,6 +96,11 @@ export CTS_CLUSTER_DIAMETER = 60
 # Skew limit of this level's tree, in ns; the two levels share 0.8 ns
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired from global routing on, once the long wires have their
+# slew buffers. Padded after the tree, the write data into the SRAM stack
+# kept its hold cells when those buffers came, and 217 of AL6's 414 hold
+# cells had more slack in the final views than their own delay.
+export POST_CTS_HOLD = 0
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
 export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
 export HOLD_SLACK_MARGIN = 0.1
@@ -125,5 +130,8 @@ export POST_DETAIL_ROUTE_TCL = $(DRX_SCRIPTS)/eco_timing.tcl
 export ECO_SLOW_CAP_SCALE = 1.12
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0.2
-export ECO_HOLD_MARGIN  = 0.1
+# The ECO times the routed wires as sign-off does, so its hold margin only
+# covers the rerouted wires. With 0.1 ns it inserted 154 hold buffers in
+# LP5, where 5 endpoints were below 0.05 ns.
+export ECO_HOLD_MARGIN  = 0.05
 export ECO_SPLIT_CELL   = sg13g2_buf_4

@@ -6,12 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(DRX_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold on the placed tree
+# Repair setup on the placed tree, and hold unless the level leaves it
+# to global routing
 source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
 if {[info exists ::env(USEFUL_SKEW_REGISTERS)] || [info exists ::env(USEFUL_SKEW_MACROS)]} {
   source $::env(DRX_SCRIPTS)/useful_skew.tcl
 }
-repair_timing_helper
+if {[info exists ::env(POST_CTS_HOLD)] && !$::env(POST_CTS_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

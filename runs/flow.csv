@@ -61,3 +61,12 @@ T2,drx_top,final,4094.48x1932.92,-0.058,-0.058,0.112,,,0,,,,5f54d74-,"T1 with us
 T2A,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,a7b87c6,"T2 with partition clocks aligned in the ECO; seven threads; flat core skew 0.740 ns; flat timing met; sign-off slack and electrical only",,0
 AL6,drx_line,sign-off,1000.8x1099.98,0.217,0,0.055,,,0,25572,386240,62.8,9cc1595,"release build, clean checkout, seven threads; the same figures as L4; SIGNOFF PASS, also with --release; view period 7.770 ns",,0
 BT8,drx_top,sign-off,4094.48x1932.92,0.074,0,0.138,,,0,66071,1000774,53.1,9cc1595,"release build over AL6, seven threads; the same figures as T2A; every check passes but the die goal; flat core skew 0.740 ns",,0
+LP1,drx_line,global route,1000.8x1099.98,,,,,,0,25369,393514,64.0,39c6d3a-,"Gray pointer's launch registers held beside their first stages; clock tree of sg13g2_buf_16 and buf_8 leaves, 15,891 um2",,
+LP2,drx_line,placement timing,1000.8x1099.98,0.000,0,0.114,931,,0,24064,370432,60.7,39c6d3a-,"LP1 with the placer's repair only weighed (GPL_KEEP_OVERFLOW=0); repair_design inserted 2,151 buffers, not kept",,
+LP3,drx_line,global route,1000.8x1099.98,,,,,,0,25204,392669,63.8,39c6d3a-,"LP1 with setup margin 0.05 ns after the tree; not kept",,
+LP4,drx_line,global route,1000.8x1099.98,,,,,,0,25655,384909,62.6,39c6d3a-,"LP1 with clock-tree leaves of five sinks; tree 7,953 um2",,
+LP5,drx_line,final,1000.8x1099.98,0.178,0,0.094,,,0,25724,385654,62.7,39c6d3a-,"LP4 with hold repaired from global routing on; ECO inserted 154 hold buffers; pointer worst bit 0.403 ns, spread 0.042 ns",,0
+LP6,drx_line,global route,1000.8x1099.98,,,,,,0,25389,384275,62.5,39c6d3a-,"LP5 with setup margin 0.05 ns after the tree; same area within the repair's spread, not kept",,
+LP7,drx_line,global route,1000.8x1099.98,,,,671,,0,,,,39c6d3a-,"LP5 with the lane-down and core-hold pairs held too; global route failed with congestion (GRT-0116)",,
+LP8,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,969634e,"LP5 with the ECO's hold margin at 0.05 ns (9 hold buffers); sign-off timing and electrical only, routed-layout check passes; pointer worst bit 0.403 ns, spread 0.044 ns",,0
+LP9,drx_line,detailed route,1000.8x1099.98,,,,,,0,,,,969634e-,"LP8 without repair at global routing; the ECO rerouted 1,001 nets and had 366 router violations after three calls; stopped",,

@@ -124,3 +124,61 @@ pointer's spread grew from 0.094 ns on the layouts of 6553fd2 to 0.601 ns,
 with bit 3 at 0.416 ns and bit 0 at 1.017 ns at the slow corner; it stays
 within its 1.0 ns limit, with 0.4 ns to spare. The cause of the longer bit 0
 in the partition's later layouts was not looked into.
+
+Pointer placement (runs LP1 to LP8)
+-----------------------------------
+
+In AL6 the launch flops of pointer bits 0, 1, 2 and 4 stand at x = 133 to
+226 um, y = 170 to 174 um, beside the lane write logic, while their first
+synchronizer stages stand at x = 632 to 649 um. Each bit runs one
+unbuffered wire of 420 to 520 um from an ``sg13g2_sdfrbpq_1`` output, with
+no repair or ECO cell on it. The launch flop of bit 3 stands at (587, 185)
+um, 40 um from its stage, and that bit keeps its 0.42 ns.
+
+The crossing's 6 ns bound gives the timing-driven placer no reason to pull a
+launch flop towards its stage, so each flop may stand anywhere between the
+XOR that feeds it and the stage it drives. The first placement already left
+the flops about 370 um from their stages. The scan chains, ordered in fans
+since SCAN_ORDER = fans, then linked the five flops one after another
+(``wptr[4]``, bits 0, 1, 4, 2, 3, then ``release_count[1]``), so that each
+pointer output also drove the next pointer flop's scan input. The group
+stayed with the lane logic, and only bit 3, whose output also drives
+``release_count[1]`` beside the stages, was drawn east. The SRAM pin
+registers, the port registers (off in this level) and any region do not
+touch these flops. The layouts of 6553fd2 are not kept, so where its flops
+stood is not known, but its 0.39 to 0.48 ns match bit 3 here.
+
+The flow now holds each launch flop beside its first stage before the
+chains are ordered (``flow/scripts/crossing_registers.tcl``, run from the
+scan stitching step). The five pairs are stacked on five rows at the point
+where the first placement put the stages, stay fixed through global
+placement and are released with the SRAM read registers. The patterns are
+set by CROSSING_FIRST_STAGES in the partition's settings.
+
+``make report-gray`` was run on the routed views of AL6 (release build of
+9cc1595) and of LP8 (this branch), each with the top's release views:
+
+==============================  =======  ===========  ===========
+Figure (router's SPEF)          Limit    AL6          LP8
+==============================  =======  ===========  ===========
+Pointer bits 0 to 4, slow       6 ns     1.021 0.953  0.377 0.376
+                                         0.853 0.421  0.375 0.403
+                                         0.934        0.359
+Pointer, worst bit, slow        6 ns     1.021 ns     0.403 ns
+Pointer, spread, slow           1.0 ns   0.600 ns     0.044 ns
+Pointer, worst bit, fast        6 ns     0.410 ns     0.166 ns
+Pointer, spread, fast           1.0 ns   0.238 ns     0.017 ns
+Lane-down, slow                 6 ns     0.474 ns     0.942 ns
+Core-hold, slow                 6 ns     0.630 ns     1.081 ns
+==============================  =======  ===========  ===========
+
+The pointer's bits are back within 0.05 ns of each other, and its worst bit
+is below the 0.48 ns of 6553fd2. The two level crossings moved with the
+rest of the placement and grew by about 0.45 ns each, within their 6 ns
+bound. Holding their pairs too (LP7) crowded the rows under the lowest SRAM,
+and global routing stopped with congestion (GRT-0116), so only the pointer
+is held.
+
+Not covered: sign-off's own SPEF was not read for LP8 (``make
+gray-signoff``), and the top was not rebuilt over the new partition, whose
+views the top's copies of the crossing would use.

@@ -1,0 +1,155 @@
+Line partition repair cells
+===========================
+
+The line partition's routed cells filled 62.8% of its placeable area in the
+release build (AL6, 386,240 um2 of 615,327 um2), against a target of 62% at
+the locked outline of 1,000.8 x 1,099.98 um. This record sorts the cells that
+repair added by the nets they serve, and gives the causes found and the
+changes kept. Tie cells are left as they are, since shared ties overflowed
+the pin channel between the lower SRAMs.
+
+Classes
+-------
+
+``make report-repair`` runs ``scripts/report_repair.tcl`` on the placed
+(``3_6_place_repair_timing.odb``) and final (``6_final.odb``) databases.
+Repair cells are those named by the repair (``rebuffer``, ``hold``,
+``fanout``, ``load_slew``, ``max_cap``, ``wire``, ``input``, ``output``,
+``split``). Each one is traced up through repair cells to the net's own
+driver, and down to the loads it serves, and falls into the first class
+that fits:
+
+====================  ==========================================================
+Class                 Cells
+====================  ==========================================================
+scan                  every load a scan input or scan enable pin
+ports                 driven from an input port, or serving an output port
+SRAM pins             driven by an SRAM output, or serving an SRAM input
+lane crossings, hold  hold cells serving lane-domain flops
+other hold            the remaining hold cells
+fanout                on a net with more than 8 loads (the cells' limit)
+long wires            loads and driver more than 250 um apart
+logic paths, setup    the rest
+====================  ==========================================================
+
+The nets column counts the drivers whose nets draw cells of that class.
+
+====================  ========  =====  ====  ======  ========  =====  ====  ======
+Class                 AL6 nets  cells  hold  um2     LP8 nets  cells  hold  um2
+====================  ========  =====  ====  ======  ========  =====  ====  ======
+long wires            108       140    0     1,165   136       173    0     1,388
+fanout                502       1,504  0     9,821   489       1,501  0     9,616
+scan                  69        732    71    6,272   57        659    21    5,434
+SRAM pins             178       908    227   9,994   164       879    157   9,497
+lane crossings, hold  2         2      2     15      2         2      2     15
+other hold            13        13     13    94      11        11     11    80
+ports                 273       625    101   5,543   273       550    18    4,935
+logic paths, setup    157       166    0     1,100   158       172    0     1,136
+**total**             1,302     4,090  414   34,004  1,290     3,947  209   32,100
+====================  ========  =====  ====  ======  ========  =====  ====  ======
+
+Both halves are the final databases: AL6 of the release build of 9cc1595,
+LP8 of commit 969634e. At placement both hold about 24,800 um2 of repair
+cells (24,884 and 24,765), so the gain lies after the clock tree.
+
+Causes and changes
+------------------
+
+Hold was repaired three times: after the clock tree, at global routing and
+in the routed ECO, and no later step takes a hold cell back. The write data
+into the SRAM stack (``u_symbol_buffer.pack``, 64 registers south of the
+stack, each driving the three SRAMs, whose pins face north, south into the
+channel and south) was padded after the tree against the SRAMs' slow-corner
+hold time of about 1.0 ns. Global routing then buffered the same wires for
+slew, and the padding stayed. In AL6's final views 217 of the 414 hold cells
+had more hold slack than their own delay plus 0.1 ns at both corners. Hold is now
+repaired from global routing on (POST_CTS_HOLD = 0), after those slew
+buffers.
+
+The routed ECO repairs hold on wires extracted as sign-off extracts them,
+with 0.1 ns in hand. In LP5 it found 5 endpoints below 0.05 ns and
+inserted 154 ``sg13g2_buf_1``, most of them on paths that sign-off already
+passed. Its margin is now 0.05 ns (ECO_HOLD_MARGIN). In LP8 it inserted 9,
+and sign-off's worst hold is 0.065 ns (shift mode, fast corner, on
+``lane_data`` into ``u_lane_write.sample``, a path that the flow's
+functional SDC gives 3 ns of input hold).
+
+Holding the pointer's launch registers at their synchronizers (see the
+Gray bus record) changed the placement enough that the clock tree builder,
+with leaves of up to eight sinks, drove them with ``sg13g2_buf_16`` and
+``buf_8``: 15,891 um2 of tree against AL6's 7,561 um2 (LP1). Leaves of five
+sinks gave a tree of ``sg13g2_inv_2`` of 7,953 um2 (LP4). This is clock
+area, not repair, but without it the other gains are lost.
+
+The remaining classes were looked at, and left as they are:
+
+- Fanout: the cells' fanout limit of 8 needs a tree on every net with more
+  loads. With the placer's own repair only weighed (GPL_KEEP_OVERFLOW = 0,
+  LP2), the repair after placement inserted 2,151 buffers for the same
+  limits and the placed area rose by 1,150 um2.
+- SRAM pins: the 64 write-data nets each reach three SRAMs across about
+  1,000 um, and carry 695 cells. Each SRAM has its own address and enable
+  registers, but one ``pack`` register per bit serves all three banks.
+  Registers per bank would shorten the wires but need hold cells at every
+  SRAM pin instead (about 1.0 ns at the slow corner). This is an RTL
+  matter and was not changed.
+- Scan: 630 cells form the ``scan_en`` tree, up to 18 cells deep, which the
+  placer's timing repair built although the path has about 5 ns of slack.
+  Sign-off holds ``scan_en`` by case analysis in both modes, so only its
+  electrical limits bind. A plain tree of eight loads a cell would need
+  about 410 cells. No change was tried.
+- Setup margins: repair after the tree and at global routing with 0.05 ns
+  in place of 0.15 ns (LP3, LP6) gave the same area within the repair's
+  own spread (the remapped logic alone came to 2,397 um2 in AL6 and
+  3,384 um2 in LP8).
+- Ports and lane paths: the input ports' hold against the mean clock
+  arrival is real, and the lane domain draws 2 hold cells.
+
+Runs
+----
+
+=====  ================================================  ==========  ==========  ===========
+Run    Change                                            Stage       Cells um2   Result
+=====  ================================================  ==========  ==========  ===========
+AL6    release build of 9cc1595                          routed      386,219     62.8%
+LP1    pointer's launch registers held                   global rt.  393,514     tree 15,891
+LP2    LP1, placer's repair only weighed                 placement   370,432     +1,150
+LP3    LP1, setup margin 0.05 ns after the tree          global rt.  392,669     not kept
+LP4    LP1, tree leaves of five sinks                    global rt.  384,909     kept
+LP5    LP4, hold from global routing on                  routed      385,654     62.7%
+LP6    LP5, setup margin 0.05 ns after the tree          global rt.  384,275     not kept
+LP7    LP5, level crossings held too                     global rt.  failed      congestion
+LP8    LP5, ECO hold margin 0.05 ns                      routed      384,678     62.5%
+LP9    LP8, no repair at global routing                  routed      stopped     router
+=====  ================================================  ==========  ==========  ===========
+
+Cell areas are standard cells without fill, taps and antenna diodes, from
+the database. For the release, ``make report-utilization`` reads 386,240
+um2 in AL6 and 384,700 um2 (62.5%) in LP8. LP9 left hold (-0.595 ns),
+setup (-0.012 ns), 47 slews and 36 capacitances to the ECO, which rerouted
+1,001 nets and still had 366 router violations after three calls, so it was
+stopped.
+
+LP8 on sign-off 1.6d (``signoff run signoff/drx_line.toml --only
+timing,electrical``):
+
+=============================  ========  =========
+Figure                         AL6       LP8
+=============================  ========  =========
+Setup slack (slow, func)       0.217 ns  0.237 ns
+Hold slack (worst mode)        0.055 ns  0.065 ns
+Electrical                     pass      pass
+Routed-layout check            not run   pass
+Utilization                    62.8%     62.5%
+=============================  ========  =========
+
+Open
+----
+
+The partition stays 0.5 point over its target, about 3,400 um2 of cells.
+The largest items not yet taken up are the ``scan_en`` tree (about 220
+cells over a plain tree) and the write data shared by the three SRAMs,
+which needs an RTL change through the integrator. Checked on LP8 were sign-off's timing and
+electrical groups and ``make check-route-line``; the whole sign-off
+(equivalence, DRC, LVS, crossings), the partition's abstract and the top
+over the new partition were not run.

@@ -70,3 +70,4 @@ LP6,drx_line,global route,1000.8x1099.98,,,,,,0,25389,384275,62.5,39c6d3a-,"LP5 
 LP7,drx_line,global route,1000.8x1099.98,,,,671,,0,,,,39c6d3a-,"LP5 with the lane-down and core-hold pairs held too; global route failed with congestion (GRT-0116)",,
 LP8,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,969634e,"LP5 with the ECO's hold margin at 0.05 ns (9 hold buffers); sign-off timing and electrical only, routed-layout check passes; pointer worst bit 0.403 ns, spread 0.044 ns",,0
 LP9,drx_line,detailed route,1000.8x1099.98,,,,,,0,,,,969634e-,"LP8 without repair at global routing; the ECO rerouted 1,001 nets and had 366 router violations after three calls; stopped",,
+LP10,drx_line,placement timing,1000.8x1099.98,0.000,0,0.126,559,,0,24066,369428,60.6,dc7f35b-,"LP8 with the scan enable net behind one port buffer and kept from the placer's repair; scan class 3,553 um2 against 3,816, placed area up 145 um2; not kept",,

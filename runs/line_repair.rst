@@ -97,7 +97,10 @@ The remaining classes were looked at, and left as they are:
   placer's timing repair built although the path has about 5 ns of slack.
   Sign-off holds ``scan_en`` by case analysis in both modes, so only its
   electrical limits bind. A plain tree of eight loads a cell would need
-  about 410 cells. No change was tried.
+  about 410 cells. Kept from the placer's repair behind one port buffer
+  (LP10), the net was buffered by the repair after placement instead: the
+  scan class fell from 3,816 to 3,553 um2 at placement, but the placed
+  area rose from 369,283 to 369,428 um2, so the change was not kept.
 - Setup margins: repair after the tree and at global routing with 0.05 ns
   in place of 0.15 ns (LP3, LP6) gave the same area within the repair's
   own spread (the remapped logic alone came to 2,397 um2 in AL6 and
@@ -121,6 +124,7 @@ LP6    LP5, setup margin 0.05 ns after the tree          global rt.  384,275    
 LP7    LP5, level crossings held too                     global rt.  failed      congestion
 LP8    LP5, ECO hold margin 0.05 ns                      routed      384,678     62.5%
 LP9    LP8, no repair at global routing                  routed      stopped     router
+LP10   LP8, scan enable kept from the placer's repair    placement   369,428     not kept
 =====  ================================================  ==========  ==========  ===========
 
 Cell areas are standard cells without fill, taps and antenna diodes, from
@@ -146,10 +150,10 @@ Utilization                    62.8%     62.5%
 Open
 ----
 
-The partition stays 0.5 point over its target, about 3,400 um2 of cells.
-The largest items not yet taken up are the ``scan_en`` tree (about 220
-cells over a plain tree) and the write data shared by the three SRAMs,
-which needs an RTL change through the integrator. Checked on LP8 were sign-off's timing and
-electrical groups and ``make check-route-line``; the whole sign-off
-(equivalence, DRC, LVS, crossings), the partition's abstract and the top
-over the new partition were not run.
+The partition stays 0.5 point over its target, about 3,200 um2 of cells. The
+largest items not yet taken up are the depth of the ``scan_en`` tree and the
+write data shared by the three SRAMs, which needs an RTL change through the
+integrator. Checked on LP8 were sign-off's timing and electrical groups and
+``make check-route-line``; the whole sign-off (equivalence, DRC, LVS,
+crossings), the partition's abstract and the top over the new partition were
+not run.

@@ -196,6 +196,36 @@ with rows in it is placeable and is not judged.
 The table (``utilization_LEVEL.txt``) also gives the area of the rows as a
 check on the placeable area, and lists each plain channel with its width.
 
+Repair cells
+------------
+
+``make report-repair`` shows where the partition's repair cells go. It
+reads the placed and the final database of the flow
+(``3_6_place_repair_timing.odb`` and ``6_final.odb`` under
+``REPAIR_RESULTS``, or the stages that ``REPAIR_STAGES`` names) and writes
+``repair_STAGE.txt``. A repair cell is one that the repair named
+(``rebuffer``, ``hold``, ``fanout``, ``load_slew``, ``max_cap``, ``wire``,
+``input``, ``output``, ``split``). Each one is traced up to its net's own
+driver and down to the loads it serves, and counted in the first class that
+fits:
+
+====================  ======================================================
+Class                 Repair cells
+====================  ======================================================
+scan                  every load a scan input or scan enable pin
+ports                 driven from an input port, or serving an output port
+SRAM pins             driven by an SRAM output, or serving an SRAM input
+lane crossings, hold  hold cells serving lane-domain flops
+other hold            the remaining hold cells
+fanout                on a net with more than 8 loads
+long wires            loads and driver more than 250 um apart
+                      (``LONG_WIRE_UM``)
+logic paths, setup    the rest
+====================  ======================================================
+
+The table gives the nets, cells, hold cells and area of each class. It
+judges nothing, and a missing database stops it with an error.
+
 Development views
 -----------------
 

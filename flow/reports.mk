@@ -64,9 +64,9 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
-timing-flat report-clocks report-gray report-utilization reports-dev test-reports: override THREADS := 2
+timing-flat report-clocks report-gray report-utilization report-line-repair reports-dev test-reports: override THREADS := 2
 
 # Flat timing in each mode and corner
 timing-flat:
@@ -111,6 +111,22 @@ report-utilization:
 	    DEF=$(if $(filter drx_line,$(level)),$(LINE_FINAL_DEF),$(TOP_FINAL_DEF)) LEFS="$(REPORT_LEFS_$(level))" \
 	    $(call pnr_run,scripts/report_utilization.tcl,$(REPORTS)/utilization_$(level).log) > /dev/null || status=1; \
 	  grep -v '^\[\|^read \|^wrote \|generated-by' $(REPORTS)/utilization_$(level).log;) \
+	exit $$status
+
+# Repair cells of the partition by the nets they serve, placed and routed
+LINE_REPAIR_RESULTS ?= build/drx_line/orfs/results/ihp-sg13g2/drx_line/base
+LINE_REPAIR_STAGES  ?= 3_6_place_repair_timing 6_final
+report-line-repair:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	for stage in $(LINE_REPAIR_STAGES); do \
+	  echo "report-line-repair: drx_line at $$stage"; \
+	  rm -f $(REPORTS)/line_repair_$$stage.txt; \
+	  ODB=$(LINE_REPAIR_RESULTS)/$$stage.odb OUT=$(REPORTS)/line_repair_$$stage.txt \
+	    $(call pnr_run,scripts/report_line_repair.tcl,$(REPORTS)/line_repair_$$stage.log) > /dev/null || status=1; \
+	  if [[ -s $(REPORTS)/line_repair_$$stage.txt ]]; then cat $(REPORTS)/line_repair_$$stage.txt; \
+	  else echo "report-line-repair: no table for $$stage, see line_repair_$$stage.log"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Stand-in views from the placed levels, for trying the reports before routing

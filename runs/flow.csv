@@ -94,3 +94,13 @@ TR6,drx_top,sign-off,4094.48x1932.92,0.056,0,0.137,,,0,65497,996254,53.7,a53d188
 CK4,drx_top,final,4094.48x1906.46,0.053,0,0.118,,,0,,,,0787e9a+,"trunk on the seven-row strip (TA12's floorplan, release 1.0 netlist); flat core skew 0.979 ns slow (over 0.8), 0.606 ns fast",,0
 CK5,drx_top,final,4094.48x1914.02,0.137,0,0.125,,,0,,,,101d938+,"stock tree without the routed alignment on the kept strip; flat core skew 1.293 ns slow (over 0.8), 0.677 ns fast",,0
 TA16,drx_top,final,4094.48x1914.02,0.132,0,0.124,,,0,,,,101d938,"TA16 routed with the routed ECO (two rounds); router violations 0; flat core skew 0.768/0.637 ns, insertion 3.152/1.663 ns; flat setup +0.132 ns",,0
+LP1,drx_line,global route,1000.8x1099.98,,,,,,0,25369,393514,64.0,39c6d3a-,"Gray pointer's launch registers held beside their first stages; clock tree of sg13g2_buf_16 and buf_8 leaves, 15,891 um2",,
+LP2,drx_line,placement timing,1000.8x1099.98,0.000,0,0.114,931,,0,24064,370432,60.7,39c6d3a-,"LP1 with the placer's repair only weighed (GPL_KEEP_OVERFLOW=0); repair_design inserted 2,151 buffers, not kept",,
+LP3,drx_line,global route,1000.8x1099.98,,,,,,0,25204,392669,63.8,39c6d3a-,"LP1 with setup margin 0.05 ns after the tree; not kept",,
+LP4,drx_line,global route,1000.8x1099.98,,,,,,0,25655,384909,62.6,39c6d3a-,"LP1 with clock-tree leaves of five sinks; tree 7,953 um2",,
+LP5,drx_line,final,1000.8x1099.98,0.178,0,0.094,,,0,25724,385654,62.7,39c6d3a-,"LP4 with hold repaired from global routing on; ECO inserted 154 hold buffers; pointer worst bit 0.403 ns, spread 0.042 ns",,0
+LP6,drx_line,global route,1000.8x1099.98,,,,,,0,25389,384275,62.5,39c6d3a-,"LP5 with setup margin 0.05 ns after the tree; same area within the repair's spread, not kept",,
+LP7,drx_line,global route,1000.8x1099.98,,,,671,,0,,,,39c6d3a-,"LP5 with the lane-down and core-hold pairs held too; global route failed with congestion (GRT-0116)",,
+LP8,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,969634e,"LP5 with the ECO's hold margin at 0.05 ns (9 hold buffers); sign-off timing and electrical only, routed-layout check passes; pointer worst bit 0.403 ns, spread 0.044 ns",,0
+LP9,drx_line,detailed route,1000.8x1099.98,,,,,,0,,,,969634e-,"LP8 without repair at global routing; the ECO rerouted 1,001 nets and had 366 router violations after three calls; stopped",,
+LP10,drx_line,placement timing,1000.8x1099.98,0.000,0,0.126,559,,0,24066,369428,60.6,dc7f35b-,"LP8 with the scan enable net behind one port buffer and kept from the placer's repair; scan class 3,553 um2 against 3,816, placed area up 145 um2; not kept",,

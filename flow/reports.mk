@@ -64,7 +64,7 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair test-report-line-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
 timing-flat report-clocks report-gray report-utilization report-line-repair reports-dev test-reports: override THREADS := 2
 
@@ -128,6 +128,10 @@ report-line-repair:
 	  else echo "report-line-repair: no table for $$stage, see line_repair_$$stage.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The partition's census must fail on a missing database
+test-report-line-repair:
+	bash tests/cases/report_line_repair/run.sh
 
 # Stand-in views from the placed levels, for trying the reports before routing
 # The placed files change while the flow runs, so they are copied first.

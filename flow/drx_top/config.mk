@@ -153,6 +153,10 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0.5
 export ECO_HOLD_MARGIN  = 0.1
 export ECO_SPLIT_CELL   = sg13g2_buf_4
+# Slow stages of failing setup paths, on routed wires longer than the
+# length, are split at their middle as well (delay in ns, length in um)
+export ECO_SPLIT_STAGE_DELAY  = 0.8
+export ECO_SPLIT_STAGE_LENGTH = 150
 export ECO_SKEW_CELL    = sg13g2_buf_1
 export ECO_SKEW_TARGET  = 0.15
 export ECO_SKEW_MACROS  = RM_IHPSG13_*

@@ -133,6 +133,100 @@ proc split_walk {path step} {
   return $points
 }
 
+# Put a buffer half way along a net's routed wire, outside every macro, and
+# give the loads beyond it to the buffer; return 1 if it did
+proc split_net {block name net cell macros {min_length 0}} {
+  set dbu [$block getDbUnitsPerMicron]
+  if {[$net getWire] eq "NULL"} {
+    puts "eco_split: $name has no routed wire"
+    return 0
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    puts "eco_split: $name has no driver or no load"
+    return 0
+  }
+  set graph [split_wire_graph $net]
+  set start [split_nearest $graph {*}[split_center $driver]]
+  lassign [split_paths $graph $start] distance previous
+  # The farthest load along the wire
+  set far {}
+  set far_distance -1
+  set load_distance [dict create]
+  foreach load $loads {
+    set node [split_nearest $graph {*}[split_center $load]]
+    set d [expr {[dict exists $distance $node] ? [dict get $distance $node] : -1}]
+    dict set load_distance $load $d
+    if {$d > $far_distance} {
+      set far_distance $d
+      set far $node
+    }
+  }
+  if {$far_distance <= 0} {
+    puts "eco_split: $name, no wire from its driver to its loads"
+    return 0
+  }
+  if {$far_distance < $min_length * $dbu} {
+    return 0
+  }
+  set path [list $far]
+  while {[lindex $path 0] ne $start} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  # The point nearest the middle that lies outside every macro
+  set half [expr {$far_distance / 2.0}]
+  set best {}
+  set best_offset 1e18
+  foreach point [split_walk $path [expr {2 * $dbu}]] {
+    lassign $point along x y
+    if {![split_in_macro $x $y $macros] && abs($along - $half) < $best_offset} {
+      set best_offset [expr {abs($along - $half)}]
+      set best [list $along $x $y]
+    }
+  }
+  if {![llength $best]} {
+    puts "eco_split: $name, no point of its wire outside the macros"
+    return 0
+  }
+  lassign $best along x y
+  set moved {}
+  foreach load $loads {
+    if {[dict get $load_distance $load] >= $along} {
+      lappend moved "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  if {![llength $moved]} {
+    return 0
+  }
+  insert_buffer -buffer_cell $cell -load_pins $moved -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_split_$::eco_split_serial -net_name eco_split_net_$::eco_split_serial
+  incr ::eco_split_serial
+  puts [format "eco_split: %s, wire %.0f um to its farthest load, buffer at %.0f um (%.1f, %.1f), %d of %d loads" \
+    $name [expr {$far_distance / double($dbu)}] [expr {$along / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [llength $moved] [llength $loads]]
+  return 1
+}
+
+# Boxes of the macros, which no split buffer may stand in
+proc split_macro_boxes {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $macros
+}
+
 set ::eco_split_serial 0
 proc eco_split_long_wires {block cell} {
   set dbu [$block getDbUnitsPerMicron]
@@ -148,89 +242,46 @@ proc eco_split_long_wires {block cell} {
       dict set nets [$net getName] $net
     }
   }
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set macros [split_macro_boxes $block]
   set count 0
   dict for {name net} $nets {
-    if {[$net getWire] eq "NULL"} {
-      puts "eco_split: $name has no routed wire"
-      continue
-    }
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || ![llength $loads]} {
-      puts "eco_split: $name has no driver or no load"
-      continue
-    }
-    set graph [split_wire_graph $net]
-    set start [split_nearest $graph {*}[split_center $driver]]
-    lassign [split_paths $graph $start] distance previous
-    # The farthest load along the wire
-    set far {}
-    set far_distance -1
-    set load_distance [dict create]
-    foreach load $loads {
-      set node [split_nearest $graph {*}[split_center $load]]
-      set d [expr {[dict exists $distance $node] ? [dict get $distance $node] : -1}]
-      dict set load_distance $load $d
-      if {$d > $far_distance} {
-        set far_distance $d
-        set far $node
-      }
-    }
-    if {$far_distance <= 0} {
-      puts "eco_split: $name, no wire from its driver to its loads"
-      continue
-    }
-    set path [list $far]
-    while {[lindex $path 0] ne $start} {
-      set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
-    }
-    # The point nearest the middle that lies outside every macro
-    set half [expr {$far_distance / 2.0}]
-    set best {}
-    set best_offset 1e18
-    foreach point [split_walk $path [expr {2 * $dbu}]] {
-      lassign $point along x y
-      if {![split_in_macro $x $y $macros] && abs($along - $half) < $best_offset} {
-        set best_offset [expr {abs($along - $half)}]
-        set best [list $along $x $y]
-      }
-    }
-    if {![llength $best]} {
-      puts "eco_split: $name, no point of its wire outside the macros"
-      continue
-    }
-    lassign $best along x y
-    set moved {}
-    foreach load $loads {
-      if {[dict get $load_distance $load] >= $along} {
-        lappend moved "[[$load getInst] getName]/[[$load getMTerm] getName]"
-      }
-    }
-    if {![llength $moved]} {
-      continue
-    }
-    insert_buffer -buffer_cell $cell -load_pins $moved -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_split_$::eco_split_serial -net_name eco_split_net_$::eco_split_serial
-    incr ::eco_split_serial
-    puts [format "eco_split: %s, wire %.0f um to its farthest load, buffer at %.0f um (%.1f, %.1f), %d of %d loads" \
-      $name [expr {$far_distance / double($dbu)}] [expr {$along / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [llength $moved] [llength $loads]]
-    incr count
+    incr count [split_net $block $name $net $cell $macros]
   }
   puts "eco_split: $count buffers on [dict size $nets] nets over their limits"
+  return $count
+}
+
+# Split the routed wires of slow stages on failing setup paths
+#
+# A stage whose wire detailed routing made long can be slower than any size
+# of its driver can mend, and the setup repair then only resizes round it
+# (run TA17: an xor2 on 0.15 pF of a 330 um wire took 1.6 ns, and three
+# rounds left setup at -0.235 ns). Each driver on the worst failing paths
+# whose own stage takes more than the given delay, on a routed wire longer
+# than the given length, gets a buffer half way along that wire.
+proc eco_split_slow_stages {block cell delay length} {
+  with_output_to_variable listing {
+    report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -fields {fanout cap slew} -digits 3
+  }
+  set nets [dict create]
+  foreach line [split $listing \n] {
+    if {[regexp {^\s*\d+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[\^v]\s+(\S+)\s+\(} $line -> stage name]
+        && $stage > $delay} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set macros [split_macro_boxes $block]
+  set count 0
+  dict for {name net} $nets {
+    incr count [split_net $block $name $net $cell $macros $length]
+  }
+  puts "eco_split: $count buffers on [dict size $nets] slow stages of failing paths"
   return $count
 }

@@ -102,6 +102,9 @@ proc eco_round {block results} {
   eco_report "after repair" [eco_state]
   # The nets that the repair leaves over their limits run round macros
   eco_split_long_wires $block $::env(ECO_SPLIT_CELL)
+  if {[info exists ::env(ECO_SPLIT_STAGE_DELAY)]} {
+    eco_split_slow_stages $block $::env(ECO_SPLIT_CELL) $::env(ECO_SPLIT_STAGE_DELAY) $::env(ECO_SPLIT_STAGE_LENGTH)
+  }
   detailed_placement
   check_placement -verbose
 

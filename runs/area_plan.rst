@@ -109,3 +109,30 @@ Stacked rows (candidate B)
 
 The measured crossings, overflow and placed slack of each candidate and of
 each lower strip are in runs/top_arrangement.rst.
+
+Measured
+--------
+
+Figures of the 1.1 layouts (runs AL7 and BT9, ``make area`` and sign-off)
+beside those of release 1.0:
+
+==============================  ===========  ===========  ===========  ===========
+Item                            Top 1.0      Top 1.1      Line 1.0     Line 1.1
+==============================  ===========  ===========  ===========  ===========
+Registers at placement (um2)    452,466      426,567      176,039      176,044
+Logic at placement (um2)        363,364      366,309      159,150      159,791
+Flow cells at placement (um2)   114,545      118,881      33,931       33,448
+Standard cells at placement     930,375      911,758      369,120      369,283
+Utilization at placement        50.2%        51.0%        60.5%        60.5%
+Die height (um)                 1,932.92     1,914.02     1,099.98     1,099.98
+==============================  ===========  ===========  ===========  ===========
+
+The registers fell by 25,899 um2: attempt C's five stand-alone changes and
+the tone control's slot counts (406 registers, runs/area_recovery_rtl.rst).
+The tie cells that the hook shares are removed before global routing, so
+the placement column still counts them (748 ties, 5,428 um2 in run TR6).
+Timing repair at placement grew by about 3,000 um2 on the lower strip. The
+partition's routed repair fell from 34,004 to 32,100 um2
+(runs/line_repair.rst), which leaves its routed utilization at 62.5%. The
+strip came down by 18.9 um, not by the 72 um that 60% would need, because
+lower strips did not route (runs/top_arrangement.rst).

@@ -104,3 +104,8 @@ LP7,drx_line,global route,1000.8x1099.98,,,,671,,0,,,,39c6d3a-,"LP5 with the lan
 LP8,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,969634e,"LP5 with the ECO's hold margin at 0.05 ns (9 hold buffers); sign-off timing and electrical only, routed-layout check passes; pointer worst bit 0.403 ns, spread 0.044 ns",,0
 LP9,drx_line,detailed route,1000.8x1099.98,,,,,,0,,,,969634e-,"LP8 without repair at global routing; the ECO rerouted 1,001 nets and had 366 router violations after three calls; stopped",,
 LP10,drx_line,placement timing,1000.8x1099.98,0.000,0,0.126,559,,0,24066,369428,60.6,dc7f35b-,"LP8 with the scan enable net behind one port buffer and kept from the placer's repair; scan class 3,553 um2 against 3,816, placed area up 145 um2; not kept",,
+AL7,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,c4dc442,"release 1.1 partition: Gray pointer's launch registers at their first stages, hold repair from global route on; SIGNOFF PASS with --record; seven threads",,0
+TA17,drx_top,final,4094.48x1914.02,0.039,0,0.132,,,0,,,,e7052f8,"over AL7; routed ECO splits slow stages of failing setup paths (45 buffers in the first round); without them three rounds left setup at -0.235 ns",,0
+BT9,drx_top,sign-off,4094.48x1914.02,0.013,0,0.132,,,0,65068,968953,53.4,e7052f8,"release 1.1 top over AL7, the same figures as TA17; every check passes but the die goal (SIGNOFF OPEN with --record); flat core skew 0.805 ns slow (open), 0.362 ns fast; seven threads",,0
+TA18,drx_top,final,4094.48x1914.02,0.138,0,0.131,,,0,,,,e7052f8+,"BT9 with the partitions' clock pins aligned by sg13g2_buf_4; flat core skew 0.916 ns slow, not kept",,0
+TA19,drx_top,final,4094.48x1914.02,0.054,0,0.132,,,0,,,,e7052f8+,"BT9 with the partitions' clock pins aligned by sg13g2_buf_8; flat core skew 0.941 ns slow, not kept",,0

@@ -1,28 +1,28 @@
 name,figure,value
-drx_line,cell_area_um2,386240
+drx_line,cell_area_um2,384700
 drx_line,core_area_um2,1.08805e+06
 drx_line,die_area_um2,1.10086e+06
 drx_line,excepted_endpoints,146
 drx_line,exceptions,20
-drx_line,hold_slack_ns,0.054788
+drx_line,hold_slack_ns,0.065043
 drx_line,max_delays_ns,6
 drx_line,period_ns,8
-drx_line,power_mw,25.7458
-drx_line,setup_slack_ns,0.216794
+drx_line,power_mw,25.4931
+drx_line,setup_slack_ns,0.237151
 drx_line,synth_cells,21071
 drx_line,timed_endpoints,13210
-drx_line,wire_length_um,1.52484e+06
+drx_line,wire_length_um,1.51588e+06
 drx_top,bench_symbol_cycles,16494
-drx_top,cell_area_um2,1.00077e+06
-drx_top,core_area_um2,3.2657e+06
-drx_top,die_area_um2,7.9143e+06
-drx_top,excepted_endpoints,384
+drx_top,cell_area_um2,968953
+drx_top,core_area_um2,3.18868e+06
+drx_top,die_area_um2,7.83692e+06
+drx_top,excepted_endpoints,382
 drx_top,exceptions,20
-drx_top,hold_slack_ns,0.137936
+drx_top,hold_slack_ns,0.132465
 drx_top,max_delays_ns,6
 drx_top,period_ns,8
-drx_top,power_mw,162.842
-drx_top,setup_slack_ns,0.074182
-drx_top,synth_cells,49660
-drx_top,timed_endpoints,33117
-drx_top,wire_length_um,7.45496e+06
+drx_top,power_mw,158.227
+drx_top,setup_slack_ns,0.013411
+drx_top,synth_cells,49147
+drx_top,timed_endpoints,31355
+drx_top,wire_length_um,7.24112e+06

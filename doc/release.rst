@@ -1,5 +1,112 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Lobito-DRX is the design of commit 2bf7d8d. It recovers
+cells at unchanged function, lowers the top strip and moves the partition's
+Gray pointer registers to their synchronizers. It was built from a clean
+checkout of that commit, with the locked files of the specification beside
+it, with ``make signoff THREADS=7`` (runs AL8 and BT10 of the run table),
+which rebuilt both levels, ran the whole sign-off of the partition and then
+of the top, including its lock check, and then the own reports.
+``signoff run --release`` of each level then ran on that build, in output
+folders of their own. The sign-off record (runs/signoff.csv) was written
+with ``signoff run --record`` on an earlier build of the same design and
+flow (runs AL7 and BT9), and AL8 and BT10 give the same figures.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- RTL at unchanged function: the cfg buses read the register port's held
+  command, a count of bank writes, one scheduler request copy, the error
+  queue's read entry from the memory address, the FFT window's read select
+  from the held access, and the tone control's slot counts (406 registers;
+  runs/area_recovery_rtl.rst). The locked benches, equivalence, coverage
+  and mutants give the same results as 1.0.
+- Tie cells of the SRAM BIST and mask pins shared in pairs before global
+  routing (748 ties fewer; runs/tie_sharing.rst), and a census of the flow's
+  repair cells by cause (runs/repair_census.rst, runs/line_repair.rst).
+- The top strip 18.9 um lower, with the FFT row against the core's north
+  edge, and the pass-through pins within the band (runs/top_arrangement.rst).
+- The partition's Gray pointer launch registers held beside their first
+  synchronizer stages, and its hold repair from global route on
+  (runs/gray_bus.rst, runs/line_repair.rst).
+- Scan chains of the top end at the flop nearest their output pins.
+- The routed ECO splits slow stages of failing setup paths at the middle of
+  their routed wires.
+- The core clock trunk is a flow stage again (``CLOCK_TRUNK``), off in the
+  release (runs/clock_trunk.rst).
+
+Figures of 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================  =========================
+Figure                                     1.0 (AL6, BT8)             1.1 (AL8, BT10)
+=========================================  =========================  =========================
+Top die                                    4,094.48 x 1,932.92 um,    4,094.48 x 1,914.02 um,
+                                           7.914 mm2                  7.837 mm2
+Top strip height                           808.9 um                   790.0 um
+Top standard cells, placement / routed     930,375 / 1,000,774 um2    911,758 / 968,953 um2
+Top utilization, placement / routed        50.2% / 53.1%              51.0% / 53.4%
+Partition standard cells, routed           386,240 um2                384,700 um2
+Partition utilization, routed              62.8%                      62.5%
+Partition setup / hold, sign-off           +0.217 / +0.055 ns         +0.237 / +0.065 ns
+Top setup / hold, sign-off                 +0.074 / +0.138 ns         +0.013 / +0.132 ns
+Flat timing, setup (func slow)             +0.016 ns, ``scan_out``    +0.040 ns, LMS update
+Flat timing, hold (fast)                   +0.132 ns                  +0.053 ns, ``pt_out[84]``
+Flat core insertion / skew, slow           3.042 / 0.740 ns           2.981 / 0.805 ns (open)
+Flat core insertion / skew, fast           1.636 / 0.637 ns           1.341 / 0.362 ns
+Gray pointer worst / spread, slow, router  1.021 / 0.600 ns           0.403 / 0.044 ns
+Power, partition / top, sign-off           25.7 / 162.8 mW            25.5 / 158.2 mW
+Top synthesized cells                      49,660                     49,147
+=========================================  =========================  =========================
+
+Setup and hold per mode and corner at sign-off (ns):
+
+=========  =====  ===============  ===============  ===============
+Level      Mode   slow             typ              fast
+=========  =====  ===============  ===============  ===============
+drx_line   func   +0.237 / +0.273  +2.317 / +0.168  +3.183 / +0.105
+drx_line   shift  +3.644 / +0.234  +4.617 / +0.130  +5.145 / +0.065
+drx_top    func   +0.013 / +0.394  +1.561 / +0.222  +2.142 / +0.132
+drx_top    shift  +2.243 / +0.394  +3.803 / +0.222  +4.676 / +0.132
+=========  =====  ===============  ===============  ===============
+
+Verdicts of 1.1
+~~~~~~~~~~~~~~~
+
+VERDICTS_PLACEHOLDER
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+Each open item stands in ``signoff/pending`` with its figure and reason.
+
+- Top die 7.837 mm2 against 7.0 mm2. The strip is bound by east-west
+  routing across its middle third: strips up to 72 um lower, a stacked
+  arrangement and rearranged rows failed global route
+  (runs/top_arrangement.rst).
+- Partition utilization 62.5% against 62% (own utilization report).
+- Top utilization at placement 51.0% against 60% (own floorplan check).
+- Flat core skew 0.805 ns against 0.8 ns at the slow corner (own clock
+  report, runs/clock_trunk.rst).
+
+Rebuilding
+~~~~~~~~~~
+
+To rebuild release 1.1, check out 2bf7d8d and run::
+
+  make signoff THREADS=7
+  make handoff
+  make pins
+
+To rebuild release 1.0, check out bccfb96, which holds the design and flow
+of 9cc1595 with its sign-off record, and run the same commands.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Lobito-DRX is the design of commit 9cc1595: the line
 partition ``drx_line`` and the top ``drx_top``, each routed to GDS in IHP
@@ -30,8 +137,8 @@ An earlier build, of commit 651d8e5 (runs AL5 and BT7), was not signed off:
 it missed slew and capacitance limits at both levels and setup at the top by
 0.033 ns. The closure record of revision 2 says what changed since.
 
-Verdicts
---------
+Verdicts of 1.0
+~~~~~~~~~~~~~~~
 
 =========  ============================================  ============================
 Level      ``make signoff`` and ``--record``             ``signoff run --release``
@@ -46,8 +153,8 @@ drx_top    every check passes but the die goal, listed   SIGNOFF FAIL on the die
 The sign-off excerpts of both levels are in the run records of sign-off, and
 the figures of the README's table of targets come from these runs.
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 Each open item stands in ``signoff/pending`` with its figure and reason.
 
@@ -58,8 +165,8 @@ Each open item stands in ``signoff/pending`` with its figure and reason.
 - Top utilization at placement 50.2% against 60% (own floorplan check).
 - Attempt C (551 registers fewer) is recorded, not combined with attempt B.
 
-Hand-off views
---------------
+Hand-off views of 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views of both levels from the routed databases
 (GDS, LEF, Liberty at the slow, fast and typical corners, netlists with and

@@ -81,35 +81,35 @@ Lower strips
 
 Each row is 3.78 um. The strip is the core above the partitions.
 
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
-Run    Rows   Die height    Rows of the strip          Utilization  Slack  Global       Router's tightest boundary
-       less   (um)                                     at placement (ns)   route
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
-TA9    5      1,914.02      1.0 order                  52.0%        -0.018 passes, 18   
-                                                                           edges short
-TA12   7      1,906.46      1.0 order                  53.1%        -0.051 passes, 29   
-                                                                           edges short
-TA13   9      1,898.90      1.0 order                  54.0%        -0.021 fails, 367   979 nets over 687 tracks round
-                                                                                        the channel under the second tap
-                                                                                        memory (x 1,037 to 1,786)
-TA1    14     1,880.00      1.0 order                  56.7%        -0.018 fails, 111   1,598 over 1,393 at x 1,375
-TA2    19     1,861.10      1.0 order                  59.3%        -0.031 fails, 298   2,180 over 1,842 in the band at
-                                                                                        x 1,016 to 1,786
-TA3    14     1,880.00      error queue in the middle  56.2%        -0.004 fails, 730   1,013 over 687 round the channel
-                                                                                        at x 1,037 to 1,786
-TA4    19     1,861.10      as TA3                     59.0%        -0.022 fails, 42    2,347 over 2,067 in the band
-TA5    14     1,880.00      FFT row in two groups,     56.2%        -0.022 fails, 26    1,748 over 1,455 at x 1,786
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
+Run    Rows   Die height    Rows of the strip          Utilization  Slack   Global       Router's tightest boundary
+       less   (um)                                     (placement)  (ns)    route
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
+TA9    5      1,914.02      1.0 order                  52.0%        -0.018  passes, 18   
+                                                                            edges short
+TA12   7      1,906.46      1.0 order                  53.1%        -0.051  passes, 29   
+                                                                            edges short
+TA13   9      1,898.90      1.0 order                  54.0%        -0.021  fails, 367   979 nets over 687 tracks round
+                                                                                         the channel under the second tap
+                                                                                         memory (x 1,037 to 1,786)
+TA1    14     1,880.00      1.0 order                  56.7%        -0.018  fails, 111   1,598 over 1,393 at x 1,375
+TA2    19     1,861.10      1.0 order                  59.3%        -0.031  fails, 298   2,180 over 1,842 in the band at
+                                                                                         x 1,016 to 1,786
+TA3    14     1,880.00      error queue in the middle  56.2%        -0.004  fails, 730   1,013 over 687 round the channel
+                                                                                         at x 1,037 to 1,786
+TA4    19     1,861.10      as TA3                     59.0%        -0.022  fails, 42    2,347 over 2,067 in the band
+TA5    14     1,880.00      FFT row in two groups,     56.2%        -0.022  fails, 26    1,748 over 1,455 at x 1,786
                             one middle gap; as TA3
-TA6    19     1,861.10      as TA5                     58.9%        -0.032 fails, 518   1,609 over 1,211 at x 1,786
-TA7    14     1,880.00      error queue west, tap      56.7%        -0.007 fails, 1,120 885 over 736 round the channel
-                            memories in the middle                                      at x 3,053 to 3,823
-TA8    9      1,898.90      as TA5                     53.9%        -0.019 fails, 32    1,723 over 1,518 at x 1,793
-TA10   5      1,914.02      as TA5                     51.9%        -0.025 fails, 142   948 over 687 round the channel
-                                                                                        at x 1,037 to 1,793
-TA11   9      1,898.90      FFT row in two groups,     53.8%        -0.005 fails, 31    2,602 over 2,325 in the band at
-                            error queue at the west                                     x 2,225 to 3,636
+TA6    19     1,861.10      as TA5                     58.9%        -0.032  fails, 518   1,609 over 1,211 at x 1,786
+TA7    14     1,880.00      error queue west, tap      56.7%        -0.007  fails, 1120  885 over 736 round the channel
+                            memories in the middle                                       at x 3,053 to 3,823
+TA8    9      1,898.90      as TA5                     53.9%        -0.019  fails, 32    1,723 over 1,518 at x 1,793
+TA10   5      1,914.02      as TA5                     51.9%        -0.025  fails, 142   948 over 687 round the channel
+                                                                                         at x 1,037 to 1,793
+TA11   9      1,898.90      FFT row in two groups,     53.8%        -0.005  fails, 31    2,602 over 2,325 in the band at
+                            error queue at the west                                      x 2,225 to 3,636
                             end of its slot
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
 
 The macros of both rows are 6,349 um wide against a core of 4,075 um, so at
 least 2,274 um of the width has a macro in both rows, where only Metal5
@@ -129,15 +129,15 @@ The runs above used release 1.0's netlist. With the 1.1 netlist (attempt C's
 registers and the shared ties, 902,630 to 910,793 um2 of cells at placement
 against 932,407 in TA12) the same strips were tried again:
 
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
-Run    Rows   Die height    Rows of the strip          Utilization  Slack  Global       Router's tightest boundary
-       less   (um)                                     at placement (ns)   route
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
-TA14   7      1,906.46      1.0 order                  51.6%        0.000  fails, 4     1,701 nets over 1,476 tracks at
-                                                                                        x 1,202
-TA15   7      1,906.46      as TA14, channel 107.6 um  51.8%        0.000  fails, 16    1,790 over 1,477 at x 1,202
-TA16   5      1,914.02      1.0 order                  50.5%        0.000  passes, 17   
-=====  =====  ============  =========================  ===========  =====  ===========  ================================
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
+Run    Rows   Die height    Rows of the strip          Utilization  Slack   Global       Router's tightest boundary
+       less   (um)                                     (placement)  (ns)    route
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
+TA14   7      1,906.46      1.0 order                  51.6%        0.000   fails, 4     1,701 nets over 1,476 tracks at
+                                                                                         x 1,202
+TA15   7      1,906.46      as TA14, channel 107.6 um  51.8%        0.000   fails, 16    1,790 over 1,477 at x 1,202
+TA16   5      1,914.02      1.0 order                  50.5%        0.000   passes, 17   
+=====  =====  ============  =========================  ===========  ======  ===========  ================================
 
 TA12 passed with 29 edges short and TA14, with fewer cells, failed with 4:
 at seven rows less the outcome turns on small changes of placement. The

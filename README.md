@@ -12,77 +12,80 @@ decision errors to the vectoring engine.
 
 ![Routed top level: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
 
-**Release 1.0** is commit 9cc1595 (doc/release.rst). Both levels are
+**Release 1.1** is commit 2bf7d8d (doc/release.rst). Both levels are
 routed to GDS. The line partition is signed off (SIGNOFF PASS). The top
-passes every sign-off check but its die goal (7.914 mm2 against 7.0 mm2),
-which stays open after three attempts. The open items are listed below and,
-with their figures, in `signoff/pending`.
+passes every sign-off check but its die goal (7.837 mm2 against 7.0 mm2),
+which stays open: the top strip is bound by east-west routing across its
+middle third, and no lower strip routed. The open items are listed below
+and, with their figures, in `signoff/pending`. Release 1.0 is commit
+9cc1595.
 
-RTL freeze: the RTL of commit 5b096ad is frozen. It holds revision 2 of
-the design specification: the tone stage's products on the butterfly's
-multipliers, the slip rotation in a pass between symbols and a register after
-the FFT banks' tone read data.
+RTL freeze: the RTL of commit 0864850 is frozen. It holds revision 2 of
+the design specification and revision 3's register removals at unchanged
+function.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit 9cc1595 built and signed off
-with `make signoff THREADS=7` (runs AL6 and BT8 of `runs/flow.csv`), timed by
-the sign-off command (excerpts in runs/signoff_drx_line.txt and
-runs/signoff_drx_top.txt) or by the own reports of `make reports` on the same
-databases.
+Figures come from a clean checkout of commit 2bf7d8d, with the locked
+files of the specification beside it, built and signed off with `make
+signoff THREADS=7` (runs AL8 and BT10 of `runs/flow.csv`, the same figures
+as AL7 and BT9), timed by the sign-off command (excerpts in
+runs/signoff_drx_line.txt and runs/signoff_drx_top.txt) or by the own
+reports of `make reports` on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass), also with `--release` | `make signoff`, `signoff run --release`, AL6, runs/signoff_drx_line.txt |
-| Partition timing, slow / fast | 8 ns, hold 0 | setup +0.217 ns, hold +0.055 ns | same |
-| Partition timing view | minimum period within 8 ns | 7.770 ns | AL6, the top's sign-off at `u_line0/core_clk` |
-| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL6 |
-| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT8, runs/signoff_drx_top.txt |
-| Top timing, slow / fast | 8 ns, hold 0 | setup +0.074 ns, hold +0.138 ns, worst over modes and corners | same |
-| Top die | at most 7.0 mm2 | 4,094.48 x 1,932.92 um = 7.914 mm2 (open) | BT8 |
-| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.016 ns (func slow, `scan_out[46]`), hold +0.132 ns (fast) | `make timing-flat`, BT8 |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 3.042 ns and 0.740 ns; fast 1.636 ns and 0.637 ns | `make report-clocks`, BT8 |
-| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 1.017 ns, spread 0.601 ns (slow, sign-off's extraction), all four partitions | `make gray-signoff`, BT8, runs/gray_bus.rst |
-| Utilization | 62% partition, 60% top strip | 62.8% (open) and 53.1% routed | `make report-utilization`, AL6, BT8 |
-| Top standard cells at placement | | 930,375 um2 (1,035,819 before revision 2) | `make area`, BT8, runs/area.rst, runs/area_baseline.rst |
-| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL6, BT8 |
-| Slew and capacitance limits | the kit's | met at both levels, every mode and corner | sign-off electrical check, AL6, BT8 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, the lock among them), also with `--release` | `make signoff`, `signoff run --release`, AL8, runs/signoff_drx_line.txt |
+| Partition timing, slow / fast | 8 ns, hold 0 | setup +0.237 ns, hold +0.065 ns | same |
+| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL8 |
+| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT10, runs/signoff_drx_top.txt |
+| Top timing, slow / fast | 8 ns, hold 0 | setup +0.013 ns, hold +0.132 ns, worst over modes and corners | same |
+| Top die | at most 7.0 mm2 | 4,094.48 x 1,914.02 um = 7.837 mm2 (open; 7.914 mm2 in 1.0) | BT10, runs/top_arrangement.rst |
+| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.040 ns (func slow), hold +0.053 ns (fast, `pt_out[84]`) | `make timing-flat`, BT9 |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.981 ns and 0.805 ns (skew open); fast 1.341 ns and 0.362 ns | `make report-clocks`, BT9, runs/clock_trunk.rst |
+| Lane trees | 4.6 ns, 0.5 ns | 0.513 ns and 0.029 ns slow | `make report-clocks`, BT9 |
+| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.403 ns, spread 0.044 ns (slow, router's extraction), all four partitions; GRAY_SIGNOFF_PLACEHOLDER | `make report-gray`, `make gray-signoff`, runs/gray_bus.rst |
+| Utilization | 62% partition, 60% top strip | 62.5% (open) and 53.4% routed; top 51.0% at placement (open) | `make report-utilization`, `make check-floorplan`, AL7, BT9 |
+| Top standard cells at placement | | 911,758 um2 (930,375 in 1.0) | `make area`, BT9, runs/area.rst |
+| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL8, BT10 |
+| Slew and capacitance limits | the kit's | met at both levels, every mode and corner | sign-off electrical check |
 | Static IR drop | 1.5% a level | passes at both levels, the top fed at the chip's 200 power bumps | sign-off runs above |
-| Equivalence of the routed netlists | proved | both levels | sign-off equiv and rtl checks |
-| Power, sign-off's workload | | partition 25.7 mW, top 162.8 mW | sign-off power check, AL6, BT8 |
-| Power, workload activity on sign-off's extraction | | typical: partition 20.6 mW, top 139.7 mW; slow: 16.9 and 115.1 mW | `make power`, BT8, runs/power.rst |
+| Equivalence, routed against synthesized netlist | proved | proved at both levels with `scan_en` = 0, scan outputs not compared | sign-off equiv check |
+| Equivalence, netlist against RTL | proved | 23,365 compare points of the top, 396 of them (the FFT banks' enables and read registers) resting on 64 random runs of 20,000 cycles; 9,339 of the partition, 193 resting on the same; compared with `scan_en` = 0 | sign-off rtl check |
+| Power, sign-off's workload | | partition 25.5 mW, top 158.2 mW | sign-off power check |
+| Power, workload activity on sign-off's extraction | | POWER_PLACEHOLDER | `make power`, runs/power.rst |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes, 48,690 and 48,656 cycles | `make lane-offset` (doc/verification.rst) |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.86% | sign-off coverage check, AL6, BT8 |
-| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check, AL6, BT8; survivors in doc/verification.rst |
+| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.87% | sign-off coverage check |
+| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check; survivors in doc/verification.rst |
 
 ## What is closed and open
 
-Closed: the specification (doc/plan.rst) with revision 2, interface
-(doc/interface.rst), review table with the revision-2 findings
-(doc/design_review.rst), bit-exact reference model, full-size RTL of both
-levels (frozen again at revision 2), constraints by mode, the partition at
-its 62% outline and signed off, the top's timing, slew and capacitance limits
-at sign-off, flat timing across both levels, the flat core skew (the
-partitions' clocks aligned with the strip's in the routed ECO,
-runs/clock_trunk.rst), the floorplan and scan check, the four-state reset
-check, the scan shift simulation, equivalence of the synthesized and routed
-netlists with the RTL, the hand-off views (`make handoff`), the pin orders
-(doc/pins.rst), the Gray-bus report on sign-off's extraction
+Closed: the specification (doc/plan.rst) with revisions 2 and 3, interface
+(doc/interface.rst), review table (doc/design_review.rst), bit-exact
+reference model, full-size RTL of both levels, constraints by mode, the
+partition at its outline and signed off, the top's timing, slew and
+capacitance limits at sign-off, flat timing across both levels, the floorplan
+and scan check, the four-state reset check, the scan shift simulation,
+equivalence of the synthesized and routed netlists, the hand-off views
+(`make handoff`), the pin orders (doc/pins.rst), the Gray-bus report
 (runs/gray_bus.rst), the lane-offset simulation (`make lane-offset`), the
 power record (runs/power.rst) and the integration notes
-(doc/integration.rst). How timing was closed is in runs/top_closure.rst and
-runs/closure_r2.rst, and the three attempts at the die in
-runs/attempt_a.rst, runs/attempt_b.rst and runs/attempt_c.rst, with the area
-tables by unit in runs/area*.rst.
+(doc/integration.rst). The area plan of release 1.1 and its measured figures
+are in runs/area_plan.rst, the arrangements of the strip in
+runs/top_arrangement.rst, the cell recovery in runs/area_recovery_rtl.rst,
+runs/tie_sharing.rst, runs/repair_census.rst and runs/line_repair.rst, and the
+core clock in runs/clock_trunk.rst.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- Top die 7.914 mm2 against 7.0 mm2 after three attempts (runs/attempt_a.rst,
-  runs/attempt_b.rst, runs/attempt_c.rst): the strip's height is bound by routing.
-- Partition utilization 62.8% against 62% at the outline of L22's cells at 62%.
-- Top utilization at placement 50.2% against 60% (the floorplan check lists it).
-- Attempt C (551 registers fewer) is recorded, not combined with attempt B.
+- Top die 7.837 mm2 against 7.0 mm2: the strip's height is bound by
+  east-west routing across its middle third (runs/top_arrangement.rst).
+- Partition utilization 62.5% against 62%.
+- Top utilization at placement 51.0% against 60% (the floorplan check lists it).
+- Flat core skew 0.805 ns against 0.8 ns at the slow corner: the SRAM read
+  registers that the routed ECO delays for setup, and the partitions' clock
+  pins aligned to them in steps of about 0.4 ns (runs/clock_trunk.rst).
 - `signoff run --release`: the partition gives SIGNOFF PASS, the top SIGNOFF
   FAIL on its die goal alone, since the release bars leave nothing open
   (doc/release.rst).

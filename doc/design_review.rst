@@ -230,3 +230,63 @@ partition. Each result names the tree it was run on.
        utilization is 62.6%, over the 62% target, because repair against
        the kit's cell timing adds cells to L22's area. That figure is listed
        as an open item of the reports.
+
+Revision-3 review
+-----------------
+
+The revision-3 review raised the findings below against the area plan of
+release 1.1 (revision 3 of the design specification). Each is answered by
+runs of the layout or by the locked benches, named with their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - No.
+     - Finding
+     - Test
+     - Result
+   * - R3-1
+     - The strip is bound by east-west routing, not by cell area: every
+       lower strip of release 1.0 overflowed across the die's middle.
+     - Two arrangements at the 1.0 height and thirteen lower or rearranged
+       strips judged at global route, with the nets and tracks across each
+       cut (runs/top_arrangement.rst, ``scripts/report_cuts.tcl``).
+     - The facing rows route at the 1.0 height (TA0) and five rows lower
+       (TA9, TA16). Seven rows lower passed once (TA12) and failed with the
+       1.1 netlist (TA14); nine rows and more fail at the west third's edge
+       (1,598 to 1,748 nets over 1,393 to 1,518 tracks) or in the channel
+       under the second tap memory. The die stays open at 7.837 mm2.
+   * - R3-2
+     - The stacked candidate needs a pin channel sized from the FFT row's
+       770 nets and gaps in the tone row under each bank pair and the north
+       ports.
+     - TB0: tone row under the FFT row with a 110 um channel, gaps of 120,
+       382 and 120 um and open ends, at the 1.0 height.
+     - Fails global route: 1,503 nets over 1,151 tracks in the channel
+       beside the gap under the west bank pair; the crossings of the middle
+       cuts rise by up to 350 tracks against the facing rows.
+   * - R3-3
+     - 60% at placement eases the plan's own definition, since routed cells
+       are 7.6% above placed ones.
+     - ``make report-utilization`` on the routed layouts, which counts
+       routed cells with clock and repair cells.
+     - Top 53.4% routed and 51.0% at placement (BT9), partition 62.5%
+       routed (AL7); both stay open against 60% and 62%.
+   * - R3-4
+     - Attempt C overlaps attempt B; the fill and rotation-pass exclusion
+       rests on a register that attempt C removed.
+     - Only the five stand-alone changes and the tone control's slot counts
+       were made on the release RTL; the bit-loading write data and tone
+       window command changes were not. The locked benches, with R2-3's
+       fill cases, run on the new RTL.
+     - All 20 top bench items and 16 partition items pass; coverage and
+       mutants are unchanged (runs/area_recovery_rtl.rst).
+   * - R3-5
+     - The pass-through pins stood outside the band, with no room for
+       their register stages.
+     - The pins are centred in the band's height on both edges by query,
+       each output level with its input; pin table and flat timing.
+     - ``pt_in`` and ``pt_out`` stand from y = 1,421.28 to 1,661.52 um
+       within the band (doc/pins.rst); flat timing of BT9 meets setup and
+       hold at both corners, hold +0.053 ns at ``pt_out[84]``.

@@ -180,6 +180,27 @@ bound. Holding their pairs too (LP7) crowded the rows under the lowest SRAM,
 and global routing stopped with congestion (GRT-0116), so only the pointer
 is held.
 
-Not covered: sign-off's own SPEF was not read for LP8 (``make
-gray-signoff``), and the top was not rebuilt over the new partition, whose
-views the top's copies of the crossing would use.
+LP8 was read with the router's SPEF only.
+
+Release 1.1 layouts (AL7 and BT9)
+---------------------------------
+
+``make gray-signoff`` ran on the layouts of release 1.1, with the SPEF that
+sign-off's record runs of both levels extracted (23:53 and 00:13 UTC, 24
+and 25 December 2026). The top is routed over the new partition:
+
+============================  =======  ==============  ===============
+Figure                        Limit    Router's SPEF   Sign-off's SPEF
+============================  =======  ==============  ===============
+Pointer, worst bit, slow      6 ns     0.403 ns        0.402 ns
+Pointer, spread, slow         1.0 ns   0.044 ns        0.045 ns
+Lane-down, slow               6 ns     0.942 ns        0.927 ns
+Core-hold, slow               6 ns     1.081 ns        1.063 ns
+Pointer, worst bit, fast      6 ns     0.166 ns        0.163 ns
+Pointer, spread, fast         1.0 ns   0.017 ns        0.015 ns
+Lane-down, fast               6 ns     0.382 ns        0.348 ns
+Core-hold, fast               6 ns     0.436 ns        0.400 ns
+============================  =======  ==============  ===============
+
+All four partitions give the same figures. The router's column is ``make
+report-gray`` on the same build.

@@ -44,7 +44,7 @@ reports of `make reports` on the same databases.
 | Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.040 ns (func slow), hold +0.053 ns (fast, `pt_out[84]`) | `make timing-flat`, BT9 |
 | Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.981 ns and 0.805 ns (skew open); fast 1.341 ns and 0.362 ns | `make report-clocks`, BT9, runs/clock_trunk.rst |
 | Lane trees | 4.6 ns, 0.5 ns | 0.513 ns and 0.029 ns slow | `make report-clocks`, BT9 |
-| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.403 ns, spread 0.044 ns (slow, router's extraction), all four partitions; GRAY_SIGNOFF_PLACEHOLDER | `make report-gray`, `make gray-signoff`, runs/gray_bus.rst |
+| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.403 ns, spread 0.044 ns (slow, router's extraction), all four partitions; 0.402 ns and 0.045 ns on sign-off's extraction | `make report-gray`, `make gray-signoff`, runs/gray_bus.rst |
 | Utilization | 62% partition, 60% top strip | 62.5% (open) and 53.4% routed; top 51.0% at placement (open) | `make report-utilization`, `make check-floorplan`, AL7, BT9 |
 | Top standard cells at placement | | 911,758 um2 (930,375 in 1.0) | `make area`, BT9, runs/area.rst |
 | Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL8, BT10 |

@@ -186,3 +186,36 @@ so a long partition bus counts as partition, and a net that fans out to
 one SRAM pin and 20 registers counts as SRAM. The 200 um long-wire
 threshold is a choice, not a limit of the kit. Clock tree cells that the
 routed ECO adds under other names than those above would be missed.
+
+Release 1.1 (BT9) against 1.0 (BT8)
+-----------------------------------
+
+``make report-repair`` on the databases of BT9 (commit e7052f8), the top of
+release 1.1, gives these totals of the final database beside BT8's (cells /
+um2):
+
+==================  =================  =================
+Class               BT8                BT9
+==================  =================  =================
+long wire           1,711 / 15,900     1,858 / 17,391
+fanout              5,666 / 42,466     5,614 / 41,054
+partition           696 / 6,434        928 / 8,254
+scan                2,169 / 17,324     2,331 / 19,737
+SRAM                2,059 / 20,416     2,294 / 22,497
+port                1,040 / 9,736      1,259 / 13,492
+other               2,629 / 24,685     2,947 / 28,433
+all repair          15,970 / 136,960   17,231 / 150,858
+tie cells           2,653 / 19,254     1,866 / 13,543
+clock tree          2,076 / 29,633     1,651 / 22,404
+==================  =================  =================
+
+The shared ties and a smaller clock tree take 12,940 um2 off, and the repair
+adds 13,898 um2 on the lower strip: the strip is 18.9 um lower and its cells
+stand closer, so more of its wires run round the crowded middle. Most of the
+growth is hold cells: 2,791 cells and 31,380 um2 in the final database
+against 1,995 and 21,591 in BT8, of which BT9's global route added 1,557. The routed ECO's
+45 split buffers (642 um2) are the slow stages of failing setup paths that
+detailed routing drew round the crowd (runs/flow.csv, TA17). The scan
+enable's tree (1,350 cells, 9,749 um2) and the core reset after its test
+bypass (340 cells, 3,685 um2) stay the largest single nets; neither was
+changed, since the cells' fanout limit of 8 sets their size.

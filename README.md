@@ -74,7 +74,8 @@ power record (runs/power.rst) and the integration notes
 (doc/integration.rst). The area plan of release 1.1 and its measured figures
 are in runs/area_plan.rst, the arrangements of the strip in
 runs/top_arrangement.rst, the cell recovery in runs/area_recovery_rtl.rst,
-runs/tie_sharing.rst, runs/repair_census.rst and runs/line_repair.rst, and the
+runs/tie_sharing.rst, runs/repair_census.rst and runs/line_repair.rst, timing
+closure in runs/closure_r3.rst, and the
 core clock in runs/clock_trunk.rst.
 
 Open (each listed with its figure in `signoff/pending`):

@@ -53,7 +53,7 @@ reports of `make reports` on the same databases.
 | Equivalence, routed against synthesized netlist | proved | proved at both levels with `scan_en` = 0, scan outputs not compared | sign-off equiv check |
 | Equivalence, netlist against RTL | proved | 23,365 compare points of the top, 396 of them (the FFT banks' enables and read registers) resting on 64 random runs of 20,000 cycles; 9,339 of the partition, 193 resting on the same; compared with `scan_en` = 0 | sign-off rtl check |
 | Power, sign-off's workload | | partition 25.5 mW, top 158.2 mW | sign-off power check |
-| Power, workload activity on sign-off's extraction | | POWER_PLACEHOLDER | `make power`, runs/power.rst |
+| Power, workload activity on sign-off's extraction | | typical: partition 20.4 mW, top 135.7 mW; slow: 16.7 and 111.9 mW | `make power`, runs/power.rst |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes, 48,690 and 48,656 cycles | `make lane-offset` (doc/verification.rst) |
 | Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.87% | sign-off coverage check |

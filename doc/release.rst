@@ -77,7 +77,21 @@ drx_top    shift  +2.243 / +0.394  +3.803 / +0.222  +4.676 / +0.132
 Verdicts of 1.1
 ~~~~~~~~~~~~~~~
 
-VERDICTS_PLACEHOLDER
+=========  ============================================  ============================
+Level      ``make signoff`` (AL8, BT10)                  ``signoff run --release``
+=========  ============================================  ============================
+drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
+           the record among them)
+drx_top    SIGNOFF OPEN: 30 checks pass (the lock, the   TOP_RELEASE_PLACEHOLDER
+           record and the levels among them), the die
+           goal open as listed in ``signoff/pending``
+=========  ============================================  ============================
+
+``make signoff`` then ran the own reports (``make reports``): flat timing met
+in func and shift at both corners, the lane trees and the fast core tree in
+their limits, the slow core tree's skew open as listed, the Gray buses in
+their limits, and the utilization of both levels as listed. The sign-off
+excerpts of both levels are in the run records of sign-off.
 
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~

@@ -71,6 +71,21 @@ TA18    ``sg13g2_buf_4``     0.916 ns         +0.138 ns
 TA19    ``sg13g2_buf_8``     0.941 ns         +0.054 ns
 ======  ===================  ===============  ================
 
-Not tried: a cap on the useful skew of the read registers, which would give
-back setup on the banks' read paths, and alignment against the strip's bulk
-rather than its latest register.
+Two more changes were tried on BT9's routed database, from the detailed
+route on, and not kept:
+
+======  ===============================================  ===========  =============================
+Run     Change                                           Skew, slow   Timing
+======  ===============================================  ===========  =============================
+TA20    useful skew of the read registers capped at      0.805 ns     final views +0.098 ns setup
+        0.65 ns after the strip's earliest register
+TA21    TA20, and the last alignment buffer of each      0.805 ns     flat hold -0.012 ns (fast)
+        partition resized to the step nearest the
+        strip's latest register
+======  ===============================================  ===========  =============================
+
+With the cap the strip's latest register stood at 2.83 ns, but the
+partitions had already been aligned to the later registers in the ECO's
+first session and no later session moves a pin back, so partition 2's read
+registers stayed at 2.98 ns. An alignment that can also take a buffer out,
+run once the read registers' skew is set, was not tried.

@@ -111,3 +111,5 @@ TA18,drx_top,final,4094.48x1914.02,0.138,0,0.131,,,0,,,,e7052f8+,"BT9 with the p
 TA19,drx_top,final,4094.48x1914.02,0.054,0,0.132,,,0,,,,e7052f8+,"BT9 with the partitions' clock pins aligned by sg13g2_buf_8; flat core skew 0.941 ns slow, not kept",,0
 AL8,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,2bf7d8d,"release 1.1 build: clean checkout of 2bf7d8d with the locked files beside it, make signoff THREADS=7; the same figures as AL7; SIGNOFF PASS, 30 checks, lock and record among them",,0
 BT10,drx_top,sign-off,4094.48x1914.02,0.013,0,0.132,,,0,65068,968953,53.4,2bf7d8d,"release 1.1 build over AL8: the same figures as BT9; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open; flat core skew 0.805 ns slow (open)",,0
+TA20,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"BT9 from detailed routing on, useful skew of SRAM read registers capped at 0.65 ns after the strip's earliest register; flat core skew 0.805 ns slow, not kept",,0
+TA21,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"TA20 with the last alignment buffer resized to the nearest step; flat core skew 0.805 ns, flat hold -0.012 ns fast; not kept",,0

@@ -82,9 +82,10 @@ Level      ``make signoff`` (AL8, BT10)                  ``signoff run --release
 =========  ============================================  ============================
 drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
            the record among them)
-drx_top    SIGNOFF OPEN: 30 checks pass (the lock, the   TOP_RELEASE_PLACEHOLDER
-           record and the levels among them), the die
-           goal open as listed in ``signoff/pending``
+drx_top    SIGNOFF OPEN: 30 checks pass (the lock,      SIGNOFF FAIL on the die goal
+           record and levels among them), the die       alone (30 checks pass), since
+           goal open as listed in ``signoff/pending``   the release bars leave
+                                                        nothing open
 =========  ============================================  ============================
 
 ``make signoff`` then ran the own reports (``make reports``): flat timing met

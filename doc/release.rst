@@ -77,16 +77,16 @@ drx_top    shift  +2.243 / +0.394  +3.803 / +0.222  +4.676 / +0.132
 Verdicts of 1.1
 ~~~~~~~~~~~~~~~
 
-=========  ============================================  ============================
+=========  ============================================  ==============================
 Level      ``make signoff`` (AL8, BT10)                  ``signoff run --release``
-=========  ============================================  ============================
+=========  ============================================  ==============================
 drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
            the record among them)
-drx_top    SIGNOFF OPEN: 30 checks pass (the lock,      SIGNOFF FAIL on the die goal
-           record and levels among them), the die       alone (30 checks pass), since
-           goal open as listed in ``signoff/pending``   the release bars leave
-                                                        nothing open
-=========  ============================================  ============================
+drx_top    SIGNOFF OPEN: 30 checks pass (the lock,       SIGNOFF FAIL on the die goal
+           record and levels among them), the die        alone (30 checks pass), since
+           goal open as listed in ``signoff/pending``    the release bars leave
+                                                         nothing open
+=========  ============================================  ==============================
 
 ``make signoff`` then ran the own reports (``make reports``): flat timing met
 in func and shift at both corners, the lane trees and the fast core tree in

@@ -71,7 +71,7 @@ Tone unit (``drx_tone``)       28,360    3,882
   control, slots, window       4,610     627
   gain, split, slicer          2,853     326
   taps and bit loading         2,188     509
-  vector port, pilot, rotation 1,253     316
+  vector, pilot, rotation      1,253     316
 Register decoder               3,420     718
 Scheduler                      1,421     313
 Register port                  415       147

@@ -6,7 +6,7 @@ at a partition pitch of 1,020.96 um, which makes the die 4,094.5 um wide. Its
 strip was first sized for 60% as before (run T6).
 
 =====  ====================================================  =========  ==========  ============================
-Run    Change                                                Placed     Utilization Global and detailed route
+Run    Change                                                Placed     Fill        Global and detailed route
                                                              WNS (ns)
 =====  ====================================================  =========  ==========  ============================
 T6     4,094.5 x 1,921.6 um, 60 um channel above the         -0.158     60.2%       failed: 1,653 gcell edges

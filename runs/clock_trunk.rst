@@ -357,7 +357,14 @@ earliest symbol-buffer register, and in CK5 1.29 ns after line 1's: the
 partitions' clock pins are reached early by either tree. The trunk's delay
 cells come in steps of about 0.13 ns and balance only the branches' middle
 arrival, not the strip's spread. The alignment in the routed ECO, which moves
-the partitions' clock pins against the strip's latest register on extracted
-wires, stays in the flow for release 1.1 (TA16, and the release build).
+the partitions' clock pins on extracted wires, stays in the flow for release
+1.1 (TA16, and the release build).
 CK4 used release 1.0's netlist on the seven-row strip, CK5 and TA16 the 1.1
 netlist on the kept strip.
+
+Since run SK1 the alignment no longer follows the strip's latest register,
+which after the first round is an SRAM read register delayed on purpose. It
+reads the shortest and the longest clock tree path of the partition's view
+and puts the partition's window of registers in the middle of the strip's
+(flat core skew 0.750 ns slow and 0.338 ns fast, against BT10's 0.805 and
+0.362 ns). The timing closure record of release 1.1 gives the figures.

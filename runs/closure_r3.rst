@@ -5,7 +5,7 @@ Release 1.1 keeps the bars of 1.0: sign-off and the flow's final views meet
 setup and hold at every corner of func and shift, and the flat timing
 report and the routed-layout check list no row. This record gives the
 misses met on the way and the fix of each, on the layouts of commit
-c4dc442 and later (partition AL7, top TA17 and BT9).
+c4dc442 and later (partition AL7, top TA17, BT9 and SK1).
 
 Scan chain ends
 ---------------
@@ -56,27 +56,74 @@ The top's sign-off margin is therefore thin: +0.013 ns at
 Flat core skew
 --------------
 
-The flat core skew of BT9 is 0.805 ns at the slow corner against 0.8 ns,
-listed as open. The strip's registers arrive between 2.18 and 2.30 ns but
-for about 40 SRAM read registers that the ECO's useful skew delays for
-setup, up to 2.95 ns, and the partitions' clock pins are aligned to that
-latest register in steps of about 0.4 ns. Aligning with larger buffers,
-which give smaller steps, moved the rest of the ECO and made it worse:
+BT9's flat core skew was 0.805 ns at the slow corner against 0.8 ns. A dump
+of every register's clock arrival in BT10's flat views (the release build of
+2bf7d8d, same layout) shows the cause:
 
-======  ===================  ===============  ================
-Run     Alignment cell       Skew, slow       Setup, final
-======  ===================  ===============  ================
-BT9     ``sg13g2_buf_2``     0.805 ns         +0.039 ns
-TA18    ``sg13g2_buf_4``     0.916 ns         +0.138 ns
-TA19    ``sg13g2_buf_8``     0.941 ns         +0.054 ns
-======  ===================  ===============  ================
+====================================  ========  ============  ============
+Registers, slow corner                Count     Earliest      Latest
+====================================  ========  ============  ============
+Strip, read data (``*rdata*``)        736       2.210 ns      2.863 ns
+Strip, the rest                       5,884     2.177 ns      2.432 ns
+Partitions, read data (``*rdata*``)   1,408     2.656 ns      2.981 ns
+Partitions, the rest                  8,652     2.662 ns      2.873 ns
+====================================  ========  ============  ============
 
-Two more changes were tried on BT9's routed database, from the detailed
-route on, and not kept:
+The routed ECO aligned each partition's latest register, its clock pin's
+arrival plus the longest clock tree path of its slow view, with the strip's
+latest register. After the first round that latest register is an SRAM read
+register that the ECO's useful skew delays on purpose, so the alignment
+added five or six ``sg13g2_buf_2`` per partition (about 0.1 ns each), and
+every partition register came after the strip's bulk. The skew was set by
+the strip's earliest register and a partition's read register, not by the
+size of the alignment's step, as this record said before.
+
+The alignment now reads the shortest clock tree path of the partition's
+view as well, and adds buffers only while the room between the partition's
+latest register and the strip's latest exceeds the room between the strip's
+earliest register and the partition's earliest by more than one step. The
+partition's window, about 0.33 ns wide, so stands in the middle of the
+strip's. The ECO's useful skew also keeps each delayed clock within 0.7 ns
+of the strip's earliest register (``ECO_SKEW_WINDOW``). Run SK1 repeats
+BT10's top from its floorplan with these two changes, over the same
+partition (AL8):
+
+================================  ====================  ====================
+Figure                            BT10                  SK1
+================================  ====================  ====================
+Alignment buffers                 22                    16
+Flat core skew, slow              0.805 ns              0.750 ns
+Flat core insertion, slow         2.981 ns              2.921 ns
+Flat core skew, fast              0.362 ns              0.338 ns
+Flat core insertion, fast         1.341 ns              1.315 ns
+Flow's final views, slow          +0.039 / +0.341 ns    +0.166 / +0.346 ns
+Flow's final views, fast          +2.030 / +0.132 ns    +2.060 / +0.132 ns
+Flat setup (func, slow)           +0.040 ns             +0.131 ns
+Flat hold (func, fast)            +0.053 ns             +0.020 ns
+================================  ====================  ====================
+
+The latest register is now the strip's own
+(``u_fft.u_banks.g_bank[1].u_bank.a_rdata[14]``, 2.921 ns): the useful skew's limit is checked against the arrival before
+the round's extraction, and the inserted cells' wires add about 0.05 ns.
+Moving the partitions 0.25 to 0.3 ns earlier gave the paths out of them
+that time, and the sign-off's worst path of BT10 (``u_line0/cfg_rdata[0]``
+into the register decoder, +0.013 ns) is no longer the worst. Paths into the
+partitions had at least +0.905 ns of setup at sign-off in BT10.
+
+The flat hold margin fell at the pass-through's outputs (``pt_out[84]``,
++0.020 ns at the fast corner): the port's budget counts from the register
+nearest the mean arrival, which in the flat view is a partition register
+(``u_line1/u_regs.kp[4]``, 1.109 ns), while the top's own views, in which
+the ECO repairs hold, count from the strip's registers and give +0.132 ns.
+The flow does not see the flat budget, so this margin is not repaired.
+
+Three earlier tries on BT9's layout, not kept:
 
 ======  ===============================================  ===========  =============================
 Run     Change                                           Skew, slow   Timing
 ======  ===============================================  ===========  =============================
+TA18    alignment with ``sg13g2_buf_4``                  0.916 ns     final views +0.138 ns setup
+TA19    alignment with ``sg13g2_buf_8``                  0.941 ns     final views +0.054 ns setup
 TA20    useful skew of the read registers capped at      0.805 ns     final views +0.098 ns setup
         0.65 ns after the strip's earliest register
 TA21    TA20, and the last alignment buffer of each      0.805 ns     flat hold -0.012 ns (fast)
@@ -84,8 +131,5 @@ TA21    TA20, and the last alignment buffer of each      0.805 ns     flat hold 
         strip's latest register
 ======  ===============================================  ===========  =============================
 
-With the cap the strip's latest register stood at 2.83 ns, but the
-partitions had already been aligned to the later registers in the ECO's
-first session and no later session moves a pin back, so partition 2's read
-registers stayed at 2.98 ns. An alignment that can also take a buffer out,
-run once the read registers' skew is set, was not tried.
+Each of them kept the alignment against the strip's latest register, so
+the partitions stayed above the strip's bulk.

@@ -159,6 +159,8 @@ export ECO_SPLIT_STAGE_DELAY  = 0.8
 export ECO_SPLIT_STAGE_LENGTH = 150
 export ECO_SKEW_CELL    = sg13g2_buf_1
 export ECO_SKEW_TARGET  = 0.15
+# Delayed read register clocks stay within this much of the earliest register
+export ECO_SKEW_WINDOW  = 0.7
 export ECO_SKEW_MACROS  = RM_IHPSG13_*
 export ECO_BLOCK_CLOCK_CELL = sg13g2_buf_2
 

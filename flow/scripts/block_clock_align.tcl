@@ -2,29 +2,29 @@
 #
 # The tree builder balances a partition's clock pin by the longest clock
 # tree path of its timing view, which is the partition's symbol-buffer read
-# registers: the partition's own tree clocks them about 0.6 ns after its
-# other registers, since an SRAM's read data comes 6.8 ns after its clock
-# at the slow corner. With placement estimates it put that latest register
-# level with the strip's latest (2.43 against 2.44 ns in run T1A), but the
-# routed strip's tree is about 0.4 ns slower than its estimate, so the bulk
-# of a partition's registers came up to 1.2 ns before the strip's latest
-# register at the slow corner (run BT7, flat core skew 1.183 ns). This step
-# runs in the routed ECO, on the extracted wires: it puts buffers, marked as
-# clock nets, ahead of each partition's clock pin until the partition's
-# latest register, its pin's arrival plus the longest clock tree path of its
-# slow view, lies within half a buffer of the strip's latest register. The
-# strip's tree stays as built, and the repair that follows sees the moved
-# arrivals. The new nets have no parasitics until the round's extraction,
-# which the next round or the next session measures again. In run T2A each
-# partition took one to two buffers (0.43 to 0.53 ns), and the flat core
-# skew came to 0.740 ns at the slow corner and 0.637 ns at the fast.
+# registers. With placement estimates that suits the strip, but its routed
+# tree is about 0.4 ns slower than the estimate (run BT7, flat core skew
+# 1.183 ns). This step runs in the routed ECO, on the extracted wires, and
+# puts buffers, marked as clock nets, ahead of each partition's clock pin.
+#
+# A partition's registers lie between its pin's arrival plus the shortest
+# and plus the longest clock tree path of its slow view, about 0.33 ns
+# apart. Buffers are added until that window stands in the middle of the
+# strip's registers, within half a step. Aligning the partition's latest
+# register with the strip's latest, as release 1.1 did, followed the SRAM
+# read registers that the ECO delays on purpose: their clocks end up to
+# 0.7 ns after the strip's bulk, and the partitions came to lie wholly
+# above the strip's bulk (flat core skew 0.805 ns at the slow corner, run
+# BT10). The strip's tree stays as built, and the repair that follows sees
+# the moved arrivals. The new nets have no parasitics until the round's
+# extraction, which the next round measures again.
 
 proc align_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Read a partition's longest clock tree path from its slow timing view
-proc align_tree_delay {cell_name} {
+# Read one clock tree path table of a partition from its slow timing view
+proc align_tree_delay {cell_name kind} {
   set library [get_property [lindex [get_lib_cells */$cell_name] 0] library]
   set path [get_property $library filename]
   set file [open $path]
@@ -39,8 +39,8 @@ proc align_tree_delay {cell_name} {
     error "block_clock_align: no core_clk pin of $cell_name in $path"
   }
   set pin_text [string range $text $start [string first {pin(} $text [expr {$start + 10}]]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $pin_text -> template values]} {
-    error "block_clock_align: $cell_name core_clk has no max_clock_tree_path in $path"
+  if {![regexp [format {%s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $kind] $pin_text -> template values]} {
+    error "block_clock_align: $cell_name core_clk has no ${kind}_clock_tree_path in $path"
   }
   if {![regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index]} {
     error "block_clock_align: no template $template in $path"
@@ -60,9 +60,9 @@ proc align_lookup {table slew} {
 }
 
 proc align_block_clocks {block align_cell} {
-  # The latest of the strip's own registers on the core clock, slow corner
+  # The strip's own registers on the core clock, slow corner
+  set earliest 1e9
   set latest 0.0
-  set latest_pin ""
   set count 0
   foreach pin [all_registers -clock_pins -clock core] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
@@ -78,15 +78,22 @@ proc align_block_clocks {block align_cell} {
       set latest $arrival
       set latest_pin [get_full_name $pin]
     }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
   }
   if {$count == 0} {
     error "block_clock_align: no register of the strip on the core clock"
   }
-  puts [format "block_clock_align: the strip's latest of %d registers %.3f ns at %s" $count $latest $latest_pin]
+  puts [format "block_clock_align: the strip's %d registers from %.3f ns at %s to %.3f ns at %s" \
+    $count $earliest $earliest_pin $latest $latest_pin]
 
-  set table [align_tree_delay drx_line]
+  set short_table [align_tree_delay drx_line min]
+  set long_table [align_tree_delay drx_line max]
   set lines 0
   set added 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "drx_line"} {
       continue
@@ -98,15 +105,24 @@ proc align_block_clocks {block align_cell} {
     incr lines
     set name [align_pin_name $iterm]
     set pin [get_pins $name]
-    set arrival [get_property $pin arrival_max_rise]
-    set high [expr {$arrival + [align_lookup $table [get_property $pin slew_max_rise]]}]
-    set start_high $high
+
+    # Add buffers while the room above the partition's window exceeds the
+    # room below it by more than one step
     set step 0.1
     set cells 0
-    while {$high + $step / 2.0 < $latest && $cells < 12} {
-      set before [get_property $pin arrival_max_rise]
+    while {1} {
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      set low [expr {$arrival + [align_lookup $short_table $slew]}]
+      set high [expr {$arrival + [align_lookup $long_table $slew]}]
+      if {$cells == 0} {
+        set start_low $low
+        set start_high $high
+      }
+      if {($latest - $high) - ($low - $earliest) <= $step || $cells >= 12} {
+        break
+      }
       set box [$iterm getBBox]
-      set dbu [$block getDbUnitsPerMicron]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {[$box yMax] / double($dbu) + 6.0}]
       set serial 0
@@ -117,13 +133,12 @@ proc align_block_clocks {block align_cell} {
         -buffer_name clk_align_[$inst getName]_$serial -net_name clk_align_[$inst getName]_net_$serial]
       set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
       $net setSigType CLOCK
-      set step [expr {[get_property $pin arrival_max_rise] - $before}]
-      set high [expr {[get_property $pin arrival_max_rise] + [align_lookup $table [get_property $pin slew_max_rise]]}]
+      set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
       incr cells
       incr added
     }
-    puts [format "block_clock_align: %-16s %2d cells, latest register %.3f ns, was %.3f, against %.3f" \
-      $name $cells $high $start_high $latest]
+    puts [format "block_clock_align: %-16s %2d cells, registers %.3f to %.3f ns, were %.3f to %.3f, span with the strip %.3f" \
+      $name $cells $low $high $start_low $start_high [expr {max($high, $latest) - min($low, $earliest)}]]
   }
   if {$lines != 4} {
     error "block_clock_align: expected four partitions, found $lines"

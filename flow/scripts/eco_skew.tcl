@@ -26,6 +26,24 @@ proc skew_out_slack {inst} {
 proc eco_skew_read_registers {block cell target macro_pattern} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+
+  # Keep every delayed clock within the window from the level's earliest
+  # register, so that the flat skew of the core clock stays in its limit
+  set latest_allowed 1e9
+  if {[info exists ::env(ECO_SKEW_WINDOW)]} {
+    set earliest 1e9
+    foreach pin [all_registers -clock_pins -clock core] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    set latest_allowed [expr {$earliest + $::env(ECO_SKEW_WINDOW)}]
+    puts [format "eco_skew: earliest register %.3f ns, delayed clocks up to %.3f ns" $earliest $latest_allowed]
+  }
   set seen [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 500 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
@@ -50,7 +68,7 @@ proc eco_skew_read_registers {block cell target macro_pattern} {
     while {$slack < $target && $cells < 3} {
       set out [skew_out_slack $inst]
       set step [expr {$cells == 0 ? 0.1 : $step}]
-      if {$out - $step < $target} {
+      if {$out - $step < $target || [get_property $clock_pin arrival_max_rise] + $step > $latest_allowed} {
         break
       }
       set db_inst [$block findInst $name]

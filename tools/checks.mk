@@ -1,8 +1,9 @@
-# Reset, scan shift and equivalence checks
+# Reset, scan shift, equivalence and unit testbench checks
 
 CHECKS := build/checks
 
-.PHONY: check-x test-check-x check-scan test-check-scan check-equiv check-equiv-final test-check-equiv checks-synth
+.PHONY: check-x test-check-x check-scan test-check-scan check-equiv check-equiv-final test-check-equiv checks-synth \
+        check-units test-check-units
 
 # Synthesized netlists under check: the flow's unless named
 CHECK_LINE_SYNTH ?= $(LINE_SYNTH)
@@ -51,6 +52,15 @@ check-equiv-final: $(LINE)/final/drx_line.v $(TOP)/final/drx_top.v
 
 test-check-equiv: $(CHECK_LINE_SYNTH)
 	@$(EQUIV_ENV) bash tests/equiv/fault.sh
+
+# Unit testbenches of the control, FFT and tone units on the RTL
+UNITS_ENV = SIMULATE=tools/simulate.sh SIM_EXE=$(SIM_EXE) THREADS=$(THREADS)
+
+check-units:
+	@$(UNITS_ENV) bash tests/units/run.sh
+
+test-check-units:
+	@$(UNITS_ENV) bash tests/cases/units/run.sh
 
 # Synthesis of both levels into the checks' own folder, taken by
 # CHECK_LINE_SYNTH=$(CHECKS)/synth/drx_line/synth.v CHECK_TOP_SYNTH=$(CHECKS)/synth/drx_top/synth.v

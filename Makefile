@@ -273,7 +273,7 @@ clean-line:
 clean-top:
 	rm -rf $(TOP)/orfs $(TOP_SYNTH) $(TOP_PLACED) $(TOP_ODB)
 
-# Reset, scan shift and equivalence checks
+# Reset, scan shift, equivalence and unit testbench checks
 include tools/checks.mk
 
 # Own reports of the routed levels, and the routed-layout check

@@ -92,6 +92,8 @@ step reset-x    make check-x THREADS="$THREADS"
 step scan       make check-scan THREADS="$THREADS"
 step equiv      make check-equiv THREADS="$THREADS"
 step equiv-final make check-equiv-final THREADS="$THREADS"
+step units      make check-units THREADS="$THREADS"
+step units-cases make test-check-units THREADS="$THREADS"
 
 finish
 

@@ -965,12 +965,13 @@ latency. A pilot that reaches a partition after strobe n + 2, which needs a
 Own checks
 ----------
 
-Three checks cover what sign-off does not: reset from an unknown state, scan
-shift through the placed netlists, and equivalence of the synthesized
-netlists with the RTL. Each prints its progress, ends with a ``PASS`` or
-``FAIL`` line and exits non-zero on failure. Its ``test-`` target runs it on a
-fault case, and passes only when the check rejects that case. Everything is
-written under ``build/checks``.
+Four checks cover what sign-off does not: reset from an unknown state, scan
+shift through the placed netlists, equivalence of the synthesized netlists
+with the RTL, and the unit testbenches of the control, FFT and tone units.
+Each prints its progress, ends with a ``PASS`` or ``FAIL`` line and exits
+non-zero on failure. Its ``test-`` target runs it on a fault case, and passes
+only when the check rejects that case. Everything is written under
+``build/checks``.
 
 =====================  ==============================================  =========
 Target                 Reads                                           Run time
@@ -978,6 +979,7 @@ Target                 Reads                                           Run time
 ``make check-x``       RTL and synthesized netlists of both levels     7 s
 ``make check-scan``    placed DEFs and the flow's stitch reports       4 s
 ``make check-equiv``   synthesized netlists and RTL of both levels     15 s
+``make check-units``   RTL of the control, FFT and tone units          1 s
 =====================  ==============================================  =========
 
 ``check-x`` and ``check-equiv`` take the flow's synthesized netlists and
@@ -1074,6 +1076,50 @@ has a wall-clock budget of 900 s, and only a proof passes. A run that ends
 without an answer fails. The placed and routed netlists, with their scan
 chains and repair buffers, are not proved.
 
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+``make check-units`` runs every testbench in ``tests/units`` in the team's
+simulator, each from the file list of the same name beside it, and prints a
+verdict line for each bench and a count at the end. A bench passes only when
+the simulator exits with status 0 and the last verdict line in its log is
+``BENCH PASS``. A bench without a file list, a simulator error and a run
+that exceeds the wall-clock limit all count as failures. To run some of the
+benches alone, call ``tests/units/run.sh`` with their names (for example
+``drx_fft_tb``) and with ``SIMULATE=tools/simulate.sh`` set, as the make target
+does.
+
+==================  ===========================================  ==================================
+Testbench           Units under test                             Checked against
+==================  ===========================================  ==================================
+``drx_control_tb``  register port, register decoder, strobe      register map, line-register model
+                    unit, core reset synchronizer                and the strobe window rule
+``drx_fft_tb``      FFT with its butterfly, banks, twiddle       reference model (1,079 checks)
+                    memory, CORDIC and load
+``drx_tone_tb``     tone unit with its slots, LMS, rotation      reference model (118 checks)
+                    passes, error queue and windows
+==================  ===========================================  ==================================
+
+Each run compiles the bench with its units and then simulates it. The times
+below are the range seen in four runs of ``make check-units THREADS=2`` at
+commit 65b6407, and the whole target took 1.0 to 1.2 s.
+
+==================  =============
+Testbench           Run time
+==================  =============
+``drx_control_tb``  0.3 to 0.6 s
+``drx_fft_tb``      0.2 s
+``drx_tone_tb``     0.3 to 0.4 s
+==================  =============
+
+==================  ======================  ============================================
+Variable            Default                 Use
+==================  ======================  ============================================
+``UNITS_OUT``       ``build/checks/units``  file lists as run, and one log per bench
+``UNITS_TIMEOUT``   ``300``                 wall-clock limit of one bench, in seconds
+``REPLACE``         none                    stand-ins for sources of the same file name
+==================  ======================  ============================================
+
 Fault cases
 ~~~~~~~~~~~
 
@@ -1086,6 +1132,9 @@ Target                   Fault                                                  
                          swapped in a copy of the netlist
 ``test-check-equiv``     the first two-input NAND of the partition netlist turned    a difference found at a port
                          into a NOR
+``test-check-units``     the strobe window's late edge moved one cycle later, so     ``drx_control_tb``, on the
+                         strobes are accepted and replaced one cycle late            strobe spacing and the
+                                                                                     ``STROBE_FAULTS`` count
 =======================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown

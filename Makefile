@@ -53,7 +53,7 @@ LINE_SDC ?= $(firstword $(wildcard constraints/drx_line.sdc) $(LINE)/minimal.sdc
 TOP_SDC  ?= $(firstword $(wildcard constraints/drx_top.sdc) $(TOP)/minimal.sdc)
 
 .PHONY: all synth-line synth-top place-line place-top grt-line grt-top route-line route-top final-line final-top abstract-line \
-        early-line early-top check-floorplan test-check-floorplan images images-routed \
+        early-line early-top check-floorplan test-check-floorplan test-crossing-registers images images-routed \
         sim verilate clean-line clean-top
 
 all: synth-line place-line abstract-line synth-top place-top check-floorplan images
@@ -218,6 +218,10 @@ check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
 # The check must fail on the bad case
 test-check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
 	bash tests/cases/check_floorplan/run.sh
+
+# The crossing registers' placement step must stop on bad patterns
+test-crossing-registers: $(LINE_PLACED)
+	bash tests/cases/crossing_registers/run.sh
 
 # Placement and congestion pictures from the placed DEFs
 images: $(LINE_PLACED) $(TOP_PLACED)

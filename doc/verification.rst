@@ -1123,19 +1123,23 @@ Variable            Default                 Use
 Fault cases
 ~~~~~~~~~~~
 
-=======================  ==========================================================  ===============================
-Target                   Fault                                                       Rejected by
-=======================  ==========================================================  ===============================
-``test-check-x``         ``line_down`` moved onto a flop without reset, loaded only  the partition run, which names
-                         when the held level changes                                 ``line_down``
-``test-check-scan``      scan inputs of flops 100 and 200 of partition chain 2       chain 2 alone, 100 cycles short
-                         swapped in a copy of the netlist
-``test-check-equiv``     the first two-input NAND of the partition netlist turned    a difference found at a port
-                         into a NOR
-``test-check-units``     the strobe window's late edge moved one cycle later, so     ``drx_control_tb``, on the
-                         strobes are accepted and replaced one cycle late            strobe spacing and the
-                                                                                     ``STROBE_FAULTS`` count
-=======================  ==========================================================  ===============================
+============================  ==========================================================  ===============================
+Target                        Fault                                                       Rejected by
+============================  ==========================================================  ===============================
+``test-check-x``              ``line_down`` moved onto a flop without reset, loaded only  the partition run, which names
+                              when the held level changes                                 ``line_down``
+``test-check-scan``           scan inputs of flops 100 and 200 of partition chain 2       chain 2 alone, 100 cycles short
+                              swapped in a copy of the netlist
+``test-check-equiv``          the first two-input NAND of the partition netlist turned    a difference found at a port
+                              into a NOR
+``test-check-units``          the strobe window's late edge moved one cycle later, so     ``drx_control_tb``, on the
+                              strobes are accepted and replaced one cycle late            strobe spacing and the
+                                                                                          ``STROBE_FAULTS`` count
+``test-crossing-registers``   a first-stage pattern that matches no instance, and one     the crossing registers'
+                              that matches the Gray write pointer's own flops, which      placement step, which stops
+                              logic feeds                                                 with an error on each, while
+                                                                                          the flow's own pattern passes
+============================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown
 ``line_down`` only reaches the LMS freeze, which no tone slot uses within the

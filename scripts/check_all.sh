@@ -84,6 +84,7 @@ step area       make area AREA_OUT="$OUT/area.rst" AREA_RUN="continuous integrat
 step area-cases make test-area
 step floorplan  make check-floorplan THREADS="$THREADS"
 step floorplan-cases make test-check-floorplan THREADS="$THREADS"
+step crossing-cases make test-crossing-registers THREADS="$THREADS"
 step early-line make early-line THREADS="$THREADS"
 step early-top  make early-top THREADS="$THREADS"
 

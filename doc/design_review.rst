@@ -271,8 +271,8 @@ runs of the layout or by the locked benches, named with their results.
        are 7.6% above placed ones.
      - ``make report-utilization`` on the routed layouts, which counts
        routed cells with clock and repair cells.
-     - Top 53.4% routed and 51.0% at placement (BT9), partition 62.5%
-       routed (AL7); both stay open against 60% and 62%.
+     - Top 53.4% routed and 51.0% at placement (BT11), partition 62.5%
+       routed (AL9); both stay open against 60% and 62%.
    * - R3-4
      - Attempt C overlaps attempt B; the fill and rotation-pass exclusion
        rests on a register that attempt C removed.
@@ -288,5 +288,5 @@ runs of the layout or by the locked benches, named with their results.
      - The pins are centred in the band's height on both edges by query,
        each output level with its input; pin table and flat timing.
      - ``pt_in`` and ``pt_out`` stand from y = 1,421.28 to 1,661.52 um
-       within the band (doc/pins.rst); flat timing of BT9 meets setup and
-       hold at both corners, hold +0.053 ns at ``pt_out[84]``.
+       within the band (doc/pins.rst); flat timing of BT11 meets setup and
+       hold at both corners, hold +0.020 ns at ``pt_out[84]``.

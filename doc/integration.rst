@@ -4,8 +4,8 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.1 is built from runs AL8
-(partition) and BT10 (top), which give the same figures as runs AL7 and BT9.
+Figures name the run that made them. Release 1.1 is built from runs AL9
+(partition) and BT11 (top), which give the same figures as runs AL7 and SK1.
 
 Hand-off views
 --------------
@@ -40,16 +40,16 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run BT9, flat
+registers, as sign-off counts them. In the routed design (run BT11, flat
 across both levels, extracted wires) the core clock reaches its registers
-2.18 to 2.98 ns after ``core_clk`` at the slow corner and 0.98 to 1.34 ns at
+2.17 to 2.92 ns after ``core_clk`` at the slow corner and 0.98 to 1.32 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
 capture registers 0.483 to 0.513 ns after ``laneL_clk`` at the slow corner
 and 0.215 to 0.235 ns at the fast corner. These figures move with every
-layout. Each partition's ``core_clk`` pin is driven through two
-buffers that the routed ECO adds to align the partition's registers with
-the strip's; a chip that drives a partition's clock pin directly must match
+layout. Each partition's ``core_clk`` pin is driven through three
+to five buffers that the routed ECO adds to centre the partition's
+registers in the strip's; a chip that drives a partition's clock pin directly must match
 that pin's arrival instead.
 
 =========================  ==================================================================
@@ -115,7 +115,7 @@ The chip's power bumps lie over the block on a 200 um grid, the first at
 and VSS alternating in a checkerboard with VDD at the first. Each bump feeds
 the nearest TopMetal2 strap of its net, whose straps run east and west 20 um
 apart. Fed this way, sign-off's static IR check passed at both levels in
-runs AL7 and BT9, against a share of 1.5% of the supply.
+runs AL9 and BT11, against a share of 1.5% of the supply.
 
 Pins and port timing
 --------------------
@@ -149,12 +149,9 @@ Known limits of release 1.1
 - Top die 7.837 mm2 (4,094.48 x 1,914.02 um) against 7.0 mm2: the strip's
   height is bound by east-west routing across its middle third, and lower
   strips did not route (runs/top_arrangement.rst).
-- Partition utilization 62.5% against 62% (own utilization report, AL7) and
-  top utilization at placement 51.0% against 60% (own floorplan check, BT9).
-- The flat core skew is 0.805 ns at the slow corner (BT9) against 0.8 ns. The
-  SRAM read registers that the routed ECO delays for setup end 0.77 ns after
-  the strip's earliest registers, and the partitions' clock pins are aligned
-  to them in buffer steps of about 0.4 ns.
-- Sign-off's top-level setup slack is +0.013 ns (``u_line0/cfg_rdata[0]`` into
-  the register decoder's read data, func, slow corner, BT9); flat timing
-  across both levels has +0.040 ns.
+- Partition utilization 62.5% against 62% (own utilization report, AL9) and
+  top utilization at placement 51.0% against 60% (own floorplan check, BT11).
+- The flat hold margin at the pass-through outputs is +0.020 ns at the fast
+  corner (``pt_out[84]``, BT11). The flat view counts the port budget from
+  a partition register, while the flow repairs hold against the top's own
+  view, where the margin is +0.132 ns.

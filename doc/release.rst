@@ -4,17 +4,26 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Lobito-DRX is the design of commit 2bf7d8d. It recovers
-cells at unchanged function, lowers the top strip and moves the partition's
-Gray pointer registers to their synchronizers. It was built from a clean
-checkout of that commit, with the locked files of the specification beside
-it, with ``make signoff THREADS=7`` (runs AL8 and BT10 of the run table),
-which rebuilt both levels, ran the whole sign-off of the partition and then
-of the top, including its lock check, and then the own reports.
+Release 1.1 of Lobito-DRX is the design of commit 81fa5f7. It recovers
+cells at unchanged function, lowers the top strip, moves the partition's
+Gray pointer registers to their synchronizers and centres the partitions'
+registers in the strip's clock window. It was built from a clean checkout
+of that commit, with the locked files of the specification beside it, with
+``make signoff THREADS=7`` (runs AL9 and BT11 of the run table), which
+rebuilt both levels, ran the whole sign-off of the partition and then of
+the top, including its lock check, and then the own reports.
 ``signoff run --release`` of each level then ran on that build, in output
 folders of their own. The sign-off record (runs/signoff.csv) was written
-with ``signoff run --record`` on an earlier build of the same design and
-flow (runs AL7 and BT9), and AL8 and BT10 give the same figures.
+with ``signoff run --record`` on earlier builds of the same design and flow
+(partition AL7, top SK1), and AL9 and BT11 give the same figures.
+
+A first build of 1.1, from commit 2bf7d8d (runs AL8 and BT10), missed the
+flat core skew by 5 ps (0.805 ns against 0.8 ns at the slow corner). Commit
+81fa5f7 changes only the routed ECO of the top: the partitions' clock pins
+are aligned so that their registers stand in the middle of the strip's,
+and the read registers' useful skew stays within 0.7 ns of the strip's
+earliest register (timing closure record of release 1.1). The partition's
+layout is the same.
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
@@ -35,7 +44,8 @@ Changes from 1.0
   (runs/gray_bus.rst, runs/line_repair.rst).
 - Scan chains of the top end at the flop nearest their output pins.
 - The routed ECO splits slow stages of failing setup paths at the middle of
-  their routed wires.
+  their routed wires, centres the partitions' registers in the strip's
+  clock window, and bounds the read registers' useful skew.
 - The core clock trunk is a flow stage again (``CLOCK_TRUNK``), off in the
   release (runs/clock_trunk.rst).
 
@@ -43,21 +53,21 @@ Figures of 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 =========================================  =========================  =========================
-Figure                                     1.0 (AL6, BT8)             1.1 (AL8, BT10)
+Figure                                     1.0 (AL6, BT8)             1.1 (AL9, BT11)
 =========================================  =========================  =========================
 Top die                                    4,094.48 x 1,932.92 um,    4,094.48 x 1,914.02 um,
                                            7.914 mm2                  7.837 mm2
 Top strip height                           808.9 um                   790.0 um
-Top standard cells, placement / routed     930,375 / 1,000,774 um2    911,758 / 968,953 um2
+Top standard cells, placement / routed     930,375 / 1,000,774 um2    911,758 / 970,064 um2
 Top utilization, placement / routed        50.2% / 53.1%              51.0% / 53.4%
 Partition standard cells, routed           386,240 um2                384,700 um2
 Partition utilization, routed              62.8%                      62.5%
 Partition setup / hold, sign-off           +0.217 / +0.055 ns         +0.237 / +0.065 ns
-Top setup / hold, sign-off                 +0.074 / +0.138 ns         +0.013 / +0.132 ns
-Flat timing, setup (func slow)             +0.016 ns, ``scan_out``    +0.040 ns, LMS update
-Flat timing, hold (fast)                   +0.132 ns                  +0.053 ns, ``pt_out[84]``
-Flat core insertion / skew, slow           3.042 / 0.740 ns           2.981 / 0.805 ns (open)
-Flat core insertion / skew, fast           1.636 / 0.637 ns           1.341 / 0.362 ns
+Top setup / hold, sign-off                 +0.074 / +0.138 ns         +0.154 / +0.132 ns
+Flat timing, setup (func slow)             +0.016 ns, ``scan_out``    +0.131 ns, tone control
+Flat timing, hold (fast)                   +0.132 ns                  +0.020 ns, ``pt_out[84]``
+Flat core insertion / skew, slow           3.042 / 0.740 ns           2.921 / 0.750 ns
+Flat core insertion / skew, fast           1.636 / 0.637 ns           1.315 / 0.338 ns
 Gray pointer worst / spread, slow, router  1.021 / 0.600 ns           0.403 / 0.044 ns
 Power, partition / top, sign-off           25.7 / 162.8 mW            25.5 / 158.2 mW
 Top synthesized cells                      49,660                     49,147
@@ -70,15 +80,15 @@ Level      Mode   slow             typ              fast
 =========  =====  ===============  ===============  ===============
 drx_line   func   +0.237 / +0.273  +2.317 / +0.168  +3.183 / +0.105
 drx_line   shift  +3.644 / +0.234  +4.617 / +0.130  +5.145 / +0.065
-drx_top    func   +0.013 / +0.394  +1.561 / +0.222  +2.142 / +0.132
-drx_top    shift  +2.243 / +0.394  +3.803 / +0.222  +4.676 / +0.132
+drx_top    func   +0.154 / +0.387  +1.559 / +0.222  +2.140 / +0.132
+drx_top    shift  +2.213 / +0.387  +3.786 / +0.222  +4.665 / +0.132
 =========  =====  ===============  ===============  ===============
 
 Verdicts of 1.1
 ~~~~~~~~~~~~~~~
 
 =========  ============================================  ==============================
-Level      ``make signoff`` (AL8, BT10)                  ``signoff run --release``
+Level      ``make signoff`` (AL9, BT11)                  ``signoff run --release``
 =========  ============================================  ==============================
 drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
            the record among them)
@@ -89,10 +99,10 @@ drx_top    SIGNOFF OPEN: 30 checks pass (the lock,       SIGNOFF FAIL on the die
 =========  ============================================  ==============================
 
 ``make signoff`` then ran the own reports (``make reports``): flat timing met
-in func and shift at both corners, the lane trees and the fast core tree in
-their limits, the slow core tree's skew open as listed, the Gray buses in
-their limits, and the utilization of both levels as listed. The sign-off
-excerpts of both levels are in the run records of sign-off.
+in func and shift at both corners, every clock tree in its limits, the Gray
+buses in their limits, and the utilization of both levels, the partition's
+open as listed. The sign-off excerpts of both levels are in the run records
+of sign-off.
 
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~
@@ -103,22 +113,29 @@ Each open item stands in ``signoff/pending`` with its figure and reason.
   routing across its middle third: strips up to 72 um lower, a stacked
   arrangement and rearranged rows failed global route
   (runs/top_arrangement.rst).
-- Partition utilization 62.5% against 62% (own utilization report).
+- Partition utilization 62.5% against 62% (own utilization report). A
+  scan enable tree built by location brings the partition to 61.7%, but the
+  top over that partition failed global route, so the change is off in the
+  release (runs/line_repair.rst).
 - Top utilization at placement 51.0% against 60% (own floorplan check).
-- Flat core skew 0.805 ns against 0.8 ns at the slow corner (own clock
-  report, runs/clock_trunk.rst).
+
+Thin margins: the flat hold margin at the pass-through outputs is
++0.020 ns at the fast corner, because the port budget in the flat view
+counts from a partition register and the flow repairs hold against the
+top's own view (+0.132 ns there).
 
 Rebuilding
 ~~~~~~~~~~
 
-To rebuild release 1.1, check out 2bf7d8d and run::
+To rebuild release 1.1, check out 81fa5f7 and run::
 
   make signoff THREADS=7
   make handoff
   make pins
 
-To rebuild release 1.0, check out bccfb96, which holds the design and flow
-of 9cc1595 with its sign-off record, and run the same commands.
+The first build of 1.1 is commit 2bf7d8d. To rebuild release 1.0, check
+out bccfb96, which holds the design and flow of 9cc1595 with its sign-off
+record, and run the same commands.
 
 Release 1.0
 -----------

@@ -1,7 +1,7 @@
 Standard-cell area by unit
 ==========================
 
-Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: runs AL7 and BT9 (release 1.1 layouts). Commit: e7052f8, tree dirty (2 tracked files changed: doc/pins.rst, runs/signoff.csv).
+Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: runs AL9 and BT11 (release 1.1 build of 81fa5f7). Commit: 81fa5f7, tree dirty (2 tracked files changed: doc/images/drx_top_routed_placement.png, doc/pins.rst).
 
 The standard cells of ``drx_line`` and ``drx_top`` are summed at placement from the LEF size of
 their masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis names

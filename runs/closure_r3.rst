@@ -108,7 +108,9 @@ the round's extraction, and the inserted cells' wires add about 0.05 ns.
 Moving the partitions 0.25 to 0.3 ns earlier gave the paths out of them
 that time, and the sign-off's worst path of BT10 (``u_line0/cfg_rdata[0]``
 into the register decoder, +0.013 ns) is no longer the worst. Paths into the
-partitions had at least +0.905 ns of setup at sign-off in BT10.
+partitions had at least +0.905 ns of setup at sign-off in BT10. The
+release build of 81fa5f7 (BT11, from a clean checkout) gave SK1's figures,
+with sign-off setup +0.154 ns and hold +0.132 ns.
 
 The flat hold margin fell at the pass-through's outputs (``pt_out[84]``,
 +0.020 ns at the fast corner): the port's budget counts from the register

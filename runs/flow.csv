@@ -114,3 +114,5 @@ BT10,drx_top,sign-off,4094.48x1914.02,0.013,0,0.132,,,0,65068,968953,53.4,2bf7d8
 TA20,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"BT9 from detailed routing on, useful skew of SRAM read registers capped at 0.65 ns after the strip's earliest register; flat core skew 0.805 ns slow, not kept",,0
 TA21,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"TA20 with the last alignment buffer resized to the nearest step; flat core skew 0.805 ns, flat hold -0.012 ns fast; not kept",,0
 SK1,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,,970064,,2bf7d8d+,"BT10 from its floorplan with the partitions' register windows centred in the strip's and the read registers' useful skew kept within 0.7 ns of the earliest register; flat core skew 0.750 ns slow, 0.338 ns fast; SIGNOFF OPEN, the die goal open",,0
+AL9,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,81fa5f7,"release 1.1 build: clean checkout of 81fa5f7 with the locked files beside it, make signoff THREADS=7; the same figures as AL7 and AL8; SIGNOFF PASS, 30 checks, lock and record among them; --release PASS",,0
+BT11,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,65064,970064,53.4,81fa5f7,"release 1.1 build over AL9: the same figures as SK1; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open; flat core skew 0.750 ns slow, 0.338 ns fast; flat hold +0.020 ns at pt_out[84]",,0

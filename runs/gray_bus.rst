@@ -182,12 +182,13 @@ is held.
 
 LP8 was read with the router's SPEF only.
 
-Release 1.1 layouts (AL7 and BT9)
----------------------------------
+Release 1.1 layouts (AL9 and BT11)
+----------------------------------
 
-``make gray-signoff`` ran on the layouts of release 1.1, with the SPEF that
-sign-off's record runs of both levels extracted (23:53 and 00:13 UTC, 24
-and 25 December 2026). The top is routed over the new partition:
+``make gray-signoff`` ran on the release build of release 1.1 (commit
+81fa5f7), with the SPEF that its sign-off runs of both levels extracted
+(05:02 and 05:13 UTC, 25 December 2026). The top is routed over the new
+partition. The first build of 1.1 (AL7 and BT9) gave the same figures:
 
 ============================  =======  ==============  ===============
 Figure                        Limit    Router's SPEF   Sign-off's SPEF

@@ -113,27 +113,29 @@ and the whole target about 17 minutes on two threads.
 ``make test-power`` runs the report on a dump of ``core_clk`` alone, which it
 refuses because the dump covers under 95% of the pins.
 
-Release 1.1 layouts (AL7 and BT9)
----------------------------------
+Release 1.1 layouts (AL9 and BT11)
+----------------------------------
 
-``make power`` ran on the layouts of release 1.1, with the SPEF of
-sign-off's record runs of both levels (the runs named in the record of the
-Gray buses). The workload run passed (6,144 decoder and 1,536 vectoring
-words, no errors), and the dump gave all 577,526 pins of
-the flat design their activity at both corners. Figures in mW, the
-partition's as the mean of the four (they differ by less than 0.3%):
+``make power`` ran on the release build of release 1.1 (commit 81fa5f7),
+with the SPEF of that build's sign-off runs of both levels. The workload
+run passed (6,144 decoder and 1,536 vectoring words, no errors), and the
+dump gave all 577,516 pins of the flat design their activity at both
+corners. Figures in mW, the partition's as the mean of the four (they
+differ by less than 0.3%):
 
 ==============  ======  ========  =========  =======  =======
 Level           Corner  Internal  Switching  Leakage  Total
 ==============  ======  ========  =========  =======  =======
 drx_line        typ     11.799    8.549      0.006    20.354
-drx_top, own    typ     32.460    21.784     0.016    54.260
-drx_top, whole  typ     79.658    55.978     0.040    135.675
+drx_top, own    typ     32.457    21.784     0.016    54.257
+drx_top, whole  typ     79.654    55.978     0.040    135.672
 drx_line        slow    9.636     6.996      0.029    16.661
-drx_top, own    slow    26.373    18.810     0.074    45.257
-drx_top, whole  slow    64.914    46.796     0.191    111.901
+drx_top, own    slow    26.370    18.810     0.074    45.255
+drx_top, whole  slow    64.912    46.796     0.191    111.898
 ==============  ======  ========  =========  =======  =======
 
 The top's own power at the typical corner is 54.3 mW against 1.0's 57.2 mW,
-and the whole design 135.7 mW against 139.7 mW. Sign-off's power check, on its own workload, recorded 25.5
-mW for the partition and 158.2 mW for the top.
+and the whole design 135.7 mW against 139.7 mW. The first build of 1.1
+(AL7 and BT9) gave the same figures within 0.003 mW. Sign-off's power
+check, on its own workload, recorded 25.5 mW for the partition and
+158.2 mW for the top.

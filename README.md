@@ -12,7 +12,7 @@ decision errors to the vectoring engine.
 
 ![Routed top level: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
 
-**Release 1.1** is commit 2bf7d8d (doc/release.rst). Both levels are
+**Release 1.1** is commit 81fa5f7 (doc/release.rst). Both levels are
 routed to GDS. The line partition is signed off (SIGNOFF PASS). The top
 passes every sign-off check but its die goal (7.837 mm2 against 7.0 mm2),
 which stays open: the top strip is bound by east-west routing across its
@@ -26,28 +26,28 @@ function.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit 2bf7d8d, with the locked
+Figures come from a clean checkout of commit 81fa5f7, with the locked
 files of the specification beside it, built and signed off with `make
-signoff THREADS=7` (runs AL8 and BT10 of `runs/flow.csv`, the same figures
-as AL7 and BT9), timed by the sign-off command (excerpts in
+signoff THREADS=7` (runs AL9 and BT11 of `runs/flow.csv`, the same figures
+as AL7 and SK1), timed by the sign-off command (excerpts in
 runs/signoff_drx_line.txt and runs/signoff_drx_top.txt) or by the own
 reports of `make reports` on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass, the lock among them), also with `--release` | `make signoff`, `signoff run --release`, AL8, runs/signoff_drx_line.txt |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks pass, the lock and record among them), also with `--release` | `make signoff`, `signoff run --release`, AL9, runs/signoff_drx_line.txt |
 | Partition timing, slow / fast | 8 ns, hold 0 | setup +0.237 ns, hold +0.065 ns | same |
-| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL8 |
-| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT10, runs/signoff_drx_top.txt |
-| Top timing, slow / fast | 8 ns, hold 0 | setup +0.013 ns, hold +0.132 ns, worst over modes and corners | same |
-| Top die | at most 7.0 mm2 | 4,094.48 x 1,914.02 um = 7.837 mm2 (open; 7.914 mm2 in 1.0) | BT10, runs/top_arrangement.rst |
-| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.040 ns (func slow), hold +0.053 ns (fast, `pt_out[84]`) | `make timing-flat`, BT9 |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.981 ns and 0.805 ns (skew open); fast 1.341 ns and 0.362 ns | `make report-clocks`, BT9, runs/clock_trunk.rst |
-| Lane trees | 4.6 ns, 0.5 ns | 0.513 ns and 0.029 ns slow | `make report-clocks`, BT9 |
+| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL9 |
+| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT11, runs/signoff_drx_top.txt |
+| Top timing, slow / fast | 8 ns, hold 0 | setup +0.154 ns, hold +0.132 ns, worst over modes and corners | same |
+| Top die | at most 7.0 mm2 | 4,094.48 x 1,914.02 um = 7.837 mm2 (open; 7.914 mm2 in 1.0) | BT11, runs/top_arrangement.rst |
+| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.131 ns (func slow), hold +0.020 ns (fast, `pt_out[84]`) | `make timing-flat`, BT11 |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.921 ns and 0.750 ns; fast 1.315 ns and 0.338 ns | `make report-clocks`, BT11, runs/closure_r3.rst |
+| Lane trees | 4.6 ns, 0.5 ns | 0.513 ns and 0.029 ns slow | `make report-clocks`, BT11 |
 | Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.403 ns, spread 0.044 ns (slow, router's extraction), all four partitions; 0.402 ns and 0.045 ns on sign-off's extraction | `make report-gray`, `make gray-signoff`, runs/gray_bus.rst |
-| Utilization | 62% partition, 60% top strip | 62.5% (open) and 53.4% routed; top 51.0% at placement (open) | `make report-utilization`, `make check-floorplan`, AL7, BT9 |
-| Top standard cells at placement | | 911,758 um2 (930,375 in 1.0) | `make area`, BT9, runs/area.rst |
-| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL8, BT10 |
+| Utilization | 62% partition, 60% top strip | 62.5% (open) and 53.4% routed; top 51.0% at placement (open) | `make report-utilization`, `make check-floorplan`, AL9, BT11 |
+| Top standard cells at placement | | 911,758 um2 (930,375 in 1.0) | `make area`, BT11, runs/area.rst |
+| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL9, BT11 |
 | Slew and capacitance limits | the kit's | met at both levels, every mode and corner | sign-off electrical check |
 | Static IR drop | 1.5% a level | passes at both levels, the top fed at the chip's 200 power bumps | sign-off runs above |
 | Equivalence, routed against synthesized netlist | proved | proved at both levels with `scan_en` = 0, scan outputs not compared | sign-off equiv check |
@@ -82,11 +82,10 @@ Open (each listed with its figure in `signoff/pending`):
 
 - Top die 7.837 mm2 against 7.0 mm2: the strip's height is bound by
   east-west routing across its middle third (runs/top_arrangement.rst).
-- Partition utilization 62.5% against 62%.
+- Partition utilization 62.5% against 62%. A scan enable tree built by
+  location gives 61.7%, but the top over that partition failed global
+  route, so it is off in the release (runs/line_repair.rst).
 - Top utilization at placement 51.0% against 60% (the floorplan check lists it).
-- Flat core skew 0.805 ns against 0.8 ns at the slow corner: the SRAM read
-  registers that the routed ECO delays for setup, and the partitions' clock
-  pins aligned to them in steps of about 0.4 ns (runs/clock_trunk.rst).
 - `signoff run --release`: the partition gives SIGNOFF PASS, the top SIGNOFF
   FAIL on its die goal alone, since the release bars leave nothing open
   (doc/release.rst).
@@ -98,9 +97,11 @@ The test command is `make check` (what continuous integration runs through
 mutants checks of both levels, beside the flow of both levels at full size
 through detailed routing and final views, the routed-layout check with its bad
 cases, the area table with its bad cases, the floorplan check with its
-bad-layout cases, early sign-off of both levels, and the reset, scan shift and
-equivalence checks (synthesized and routed netlists). It ends with a count of
-passed and failed steps.
+bad-layout cases, the crossing registers' placement step on bad patterns,
+early sign-off of both levels, the reset, scan shift and equivalence checks
+(synthesized and routed netlists), and the unit testbenches of the control,
+FFT and tone units with their fault case. It ends with a count of passed and
+failed steps.
 
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of the
 partition and then of the top, then `make reports` (flat timing, clock trees,

@@ -64,9 +64,9 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair test-report-line-repair test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair report-scan-tree test-report-line-repair test-report-scan-tree test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
-timing-flat report-clocks report-gray report-utilization report-line-repair reports-dev test-reports: override THREADS := 2
+timing-flat report-clocks report-gray report-utilization report-line-repair report-scan-tree reports-dev test-reports: override THREADS := 2
 
 # Flat timing in each mode and corner
 timing-flat:
@@ -129,9 +129,26 @@ report-line-repair:
 	done; \
 	exit $$status
 
+# Scan enable tree of the partition, placed and routed
+report-scan-tree:
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	for stage in $(LINE_REPAIR_STAGES); do \
+	  echo "report-scan-tree: drx_line at $$stage"; \
+	  ODB=$(LINE_REPAIR_RESULTS)/$$stage.odb SCAN_ENABLE=scan_en \
+	    $(call pnr_run,scripts/report_scan_tree.tcl,$(REPORTS)/scan_tree_$$stage.log) > /dev/null || status=1; \
+	  grep -q 'cells,' $(REPORTS)/scan_tree_$$stage.log || status=1; \
+	  grep '^report_scan_tree:' $(REPORTS)/scan_tree_$$stage.log; \
+	done; \
+	exit $$status
+
 # The partition's census must fail on a missing database
 test-report-line-repair:
 	bash tests/cases/report_line_repair/run.sh
+
+# The scan enable census must fail on a missing database
+test-report-scan-tree:
+	bash tests/cases/report_scan_tree/run.sh
 
 # Stand-in views from the placed levels, for trying the reports before routing
 # The placed files change while the flow runs, so they are copied first.

@@ -64,7 +64,7 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair report-scan-tree test-report-line-repair test-report-scan-tree test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
+.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair report-scan-tree test-report-line-repair test-report-scan-tree test-scan-enable-tree test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
 timing-flat report-clocks report-gray report-utilization report-line-repair report-scan-tree reports-dev test-reports: override THREADS := 2
 
@@ -149,6 +149,11 @@ test-report-line-repair:
 # The scan enable census must fail on a missing database
 test-report-scan-tree:
 	bash tests/cases/report_scan_tree/run.sh
+
+# The scan enable hook must rebuild the placed tree and refuse bad copies
+test-scan-enable-tree:
+	LEFS="$(LINE_LEFS)" SLOW_LIBS="$(LINE_SLOW_LIBS)" SDC=$(LINE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  bash tests/cases/scan_enable_tree/run.sh
 
 # Stand-in views from the placed levels, for trying the reports before routing
 # The placed files change while the flow runs, so they are copied first.

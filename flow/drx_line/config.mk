@@ -75,6 +75,14 @@ export CROSSING_FIRST_STAGES = u_lane_read.g_gray_sync*.u_sync.meta*
 export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
 export PIN_REGISTER_GAP = 6
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
+
+# Scan enable tree by location, ahead of the repair after placement. Every
+# repair rebuilt the placer's tree on scan_en, which only its limits bind
+# (599 cells, 4,890 um2 and 18 deep when routed in LS1). Groups of at most
+# eight loads, each buffer sized to the slew target, are then held.
+export PRE_RESIZE_TCL = $(DRX_SCRIPTS)/scan_enable_tree.tcl
+export SCAN_ENABLE_GROUP = 8
+export SCAN_ENABLE_SLEW = 0.8
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 

@@ -23,9 +23,10 @@ endef
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 # Clock tree: the router's tree builder spends skew on timing unless it is
-# bounded, so pass the level's skew limit with the level's cluster settings.
+# bounded, so pass the level's skew limit with the level's cluster settings,
+# and the level's leaf cell where it names one.
 # The flow's make expands the names, from the level's config.mk.
-PNR_FLOW_VARS += 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) -max_skew $$(CLOCK_SKEW_LIMIT)'
+PNR_FLOW_VARS += 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) -max_skew $$(CLOCK_SKEW_LIMIT) $$(if $$(CTS_LEAF_CELL),-sink_clustering_buffer $$(CTS_LEAF_CELL))'
 
 
 # Run one Tcl script in the router: $(1) script, $(2) log

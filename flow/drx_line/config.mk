@@ -79,7 +79,9 @@ export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 # Scan enable tree by location, ahead of the repair after placement. Every
 # repair rebuilt the placer's tree on scan_en, which only its limits bind
 # (599 cells, 4,890 um2 and 18 deep when routed in LS1). Groups of at most
-# eight loads, each buffer sized to the slew target, are then held.
+# eight loads, each buffer sized to the slew target, are then held. In LS3
+# the routed tree has 398 cells of 3,010 um2, and the routed cell area fell
+# from 384,700 to 379,433 um2 (61.7%) with the clock tree's leaf cell below.
 export PRE_RESIZE_TCL = $(DRX_SCRIPTS)/scan_enable_tree.tcl
 export SCAN_ENABLE_GROUP = 8
 export SCAN_ENABLE_SLEW = 0.8
@@ -101,6 +103,10 @@ export SUPPLY_PIN_LAYER = TopMetal1
 # AL6, run LP1). Leaves of five came out as inverters of size 2 (7,953 um2).
 export CTS_CLUSTER_SIZE = 5
 export CTS_CLUSTER_DIAMETER = 60
+# The leaves are held to sg13g2_inv_2. With the scan enable tree built by
+# location, the same tree builder drove them with buf_8 and buf_16 (17,761
+# um2 of tree against 7,953, run LS2), and with inv_2 it built 6,476 um2.
+export CTS_LEAF_CELL = sg13g2_inv_2
 # Skew limit of this level's tree, in ns; the two levels share 0.8 ns
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -114,3 +114,6 @@ BT10,drx_top,sign-off,4094.48x1914.02,0.013,0,0.132,,,0,65068,968953,53.4,2bf7d8
 TA20,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"BT9 from detailed routing on, useful skew of SRAM read registers capped at 0.65 ns after the strip's earliest register; flat core skew 0.805 ns slow, not kept",,0
 TA21,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"TA20 with the last alignment buffer resized to the nearest step; flat core skew 0.805 ns, flat hold -0.012 ns fast; not kept",,0
 SK1,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,,970064,,2bf7d8d+,"BT10 from its floorplan with the partitions' register windows centred in the strip's and the read registers' useful skew kept within 0.7 ns of the earliest register; flat core skew 0.750 ns slow, 0.338 ns fast; SIGNOFF OPEN, the die goal open",,0
+LS1,drx_line,final,1000.8x1099.98,0.191,0,0.052,,,0,25597,384700,62.5,f84fd76,"baseline for the scan enable tree: the release figures again; scan_en tree 599 cells, 4,890 um2, 18 deep; final views setup 0.191 and 3.122 ns, hold 0.198 and 0.052 ns (slow, fast)",,0
+LS2,drx_line,final,1000.8x1099.98,0.098,0,0.063,,,0,25060,390735,63.5,3e3a339,"LS1 with the scan enable tree built by location and held: 398 cells, 3,010 um2, 4 deep; repair cells 25,585 um2 against 32,100; clock tree leaves buf_8 and buf_16, 17,721 um2 against 8,002; ECO left 2 slews and 1 capacitance; not kept",,0
+LS3,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,9c96c49,"LS2 with the clock tree leaves held to sg13g2_inv_2 (6,476 um2); final views setup 0.206 and 2.672 ns, hold 0.228 and 0.066 ns (slow, fast); sign-off timing and electrical only, all pass",,0

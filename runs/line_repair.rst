@@ -157,3 +157,91 @@ integrator. Checked on LP8 were sign-off's timing and electrical groups and
 ``make check-route-line``; the whole sign-off (equivalence, DRC, LVS,
 crossings), the partition's abstract and the top over the new partition were
 not run.
+
+Scan enable tree by location
+----------------------------
+
+The ``scan_en`` input reaches 2,770 scan enable pins (``SCE`` of
+``sg13g2_sdfrbpq_1`` and ``_2``). Sign-off holds it by case analysis in both
+modes, so only its slew, capacitance and the fanout limit of 8 bind it. The
+flow's constraints leave it free, and so the timing-driven placer built a tree
+on it and every repair after that built it again. In LS1, the baseline on
+commit f84fd76, ``make report-scan-tree`` read these trees:
+
+========================  =====  ======  =====
+Stage                     cells  um2     depth
+========================  =====  ======  =====
+global placement          557    4,139   22
+repair after placement    596    4,438   22
+placement timing repair   513    3,689   14
+clock tree                596    4,697   16
+global route              599    4,890   18
+========================  =====  ======  =====
+
+The hook ``flow/scripts/scan_enable_tree.tcl`` runs as ``PRE_RESIZE_TCL``,
+where the loads have their places and before the repair that would build
+the tree again. It takes out the placer's tree, splits the loads into groups
+of at most eight by cutting across the longer side of each set, and puts an
+``sg13g2_buf_1`` at each group's centroid. The buffers are grouped in turn,
+and the last six are driven by one buffer beside the port. Each level is
+then upsized, leaves first, until the worst slew on each of its nets is
+0.8 ns or less at the placement estimate (the cells' limit is 2.507 ns). Two
+nets stayed at 0.87 and 0.91 ns with ``sg13g2_buf_16``, because their wires
+are long. The tree's cells and nets are then marked dont-touch, so that no
+later repair rebuilds them. The final views and sign-off must then show
+that their limits still hold.
+
+With the tree alone (LS2, commit 3e3a339), the tree came to 398 cells and
+3,010 um2 in four levels, and the repair cells fell from 32,100 to
+25,585 um2. The routed cell area rose, though, from 384,700 to 390,735 um2,
+because the clock tree builder drove its leaves with ``sg13g2_buf_8`` (370)
+and ``buf_16`` (94) in place of ``sg13g2_inv_2``. The builder was run alone
+on LS2's placed database to find the cause. Holding ``scan_en`` by case
+analysis or clearing the dont-touch marks gave the same leaves, and
+``-no_timing`` gave ``buf_2`` leaves, so the choice comes from the builder's
+own view of the data paths, not from the scan enable tree. With the leaf
+cell named (``CTS_LEAF_CELL = sg13g2_inv_2``, passed as
+``-sink_clustering_buffer``), the builder made a tree of 6,476 um2 on the
+same placement, against 7,953 um2 on the release build's placement (AL9),
+which LS1 reproduced. LS3 (commit 9c96c49) is LS2 with
+that setting.
+
+====================================  ==========  ==========  ==========
+Figure                                LS1         LS2         LS3
+====================================  ==========  ==========  ==========
+Scan enable tree, routed              599 cells   398 cells   398 cells
+Scan enable tree area                 4,890 um2   3,010 um2   3,010 um2
+Scan enable tree depth                18          4           4
+Clock tree cells, routed              8,002 um2   17,721 um2  6,476 um2
+Repair cells (census total)           32,100 um2  25,585 um2  25,547 um2
+Routed cell area                      384,700     390,735     379,433
+Utilization (target 62%)              62.5%       63.5%       61.7%
+Setup, slow / fast (final views)      0.191 ns    0.098 ns    0.206 ns
+                                      3.122 ns    2.886 ns    2.672 ns
+Hold, slow / fast (final views)       0.198 ns    0.203 ns    0.228 ns
+                                      0.052 ns    0.063 ns    0.066 ns
+Router violations                     0           0           0
+ECO, slews and capacitances left      0 and 0     2 and 1     0 and 0
+====================================  ==========  ==========  ==========
+
+Cell areas are standard cells without fill, taps and antenna diodes, as
+``make report-utilization`` reads them. The final views time the flow's own
+constraints with ``scan_en`` free, so the shift paths through the new tree
+are included. LS2's ECO ended its third round with two slews and one
+capacitance over the limits, and it was not taken further.
+
+LS3 on sign-off 1.6d (``signoff run signoff/drx_line.toml --only
+timing,electrical``) passed all eight groups, with a setup slack of
+0.271 ns and a hold slack of 0.062 ns. The report reads::
+
+    PASS  electrical   19 of 19 items passed, 62 s
+    PASS  slack        36 of 36 items passed, 62 s
+    PASS  clocks       16 of 16 items passed, 99 s
+    figures: period_ns=8 setup_slack_ns=0.27145 hold_slack_ns=0.062379
+
+``make check-route-line`` passed on LS3 as well. The rest of sign-off
+(equivalence, DRC, LVS, crossings), the partition's abstract and the top
+over the new partition were not run. The core clock's
+skew grew from 100 ps to 149 ps (latency 0.99 to 1.14 ns, against 1.09 to
+1.19 ns), which is within the level's limit of 0.25 ns but should be read
+again at the top. ``core_rst_n`` was left as it was.

@@ -239,7 +239,9 @@ timing,electrical``) passed all eight groups, with a setup slack of
     PASS  clocks       16 of 16 items passed, 99 s
     figures: period_ns=8 setup_slack_ns=0.27145 hold_slack_ns=0.062379
 
-``make check-route-line`` passed on LS3 as well. The rest of sign-off
+``make check-route-line`` passed on LS3 as well, and the scan shift check
+(``tests/scan/run.sh line``) shifted a pattern through all nine chains of
+LS3's placed netlist. The rest of sign-off
 (equivalence, DRC, LVS, crossings), the partition's abstract and the top
 over the new partition were not run. The core clock's
 skew grew from 100 ps to 149 ps (latency 0.99 to 1.14 ns, against 1.09 to

@@ -17,7 +17,8 @@ if {[llength [info procs clock_trunk_balance]]} {
   estimate_parasitics -placement
 }
 
-if {[info exists ::env(USEFUL_SKEW_REGISTERS)] || [info exists ::env(USEFUL_SKEW_MACROS)]} {
+if {[info exists ::env(USEFUL_SKEW_REGISTERS)] || [info exists ::env(USEFUL_SKEW_MACROS)]
+    || [info exists ::env(USEFUL_SKEW_HOLD_MACROS)]} {
   source $::env(DRX_SCRIPTS)/useful_skew.tcl
 }
 if {[info exists ::env(POST_CTS_HOLD)] && !$::env(POST_CTS_HOLD)} {

@@ -65,6 +65,44 @@ proc worst_setup {pins} {
   }
   return $worst
 }
+
+# Hang clock pins on another tree net, and give back the nets they left
+proc move_clock_pins {iterms target} {
+  set leaves {}
+  foreach iterm $iterms {
+    set leaf [$iterm getNet]
+    lappend leaves $leaf
+    set kept [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    $iterm disconnect
+    $leaf setDoNotTouch $kept
+    set kept [$target isDoNotTouch]
+    $target setDoNotTouch 0
+    $iterm connect $target
+    $target setDoNotTouch $kept
+  }
+  return $leaves
+}
+
+# Take out leaf buffers that now drive nothing
+proc remove_idle_leaves {leaves target} {
+  set removed 0
+  foreach leaf [lsort -unique $leaves] {
+    set loads [lsearch -all -not [lmap term [$leaf getITerms] {$term isOutputSignal}] 1]
+    if {$leaf ne $target && [llength $loads] == 0 && [llength [$leaf getBTerms]] == 0} {
+      foreach term [$leaf getITerms] {
+        set driver [$term getInst]
+        $driver setDoNotTouch 0
+        odb::dbInst_destroy $driver
+      }
+      $leaf setDoNotTouch 0
+      odb::dbNet_destroy $leaf
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set block [ord::get_db_block]
 set moved 0
 set removed 0
@@ -114,33 +152,190 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
       puts "useful_skew: $name keeps its clock, no tree level above it has room"
       continue
     }
-    foreach iterm $iterms {
-      set leaf [$iterm getNet]
-      set kept [$leaf isDoNotTouch]
-      $leaf setDoNotTouch 0
-      $iterm disconnect
-      $leaf setDoNotTouch $kept
-      set kept [$target isDoNotTouch]
-      $target setDoNotTouch 0
-      $iterm connect $target
-      $target setDoNotTouch $kept
-      incr moved
-
-      # Take out a leaf buffer that now drives nothing
-      set loads [lsearch -all -not [lmap term [$leaf getITerms] {$term isOutputSignal}] 1]
-      if {$leaf ne $target && [llength $loads] == 0 && [llength [$leaf getBTerms]] == 0} {
-        foreach term [$leaf getITerms] {
-          set driver [$term getInst]
-          $driver setDoNotTouch 0
-          odb::dbInst_destroy $driver
-        }
-        $leaf setDoNotTouch 0
-        odb::dbNet_destroy $leaf
-        incr removed
-      }
-    }
+    set leaves [move_clock_pins $iterms $target]
+    incr moved [llength $iterms]
+    incr removed [remove_idle_leaves $leaves $target]
     puts "useful_skew: $name clocked from [$target getName], $level levels up"
   }
 }
+
+# Clock SRAMs earlier where their inputs need hold. Each clock pin climbs
+# through the tree's buffers and inverters to a net of the same polarity
+# whose arrival covers the hold need, or to the earliest one that keeps the
+# pin within the window before the clock's earliest register, less a guard
+# for the arrivals' drift after routing, and within the inputs' setup slack.
+proc register_window {clock} {
+  set earliest 1e9
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_property $cell liberty_cell] is_memory]} {
+      continue
+    }
+    if {[lsearch [lmap other [get_property $pin clocks] {get_name $other}] $clock] < 0} {
+      continue
+    }
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+
+foreach pattern [expr {[info exists ::env(USEFUL_SKEW_HOLD_MACROS)] ? $::env(USEFUL_SKEW_HOLD_MACROS) : {}}] {
+  set macros [get_cells -quiet $pattern]
+  if {![llength $macros]} {
+    error "useful_skew: no macro matches $pattern"
+  }
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set clock_pin [get_pins -of_objects $macro -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      error "useful_skew: $name has [llength $clock_pin] clock pins, not one"
+    }
+    set inputs [get_pins -of_objects $macro -filter "direction == input && is_register_clock == 0"]
+
+    # Measure the hold need, the setup room and the window
+    set hold 1e9
+    foreach pin $inputs {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    set need [expr {$::env(HOLD_SLACK_MARGIN) - $hold}]
+    set setup [expr {[worst_setup $inputs] - $::env(SETUP_SLACK_MARGIN)}]
+    set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set earliest [register_window $clock]
+    set bound [expr {$earliest - $::env(USEFUL_SKEW_WINDOW) + $::env(USEFUL_SKEW_GUARD)}]
+    set limit [expr {min($arrival - $bound, $setup)}]
+    puts [format "useful_skew: %s, hold need %.3f ns, setup room %.3f ns, clock at %.3f ns, earliest register at %.3f ns" \
+      $name $need $setup $arrival $earliest]
+    if {$need <= 0} {
+      puts "useful_skew: $name keeps its clock, no hold need"
+      continue
+    }
+
+    # List the tree nets above the leaf that have its polarity and room
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm [get_property $clock_pin lib_pin_name]]
+    set net [$iterm getNet]
+    set inverted 0
+    set candidates {}
+    for {set level 1} {$level <= $::env(USEFUL_SKEW_LEVELS)} {incr level} {
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq {}} {
+        break
+      }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_inv_* $cell]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match sg13g2_buf_* $cell]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$inverted} {
+        continue
+      }
+      set source {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+      if {$source eq {}} {
+        break
+      }
+      set loads [llength [lsearch -all -not [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
+      set gain [expr {$arrival - [get_property $source arrival_max_rise]}]
+      puts [format "useful_skew:   %d levels up, %s, %d loads, %.3f ns earlier" $level [$net getName] $loads $gain]
+      if {$loads < $::env(USEFUL_SKEW_FANOUT)} {
+        lappend candidates [list $net $level $gain]
+      }
+    }
+
+    # Take the lowest net that covers the need, else the earliest allowed.
+    # The net above it, through a delay buffer, may come closer to the need.
+    set choice {}
+    set above {}
+    foreach candidate $candidates {
+      if {[lindex $candidate 2] > $limit} {
+        set above $candidate
+        break
+      }
+      set choice $candidate
+      if {[lindex $candidate 2] >= $need} {
+        break
+      }
+    }
+    if {$choice eq {}} {
+      puts "useful_skew: $name keeps its clock, no tree net within [format %.3f $limit] ns"
+      continue
+    }
+    lassign $choice target level gain
+
+    # Move the pin, and move it back if the wire to it leaves the window
+    set leaves [move_clock_pins [list $iterm] $target]
+    estimate_parasitics -placement
+    set now [get_property $clock_pin arrival_max_rise]
+    if {$now < $bound} {
+      move_clock_pins [list $iterm] [lindex $leaves 0]
+      estimate_parasitics -placement
+      puts [format "useful_skew: %s keeps its clock, from %s it would arrive at %.3f ns" $name [$target getName] $now]
+      continue
+    }
+
+    # Try the net above through each delay cell, and keep the earliest
+    # arrival inside the window
+    if {$above ne {} && [$iterm getNet] eq $target && $arrival - $now < $need} {
+      lassign $above higher higher_level
+      move_clock_pins [list $iterm] $higher
+      insert_buffer -load_pins [list [get_full_name $clock_pin]] -buffer_cell [lindex $::env(USEFUL_SKEW_HOLD_CELLS) 0] \
+        -buffer_name useful_skew_hold_$count -net_name useful_skew_hold_net_$count
+      set buffer {}
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set buffer [$term getInst]
+        }
+      }
+      puts "useful_skew:   inserted [$buffer getName] on [[$iterm getNet] getName]"
+      incr count
+      set best {}
+      foreach cell $::env(USEFUL_SKEW_HOLD_CELLS) {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set buffered [get_property $clock_pin arrival_max_rise]
+        puts [format "useful_skew:   %s through %s, at %.3f ns" [$higher getName] $cell $buffered]
+        if {$buffered >= $bound && $buffered < $now && $arrival - $buffered <= $setup
+            && ($best eq {} || $buffered < [lindex $best 1])} {
+          set best [list $cell $buffered]
+        }
+      }
+      if {$best ne {}} {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set target $higher
+        set level "$higher_level levels up and one [lindex $best 0]"
+      } else {
+        set buffer_net [$iterm getNet]
+        move_clock_pins [list $iterm] $target
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        set level "$level levels up"
+      }
+      estimate_parasitics -placement
+      set now [get_property $clock_pin arrival_max_rise]
+    } else {
+      set level "$level levels up"
+    }
+    incr moved
+    incr removed [remove_idle_leaves $leaves $target]
+    puts [format "useful_skew: %s clocked from %s, %s, now at %.3f ns, %.3f ns earlier" \
+      $name [$target getName] $level $now [expr {$arrival - $now}]]
+  }
+}
+
 puts "useful_skew: $moved SRAM clock pins moved up the tree, $removed idle leaf buffers removed"
 estimate_parasitics -placement

@@ -102,6 +102,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # cells had more slack in the final views than their own delay.
 export POST_CTS_HOLD = 0
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
+# The SRAMs need about 1.0 ns of hold on their inputs at the slow corner,
+# and the write data reaches the lowest SRAM straight from its registers.
+# Each SRAM whose inputs miss hold after the tree takes its clock from a
+# tree net higher up, at most 0.3 ns before the earliest register less a
+# guard of 0.05 ns for the drift to the final views. In LM2 the SRAMs were
+# clocked 0.13 to 0.22 ns early, their inputs drew 129 hold cells instead
+# of 157, and the routed cells came to 382,318 um2 instead of 384,700.
+export USEFUL_SKEW_HOLD_MACROS = u_symbol_buffer.g_bank*.u_sram.u_macro
+export USEFUL_SKEW_WINDOW = 0.3
+export USEFUL_SKEW_GUARD  = 0.05
+export USEFUL_SKEW_LEVELS = 6
+export USEFUL_SKEW_FANOUT = 8
+export USEFUL_SKEW_HOLD_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export DRX_SDC = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/drx_line.sdc)
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -114,3 +114,5 @@ BT10,drx_top,sign-off,4094.48x1914.02,0.013,0,0.132,,,0,65068,968953,53.4,2bf7d8
 TA20,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"BT9 from detailed routing on, useful skew of SRAM read registers capped at 0.65 ns after the strip's earliest register; flat core skew 0.805 ns slow, not kept",,0
 TA21,drx_top,final,4094.48x1914.02,0.098,0,0.132,,,0,,,,2bf7d8d+,"TA20 with the last alignment buffer resized to the nearest step; flat core skew 0.805 ns, flat hold -0.012 ns fast; not kept",,0
 SK1,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,,970064,,2bf7d8d+,"BT10 from its floorplan with the partitions' register windows centred in the strip's and the read registers' useful skew kept within 0.7 ns of the earliest register; flat core skew 0.750 ns slow, 0.338 ns fast; SIGNOFF OPEN, the die goal open",,0
+LM1,drx_line,final,1000.8x1099.98,0.191,0,0.052,,,,25597,384700,62.5,f84fd76,"baseline of the lsram branch, the release's figures; 157 hold cells (2,161 um2) at SRAM inputs",,0
+LM2,drx_line,final,1000.8x1099.98,0.304,0,0.055,,,,25281,382318,62.1,52444d7,"LM1 from the clock tree on, SRAMs clocked 0.13 to 0.22 ns ahead of the earliest register at the slow corner by their inputs' hold need; 129 hold cells (1,537 um2) at SRAM inputs; sign-off timing and electrical pass (setup 0.225 ns, hold 0.064 ns)",,0

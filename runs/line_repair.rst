@@ -157,3 +157,78 @@ integrator. Checked on LP8 were sign-off's timing and electrical groups and
 ``make check-route-line``; the whole sign-off (equivalence, DRC, LVS,
 crossings), the partition's abstract and the top over the new partition were
 not run.
+
+SRAM clocks ahead of the tree
+-----------------------------
+
+The symbol buffer's SRAMs need 0.85 to 1.16 ns of hold on their data
+inputs at the slow corner, depending on the slews (``hold_rising`` of
+``A_DIN`` in the kit's Liberty, 0.896 ns on bank 2's ``A_DIN[46]`` after
+the tree), and were clocked within 0.04 ns of the partition's earliest
+register. The write
+data leaves ``u_symbol_buffer.pack`` beside the lowest SRAM (bank 2), so
+that SRAM's inputs missed hold by up to 0.7 ns after the tree, and 149 of
+the 157 hold cells at SRAM inputs served it. The hold repair at global
+routing opened on:
+
+.. code-block:: text
+
+   0 |  0 |  0 |  0 | +0.0% | -0.611 | -25.344 | u_symbol_buffer.g_bank\[2\].u_sram.u_macro/A_DIN[46]
+
+The SRAM clock pins may lie up to 0.3 ns before the earliest register, and
+the SRAM inputs have about 1.7 ns of setup slack or more, so the clock tree hook
+now clocks each SRAM whose inputs need hold from a tree net higher up
+(USEFUL_SKEW_HOLD_MACROS). The hook measures the hold need on the SRAM's
+inputs and climbs from its leaf through buffers and pairs of inverters to
+the lowest net of the same polarity whose arrival covers the need. It stops
+short of a net that would clock the SRAM more than 0.25 ns before the
+earliest register (the 0.3 ns window less 0.05 ns for the drift to the
+final views). Where the last net within that window falls short of the
+need, the net above it is tried through an ``sg13g2_buf_1``, ``buf_2`` or
+``buf_4``, and the earliest arrival inside the window is kept. In LM2 every
+SRAM took the net three levels up through an ``sg13g2_buf_1``:
+
+.. code-block:: text
+
+   useful_skew: u_symbol_buffer.g_bank[2].u_sram.u_macro, hold need 0.717 ns, setup room 6.282 ns, clock at 1.152 ns, earliest register at 1.160 ns
+   useful_skew: u_symbol_buffer.g_bank[2].u_sram.u_macro clocked from clknet_3_1_0_core_clk, 3 levels up and one sg13g2_buf_1, now at 0.930 ns, 0.222 ns earlier
+
+The repair at global routing then opened at -0.385 ns and -13.0 ns of hold
+TNS. Bank 2 still draws 127 hold cells, because the window allows only a
+third of its need. The read registers gained setup as well, and the slew
+buffers and rebuffers on the SRAM nets fell with the hold cells.
+
+LM1 is the branch's own build of commit f84fd76, whose figures equal the
+release's (AL9). LM2 is commit 52444d7, rebuilt from the clock tree on the
+same placement. Arrivals are at the SRAM clock pins in the final views,
+against the partition's earliest core register.
+
+=====================================  ===================  ===================
+Figure                                 LM1                  LM2
+=====================================  ===================  ===================
+Hold cells at SRAM inputs              157 (2,161 um2)      129 (1,537 um2)
+SRAM pins class, census                879 cells, 9,497     808 cells, 8,363
+Routed cells (um2)                     384,700              382,318
+Utilization (target 62%)               62.5%                62.1%
+Setup, final views (slow / fast)       0.191 / 3.122 ns     0.304 / 3.241 ns
+Hold, final views (slow / fast)        0.198 / 0.052 ns     0.201 / 0.055 ns
+SRAM clocks ahead, slow                -0.019 to 0.041 ns   0.127 to 0.221 ns
+SRAM clocks ahead, fast                -0.026 to 0.017 ns   0.050 to 0.099 ns
+Router violations                      0                    0
+=====================================  ===================  ===================
+
+The routed cells fell by 2,382 um2. Of that, 1,134 um2 is in the SRAM pins
+class (624 um2 of hold cells). The other classes moved by the repair's own
+spread (fanout -510, scan -490, long wires -276, ports +222 um2), so only
+the SRAM class can be credited to the change. Sign-off's timing and
+electrical groups pass on LM2 (``signoff run signoff/drx_line.toml --only
+timing,electrical``), with a setup slack of 0.225 ns (func, slow) and a hold
+slack of 0.064 ns (shift, fast), against 0.237 and 0.065 ns on LP8. Its clocks
+group passes (16 items), and the mean core clock arrival at the slow corner
+is 1.082 ns.
+
+The partition is still 815 um2 over its 62% (381,503 um2). Not checked on
+LM2 were the rest of sign-off (equivalence, DRC, LVS, crossings), the
+partition's abstract and the top over it. The top's flat window for SRAM
+clocks is measured against the flat core tree, and the new partition's
+clock latency and port timing must be checked there before it is released.

@@ -53,7 +53,7 @@ LINE_SDC ?= $(firstword $(wildcard constraints/drx_line.sdc) $(LINE)/minimal.sdc
 TOP_SDC  ?= $(firstword $(wildcard constraints/drx_top.sdc) $(TOP)/minimal.sdc)
 
 .PHONY: all synth-line synth-top place-line place-top grt-line grt-top route-line route-top final-line final-top abstract-line \
-        early-line early-top check-floorplan test-check-floorplan test-crossing-registers images images-routed \
+        early-line early-top check-floorplan test-check-floorplan test-crossing-registers test-useful-skew images images-routed \
         sim verilate clean-line clean-top
 
 all: synth-line place-line abstract-line synth-top place-top check-floorplan images
@@ -222,6 +222,10 @@ test-check-floorplan: $(LINE_PLACED) $(TOP_PLACED)
 # The crossing registers' placement step must stop on bad patterns
 test-crossing-registers: $(LINE_PLACED)
 	bash tests/cases/crossing_registers/run.sh
+
+# The SRAM clock step of the tree hook must stop on bad settings
+test-useful-skew:
+	PNR="$(PNR_EXE) -exit -no_splash -threads 2" bash tests/cases/useful_skew/run.sh
 
 # Placement and congestion pictures from the placed DEFs
 images: $(LINE_PLACED) $(TOP_PLACED)

@@ -212,6 +212,8 @@ Routed cells (um2)                     384,700              382,318
 Utilization (target 62%)               62.5%                62.1%
 Setup, final views (slow / fast)       0.191 / 3.122 ns     0.304 / 3.241 ns
 Hold, final views (slow / fast)        0.198 / 0.052 ns     0.201 / 0.055 ns
+SRAM clock arrivals, slow              1.012 to 1.071 ns    0.795 to 0.889 ns
+Core register arrivals, slow           1.052 to 1.315 ns    1.016 to 1.350 ns
 SRAM clocks ahead, slow                -0.019 to 0.041 ns   0.127 to 0.221 ns
 SRAM clocks ahead, fast                -0.026 to 0.017 ns   0.050 to 0.099 ns
 Router violations                      0                    0

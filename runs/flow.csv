@@ -117,3 +117,5 @@ SK1,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,,970064,,2bf7d8d+,"BT10 f
 LS1,drx_line,final,1000.8x1099.98,0.191,0,0.052,,,0,25597,384700,62.5,f84fd76,"baseline for the scan enable tree: the release figures again; scan_en tree 599 cells, 4,890 um2, 18 deep; final views setup 0.191 and 3.122 ns, hold 0.198 and 0.052 ns (slow, fast)",,0
 LS2,drx_line,final,1000.8x1099.98,0.098,0,0.063,,,0,25060,390735,63.5,3e3a339,"LS1 with the scan enable tree built by location and held: 398 cells, 3,010 um2, 4 deep; repair cells 25,585 um2 against 32,100; clock tree leaves buf_8 and buf_16, 17,721 um2 against 8,002; ECO left 2 slews and 1 capacitance; not kept",,0
 LS3,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,9c96c49,"LS2 with the clock tree leaves held to sg13g2_inv_2 (6,476 um2); final views setup 0.206 and 2.672 ns, hold 0.228 and 0.066 ns (slow, fast); sign-off timing and electrical only, all pass",,0
+LM1,drx_line,final,1000.8x1099.98,0.191,0,0.052,,,,25597,384700,62.5,f84fd76,"baseline of the lsram branch, the release's figures; 157 hold cells (2,161 um2) at SRAM inputs",,0
+LM2,drx_line,final,1000.8x1099.98,0.304,0,0.055,,,,25281,382318,62.1,52444d7,"LM1 from the clock tree on, SRAMs clocked 0.13 to 0.22 ns ahead of the earliest register at the slow corner by their inputs' hold need; 129 hold cells (1,537 um2) at SRAM inputs; sign-off timing and electrical pass (setup 0.225 ns, hold 0.064 ns)",,0

@@ -119,3 +119,6 @@ LS2,drx_line,final,1000.8x1099.98,0.098,0,0.063,,,0,25060,390735,63.5,3e3a339,"L
 LS3,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,9c96c49,"LS2 with the clock tree leaves held to sg13g2_inv_2 (6,476 um2); final views setup 0.206 and 2.672 ns, hold 0.228 and 0.066 ns (slow, fast); sign-off timing and electrical only, all pass",,0
 LM1,drx_line,final,1000.8x1099.98,0.191,0,0.052,,,,25597,384700,62.5,f84fd76,"baseline of the lsram branch, the release's figures; 157 hold cells (2,161 um2) at SRAM inputs",,0
 LM2,drx_line,final,1000.8x1099.98,0.304,0,0.055,,,,25281,382318,62.1,52444d7,"LM1 from the clock tree on, SRAMs clocked 0.13 to 0.22 ns ahead of the earliest register at the slow corner by their inputs' hold need; 129 hold cells (1,537 um2) at SRAM inputs; sign-off timing and electrical pass (setup 0.225 ns, hold 0.064 ns)",,0
+V1,drx_top,global route,4094.48x1914.02,,,,,,0,,,,d04ff7f,"release top flow over partition LS3 (scan enable tree by location and the tree's leaf cell, 61.7%); global route failed, 2,773 gcell edges short (684 in BT11 at the same pass); not released",,
+V2,drx_top,final,4094.48x1914.02,-0.118,-0.890,0.059,,,0,,,,d04ff7f,"release top flow over partition LS3 with LM2 (SRAMs clocked early); routed, final views setup -0.118 ns at FFT bank 0 read data, strip registers spanning 0.828 ns; not released",,0
+V3,drx_top,final,4094.48x1914.02,0.166,0,0.132,,,0,,,,d04ff7f+,"both partition settings off (LINE_SCAN_TREE, LINE_SRAM_EARLY): netlists and top DEF identical to AL9 and BT11",,0

@@ -147,17 +147,6 @@ Routed-layout check            not run   pass
 Utilization                    62.8%     62.5%
 =============================  ========  =========
 
-Open
-----
-
-The partition stays 0.5 point over its target, about 3,200 um2 of cells. The
-largest items not yet taken up are the depth of the ``scan_en`` tree and the
-write data shared by the three SRAMs, which needs an RTL change through the
-integrator. Checked on LP8 were sign-off's timing and electrical groups and
-``make check-route-line``; the whole sign-off (equivalence, DRC, LVS,
-crossings), the partition's abstract and the top over the new partition were
-not run.
-
 Scan enable tree by location
 ----------------------------
 
@@ -324,3 +313,48 @@ LM2 were the rest of sign-off (equivalence, DRC, LVS, crossings), the
 partition's abstract and the top over it. The top's flat window for SRAM
 clocks is measured against the flat core tree, and the new partition's
 clock latency and port timing must be checked there before it is released.
+
+The top over the new partitions
+-------------------------------
+
+Both changes alter the partition's timing views, not its pins, so the top
+was built again over each, from placement on, with the release flow of the
+top (commit 81fa5f7 with the two branches merged, four threads):
+
+====  ===============================  ==========================================
+Run   Partition                        Top
+====  ===============================  ==========================================
+V1    LS3 (scan enable tree and the    global route failed (GRT-0116): 2,773
+      tree's leaf cell), 61.7%         gcell edges short after its last pass,
+                                       against 684 in the release build (BT11)
+V2    LS3 and LM2 (SRAMs clocked       routed, final views -0.118 ns setup at
+      early)                           the slow corner (FFT bank 0 read data
+                                       into ``a_rdata[18]``), hold +0.059 ns;
+                                       the strip's registers span 0.828 ns
+====  ===============================  ==========================================
+
+The top's placement is timing driven, so the new views moved it, and the
+strip, five rows lower than in release 1.0, has little routing margin left:
+the release build itself goes into its last global-route pass with 684
+edges short. In V2 the strip's tree also came out 0.16 ns earlier at its
+first register (2.014 against 2.171 ns), and the routed ECO put 307 delay
+cells ahead of SRAM read registers in its first round. Neither top is fit
+for release, so both changes stay in the flow behind settings that are off
+(``LINE_SCAN_TREE`` and ``LINE_SRAM_EARLY`` in the partition's settings),
+and release 1.1 keeps the partition of AL9 at 62.5%. Run V3, with both
+settings off, rebuilt both levels from placement and wrote netlists and a
+top DEF identical to those of AL9 and BT11 (final views of the top +0.166
+and +0.346 ns slow, +2.060 and +0.132 ns fast).
+
+Open
+----
+
+Release 1.1 keeps the partition 0.5 point over its target (384,700 um2,
+AL9). The scan enable tree by location with the tree's leaf cell brings it
+to 61.7% (LS3), and the SRAMs clocked early save another 1,100 um2 of SRAM
+pin repair on their own (LM2), but the top has not routed over either
+partition with margin (V1, V2). The top's routing margin on the lower strip
+therefore comes first. The write data shared by the three SRAMs still needs
+an RTL change. On LS3 and LM2 only sign-off's timing and electrical groups and
+the routed-layout check were run, and on LS3 the scan shift check too. The
+rest of sign-off (equivalence, DRC, LVS, crossings) was not run on them.

@@ -76,15 +76,20 @@ export PRE_GLOBAL_PLACE_TCL  = $(DRX_SCRIPTS)/pin_registers.tcl
 export PIN_REGISTER_GAP = 6
 export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 
-# Scan enable tree by location, ahead of the repair after placement. Every
-# repair rebuilt the placer's tree on scan_en, which only its limits bind
-# (599 cells, 4,890 um2 and 18 deep when routed in LS1). Groups of at most
-# eight loads, each buffer sized to the slew target, are then held. In LS3
-# the routed tree has 398 cells of 3,010 um2, and the routed cell area fell
-# from 384,700 to 379,433 um2 (61.7%) with the clock tree's leaf cell below.
+# Scan enable tree by location, ahead of the repair after placement, off
+# unless LINE_SCAN_TREE = 1. Every repair rebuilt the placer's tree on
+# scan_en, which only its limits bind (599 cells, 4,890 um2 and 18 deep
+# when routed in LS1). Groups of at most eight loads, each buffer sized to
+# the slew target, are then held. In LS3 the routed tree has 398 cells of
+# 3,010 um2, and the routed cell area fell from 384,700 to 379,433 um2
+# (61.7%) with the clock tree's leaf cell below. It stays off because the
+# top over that partition failed global route (run V1).
+export LINE_SCAN_TREE ?= 0
+ifeq ($(LINE_SCAN_TREE),1)
 export PRE_RESIZE_TCL = $(DRX_SCRIPTS)/scan_enable_tree.tcl
 export SCAN_ENABLE_GROUP = 8
 export SCAN_ENABLE_SLEW = 0.8
+endif
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
@@ -103,10 +108,12 @@ export SUPPLY_PIN_LAYER = TopMetal1
 # AL6, run LP1). Leaves of five came out as inverters of size 2 (7,953 um2).
 export CTS_CLUSTER_SIZE = 5
 export CTS_CLUSTER_DIAMETER = 60
-# The leaves are held to sg13g2_inv_2. With the scan enable tree built by
-# location, the same tree builder drove them with buf_8 and buf_16 (17,761
-# um2 of tree against 7,953, run LS2), and with inv_2 it built 6,476 um2.
+# With the scan enable tree built by location, the same tree builder drove
+# the leaves with buf_8 and buf_16 (17,761 um2 of tree against 7,953, run
+# LS2), so they are held to sg13g2_inv_2 with it (6,476 um2, LS3).
+ifeq ($(LINE_SCAN_TREE),1)
 export CTS_LEAF_CELL = sg13g2_inv_2
+endif
 # Skew limit of this level's tree, in ns; the two levels share 0.8 ns
 export CLOCK_SKEW_LIMIT = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -116,14 +123,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # cells had more slack in the final views than their own delay.
 export POST_CTS_HOLD = 0
 export POST_CTS_TCL = $(DRX_SCRIPTS)/post_cts.tcl
-# The SRAMs need about 1.0 ns of hold on their inputs at the slow corner,
-# and the write data reaches the lowest SRAM straight from its registers.
-# Each SRAM whose inputs miss hold after the tree takes its clock from a
-# tree net higher up, at most 0.3 ns before the earliest register less a
-# guard of 0.05 ns for the drift to the final views. In LM2 the SRAMs were
-# clocked 0.13 to 0.22 ns early, their inputs drew 129 hold cells instead
-# of 157, and the routed cells came to 382,318 um2 instead of 384,700.
+# SRAMs clocked ahead of the tree by their inputs' hold need, off unless
+# LINE_SRAM_EARLY = 1. The SRAMs need about 1.0 ns of hold on their inputs
+# at the slow corner, and the write data reaches the lowest SRAM straight
+# from its registers. Each SRAM whose inputs miss hold after the tree takes
+# its clock from a tree net higher up, at most 0.3 ns before the earliest
+# register less a guard of 0.05 ns for the drift to the final views. In LM2
+# the SRAMs were clocked 0.13 to 0.22 ns early, their inputs drew 129 hold
+# cells instead of 157, and the routed cells came to 382,318 um2 instead of
+# 384,700. It stays off because the top over the partition with both
+# changes missed setup (run V2).
+export LINE_SRAM_EARLY ?= 0
+ifeq ($(LINE_SRAM_EARLY),1)
 export USEFUL_SKEW_HOLD_MACROS = u_symbol_buffer.g_bank*.u_sram.u_macro
+endif
 export USEFUL_SKEW_WINDOW = 0.3
 export USEFUL_SKEW_GUARD  = 0.05
 export USEFUL_SKEW_LEVELS = 6

@@ -1139,6 +1139,13 @@ Target                        Fault                                             
                               that matches the Gray write pointer's own flops, which      placement step, which stops
                               logic feeds                                                 with an error on each, while
                                                                                           the flow's own pattern passes
+``test-scan-enable-tree``     a copy of the placed partition with one scan enable load    the scan enable tree hook,
+                              behind an inverter, and one without the ``scan_en`` net     which refuses each and
+                                                                                          rebuilds the clean copy
+``test-report-scan-tree``     no database at the stage read                               the scan enable census
+``test-useful-skew``          an SRAM pattern that matches nothing, a cell without a      the SRAM clock hook, which
+                              clock pin, and a window closed at the earliest register     stops on the first two and
+                                                                                          moves no SRAM on the third
 ============================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown

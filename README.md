@@ -75,7 +75,7 @@ power record (runs/power.rst) and the integration notes
 are in runs/area_plan.rst, the arrangements of the strip in
 runs/top_arrangement.rst, the cell recovery in runs/area_recovery_rtl.rst,
 runs/tie_sharing.rst, runs/repair_census.rst and runs/line_repair.rst, timing
-closure in runs/closure_r3.rst, and the
+closure and the centred clock alignment in runs/closure_r3.rst, and the
 core clock in runs/clock_trunk.rst.
 
 Open (each listed with its figure in `signoff/pending`):
@@ -98,7 +98,8 @@ mutants checks of both levels, beside the flow of both levels at full size
 through detailed routing and final views, the routed-layout check with its bad
 cases, the area table with its bad cases, the floorplan check with its
 bad-layout cases, the crossing registers' placement step on bad patterns,
-early sign-off of both levels, the reset, scan shift and equivalence checks
+the partition's scan enable tree and SRAM clock hooks (off in the release)
+on bad inputs, early sign-off of both levels, the reset, scan shift and equivalence checks
 (synthesized and routed netlists), and the unit testbenches of the control,
 FFT and tone units with their fault case. It ends with a count of passed and
 failed steps.

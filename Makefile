@@ -94,11 +94,13 @@ $(LINE_SYNTH): $(call stamp,line-synth)
 	$(call synth_run,drx_line,$(LINE),$(LINE_SDC),$(LINE_RTL),$(LINE_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(LINE_MACROS),$(SRAM)/lef/$(m).lef),,)
 
-$(TOP_SYNTH): $(call stamp,top-synth) $(wildcard $(LINE_SLOW))
+# The top is synthesized against the routed partition's view. Listed as a
+# prerequisite so that the netlist is the same whichever target starts it.
+$(TOP_SYNTH): $(call stamp,top-synth) $(LINE_SLOW) $(LINE_LEF)
 	mkdir -p $(TOP)
 	$(call synth_run,drx_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SLOW_LIBS),\
-	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(wildcard $(LINE_LEF)),\
-	  drx_line,$(wildcard $(LINE_SLOW)))
+	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(LINE_LEF),\
+	  drx_line,$(LINE_SLOW))
 
 # Layout through placement, in the stock flow. A new netlist or SDC restarts it
 # from synthesis, and FROM names the first stage to redo otherwise.

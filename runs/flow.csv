@@ -124,3 +124,5 @@ LM2,drx_line,final,1000.8x1099.98,0.304,0,0.055,,,,25281,382318,62.1,52444d7,"LM
 V1,drx_top,global route,4094.48x1914.02,,,,,,0,,,,d04ff7f,"release top flow over partition LS3 (scan enable tree by location and the tree's leaf cell, 61.7%); global route failed, 2,773 gcell edges short (684 in BT11 at the same pass); not released",,
 V2,drx_top,final,4094.48x1914.02,-0.118,-0.890,0.059,,,0,,,,d04ff7f,"release top flow over partition LS3 with LM2 (SRAMs clocked early); routed, final views setup -0.118 ns at FFT bank 0 read data, strip registers spanning 0.828 ns; not released",,0
 V3,drx_top,final,4094.48x1914.02,0.166,0,0.132,,,0,,,,d04ff7f+,"both partition settings off (LINE_SCAN_TREE, LINE_SRAM_EARLY): netlists and top DEF identical to AL9 and BT11",,0
+V4,drx_top,global route,4094.48x1914.02,-0.001,,,,,0,,,,cdd7372,"top over partition LS3 from an empty build with make grt-top, which synthesized the top before the partition's view existed (49,502 cells); global route passed, 13 gcell edges short, tightest 139% at (1036.8, 1195.2) um; not a release flow",,
+V5,drx_top,global route,4094.48x1914.02,0.017,,,,,0,,,,cdd7372,"V4 synthesized again against LS3's view, as make signoff does (48,877 cells); global route failed (GRT-0116), 36 gcell edges short, 1,851 nets across the west area's edge at x 1,274 over 1,550 tracks; repeats V1",,

@@ -346,6 +346,30 @@ settings off, rebuilt both levels from placement and wrote netlists and a
 top DEF identical to those of AL9 and BT11 (final views of the top +0.166
 and +0.346 ns slow, +2.060 and +0.132 ns fast).
 
+V1 was built again on commit cdd7372 with ``LINE_SCAN_TREE = 1`` and four
+threads. The partition came out as LS3 to the cell (379,433 um2, 61.7%).
+The first top of that build, V4, was started with ``make grt-top`` in an
+empty build folder, and make synthesized the top before the partition's
+timing view existed, because the view was a prerequisite of the top's
+synthesis only where the file was already there. That netlist (49,502
+cells) passed global route with 13 gcell edges short. Run again from the
+same build, make synthesized the top against the view, as ``make signoff``
+and the checks do (V5, 48,877 cells), and global route failed as in V1:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1851 nets must cross the edge of the area from (0.0, 14.4) to (1274.4, 1684.8) um, but at these settings the router counts 1550 tracks across it, so the route can't finish.
+
+The crowded edge is the west third's boundary of the strip arrangement
+record, where the first partition's buses and the west bank pair meet. V4
+passed only because its netlist differed, so it is not a route to release.
+The view is now an unconditional prerequisite of the top's synthesis, so
+that every target builds the same top netlist. By make's order of
+prerequisites, ``make signoff`` and the checks already built the partition's
+view before the top's synthesis, so the release builds read it too. V3,
+whose top was synthesized with the view in place, wrote the release's
+netlists.
+
 Open
 ----
 

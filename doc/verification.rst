@@ -1146,6 +1146,10 @@ Target                        Fault                                             
 ``test-useful-skew``          an SRAM pattern that matches nothing, a cell without a      the SRAM clock hook, which
                               clock pin, and a window closed at the earliest register     stops on the first two and
                                                                                           moves no SRAM on the third
+``test-share-ties``           a copy of the tie sharing hook that groups pins of both     the hook's own check, which
+                              values, and a missing database                              names the changed pins
+``test-report-repair``        missing, empty and unreadable databases, a missing tie      the repair census, which stops
+                              list and a tie list with one pin's value flipped            with an error on each
 ============================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown

@@ -87,6 +87,8 @@ step floorplan-cases make test-check-floorplan THREADS="$THREADS"
 step crossing-cases make test-crossing-registers THREADS="$THREADS"
 step scan-tree-cases make test-scan-enable-tree THREADS="$THREADS"
 step scan-census-cases make test-report-scan-tree THREADS="$THREADS"
+step tie-cases  make test-share-ties
+step repair-census-cases make test-report-repair
 step useful-skew-cases make test-useful-skew THREADS="$THREADS"
 step early-line make early-line THREADS="$THREADS"
 step early-top  make early-top THREADS="$THREADS"

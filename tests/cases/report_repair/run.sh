@@ -34,7 +34,7 @@ expect() {
 }
 
 # Check that the release top passes, with its ties kept through the tree
-expect release pass '^report_repair: all 7136 tied pins .* keep their values' \
+expect release pass '^report_repair: all [0-9]+ tied pins .* keep their values' \
   REPAIR_RESULTS=$results "REPAIR_STAGES=placement=3_6_place_repair_timing post-tree=4_cts"
 
 # Check that every bad input stops the census

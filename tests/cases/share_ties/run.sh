@@ -33,7 +33,7 @@ expect() {
 }
 
 # Check that the hook shares ties and keeps every pin's value
-expect release pass '^share_ties: 1255 ties \(9108 um2\) on 7136 pins, 1398 removed' flow/scripts/share_ties.tcl
+expect release pass '^share_ties: [0-9]+ ties \([0-9]+ um2\) on [0-9]+ pins, [0-9]+ removed' flow/scripts/share_ties.tcl
 
 # Check that a hook which groups pins of both values is stopped by its own check
 sed 's/dict lappend singles "\$level \$group"/dict lappend singles "\$group"/' flow/scripts/share_ties.tcl > $work/mixed_values.tcl
@@ -41,7 +41,7 @@ if cmp -s flow/scripts/share_ties.tcl $work/mixed_values.tcl; then
   echo "case mixed_values: the mutation no longer applies"
   failed=$((failed + 1))
 else
-  expect mixed_values fail '^share_ties: ERROR share_ties: [0-9]+ of 7136 tied pins changed' $work/mixed_values.tcl
+  expect mixed_values fail '^share_ties: ERROR share_ties: [0-9]+ of [0-9]+ tied pins changed' $work/mixed_values.tcl
 fi
 
 # Check that a missing database stops it

@@ -99,7 +99,8 @@ through detailed routing and final views, the routed-layout check with its bad
 cases, the area table with its bad cases, the floorplan check with its
 bad-layout cases, the crossing registers' placement step on bad patterns,
 the partition's scan enable tree and SRAM clock hooks (off in the release)
-on bad inputs, early sign-off of both levels, the reset, scan shift and equivalence checks
+on bad inputs, the top's tie sharing hook and repair census on bad inputs,
+early sign-off of both levels, the reset, scan shift and equivalence checks
 (synthesized and routed netlists), and the unit testbenches of the control,
 FFT and tone units with their fault case. It ends with a count of passed and
 failed steps.

@@ -133,6 +133,12 @@ To rebuild release 1.1, check out 81fa5f7 and run::
   make handoff
   make pins
 
+Commit db3486e, later on the main line, keeps the design and adds the
+partition's scan enable tree and early SRAM clocks behind settings that are
+off. A clean checkout of it, rebuilt with the same commands (runs AL10 and
+BT12), gave the same sign-off figures, own reports, hand-off checks and pin
+tables as AL9 and BT11.
+
 The first build of 1.1 is commit 2bf7d8d. To rebuild release 1.0, check
 out bccfb96, which holds the design and flow of 9cc1595 with its sign-off
 record, and run the same commands.

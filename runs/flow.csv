@@ -126,3 +126,5 @@ V2,drx_top,final,4094.48x1914.02,-0.118,-0.890,0.059,,,0,,,,d04ff7f,"release top
 V3,drx_top,final,4094.48x1914.02,0.166,0,0.132,,,0,,,,d04ff7f+,"both partition settings off (LINE_SCAN_TREE, LINE_SRAM_EARLY): netlists and top DEF identical to AL9 and BT11",,0
 V4,drx_top,global route,4094.48x1914.02,-0.001,,,,,0,,,,cdd7372,"top over partition LS3 from an empty build with make grt-top, which synthesized the top before the partition's view existed (49,502 cells); global route passed, 13 gcell edges short, tightest 139% at (1036.8, 1195.2) um; not a release flow",,
 V5,drx_top,global route,4094.48x1914.02,0.017,,,,,0,,,,cdd7372,"V4 synthesized again against LS3's view, as make signoff does (48,877 cells); global route failed (GRT-0116), 36 gcell edges short, 1,851 nets across the west area's edge at x 1,274 over 1,550 tracks; repeats V1",,
+AL10,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,db3486e,"clean checkout of db3486e (main after release 1.1: both partition settings off, the top's synthesis waiting for the partition's view) with the locked files beside it, make signoff THREADS=7; the same figures as AL9; SIGNOFF PASS, 30 checks",,0
+BT12,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,65064,970064,53.4,db3486e,"the same build over AL10: the same figures as BT11; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open",,0

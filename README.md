@@ -31,7 +31,9 @@ files of the specification beside it, built and signed off with `make
 signoff THREADS=7` (runs AL9 and BT11 of `runs/flow.csv`, the same figures
 as AL7 and SK1), timed by the sign-off command (excerpts in
 runs/signoff_drx_line.txt and runs/signoff_drx_top.txt) or by the own
-reports of `make reports` on the same databases.
+reports of `make reports` on the same databases. A clean checkout of
+commit db3486e, which keeps the design and adds flow settings that are off,
+gave the same sign-off figures and own reports (runs AL10 and BT12).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -64,7 +64,7 @@ define report_table
   done; } | tee $(1);
 endef
 
-.PHONY: timing-flat report-clocks report-gray report-utilization report-repair report-line-repair report-scan-tree test-report-line-repair test-report-scan-tree test-scan-enable-tree test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
+.PHONY: report-cuts estimate-cuts test-estimate-cuts timing-flat report-clocks report-gray report-utilization report-repair report-line-repair report-scan-tree test-report-line-repair test-report-scan-tree test-scan-enable-tree test-report-repair test-share-ties test-share-ties-case reports reports-dev test-reports
 reports: timing-flat report-clocks report-gray report-utilization
 timing-flat report-clocks report-gray report-utilization report-line-repair report-scan-tree reports-dev test-reports: override THREADS := 2
 
@@ -207,6 +207,35 @@ report-repair:
 	  ties=$(REPAIR_OUT)/repair_$${stage}_ties.txt; last=$$stage; \
 	done; \
 	cat $(REPAIR_OUT)/repair_$$last.txt
+
+# Nets and tracks across the strip's cuts, from a database with global-route
+# guides (scripts/report_cuts.tcl)
+CUTS_ODB ?= $(call ORFS_RESULTS,drx_top)/5_1_grt.odb
+CUTS_OUT ?= $(REPORTS)/cuts.txt
+report-cuts:
+	@mkdir -p $(dir $(CUTS_OUT))
+	ODB=$(CUTS_ODB) OUT=$(CUTS_OUT) CUT_STEP=250 CUT_STEP_Y=100 \
+	  $(call pnr_run,scripts/report_cuts.tcl,$(CUTS_OUT).log)
+	cat $(CUTS_OUT)
+
+# Estimate of a candidate arrangement's nets across the same cuts, from a
+# placed reference and its census (scripts/estimate_cuts.tcl)
+ESTIMATE_ODB ?= $(call ORFS_RESULTS,drx_top)/3_place.odb
+ESTIMATE_CENSUS ?= $(CUTS_OUT)
+ESTIMATE_CANDIDATE ?= tests/cases/estimate_cuts/as_built.tcl
+ESTIMATE_OUT ?= $(REPORTS)/estimate.txt
+ESTIMATE_CUTS_X ?= 259.2 511.2 763.2 1008.0 1260.0 1512.0 1756.8 2008.8 2260.8 2512.8 2757.6 3009.6 3261.6 3506.4 3758.4 4010.4
+ESTIMATE_CUTS_Y ?= 105.48 206.28 307.08 407.88 508.68 609.48 710.28
+estimate-cuts:
+	@mkdir -p $(dir $(ESTIMATE_OUT))
+	ODB=$(ESTIMATE_ODB) CENSUS=$(ESTIMATE_CENSUS) CANDIDATE=$(ESTIMATE_CANDIDATE) OUT=$(ESTIMATE_OUT) \
+	  CUTS_X="$(ESTIMATE_CUTS_X)" CUTS_Y="$(ESTIMATE_CUTS_Y)" \
+	  $(call pnr_run,scripts/estimate_cuts.tcl,$(ESTIMATE_OUT).log)
+	cat $(ESTIMATE_OUT)
+
+# The estimate must give the reference its own census and fail on bad inputs
+test-estimate-cuts:
+	bash tests/cases/estimate_cuts/run.sh
 
 # The census must fail on its bad cases
 test-report-repair:

@@ -89,6 +89,7 @@ step scan-tree-cases make test-scan-enable-tree THREADS="$THREADS"
 step scan-census-cases make test-report-scan-tree THREADS="$THREADS"
 step tie-cases  make test-share-ties
 step repair-census-cases make test-report-repair
+step estimate-cases make test-estimate-cuts
 step useful-skew-cases make test-useful-skew THREADS="$THREADS"
 step early-line make early-line THREADS="$THREADS"
 step early-top  make early-top THREADS="$THREADS"

@@ -44,11 +44,18 @@ proc put {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Line up the partitions along the south edge
+# Line up the partitions along the south edge. TOP_LINE_ORIENTS gives each
+# partition's orientation, R0 or MY (mirrored about its vertical axis, which
+# takes its north pin cluster to the other side).
 set line_x {}
+set line_orients [expr {[info exists ::env(TOP_LINE_ORIENTS)] ? $::env(TOP_LINE_ORIENTS) : {R0 R0 R0 R0}}]
 for {set index 0} {$index < 4} {incr index} {
   set x [expr {$::env(TOP_LINE_X) + $index * $::env(TOP_LINE_PITCH)}]
-  put [take u_line$index] $x $::env(TOP_LINE_Y) R0
+  set orient [lindex $line_orients $index]
+  if {$orient ni {R0 MY}} {
+    error "macros_top: partition $index cannot stand in $orient"
+  }
+  put [take u_line$index] $x $::env(TOP_LINE_Y) $orient
   lappend line_x $x
 }
 lassign [size_of [$block findInst u_line0]] line_width line_height
@@ -127,9 +134,16 @@ if {$::env(TOP_ARRANGEMENT) eq "facing"} {
   set margin $::env(TOP_GAP_MARGIN)
   set slots {}
   set from $core_left
-  foreach x $line_x {
-    lappend slots [list $from [expr {$x + $cluster_low - $margin}]]
-    set from [expr {$x + $cluster_high + $margin}]
+  foreach x $line_x orient $line_orients {
+    if {$orient eq "MY"} {
+      set low [expr {$line_width - $cluster_high}]
+      set high [expr {$line_width - $cluster_low}]
+    } else {
+      set low $cluster_low
+      set high $cluster_high
+    }
+    lappend slots [list $from [expr {$x + $low - $margin}]]
+    set from [expr {$x + $high + $margin}]
   }
   lappend slots [list $from $core_right]
   set aligns [expr {[info exists ::env(TOP_SOUTH_ALIGN)] ? $::env(TOP_SOUTH_ALIGN) : {}}]

@@ -82,9 +82,10 @@ export POST_GLOBAL_PLACE_TCL = $(DRX_SCRIPTS)/release_fixed.tcl
 # when routed in LS1). Groups of at most eight loads, each buffer sized to
 # the slew target, are then held. In LS3 the routed tree has 398 cells of
 # 3,010 um2, and the routed cell area fell from 384,700 to 379,433 um2
-# (61.7%) with the clock tree's leaf cell below. It stays off because the
-# top over that partition failed global route (run V1).
-export LINE_SCAN_TREE ?= 0
+# (61.7%) with the clock tree's leaf cell below. The top over the 1.1
+# partition and over LS3 failed global route on the 1.1 strip (V1, V5); the
+# strip four rows higher routes over both (H4CS, H4C), so it is on.
+export LINE_SCAN_TREE ?= 1
 ifeq ($(LINE_SCAN_TREE),1)
 export PRE_RESIZE_TCL = $(DRX_SCRIPTS)/scan_enable_tree.tcl
 export SCAN_ENABLE_GROUP = 8

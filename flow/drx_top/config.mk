@@ -29,16 +29,20 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITI
 export TYP_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES      = $(TYP_LIB_FILES)
 
-# Floorplan: four partitions 20.16 um apart and a 790.2 um strip, 9.6 um
+# Floorplan: four partitions 20.16 um apart and an 805.1 um strip, 9.6 um
 # from the die to the core. The strip is bound by east-west routing, not by
 # its cells: about 2,300 um of the width has a macro in both rows, and 1,400
-# to 1,800 nets cross the middle third. Five rows less than release 1.0
-# passed global route with both netlists (runs TA9 and TA16). Seven rows less
-# passed once and failed with the release 1.1 netlist (TA12, TA14), and nine
-# and more failed at the west third's edge or in the channel under the
-# second tap memory.
-export DIE_AREA  = 0 0 4094.48 1914.02
-export CORE_AREA = 9.6 11.34 4084.8 1901.34
+# to 1,800 nets cross the middle third. A kept strip must end global route
+# with no gcell edge short of free tracks over the release partition and the
+# partition with the scan enable tree by location. The 1.1 strip (790.0 um)
+# failed over the latter (runs V5, G0S), and so did the candidates that took
+# demand off its binding cuts (C1 mirrored partitions, C2 banks inward).
+# Four rows more, all in the channel under the tone row, is the lowest
+# strip that met it over both partitions (runs H4C and H4CS); three rows
+# more met it over the latter alone (H3CS, H3C), and one and two rows did
+# not (H1CS, H2CS).
+export DIE_AREA  = 0 0 4094.48 1929.14
+export CORE_AREA = 9.6 11.34 4084.8 1916.46
 export MAKE_TRACKS   = $(DRX_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(DRX_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -55,8 +59,12 @@ export SCAN_BAND = 40
 # End each chain at the flop nearest its output pin, so the output path stays short
 export SCAN_TAIL_AT_PIN = 1
 
-# Partitions on the south edge, two macro rows in the strip above them
+# Partitions on the south edge, two macro rows in the strip above them.
+# TOP_LINE_ORIENTS (R0 or MY each) can mirror partitions about their
+# vertical axis; mirroring partitions 2 and 3 (run C1) moved the congestion
+# to the middle of the channel, and all stand in R0.
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_top.tcl
+export TOP_LINE_ORIENTS = R0 R0 R0 R0
 export TOP_LINE_X     = 15.36
 export TOP_LINE_Y     = 11.34
 export TOP_LINE_PITCH = 1020.96
@@ -74,7 +82,11 @@ export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_
 # partition's pin cluster by the margin. The stacked arrangement (tone row
 # under the FFT row, pins south) failed global route at the same height.
 export TOP_ARRANGEMENT = facing
-export TOP_SOUTH_CHANNEL = 100
+# The channel between the partitions and the tone row carries each
+# partition's bus to its gap; the rows added to the strip went here (runs
+# H5S and H5CS: the same height added above the tone row left edges short
+# after repair, added below it none)
+export TOP_SOUTH_CHANNEL = 115.12
 export TOP_GAP_MARGIN = 10
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
@@ -101,7 +113,7 @@ export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # Floorplan targets for the check
-export OUTLINE_SOURCE = runs TA9 and TA16, the lowest strip that global route passed with both netlists
+export OUTLINE_SOURCE = runs H4C and H4CS, the lowest strip whose global route ended with no gcell edge short over both partitions
 export UTILIZATION_TARGET = 60
 export PIN_SIDES = lane* south reg_* west sym_strobe west pt_in* west pt_out* east * north
 export PAIRED_PINS = pt_in pt_out
@@ -140,8 +152,10 @@ export CAP_MARGIN = 40
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Antennas again with 10% in hand, after global route
-export POST_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/antenna_margin.tcl
+# After repair, a whole global route again (the incremental router had left
+# 8 to 24 gcell edges short where the first route left none), then antennas
+# again with 10% in hand
+export POST_GLOBAL_ROUTE_TCL = $(DRX_SCRIPTS)/global_route_final.tcl
 export ANTENNA_RATIO_MARGIN = 10
 
 # Timing ECO after detailed routing, on wires timed as sign-off times them:

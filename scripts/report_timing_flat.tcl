@@ -48,6 +48,25 @@ foreach name {setup hold} {
   }
 }
 
+# The pass-through outputs' worst hold, which the flat view measures from
+# the east stage's registers with the clock tree of both levels
+if {[llength [get_ports -quiet pt_out*]] > 0} {
+  with_output_to_variable ends {
+    report_checks -path_delay min -to [get_ports pt_out*] -group_path_count 1 -endpoint_path_count 1 \
+      -format end -digits 3
+  }
+  set found 0
+  foreach line [split $ends \n] {
+    if {[regexp {^(\S+) .* ([-0-9.]+) \((VIOLATED|MET)\)$} $line -> pin slack]} {
+      say [format "worst hold at the pass-through outputs: %8.3f ns at %s" $slack $pin]
+      set found 1
+    }
+  }
+  if {!$found} {
+    say "worst hold at the pass-through outputs: none found in $case"
+  }
+}
+
 # Look up an open item for negative slack
 set pending_key timing_flat_$case
 set pending_reason ""

@@ -290,3 +290,60 @@ runs of the layout or by the locked benches, named with their results.
      - ``pt_in`` and ``pt_out`` stand from y = 1,421.28 to 1,661.52 um
        within the band (doc/pins.rst); flat timing of BT11 meets setup and
        hold at both corners, hold +0.020 ns at ``pt_out[84]``.
+
+Revision-4 review
+-----------------
+
+The revision-4 review raised the findings below against the plan for
+routing margin (revision 4 of the design specification, "a strip that
+routes with margin"). Each is answered by runs of the layout or by the
+locked benches, named with their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - No.
+     - Finding
+     - Test
+     - Result
+   * - R4-1
+     - Second-tier macros in the end thirds land on cuts that already
+       failed (x 1,008 to 1,260 and 2,758 to 3,010 carry 1,310 to 1,563
+       nets); a lower strip keeps about 130 tracks fewer at each cut.
+     - A demand estimate per cut before each candidate, checked against the
+       measured census of TA0 and TA14 (``scripts/estimate_cuts.tcl``,
+       ``make estimate-cuts``, ``make test-estimate-cuts``), and the census
+       of every candidate run beside its estimate (runs/top_arrangement.rst,
+       "Routing margin").
+     - The estimate reproduces TA0 and TA14 within 10% at every cut. With
+       moved macros it ran up to 29% high, since the placer moved the
+       butterfly as a whole (C1, C2). Candidates whose estimate rose above
+       1.1's at the binding cuts (C1+C2, S1, S2) were not run; no second
+       tier was placed.
+   * - R4-2
+     - The north row has no room for the tone memories at its ends, and a
+       three-high column leaves too little band for the pass-through's 144
+       pins.
+     - The same estimate and census; the pass-through pins stay centred in
+       the band on both edges (pin tables).
+     - No tier was added. The kept strip has the 1.1 arrangement with four
+       rows more in the channel under the tone row (H4C, H4CS); the
+       pass-through pins stay within the band (doc/pins.rst).
+   * - R4-3
+     - A register stage on the symbol-buffer request or read path adds 7
+       cycles against 4 left beyond STALL_BOUND.
+     - The locked top bench's stall run and the symbol-buffer deadline
+       assertion, on the release RTL.
+     - No RTL was changed: the census shows the read data's per-bit gating
+       already beside partition 2's pins, so no chain was made, and
+       STALL_BOUND (1,600) and DESKEW (1,900) stay. The locked benches run
+       in ``make check`` and sign-off as before.
+   * - R4-4
+     - Ten bump rows from y = 100 um to 1,900 um do not fit a die lower than
+       about 1,900 um.
+     - The sign-off IR group on the new die.
+     - The die grew to 1,929.14 um, so all ten rows stand on TopMetal2
+       straps of their net, as in 1.1; the integration notes state the die
+       height and rows, and the IR check passes at both levels (release
+       record).

@@ -1150,6 +1150,10 @@ Target                        Fault                                             
                               values, and a missing database                              names the changed pins
 ``test-report-repair``        missing, empty and unreadable databases, a missing tie      the repair census, which stops
                               list and a tie list with one pin's value flipped            with an error on each
+``test-estimate-cuts``        a candidate that places a memory the top lacks, an          the demand estimate, which
+                              orientation it does not handle, a missing census and a      stops with its reason on each;
+                              census without the estimate's cuts                          the reference's own estimate
+                                                                                          must equal its census
 ============================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown

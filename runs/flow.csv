@@ -128,3 +128,18 @@ V4,drx_top,global route,4094.48x1914.02,-0.001,,,,,0,,,,cdd7372,"top over partit
 V5,drx_top,global route,4094.48x1914.02,0.017,,,,,0,,,,cdd7372,"V4 synthesized again against LS3's view, as make signoff does (48,877 cells); global route failed (GRT-0116), 36 gcell edges short, 1,851 nets across the west area's edge at x 1,274 over 1,550 tracks; repeats V1",,
 AL10,drx_line,sign-off,1000.8x1099.98,0.237,0,0.065,,,0,25597,384700,62.5,db3486e,"clean checkout of db3486e (main after release 1.1: both partition settings off, the top's synthesis waiting for the partition's view) with the locked files beside it, make signoff THREADS=7; the same figures as AL9; SIGNOFF PASS, 30 checks",,0
 BT12,drx_top,sign-off,4094.48x1914.02,0.154,0,0.132,,,0,65064,970064,53.4,db3486e,"the same build over AL10: the same figures as BT11; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open",,0
+R14,drx_top,global route,4094.48x1906.46,-0.030,-0.030,0.092,14251,,0,59960,902660,51.4,8bc3e03+,"TA14's strip (7 rows less than 1.1) on the 1.1 netlist and flow, the demand estimate's second reference; global route passes, 0 gcell edges short on the first route, 6 and 8 after repair",,
+C1,drx_top,global route,4094.48x1914.02,0.000,0.000,0.116,13292,,0,59375,897165,50.2,8bc3e03+,"candidate: partitions 2 and 3 mirrored (MY), tone row following their pin clusters, 1.1 height over AL9; first route 16 gcell edges short, 41 and 24 after repair, tightest 141% at (1756.8, 1209.6) um; not kept",,
+C2,drx_top,global route,4094.48x1914.02,0.000,0.000,0.102,14524,,0,59727,902359,50.5,e6cfa8c+,"candidate: FFT banks moved inward (tables at the ends), 1.1 height over AL9; global route fails (GRT-0116), 2 gcell edges short, tightest 145% at (1972.8, 1656.0) um; not kept",,
+G0,drx_top,global route,4094.48x1914.02,-0.046,-0.143,0.102,14071,,0,60877,911758,51.0,e6cfa8c+,"1.1 strip over AL9 with the whole global route after repair: first route 0 gcell edges short, 8 and 12 after repair, final whole route 4; fails the bar",,
+G0S,drx_top,global route,4094.48x1914.02,0.000,0.000,0.142,15172,,0,60870,914621,51.2,e6cfa8c+,"1.1 strip over LS3: global route fails (GRT-0116), 36 gcell edges short, tightest 152% at (1051.2, 1209.6) um; fails the bar",,
+H1CS,drx_top,global route,4094.48x1917.80,0.000,0.000,0.108,12217,,0,59607,903742,50.1,e6cfa8c+,"1 row more in the channel under the tone row, over LS3: 2 short; 11 and 6 after repair; final 8; fails the bar",,
+H2CS,drx_top,global route,4094.48x1921.58,-0.199,-1.315,0.114,15168,,0,61096,914895,50.3,e6cfa8c+,"2 rows more in the channel, over LS3: 0 short; 10 and 15 after repair; final 7; fails the bar",,
+H3CS,drx_top,global route,4094.48x1925.36,0.000,0.000,0.147,11099,,0,59556,902479,49.2,e6cfa8c+,"3 rows more in the channel, over LS3: 0 short at every route; meets the bar",,
+H3C,drx_top,global route,4094.48x1925.36,0.000,0.000,0.147,12355,,0,59978,901916,49.2,e6cfa8c+,"3 rows more in the channel, over AL9: 7 short; 12 and 12 after repair; final 3; fails the bar",,
+H4CS,drx_top,global route,4094.48x1929.14,0.000,0.000,0.107,12871,,0,59925,904796,48.9,e6cfa8c+,"4 rows more in the channel, over LS3: 0 short on the first route, 3 and 2 after repair, final whole route 0; meets the bar",,
+H4C,drx_top,global route,4094.48x1929.14,0.000,0.000,0.117,11804,,0,59807,901245,48.7,e6cfa8c+,"4 rows more in the channel, over AL9: 0 short at every route; meets the bar (kept, with H4CS)",,
+H5S,drx_top,global route,4094.48x1932.92,0.000,0.000,0.134,11127,,0,60312,906298,48.6,e6cfa8c+,"5 rows more above the tone row, over LS3: 0 short; 0 and 2 after repair; final 0",,
+H5CS,drx_top,global route,4094.48x1932.92,0.000,0.000,0.123,10268,,0,59879,905779,48.6,e6cfa8c+,"5 rows more in the channel, over LS3: 0 short at every route; meets the bar",,
+H5C,drx_top,global route,4094.48x1932.92,0.000,0.000,0.094,12116,,0,59954,905377,48.5,e6cfa8c+,"5 rows more in the channel, over AL9: 0 short at every route; meets the bar",,
+H10S,drx_top,global route,4094.48x1951.82,0.000,0.000,0.112,7904,,0,59810,903865,46.5,e6cfa8c+,"10 rows more (5 in the channel, 5 above the tone row), over LS3: 0 short at every route; meets the bar",,

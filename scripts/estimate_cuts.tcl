@@ -138,9 +138,12 @@ proc macro_pin {iterm which} {
 # A cell's place in the candidate. Each macro pin moves with its macro. The
 # placed logic follows its connections: a cell's move is the mean of its
 # nets' moves, each net's move being the mean over its pins, with the cell's
-# reference place counted as one more net that does not move (ITERATIONS
-# rounds, ANCHOR such nets). Nets of more than 16 pins (resets, selects,
-# enables) carry no move. In y, a cell that does not move keeps its share of
+# reference place counted as ANCHOR of a net that does not move, over
+# ITERATIONS rounds. Nets of more than 16 pins (resets, selects, enables)
+# carry no move. The defaults (0.1 and 60) gave the smallest error against
+# the measured census of runs C1 and C2 among anchors of 1, 0.3, 0.1 and
+# 0.03 (arrangement record); the placer still moved whole units that the
+# estimate keeps, so it is a screen, and global route judges. In y, a cell that does not move keeps its share of
 # the strip's height.
 proc stretch {y} {
   if {$y <= $::strip_bottom} {
@@ -148,8 +151,8 @@ proc stretch {y} {
   }
   return [expr {$::strip_bottom + ($y - $::strip_bottom) * $::new_height / $::ref_height}]
 }
-set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 30}]
-set anchor [expr {[info exists ::env(ANCHOR)] ? $::env(ANCHOR) : 1.0}]
+set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 60}]
+set anchor [expr {[info exists ::env(ANCHOR)] ? $::env(ANCHOR) : 0.1}]
 set cell_ref [dict create]
 set cell_ids {}
 foreach inst [$block getInsts] {

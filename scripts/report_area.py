@@ -32,6 +32,7 @@ FLOW_ROWS = [
     ("hold repair", re.compile(r"hold\d+")),
     ("port buffers", re.compile(r"(input|output)\d+")),
     ("clock tree", re.compile(r"(clkbuf|clkload|delaybuf)\w*")),
+    ("scan enable tree", re.compile(r"scan_enable_tree_\d+_\d+")),
 ]
 OTHER_ROWS = ["tie cells", "fill, tap and antenna"]
 

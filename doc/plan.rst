@@ -717,7 +717,7 @@ the four FFT banks and the two twiddle tables with pins facing south, against
 the core's north edge, so that no cell stands above it. The north ports and
 ``core_clk`` enter through the gap between the two tables. The south row holds
 the two tap memories, the bit-load memory and the error queue with pins facing
-north, above a 100 um channel. Its gaps are set from each partition's north pin
+north, above a 115.12 um channel. Its gaps are set from each partition's north pin
 cluster, with 10 um on each side, so that the partition buses rise straight
 into the band. The logic lies in the band between the rows and in the channel,
 and the register port at the west end. The pass-through pins stand within the
@@ -727,12 +727,17 @@ both register stages beside their pins.
 The strip is bound by east-west routing, not by its cells. With the macros of
 both rows wider than the core, about 2,300 um of the width has a macro in both
 rows, where only Metal5 crosses, and 1,400 to 1,800 nets cross the middle
-third. The die is 4,094.48 x 1,914.02 um (7.837 mm2), the lowest strip that
-global route passed with both the release 1.0 and 1.1 netlists. A stacked
-arrangement and thirteen lower or rearranged strips failed global route, each
-at the edge of the west third or in the channel under the second tap memory.
-The strip's cells fill about 51% of its rows at placement, against the 60%
-target.
+third. A kept strip must end global route with no gcell edge short of free
+tracks, over the partition of release 1.1 and over the partition with its
+scan enable tree by location (revision 4). The 1.1 strip (die 1,914.02 um
+high) failed that bar, and so did partitions 2 and 3 mirrored and the FFT
+banks moved inward at its height. The die is 4,094.48 x 1,929.14 um (7.899
+mm2), four rows more than 1.1 in the channel under the south row, the
+lowest strip that met the bar over both partitions. A stacked arrangement
+and thirteen lower or rearranged strips of releases 1.0 and 1.1 failed
+global route, each at the edge of the west third or in the channel under
+the second tap memory. The strip's cells fill about 49% of its rows at
+placement, against the 60% target.
 
 Power
 -----

@@ -4,8 +4,9 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.1 is built from runs AL9
-(partition) and BT11 (top), which give the same figures as runs AL7 and SK1.
+Figures name the run that made them. Release 1.2 is built from runs AL12
+(partition) and BT14 (top), which give the same figures as runs AL11 and
+BT13, on which the sign-off record was written.
 
 Hand-off views
 --------------
@@ -40,15 +41,15 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run BT11, flat
+registers, as sign-off counts them. In the routed design (run BT14, flat
 across both levels, extracted wires) the core clock reaches its registers
-2.17 to 2.92 ns after ``core_clk`` at the slow corner and 0.98 to 1.32 ns at
+1.99 to 2.58 ns after ``core_clk`` at the slow corner and 0.89 to 1.29 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
-capture registers 0.483 to 0.513 ns after ``laneL_clk`` at the slow corner
-and 0.215 to 0.235 ns at the fast corner. These figures move with every
-layout. Each partition's ``core_clk`` pin is driven through three
-to five buffers that the routed ECO adds to centre the partition's
+capture registers 0.484 to 0.516 ns after ``laneL_clk`` at the slow corner
+and 0.208 to 0.234 ns at the fast corner. These figures move with every
+layout. Each partition's ``core_clk`` pin is driven through two
+to four buffers that the routed ECO adds to centre the partition's
 registers in the strip's; a chip that drives a partition's clock pin directly must match
 that pin's arrival instead.
 
@@ -112,10 +113,14 @@ Power
 
 The chip's power bumps lie over the block on a 200 um grid, the first at
 (150, 100) um from the block's lower left corner, 20 columns by 10 rows, VDD
-and VSS alternating in a checkerboard with VDD at the first. Each bump feeds
-the nearest TopMetal2 strap of its net, whose straps run east and west 20 um
-apart. Fed this way, sign-off's static IR check passed at both levels in
-runs AL9 and BT11, against a share of 1.5% of the supply.
+and VSS alternating in a checkerboard with VDD at the first. The rows stand
+at y = 100 to 1,900 um, all within the die of release 1.2 (1,929.14 um high,
+core to 1,916.46 um; 1,914.02 um in 1.1), so the ten rows are unchanged.
+Each bump feeds the nearest TopMetal2 strap of its net, whose straps run
+east and west 20 um apart. Fed this way, sign-off's static IR check passed
+at both levels in runs AL12 and BT14, against a share of 1.5% of the
+supply: 0.034% in the partition and 0.132% in the top (VDD, at the east
+end of the band).
 
 Pins and port timing
 --------------------
@@ -143,15 +148,18 @@ Other ports, functional      4 ns
 Every port, scan shift       16 ns
 ===========================  ============  =============================================
 
-Known limits of release 1.1
+Known limits of release 1.2
 ---------------------------
 
-- Top die 7.837 mm2 (4,094.48 x 1,914.02 um) against 7.0 mm2: the strip's
-  height is bound by east-west routing across its middle third, and lower
-  strips did not route (runs/top_arrangement.rst).
-- Partition utilization 62.5% against 62% (own utilization report, AL9) and
-  top utilization at placement 51.0% against 60% (own floorplan check, BT11).
-- The flat hold margin at the pass-through outputs is +0.020 ns at the fast
-  corner (``pt_out[84]``, BT11). The flat view counts the port budget from
-  a partition register, while the flow repairs hold against the top's own
-  view, where the margin is +0.132 ns.
+- Top die 7.899 mm2 (4,094.48 x 1,929.14 um) against 7.0 mm2. The
+  partitions (4 x 1.101 mm2) and the top's macros (1.292 mm2) alone take
+  5.695 mm2, so 7.0 mm2 leaves 1.305 mm2 for about 0.97 mm2 of routed top
+  cells, halos and channels. The strip's height is bound by east-west
+  routing: four rows more than 1.1 is the lowest strip whose global route
+  ends with no gcell edge short over both partitions
+  (runs/top_arrangement.rst).
+- Top utilization at placement 48.9% against 60% (own floorplan check,
+  BT14).
+- The flat setup margin is +0.058 ns (func, slow corner, at
+  ``u_tone.u_vector_port.entry[0][27]``, BT14), against +0.195 ns in the
+  top's own sign-off view, which times the partitions by their abstracts.

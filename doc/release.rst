@@ -1,6 +1,163 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Lobito-DRX is the design of commit 40d9ce8. It gives the top
+strip routing margin and brings the partition to its utilization target.
+It was built from a clean checkout of that commit, with the locked files of
+the specification beside it, with ``make signoff THREADS=7`` (runs AL12 and
+BT14 of the run table), which rebuilt both levels, ran the whole sign-off of
+the partition and then of the top, including its lock check, and then the
+own reports. ``signoff run --release`` of each level then ran on that
+build, in output folders of their own. The sign-off record
+(runs/signoff.csv) was written with ``signoff run --record`` on a clean
+build of commit f69823f, whose design and flow are the same (runs AL11 and
+BT13), and AL12 and BT14 give the same figures.
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- The top strip four rows (15.12 um) higher, all in the channel between
+  the partitions and the tone row (now 115.12 um): the lowest strip whose
+  global route ends with no gcell edge short over both the 1.1 partition
+  and the release partition. The die is 4,094.48 x 1,929.14 um
+  (runs/top_arrangement.rst, "Routing margin").
+- The top's global route stage ends with a whole global route of the
+  repaired netlist, since the incremental routes after repair had left
+  edges short where the first route left none.
+- The partition builds its scan enable tree by location (LS3 of the line
+  repair record), which takes its routed cells from 384,700 to 379,433 um2
+  (61.7%).
+- A demand estimate across the strip's cuts, a census of the nets across
+  each cut by source, and the candidates judged with them (mirrored
+  partitions, banks moved inward, reordered tone row); none that moved
+  macros met the bar at 1.1's height.
+- The area table has a row for the scan enable tree, and the flat timing
+  report names the pass-through outputs' worst hold.
+- No RTL changed: the benches, equivalence, coverage and mutants give the
+  results of 1.1.
+
+Crossings at the binding cuts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets across the cuts of the strip, estimated and measured at global route
+(the full table, with the tracks of each cut, is in the arrangement record):
+
+==========================  ===============  ===============  ===============  ===============  ===============
+Run                         x 1,260          x 1,512          x 1,757          x 2,261          x 2,758
+==========================  ===============  ===============  ===============  ===============  ===============
+G0, 1.1 strip over AL9      1,623 / 1,623    1,717 / 1,712    1,642 / 1,642    1,518 / 1,515    1,474 / 1,483
+G0S, 1.1 strip over LS3     1,623 / 1,751    1,717 / 1,667    1,642 / 1,707    1,518 / 1,518    1,474 / 1,342
+C1, mirrored partitions     1,625 / 1,288    1,717 / 1,548    1,686 / 1,812    1,803 / 1,778    1,629 / 1,494
+C2, banks inward            1,749 / 1,419    1,986 / 1,541    1,786 / 1,567    1,609 / 1,550    1,692 / 1,527
+H4C, kept strip over AL9    1,623 / 1,511    1,717 / 1,716    1,642 / 1,624    1,518 / 1,505    1,474 / 1,431
+H4CS, kept strip over LS3   1,623 / 1,595    1,717 / 1,798    1,642 / 1,656    1,518 / 1,496    1,474 / 1,466
+==========================  ===============  ===============  ===============  ===============  ===============
+
+Global route's gcell edges short (first route; after repair; final whole
+route): G0 0; 8, 12; 4. G0S 36, failed. C1 16; 41, 24. C2 2, failed. H4C 0;
+0, 0; 0. H4CS and the release top (BT14) 0; 3, 2; 0.
+
+Figures of 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================  =========================
+Figure                                     1.1 (AL9, BT11)            1.2 (AL12, BT14)
+=========================================  =========================  =========================
+Top die                                    4,094.48 x 1,914.02 um,    4,094.48 x 1,929.14 um,
+                                           7.837 mm2                  7.899 mm2
+Top strip height                           790.0 um                   805.1 um
+Top standard cells, placement / routed     911,758 / 970,064 um2      904,796 / 971,858 um2
+Top utilization, placement / routed        51.0% / 53.4%              48.9% / 51.8%
+Partition standard cells, routed           384,700 um2                379,433 um2
+Partition utilization, routed              62.5%                      61.7%
+Partition setup / hold, sign-off           +0.237 / +0.065 ns         +0.271 / +0.062 ns
+Top setup / hold, sign-off                 +0.154 / +0.132 ns         +0.195 / +0.141 ns
+Flat timing, setup (func slow)             +0.131 ns, tone control    +0.058 ns, ``vec_ready``
+Flat timing, hold (fast)                   +0.020 ns, ``pt_out[84]``  +0.105 ns, ``scan_out[44]``
+Pass-through outputs' flat hold (fast)     +0.020 ns                  +0.351 ns
+Flat core insertion / skew, slow           2.921 / 0.750 ns           2.576 / 0.591 ns
+Flat core insertion / skew, fast           1.315 / 0.338 ns           1.294 / 0.409 ns
+Gray pointer worst / spread, slow, router  0.403 / 0.044 ns           0.406 / 0.034 ns
+Gray pointer, sign-off's extraction        0.402 / 0.045 ns           0.404 / 0.035 ns
+Static IR drop, partition / top            passes                     0.034% / 0.132%
+Power, partition / top, sign-off           25.5 / 158.2 mW            24.8 / 157.7 mW
+Top synthesized cells                      49,147                     48,863
+=========================================  =========================  =========================
+
+Setup and hold per mode and corner at sign-off (ns):
+
+=========  =====  ===============  ===============  ===============
+Level      Mode   slow             typ              fast
+=========  =====  ===============  ===============  ===============
+drx_line   func   +0.271 / +0.267  +2.486 / +0.169  +3.252 / +0.106
+drx_line   shift  +3.724 / +0.219  +4.662 / +0.123  +5.168 / +0.062
+drx_top    func   +0.195 / +0.346  +1.483 / +0.235  +2.130 / +0.141
+drx_top    shift  +2.928 / +0.346  +4.204 / +0.235  +4.817 / +0.141
+=========  =====  ===============  ===============  ===============
+
+The flow's final views (worst over modes, setup / hold) are: partition slow
++0.206 / +0.228, fast +2.672 / +0.066 ns; top slow +0.163 / +0.316, fast
++2.026 / +0.126 ns. The flat report lists no negative slack in either mode
+at either corner.
+
+The flat view and the top's own view differ at the ports, whose budgets
+the flat view counts from the clock arrival at a partition register. In
+1.1 that left the pass-through outputs +0.020 ns of flat hold; over the
+release partition the top's own hold repair put 0.37 ns of delay cells on
+those paths, and their flat hold is +0.351 ns (``pt_out[62]``). The same
+difference leaves the flat setup at ``vec_ready`` +0.058 ns against the
+input budget, where the top's own view has its worst setup at +0.163 ns.
+No further repair was made.
+
+Verdicts of 1.2
+~~~~~~~~~~~~~~~
+
+=========  ============================================  ==============================
+Level      ``make signoff`` (AL12, BT14)                 ``signoff run --release``
+=========  ============================================  ==============================
+drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
+           the record among them)
+drx_top    SIGNOFF OPEN: 30 checks pass (the lock,       SIGNOFF FAIL on the die goal
+           record and levels among them), the die        alone (30 checks pass), since
+           goal open as listed in ``signoff/pending``    the release bars leave
+                                                         nothing open
+=========  ============================================  ==============================
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+Each open item stands in ``signoff/pending`` with its figure and reason.
+
+- Top die 7.899 mm2 against 7.0 mm2. The partitions (4 x 1.101 mm2) and the
+  top's macros (1.292 mm2) alone take 5.695 mm2, so 7.0 mm2 leaves
+  1.305 mm2 for about 0.97 mm2 of routed top cells, halos and channels. The
+  strip's height is bound by east-west routing: the 1.1 strip and the
+  candidates that moved macros at its height ended global route with edges
+  short, and four rows more is the lowest strip that routes over both
+  partitions (runs/top_arrangement.rst).
+- Top utilization at placement 48.9% against 60% (own floorplan check), for
+  the same reason.
+- The early SRAM clocks of the partition (LM2 of the line repair record)
+  were not taken: the partition meets 62% without them, and the top over
+  them was not run on this strip.
+
+Rebuilding
+~~~~~~~~~~
+
+To rebuild release 1.2, check out 40d9ce8 and run::
+
+  make signoff THREADS=7
+  make handoff
+  make pins
+
+To rebuild release 1.1, check out 81fa5f7 and run the same commands. The
+locked files of the specification must stand beside the checkout for the
+lock check.
+
+
 Release 1.1
 -----------
 

@@ -1,7 +1,7 @@
 Standard-cell area by unit
 ==========================
 
-Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: runs AL9 and BT11 (release 1.1 build of 81fa5f7). Commit: 81fa5f7, tree dirty (2 tracked files changed: doc/images/drx_top_routed_placement.png, doc/pins.rst).
+Read from ``build/drx_line/placed.def``, ``build/drx_top/placed.def``. Run: runs AL12 and BT14 (release 1.2 build of 40d9ce8). Commit: 40d9ce8, tree dirty (1 tracked files changed: doc/pins.rst).
 
 The standard cells of ``drx_line`` and ``drx_top`` are summed at placement from the LEF size of
 their masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis names
@@ -17,8 +17,8 @@ counts the cells that the flow added, with the tie cells, as flow cells.
 ========  ===============  ===========  ================  ====================  ============  ===============
 Level     Registers (um2)  Logic (um2)  Flow cells (um2)  Standard cells (um2)  Macros (um2)  Utilization (%)
 ========  ===============  ===========  ================  ====================  ============  ===============
-drx_line          176,044      159,791            33,448               369,283       450,307             60.5
-drx_top           426,567      366,309           118,881               911,758     5,695,507             51.0
+drx_line          176,022      159,713            33,864               369,599       450,307             60.6
+drx_top           426,691      366,297           111,809               904,796     5,695,507             48.9
 ========  ===============  ===========  ================  ====================  ============  ===============
 
 This file is written by ``scripts/report_area.py`` through ``make area``. You can write it for
@@ -28,9 +28,9 @@ set empty where the build has no placement summaries.
 drx_line
 --------
 
-``drx_line`` is read from ``build/drx_line/placed.def`` (sha256 b581f3c8f543). Its 24097 standard
-cells take 369,283 um2, of which registers take 176,044 um2, logic 159,791 um2 and the cells that
-the flow added 33,448 um2. Of the synthesized cells, 2770 are placed in a unit by their name, 16948
+``drx_line`` is read from ``build/drx_line/placed.def`` (sha256 eda906435ab2). Its 24103 standard
+cells take 369,599 um2, of which registers take 176,022 um2, logic 159,713 um2 and the cells that
+the flow added 33,864 um2. Of the synthesized cells, 2770 are placed in a unit by their name, 16952
 by their loads, 0 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
 loads or drivers, 392 um2 feeds more than one unit and is counted with the unit that takes most of
 it.
@@ -38,27 +38,28 @@ it.
 =====================  ===============  ===========  ===========  =========  ==============  =====
 Unit                   Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
 =====================  ===============  ===========  ===========  =========  ==============  =====
-``u_farrow``                    43,085       80,238      123,323       33.4             678   9087
-``u_teq``                       28,011       32,920       60,931       16.5             441   3918
-``u_symbol_buffer``             36,101       11,157       47,258       12.8             567   1814
+``u_farrow``                    43,070       80,147      123,218       33.3             678   9089
+``u_teq``                       28,007       32,935       60,942       16.5             441   3920
+``u_symbol_buffer``             36,096       11,160       47,256       12.8             567   1813
 ``u_regs``                      16,257        7,704       23,961        6.5             256   1080
-``u_lane_write``                16,194        4,306       20,499        5.6             255    782
-``u_loop``                       9,529        7,140       16,669        4.5             150    905
-``u_rate``                       6,922        4,001       10,923        3.0             109    515
-``u_window``                     5,844        4,772       10,616        2.9              92    592
+``u_lane_write``                16,194        4,306       20,499        5.5             255    782
+``u_loop``                       9,529        7,134       16,663        4.5             150    905
+``u_rate``                       6,922        4,013       10,935        3.0             109    516
+``u_window``                     5,844        4,745       10,589        2.9              92    590
 ``u_accumulator``                5,144        5,158       10,302        2.8              81    627
 ``u_lane_read``                  2,734          936        3,671        1.0              43    134
-drx_line (own)                   3,429            0        3,429        0.9              54     54
-``u_control``                    1,461          702        2,163        0.6              23    104
+drx_line (own)                   3,431            0        3,431        0.9              54     54
+``u_control``                    1,461          717        2,177        0.6              23    106
 ``u_tick``                       1,334          757        2,090        0.6              21    106
-timing repair                                             20,448        5.5                   2806
-electrical repair                                          2,894        0.8                    301
-hold repair                                                2,032        0.6                    160
-port buffers                                               2,043        0.6                    281
+timing repair                                             16,502        4.5                   2312
+electrical repair                                          4,213        1.1                    396
+hold repair                                                2,067        0.6                    163
+port buffers                                               2,041        0.6                    281
 clock tree                                                     0        0.0                      0
+scan enable tree                                           3,010        0.8                    398
 tie cells                                                  6,031        1.6                    831
 fill, tap and antenna                                          0        0.0                      0
-**standard cells**             176,044      159,791      369,283      100.0            2770  24097
+**standard cells**             176,022      159,713      369,599      100.0            2770  24103
 =====================  ===============  ===========  ===========  =========  ==============  =====
 
 ============================================  ===============================  ==========  ===============
@@ -76,69 +77,70 @@ Area                                               um2
 die                                          1,100,860
 macros                                         450,307
 placement rows (core less macros and halos)    609,920
-standard cells                                 369,283
-utilization of the rows                         60.5 %
+standard cells                                 369,599
+utilization of the rows                         60.6 %
 ===========================================  =========
 
 drx_top
 -------
 
-``drx_top`` is read from ``build/drx_top/placed.def`` (sha256 659f81b748bc). Its 60877 standard
-cells take 911,758 um2, of which registers take 426,567 um2, logic 366,309 um2 and the cells that
-the flow added 118,881 um2. Of the synthesized cells, 6715 are placed in a unit by their name, 38803
-by their loads, 5 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
-loads or drivers, 2,295 um2 feeds more than one unit and is counted with the unit that takes most of
+``drx_top`` is read from ``build/drx_top/placed.def`` (sha256 40856cb38875). Its 59925 standard
+cells take 904,796 um2, of which registers take 426,691 um2, logic 366,297 um2 and the cells that
+the flow added 111,809 um2. Of the synthesized cells, 6715 are placed in a unit by their name, 38645
+by their loads, 6 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
+loads or drivers, 2,678 um2 feeds more than one unit and is counted with the unit that takes most of
 it.
 
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 Unit                            Registers (um2)  Logic (um2)  Total (um2)  Share (%)  Register cells  Cells
 ==============================  ===============  ===========  ===========  =========  ==============  =====
-**u_tone (all)**                        219,218      128,256      347,474       38.1            3452  17497
-``u_tone.u_decoder_port``                50,555       22,139       72,694        8.0             796   3241
-``u_tone.u_error_queue``                 39,314       28,713       68,027        7.5             619   3838
-``u_tone.u_lms``                         27,880        6,510       34,390        3.8             439   1113
-``u_tone.u_taps``                        21,920       11,500       33,419        3.7             345   1636
-``u_tone.u_control``                     14,038       14,688       28,726        3.2             221   1834
-``u_tone.u_split``                       14,227        6,648       20,875        2.3             224    908
-``u_tone.u_gain``                         4,572       15,832       20,405        2.2              72   1695
-``u_tone.u_window``                      12,383        5,964       18,347        2.0             195    885
-``u_tone.u_vector_port``                 10,542        4,560       15,101        1.7             166    674
-``u_tone.u_bits``                        10,442        3,888       14,330        1.6             164    609
-``u_tone.u_rotation``                     5,463        3,471        8,934        1.0              86    471
-``u_tone.u_pilot``                        3,749        1,237        4,986        0.5              59    210
-``u_tone.u_equalizer``                    2,039        1,704        3,743        0.4              32    200
-``u_tone.u_slicer``                       2,032        1,390        3,422        0.4              32    179
-``u_tone.u_gate_tone``                       31           13           44        0.0               1      3
+**u_tone (all)**                        219,272      126,863      346,135       38.3            3452  17275
+``u_tone.u_decoder_port``                50,553       22,455       73,008        8.1             796   3282
+``u_tone.u_error_queue``                 39,311       28,702       68,013        7.5             619   3813
+``u_tone.u_lms``                         27,895        6,310       34,205        3.8             439   1084
+``u_tone.u_taps``                        21,951       11,325       33,276        3.7             345   1623
+``u_tone.u_control``                     14,038       14,296       28,334        3.1             221   1757
+``u_tone.u_split``                       14,227        6,485       20,711        2.3             224    894
+``u_tone.u_gain``                         4,572       15,664       20,236        2.2              72   1663
+``u_tone.u_window``                      12,385        5,975       18,360        2.0             195    886
+``u_tone.u_vector_port``                 10,556        4,567       15,123        1.7             166    671
+``u_tone.u_bits``                        10,444        4,124       14,568        1.6             164    632
+``u_tone.u_rotation``                     5,463        2,731        8,194        0.9              86    394
+``u_tone.u_pilot``                        3,747        1,241        4,988        0.6              59    206
+``u_tone.u_equalizer``                    2,038        1,662        3,700        0.4              32    197
+``u_tone.u_slicer``                       2,032        1,319        3,351        0.4              32    170
+``u_tone.u_gate_tone``                       31            7           38        0.0               1      2
 ``u_tone.u_gate_rotation``                   31            0           31        0.0               1      1
-**u_fft (all)**                         123,608      205,318      328,925       36.1            1945  23208
-**u_fft.u_butterfly (all)**              62,727      160,144      222,872       24.4             986  17377
-u_fft.u_butterfly (own)                  37,854       42,081       79,935        8.8             595   4833
-``u_fft.u_butterfly.u_cmul_3``            8,457       40,779       49,236        5.4             133   4362
-``u_fft.u_butterfly.u_cmul_2``            8,225       38,667       46,891        5.1             129   4105
-``u_fft.u_butterfly.u_cmul_1``            8,192       38,618       46,810        5.1             129   4077
-``u_fft.u_banks``                        22,099       14,412       36,511        4.0             348   1934
-``u_fft.u_load``                         18,354       14,599       32,953        3.6             289   1821
-``u_fft.u_cordic``                        4,826        8,938       13,764        1.5              76    995
-u_fft (own)                               5,403        1,564        6,967        0.8              85    269
-``u_fft.u_rotation``                      4,258        2,707        6,965        0.8              67    385
-``u_fft.u_twiddle``                       4,257        2,043        6,300        0.7              67    295
-``u_fft.u_address``                       1,651          878        2,529        0.3              26    128
-``u_fft.u_gate``                             31           33           64        0.0               1      4
-``u_decoder``                            35,453       20,065       55,519        6.1             558   2797
-``u_scheduler``                          17,921        9,346       27,267        3.0             282   1212
+**u_fft (all)**                         123,688      205,991      329,678       36.4            1945  23179
+**u_fft.u_butterfly (all)**              62,737      160,406      223,142       24.7             986  17373
+u_fft.u_butterfly (own)                  37,888       42,419       80,307        8.9             595   4836
+``u_fft.u_butterfly.u_cmul_3``            8,461       41,350       49,811        5.5             133   4393
+``u_fft.u_butterfly.u_cmul_2``            8,194       38,365       46,559        5.1             129   4101
+``u_fft.u_butterfly.u_cmul_1``            8,194       38,271       46,465        5.1             129   4043
+``u_fft.u_banks``                        22,157       14,649       36,807        4.1             348   1888
+``u_fft.u_load``                         18,353       14,635       32,988        3.6             289   1826
+``u_fft.u_cordic``                        4,826        8,938       13,764        1.5              76    992
+``u_fft.u_rotation``                      4,262        2,769        7,031        0.8              67    392
+u_fft (own)                               5,411        1,618        7,029        0.8              85    274
+``u_fft.u_twiddle``                       4,257        2,068        6,325        0.7              67    301
+``u_fft.u_address``                       1,655          869        2,524        0.3              26    128
+``u_fft.u_gate``                             31           38           69        0.0               1      5
+``u_decoder``                            35,442       20,599       56,041        6.2             558   2876
+``u_scheduler``                          17,914        9,420       27,334        3.0             282   1222
 ``u_passthrough``                        18,289            0       18,289        2.0             288    288
-``u_reg_port``                            9,348        2,435       11,783        1.3             147    387
+``u_reg_port``                            9,355        2,529       11,884        1.3             147    392
 ``u_strobe``                              2,286          798        3,084        0.3              36    122
-drx_top (own)                               318           91          408        0.0               5     10
+drx_top (own)                               318           96          414        0.0               5     10
 ``u_core_reset``                            127            0          127        0.0               2      2
-timing repair                                                      83,031        9.1                  10808
-electrical repair                                                   8,462        0.9                   1043
-hold repair                                                         4,004        0.4                    304
-port buffers                                                        4,413        0.5                    585
+timing repair                                                      76,820        8.5                  10186
+electrical repair                                                   7,279        0.8                    827
+hold repair                                                         4,133        0.5                    327
+port buffers                                                        4,583        0.5                    602
 clock tree                                                              0        0.0                      0
-tie cells                                                          18,971        2.1                   2614
+scan enable tree                                                        0        0.0                      0
+tie cells                                                          18,993        2.1                   2617
 fill, tap and antenna                                                   0        0.0                      0
-**standard cells**                      426,567      366,309      911,758      100.0            6715  60877
+**standard cells**                      426,691      366,297      904,796      100.0            6715  59925
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 
 ============================================  ===============================  ==========  ====================
@@ -164,11 +166,11 @@ Macro                                         Master                           A
 ===========================================  =========
 Area                                               um2
 ===========================================  =========
-die                                          7,836,917
+die                                          7,898,825
 macros                                       5,695,507
-placement rows (core less macros and halos)  1,788,084
-standard cells                                 911,758
-utilization of the rows                         51.0 %
+placement rows (core less macros and halos)  1,849,701
+standard cells                                 904,796
+utilization of the rows                         48.9 %
 ===========================================  =========
 
 Registers of drx_top
@@ -182,64 +184,64 @@ Register                                     Unit                            Bit
 ===========================================  ==============================  ====  ==========
 ``u_tone.u_decoder_port.entry``              ``u_tone.u_decoder_port``        784      49,787
 ``u_tone.u_error_queue.flag``                ``u_tone.u_error_queue``         512      32,514
-``u_tone.u_lms.h_delay``                     ``u_tone.u_lms``                 224      14,227
+``u_tone.u_lms.h_delay``                     ``u_tone.u_lms``                 224      14,232
 ``u_decoder.band_start``                     ``u_decoder``                    176      11,177
 ``u_decoder.band_stop``                      ``u_decoder``                    176      11,177
-``u_tone.u_vector_port.entry``               ``u_tone.u_vector_port``         160      10,161
+``u_tone.u_vector_port.entry``               ``u_tone.u_vector_port``         160      10,173
 ``u_passthrough.u_east.q``                   ``u_passthrough``                144       9,145
 ``u_passthrough.u_west.q``                   ``u_passthrough``                144       9,145
-``u_tone.u_taps.mem_wdata``                  ``u_tone.u_taps``                128       8,139
-``u_fft.u_butterfly.result``                 u_fft.u_butterfly (own)          128       8,130
-``u_fft.u_load.data_1``                      ``u_fft.u_load``                 128       8,130
-``u_fft.u_banks.g_bank[*].u_bank.a_rdata``   ``u_fft.u_banks``                128       8,129
-``u_fft.u_banks.g_bank[*].u_bank.b_rdata``   ``u_fft.u_banks``                128       8,129
+``u_fft.u_banks.g_bank[*].u_bank.b_rdata``   ``u_fft.u_banks``                128       8,158
+``u_tone.u_taps.mem_wdata``                  ``u_tone.u_taps``                128       8,154
+``u_fft.u_banks.g_bank[*].u_bank.a_rdata``   ``u_fft.u_banks``                128       8,152
+``u_fft.u_butterfly.result``                 u_fft.u_butterfly (own)          128       8,150
+``u_tone.u_taps.g_memory[*].u_sram.rdata``   ``u_tone.u_taps``                128       8,141
+``u_tone.u_lms.x_delay``                     ``u_tone.u_lms``                 128       8,132
+``u_tone.u_split.even_delay``                ``u_tone.u_split``               128       8,130
+``u_fft.u_load.data_1``                      ``u_fft.u_load``                 128       8,129
 ``u_fft.u_load.ready_data``                  ``u_fft.u_load``                 128       8,129
 ``u_scheduler.fft_sb_rdata``                 ``u_scheduler``                  128       8,129
-``u_tone.u_lms.x_delay``                     ``u_tone.u_lms``                 128       8,129
-``u_tone.u_split.even_delay``                ``u_tone.u_split``               128       8,129
-``u_tone.u_taps.g_memory[*].u_sram.rdata``   ``u_tone.u_taps``                128       8,129
-``u_fft.u_butterfly.coef``                   u_fft.u_butterfly (own)           96       6,127
-``u_fft.u_butterfly.operand``                u_fft.u_butterfly (own)           96       6,125
-``u_tone.u_bits.mem_wdata``                  ``u_tone.u_bits``                 64       4,077
-``u_fft.u_butterfly.passed``                 u_fft.u_butterfly (own)           64       4,066
-``u_tone.u_bits.u_sram.rdata``               ``u_tone.u_bits``                 64       4,064
+``u_fft.u_butterfly.coef``                   u_fft.u_butterfly (own)           96       6,133
+``u_fft.u_butterfly.operand``                u_fft.u_butterfly (own)           96       6,127
+``u_tone.u_bits.u_sram.rdata``               ``u_tone.u_bits``                 64       4,070
+``u_tone.u_bits.mem_wdata``                  ``u_tone.u_bits``                 64       4,068
+``u_fft.u_butterfly.passed``                 u_fft.u_butterfly (own)           64       4,064
 ``u_tone.u_window.word``                     ``u_tone.u_window``               64       4,064
 ``u_decoder.pilot_tone``                     ``u_decoder``                     44       2,794
 ``u_tone.u_control.u_slots.first_tone``      ``u_tone.u_control``              44       2,794
-``u_fft.u_butterfly.operand_wide``           u_fft.u_butterfly (own)           34       2,161
-``u_fft.u_butterfly.u_cmul_3.product_ir``    ``u_fft.u_butterfly.u_cmul_3``    33       2,101
-``u_fft.u_butterfly.u_cmul_3.product_ri``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
+``u_fft.u_butterfly.operand_wide``           u_fft.u_butterfly (own)           34       2,174
+``u_fft.u_butterfly.u_cmul_3.product_ri``    ``u_fft.u_butterfly.u_cmul_3``    33       2,103
+``u_fft.u_butterfly.u_cmul_3.product_ir``    ``u_fft.u_butterfly.u_cmul_3``    33       2,099
 ``u_fft.u_butterfly.u_cmul_3.product_rr``    ``u_fft.u_butterfly.u_cmul_3``    33       2,097
 ``u_fft.u_butterfly.u_cmul_3.product_ii``    ``u_fft.u_butterfly.u_cmul_3``    33       2,096
-``u_decoder.rsp_rdata``                      ``u_decoder``                     32       2,048
-``u_fft.u_butterfly.u_cmul_2.product_ir``    ``u_fft.u_butterfly.u_cmul_2``    32       2,045
-``u_fft.u_butterfly.u_cmul_2.product_ri``    ``u_fft.u_butterfly.u_cmul_2``    32       2,041
-``u_fft.u_butterfly.u_cmul_2.product_rr``    ``u_fft.u_butterfly.u_cmul_2``    32       2,039
-``u_tone.u_equalizer.y``                     ``u_tone.u_equalizer``            32       2,039
-``u_reg_port.cmd_wdata``                     ``u_reg_port``                    32       2,036
-``u_fft.u_butterfly.u_cmul_2.product_ii``    ``u_fft.u_butterfly.u_cmul_2``    32       2,036
-``u_reg_port.reg_rdata``                     ``u_reg_port``                    32       2,036
-``u_tone.u_split.x``                         ``u_tone.u_split``                32       2,034
-``u_fft.window_wdata``                       u_fft (own)                       32       2,034
-``u_fft.u_banks.z_k_data``                   ``u_fft.u_banks``                 32       2,032
+``u_reg_port.reg_rdata``                     ``u_reg_port``                    32       2,045
+``u_decoder.rsp_rdata``                      ``u_decoder``                     32       2,038
+``u_tone.u_equalizer.y``                     ``u_tone.u_equalizer``            32       2,038
+``u_fft.u_rotation.u_table.rdata``           ``u_fft.u_rotation``              32       2,036
+``u_fft.window_wdata``                       u_fft (own)                       32       2,036
+``u_tone.u_lms.h_next``                      ``u_tone.u_lms``                  32       2,036
+``u_fft.u_banks.z_k_data``                   ``u_fft.u_banks``                 32       2,034
+``u_fft.u_twiddle.u_table.rdata``            ``u_fft.u_twiddle``               32       2,034
 ``u_fft.u_banks.z_m_data``                   ``u_fft.u_banks``                 32       2,032
 ``u_fft.u_butterfly.third``                  u_fft.u_butterfly (own)           32       2,032
 ``u_fft.u_butterfly.u_cmul_1.product_ii``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
 ``u_fft.u_butterfly.u_cmul_1.product_ir``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
 ``u_fft.u_butterfly.u_cmul_1.product_ri``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
 ``u_fft.u_butterfly.u_cmul_1.product_rr``    ``u_fft.u_butterfly.u_cmul_1``    32       2,032
-``u_fft.u_rotation.u_table.rdata``           ``u_fft.u_rotation``              32       2,032
-``u_fft.u_twiddle.u_table.rdata``            ``u_fft.u_twiddle``               32       2,032
+``u_fft.u_butterfly.u_cmul_2.product_ii``    ``u_fft.u_butterfly.u_cmul_2``    32       2,032
+``u_fft.u_butterfly.u_cmul_2.product_ir``    ``u_fft.u_butterfly.u_cmul_2``    32       2,032
+``u_fft.u_butterfly.u_cmul_2.product_ri``    ``u_fft.u_butterfly.u_cmul_2``    32       2,032
+``u_fft.u_butterfly.u_cmul_2.product_rr``    ``u_fft.u_butterfly.u_cmul_2``    32       2,032
+``u_reg_port.cmd_wdata``                     ``u_reg_port``                    32       2,032
 ``u_reg_port.hold_wdata``                    ``u_reg_port``                    32       2,032
 ``u_tone.u_error_queue.mem_wdata``           ``u_tone.u_error_queue``          32       2,032
 ``u_tone.u_error_queue.u_sram.rdata``        ``u_tone.u_error_queue``          32       2,032
 ``u_tone.u_gain.u``                          ``u_tone.u_gain``                 32       2,032
-``u_tone.u_lms.h_next``                      ``u_tone.u_lms``                  32       2,032
 ``u_tone.u_pilot.cordic_y``                  ``u_tone.u_pilot``                32       2,032
 ``u_tone.u_rotation.leg_even_w``             ``u_tone.u_rotation``             32       2,032
 ``u_tone.u_slicer.error``                    ``u_tone.u_slicer``               32       2,032
 ``u_tone.u_split.mul0_w``                    ``u_tone.u_split``                32       2,032
 ``u_tone.u_split.mul0_x``                    ``u_tone.u_split``                32       2,032
+``u_tone.u_split.x``                         ``u_tone.u_split``                32       2,032
 ``u_tone.u_taps.even_tap``                   ``u_tone.u_taps``                 32       2,032
 ``u_tone.u_taps.h``                          ``u_tone.u_taps``                 32       2,032
 ``u_tone.u_window.access_wdata``             ``u_tone.u_window``               32       2,032
@@ -252,24 +254,25 @@ Register                                     Unit                            Bit
 ``u_fft.u_cordic.z``                         ``u_fft.u_cordic``                20       1,270
 ``u_tone.u_gain.scaled_im``                  ``u_tone.u_gain``                 20       1,270
 ``u_tone.u_gain.scaled_re``                  ``u_tone.u_gain``                 20       1,270
-``u_fft.u_butterfly.even_sum_re``            u_fft.u_butterfly (own)           18       1,145
+``u_tone.u_taps.mem_addr``                   ``u_tone.u_taps``                 18       1,147
 ``u_fft.u_butterfly.even_diff_im``           u_fft.u_butterfly (own)           18       1,143
 ``u_fft.u_butterfly.even_diff_re``           u_fft.u_butterfly (own)           18       1,143
 ``u_fft.u_butterfly.even_sum_im``            u_fft.u_butterfly (own)           18       1,143
+``u_fft.u_butterfly.even_sum_re``            u_fft.u_butterfly (own)           18       1,143
 ``u_tone.u_control.stage_valid``             ``u_tone.u_control``              18       1,143
 ``u_tone.u_error_queue.read_addr``           ``u_tone.u_error_queue``          18       1,143
-``u_tone.u_taps.mem_addr``                   ``u_tone.u_taps``                 18       1,143
-``u_fft.u_butterfly.odd_sum_re``             u_fft.u_butterfly (own)           17       1,081
 ``u_fft.u_butterfly.odd_diff_im``            u_fft.u_butterfly (own)           17       1,080
 ``u_fft.u_butterfly.odd_diff_re``            u_fft.u_butterfly (own)           17       1,080
 ``u_fft.u_butterfly.odd_sum_im``             u_fft.u_butterfly (own)           17       1,080
-``u_decoder.strobe_faults``                  ``u_decoder``                     16       1,018
-``u_reg_port.hold_addr``                     ``u_reg_port``                    16       1,018
+``u_fft.u_butterfly.odd_sum_re``             u_fft.u_butterfly (own)           17       1,080
+``u_reg_port.cmd_addr``                      ``u_reg_port``                    16       1,022
+``u_tone.u_control.stall_cycles``            ``u_tone.u_control``              16       1,018
 ``u_decoder.dec_drops``                      ``u_decoder``                     16       1,016
 ``u_decoder.deskew``                         ``u_decoder``                     16       1,016
 ``u_decoder.errq_overwrites``                ``u_decoder``                     16       1,016
 ``u_decoder.stall_bound``                    ``u_decoder``                     16       1,016
-``u_reg_port.cmd_addr``                      ``u_reg_port``                    16       1,016
+``u_decoder.strobe_faults``                  ``u_decoder``                     16       1,016
+``u_reg_port.hold_addr``                     ``u_reg_port``                    16       1,016
 ``u_scheduler.pass_cycles``                  ``u_scheduler``                   16       1,016
 ``u_scheduler.sb_seq_seen``                  ``u_scheduler``                   16       1,016
 ``u_scheduler.sequence_done``                ``u_scheduler``                   16       1,016
@@ -277,33 +280,31 @@ Register                                     Unit                            Bit
 ``u_scheduler.symbol_cycles``                ``u_scheduler``                   16       1,016
 ``u_scheduler.tone_cycles``                  ``u_scheduler``                   16       1,016
 ``u_strobe.symbol``                          ``u_strobe``                      16       1,016
-``u_tone.u_control.stall_cycles``            ``u_tone.u_control``              16       1,016
 ``u_tone.u_pilot.pilot_phase``               ``u_tone.u_pilot``                16       1,016
 ``u_strobe.strobe_count``                    ``u_strobe``                      15         953
-``u_tone.u_control.stage_drop``              ``u_tone.u_control``              14         891
 ``u_fft.window_addr``                        u_fft (own)                       14         889
+``u_tone.u_control.stage_drop``              ``u_tone.u_control``              14         889
 ``u_tone.u_control.stage_pilot``             ``u_tone.u_control``              14         889
 ``u_tone.u_window.access_addr``              ``u_tone.u_window``               14         889
 ``u_tone.u_bits.gain``                       ``u_tone.u_bits``                 12         773
-``u_fft.scale``                              u_fft (own)                       12         764
-``u_decoder.fft_scale``                      ``u_decoder``                     12         762
+``u_fft.scale``                              u_fft (own)                       12         769
+``u_decoder.fft_scale``                      ``u_decoder``                     12         764
 ``u_fft.u_rotation.service_angle_1``         ``u_fft.u_rotation``              12         762
 ``u_fft.u_rotation.service_angle_2``         ``u_fft.u_rotation``              12         762
 ``u_fft.u_twiddle.service_angle_1``          ``u_fft.u_twiddle``               12         762
 ``u_fft.u_twiddle.service_angle_2``          ``u_fft.u_twiddle``               12         762
-``u_fft.u_banks.tone_1``                     ``u_fft.u_banks``                 11         699
+``u_fft.u_banks.tone_1``                     ``u_fft.u_banks``                 11         702
 ``u_tone.u_control.u_slots.tone_q``          ``u_tone.u_control``              11         699
 ``u_tone.u_control.z_k``                     ``u_tone.u_control``              11         699
 ``u_fft.u_address.step``                     ``u_fft.u_address``               10         635
 ``u_tone.u_control.cycle_count``             ``u_tone.u_control``              10         635
-``u_scheduler.request_addr``                 ``u_scheduler``                    9         579
-``u_tone.u_error_queue.scan``                ``u_tone.u_error_queue``           9         575
-``u_fft.write_count``                        u_fft (own)                        9         573
-``u_tone.u_bits.mem_addr``                   ``u_tone.u_bits``                  9         573
+``u_tone.u_bits.mem_addr``                   ``u_tone.u_bits``                  9         581
 ``u_fft.u_cordic.table_addr``                ``u_fft.u_cordic``                 9         572
 ``u_fft.u_load.request_word``                ``u_fft.u_load``                   9         572
 ``u_fft.u_load.response_word``               ``u_fft.u_load``                   9         572
 ``u_fft.u_load.sb_addr``                     ``u_fft.u_load``                   9         572
+``u_fft.write_count``                        u_fft (own)                        9         572
+``u_scheduler.request_addr``                 ``u_scheduler``                    9         572
 ``u_tone.u_control.count13``                 ``u_tone.u_control``               9         572
 ``u_tone.u_control.count14``                 ``u_tone.u_control``               9         572
 ``u_tone.u_control.count17``                 ``u_tone.u_control``               9         572
@@ -311,22 +312,21 @@ Register                                     Unit                            Bit
 ``u_tone.u_control.count7``                  ``u_tone.u_control``               9         572
 ``u_tone.u_control.u_slots.slot_q``          ``u_tone.u_control``               9         572
 ``u_tone.u_error_queue.mem_addr``            ``u_tone.u_error_queue``           9         572
+``u_tone.u_error_queue.scan``                ``u_tone.u_error_queue``           9         572
+``u_tone.u_rotation.lone``                   ``u_tone.u_rotation``              8         510
 ``u_decoder.pilot_quadrant``                 ``u_decoder``                      8         508
 ``u_scheduler.sb_last_seen``                 ``u_scheduler``                    8         508
 ``u_tone.u_bits.bits_delay``                 ``u_tone.u_bits``                  8         508
 ``u_tone.u_control.u_slots.first_band``      ``u_tone.u_control``               8         508
 ``u_tone.u_rotation.flight``                 ``u_tone.u_rotation``              8         508
-``u_tone.u_rotation.lone``                   ``u_tone.u_rotation``              8         508
 ``u_tone.u_rotation.read_word``              ``u_tone.u_rotation``              8         508
 ``u_tone.u_rotation.write_word``             ``u_tone.u_rotation``              8         508
 ``u_tone.u_window.fill_count``               ``u_tone.u_window``                8         508
-``u_tone.u_decoder_port.count``              ``u_tone.u_decoder_port``          5         323
+``u_tone.u_decoder_port.count``              ``u_tone.u_decoder_port``          5         321
+``u_tone.u_lms.fine_shift``                  ``u_tone.u_lms``                   5         319
 ``u_decoder.lms_shift``                      ``u_decoder``                      5         318
 ``u_tone.u_decoder_port.reserved``           ``u_tone.u_decoder_port``          5         318
-``u_tone.u_lms.fine_shift``                  ``u_tone.u_lms``                   5         318
 ``u_scheduler.line_sb_rd``                   ``u_scheduler``                    4         256
-``u_tone.u_bits.bits``                       ``u_tone.u_bits``                  4         256
-``u_tone.u_pilot.pilot_valid``               ``u_tone.u_pilot``                 4         256
 ``line_reset_q``                             drx_top (own)                      4         254
 ``u_decoder.cfg_sel``                        ``u_decoder``                      4         254
 ``u_decoder.line_enable``                    ``u_decoder``                      4         254
@@ -339,15 +339,17 @@ Register                                     Unit                            Bit
 ``u_scheduler.pending``                      ``u_scheduler``                    4         254
 ``u_scheduler.sb_ok_seen``                   ``u_scheduler``                    4         254
 ``u_scheduler.tone_symbol``                  ``u_scheduler``                    4         254
+``u_tone.u_bits.bits``                       ``u_tone.u_bits``                  4         254
 ``u_tone.u_control.symbol``                  ``u_tone.u_control``               4         254
 ``u_tone.u_control.u_slots.any_band``        ``u_tone.u_control``               4         254
+``u_tone.u_pilot.pilot_valid``               ``u_tone.u_pilot``                 4         254
 ``u_tone.u_rotation.due``                    ``u_tone.u_rotation``              4         254
 ``u_tone.u_rotation.due_dir``                ``u_tone.u_rotation``              4         254
 ``u_tone.u_rotation.reported``               ``u_tone.u_rotation``              4         254
 ``u_tone.u_rotation.reported_dir``           ``u_tone.u_rotation``              4         254
 ``u_fft.u_rotation.octant_2``                ``u_fft.u_rotation``               3         194
-``u_fft.u_twiddle.octant_2``                 ``u_fft.u_twiddle``                3         192
 ``u_tone.u_error_queue.read_pending``        ``u_tone.u_error_queue``           3         192
+``u_tone.u_vector_port.count``               ``u_tone.u_vector_port``           3         192
 ``u_fft.tag_load``                           u_fft (own)                        3         191
 ``u_fft.tag_valid``                          u_fft (own)                        3         191
 ``u_fft.u_address.group_delay``              ``u_fft.u_address``                3         191
@@ -356,21 +358,21 @@ Register                                     Unit                            Bit
 ``u_fft.u_butterfly.conj``                   u_fft.u_butterfly (own)            3         191
 ``u_fft.u_rotation.octant_1``                ``u_fft.u_rotation``               3         191
 ``u_fft.u_twiddle.octant_1``                 ``u_fft.u_twiddle``                3         191
+``u_fft.u_twiddle.octant_2``                 ``u_fft.u_twiddle``                3         191
 ``u_scheduler.tones_open``                   ``u_scheduler``                    3         191
 ``u_tone.u_lms.update_delay``                ``u_tone.u_lms``                   3         191
-``u_tone.u_vector_port.count``               ``u_tone.u_vector_port``           3         191
 ``u_tone.u_vector_port.reserved``            ``u_tone.u_vector_port``           3         191
 ``u_tone.u_window.state``                    ``u_tone.u_window``                3         191
-``u_scheduler.request_slot``                 ``u_scheduler``                    2         129
+``u_fft.u_address.leg_bank``                 ``u_fft.u_address``                2         131
+``u_scheduler.tone_line``                    ``u_scheduler``                    2         131
+``u_fft.shift``                              u_fft (own)                        2         129
 ``u_tone.u_control.line``                    ``u_tone.u_control``               2         129
 ``u_decoder.line_wait``                      ``u_decoder``                      2         127
 ``u_decoder.state``                          ``u_decoder``                      2         127
 ``u_fft.mul0_pending``                       u_fft (own)                        2         127
 ``u_fft.mul1_pending``                       u_fft (own)                        2         127
 ``u_fft.mul2_pending``                       u_fft (own)                        2         127
-``u_fft.shift``                              u_fft (own)                        2         127
 ``u_fft.u_address.bank_1``                   ``u_fft.u_address``                2         127
-``u_fft.u_address.leg_bank``                 ``u_fft.u_address``                2         127
 ``u_fft.u_banks.k_bank_1``                   ``u_fft.u_banks``                  2         127
 ``u_fft.u_banks.k_bank_2``                   ``u_fft.u_banks``                  2         127
 ``u_fft.u_banks.m_bank_1``                   ``u_fft.u_banks``                  2         127
@@ -380,8 +382,8 @@ Register                                     Unit                            Bit
 ``u_fft.u_rotation.service_pending``         ``u_fft.u_rotation``               2         127
 ``u_fft.u_twiddle.service_pending``          ``u_fft.u_twiddle``                2         127
 ``u_scheduler.fft_slot``                     ``u_scheduler``                    2         127
+``u_scheduler.request_slot``                 ``u_scheduler``                    2         127
 ``u_scheduler.state``                        ``u_scheduler``                    2         127
-``u_scheduler.tone_line``                    ``u_scheduler``                    2         127
 ``u_tone.u_control.count10``                 ``u_tone.u_control``               2         127
 ``u_tone.u_control.u_slots.band_q``          ``u_tone.u_control``               2         127
 ``u_tone.u_pilot.pilot_line``                ``u_tone.u_pilot``                 2         127
@@ -391,11 +393,11 @@ Register                                     Unit                            Bit
 ``u_tone.u_taps.mem_we``                     ``u_tone.u_taps``                  2         127
 ``u_tone.u_window.fill_to_line``             ``u_tone.u_window``                2         127
 ``u_tone.u_window.read_wait``                ``u_tone.u_window``                2         127
+``u_fft.u_butterfly.u_cmul_1.conj_q``        ``u_fft.u_butterfly.u_cmul_1``     1          65
+``u_fft.u_butterfly.u_cmul_2.conj_q``        ``u_fft.u_butterfly.u_cmul_2``     1          65
 ``u_fft.u_butterfly.u_cmul_3.conj_q``        ``u_fft.u_butterfly.u_cmul_3``     1          65
-``u_reg_port.cmd_we``                        ``u_reg_port``                     1          65
-``u_reg_port.core_up``                       ``u_reg_port``                     1          65
-``u_scheduler.tone_start``                   ``u_scheduler``                    1          65
-``u_tone.u_rotation.later``                  ``u_tone.u_rotation``              1          65
+``u_reg_port.reg_ack``                       ``u_reg_port``                     1          65
+``u_tone.u_window.win_ack``                  ``u_tone.u_window``                1          65
 ``core_reset_q``                             drx_top (own)                      1          64
 ``u_core_reset.held``                        ``u_core_reset``                   1          64
 ``u_core_reset.meta``                        ``u_core_reset``                   1          64
@@ -408,8 +410,6 @@ Register                                     Unit                            Bit
 ``u_fft.u_address.counting``                 ``u_fft.u_address``                1          64
 ``u_fft.u_address.done``                     ``u_fft.u_address``                1          64
 ``u_fft.u_banks.z_pending``                  ``u_fft.u_banks``                  1          64
-``u_fft.u_butterfly.u_cmul_1.conj_q``        ``u_fft.u_butterfly.u_cmul_1``     1          64
-``u_fft.u_butterfly.u_cmul_2.conj_q``        ``u_fft.u_butterfly.u_cmul_2``     1          64
 ``u_fft.u_cordic.finished``                  ``u_fft.u_cordic``                 1          64
 ``u_fft.u_cordic.generating``                ``u_fft.u_cordic``                 1          64
 ``u_fft.u_cordic.running``                   ``u_fft.u_cordic``                 1          64
@@ -430,8 +430,9 @@ Register                                     Unit                            Bit
 ``u_reg_port.ack_level``                     ``u_reg_port``                     1          64
 ``u_reg_port.busy_level``                    ``u_reg_port``                     1          64
 ``u_reg_port.cmd_valid``                     ``u_reg_port``                     1          64
+``u_reg_port.cmd_we``                        ``u_reg_port``                     1          64
+``u_reg_port.core_up``                       ``u_reg_port``                     1          64
 ``u_reg_port.hold_we``                       ``u_reg_port``                     1          64
-``u_reg_port.reg_ack``                       ``u_reg_port``                     1          64
 ``u_reg_port.request_level``                 ``u_reg_port``                     1          64
 ``u_reg_port.request_pin``                   ``u_reg_port``                     1          64
 ``u_reg_port.u_ack_sync.meta``               ``u_reg_port``                     1          64
@@ -453,6 +454,7 @@ Register                                     Unit                            Bit
 ``u_scheduler.pass_request``                 ``u_scheduler``                    1          64
 ``u_scheduler.symbol_start``                 ``u_scheduler``                    1          64
 ``u_scheduler.tone_lms``                     ``u_scheduler``                    1          64
+``u_scheduler.tone_start``                   ``u_scheduler``                    1          64
 ``u_strobe.started``                         ``u_strobe``                       1          64
 ``u_strobe.strobe_ignored``                  ``u_strobe``                       1          64
 ``u_strobe.strobe_replaced``                 ``u_strobe``                       1          64
@@ -481,6 +483,7 @@ Register                                     Unit                            Bit
 ``u_tone.u_pilot.slot_over``                 ``u_tone.u_pilot``                 1          64
 ``u_tone.u_pilot.waiting``                   ``u_tone.u_pilot``                 1          64
 ``u_tone.u_rotation.begun``                  ``u_tone.u_rotation``              1          64
+``u_tone.u_rotation.later``                  ``u_tone.u_rotation``              1          64
 ``u_tone.u_rotation.turn_start``             ``u_tone.u_rotation``              1          64
 ``u_tone.u_rotation.turning``                ``u_tone.u_rotation``              1          64
 ``u_tone.u_taps.even_dirty``                 ``u_tone.u_taps``                  1          64
@@ -489,7 +492,6 @@ Register                                     Unit                            Bit
 ``u_tone.u_window.fill_done``                ``u_tone.u_window``                1          64
 ``u_tone.u_window.fill_pending``             ``u_tone.u_window``                1          64
 ``u_tone.u_window.fill_to_bits``             ``u_tone.u_window``                1          64
-``u_tone.u_window.win_ack``                  ``u_tone.u_window``                1          64
 ``u_fft.u_gate.u_cell``                      ``u_fft.u_gate``                   1          31
 ``u_tone.u_gate_rotation.u_cell``            ``u_tone.u_gate_rotation``         1          31
 ``u_tone.u_gate_tone.u_cell``                ``u_tone.u_gate_tone``             1          31

@@ -143,3 +143,7 @@ H5S,drx_top,global route,4094.48x1932.92,0.000,0.000,0.134,11127,,0,60312,906298
 H5CS,drx_top,global route,4094.48x1932.92,0.000,0.000,0.123,10268,,0,59879,905779,48.6,e6cfa8c+,"5 rows more in the channel, over LS3: 0 short at every route; meets the bar",,
 H5C,drx_top,global route,4094.48x1932.92,0.000,0.000,0.094,12116,,0,59954,905377,48.5,e6cfa8c+,"5 rows more in the channel, over AL9: 0 short at every route; meets the bar",,
 H10S,drx_top,global route,4094.48x1951.82,0.000,0.000,0.112,7904,,0,59810,903865,46.5,e6cfa8c+,"10 rows more (5 in the channel, 5 above the tone row), over LS3: 0 short at every route; meets the bar",,
+AL11,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,f69823f,"clean checkout of f69823f (scan enable tree by location on) with the locked files beside it, make signoff THREADS=7: every check passed but the record (power 24.8 against 25.5 mW recorded); signoff run --record then wrote the record (SIGNOFF PASS, 29 checks)",,0
+BT13,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,f69823f,"the same build: the strip four rows higher over AL11; global route 0 gcell edges short on the first route, 3 and 2 after repair, 0 on the final whole route; signoff run --record: SIGNOFF OPEN, 29 checks pass, the die goal open; flat setup +0.058 ns (vec_ready), flat hold +0.105 ns (scan_out[44]), pt_out hold +0.351 ns; flat core skew 0.591 ns slow, 0.409 ns fast",,0
+AL12,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,40d9ce8,"release 1.2 build: clean checkout of 40d9ce8 with the locked files beside it, make signoff THREADS=7; the same figures as AL11; SIGNOFF PASS, 30 checks, lock and record among them; --release PASS",,0
+BT14,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,40d9ce8,"release 1.2 build over AL12: the same figures as BT13; global route 0 gcell edges short on the first route, 3 and 2 after repair, 0 on the final whole route; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open; --release FAIL on the die goal alone; flat setup +0.058 ns, flat hold +0.105 ns, pt_out hold +0.351 ns; flat core skew 0.591 ns slow, 0.409 ns fast",,0

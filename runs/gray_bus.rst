@@ -205,3 +205,29 @@ Core-hold, fast               6 ns     0.436 ns        0.400 ns
 
 All four partitions give the same figures. The router's column is ``make
 report-gray`` on the same build.
+
+Release 1.2 layouts (AL12 and BT14)
+-----------------------------------
+
+``make gray-signoff`` ran on the release build of release 1.2 (commit
+40d9ce8), with the SPEF that its sign-off runs of both levels extracted
+(13:02 and 13:10 UTC, 25 December 2026). The partition builds its scan
+enable tree by location, and the top is routed over it. The router's
+column is ``make report-gray`` of the same build:
+
+============================  =======  ==============  ===============
+Figure                        Limit    Router's SPEF   Sign-off's SPEF
+============================  =======  ==============  ===============
+Pointer, worst bit, slow      6 ns     0.406 ns        0.404 ns
+Pointer, spread, slow         1.0 ns   0.034 ns        0.035 ns
+Lane-down, slow               6 ns     0.905 ns        0.895 ns
+Core-hold, slow               6 ns     1.050 ns        1.034 ns
+Pointer, worst bit, fast      6 ns     0.167 ns        0.164 ns
+Pointer, spread, fast         1.0 ns   0.013 ns        0.012 ns
+Lane-down, fast               6 ns     0.366 ns        0.338 ns
+Core-hold, fast               6 ns     0.424 ns        0.391 ns
+============================  =======  ==============  ===============
+
+The pointer's launch registers stay beside their first stages, so its
+worst bit and spread are those of 1.1 within 0.01 ns; the four partitions
+give the same figures.

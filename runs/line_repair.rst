@@ -382,3 +382,23 @@ therefore comes first. The write data shared by the three SRAMs still needs
 an RTL change. On LS3 and LM2 only sign-off's timing and electrical groups and
 the routed-layout check were run, and on LS3 the scan shift check too. The
 rest of sign-off (equivalence, DRC, LVS, crossings) was not run on them.
+
+Release 1.2
+-----------
+
+The top strip was raised four rows (runs H4C and H4CS of the arrangement
+record), and its global route then ended with no gcell edge short over
+both AL9 and LS3. The scan enable tree by location is therefore on in the
+release (``LINE_SCAN_TREE`` defaults to 1). The release build of commit
+40d9ce8 (AL12) came out as LS3 to the cell: 379,433 um2 routed, 61.7% of
+the placeable area against 62%. It ran the whole sign-off (equivalence,
+DRC, LVS, crossings, lock and record among them): SIGNOFF PASS, 30 checks,
+setup +0.271 ns and hold +0.062 ns. Read again at the top (BT14, flat
+across both levels), the core clock's insertion and skew are 2.576 and
+0.591 ns at the slow corner and 1.294 and 0.409 ns at the fast one,
+against 5.1 and 0.8 ns.
+
+The SRAMs clocked early (LM2) were not taken: the partition meets its
+target without them, and the top over them was not run on the new strip.
+The write data shared by the three SRAMs still draws its repair cells, and
+stays an RTL matter.

@@ -139,3 +139,31 @@ and the whole design 135.7 mW against 139.7 mW. The first build of 1.1
 (AL7 and BT9) gave the same figures within 0.003 mW. Sign-off's power
 check, on its own workload, recorded 25.5 mW for the partition and
 158.2 mW for the top.
+
+Release 1.2 layouts (AL12 and BT14)
+-----------------------------------
+
+``make power`` ran on the release build of release 1.2 (commit 40d9ce8),
+with the SPEF of that build's sign-off runs of both levels. The workload
+run passed (6,144 decoder and 1,536 vectoring words, no errors), and the
+dump gave all 571,897 pins of the flat design their activity at both
+corners. Figures in mW, the partition's as the mean of the four (they
+differ by less than 0.3%):
+
+==============  ======  ========  =========  =======  =======
+Level           Corner  Internal  Switching  Leakage  Total
+==============  ======  ========  =========  =======  =======
+drx_line        typ     11.491    8.181      0.006    19.678
+drx_top, own    typ     34.167    22.232     0.016    56.415
+drx_top, whole  typ     80.132    54.958     0.039    135.128
+drx_line        slow    9.378     6.696      0.029    16.102
+drx_top, own    slow    27.705    19.171     0.075    46.951
+drx_top, whole  slow    65.216    45.955     0.189    111.361
+==============  ======  ========  =========  =======  =======
+
+The partition draws 0.68 mW less than in 1.1 at the typical corner (19.68
+against 20.35 mW), with the scan enable tree by location. The top's own
+logic draws 2.2 mW more (56.4 against 54.3 mW; the cause was not looked
+into), and the whole design 135.1 mW against 135.7 mW. Sign-off's
+power check, on its own workload, recorded 24.8 mW for the partition and
+157.7 mW for the top.

@@ -259,7 +259,10 @@ moved macros the estimate was set against runs C1 and C2: of anchors 1,
 to 29% high at x 1,260 to 1,757, because the placer moved the butterfly as
 a whole (to the east half in C1), which the estimate does not. The
 estimate is therefore a screen for candidates, and global route judges
-them.
+them. C1 and C2 ran while the estimate was being written, so they were not
+screened by it, and the raised strips below ran before their estimates
+(``raised_3``, ``raised_4``, ``raised_5``), which were added beside their
+census afterwards.
 
 Candidates
 ~~~~~~~~~~

@@ -154,6 +154,10 @@ Address    Name             Type  Fields                                        
 0x000A     SYMBOL           RO    [15:0] symbol number (accepted strobes since reset)     0
 0x000B     SYMBOL_CYCLES    RO    [15:0] cycles from strobe n+1 to the last tone of n     0
 0x000C     STALL_CYCLES     RO    [15:0] stall cycles of the last symbol                  0
+0x000D     SYMBOL_CYCLES    RO    [15:0] largest SYMBOL_CYCLES since core reset or the    0
+           _MAX                   last write to 0x000D (new in release 1.3)
+0x000E     STALL_CYCLES     RO    [15:0] largest STALL_CYCLES since core reset or the     0
+           _MAX                   last write to 0x000E (new in release 1.3)
 0x0010+L   FILL_TAPS[L]     WO    {im[15:0], re[15:0]}: set all 512 taps of line L        n/a
 0x0014+L   FILL_BITS[L]     WO    [15:0] {gain[11:0], bits[3:0]}: set all 512 slots       n/a
 0x0020+    BAND[L][b]       RW    [10:0] start, [26:16] stop; address 0x20 + 4L + b       0
@@ -169,6 +173,20 @@ when the fill is complete.
 n + 1, when the sum restarts, and holds it until the next deskew time.
 ``SYMBOL_CYCLES`` is updated once all tones of a symbol have left, and keeps
 its value over a symbol in which no line is loaded.
+
+The high-water registers ``SYMBOL_CYCLES_MAX`` and ``STALL_CYCLES_MAX`` are new
+in release 1.3. Before it, both addresses read 0 and ignore writes. Each one
+compares its source register's present value V with its own value MAX in every
+core cycle and takes
+
+* V in a cycle in which its own address is written (the written data is
+  ignored),
+* max(MAX, V) in every other cycle.
+
+A write therefore restarts the mark from the last symbol's value, and a symbol
+with a larger value that ends after the write raises it again one cycle after
+its source register is updated. A core reset clears both registers. A reg reset
+alone leaves them, and a write to one of the two addresses leaves the other.
 
 Line registers
 ~~~~~~~~~~~~~~
@@ -243,6 +261,12 @@ Tap fill of line L and line L's rotation pass        Whichever starts first fini
 Tap fill of another line on the memory being turned  The pass stops between pairs until the fill is done.
 Status clear and a hardware set in one cycle         The bit stays set.
 Counter clear and an increment in one cycle          The counter reads 1.
+High-water write and its source's update in one      The register takes the source's old value in that cycle
+cycle (new in release 1.3)                           and the new one a cycle later if it is larger.
+Write to ``SYMBOL_CYCLES_MAX`` or                    Only the written register restarts.
+``STALL_CYCLES_MAX`` (new in release 1.3)
+High-water registers at a reg reset alone            They keep their values. Only a core reset clears them.
+(new in release 1.3)
 Error-queue write to an unread entry                 The new entry replaces it, ``ERRQ_OVERWRITES`` counts.
 Error-queue write and read in one cycle              The write goes first, the read follows a cycle later.
 ``MOVE`` written twice before a strobe               The second write wins; one move is made.

@@ -292,6 +292,7 @@ include flow/route_check.mk
 -include flow/area.mk
 -include flow/handoff.mk
 -include flow/release_reports.mk
+-include flow/eco.mk
 
 # Whole sign-off of both levels, the partition first, from the routed
 # layouts, then the own reports

@@ -308,6 +308,14 @@ answered, so the decoder drives the window, fill and ``cfg_`` buses from that
 held command. All four ``cfg_`` buses carry it, and only ``cfg_sel`` is
 registered for each line, one cycle after acceptance.
 
+The read-only high-water registers ``SYMBOL_CYCLES_MAX`` and
+``STALL_CYCLES_MAX`` (release 1.3) hold the largest ``SYMBOL_CYCLES`` and
+``STALL_CYCLES`` since core reset or the last write to their own address. In
+every core cycle each one takes ``next = write ? V : max(MAX, V)``, where
+``write`` is a write to its own address (whose data is ignored) and V is the
+present value of its source register. A core reset clears both, and a reg
+reset alone keeps them.
+
 Strobe and scheduler
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -583,7 +591,7 @@ Item                                   Derivation                               
 Core cycles per lane sample            31,250 / 4,416                                     7.0765
 Cycles available per tick              the smallest gap between ticks                     7
 Farrow multiplies per tick             4 x 8 branch taps + 3 Horner steps                 35 (5 a cycle)
-Equalizer multiplies per tick          ``TEQ_TAPS``                                       32 (5 a cycle)
+Equalizer multiplies per tick          ``TEQ_TAPS``, up to 7 on each multiplier           8 (2 a cycle)
 Frequency resolution                   2^-24 sample per sample                            0.06 ppm
 Frequency range                        4,300 x 2^-24                                      +/-256 ppm
 Preset resolution at N = 6             1 / (64 x 4,416)                                   3.5 ppm
@@ -747,3 +755,20 @@ over the SRAMs' Metal4 supply pins, and supply pins on TopMetal1. The top has a
 Metal5, TopMetal1 and TopMetal2 grid, joined to the partitions from TopMetal2.
 Static IR drop is at most 1.5% in the partition and 1.5% at the top, 3% in
 all.
+
+Revisions
+---------
+
+=======  ==========================================================================================
+Release  Changes
+=======  ==========================================================================================
+1.0      First release of the partition and the top, each routed to GDS for a 125 MHz core clock,
+         with the top die open against 7.0 mm2.
+1.1      Cells recovered, the top strip 18.9 um lower, the Gray pointer launch registers beside
+         their synchronizers, and the partitions' registers centred in the strip's clock window.
+1.2      The top strip four rows higher for routing margin, and the partition's scan enable tree
+         built by location. No RTL change.
+1.3      The read-only high-water registers ``SYMBOL_CYCLES_MAX`` (0x000D) and ``STALL_CYCLES_MAX``
+         (0x000E) in the register decoder, made as an engineering change order (ECO) on the routed
+         1.2 top. The partition, the strip, the clock trees and the pins of 1.2 are unchanged.
+=======  ==========================================================================================

@@ -51,3 +51,6 @@ tool-versions:
 	@$(PNR_EXE) --version
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
+
+# Repair calls of the ECO stage on the routed top
+ECO_REPAIR_HOOK := tools/eco_repair.tcl

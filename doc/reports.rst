@@ -185,8 +185,12 @@ and tap cells and hard blocks. The placeable area is the core, as the flow
 settings give it in ``CORE_AREA``, less every hard block widened by
 ``MACRO_PLACE_HALO``, and less the plain channels. At the top the
 partitions are hard blocks, so the top's figure is that of the strip. A
-level fails when its utilization exceeds its ``UTILIZATION_TARGET`` (62% in
-the partition, 60% at the top).
+level passes when its utilization lies within 5 points of its
+``UTILIZATION_TARGET`` (62% in the partition, 60% at the top), the same rule
+as in ``make check-floorplan``. A level outside that band fails, or reads
+``open`` with exit 0 while ``signoff/pending`` lists it under
+``utilization_LEVEL`` with a reason. A pending list that cannot be read
+stops the run with ``ERROR``.
 
 A plain channel is a gap between two hard blocks that face each other, or
 between a block and the core edge, that holds no other block and that no
@@ -235,8 +239,10 @@ abstract into ``build/reports_dev``, builds a rough clock tree on each, and
 writes a netlist, a DEF and a SPEF a corner estimated from the placement,
 with a settings file whose core is the extent of the rows and blocks. The
 target prints the variables that point the reports at them, with
-``build/reports_dev/reports`` as the report folder. These views show only
-that the reports run. Their figures are no evidence for the layout.
+``build/reports_dev/reports`` as the report folder. Give ``REPORTS_DEV`` on
+the make command line to write the stand-ins and the test cases elsewhere.
+These views show only that the reports run. Their figures are no evidence
+for the layout.
 
 Tests
 -----
@@ -267,6 +273,10 @@ Case                        Input                                               
 ``utilization_line``        development partition                                  pass
 ``utilization_target``      partition target lowered to 50%                        fail, utilization
 ``utilization_listed``      the same, ``utilization_drx_line`` in the list         pass, open
+``utilization_low``         partition target raised to 70%                         fail, utilization
+``utilization_low_listed``  the same, ``utilization_drx_line`` in the list         pass, open
+``utilization_near``        partition target raised to 65%                         pass, within 5 points
+``utilization_no_pending``  open-item list absent                                  error, cannot read
 ``utilization_source``      partition settings naming no outline source            error, no source
 ``utilization_channel``     ``u_line3`` lifted 40 um off the core's south edge     fail, 40 um channel
 ``utilization_missing``     partition DEF absent                                   error, missing input

@@ -53,7 +53,7 @@ set y1 [tcl::mathfunc::max {*}[lmap box $extent { $box yMax }]]
 set source [open $::env(CONFIG)]
 set settings [open $out/config.mk w]
 foreach line [split [read $source] \n] {
-  if {[regexp {^export (UTILIZATION_TARGET|MACRO_PLACE_HALO) } $line]} {
+  if {[regexp {^export (UTILIZATION_TARGET|MACRO_PLACE_HALO|OUTLINE_SOURCE) } $line]} {
     puts $settings $line
   }
 }

@@ -37,6 +37,21 @@ foreach name {UTILIZATION_TARGET MACRO_PLACE_HALO CORE_AREA OUTLINE_SOURCE} {
 set target [dict get $settings UTILIZATION_TARGET]
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 
+# Read the open items, whose rows utilization_LEVEL turn a miss open
+set open_items {}
+if {[info exists ::env(PENDING)]} {
+  if {![file readable $::env(PENDING)]} {
+    refuse "cannot read $::env(PENDING)"
+  }
+  set listing [open $::env(PENDING)]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(utilization_\S+)\s+(\S.*)$} $line -> key reason]} {
+      dict set open_items $key $reason
+    }
+  }
+  close $listing
+}
+
 # Load the layout
 foreach lef $::env(LEFS) {
   if {[catch {read_lef $lef} message]} {
@@ -215,24 +230,18 @@ set utilization [expr {100.0 * $cell_area / $placeable}]
 set failures 0
 set table [open $out/utilization_$level.txt w]
 set lines [list [format "%-10s %12s %14s %12s %11s %7s  %s" level "cells (um2)" "placeable (um2)" "rows (um2)" utilization target verdict]]
-set verdict pass
-set pending_reason ""
-if {[info exists ::env(PENDING)] && [file readable $::env(PENDING)]} {
-  set listing [open $::env(PENDING)]
-  foreach line [split [read $listing] \n] {
-    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] && $key eq "utilization_$level"} {
-      set pending_reason $reason
-    }
-  }
-  close $listing
-}
-if {$utilization > $target && $pending_reason ne ""} {
+set key utilization_$level
+if {abs($utilization - $target) <= 5.0} {
+  set verdict pass
+} elseif {[dict exists $open_items $key]} {
   set verdict open
-  say [format "open: utilization %.1f%% over %s%%, listed as utilization_%s (%s)" $utilization $target $level $pending_reason]
-} elseif {$utilization > $target} {
+  say [format "open: utilization %.1f%%, target %s%% within 5 points, listed as %s (%s)" \
+    $utilization $target $key [dict get $open_items $key]]
+} else {
   set verdict FAIL
   incr failures
-  say [format "FAIL utilization %.1f%% over %s%%" $utilization $target]
+  say [format "FAIL utilization %.1f%%, target %s%% within 5 points, and the pending list has no %s" \
+    $utilization $target $key]
 }
 lappend lines [format "%-10s %12.0f %14.0f %12.0f %10.1f%% %6s%%  %s" \
   $level $cell_area $placeable $rows_area $utilization $target $verdict]

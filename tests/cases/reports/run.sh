@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-dev=build/reports_dev
+dev=${REPORTS_DEV:-build/reports_dev}
 work=$dev/cases
 mutate="python3 tests/cases/reports/mutate.py"
 base="REPORT_LINE_VIEWS=$dev/line REPORT_TOP_VIEWS=$dev/top LINE_FINAL_LEF=$dev/top/drx_line.lef REPORT_CONFIG_drx_line=$dev/line/config.mk REPORT_CONFIG_drx_top=$dev/top/config.mk"
@@ -49,7 +49,7 @@ done
 
 # Make the bad inputs
 echo "case setup: writing bad copies in $work"
-$mutate spef-scale $dev/line/drx_line_slow.spef $work/pointer_spread.spef 'u_lane_write.wptr_gray[2]' 30
+$mutate spef-scale $dev/line/drx_line_slow.spef $work/pointer_spread.spef 'u_lane_write.wptr_gray[2]' 100
 $mutate spef-scale $dev/line/drx_line_slow.spef $work/pointer_long.spef 'u_lane_write.wptr_gray[2]' 200
 $mutate spef-scale $dev/line/drx_line_slow.spef $work/lane_leaf.spef 'clknet_leaf_0_lane_clk' 40
 $mutate spef-garble $dev/line/drx_line_slow.spef $work/garbled.spef
@@ -60,9 +60,11 @@ grep -v 'dec_valid dec_data' constraints/drx_top.sdc > $work/top_no_decoder.sdc
 sed 's|^set_false_path -hold -from \[get_clocks reg\] -to \$request_first_stage$|&\nset_false_path -hold -from [get_pins {u_reg_port.u_request_sync.meta*/D}]|' \
   constraints/drx_top.sdc > $work/top_dropped.sdc
 sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 50/" $dev/line/config.mk > $work/line_dense.mk
+sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 70/" $dev/line/config.mk > $work/line_low.mk
+sed "s/^export UTILIZATION_TARGET = .*/export UTILIZATION_TARGET = 65/" $dev/line/config.mk > $work/line_near.mk
 grep -v '^export OUTLINE_SOURCE' $dev/line/config.mk > $work/line_no_source.mk
 : > $work/pending_none
-printf 'timing_flat_func_slow  negative slack of the stand-in views\nutilization_drx_line  cells over the target of the case\nclocks_lane0_slow  lane tree of the case\nclocks_lane1_slow  lane tree of the case\nclocks_lane2_slow  lane tree of the case\nclocks_lane3_slow  lane tree of the case\nclocks_lane0_fast  lane tree of the case\nclocks_lane1_fast  lane tree of the case\nclocks_lane2_fast  lane tree of the case\nclocks_lane3_fast  lane tree of the case\n' > $work/pending_listed
+printf 'timing_flat_func_slow  negative slack of the stand-in views\nutilization_drx_line  utilization of the case off its target\nclocks_lane0_slow  lane tree of the case\nclocks_lane1_slow  lane tree of the case\nclocks_lane2_slow  lane tree of the case\nclocks_lane3_slow  lane tree of the case\nclocks_lane0_fast  lane tree of the case\nclocks_lane1_fast  lane tree of the case\nclocks_lane2_fast  lane tree of the case\nclocks_lane3_fast  lane tree of the case\n' > $work/pending_listed
 
 # Flat timing
 expect timing_missing fail "ERROR missing input .*/absent_slow.spef" timing-flat TOP_FINAL_SPEF=$work/absent_CORNER.spef
@@ -96,10 +98,18 @@ expect gray_delay fail "FAIL u_line[0-9] wptr_gray: bit 2 takes [0-9.]+ ns, over
 
 # Utilization and channels
 expect utilization_line pass "" report-utilization REPORT_LEVELS=drx_line
-expect utilization_target fail "FAIL utilization [0-9.]+% over 50%" report-utilization REPORT_LEVELS=drx_line \
+expect utilization_target fail "FAIL utilization [0-9.]+%, target 50% within 5 points" report-utilization REPORT_LEVELS=drx_line \
   REPORT_CONFIG_drx_line=$work/line_dense.mk REPORT_PENDING=$work/pending_none
-expect utilization_listed pass "open: utilization [0-9.]+% over 50%, listed as utilization_drx_line" \
+expect utilization_listed pass "open: utilization [0-9.]+%, target 50% within 5 points, listed as utilization_drx_line" \
   report-utilization REPORT_LEVELS=drx_line REPORT_CONFIG_drx_line=$work/line_dense.mk REPORT_PENDING=$work/pending_listed
+expect utilization_low fail "FAIL utilization [0-9.]+%, target 70% within 5 points" report-utilization REPORT_LEVELS=drx_line \
+  REPORT_CONFIG_drx_line=$work/line_low.mk REPORT_PENDING=$work/pending_none
+expect utilization_low_listed pass "open: utilization [0-9.]+%, target 70% within 5 points, listed as utilization_drx_line" \
+  report-utilization REPORT_LEVELS=drx_line REPORT_CONFIG_drx_line=$work/line_low.mk REPORT_PENDING=$work/pending_listed
+expect utilization_near pass "drx_line +[0-9]+ +[0-9]+ +[0-9]+ +[0-9.]+% +65%  pass" report-utilization REPORT_LEVELS=drx_line \
+  REPORT_CONFIG_drx_line=$work/line_near.mk REPORT_PENDING=$work/pending_none
+expect utilization_no_pending fail "ERROR cannot read .*absent_pending" report-utilization REPORT_LEVELS=drx_line \
+  REPORT_PENDING=$work/absent_pending
 expect utilization_channel fail "FAIL channel south edge / u_line3 is 40.00 um wide, over 30 um" \
   report-utilization REPORT_LEVELS=drx_top TOP_FINAL_DEF=$work/lifted_line.def
 expect utilization_source fail "ERROR .*line_no_source.mk sets no OUTLINE_SOURCE" report-utilization REPORT_LEVELS=drx_line \

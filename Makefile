@@ -294,13 +294,15 @@ include flow/route_check.mk
 -include flow/release_reports.mk
 -include flow/eco.mk
 
-# Whole sign-off of both levels, the partition first, from the routed
-# layouts, then the own reports
+# Whole sign-off of the partition, the top of release 1.2 and the ECO top
+# of release 1.3, from the routed layouts, then the own reports and checks
 .PHONY: signoff
-signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef
+signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef $(ECO_FINAL)/drx_top_fast.spef
 	signoff run signoff/drx_line.toml -j $(THREADS)
 	signoff run signoff/drx_top.toml -j $(THREADS)
+	signoff run signoff/drx_top_eco.toml -j $(THREADS)
 	$(MAKE) reports
+	$(MAKE) reports-eco check-floorplan-eco check-x-eco check-scan-eco check-equiv-final-eco
 
 # Every check of a landing, as continuous integration runs it
 .PHONY: check

@@ -347,3 +347,74 @@ locked benches, named with their results.
        straps of their net, as in 1.1; the integration notes state the die
        height and rows, and the IR check passes at both levels (release
        record).
+
+Revision-5 review
+-----------------
+
+The revision-5 review raised the findings below against the plan for the
+high-water registers as an ECO on the routed top of release 1.2 (revision 5
+of the design specification). Each is answered by a check of the ECO top's
+sign-off, an own report or a bench case of the patched copy, named with its
+result in the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - No.
+     - Finding
+     - Test
+     - Result
+   * - R5-1
+     - One clock leaf for 32 new flops breaks the kit's fanout limit of 8,
+       added sinks on old leaves make their registers later, and the reset
+       and scan enable nets gain 32 loads each.
+     - Sign-off's electrical and timing groups on the ECO top, flat timing
+       of both levels (``make reports-eco``) and the core skew of the clock
+       report with the new sinks.
+     - Four new leaves of eight flops each hang under a buffer of the
+       decoder's own branch that had four loads; each is sized so that its
+       flops' clock arrives as at the branch's other leaves. Four reset and
+       four scan enable buffers drive eight flops each. Every path of the
+       top is repaired and timed again.
+   * - R5-2
+     - The router moves untouched wires, the core trunk's legs among them,
+       so the paths of partition 0 move without repair, and a goal on
+       rerouted nets set from the touched nets fails.
+     - The ``[frozen]`` figures of the ECO configuration and flat timing.
+     - The reroute is accepted and the whole top is timed again by the
+       stage, by sign-off in every mode at both corners and flat. The goals
+       on cells added and nets rerouted are set from the trial round
+       (runs/eco_high_water.rst).
+   * - R5-3
+     - A write in the cycle of a symbol's update was undefined, and a reg
+       reset alone and a write to the other address were not stated.
+     - Bench cases of the patched top bench and a row of "Where requests
+       meet" in the interface specification.
+     - next = write ? V : max(MAX, V); the patched bench writes each mark
+       in the cycle of its source's load, writes one address and reads the
+       other, and reads both after a reg reset alone and a core reset
+       alone.
+   * - R5-4
+     - Repair of touched paths resizes or removes start cells, which
+       legalization then moves, so ``[frozen]`` placement fails.
+     - The ``[frozen]`` check of the ECO configuration.
+     - Start cells are locked around every legalization, and repair may not
+       move cells. A start cell keeps a larger size only where it fits in
+       its place; otherwise a new buffer beside it drives its wire. The
+       swept cells of the old read cone are listed under ``except`` with
+       their reason; no start cell moves.
+   * - R5-5
+     - Pending rows are keyed by the configuration's name, so the top's die
+       row does not cover an ECO configuration of another name.
+     - The ECO's verdict in ``make signoff``.
+     - The ECO configuration ``drx_top_eco`` has its own die row in
+       signoff/pending, with the same figure and arithmetic.
+   * - R5-6
+     - CI proves its last netlist against the RTL, which for the ECO top
+       would be the frozen RTL.
+     - A CI run on a clean clone.
+     - CI applies the patches and runs the ECO configuration's lock,
+       design, bench, coverage and mutants, lays out the ECO top and proves
+       its synthesized and routed netlists against the patched RTL, never
+       against the frozen one.

@@ -71,13 +71,18 @@ rm -f "$OUT"/*.result
 step lock       signoff lock
 step tables     bash -c "python3 model/gen_tables.py $OUT/drx_tables_pkg.sv && cmp $OUT/drx_tables_pkg.sv rtl/common/drx_tables_pkg.sv"
 
-# benches, coverage and mutants of both levels, beside the layout runs
+# benches, coverage and mutants of both levels and of the ECO's patched
+# copy, beside the layout runs
+step eco-sources make eco-sources
 background line-bench signoff run signoff/drx_line.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_line" -j "$THREADS"
 background top-bench  signoff run signoff/drx_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_top" -j "$THREADS"
+background eco-bench  signoff run signoff/drx_top_eco.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_eco" -j "$THREADS"
 
 # layout of both levels through detailed routing, the partition first
 step route-line make place-line grt-line route-line final-line abstract-line THREADS="$THREADS"
 step route-top  make place-top grt-top route-top final-top THREADS="$THREADS"
+step route-eco  make eco-final THREADS="$THREADS"
+step route-check-eco make check-route-eco THREADS="$THREADS"
 step route-check make check-route THREADS="$THREADS"
 step route-cases make test-check-route THREADS="$THREADS"
 step area       make area AREA_OUT="$OUT/area.rst" AREA_RUN="continuous integration"
@@ -99,6 +104,10 @@ step reset-x    make check-x THREADS="$THREADS"
 step scan       make check-scan THREADS="$THREADS"
 step equiv      make check-equiv THREADS="$THREADS"
 step equiv-final make check-equiv-final THREADS="$THREADS"
+step reset-x-eco make check-x-eco THREADS="$THREADS"
+step scan-eco   make check-scan-eco THREADS="$THREADS"
+step equiv-eco  make check-equiv-eco THREADS="$THREADS"
+step equiv-final-eco make check-equiv-final-eco THREADS="$THREADS"
 step units      make check-units THREADS="$THREADS"
 step units-cases make test-check-units THREADS="$THREADS"
 

@@ -255,7 +255,7 @@ proc clock_arrival {leaf} {
       lappend values [get_property [get_pins $name/[[$sink getMTerm] getName]] arrival_max_rise]
     }
   }
-  return [expr {[tcl::mathfunc::max {*}$values] * 1e9}]
+  return [tcl::mathfunc::max {*}$values]
 }
 
 proc match_clock_leaves {} {

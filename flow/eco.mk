@@ -146,3 +146,8 @@ check-route-eco:
 	  DRC_REPORT=$(ECO_RESULTS)/eco_check_drc.rpt ROUTE_LOG=$(ECO)/eco_finish.log \
 	  OUT=$(ROUTE_CHECK)/drx_top_eco openroad -exit -no_init -threads $(THREADS) scripts/check_route.tcl \
 	  2>&1 | tee $(ROUTE_CHECK)/drx_top_eco.log
+
+# The derivation must stop on bad inputs
+.PHONY: test-eco-derive
+test-eco-derive: $(ECO_SYNTH)
+	ECO_SYNTH=$(ECO_SYNTH) ROUTED=$(TOP_RESULTS)/6_final.v LIBERTY="$(ECO_LIBERTY)" bash tests/cases/eco_derive/run.sh

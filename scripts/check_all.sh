@@ -83,6 +83,7 @@ step route-line make place-line grt-line route-line final-line abstract-line THR
 step route-top  make place-top grt-top route-top final-top THREADS="$THREADS"
 step route-eco  make eco-final THREADS="$THREADS"
 step route-check-eco make check-route-eco THREADS="$THREADS"
+step eco-derive-cases make test-eco-derive
 step route-check make check-route THREADS="$THREADS"
 step route-cases make test-check-route THREADS="$THREADS"
 step area       make area AREA_OUT="$OUT/area.rst" AREA_RUN="continuous integration"

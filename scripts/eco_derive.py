@@ -342,8 +342,14 @@ def main():
 
     synth_registers = registers(synth)
     routed_registers = registers(routed)
-    new_registers = sorted(synth_registers - routed_registers)
-    lost = sorted(synth_registers - set(new_registers) - routed_registers)
+    # A register that the routed netlist lacks is new, unless its outputs'
+    # nets are there: then the layout lost it
+    missing = sorted(synth_registers - routed_registers)
+    lost = [name for name in missing
+            if any(pin_net in routed.loads or pin_net in routed.driver
+                   for pin, pin_net in synth.cells[name][1].items()
+                   if library.direction(synth.cells[name][0], pin) == "output")]
+    new_registers = [name for name in missing if name not in lost]
     if lost:
         fail(f"the routed layout lacks {len(lost)} registers of the synthesis, first {lost[0]}")
     for name in new_registers:

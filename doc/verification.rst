@@ -1154,8 +1154,54 @@ Target                        Fault                                             
                               orientation it does not handle, a missing census and a      stops with its reason on each;
                               census without the estimate's cuts                          the reference's own estimate
                                                                                           must equal its census
+``test-eco-derive``           a new register outside the changed module, a routed         the ECO derivation, which
+                              netlist that lost ``u_decoder.state[0]``, and Liberty       stops with its reason on each
+                              without the partition's view
 ============================  ==========================================================  ===============================
 
 The top run of the reset fault case passes, because the unknown
 ``line_down`` only reaches the LMS freeze, which no tone slot uses within the
 window.
+
+High-water registers (release 1.3)
+----------------------------------
+
+Release 1.3 adds ``SYMBOL_CYCLES_MAX`` and ``STALL_CYCLES_MAX`` as an ECO, so
+their checks are a patch of the top bench (``eco/tb.patch``) that ``make
+eco-sources`` applies to a copy beside the patched RTL. The committed bench
+stays as release 1.2 froze it. The patch reads only the ports, and adds to
+three runs:
+
+============  ==============================================================================
+Run           Checks of both marks
+============  ==============================================================================
+registers     0 in the first access after reset and in the reset-value list; a write of all
+              ones restarts the mark and its data is ignored; 0x000D and 0x000E leave the
+              unlisted addresses
+random_start  0 after the resets that follow a start without reset
+dec_stall     the largest SYMBOL_CYCLES and STALL_CYCLES read so far after every symbol of
+              the stall run; a write in mid-run restarts one mark and leaves the other; a
+              write in the cycle of the source's load keeps the old, larger value and one a
+              cycle later takes the new one, found by a sweep of the load across the write;
+              a reg reset alone keeps both marks and a core reset alone clears them, each
+              read in the first access after it
+============  ==============================================================================
+
+The sweep holds line 3's slot for 13,168 to 200 cycles and raises
+``STALL_BOUND`` to 16,000 for it, so that every bit that the sources can
+reach is seen as 0 and as 1 at a check of the max path and of the write
+path. ``dec_stall`` fails if a bit was not. Bit 15 of ``SYMBOL_CYCLES`` and
+bits 0, 14 and 15 of ``STALL_CYCLES`` cannot be 1 (the last tone leaves
+before the next strobe, a stall ends on its tone's issue parity, and the sum
+restarts every period), so stuck-at-0 faults there are not caught.
+
+Each new check failed once on a wrong copy of the RTL: a write that does not
+restart the mark, a write to 0x000D that also restarts 0x000E, a reg reset
+that clears the marks, a core reset that does not, a write that takes effect
+a cycle late, a mark not raised by a larger value, no reset, bits 31:16 not
+0, and written data taken. Of 128 single-bit mutants of the new logic
+(stuck at 0 and at 1 on every bit of both paths of both marks), 120 fail the
+patched bench and the 8 on the unreachable bits survive. Sign-off's own draw
+of 30 mutants holds none in the new logic; it catches 28 of them and 19 of
+20 in control logic, with the survivors listed above. The twelve runs of the
+patched bench take 21.4 s in Verilator.

@@ -147,3 +147,12 @@ AL11,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,f69823
 BT13,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,f69823f,"the same build: the strip four rows higher over AL11; global route 0 gcell edges short on the first route, 3 and 2 after repair, 0 on the final whole route; signoff run --record: SIGNOFF OPEN, 29 checks pass, the die goal open; flat setup +0.058 ns (vec_ready), flat hold +0.105 ns (scan_out[44]), pt_out hold +0.351 ns; flat core skew 0.591 ns slow, 0.409 ns fast",,0
 AL12,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,40d9ce8,"release 1.2 build: clean checkout of 40d9ce8 with the locked files beside it, make signoff THREADS=7; the same figures as AL11; SIGNOFF PASS, 30 checks, lock and record among them; --release PASS",,0
 BT14,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,40d9ce8,"release 1.2 build over AL12: the same figures as BT13; global route 0 gcell edges short on the first route, 3 and 2 after repair, 0 on the final whole route; SIGNOFF OPEN, 30 checks pass (lock, record and levels among them), the die goal open; --release FAIL on the die goal alone; flat setup +0.058 ns, flat hold +0.105 ns, pt_out hold +0.351 ns; flat core skew 0.591 ns slow, 0.409 ns fast",,0
+E1,drx_top_eco,ECO detailed route,4094.48x1929.14,,,,,,,,,,pre-668e4d5,whole cones of rsp_rdata[15:0] copied (935 gates added; 665 swept); legalization alone moved 154 new cells up to 678 um; incremental global route overflow 7814 tracks; router stopped with violations; failed,7814,2639
+E2,drx_top_eco,ECO repair,4094.48x1929.14,-1.524,,0.132,,,0,,,,pre-668e4d5,routed nets reused by shape or by value (452 gates added; 323 swept); global placement of the new cells at density 0.6; route clean in 28 s; routed -2.664 ns; repair stopped on the new gates' long wires,0,0
+E3,drx_top_eco,ECO repair,4094.48x1929.14,-0.628,,0.132,,,0,,,,pre-668e4d5,timing-driven global placement of the new cells; routed -3.510 ns; start cells held at their sizes; old drivers of reused nets slow,0,0
+E4,drx_top_eco,ECO repair,4094.48x1929.14,0.109,,0.132,,,0,,,,pre-668e4d5,escaped net names (459 gates added; 326 swept); start cells resized by repair: setup met but 45 start cells moved by the repair's legalization ([frozen] placement failed),0,0
+E5,drx_top_eco,ECO repair,4094.48x1929.14,-0.687,,0.132,,,0,,,,pre-668e4d5,"start cells put back in place, a larger size kept only where it fits; failed",0,0
+E6,drx_top_eco,ECO repair,4094.48x1929.14,-0.739,,0.132,,,0,,,,pre-668e4d5,a buffer of their own (360) where new cells read an old net; rerouted old nets of the read data slow (rsp_rdata[29]); failed,0,0
+E7,drx_top_eco,ECO repair,4094.48x1929.14,-0.739,,0.132,,,0,,,,pre-668e4d5,repair told not to move cells or change the clock tree; failed,0,0
+E8,drx_top_eco,ECO repair,4094.48x1929.14,-0.730,,0.132,,,0,,,,pre-668e4d5,a second repair with start cells held; nothing buffered; failed,0,0
+E9,drx_top_eco,ECO final,4094.48x1929.14,0.125,0,0.132,,,0,,,,668e4d5,"a buf_4 beside each start cell on a late path driving over 0.08 pF (32); routed -1.707 ns; kept; routed-layout check setup +0.129 ns hold +0.133 ns; trial sign-off: frozen, equiv, rtl, slack, clocks, electrical pass",0,0

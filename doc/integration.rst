@@ -4,15 +4,19 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.2 is built from runs AL12
-(partition) and BT14 (top), which give the same figures as runs AL11 and
-BT13, on which the sign-off record was written.
+Figures name the run that made them. Release 1.3 is built from runs AL13
+(partition) and E10 (the ECO top, on the routed top of release 1.2, BT15).
+Its top adds the high-water registers ``SYMBOL_CYCLES_MAX`` and
+``STALL_CYCLES_MAX`` of the register map, and keeps the die, the pins, the
+pin order, the power grid and the partitions of release 1.2, so the chip
+sees the same block at its edges.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels from the routed databases
-into ``build/handoff/drx_line`` and ``build/handoff/drx_top``, and writes
+``make handoff`` builds every view of the partition and of the ECO top from
+the routed databases into ``build/handoff/drx_line`` and
+``build/handoff/drx_top``, and writes
 ``build/handoff/manifest.txt`` with each file's checksum, the run and the
 commit. The views are built files and are not kept in the repository.
 
@@ -41,9 +45,9 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run BT14, flat
+registers, as sign-off counts them. In the routed design (run E10, flat
 across both levels, extracted wires) the core clock reaches its registers
-1.99 to 2.58 ns after ``core_clk`` at the slow corner and 0.89 to 1.29 ns at
+1.99 to 2.58 ns after ``core_clk`` at the slow corner and 0.89 to 1.30 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
 capture registers 0.484 to 0.516 ns after ``laneL_clk`` at the slow corner
@@ -148,7 +152,7 @@ Other ports, functional      4 ns
 Every port, scan shift       16 ns
 ===========================  ============  =============================================
 
-Known limits of release 1.2
+Known limits of release 1.3
 ---------------------------
 
 - Top die 7.899 mm2 (4,094.48 x 1,929.14 um) against 7.0 mm2. The
@@ -160,6 +164,8 @@ Known limits of release 1.2
   (runs/top_arrangement.rst).
 - Top utilization at placement 48.9% against 60% (own floorplan check,
   BT14).
-- The flat setup margin is +0.058 ns (func, slow corner, at
-  ``u_tone.u_vector_port.entry[0][27]``, BT14), against +0.195 ns in the
-  top's own sign-off view, which times the partitions by their abstracts.
+- The flat setup margin is +0.051 ns (func, slow corner, at
+  ``u_tone.u_vector_port.entry[0][27]``, E10; +0.058 ns in 1.2), against
+  +0.151 ns in the top's own sign-off view, which times the partitions by
+  their abstracts. The flat hold margin is +0.076 ns at ``scan_out[44]``
+  (fast corner; +0.105 ns in 1.2).

@@ -82,7 +82,7 @@ eco-finish: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_1_route.odb $(call stamp,eco-finish)
 	$(ECO_ENV) BASE_SDC=$(TOP_RESULTS)/6_final.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  SLOW_CAP_SCALE=$(SLOW_CAP_SCALE) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK)) ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30 ECO_BUFFER_LOAD=0.08 ECO_DRIVE_CELL=sg13g2_buf_4 \
+	  ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK)) ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30 ECO_BUFFER_LOAD=0.08 ECO_BUFFER_DELAY=0.25 ECO_DRIVE_CELL=sg13g2_buf_4 \
 	  ECO_CLOCK_LEAF_CELLS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
 	  $(call pnr_run,flow/eco/eco_finish.tcl,$(ECO)/eco_finish.log)
 

@@ -198,22 +198,26 @@ proc keep_start_cells_in_place {noted} {
 }
 
 # Where a start cell had to keep its size, repair buffers none of its nets,
-# so a buffer is put beside each start cell on a late path that drives more
-# than ECO_BUFFER_LOAD of wire and pins: the old cell then drives one pin,
-# and the buffer the wire. Rerouted wires had grown on old paths of the read
-# data (a nor2b_2 from 0.118 to 0.187 pF), 0.7 ns short.
+# so a buffer is put beside each start cell that drives more than
+# ECO_BUFFER_LOAD of wire and pins, and takes more than ECO_BUFFER_DELAY for
+# it, on a path within the setup margin: the old cell then drives one pin,
+# and the buffer the wire. Buffers beside strong drivers had slowed an SRAM
+# read path. Rerouted wires had
+# grown on old paths of the read data (a nor2b_2 from 0.118 to 0.187 pF),
+# 0.7 ns short. Paths only just met on this extraction missed by 0.05 ns at
+# sign-off, so the margin counts here too.
 proc buffer_slow_start_drivers {out} {
   set start [dict create]
   foreach inst $::start_cells {
     dict set start [$inst getName] 1
   }
-  report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -corner slow \
+  report_checks -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 200 -endpoint_path_count 1 -corner slow \
     -fields {fanout cap} -digits 3 > $out/eco_late_paths.txt
   set source [open $out/eco_late_paths.txt]
   set drivers [dict create]
   foreach line [split [read $source] \n] {
-    if {[regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[v^]\s+(\S+)/(\w+)\s+\((\S+)\)} $line -> cap name pin master]
-        && $cap > $::env(ECO_BUFFER_LOAD) && [dict exists $start $name] && [[[$::db findMaster $master] findMTerm $pin] getSigType] ne "CLOCK"} {
+    if {[regexp {^\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[v^]\s+(\S+)/(\w+)\s+\((\S+)\)} $line -> cap delay name pin master]
+        && $cap > $::env(ECO_BUFFER_LOAD) && $delay > $::env(ECO_BUFFER_DELAY) && [dict exists $start $name] && [[[$::db findMaster $master] findMTerm $pin] getSigType] ne "CLOCK"} {
       dict set drivers $name $pin
     }
   }
@@ -241,7 +245,8 @@ proc buffer_slow_start_drivers {out} {
     $buffer setPlacementStatus PLACED
     incr count
   }
-  say "[dict size $drivers] start cells on late paths drive more than $::env(ECO_BUFFER_LOAD) pF, $count buffered"
+  say "[dict size $drivers] start cells on late paths drive more than $::env(ECO_BUFFER_LOAD) pF\
+    in more than $::env(ECO_BUFFER_DELAY) ns, $count buffered"
 }
 set drive_index 0
 
@@ -317,6 +322,11 @@ while {$rounds < 2} {
   keep_start_cells_in_place $noted
 
   buffer_slow_start_drivers $out
+
+  # Repair the new buffers' paths, start cells again kept in place
+  set noted [note_start_cells]
+  eco_repair_setup $::env(ECO_SETUP_MARGIN)
+  keep_start_cells_in_place $noted
   if {$rounds == 1} {
     match_clock_leaves
   }

@@ -5,7 +5,7 @@ These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
 Figures name the run that made them. Release 1.3 is built from runs AL13
-(partition) and E10 (the ECO top, on the routed top of release 1.2, BT15).
+(partition) and E11 (the ECO top, on the routed top of release 1.2, BT15).
 Its top adds the high-water registers ``SYMBOL_CYCLES_MAX`` and
 ``STALL_CYCLES_MAX`` of the register map, and keeps the die, the pins, the
 pin order, the power grid and the partitions of release 1.2, so the chip
@@ -45,9 +45,9 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run E10, flat
+registers, as sign-off counts them. In the routed design (run E11, flat
 across both levels, extracted wires) the core clock reaches its registers
-1.99 to 2.58 ns after ``core_clk`` at the slow corner and 0.89 to 1.30 ns at
+1.99 to 2.60 ns after ``core_clk`` at the slow corner and 0.89 to 1.30 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
 capture registers 0.484 to 0.516 ns after ``laneL_clk`` at the slow corner
@@ -164,8 +164,8 @@ Known limits of release 1.3
   (runs/top_arrangement.rst).
 - Top utilization at placement 48.9% against 60% (own floorplan check,
   BT14).
-- The flat setup margin is +0.051 ns (func, slow corner, at
-  ``u_tone.u_vector_port.entry[0][27]``, E10; +0.058 ns in 1.2), against
+- The flat setup margin is +0.055 ns (func, slow corner, at
+  ``u_tone.u_vector_port.entry[0][27]``, E11; +0.058 ns in 1.2), against
   +0.151 ns in the top's own sign-off view, which times the partitions by
-  their abstracts. The flat hold margin is +0.076 ns at ``scan_out[44]``
-  (fast corner; +0.105 ns in 1.2).
+  their abstracts. The flat hold margin is +0.106 ns at a partition's
+  symbol-buffer SRAM input (fast corner; +0.105 ns in 1.2).

@@ -5,7 +5,7 @@ Release 1.3 adds the read-only registers ``SYMBOL_CYCLES_MAX`` (0x000D) and
 ``STALL_CYCLES_MAX`` (0x000E) to the register decoder as an ECO on the routed
 top of release 1.2. The partition, the strip, the clock trees and the pins of
 1.2 stay. This record covers the rounds that set the ECO stage, failed ones
-too, on the 1.2 top of runs AL12 and BT14 (``make eco-final``, runs E1 to E9
+too, on the 1.2 top of runs AL12 and BT14 (``make eco-final``, runs E1 to E11
 of ``runs/flow.csv``).
 
 The stage
@@ -57,8 +57,12 @@ E6   a buffer of their own where new cells read an     as E4, 360 taps       -1.
 E7   repair told not to move cells or retime the       as E6                 -0.739                         failed
      clock tree
 E8   repair again with start cells held                as E6                 -0.730                         failed
-E9   a buffer beside each start cell on a late path    as E6, 32 buffers     -1.707, +0.125 / +0.132 after  kept
-     that drives over 0.08 pF                                                repair
+E9   a buffer beside each start cell on a late path    as E6, 32 buffers     -1.707, +0.125 / +0.132 after  trial
+     that drives over 0.08 pF                                                repair                         sign-off
+E10  new clock leaves sized to the branch's arrival;   as E9                 +0.096 / +0.132; sign-off      failed
+     release build of 933b346                                                -0.050 ns at rsp_rdata[27]
+E11  start drivers buffered on paths within the 0.3    as E9, 97 buffers     +0.125 / +0.132; sign-off      kept
+     ns margin where they take over 0.25 ns                                  +0.151 / +0.141
 ==== ================================================ ===================== ============================== ===========
 
 E1 copied the changed sinks' cones whole. The synthesis of the patched copy
@@ -92,6 +96,23 @@ drivers in place nor buffer their nets, so ``rsp_rdata[29]``, whose logic did
 not change, stayed 0.74 ns short. E9 puts a ``buf_4`` beside each start cell
 on a late path that drives more than 0.08 pF, so that the old cell drives one
 pin and the buffer the wire: 32 buffers, and setup met.
+
+E9's trial sign-off passed every check it reached, setup +0.151 ns and
+hold +0.141 ns, with 792 cells added, 326 removed, 32 resized, none moved
+and 5,087 nets rerouted; these set the goals of the ECO's configuration
+(at most 1,000 cells added and 6,000 nets rerouted, none moved). E10 sized
+the four new clock leaves to ``buf_8``, which brought their flops' clock
+to 2.547 to 2.572 ns against 2.521 ns at the branch's other leaves (slow
+corner). Its release build met setup on the stage's extraction (+0.096 ns)
+but missed it at sign-off by 0.050 ns, on an old path of the read data
+(``u_reg_port.cmd_addr[7]`` to ``u_decoder.rsp_rdata[27]``) whose
+``buf_2`` start cell drove a rerouted 0.218 pF in 0.59 ns. E11 buffers the
+start drivers on every path within the 0.3 ns margin that drive over
+0.08 pF in over 0.25 ns, and repairs once more. Buffering every start
+driver over 0.08 pF within the margin, without the delay bound, slowed a
+tap memory's read path to +0.060 ns, so the bound stays. E11 is the
+release: 857 cells added, 326 removed, 41 resized in place, none moved,
+5,495 nets rerouted, and sign-off's slack and ``[frozen]`` checks pass.
 
 Untouched nets
 --------------

@@ -156,3 +156,7 @@ E6,drx_top_eco,ECO repair,4094.48x1929.14,-0.739,,0.132,,,0,,,,pre-668e4d5,a buf
 E7,drx_top_eco,ECO repair,4094.48x1929.14,-0.739,,0.132,,,0,,,,pre-668e4d5,repair told not to move cells or change the clock tree; failed,0,0
 E8,drx_top_eco,ECO repair,4094.48x1929.14,-0.730,,0.132,,,0,,,,pre-668e4d5,a second repair with start cells held; nothing buffered; failed,0,0
 E9,drx_top_eco,ECO final,4094.48x1929.14,0.125,0,0.132,,,0,,,,668e4d5,"a buf_4 beside each start cell on a late path driving over 0.08 pF (32); routed -1.707 ns; kept; routed-layout check setup +0.129 ns hold +0.133 ns; trial sign-off: frozen, equiv, rtl, slack, clocks, electrical pass",0,0
+AL13,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,933b346,"release 1.3 build: clean checkout of 933b346 with the locked files beside it, make signoff THREADS=7; the same figures as AL12; SIGNOFF PASS, 30 checks",0,0
+BT15,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,933b346,"the 1.2 top rebuilt by the release 1.3 build over AL13: final DEF byte for byte that of BT14; SIGNOFF OPEN, 30 checks pass, the die goal open",0,0
+E10,drx_top_eco,sign-off,4094.48x1929.14,-0.050,,0.141,,,0,,977820,,933b346,"ECO top of the release 1.3 build over BT15, new clock leaves sized to buf_8; stage +0.096 / +0.132 ns; signoff run --record: setup -0.050 ns from u_reg_port.cmd_addr[7] to u_decoder.rsp_rdata[27] (slack failed), every other check passed but the die goal",0,0
+E11,drx_top_eco,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,65389,978758,52.1,76df1c8,"release 1.3: the ECO top of the 933b346 build rebuilt with make eco-final at 76df1c8 (97 start drivers buffered within the 0.3 ns margin); 857 cells added, 326 removed, 41 resized, 0 moved, 5,495 nets rerouted; signoff run --record: SIGNOFF OPEN, 30 checks pass, the die goal open; flat setup +0.055 ns, hold +0.106 ns",0,0

@@ -26,3 +26,17 @@ drx_top,setup_slack_ns,0.194544
 drx_top,synth_cells,48863
 drx_top,timed_endpoints,31357
 drx_top,wire_length_um,7.24769e+06
+drx_top_eco,bench_symbol_cycles,16494
+drx_top_eco,cell_area_um2,978758
+drx_top_eco,core_area_um2,3.2503e+06
+drx_top_eco,die_area_um2,7.89883e+06
+drx_top_eco,excepted_endpoints,386
+drx_top_eco,exceptions,20
+drx_top_eco,hold_slack_ns,0.140908
+drx_top_eco,max_delays_ns,6
+drx_top_eco,period_ns,8
+drx_top_eco,power_mw,158.068
+drx_top_eco,setup_slack_ns,0.151477
+drx_top_eco,synth_cells,49242
+drx_top_eco,timed_endpoints,31517
+drx_top_eco,wire_length_um,7.28513e+06

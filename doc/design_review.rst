@@ -373,8 +373,9 @@ result in the release record.
        of both levels (``make reports-eco``) and the core skew of the clock
        report with the new sinks.
      - Four new leaves of eight flops each hang under a buffer of the
-       decoder's own branch that had four loads; each is sized so that its
-       flops' clock arrives as at the branch's other leaves. Four reset and
+       decoder's own branch that had four loads; each takes the size whose
+       flops' clock arrives nearest that of the branch's other leaves
+       (``buf_8``, 0.026 to 0.051 ns later at the slow corner, E11). Four reset and
        four scan enable buffers drive eight flops each. Every path of the
        top is repaired and timed again.
    * - R5-2

@@ -151,3 +151,12 @@ check-route-eco:
 .PHONY: test-eco-derive
 test-eco-derive: $(ECO_SYNTH)
 	ECO_SYNTH=$(ECO_SYNTH) ROUTED=$(TOP_RESULTS)/6_final.v LIBERTY="$(ECO_LIBERTY)" bash tests/cases/eco_derive/run.sh
+
+# Area table of release 1.3: the partition at placement and the ECO top
+# routed, without its fill
+.PHONY: area-eco
+area-eco:
+	LEFS="$(TOP_LEFS)" DEF=$(ECO)/final.def OUT=$(ECO)/area.def \
+	  openroad -exit -no_init -threads $(THREADS) scripts/def_without_fill.tcl > $(ECO)/area_def.log 2>&1
+	$(MAKE) area AREA_TOP_DEF=$(ECO)/area.def AREA_SUMMARIES=$(dir $(AREA_LINE_DEF))place_summary.txt \
+	  AREA_OUT=$(or $(AREA_ECO_OUT),build/reports_eco/area.rst) AREA_RUN="$(AREA_RUN)"

@@ -617,7 +617,7 @@ def main():
                  f"Run: {options.run}. Commit: {commit_text()}.")
     lines.append("")
     lines += paragraph(
-        "The standard cells of ``drx_line`` and ``drx_top`` are summed at placement from the LEF size of their "
+        "The standard cells of ``drx_line`` and ``drx_top`` are summed from the DEFs read, from the LEF size of their "
         "masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis names "
         "every register and macro by its hierarchy, so these fall to their unit by name. Its other "
         "cells carry no hierarchy, so each one is given the unit of its nearest loads, looking through "

@@ -10,125 +10,129 @@ symbol with one shared 2,048-point FFT, equalizes, slices and adapts every
 active tone on the FFT's own multipliers, and sends tones to the decoder and
 decision errors to the vectoring engine.
 
-![Routed top level of release 1.2: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
+Release 1.3 adds two read-only high-water registers to the top's register
+decoder, `SYMBOL_CYCLES_MAX` and `STALL_CYCLES_MAX` (doc/interface.rst). It
+is made as an ECO on the routed top of release 1.2: the partition, the
+strip, the clock trees and the pins of 1.2 stay, and the released top level
+is the ECO top, signed off by the configuration `signoff/drx_top_eco.toml`.
 
-**Release 1.2** is commit 40d9ce8 (doc/release.rst). Both levels are
-routed to GDS. The line partition is signed off (SIGNOFF PASS). The top
-passes every sign-off check but its die goal (7.899 mm2 against 7.0 mm2),
-which stays open: the strip is bound by east-west routing, and its global
-route must end with no gcell edge short over both the 1.1 partition and
-the release partition, which needed four rows more than release 1.1. The
-open items are listed below and, with their figures, in `signoff/pending`.
-Release 1.1 is commit 81fa5f7 and release 1.0 commit 9cc1595.
+![Routed top level of release 1.3: ten SRAMs in two rows in the strip, four partitions below](doc/images/drx_top_routed_placement.png)
 
-RTL freeze: the RTL of commit 0864850 is frozen. It holds revision 2 of
-the design specification and revision 3's register removals at unchanged
-function. Revision 4 changed the layout and the flow, not the RTL.
+**Release 1.3** is commit 76df1c8 (doc/release.rst). The line
+partition is signed off (SIGNOFF PASS). The ECO top passes every sign-off
+check but its die goal (7.899 mm2 against 7.0 mm2), which stays open: the
+ECO keeps the outline of 1.2, whose strip is bound by east-west routing.
+The open items are listed below and, with their figures, in
+`signoff/pending`. Release 1.2 (the top without the ECO) is commit 40d9ce8,
+release 1.1 commit 81fa5f7 and release 1.0 commit 9cc1595.
+
+RTL freeze: the RTL of commit 0864850 is frozen and stays in `rtl/`. The
+RTL and bench changes of release 1.3 are patches in `eco/` that the build
+applies to a copy under `build/`.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit 40d9ce8, with the locked
-files of the specification beside it, built and signed off with `make
-signoff THREADS=7` (runs AL12 and BT14 of `runs/flow.csv`, the same figures
-as AL11 and BT13, on which the sign-off record was written), timed by the
-sign-off command (excerpts in runs/signoff_drx_line.txt and
-runs/signoff_drx_top.txt) or by the own reports of `make reports` on the
-same databases.
+Figures come from a clean checkout of commit 933b346, with the locked files
+of the specification beside it, built and signed off with `make signoff
+THREADS=7` (runs AL13 and BT15 of `runs/flow.csv`). The ECO top of that
+build missed setup at sign-off by 0.050 ns (E10), so it was rebuilt in the
+same tree with the repair of commit 76df1c8 (`make eco-final`, run E11) and
+signed off with `signoff run --record`. Figures are timed by the sign-off
+command (excerpts in runs/signoff_drx_line.txt and
+runs/signoff_drx_top_eco.txt) or by the own reports and checks of `make
+signoff` on the same databases. The ECO's rounds are in
+runs/eco_high_water.rst.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (1.3) | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks pass, the lock and record among them), also with `--release` | `make signoff`, `signoff run --release`, AL12, runs/signoff_drx_line.txt |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks pass, the lock and record among them), also with `--release` | `make signoff`, `signoff run --release`, AL13, runs/signoff_drx_line.txt |
 | Partition timing, slow / fast | 8 ns, hold 0 | setup +0.271 ns, hold +0.062 ns, worst over modes and corners | same |
-| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL12 |
-| Top sign-off | SIGNOFF PASS | every check passes but the die goal (open); `--release` FAIL on that goal alone | `make signoff`, `signoff run --release`, BT14, runs/signoff_drx_top.txt |
-| Top timing, slow / fast | 8 ns, hold 0 | setup +0.195 ns, hold +0.141 ns, worst over modes and corners | same |
-| Top die | at most 7.0 mm2 | 4,094.48 x 1,929.14 um = 7.899 mm2 (open; 7.837 mm2 in 1.1, 7.914 mm2 in 1.0) | BT14, runs/top_arrangement.rst |
-| Top global route | no gcell edge short | none at the end of global route (after repair, three and two edges short, cleared by the final whole route), and none in any route over the 1.1 partition (H4C) | BT14, H4C, runs/top_arrangement.rst |
-| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.058 ns (func slow, `vec_ready` to the vectoring port), hold +0.105 ns (fast, `scan_out[44]`); pass-through outputs' hold +0.351 ns (fast, `pt_out[62]`; +0.020 ns in 1.1) | `make timing-flat`, BT14 |
-| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.576 ns and 0.591 ns; fast 1.294 ns and 0.409 ns | `make report-clocks`, BT14 |
-| Lane trees | 4.6 ns, 0.5 ns | 0.516 ns and 0.031 ns slow | `make report-clocks`, BT14 |
-| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.406 ns, spread 0.034 ns (slow, router's extraction), all four partitions; 0.404 ns and 0.035 ns on sign-off's extraction | `make report-gray`, `make gray-signoff`, runs/gray_bus.rst |
-| Utilization | 62% partition, 60% top strip | partition 61.7% routed (met); top 51.8% routed and 48.9% at placement (open) | `make report-utilization`, `make check-floorplan`, AL12, BT14 |
-| Top standard cells at placement | | 904,796 um2 (911,758 in 1.1) | `make area`, BT14, runs/area.rst |
-| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL12, BT14 |
-| Slew and capacitance limits | the kit's | met at both levels, every mode and corner | sign-off electrical check |
+| Partition die | at most 1.102 mm2 | 1,000.8 x 1,099.98 um = 1.101 mm2 (met) | AL13 |
+| ECO top sign-off | SIGNOFF PASS | every check passes but the die goal (open), the `[frozen]` check, equivalence with the patched copy's synthesis and the patched bench among them | `signoff run --record`, E11, runs/signoff_drx_top_eco.txt |
+| ECO top timing, slow / fast | 8 ns, hold 0 | setup +0.151 ns, hold +0.141 ns, worst over modes and corners (1.2: +0.195 and +0.141 ns) | same |
+| ECO frozen figures | 0 cells moved, at most 1,000 added and 6,000 nets rerouted | 0 moved, 857 added, 326 removed (listed), 41 resized in place, 5,495 nets rerouted | same |
+| Top die | at most 7.0 mm2 | 4,094.48 x 1,929.14 um = 7.899 mm2 (open), unchanged from 1.2 | E11 |
+| Flat timing across both levels | 8 ns, hold 0 | met in func and shift at both corners: setup +0.055 ns (func slow, `vec_ready` to the vectoring port; 1.2: +0.058 ns), hold +0.106 ns (fast, a partition's symbol-buffer SRAM input; 1.2: +0.105 ns at `scan_out[44]`); pass-through outputs' hold +0.356 ns (fast, `pt_out[62]`) | `make reports-eco`, E11 |
+| Core clock insertion and skew, flat | 5.1 ns, 0.8 ns | slow 2.604 ns and 0.610 ns; fast 1.298 ns and 0.408 ns, 32 new sinks among 16,712 (1.2: 2.576 and 0.591 ns slow) | `make reports-eco`, E11 |
+| Lane trees | 4.6 ns, 0.5 ns | 0.515 ns and 0.031 ns slow | same |
+| Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.406 ns, spread 0.034 ns (slow, router's extraction), all four partitions | same |
+| Utilization | 62% partition, 60% top strip | partition 61.7% routed (met); top 52.1% routed (open; 51.8% in 1.2) and 48.9% at placement (open) | `make report-utilization`, `make check-floorplan`, E11 |
+| Top standard cells, routed | | 978,758 um2, 52.9% of the rows (1.2: 904,796 um2 at placement) | `make area-eco`, E11, runs/area.rst |
+| Router DRC, both levels | 0 | 0; sign-off DRC and LVS pass at both levels | AL13, E11 |
+| Slew, capacitance and fanout limits | the kit's | met at both levels, every mode and corner | sign-off electrical check |
 | Static IR drop | 1.5% a level | partition 0.034%, top 0.132%, the top fed at the chip's 200 power bumps | sign-off IR check |
-| Equivalence, routed against synthesized netlist | proved | proved at both levels with `scan_en` = 0, scan outputs not compared | sign-off equiv check |
-| Equivalence, netlist against RTL | proved | 23,365 compare points of the top, 398 of them (the FFT banks' enables and read registers) resting on 20,000 random cycles; 9,339 of the partition, 193 resting on the same; compared with `scan_en` = 0 | sign-off rtl check |
-| Power, sign-off's workload | | partition 24.8 mW, top 157.7 mW | sign-off power check |
-| Power, workload activity on sign-off's extraction | | typical: partition 19.7 mW, top 135.1 mW; slow: 16.1 and 111.4 mW | `make power`, BT14, runs/power.rst |
+| Equivalence | proved | routed ECO top against the patched copy's synthesis (sign-off equiv), and the patched copy's synthesized and routed netlists against the patched RTL (`make check-equiv-eco`, `check-equiv-final-eco`), with `scan_en` = 0 | E11 |
+| Power, sign-off's workload | | partition 24.8 mW, top 158.1 mW | sign-off power check |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
-| Lane-offset simulation, < 50,000 cycles | no over/underflow, bit-exact | passes, 48,690 and 48,656 cycles | `make lane-offset` on the release build (doc/verification.rst) |
-| Coverage, lines and branches | 90% | partition 100% and 100%, top 99.40% and 97.87% | sign-off coverage check |
-| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | sign-off mutants check; survivors in doc/verification.rst |
+| Coverage, lines and branches | 90% | partition 100% and 100%, patched top bench 99.40% and 97.90% | sign-off coverage check |
+| Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, patched top 28 of 30 and 19 of 20; 120 of 128 own mutants of the new logic | sign-off mutants check; doc/verification.rst |
 
 ## What is closed and open
 
-Closed: the specification (doc/plan.rst) with revisions 2 to 4, interface
-(doc/interface.rst), review table (doc/design_review.rst), bit-exact
-reference model, full-size RTL of both levels, constraints by mode, the
-partition at its outline and utilization, signed off, the top's timing,
-slew and capacitance limits at sign-off, a top global route that ends with
-no gcell edge short over both the 1.1 and the release partition, flat
-timing across both levels, the floorplan and scan check, the four-state
-reset check, the scan shift simulation, equivalence of the synthesized and
-routed netlists, the hand-off views (`make handoff`), the pin orders
-(doc/pins.rst), the Gray-bus report (runs/gray_bus.rst), the lane-offset
-simulation (`make lane-offset`), the power record (runs/power.rst) and the
-integration notes (doc/integration.rst). The arrangements of the strip, the
-demand estimate across its cuts and the candidates of release 1.2 are in
-runs/top_arrangement.rst; the area plan of release 1.1 in
-runs/area_plan.rst, the cell recovery in runs/area_recovery_rtl.rst,
-runs/tie_sharing.rst, runs/repair_census.rst and runs/line_repair.rst, timing
-closure and the centred clock alignment in runs/closure_r3.rst, and the
-core clock in runs/clock_trunk.rst.
+Closed: the specification (doc/plan.rst) with revisions 2 to 5, interface
+(doc/interface.rst) with the high-water registers, review table
+(doc/design_review.rst) with the revision-5 findings, bit-exact reference
+model, full-size RTL of both levels, constraints by mode, the partition at
+its outline and utilization, signed off, the ECO top's timing, slew,
+capacitance and fanout limits at sign-off, its `[frozen]` check against
+the routed 1.2 top (no start cell moved) and its equivalence with the
+patched RTL, flat timing across both levels, the floorplan and scan check,
+the four-state reset check, the scan shift simulation through every chain
+(the 32 new flops in chain 45), the hand-off views (`make handoff`), the
+pin orders (doc/pins.rst), the Gray-bus report, the lane-offset
+simulation, the power record (runs/power.rst) and the integration notes
+(doc/integration.rst). The ECO's rounds are in runs/eco_high_water.rst,
+the arrangements of the strip in runs/top_arrangement.rst, and earlier
+closure in the other records of runs/.
 
 Open (each listed with its figure in `signoff/pending`):
 
-- Top die 7.899 mm2 against 7.0 mm2. The partitions (4 x 1.101 mm2) and
-  the top's macros (1.292 mm2) alone take 5.695 mm2, so 7.0 mm2 leaves
-  1.305 mm2 for about 0.97 mm2 of routed top cells, halos and channels.
-  The strip's height is bound by east-west routing: mirrored partitions
-  and banks moved inward did not route at 1.1's height, and four rows more
-  is the lowest strip that routes over both partitions
+- Top die 7.899 mm2 against 7.0 mm2, on the ECO top and on the 1.2 top.
+  The partitions (4 x 1.101 mm2) and the top's macros (1.292 mm2) alone
+  take 5.695 mm2, so 7.0 mm2 leaves 1.305 mm2 for about 0.97 mm2 of routed
+  top cells, halos and channels. At the 60% target the top's routed cells
+  alone need about 1.6 mm2 of rows, so the die cannot reach 7.0 mm2 at the
+  targets. The strip's height is bound by east-west routing
   (runs/top_arrangement.rst).
-- Top utilization at placement 48.9% against 60% (the floorplan check
-  lists it).
-- `signoff run --release`: the partition gives SIGNOFF PASS, the top SIGNOFF
-  FAIL on its die goal alone, since the release bars leave nothing open
-  (doc/release.rst).
-- Thin margin: the flat setup margin is +0.058 ns, at the input budget of
+- Top utilization 48.9% at placement and 52.1% routed against 60% within
+  5 points (the floorplan check and the utilization report list it).
+- `signoff run --release`: the partition gives SIGNOFF PASS, the ECO top
+  SIGNOFF FAIL on its die goal alone, since the release bars leave nothing
+  open (doc/release.rst).
+- Thin margin: the flat setup margin is +0.055 ns, at the input budget of
   `vec_ready`, which the flat view counts from a later clock arrival than
-  the top's own view (+0.195 ns there).
+  the top's own view. The ECO took 0.003 ns of it, by the router's moves of
+  untouched wires.
 
 ## Building and testing
 
 The test command is `make check` (what continuous integration runs through
 `.ci/run`). It runs the sign-off command's lock, design, bench, coverage and
-mutants checks of both levels, beside the flow of both levels at full size
-through detailed routing and final views, the routed-layout check with its bad
-cases, the area table with its bad cases, the floorplan check with its
-bad-layout cases, the crossing registers' placement step on bad patterns,
-the partition's scan enable tree hook (on in the release) and SRAM clock
-hook (off) on bad inputs, the top's tie sharing hook and repair census on
-bad inputs, the demand estimate across the strip's cuts on bad inputs,
+mutants checks of both levels and of the ECO's patched copy, beside the flow
+of both levels and the ECO at full size through detailed routing and final
+views, the routed-layout check of the top and of the ECO top with its bad
+cases, the ECO derivation on bad inputs, the area table with its bad cases,
+the floorplan check with its bad-layout cases, the crossing registers'
+placement step on bad patterns, the partition's scan enable tree hook and
+SRAM clock hook on bad inputs, the top's tie sharing hook and repair census
+on bad inputs, the demand estimate across the strip's cuts on bad inputs,
 early sign-off of both levels, the reset, scan shift and equivalence checks
-(synthesized and routed netlists), and the unit testbenches of the control,
-FFT and tone units with their fault case. It ends with a count of passed and
-failed steps.
+of the 1.2 top and of the ECO top (its equivalence against the patched RTL,
+never the frozen one), and the unit testbenches with their fault case. It
+ends with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off of the
-partition and then of the top, then `make reports` (flat timing, clock trees,
-Gray buses, utilization and channels; doc/reports.rst). Each stage counts
-its sources by content, so a fresh checkout beside a kept build folder redoes
-only what changed. Other targets: `make handoff` and `make pins` (hand-off
-views and pin tables), `make area` (area by unit), `make gray-signoff`,
-`make lane-offset`, `make power`, `make report-cuts` and `make
-estimate-cuts` (nets across the strip's cuts, measured and estimated),
-`make synth-line synth-top place-line
-place-top grt-line grt-top route-line route-top final-line final-top
-abstract-line images images-routed`, and `make sim BENCH=drx_line_tb`.
-Outputs go to `build/`.
+`make signoff` rebuilds both levels and the ECO top to GDS, runs the whole
+sign-off of the partition, of the 1.2 top and of the ECO top, then `make
+reports` on the 1.2 top and `make reports-eco` with the ECO top's floorplan,
+reset, scan and equivalence checks (flat timing, clock trees, Gray buses,
+utilization and channels; doc/reports.rst). Each stage counts its sources
+by content, so a fresh checkout beside a kept build folder redoes only what
+changed. The ECO: `make eco-sources` (patched copy), `eco-synth`,
+`eco-route`, `eco-finish`, `eco-final`, `eco-sim RUN=name`. Other targets:
+`make handoff` and `make pins` (hand-off views and pin tables of release
+1.3), `make area-eco` (area by unit of release 1.3), `make area`, `make gray-signoff`, `make lane-offset`, `make power`,
+`make report-cuts`, `make estimate-cuts`, the stages of each level, and
+`make sim BENCH=drx_line_tb`. Outputs go to `build/`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
@@ -147,6 +151,7 @@ run are given in [tools/README.rst](tools/README.rst).
 | flow/ | flow settings, hook scripts and report targets |
 | scripts/ | own checks, reports and hand-off scripts |
 | signoff/ | sign-off configurations, limits and open items |
+| eco/ | the RTL and bench patches of release 1.3, and the patched copy's design description |
 | doc/ | specification, interface, review, constraints, verification, integration, pins, release, reports |
 | runs/ | run table, records and sign-off excerpts |
 | tools/ | the team tools' make include, synthesis script and notes |

@@ -167,3 +167,28 @@ logic draws 2.2 mW more (56.4 against 54.3 mW; the cause was not looked
 into), and the whole design 135.1 mW against 135.7 mW. Sign-off's
 power check, on its own workload, recorded 24.8 mW for the partition and
 157.7 mW for the top.
+
+Release 1.3
+-----------
+
+``make power`` on the release 1.3 build, with the ECO top's routed netlist
+(E11) and the extraction of its ``signoff run --record``
+(``REPORT_TOP_VIEWS=build/drx_top_eco/final
+SIGNOFF_TOP_OUT=build/record/drx_top_eco``), the partition as in 1.2. The
+workload passed on the netlists, and the dump gave every pin its activity.
+The partitions' mean is given.
+
+==============  ======  ========  =========  =======  =======
+Level           Corner  Internal  Switching  Leakage  Total
+==============  ======  ========  =========  =======  =======
+drx_line        typ     11.491    8.181      0.006    19.678
+drx_top, own    typ     34.318    22.350     0.016    56.684
+drx_top, whole  typ     80.282    55.075     0.039    135.397
+drx_line        slow    9.378     6.696      0.029    16.102
+drx_top, own    slow    27.821    19.274     0.076    47.170
+drx_top, whole  slow    65.333    46.058     0.190    111.581
+==============  ======  ========  =========  =======  =======
+
+The ECO top's own logic draws 0.27 mW more than in 1.2 at the typical
+corner (56.68 against 56.42 mW), for its 857 added cells and its rerouted
+wires. Sign-off's power check recorded 158.1 mW for the ECO top.

@@ -63,6 +63,7 @@ runs/eco_high_water.rst.
 | Static IR drop | 1.5% a level | partition 0.034%, top 0.132%, the top fed at the chip's 200 power bumps | sign-off IR check |
 | Equivalence | proved | routed ECO top against the patched copy's synthesis (sign-off equiv), and the patched copy's synthesized and routed netlists against the patched RTL (`make check-equiv-eco`, `check-equiv-final-eco`), with `scan_en` = 0 | E11 |
 | Power, sign-off's workload | | partition 24.8 mW, top 158.1 mW | sign-off power check |
+| Power, workload activity on sign-off's extraction | | typical: partition 19.7 mW, top 135.4 mW; slow: 16.1 and 111.6 mW | `make power`, E11, runs/power.rst |
 | Symbol throughput | 31,250 cycles | `symbol_cycles` 16,494 | top bench, workload run |
 | Coverage, lines and branches | 90% | partition 100% and 100%, patched top bench 99.40% and 97.90% | sign-off coverage check |
 | Mutants | 85% of all, 70% in control logic | partition 30 of 30 and 19 of 20, patched top 28 of 30 and 19 of 20; 120 of 128 own mutants of the new logic | sign-off mutants check; doc/verification.rst |

@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Lobito-DRX adds the read-only high-water registers
+``SYMBOL_CYCLES_MAX`` (0x000D) and ``STALL_CYCLES_MAX`` (0x000E) to the
+register decoder (interface specification, section Register map). It is an
+ECO on the routed top of release 1.2: the partition, the strip, the clock
+trees and the pins of 1.2 stay, and the released top level is the ECO top,
+signed off by ``signoff/drx_top_eco.toml``. The release is commit
+76df1c8. It was built from a clean checkout of commit 933b346, whose
+design and flow are the same, with the locked files of the specification
+beside it, with ``make signoff THREADS=7``, which rebuilt the partition,
+the 1.2 top and the ECO top and signed off the partition (AL13) and the 1.2
+top (BT15). The ECO top of that build (E10) missed setup at sign-off by
+0.050 ns on an old read data path, so the ECO stage's repair was changed
+(commit 76df1c8) and the ECO top rebuilt in the same tree with ``make
+eco-final`` (E11). ``signoff run --record`` of the ECO top, the own reports
+and checks of ``make signoff``, and ``signoff run --release`` of the
+partition and of the ECO top then ran on that build.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- The high-water registers: an RTL patch of the register decoder and a patch
+  of the top bench in ``eco/``, which ``make eco-sources`` applies to a copy
+  under ``build/``. The committed RTL and benches are those of 1.2.
+- The ECO stage (``make eco-final``, runs/eco_high_water.rst): the netlist
+  change is derived from the patched copy's synthesis (the cones of the 16
+  changed read data registers and the 32 new flops), applied to the routed
+  1.2 top, placed with every start cell locked, routed incrementally,
+  repaired without moving a start cell, and refilled. The 32 flops hang on
+  four new clock leaves under the decoder's branch and join scan chain 45.
+- The ECO's own sign-off configuration, with the top's locked limits, a
+  ``[frozen]`` table against the routed 1.2 top (placement, pins, pin order
+  and outline kept) and goals on the frozen figures.
+- The routed utilization report judges the target within 5 points, as the
+  floorplan check does, and lists the top as open.
+- The plan gains a revision list and the high-water registers, and its
+  sizes table gives 8 equalizer multiplies a tick.
+- The area table (runs/area.rst, ``make area-eco``) reads the partition at
+  placement and the ECO top routed, without its fill: 978,758 um2 of top
+  cells, 52.9% of its rows (the 1.2 table read 904,796 um2 at placement).
+
+Figures of 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================  =========================
+Figure                                     1.2 (AL12, BT14)           1.3 (AL13, E11)
+=========================================  =========================  =========================
+Top die                                    4,094.48 x 1,929.14 um,    unchanged
+                                           7.899 mm2
+Top standard cells, routed                 971,858 um2                978,758 um2
+Top utilization, routed                    51.8%                      52.1%
+Cells added / removed / resized / moved    none                       857 / 326 / 41 / 0
+Nets rerouted                              none                       5,495
+Partition setup / hold, sign-off           +0.271 / +0.062 ns         +0.271 / +0.062 ns
+Top setup / hold, sign-off                 +0.195 / +0.141 ns         +0.151 / +0.141 ns
+Flat timing, setup (func slow)             +0.058 ns, ``vec_ready``   +0.055 ns, ``vec_ready``
+Flat timing, hold (fast)                   +0.105 ns, scan_out[44]    +0.106 ns, SRAM A_DIN
+Pass-through outputs' flat hold (fast)     +0.351 ns                  +0.356 ns
+Flat core insertion / skew, slow           2.576 / 0.591 ns           2.604 / 0.610 ns
+Flat core insertion / skew, fast           1.294 / 0.409 ns           1.298 / 0.408 ns
+Gray pointer worst / spread, slow, router  0.406 / 0.034 ns           0.406 / 0.034 ns
+Static IR drop, partition / top            0.034% / 0.132%            0.034% / 0.132%
+Power, partition / top, sign-off           24.8 / 157.7 mW            24.8 / 158.1 mW
+Top synthesized cells                      48,863                     49,242
+=========================================  =========================  =========================
+
+Setup and hold of the ECO top per mode and corner at sign-off (ns):
+
+=========  =====  ===============  ===============  ===============
+Level      Mode   slow             typ              fast
+=========  =====  ===============  ===============  ===============
+ECO top    func   +0.151 / +0.344  +1.477 / +0.229  +2.116 / +0.141
+ECO top    shift  +3.029 / +0.344  +4.267 / +0.229  +4.895 / +0.141
+=========  =====  ===============  ===============  ===============
+
+The partition's figures are those of 1.2. The router also moved untouched
+wires, and the ECO accepts that reroute: the whole top is timed again by
+sign-off and flat. The flat setup at ``vec_ready`` lost 0.003 ns to those
+moves, and the flat hold's worst end moved to a partition's SRAM input at
++0.106 ns (``scan_out[44]`` +0.111 ns); both stay met. The new flops'
+clock leaves arrive 0.026 to 0.051 ns after the branch's other leaves, and
+the flat core skew rose from 0.591 to 0.610 ns (limit 0.8 ns). The top's own
+worst setup moved from +0.195 ns to +0.151 ns on the read data paths of the
+decoder, whose old cone the ECO replaced.
+
+``make pins`` on E11 changed only the header of the pin tables
+(doc/pins.rst): every pin of both levels stands where it stood in 1.2, as
+the ``[frozen]`` check of pins and pin order also finds. The own checks of
+``make signoff`` on E11 pass: flat timing in both modes at both corners,
+the clock and Gray-bus reports, the scan shift through every chain (the
+32 new flops in chain 45, now 584 flops long), the four-state reset check,
+equivalence of the patched copy's synthesized and routed netlists with the
+patched RTL, the routed-layout check (setup +0.140 ns, hold +0.133 ns on
+the flow's extraction) and the floorplan check, whose utilization item is
+open as listed.
+
+Verdicts of 1.3
+~~~~~~~~~~~~~~~
+
+=========  ============================================  ==============================
+Level      ``make signoff`` (AL13, BT15, E11)            ``signoff run --release``
+=========  ============================================  ==============================
+drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
+           record among them)
+drx_top    SIGNOFF OPEN: 30 checks pass, the die goal    not run: the 1.2 top is not the
+(1.2)      open, as in 1.2                               released top
+ECO top    E10: stopped, setup -0.050 ns at sign-off.    SIGNOFF FAIL on the die goal
+           E11 (``--record``): SIGNOFF OPEN, 30 checks   alone (31 checks pass, the
+           pass, the die goal open                       record among them)
+=========  ============================================  ==============================
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- Top die 7.899 mm2 against 7.0 mm2, on the ECO top as on the 1.2 top. The
+  partitions and the top's macros alone take 5.695 mm2, so 7.0 mm2 leaves
+  1.305 mm2 for about 0.97 mm2 of routed top cells, halos and channels, and
+  at the 60% target the routed cells alone need about 1.6 mm2 of rows. The
+  die cannot reach 7.0 mm2 at the targets.
+- Top utilization 48.9% at placement and 52.1% routed against 60%.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at this commit rebuilds the 1.2 top as well, from the same
+scripts, and signs it off under ``signoff/drx_top.toml`` (BT15). To rebuild
+release 1.2 alone, check out commit 40d9ce8; for release 1.1, commit
+81fa5f7. Put the locked files of the specification beside the checkout and
+run ``make signoff THREADS=7``.
+
 Release 1.2
 -----------
 

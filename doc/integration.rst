@@ -76,7 +76,7 @@ each low for at least its minimum length after its clock runs.
 =============  ================  ================================================================
 Reset          Minimum length    Outcome
 =============  ================  ================================================================
-core_rst_n     8 core cycles     the core side of both levels; tables rewritten (complete 8,704
+core_rst_n     32 core cycles    the core side of both levels; tables rewritten (complete 8,704
                                  core cycles after release); partitions acquiring
 laneL_rst_n    4 laneL cycles    line L's capture, buffer and write pointer; the other lines run
 reg_rst_n      4 reg cycles      the register port's reg side

@@ -93,9 +93,9 @@ Port                  Dir   Width  Function
 ``sb_wait``           out   1      1: present no further request
 ``sb_rvalid``         out   1      read data valid
 ``sb_rdata``          out   128    {word w + 512, word w}
-``sb_last``           out   2      ring slot of the last completed symbol
-``sb_seq``            out   4      its number modulo 16
-``sb_ok``             out   1      it is valid
+``sb_last``           out   2      ring slot of the last completed symbol, 0 after a core reset
+``sb_seq``            out   4      its number modulo 16, 0 after a core reset
+``sb_ok``             out   1      it is valid, 0 after a core reset
 ``pilot_valid``       in    1      pilot phase of symbol n, one cycle high
 ``pilot_phase``       in    16     signed, units of 2^-16 turn
 ``slip_valid``        out   1      commanded move taken, one cycle high two cycles after the strobe
@@ -118,7 +118,8 @@ falls. A partition write delays the waiting request by one cycle.
 Line registers are reached through the ``cfg_`` bus. A read returns the
 register's value in ``cfg_rdata`` two cycles after ``cfg_sel``. A write takes
 effect two cycles after ``cfg_sel``, because the partition registers the
-``cfg_`` inputs at its pins. The top performs one access at a time.
+``cfg_`` inputs at its pins. The top performs one access at a time, so
+``cfg_sel`` is high at most once in three cycles.
 
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are valid only in the cycle in
 which ``cfg_sel`` is high, and ``sb_slot`` and ``sb_addr`` only in a cycle in
@@ -172,7 +173,8 @@ when the fill is complete.
 ``STALL_CYCLES`` takes the stall sum of symbol n at the deskew time of symbol
 n + 1, when the sum restarts, and holds it until the next deskew time.
 ``SYMBOL_CYCLES`` is updated once all tones of a symbol have left, and keeps
-its value over a symbol in which no line is loaded.
+its value over a symbol in which no line is loaded. A loaded line without
+active tones counts as loaded, its last tone being the end of its transform.
 
 The high-water registers ``SYMBOL_CYCLES_MAX`` and ``STALL_CYCLES_MAX`` are new
 in release 1.3. Before it, both addresses read 0 and ignore writes. Each one
@@ -198,6 +200,7 @@ Offset  Name      Type  Fields                                                  
 0x01    WINDOW    RW    [8:0] d, [24:16] c (values above 320 read as 320)        0
 0x02    MOVE      WO    [0] direction, 1 = one sample later                      n/a
 0x03    FREQ      RW    [15:0] F, signed; a write restarts the read side          0
+                        (values beyond +/-4,300 read as +/-4,300)
 0x04    LOOP      RW    [7:0] KP, [15:8] KI, [31:16] PILOT_GAIN                  0x04001040
 0x05    RATE      RO    [23:0] lane samples in the last count                    0
 0x06    LSTATUS   W1C   [0] OVF, [1] UNF, [2] down seen, [3] RESTART,            0
@@ -206,13 +209,16 @@ Offset  Name      Type  Fields                                                  
                         3 tracking), [10] down now
 0x07    SLIPS     RC    [15:0] sample slips, [23:16] loop slips, [31:24] moves   0
 0x08    ADJUST    RO    [7:0] A, signed                                          0
-0x09    PHASE     RO    [15:0] last pilot phase                                  0
+0x09    PHASE     RO    [15:0] last pilot phase received, also one too late      0
+                        for the loop
 0x0A    ACQ       RW    [2:0] N, log2 of the periods counted (3 to 6)            6
 0x40+i  TEQ[i]    RW    [15:0] tap h[i], i < TEQ_TAPS; others read 0             h[0] 16384
+                        (``TEQ_TAPS`` is 8 in the delivered partition)
 ======  ========  ====  =======================================================  ===========
 
 LOOP resets to KP = 64, KI = 16 and PILOT_GAIN = 1,024 (tone 1,024). ACQ values
-below 3 read as 3 and values above 6 as 6.
+below 3 read as 3 and values above 6 as 6. A core reset clears ``LSTATUS``, and
+the restart at the end of the hold then sets ``RESTART``.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -232,8 +238,9 @@ Address          Memory             Word
 0x3C00 - 0x3DFF  error queue        entry {L, j/4}: {symbol[3:0], e_i[13:0], e_q[13:0]}
 ===============  =================  ====================================================
 
-Tap word {L', j[8:1]} holds line 2L' (first memory) or 2L' + 1 (second) for
-L' = 0 or 1.
+The transform and the tone stage read both tables, so write a table word to
+both alike. Tap word {L', j[8:1]} holds line 2L' (first memory) or 2L' + 1
+(second) for L' = 0 or 1.
 
 Where requests meet
 -------------------
@@ -245,6 +252,10 @@ Window access and the engine on one SRAM             The engine has priority. A 
                                                      which the engine does not use the SRAM; its acknowledge is
                                                      later. Taps and bit loading are free between tone slots,
                                                      except for the tap memory that a rotation pass is turning.
+                                                     While the engine runs, a window access waits up to about one
+                                                     tone stage with its stall cycles for the tables, taps and
+                                                     bit loading, a few cycles for the error queue, and up to a
+                                                     load and transform (3,132 cycles) for an FFT bank.
 Window access and a rotation pass on one tap memory  The pass stops after the tap pairs it has read, and the
                                                      access waits only until they are written back (about 10
                                                      cycles). A tap written this way is turned if the pass has

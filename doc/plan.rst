@@ -205,8 +205,9 @@ multiplies every tap of the line (the pilot's included) by the inverse factor
 before the first symbol that uses the new window.
 
 Both kinds change ``A`` at strobe n and take effect from symbol n. ``A`` is a
-signed 8-bit count, and ``d + A`` is held within 0 to 511: a slip or move that
-would leave that range is not made and sets sticky status ``WEDGE``. If a new
+signed 8-bit count, and ``d + A`` is held within 0 to 511. A slip or move that
+would take ``A`` outside -128 to 127, or ``d + A`` outside 0 to 511, is not
+made and sets sticky status ``WEDGE``. If a new
 d alone puts ``d + A`` outside the range, the window starts at its nearer end.
 The loop slip is tried before the commanded move. At most
 one commanded move is made a symbol; a second write of ``MOVE`` before the
@@ -236,8 +237,8 @@ a correction measured on symbol n applies from symbol n + 2.
 
 The loop updates only when ``LCTRL.loop`` is set, the line is tracking, and the
 pilot measurement comes from a valid symbol. The partition checks these at
-strobe n + 2. It needs 38 core cycles to compute a step, so a pilot phase must
-arrive at least 40 cycles before the strobe, or it is dropped.
+strobe n + 2. It needs 37 core cycles to compute a step, so a pilot phase that
+arrives fewer than 37 cycles before the strobe is dropped.
 
 Lane-rate counter and preset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +266,7 @@ State          Left when                                     Symbols
 down           lane up and ``lane_idle`` clear               invalid
 acquiring      2^N periods counted (``LCTRL.preset`` set)     invalid
                or ``FREQ`` written
-restarting     one full window after the restart             invalid
+restarting     4,416 ticks after the restart                 invalid
 tracking       lane down, idle, or ``FREQ`` written          valid
 =============  ============================================  ======================
 
@@ -334,7 +335,8 @@ line is loaded only if its line enable is set and its partition shows a new,
 valid symbol; otherwise its slot is skipped at once. A symbol is new when its
 ``sb_seq`` differs from the value seen at the line's previous slot, loaded or
 skipped, so a line that comes back after a multiple of 16 symbols is still
-loaded.
+loaded. A new D applies at once, so write ``DESKEW`` between the last tone of
+a symbol and the next strobe.
 
 =================================  =======
 Step of one slot                   Cycles
@@ -551,7 +553,10 @@ the FIFO is full the tone stage stalls. The stall cycles of one symbol are
 summed, and while the sum is below ``STALL_BOUND`` (default 1,600) the tone
 stage waits. Once it reaches the bound, the tone stage no longer waits: a tone
 that finds the FIFO full is dropped, counted in ``DEC_DROPS`` and flagged in
-``STATUS.drop``. The bound follows from the symbol-buffer deadline: all stalls
+``STATUS.drop``. The tone stage issues even slots on even cycles and odd slots
+on odd cycles, so it waits in pairs of cycles: ``STALL_CYCLES`` is even, and an
+odd bound lets the sum reach ``STALL_BOUND`` + 1. The bound follows from the
+symbol-buffer deadline: all stalls
 before the last load must stay within ``14,514 - D - 3*3,664``, which is 1,622
 cycles at D = 1,900, d = c = 0.
 
@@ -568,8 +573,9 @@ Error queue
 Each line reports the error of slots j with ``j mod 4 = n mod 4`` (128 a line
 and 512 a symbol). The error is written to entry ``{L, j/4}`` of a 512-entry
 queue (RM_IHPSG13_1P_512x32_c2_bm_bist) as {n[3:0], e_i, e_q}. A flag per
-entry in flip-flops is set on write and cleared when the reader takes the entry
-for sending. A write to an entry whose flag is still set overwrites it and
+entry in flip-flops is set by each write of the tone stage, and a window write
+leaves it as it is. The flag is cleared when the reader takes the entry for
+sending. A write to an entry whose flag is still set overwrites it and
 counts in ``ERRQ_OVERWRITES``. The reader scans the flags in address order and sends each
 flagged entry on ``vec_valid``/``vec_data``; the writer has priority on the
 SRAM. A window access goes before the reader, which then waits a cycle.
@@ -634,7 +640,7 @@ logic behind it is in reset.
 =============  =========  ==================================================================
 Reset          Minimum    Outcome
 =============  =========  ==================================================================
-core_rst_n     8 core     Whole core side of both levels; tables rewritten; partitions
+core_rst_n     32 core    Whole core side of both levels; tables rewritten; partitions
                cycles     acquiring; lane write sides held; register accesses wait
 laneL_rst_n    4 laneL    Line L's capture, buffer and write pointer; line L goes down;
                cycles     other lines and the core run on
@@ -663,8 +669,7 @@ The same scheme carries the core reset into each lane domain: a core flag,
 held for 32 core cycles after the core leaves reset, is synchronized by two
 lane flops and holds the write pointer at 0. The lane flag is also set while
 the write pointer is held, so after a core reset the core sees the line down
-until four lane cycles after the hold ends, and reads no buffer word from
-before it.
+until four lane cycles after the hold ends.
 
 Reg reset
 ~~~~~~~~~

@@ -66,7 +66,8 @@ eco-except: $(ECO_SYNTH) $(TOP)/route.stamp
 ECO_ENV = OUT_DIR=$(ECO_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath $(TOP_SDC)) \
           SLOW_LIBS="$(TOP_SLOW_LIBS) $(LINE_SLOW)" FAST_LIBS="$(TOP_FAST_LIBS) $(LINE_FAST)" \
           FASTROUTE_TCL=$(abspath flow/scripts/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-          SCAN_ENABLE=scan_en ECO_SCAN_CLOCK=core_clk ECO_BUFFER_CELL=sg13g2_buf_2 ECO_PLACE_DENSITY=0.6
+          SCAN_ENABLE=scan_en ECO_SCAN_CLOCK=core_clk ECO_BUFFER_CELL=sg13g2_buf_2 ECO_PLACE_DENSITY=0.6 \
+          ECO_HOME=u_decoder ECO_PREFIX=eco
 STAMP_eco-route = flow/eco/eco_top.tcl flow/scripts/fastroute.tcl
 eco-route: $(ECO_RESULTS)/eco_1_route.odb
 

@@ -206,6 +206,10 @@ class Netlist:
         take()
         return pins
 
+    def rename(self, names):
+        self.cells = {names.get(name, name): cell for name, cell in self.cells.items()}
+        self.index()
+
     def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
@@ -324,7 +328,10 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--routed", required=True, help="routed netlist of the frozen layout")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--scope", required=True, help="instance prefix of the changed module")
+    parser.add_argument("--scope", required=True, nargs="+", help="instance prefixes of the changed modules")
+    parser.add_argument("--prefix", default="eco", help="first word of the new cells' and nets' names")
+    parser.add_argument("--except-reason", default="the gates of the old read data cone that the patched synthesis's cone of rsp_rdata[15:0] replaces are left without loads and swept",
+                        help="reason of the [frozen] except list")
     parser.add_argument("--out", required=True, help="patch, as calls of the ECO stage")
     parser.add_argument("--width", type=int, default=4096)
     parser.add_argument("--except-out", help="sign-off's list of the swept start cells")
@@ -340,8 +347,27 @@ def main():
     def registers(netlist):
         return {name for name, (master, _) in netlist.cells.items() if library.is_leaf(master)}
 
+    # A register whose reset or enable synthesis maps another way keeps its
+    # name up to the mapping's suffix: take the routed name for it
+    def base(name):
+        return re.sub(r"\$_[A-Z]+_[A-Z0-9]+_$", "", name)
+
     synth_registers = registers(synth)
     routed_registers = registers(routed)
+    routed_by_base = defaultdict(list)
+    for name in routed_registers - synth_registers:
+        routed_by_base[base(name)].append(name)
+    renamed = {}
+    for name in sorted(synth_registers - routed_registers):
+        found = routed_by_base.get(base(name), [])
+        if base(name) != name and len(found) == 1 and base(found[0]) != found[0]:
+            renamed[name] = found[0]
+    if renamed:
+        synth.rename(renamed)
+        synth_registers = registers(synth)
+        say(f"{len(renamed)} registers take their routed names: "
+            + ", ".join(f"{name} as {routed_name}" for name, routed_name in sorted(renamed.items())[:2])
+            + (" and more" if len(renamed) > 2 else ""))
     # A register that the routed netlist lacks is new, unless its outputs'
     # nets are there: then the layout lost it
     missing = sorted(synth_registers - routed_registers)
@@ -353,8 +379,8 @@ def main():
     if lost:
         fail(f"the routed layout lacks {len(lost)} registers of the synthesis, first {lost[0]}")
     for name in new_registers:
-        if not name.startswith(args.scope):
-            fail(f"new register {name} lies outside {args.scope}")
+        if not name.startswith(tuple(args.scope)):
+            fail(f"new register {name} lies outside {' '.join(args.scope)}")
         if synth.cells[name][0] not in SCAN_TWINS:
             fail(f"new register {name} is a {synth.cells[name][0]}, which has no scan twin here")
     say(f"{len(new_registers)} new registers")
@@ -394,9 +420,9 @@ def main():
         if kind == "output" and not net.startswith("scan_out"):
             if reaches(net) or synth_values.value(net) != routed_values.value(net):
                 fail(f"output port {net} changed, and the patch takes registers only")
-    outside = [f"{name}/{pin}" for name, pin in changed if not name.startswith(args.scope)]
+    outside = [f"{name}/{pin}" for name, pin in changed if not name.startswith(tuple(args.scope))]
     if outside:
-        fail(f"{len(outside)} changed sinks lie outside {args.scope}, first {outside[0]}")
+        fail(f"{len(outside)} changed sinks lie outside {' '.join(args.scope)}, first {outside[0]}")
     say(f"{len(changed)} changed sinks: " + ", ".join(f"{name}/{pin}" for name, pin in changed[:4])
         + (" and more" if len(changed) > 4 else ""))
 
@@ -485,7 +511,7 @@ def main():
             if leaf[0] == "port":
                 result = net
             elif leaf[1] in new_registers:
-                result = f"eco_q_{leaf[1]}"
+                result = f"{args.prefix}_q_{leaf[1]}"
             else:
                 result = routed.cells[leaf[1]][1].get(leaf[2])
                 if result is None:
@@ -505,8 +531,8 @@ def main():
                 return match
         name, out_pin = synth.driver[net]
         master, pins = synth.cells[name]
-        cell = f"eco{name}" if name.startswith("_") else f"eco_{name}"
-        result = f"eco_net{net}" if net.startswith("_") else f"eco_{net}"
+        cell = f"{args.prefix}{name}" if name.startswith("_") else f"{args.prefix}_{name}"
+        result = f"{args.prefix}_net{net}" if net.startswith("_") else f"{args.prefix}_{net}"
         built[net] = result
         inputs = [(pin, build(pin_net)) for pin, pin_net in sorted(pins.items())
                   if pin != out_pin and library.direction(master, pin) != "output"]
@@ -521,7 +547,7 @@ def main():
     header = ["# new registers, as scan twins"]
     for name in new_registers:
         master = synth.cells[name][0]
-        header.append(f"eco_register {{{name}}} {SCAN_TWINS[master]} {{eco_q_{name}}}")
+        header.append(f"eco_register {{{name}}} {SCAN_TWINS[master]} {{{args.prefix}_q_{name}}}")
     sinks = []
     for name in new_registers:
         master, pins = synth.cells[name]
@@ -588,8 +614,7 @@ def main():
             for index in range(0, len(removed), 8):
                 listing.write("  " + ", ".join(f'"{name}"' for name in sorted(removed)[index:index + 8]) + ",\n")
             listing.write("]\n")
-            listing.write('reason = "the gates of the old read data cone that the patched synthesis\'s cone of'
-                          ' rsp_rdata[15:0] replaces are left without loads and swept"\n')
+            listing.write(f'reason = "{args.except_reason}"\n')
     say(f"{len(added)} gates added, {len(reused)} routed nets reused, {len(changed)} sinks moved,"
         f" {len(removed)} cells swept, wrote {args.out}")
 

@@ -230,8 +230,8 @@ proc buffer_slow_start_drivers {out} {
     if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$net getBTermCount] > 0} {
       continue
     }
-    set buffer [odb::dbInst_create $::block $cell eco_drive_${::drive_index}]
-    set driven [odb::dbNet_create $::block eco_drive_net_${::drive_index}]
+    set buffer [odb::dbInst_create $::block $cell $::env(ECO_PREFIX)_drive_${::drive_index}]
+    set driven [odb::dbNet_create $::block $::env(ECO_PREFIX)_drive_net_${::drive_index}]
     incr ::drive_index
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -266,7 +266,7 @@ proc clock_arrival {leaf} {
 proc match_clock_leaves {} {
   set leaves {}
   foreach inst [$::block getInsts] {
-    if {[string match eco_clock_leaf_* [$inst getName]]} {
+    if {[string match $::env(ECO_PREFIX)_clock_leaf_* [$inst getName]]} {
       lappend leaves $inst
     }
   }

@@ -1,6 +1,8 @@
-# High-water ECO on the routed top
+# Functional ECO on the routed top
 
 set out $::env(OUT_DIR)
+set prefix $::env(ECO_PREFIX)
+set home $::env(ECO_HOME)
 file mkdir $out
 set fanout_limit 8
 
@@ -148,8 +150,8 @@ foreach net [$block getNets] {
   if {[llength $new_loads] == 0} {
     continue
   }
-  set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_BUFFER_CELL)] eco_tap_$taps]
-  set tap_net [odb::dbNet_create $block eco_tap_net_$taps]
+  set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_BUFFER_CELL)] ${prefix}_tap_$taps]
+  set tap_net [odb::dbNet_create $block ${prefix}_tap_net_$taps]
   [$tap findITerm A] connect $net
   [$tap findITerm X] connect $tap_net
   foreach iterm $new_loads {
@@ -183,24 +185,25 @@ proc centre {insts} {
   return [list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]]
 }
 
-# Registers of the decoder that already stand, to place the new ones among
-set decoder_registers {}
+# Registers of the new registers' unit that already stand, to place the new
+# ones among
+set home_registers {}
 foreach inst [$block getInsts] {
-  if {[string match u_decoder.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  if {[string match $home.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
       && [lsearch -exact $new_registers $inst] < 0} {
-    lappend decoder_registers $inst
+    lappend home_registers $inst
   }
 }
-if {[llength $decoder_registers] == 0} {
-  error "eco_top: the decoder has no registers"
+if {[llength $home_registers] == 0} {
+  error "eco_top: $home has no registers"
 }
-set decoder_centre [centre $decoder_registers]
-say "decoder registers centred at [lmap value $decoder_centre {format %.1f [expr {$value / $dbu}]}] um"
+set home_centre [centre $home_registers]
+say "$home registers centred at [lmap value $home_centre {format %.1f [expr {$value / $dbu}]}] um"
 
-# Place the new cells where their connections pull them, from the decoder's centre
+# Place the new cells where their connections pull them, from that centre
 set placed_at [dict create]
 foreach inst $new_cells {
-  dict set placed_at $inst $decoder_centre
+  dict set placed_at $inst $home_centre
 }
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_cells {
@@ -238,7 +241,7 @@ foreach inst $new_cells {
 }
 
 # Spread the new cells from there by global placement, and legalize them,
-# every start cell locked. Legalization alone packed them round the decoder
+# every start cell locked. Legalization alone packed them round the home unit
 # and moved some 680 um.
 set kept {}
 dict for {name entry} $start_cells {
@@ -357,9 +360,9 @@ proc buffer_groups {what root master pin groups} {
     if {$best eq ""} {
       error "eco_top: no $what net with a spare load"
     }
-    set trunk [odb::dbInst_create $::block $cell eco_${what}_trunk]
+    set trunk [odb::dbInst_create $::block $cell ${::prefix}_${what}_trunk]
     [$trunk findITerm A] connect $best
-    set best [odb::dbNet_create $::block eco_${what}_trunk_net]
+    set best [odb::dbNet_create $::block ${::prefix}_${what}_trunk_net]
     [$trunk findITerm X] connect $best
     $trunk setLocation {*}$target
     $trunk setPlacementStatus PLACED
@@ -370,9 +373,9 @@ proc buffer_groups {what root master pin groups} {
   set index 0
   set buffers {}
   foreach group $groups {
-    set buffer [odb::dbInst_create $::block $cell eco_${what}_$index]
+    set buffer [odb::dbInst_create $::block $cell ${::prefix}_${what}_$index]
     [$buffer findITerm A] connect $best
-    set net [odb::dbNet_create $::block eco_${what}_net_$index]
+    set net [odb::dbNet_create $::block ${::prefix}_${what}_net_$index]
     [$buffer findITerm X] connect $net
     foreach register $group {
       [$register findITerm $pin] connect $net
@@ -386,10 +389,10 @@ proc buffer_groups {what root master pin groups} {
   return $buffers
 }
 
-# Clock: new leaves under a buffer of the decoder's own branch. The branch is
-# the one that clocks the most decoder registers, its leaf cell theirs.
+# Clock: new leaves under a buffer of the home unit's own branch. The branch
+# is the one that clocks the most of its registers, its leaf cell theirs.
 set branch_leaves [dict create]
-foreach register $decoder_registers {
+foreach register $home_registers {
   set net [[$register findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -408,13 +411,13 @@ foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $branch_leav
   if {[loads_of $parent_net] + [llength $groups] <= $fanout_limit} {
     set clock_parent $parent_net
     set leaf_master [[$leaf getMaster] getName]
-    say "clock: decoder leaf [$leaf getName] ($leaf_master, $count registers) hangs on [$parent_net getName],\
+    say "clock: $home leaf [$leaf getName] ($leaf_master, $count registers) hangs on [$parent_net getName],\
       [loads_of $parent_net] loads"
     break
   }
 }
 if {$clock_parent eq ""} {
-  error "eco_top: no parent of a decoder leaf with room for [llength $groups] leaves"
+  error "eco_top: no parent of a $home leaf with room for [llength $groups] leaves"
 }
 
 # The branch must come from the clock that synthesis gave the registers
@@ -429,18 +432,18 @@ while {[$walk getBTermCount] == 0} {
     }
   }
   if {$driver eq ""} {
-    error "eco_top: the decoder's clock branch has no driver at [$walk getName]"
+    error "eco_top: the $home clock branch has no driver at [$walk getName]"
   }
   set master [[$driver getMaster] getName]
   if {[string match sg13g2_inv_* $master]} {
     incr inversions
   } elseif {![string match sg13g2_buf_* $master]} {
-    error "eco_top: the decoder's clock branch passes [$driver getName] ($master)"
+    error "eco_top: the $home clock branch passes [$driver getName] ($master)"
   }
   set walk [[$driver findITerm A] getNet]
 }
 if {[$walk getName] ne $source_net || $inversions % 2 != 0} {
-  error "eco_top: the decoder's branch starts at [$walk getName] with $inversions inversions, not at $source_net"
+  error "eco_top: the $home branch starts at [$walk getName] with $inversions inversions, not at $source_net"
 }
 say "clock: the branch comes from [$walk getName] through [expr {$inversions}] inverters and buffers"
 set clock_leaves [buffer_groups clock_leaf $clock_parent $leaf_master CLK $groups]
@@ -469,7 +472,7 @@ foreach line [split [read $source] \n] {
 close $source
 set order {}
 set left $new_registers
-set here $decoder_centre
+set here $home_centre
 while {[llength $left] > 0} {
   set best 0
   set best_distance -1

@@ -293,16 +293,21 @@ include flow/route_check.mk
 -include flow/handoff.mk
 -include flow/release_reports.mk
 -include flow/eco.mk
+-include flow/eco2.mk
 
-# Whole sign-off of the partition, the top of release 1.2 and the ECO top
-# of release 1.3, from the routed layouts, then the own reports and checks
+# Whole sign-off of the partition, the top of release 1.2 and the ECO tops
+# of releases 1.3 and 1.4, from the routed layouts, then the own reports and
+# checks
 .PHONY: signoff
-signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef $(ECO_FINAL)/drx_top_fast.spef
+signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef $(ECO_FINAL)/drx_top_fast.spef \
+         $(ECO2_FINAL)/drx_top_fast.spef
 	signoff run signoff/drx_line.toml -j $(THREADS)
 	signoff run signoff/drx_top.toml -j $(THREADS)
 	signoff run signoff/drx_top_eco.toml -j $(THREADS)
+	signoff run signoff/drx_top_eco2.toml -j $(THREADS)
 	$(MAKE) reports
 	$(MAKE) reports-eco check-floorplan-eco check-x-eco check-scan-eco check-equiv-final-eco
+	$(MAKE) reports-eco2 check-floorplan-eco2 check-x-eco2 check-scan-eco2 check-equiv-final-eco2
 
 # Every check of a landing, as continuous integration runs it
 .PHONY: check

@@ -60,7 +60,8 @@ While the core is in reset an access waits: ``reg_ack`` rises only after the
 core has left reset and performed it. An access in flight when the core is
 reset is performed after the reset, or, if its request has already been seen
 by the core, it may be performed twice, which is harmless except for fill
-commands, whose fill then starts again.
+commands, whose fill then starts again. ``reg_ack`` never rises for an access
+that a core reset has cut short.
 
 After ``reg_rst_n`` is released, ``reg_ack`` is low and a request is taken
 only once the core has finished any access that was running at the reset. That

@@ -288,13 +288,16 @@ Register port
 
 The reg side takes four-phase accesses (interface specification). It passes a
 request level to the core through a two-flop synchronizer, with address, data
-and direction held stable while the request is high. The core side performs
-the access, then raises an acknowledge level that returns through a two-flop
-synchronizer, with read data held. The core also returns a busy level, set
-from the cycle in which it accepts a request until the request has fallen and
-its acknowledge has been cleared. After a reg reset the reg side raises no
-request until the synchronized busy level reads low, so an access still running
-in the core (a fill, for example) cannot acknowledge the next one.
+and direction held stable while the request is high. The core side performs the
+access, then raises an acknowledge level that returns through a two-flop
+synchronizer, with read data held. A core reset clears that synchronizer as
+soon as it is asserted, so an acknowledge on its way is lost with the access,
+the request stays high, and the core performs the access again after the reset.
+The core also returns a busy level, set from the cycle in which it accepts a
+request until the request has fallen and its acknowledge has been cleared.
+After a reg reset the reg side raises no request until the synchronized busy
+level reads low, so an access still running in the core (a fill, for example)
+cannot acknowledge the next one.
 
 Register decoder
 ~~~~~~~~~~~~~~~~
@@ -332,11 +335,12 @@ strobes count as accepted, so ``SYMBOL`` reads n + 1 once strobe n is taken.
 At the deskew time D after strobe n + 1 (register ``DESKEW``, default 1,900),
 the scheduler runs symbol n of lines 0 to 3, one slot each, in that order. A
 line is loaded only if its line enable is set and its partition shows a new,
-valid symbol; otherwise its slot is skipped at once. A symbol is new when its
-``sb_seq`` differs from the value seen at the line's previous slot, loaded or
-skipped, so a line that comes back after a multiple of 16 symbols is still
-loaded. A new D applies at once, so write ``DESKEW`` between the last tone of
-a symbol and the next strobe.
+valid symbol. Otherwise its slot is skipped at once. A valid symbol is new
+when the line's previous slot, loaded or skipped, saw no valid symbol or saw
+another ``sb_seq``. The first valid symbol after a core reset is therefore
+new, and a line that comes back after a multiple of 16 symbols is still loaded.
+A new D applies at once, so write ``DESKEW`` between the last tone of a symbol
+and the next strobe.
 
 =================================  =======
 Step of one slot                   Cycles
@@ -776,4 +780,8 @@ Release  Changes
 1.3      The read-only high-water registers ``SYMBOL_CYCLES_MAX`` (0x000D) and ``STALL_CYCLES_MAX``
          (0x000E) in the register decoder, made as an engineering change order (ECO) on the routed
          1.2 top. The partition, the strip, the clock trees and the pins of 1.2 are unchanged.
+1.4      Two repairs of the top, made as an ECO on the routed 1.3 top. A core reset clears the
+         register port's acknowledge synchronizer at once, so an access that the reset cuts short
+         is performed after it. The scheduler takes the first valid symbol after a core reset as
+         new, so symbol 0 is transformed. The minimum core reset is 32 core cycles.
 =======  ==========================================================================================

@@ -9,11 +9,12 @@ TOP_RUN  ?=
 LINE_RESULTS := $(call ORFS_RESULTS,drx_line)
 TOP_RESULTS  := $(call ORFS_RESULTS,drx_top)
 
-# The released top is the ECO top of release 1.3; the 1.2 top is handed off
-# with HANDOFF_TOP=build/drx_top HANDOFF_TOP_RESULTS=$(TOP_RESULTS)
-HANDOFF_TOP         ?= build/drx_top_eco
+# The released top is the ECO top of release 1.4; the 1.3 top is handed off
+# with HANDOFF_TOP=build/drx_top_eco HANDOFF_TOP_RESULTS=$(ECO_RESULTS), and
+# the 1.2 top with HANDOFF_TOP=build/drx_top HANDOFF_TOP_RESULTS=$(TOP_RESULTS)
+HANDOFF_TOP         ?= build/drx_top_eco2
 HANDOFF_TOP_FINAL   ?= $(HANDOFF_TOP)/final
-HANDOFF_TOP_RESULTS ?= $(abspath build/drx_top/orfs/results/ihp-sg13g2/drx_top/eco)
+HANDOFF_TOP_RESULTS ?= $(abspath build/drx_top/orfs/results/ihp-sg13g2/drx_top/eco2)
 HANDOFF_FINAL_drx_line = $(LINE_FINAL)
 HANDOFF_FINAL_drx_top  = $(HANDOFF_TOP_FINAL)
 HANDOFF_LINE_INPUTS := $(LINE)/final.gds $(LINE_FINAL)/drx_line.def $(LINE_FINAL)/drx_line_slow.spef \

@@ -71,18 +71,22 @@ rm -f "$OUT"/*.result
 step lock       signoff lock
 step tables     bash -c "python3 model/gen_tables.py $OUT/drx_tables_pkg.sv && cmp $OUT/drx_tables_pkg.sv rtl/common/drx_tables_pkg.sv"
 
-# benches, coverage and mutants of both levels and of the ECO's patched
-# copy, beside the layout runs
+# benches, coverage and mutants of both levels and of the ECOs' patched
+# copies, beside the layout runs
 step eco-sources make eco-sources
+step eco2-sources make eco2-sources
 background line-bench signoff run signoff/drx_line.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_line" -j "$THREADS"
 background top-bench  signoff run signoff/drx_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_top" -j "$THREADS"
 background eco-bench  signoff run signoff/drx_top_eco.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_eco" -j "$THREADS"
+background eco2-bench signoff run signoff/drx_top_eco2.toml --only lock,design,bench,coverage,mutants --out "$OUT/signoff_eco2" -j "$THREADS"
 
 # layout of both levels through detailed routing, the partition first
 step route-line make place-line grt-line route-line final-line abstract-line THREADS="$THREADS"
 step route-top  make place-top grt-top route-top final-top THREADS="$THREADS"
 step route-eco  make eco-final THREADS="$THREADS"
 step route-check-eco make check-route-eco THREADS="$THREADS"
+step route-eco2 make eco2-final THREADS="$THREADS"
+step route-check-eco2 make check-route-eco2 THREADS="$THREADS"
 step eco-derive-cases make test-eco-derive
 step route-check make check-route THREADS="$THREADS"
 step route-cases make test-check-route THREADS="$THREADS"
@@ -109,6 +113,10 @@ step reset-x-eco make check-x-eco THREADS="$THREADS"
 step scan-eco   make check-scan-eco THREADS="$THREADS"
 step equiv-eco  make check-equiv-eco THREADS="$THREADS"
 step equiv-final-eco make check-equiv-final-eco THREADS="$THREADS"
+step reset-x-eco2 make check-x-eco2 THREADS="$THREADS"
+step scan-eco2  make check-scan-eco2 THREADS="$THREADS"
+step equiv-eco2 make check-equiv-eco2 THREADS="$THREADS"
+step equiv-final-eco2 make check-equiv-final-eco2 THREADS="$THREADS"
 step units      make check-units THREADS="$THREADS"
 step units-cases make test-check-units THREADS="$THREADS"
 

@@ -278,6 +278,9 @@ proc match_clock_leaves {} {
   foreach iterm [$parent getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [lsearch -exact $leaves $inst] < 0} {
+      if {[$inst findITerm X] eq "NULL"} {
+        error "eco_finish: [$inst getName] on the new leaves' branch is no tree buffer"
+      }
       lappend others [clock_arrival $inst]
     }
   }

@@ -329,14 +329,14 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Hang one buffer a group on the tree net nearest the groups with room for
-# them, or on a new buffer under the nearest net with room for one
-proc buffer_groups {what root master pin groups} {
+# Hang one buffer a group on the candidate net nearest the groups with room
+# for them, or on a new buffer under the nearest net with room for one
+proc buffer_groups {what nets master pin groups} {
   set target [centre [concat {*}$groups]]
   set best ""
   set best_distance 0
   set needed [llength $groups]
-  foreach net [tree_nets $root] {
+  foreach net $nets {
     set spare [expr {$::fanout_limit - [loads_of $net]}]
     if {$spare >= $needed} {
       set gap [distance [driver_place $net] $target]
@@ -348,7 +348,7 @@ proc buffer_groups {what root master pin groups} {
   }
   set cell [$::db findMaster $master]
   if {$best eq ""} {
-    foreach net [tree_nets $root] {
+    foreach net $nets {
       if {[loads_of $net] < $::fanout_limit} {
         set gap [distance [driver_place $net] $target]
         if {$best eq "" || $gap < $best_distance} {
@@ -446,7 +446,9 @@ if {[$walk getName] ne $source_net || $inversions % 2 != 0} {
   error "eco_top: the $home branch starts at [$walk getName] with $inversions inversions, not at $source_net"
 }
 say "clock: the branch comes from [$walk getName] through [expr {$inversions}] inverters and buffers"
-set clock_leaves [buffer_groups clock_leaf $clock_parent $leaf_master CLK $groups]
+# The new leaves hang on the branch net itself, beside the unit's own
+# leaves, so that their registers see the same number of tree stages
+set clock_leaves [buffer_groups clock_leaf [list $clock_parent] $leaf_master CLK $groups]
 foreach leaf $clock_leaves {
   [[$leaf findITerm X] getNet] setSigType CLOCK
 }
@@ -456,9 +458,9 @@ set reset_root [$block findNet [dict get $sources RESET_B]]
 if {$reset_root eq "NULL"} {
   error "eco_top: no reset net [dict get $sources RESET_B]"
 }
-buffer_groups reset $reset_root $::env(ECO_BUFFER_CELL) RESET_B $groups
+buffer_groups reset [tree_nets $reset_root] $::env(ECO_BUFFER_CELL) RESET_B $groups
 set enable_root [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
-buffer_groups scan_enable $enable_root $::env(ECO_BUFFER_CELL) SCE $groups
+buffer_groups scan_enable [tree_nets $enable_root] $::env(ECO_BUFFER_CELL) SCE $groups
 
 # Scan: stitch the new registers, nearest first, into the core chain whose
 # link they lengthen least

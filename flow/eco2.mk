@@ -25,11 +25,12 @@ $(ECO2_SRC)/patched: $(call stamp,eco2-sources)
 	  tb/drx_top_tb.f > $(ECO2_SRC)/drx_top_tb.f
 	touch $@
 
-# Synthesis of the patched copy, as the top is synthesized
-STAMP_eco2-synth = $(ECO2_PATCHES) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+# Synthesis of the patched copy, as the top is synthesized. It follows the
+# RTL patches' content alone, so a bench change does not lay the top out again.
+STAMP_eco2-synth = eco/rtl.patch eco/rtl2.patch $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
 eco2-synth: $(ECO2_SYNTH)
 
-$(ECO2_SYNTH): $(ECO2_SRC)/patched $(call stamp,eco2-synth) $(LINE_SLOW) $(LINE_LEF)
+$(ECO2_SYNTH): $(call stamp,eco2-synth) $(LINE_SLOW) $(LINE_LEF) | $(ECO2_SRC)/patched
 	mkdir -p $(ECO2)
 	$(call synth_run,drx_top,$(ECO2),$(TOP_SDC),$(ECO2_RTL),$(TOP_SLOW_LIBS),\
 	  $(TECH_LEF) $(CELL_LEF) $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(LINE_LEF),\
@@ -62,25 +63,42 @@ eco2-except: $(ECO2_SYNTH) $(ECO_FINAL)/drx_top_fast.spef
 	$(ECO2_DERIVE) --out $(ECO2_PATCH).new --except-out signoff/drx_top_eco2_except.toml
 
 # ECO stage on the routed 1.3 top: edits, placement of the new cells, routing
-ECO2_ENV = OUT_DIR=$(ECO2_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath $(TOP_SDC)) \
+ECO2_SDC := $(TOP_SDC) constraints/drx_top_eco2.sdc
+ECO2_ENV = OUT_DIR=$(ECO2_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(abspath $(ECO2)/drx_top.sdc) \
            SLOW_LIBS="$(TOP_SLOW_LIBS) $(LINE_SLOW)" FAST_LIBS="$(TOP_FAST_LIBS) $(LINE_FAST)" \
            FASTROUTE_TCL=$(abspath flow/scripts/fastroute.tcl) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
            SCAN_ENABLE=scan_en ECO_SCAN_CLOCK=core_clk ECO_BUFFER_CELL=sg13g2_buf_2 ECO_PLACE_DENSITY=0.6 \
            ECO_HOME=u_scheduler ECO_PREFIX=eco2
 eco2-route: $(ECO2_RESULTS)/eco_1_route.odb
 
-$(ECO2_RESULTS)/eco_1_route.odb: $(ECO2_PATCH) $(call stamp,eco-route)
+# The top's constraints with those of release 1.4, as one file for the
+# stages, and the 1.3 top's final constraints with them for the final report
+STAMP_eco2-sdc = $(ECO2_SDC)
+$(ECO2)/drx_top.sdc: $(call stamp,eco2-sdc)
+	mkdir -p $(ECO2)
+	cat $(ECO2_SDC) > $@
+
+$(ECO2)/base.sdc: $(ECO2)/drx_top.sdc $(ECO_FINAL)/drx_top_fast.spef
+	cat $(ECO_RESULTS)/6_final.sdc constraints/drx_top_eco2.sdc > $@
+
+$(ECO2_RESULTS)/eco_1_route.odb: $(ECO2_PATCH) $(ECO2)/drx_top.sdc $(call stamp,eco-route)
 	mkdir -p $(ECO2_RESULTS)
 	$(ECO2_ENV) BASE_ODB=$(ECO_RESULTS)/6_final.odb PATCH=$(abspath $(ECO2_PATCH)) CHAINS_IN=$(abspath $(ECO)/scan_chains.txt) \
 	  $(call pnr_run,flow/eco/eco_top.tcl,$(ECO2)/eco_route.log)
 
-# Repair, antennas and fill
+# Repair, antennas and fill. The 1.3 top's paths stand at +0.125 ns or more
+# at this stage, so a margin of 0.1 ns keeps the repair on the paths that the
+# change makes; 0.3 ns, as in 1.3, sent it onto 35 start drivers that the
+# change does not touch.
+ECO2_SETUP_MARGIN := 0.1
 eco2-finish: $(ECO2_RESULTS)/6_1_fill.odb
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/eco_1_route.odb $(call stamp,eco-finish)
-	$(ECO2_ENV) BASE_SDC=$(ECO_RESULTS)/6_final.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+STAMP_VALUES_eco2-finish = setup_margin=$(ECO2_SETUP_MARGIN)
+STAMP_eco2-finish = flow/eco/eco_finish.tcl $(ECO_REPAIR_HOOK)
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/eco_1_route.odb $(ECO2)/base.sdc $(call stamp,eco2-finish)
+	$(ECO2_ENV) BASE_SDC=$(abspath $(ECO2)/base.sdc) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  SLOW_CAP_SCALE=$(SLOW_CAP_SCALE) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	  ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK)) ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30 ECO_BUFFER_LOAD=0.08 ECO_BUFFER_DELAY=0.25 ECO_DRIVE_CELL=sg13g2_buf_4 \
+	  ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK)) ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30 ECO_BUFFER_LOAD=0.08 ECO_BUFFER_DELAY=0.25 ECO_DRIVE_CELL=sg13g2_buf_4 \
 	  ECO_CLOCK_LEAF_CELLS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
 	  $(call pnr_run,flow/eco/eco_finish.tcl,$(ECO2)/eco_finish.log)
 
@@ -112,7 +130,8 @@ $(ECO2_FINAL)/drx_top_fast.spef: $(ECO2_RESULTS)/6_final.gds $(call stamp,final)
 .PHONY: reports-eco2 check-floorplan-eco2 check-x-eco2 check-scan-eco2 check-equiv-eco2 check-equiv-final-eco2
 ECO2_REPORTS := build/reports_eco2
 reports-eco2: $(ECO2_FINAL)/drx_top_fast.spef
-	$(MAKE) reports REPORT_TOP_VIEWS=$(ECO2_FINAL) REPORTS=$(ECO2_REPORTS) REPORT_LEVELS=drx_top
+	TOP_SDC_FUNC_EXTRA=constraints/drx_top_eco2.sdc \
+	  $(MAKE) reports REPORT_TOP_VIEWS=$(ECO2_FINAL) REPORTS=$(ECO2_REPORTS) REPORT_LEVELS=drx_top
 
 check-floorplan-eco2: $(ECO2_FINAL)/drx_top_fast.spef
 	LEVEL=drx_top DEF=$(ECO2)/final.def LEFS="$(TOP_LEFS)" CONFIG=flow/drx_top/config.mk \
@@ -140,7 +159,7 @@ check-route-eco2:
 	mkdir -p $(ROUTE_CHECK)
 	LEVEL=drx_top DEF=$(ECO2_FINAL)/drx_top.def LEFS="$(TOP_LEFS)" SLOW_LIBS="$(TOP_SLOW_LIBS) $(LINE_SLOW)" \
 	  FAST_LIBS="$(TOP_FAST_LIBS) $(LINE_FAST)" SLOW_SPEF=$(ECO2_FINAL)/drx_top_slow.spef FAST_SPEF=$(ECO2_FINAL)/drx_top_fast.spef \
-	  SDC=$(TOP_SDC) CONFIG=flow/drx_top/config.mk PENDING=signoff/pending \
+	  SDC=$(ECO2)/drx_top.sdc CONFIG=flow/drx_top/config.mk PENDING=signoff/pending \
 	  DRC_REPORT=$(ECO2_RESULTS)/eco_check_drc.rpt ROUTE_LOG=$(ECO2)/eco_finish.log \
 	  OUT=$(ROUTE_CHECK)/drx_top_eco2 openroad -exit -no_init -threads $(THREADS) scripts/check_route.tcl \
 	  2>&1 | tee $(ROUTE_CHECK)/drx_top_eco2.log
@@ -153,3 +172,15 @@ area-eco2:
 	  openroad -exit -no_init -threads $(THREADS) scripts/def_without_fill.tcl > $(ECO2)/area_def.log 2>&1
 	$(MAKE) area AREA_TOP_DEF=$(ECO2)/area.def AREA_SUMMARIES=$(dir $(AREA_LINE_DEF))place_summary.txt \
 	  AREA_OUT=$(or $(AREA_ECO2_OUT),build/reports_eco2/area.rst) AREA_RUN="$(AREA_RUN)"
+
+# Markers of the 1.4 top's sign-off DRC that the deck finds inside the kit's
+# macros, which sign-off takes as black boxes
+.PHONY: check-drc-markers-eco2 test-drc-markers
+DRC_RUN ?= build/signoff/drx_top_eco2
+check-drc-markers-eco2:
+	$(PYTHON_EXE) scripts/drc_markers_in_macros.py --gds $(ECO2)/final.gds \
+	  --markers $(DRC_RUN)/drc/back.lyrdb $(DRC_RUN)/drc/front.lyrdb \
+	  --macros $(TOP_MACROS) $(LINE_MACROS) --inside metal1_pin_Offgrid
+
+test-drc-markers:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/drc_markers/run.sh

@@ -127,6 +127,17 @@ say "reading $top_sdc"
 if {[catch {source $top_sdc} message]} {
   refuse "cannot read $top_sdc: $message"
 }
+
+# Read a release's own functional constraints after the top's
+if {$mode eq "func" && [info exists ::env(TOP_SDC_FUNC_EXTRA)]} {
+  foreach path $::env(TOP_SDC_FUNC_EXTRA) {
+    need_file $path
+    say "reading $path"
+    if {[catch {source $path} message]} {
+      refuse "cannot read $path: $message"
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Give each partition copy its own exceptions

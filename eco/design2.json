@@ -26,8 +26,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+run=workload", "+run=registers", "+run=dec_stall", "+run=vec_stall", "+run=strobe",
                  "+run=reset_core", "+run=reset_lane", "+run=reset_reg", "+run=reset_all",
-                 "+run=random_start", "+run=ppm", "+run=idle",
-                 "+run=reset_access", "+run=symbol_zero"]
+                 "+run=random_start", "+run=ppm", "+run=idle"]
   },
   "spec": "doc/plan.rst",
   "model": "model/drx_model_pkg.sv",

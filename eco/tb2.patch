@@ -10,16 +10,15 @@
    // High-water registers, new in release 1.3
    localparam int REG_SYMBOL_CYCLES_MAX = 'h000D;
    localparam int REG_STALL_CYCLES_MAX  = 'h000E;
-@@ -36,6 +39,8 @@
+@@ -36,6 +39,7 @@
    real    core_period = 8.0;
    real    reg_period = 20.0;
    longint cycle = 0;
 +  longint reg_cycle = 0;
-+  longint first_strobe_cycle = FIRST_STROBE;
    longint watchdog_cycles = 400000;
    longint dec_transfers = 0;
    longint vec_transfers = 0;
-@@ -708,6 +713,7 @@
+@@ -708,6 +712,7 @@
      forever begin
        #(reg_period / 2.0);
        reg_clk = ~reg_clk;
@@ -27,7 +26,7 @@
      end
    endtask
  
-@@ -918,6 +924,33 @@
+@@ -918,6 +923,33 @@
      reg_we = 1'b0;
    endtask
  
@@ -61,40 +60,25 @@
    // Output monitors
  
    logic [143:0] pt_history [2];
-@@ -1215,7 +1248,7 @@
-     for (int line = 0; line < 4; line++) begin
-       sb.source[line] = new(line, 44 + 2 * line, 790, 12, pilot_of(line), line, 60);
-       period = lane_period_ps(line);
--      strobe_ps = (real'(FIRST_STROBE) + 0.5) * core_period * 1000.0;
-+      strobe_ps = (real'(first_strobe_cycle) + 0.5) * core_period * 1000.0;
-       index = longint'((strobe_ps - lane_start[line] * period) / period);
-       sb.source[line].phase = index + cfg_d[line] + cfg_c[line] - 320 - 11;
-     end
-@@ -1474,6 +1507,14 @@
-         cfg_lms = '{1'b0, 1'b1, 1'b0, 1'b1};
-         watchdog_cycles = 195000;
+@@ -1447,7 +1479,7 @@
+       "reset_core": begin
+         lane_ppm = '{40.0, -40.0, 80.0, -80.0};
+         cfg_lms = '{1'b1, 1'b1, 1'b1, 1'b1};
+-        watchdog_cycles = 175000;
++        watchdog_cycles = 290000;
        end
-+      "reset_access": begin
-+        watchdog_cycles = 200000;
-+      end
-+      "symbol_zero": begin
-+        lane_ppm = '{25.0, -55.0, 70.0, -15.0};
-+        first_strobe_cycle = 44000;
-+        watchdog_cycles = 175000;
-+      end
-       "ppm": begin
-         lane_ppm = '{200.0, -200.0, 200.0, -200.0};
-         cfg_deskew = 1200;
-@@ -1503,6 +1544,8 @@
-       "random_start": run_random_start();
-       "idle":         run_idle();
-       "ppm":          run_ppm();
-+      "reset_access": run_reset_access();
-+      "symbol_zero":  run_symbol_zero();
-       default: sb.fail($sformatf("unknown run %s", run_name));
-     endcase
-   endtask
-@@ -1978,7 +2021,7 @@
+       "reset_lane": begin
+         lane_ppm = '{15.0, -25.0, 35.0, -45.0};
+@@ -1467,7 +1499,7 @@
+       end
+       "random_start": begin
+         lane_ppm = '{-85.0, 35.0, 65.0, -5.0};
+-        watchdog_cycles = 120000;
++        watchdog_cycles = 300000;
+       end
+       "idle": begin
+         lane_ppm = '{-30.0, 50.0, -65.0, 85.0};
+@@ -1978,7 +2010,7 @@
      // a core reset writes the tables again and restores the registers
      sb.note("core reset");
      strobe_auto = 1'b0;
@@ -103,7 +87,7 @@
      reg_check(REG_STATUS, 32'h0, 32'h0000_030F, "STATUS right after a core reset");
      reg_check(REG_CTRL, 32'h0000_000F, '1, "CTRL after a core reset");
      reg_check(REG_DESKEW, 32'd1900, '1, "DESKEW after a core reset");
-@@ -2406,7 +2449,7 @@
+@@ -2406,7 +2438,7 @@
      hw_sample("a symbol after the sweep");
      reg_reset(4);
      hw_check("in the first access after a reg reset");
@@ -112,28 +96,11 @@
      hw_mark = '{0, 0};
      hw_origin = '{HW_RESET, HW_RESET};
      hw_check("in the first access after a core reset");
-@@ -2666,7 +2709,7 @@
-       begin
-         wait (reg_req === 1'b1);
-         repeat (2) @(posedge reg_clk);
--        core_reset(8);
-+        core_reset(CORE_RESET_MIN);
-       end
-     join
-     if (sb.ack_cycle <= core_release) sb.fail("the write in flight was acknowledged during the core reset");
-@@ -2674,7 +2717,7 @@
- 
-     sb.note("core reset with a read in the first reg cycle after it");
-     wait_cycle(cycle + 300);
--    core_reset(8);
-+    core_reset(CORE_RESET_MIN);
-     reg_check(REG_STATUS, 32'h0, 32'h0000_030F, "STATUS in the first access after a core reset");
-     reg_check(REG_CTRL, 32'h0000_000F, '1, "CTRL after a core reset");
-     reg_check(REG_STALL_BOUND, 32'd1600, '1, "STALL_BOUND after a core reset");
-@@ -2687,6 +2730,262 @@
-     check_counters(0, 0, expected_status(1'b0, 1'b0));
+@@ -2651,7 +2683,186 @@
+     for (int line = 0; line < 4; line++) check_line_status(line, 1'b1);
    endtask
  
+-  // Core reset in mid-traffic, with an access across it and one right after it
 +  // Accesses caught by a core reset
 +  // Reg cycles are counted from the edge after which reg_req rises. A reset that begins before
 +  // reg_ack rises has caught the access, and the core must perform it after the reset. One that
@@ -164,30 +131,39 @@
 +  task automatic access_with_reset(int kind, logic [31:0] value, bit reset, int start,
 +                                   output logic [31:0] data);
 +    longint launch;
-+    bit     marked;
++    bit     marked, late, skip;
 +    launch = reg_cycle + 4 + (start < 0 ? -start : 0);
 +    reset_edge = -1;
 +    release_edge = -1;
 +    data = '0;
++
++    // Decide the faults here: a string compare inside a wait condition does not build on every
++    // simulator.
 +    marked = kind == ACCESS_WRITE && reset && start == 4;
-+    if (marked && fault == "request_late") sb.note("fault: the request raised a reg cycle late");
-+    if (marked && fault == "reset_skip") sb.note("fault: no core reset");
++    late = marked && fault == "request_late";
++    skip = marked && fault == "reset_skip";
++    if (late) sb.note("fault: the request raised a reg cycle late");
++    if (skip) sb.note("fault: no core reset");
++
 +    fork
 +      begin
-+        wait (reg_cycle >= launch - 1 + (marked && fault == "request_late"));
++        wait (reg_cycle >= launch - 1 + late);
 +        #(reg_period * 0.6);
 +        if (kind == ACCESS_READ) reg_read(REG_CTRL, data);
 +        else if (kind == ACCESS_WRITE) reg_write(REG_CTRL, value);
 +        else reg_write(REG_FILL_TAPS + FILL_LINE, value);
 +      end
 +      begin
-+        if (reset && !(marked && fault == "reset_skip")) begin
++        if (reset && !skip) begin
 +          wait (reg_cycle >= launch + start);
 +          #1.0;
 +          core_reset(CORE_RESET_MIN);
 +        end
 +      end
 +    join
++
++    // The reset may end in this time step, so let the edge monitors run before they are read.
++    #1.0;
 +    if (req_edge != launch)
 +      sb.fail($sformatf("%s raised after reg edge %0d, planned for %0d", access_name(kind), req_edge, launch));
 +  endtask
@@ -303,32 +279,99 @@
 +    for (int start = first; start <= last; start++) reset_access_case(kind, start);
 +  endtask
 +
-+  task automatic run_reset_access();
++  // Core reset in mid-traffic, with an access across it and one right after it, then core resets
++  // swept across single accesses
+   task automatic run_reset_core();
+     logic [31:0] data;
+     longint fill_request;
+@@ -2666,7 +2877,7 @@
+       begin
+         wait (reg_req === 1'b1);
+         repeat (2) @(posedge reg_clk);
+-        core_reset(8);
++        core_reset(CORE_RESET_MIN);
+       end
+     join
+     if (sb.ack_cycle <= core_release) sb.fail("the write in flight was acknowledged during the core reset");
+@@ -2674,7 +2885,7 @@
+ 
+     sb.note("core reset with a read in the first reg cycle after it");
+     wait_cycle(cycle + 300);
+-    core_reset(8);
++    core_reset(CORE_RESET_MIN);
+     reg_check(REG_STATUS, 32'h0, 32'h0000_030F, "STATUS in the first access after a core reset");
+     reg_check(REG_CTRL, 32'h0000_000F, '1, "CTRL after a core reset");
+     reg_check(REG_STALL_BOUND, 32'd1600, '1, "STALL_BOUND after a core reset");
+@@ -2685,6 +2896,18 @@
+     check_aligned(4'hF);
+     check_vec_drained();
+     check_counters(0, 0, expected_status(1'b0, 1'b0));
++
++    // sweep a core reset across a write, a read and a tap fill
++    // One more core reset stops the traffic first, so that no symbol is in flight during the sweeps.
++    sb.note("core resets across single accesses");
 +    if (fault == "ctrl_poke") sb.note("fault: CTRL written with 7 before each read and after each write");
 +    if (fault == "tap_poke") sb.note("fault: line 1 tap 511 written after every tenth fill");
-+    power_on();
-+    reg_check(REG_ID, ID_VALUE, '1, "ID after power-on");
++    core_reset(CORE_RESET_MIN);
++    reg_check(REG_ID, ID_VALUE, '1, "ID before the access sweeps");
 +    reset_access_sweep(ACCESS_WRITE);
 +    reset_access_sweep(ACCESS_READ);
 +    reset_access_sweep(ACCESS_FILL);
-+    reg_check(REG_ID, ID_VALUE, '1, "ID after the sweeps");
-+  endtask
-+
-+  // Every line tracking before strobe 0, then symbols 0 to 2
++    reg_check(REG_ID, ID_VALUE, '1, "ID after the access sweeps");
+   endtask
+ 
+   // Each lane reset alone, two in one symbol and two in the next
+@@ -2746,7 +2969,7 @@
+     end
+     for (int target = 44; target <= 92; target += 2) begin
+       for (int line = 0; line < 4; line++) begin
+-        core_reset(8);
++        core_reset(CORE_RESET_MIN);
+         wait_cycle(core_release + target);
+         reg_read(line_reg(line, LINE_LSTATUS), data);
+         offset = int'(sb.req_cycle - core_release);
+@@ -2835,7 +3058,7 @@
+ 
+   task automatic reset_everything();
+     fork
+-      core_reset(8);
++      core_reset(CORE_RESET_MIN);
+       reg_reset(4);
+       lane_reset(0, 4);
+       lane_reset(1, 4);
+@@ -2862,7 +3085,97 @@
+     check_counters(0, 0, expected_status(1'b0, 1'b0));
+   endtask
+ 
+-  // Start without reset, with random inputs, then reset everything at the minimum lengths
++  // Core reset in mid-run, then every line tracking before strobe 0 and symbols 0 to 2
 +  // The lines restart more than a period before strobe 0, so symbol 0 is valid on every line and
 +  // leaves at D after strobe 1 in the same place as later symbols after theirs.
 +  localparam int TRACKING_LEAD = 33250;
 +
-+  task automatic run_symbol_zero();
-+    longint restart_last;
-+    power_on();
-+    find_teq_taps();
++  task automatic symbol_zero_after_reset();
++    longint zero_strobe, restart_last;
++
++    // reset the core and set the lines up again
++    // The symbol records of the earlier traffic go too, so that no check below can pass on them.
++    sb.note("core reset, then every line tracking before strobe 0");
++    core_reset(CORE_RESET_MIN);
++    for (int line = 0; line < 4; line++) begin
++      sb.line_first[line].delete();
++      sb.tally_sent[line].delete();
++      sb.tally_expected[line].delete();
++    end
 +    configure_lines();
-+    wait_tables("before the lines start");
++    wait_tables("after the core reset in mid-run");
++
++    // Put strobe 0 a whole number of periods after FIRST_STROBE, where the sources place their
++    // symbols on the windows, and far enough out for every line to track before it.
++    zero_strobe = FIRST_STROBE;
++    while (zero_strobe < cycle + TRACKING_LEAD + 200) zero_strobe += PERIOD_CYCLES;
++    sb.note($sformatf("strobe 0 planned for cycle %0d", zero_strobe));
 +
 +    // restart every line a little over a period before strobe 0
-+    if (cycle > first_strobe_cycle - TRACKING_LEAD - 200) sb.fail("configuration was too slow for strobe 0");
-+    wait_cycle(first_strobe_cycle - TRACKING_LEAD - 200);
++    wait_cycle(zero_strobe - TRACKING_LEAD - 200);
 +    if (fault == "late_start") begin
 +      sb.note("fault: lines restarted 2,500 cycles late");
 +      wait_cycle(cycle + 2500);
@@ -337,15 +380,15 @@
 +    restart_last = 0;
 +    for (int line = 0; line < 4; line++)
 +      if (sb.restart_cycle[line] > restart_last) restart_last = sb.restart_cycle[line];
-+    sb.note($sformatf("lines restarted, the last %0d cycles before strobe 0", first_strobe_cycle - restart_last));
-+    if (first_strobe_cycle - restart_last < TRACKING_LEAD)
-+      sb.fail($sformatf("a line restarted only %0d cycles before strobe 0", first_strobe_cycle - restart_last));
++    sb.note($sformatf("lines restarted, the last %0d cycles before strobe 0", zero_strobe - restart_last));
++    if (zero_strobe - restart_last < TRACKING_LEAD)
++      sb.fail($sformatf("a line restarted only %0d cycles before strobe 0", zero_strobe - restart_last));
 +
 +    // check that every line tracks before the first strobe
 +    strobe_reference = 1'b1;
 +    strobe_auto = 1'b1;
-+    plan_strobe(first_strobe_cycle);
-+    wait_cycle(first_strobe_cycle - 400);
++    plan_strobe(zero_strobe);
++    wait_cycle(zero_strobe - 400);
 +    for (int line = 0; line < 4; line++)
 +      reg_check(line_reg(line, LINE_LSTATUS), 32'h0000_0300, 32'h0000_0700,
 +                $sformatf("line %0d LSTATUS tracking before strobe 0", line));
@@ -390,24 +433,17 @@
 +      if (sb.line_state[line] == LINE_ALIGNED) check_line_status(line, 1'b1);
 +  endtask
 +
-   // Each lane reset alone, two in one symbol and two in the next
-   // Sweep LSTATUS reads across the end of lane-down after a lane release
-   // The level clears four lane cycles after the release, so the step of down now must fall at one
-@@ -2746,7 +3045,7 @@
-     end
-     for (int target = 44; target <= 92; target += 2) begin
-       for (int line = 0; line < 4; line++) begin
--        core_reset(8);
-+        core_reset(CORE_RESET_MIN);
-         wait_cycle(core_release + target);
-         reg_read(line_reg(line, LINE_LSTATUS), data);
-         offset = int'(sb.req_cycle - core_release);
-@@ -2835,7 +3134,7 @@
++  // Start without reset, with random inputs, then reset everything at the minimum lengths. A core
++  // reset in mid-run follows, with symbol 0 valid on every line.
+   task automatic run_random_start();
+     sb.note("running without reset");
+     inputs_random = 1'b1;
+@@ -2892,6 +3205,8 @@
+     check_aligned(4'hF);
+     check_vec_drained();
+     check_counters(0, 0, expected_status(1'b0, 1'b0));
++
++    symbol_zero_after_reset();
+   endtask
  
-   task automatic reset_everything();
-     fork
--      core_reset(8);
-+      core_reset(CORE_RESET_MIN);
-       reg_reset(4);
-       lane_reset(0, 4);
-       lane_reset(1, 4);
+   // A lane clock stopped for 56 periods in mid-traffic

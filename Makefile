@@ -12,6 +12,10 @@ CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM     := $(KIT)/sg13g2_sram
+
+# Python with KLayout's module, for own checks that read GDS and marker files
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 LINE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_MACROS  := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
                RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -27,13 +27,13 @@ FAMILY_KIND = {family: kind for kind, names in FAMILIES.items() for family in na
 # Cells that the flow adds, by instance name. The timing repair also rebuilds
 # logic under the name remapN, so those cells count here and not in a unit.
 FLOW_ROWS = [
-    ("timing repair", re.compile(r"(rebuffer|split|clone|remap)\d+|eco_(skew|split)_\w+")),
+    ("timing repair", re.compile(r"(rebuffer|split|clone|remap)\d+|eco2?_(skew|split)_\w+")),
     ("electrical repair", re.compile(r"(fanout|load_slew|max_cap|max_length|wire)\d+")),
     ("hold repair", re.compile(r"hold\d+")),
     ("port buffers", re.compile(r"(input|output)\d+")),
     ("clock tree", re.compile(r"(clkbuf|clkload|delaybuf|clk_align_)\w*")),
     ("scan enable tree", re.compile(r"scan_enable_tree_\d+_\d+")),
-    ("ECO buffers", re.compile(r"eco_(tap|drive|clock_leaf|reset|scan_enable)_\w+")),
+    ("ECO buffers", re.compile(r"eco2?_(tap|drive|clock_leaf|reset|scan_enable)_\w+")),
 ]
 OTHER_ROWS = ["tie cells", "fill, tap and antenna"]
 
@@ -271,7 +271,7 @@ def analyse(layout, masters, sites, split_units):
         if "." in name or "$" in name:
             kind[index] = family_kind
             label[index] = unit_of(name, level, split_units)
-        elif re.fullmatch(r"(eco)?_\d+_", name):
+        elif re.fullmatch(r"(eco2?)?_\d+_", name):
             kind[index] = family_kind
         else:
             unclassified.append(f"{name} ({master_name}): neither a flow name nor a synthesis name")

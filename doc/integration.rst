@@ -4,12 +4,16 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.3 is built from runs AL13
-(partition) and E11 (the ECO top, on the routed top of release 1.2, BT15).
-Its top adds the high-water registers ``SYMBOL_CYCLES_MAX`` and
+Figures name the run that made them. Release 1.4 is built from runs AL13
+(partition) and F2 (the ECO top, on the routed top of release 1.3, E11,
+itself an ECO on the 1.2 top, BT15). Its top repairs the register port, so
+that an access cut short by a core reset is performed after it, and the
+scheduler, so that the first valid symbol after a core reset is transformed.
+Like 1.3 it adds the high-water registers ``SYMBOL_CYCLES_MAX`` and
 ``STALL_CYCLES_MAX`` of the register map, and keeps the die, the pins, the
 pin order, the power grid and the partitions of release 1.2, so the chip
-sees the same block at its edges.
+sees the same block at its edges. Keep ``core_rst_n`` low for at least 32
+core cycles.
 
 Hand-off views
 --------------
@@ -45,7 +49,7 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run E11, flat
+registers, as sign-off counts them. In the routed design (run F2, flat
 across both levels, extracted wires) the core clock reaches its registers
 1.99 to 2.60 ns after ``core_clk`` at the slow corner and 0.89 to 1.30 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
@@ -152,7 +156,7 @@ Other ports, functional      4 ns
 Every port, scan shift       16 ns
 ===========================  ============  =============================================
 
-Known limits of release 1.3
+Known limits of release 1.4
 ---------------------------
 
 - Top die 7.899 mm2 (4,094.48 x 1,929.14 um) against 7.0 mm2. The
@@ -164,8 +168,15 @@ Known limits of release 1.3
   (runs/top_arrangement.rst).
 - Top utilization at placement 48.9% against 60% (own floorplan check,
   BT14).
-- The flat setup margin is +0.055 ns (func, slow corner, at
-  ``u_tone.u_vector_port.entry[0][27]``, E11; +0.058 ns in 1.2), against
-  +0.151 ns in the top's own sign-off view, which times the partitions by
-  their abstracts. The flat hold margin is +0.106 ns at a partition's
-  symbol-buffer SRAM input (fast corner; +0.105 ns in 1.2).
+- The flat setup margin is +0.050 ns (func, slow corner, from
+  ``vec_ready`` to ``u_tone.u_vector_port.entry[0][27]``, F2; +0.055 ns in
+  1.3), against +0.151 ns in the top's own sign-off view, which times the
+  partitions by their abstracts. The flat hold margin is +0.106 ns at a
+  partition's symbol-buffer SRAM input (fast corner; +0.105 ns in 1.2).
+- In every partition the two upper SRAMs abut, and the kit's Metal2 inside
+  them stands 0.05 um apart across the abutment against the 0.21 um of rule
+  M2.b. The partition's own DRC takes its SRAM as a black box, and the
+  top's DRC takes the signed-off partition as one, so neither judges it. A
+  top run that read inside the partitions found it at each partition (5,152
+  markers). The repair is a gap of at least 0.21 um between those SRAMs in
+  the partition's layout, which this release does not make.

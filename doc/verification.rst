@@ -1205,3 +1205,46 @@ patched bench and the 8 on the unreachable bits survive. Sign-off's own draw
 of 30 mutants holds none in the new logic; it catches 28 of them and 19 of
 20 in control logic, with the survivors listed above. The twelve runs of the
 patched bench take 21.4 s in Verilator.
+
+Register port reset and first symbol (release 1.4)
+--------------------------------------------------
+
+Release 1.4 repairs the register port and the scheduler as an ECO, so their
+checks are a second patch of the top bench (``eco/tb2.patch``), applied after
+``eco/tb.patch`` by ``make eco2-sources``. Every core reset at the minimum now
+lasts 32 core cycles (``CORE_RESET_MIN``), and a monitor in every run fails
+if ``reg_ack`` rises while ``core_rst_n`` is low. Sign-off runs at most twelve
+runs, so the new checks extend two of them:
+
+============  ==============================================================================
+Run           Added checks
+============  ==============================================================================
+reset_core    After its own checks, a core reset of 32 cycles starts in every reg cycle
+              from 15 before the request to 2 after the handshake ends, each start with a
+              fresh access, for a write of CTRL (3 to 5), a read of CTRL (3) and a tap fill
+              of line 1. A reset that starts before ``reg_ack`` rises must leave CTRL at 5,
+              make the read return 0xF and the fill's acknowledge come at least 256 core
+              cycles after the release with every sampled tap filled. After ``reg_ack``
+              rises CTRL may read 5 or 0xF, and after the handshake only 0xF.
+random_start  After its own checks, a core reset in mid-run, the lines configured again and
+              restarted 33,450 cycles before a new strobe 0, so that every line tracks
+              before it. Symbols 0, 1 and 2 of every line must leave exactly as the model
+              predicts, and symbol 0 must start as late after strobe 1 as symbol 1 after
+              strobe 2.
+============  ==============================================================================
+
+On the 1.3 RTL ``reset_core`` fails with 18 errors and ``random_start`` with
+12, and both pass on the repaired copy at seeds 1 and 2, in both simulators.
+Each new check was also seen to fail on a bad input that the run takes as
+``+fault=`` (``request_late``, ``reset_skip``, ``ctrl_poke``, ``tap_poke``,
+``late_start``, ``hold_zero``). Not checked: a write performed twice after
+``reg_ack`` rose (allowed, but never seen with a 32-cycle reset), resets
+longer than the minimum, accesses other than CTRL and the tap fill of line 1
+(6 of its 512 taps are read back), a core reset that lands inside a slot
+before symbol 0, and a line that comes back in mid-run after a slot that saw
+no valid symbol.
+
+The ``registers`` run of the 1.3 bench failed at simulator seed 2 on line 1's
+``RATE``, two lane edges off where one is allowed. With the 32-cycle reset it
+passes at seeds 1 and 2, most likely because the timing moved and not
+because anything was repaired, so the same miss can return at another seed.

@@ -160,3 +160,5 @@ AL13,drx_line,sign-off,1000.8x1099.98,0.271,0,0.062,,,0,24997,379433,61.7,933b34
 BT15,drx_top,sign-off,4094.48x1929.14,0.195,0,0.141,,,0,64849,971858,51.8,933b346,"the 1.2 top rebuilt by the release 1.3 build over AL13: final DEF byte for byte that of BT14; SIGNOFF OPEN, 30 checks pass, the die goal open",0,0
 E10,drx_top_eco,sign-off,4094.48x1929.14,-0.050,,0.141,,,0,,977820,,933b346,"ECO top of the release 1.3 build over BT15, new clock leaves sized to buf_8; stage +0.096 / +0.132 ns; signoff run --record: setup -0.050 ns from u_reg_port.cmd_addr[7] to u_decoder.rsp_rdata[27] (slack failed), every other check passed but the die goal",0,0
 E11,drx_top_eco,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,65389,978758,52.1,76df1c8,"release 1.3: the ECO top of the 933b346 build rebuilt with make eco-final at 76df1c8 (97 start drivers buffered within the 0.3 ns margin); 857 cells added, 326 removed, 41 resized, 0 moved, 5,495 nets rerouted; signoff run --record: SIGNOFF OPEN, 30 checks pass, the die goal open; flat setup +0.055 ns, hold +0.106 ns",0,0
+F1,drx_top_eco2,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,,980021,,36a033f,"release 1.4 ECO on the routed 1.3 top (E11 rebuilt) at the repair margin of 1.3 (0.3 ns): stage setup +0.075 ns on an FFT path behind one of 35 start-driver buffers, hold +0.132 ns; 209 cells added, 110 removed, 20 resized, 0 moved, 3,007 nets rerouted; trial sign-off: slack +0.151 / +0.141 ns, frozen, equiv, rtl, clocks, electrical pass; DRC 17,440 markers inside the partitions SRAMs",0,0
+F2,drx_top_eco2,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,65453,979475,52.2,36a033f,"release 1.4: the ECO at a repair margin of 0.1 ns; stage setup +0.124 ns, hold +0.132 ns, no start cell resized; 174 cells added, 110 removed, 1 resized, 0 moved, 1,363 nets rerouted; signoff run --record: every check passes but the die goal (open) and DRC, which failed only on pending rows left from F1 with nothing under them; flat setup +0.050 ns, hold +0.106 ns",0,0

@@ -192,3 +192,10 @@ drx_top, whole  slow    65.333    46.058     0.190    111.581
 The ECO top's own logic draws 0.27 mW more than in 1.2 at the typical
 corner (56.68 against 56.42 mW), for its 857 added cells and its rerouted
 wires. Sign-off's power check recorded 158.1 mW for the ECO top.
+
+Release 1.4
+-----------
+
+``make power`` was not run on the 1.4 top. Sign-off's power check recorded
+158.1 mW for it on its own workload (run F2), as for the 1.3 top: the ECO
+adds 174 cells, 4 of them flops, to the 65,389 of 1.3.

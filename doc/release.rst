@@ -1,6 +1,129 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Lobito-DRX repairs two faults of the top that lost data with
+legal input (interface specification, Register port; design specification,
+Strobe and scheduler):
+
+- A register access whose acknowledge was crossing to the reg side when a
+  core reset began was acknowledged, while the reset undid it. The core
+  reset now clears the acknowledge synchronizer as soon as it is asserted,
+  so the access is performed after the reset.
+- A valid symbol 0 after a core reset was never transformed. A valid symbol
+  is now new when the line's previous slot saw no valid symbol or another
+  ``sb_seq``.
+
+It is an ECO on the routed top of release 1.3 (runs/eco_reset_symbol.rst):
+the partition, the strip, the clock trees and the pins of 1.2 stay, and the
+released top level is the ECO top of 1.4, signed off by
+``signoff/drx_top_eco2.toml``. The release is commit 4b3597f. Its
+figures come from one build folder: a clean checkout of commit ab562a7
+with the locked files of the specification beside it rebuilt the partition,
+the 1.2 top and the 1.3 top (``make eco-final THREADS=7``). That folder then
+served the working copy, which rebuilt the 1.3 top with the changed ECO
+scripts (its DEF equal to the released one byte for byte, as was the first
+rebuild's) and built the 1.4 top with ``make eco2-final THREADS=8`` at the
+design and flow of commit 36a033f (run F2). ``signoff run`` of the partition, ``signoff run --record`` of the
+1.4 top, and the own reports and checks of ``make signoff`` for the 1.4 top
+ran on that tree. The commits after 36a033f change the bench patch, the
+area table's classes, the DRC marker check, the pending list and documents,
+not the layout.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- ``eco/rtl2.patch``: the register port's acknowledge synchronizer is reset
+  by the core reset as well, and the scheduler keeps ``sb_ok`` beside
+  ``sb_seq`` in its record (four new flops).
+- ``eco/tb2.patch``: the runs ``reset_core`` and ``random_start`` gain the
+  sweep of a core reset over register accesses and the first symbol with
+  every line tracking before strobe 0; every core reset at the minimum lasts
+  32 core cycles; a monitor fails any run in which ``reg_ack`` rises during
+  a core reset (doc/verification.rst).
+- ``constraints/drx_top_eco2.sdc`` bounds the core reset's new crossing
+  into the synchronizer, and sign-off lists it as a reset scheme.
+- The ECO stage takes the home unit and the names' first word as settings,
+  hangs new clock leaves on the home branch net itself, and its derivation
+  reads registers whose reset maps with the other polarity. The 1.3 ECO
+  rebuilds to the same DEF.
+- Documents: the minimum core reset is 32 core cycles, the timing loop
+  needs 37 cycles a step, and the statements listed in the revision list.
+
+Figures of 1.3 and 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================  =========================
+Figure                                     1.3 (AL13, E11)            1.4 (AL13, F2)
+=========================================  =========================  =========================
+Top die                                    4,094.48 x 1,929.14 um,    unchanged
+                                           7.899 mm2
+Top standard cells, routed                 978,758 um2                979,475 um2
+Top utilization, routed                    52.1%                      52.2%
+Cells added / removed / resized / moved    857 / 326 / 41 / 0         174 / 110 / 1 / 0
+(against the start of each ECO)
+Nets rerouted                              5,495                      1,363
+Partition setup / hold, sign-off           +0.271 / +0.062 ns         +0.271 / +0.062 ns
+Top setup / hold, sign-off                 +0.151 / +0.141 ns         +0.151 / +0.141 ns
+Flat timing, setup (func slow)             +0.055 ns, ``vec_ready``   +0.050 ns, ``vec_ready``
+Flat timing, hold (fast)                   +0.106 ns, SRAM A_DIN      +0.106 ns, SRAM A_DIN
+Pass-through outputs' flat hold (fast)     +0.356 ns                  +0.356 ns
+Flat core insertion / skew, slow           2.604 / 0.610 ns           2.603 / 0.609 ns
+Flat core insertion / skew, fast           1.298 / 0.408 ns           1.299 / 0.409 ns
+Gray pointer worst / spread, slow, router  0.406 / 0.034 ns           0.406 / 0.034 ns
+Static IR drop, partition / top            0.034% / 0.132%            0.034% / 0.132%
+Power, partition / top, sign-off           24.8 / 158.1 mW            24.8 / 158.1 mW
+Top synthesized cells                      49,242                     49,333
+=========================================  =========================  =========================
+
+Setup and hold of the 1.4 top per mode and corner at sign-off (ns):
+
+=========  =====  ===============  ===============  ===============
+Level      Mode   slow             typ              fast
+=========  =====  ===============  ===============  ===============
+1.4 top    func   +0.151 / +0.345  +1.477 / +0.235  +2.115 / +0.141
+1.4 top    shift  +3.020 / +0.345  +4.261 / +0.235  +4.870 / +0.141
+=========  =====  ===============  ===============  ===============
+
+The worst setup and hold at sign-off equal those of 1.3 to the picosecond.
+The flat setup margin lost 0.005 ns at ``vec_ready``, by the router's moves
+of untouched wires.
+
+Verdicts of 1.4
+~~~~~~~~~~~~~~~
+
+=========  ============================================  ==============================
+Level      ``signoff run`` in the 1.4 build folder        ``signoff run --release``
+=========  ============================================  ==============================
+drx_line   SIGNOFF PASS (30 checks pass, the lock and    SIGNOFF PASS (30 checks pass)
+           record among them; AL13 figures)
+drx_top    not run again: the 1.2 top is not the         not run
+(1.2)      released top
+1.3 top    DRC check alone, run before the partition's   not run
+           own run: markers inside the partitions
+           (runs/eco_reset_symbol.rst)
+1.4 top    F1 trial: stopped on the bench's compile and  SIGNOFF FAIL on the die goal
+           run count. F2 ``--record``: every check       alone (31 checks pass, the
+           passes but the die goal, and DRC fails only   record among them)
+           on pending rows left from F1 with nothing
+           under them. F2 after the rows went: SIGNOFF
+           OPEN, 31 checks pass, the die goal open
+=========  ============================================  ==============================
+
+Open items of 1.4
+~~~~~~~~~~~~~~~~~
+
+- Top die 7.899 mm2 against 7.0 mm2 and top utilization (52.2% routed), as
+  in 1.3.
+- The abutment of each partition's two upper SRAMs breaks M2.b (0.05 um
+  against 0.21 um). No sign-off run judges it, since the partition's run
+  takes its SRAM as a black box and the top's run takes the signed-off
+  partition as one. The repair is a change of the partition's layout.
+- ``make power`` and ``make check-floorplan-eco2`` were not run for 1.4, nor
+  one ``make signoff`` from a clean checkout of the release commit.
+
 Release 1.3
 -----------
 

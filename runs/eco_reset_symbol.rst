@@ -33,19 +33,18 @@ Both new tests of the patched bench (``eco/tb2.patch``, the added parts of
 the runs ``reset_core`` and ``random_start``) fail on the 1.3 RTL and pass on
 the repaired copy:
 
-=============  ==============================================  ===============
-Run            First errors on the 1.3 RTL (seed 1)             Repaired copy
-=============  ==============================================  ===============
-reset_core     ``reg_ack rose while core_rst_n was low``;       pass, seeds 1
-               CTRL reads 0000000f after a write of 00000005    and 2
-               caught by the reset in reg cycle 4; a read
-               returns 00000003, expected 0000000f; a tap fill
-               acknowledged before the reset's release
-               (18 errors)
-random_start   ``line 0 sent no tones for symbol 0``; no tone   pass, seeds 1
-               of symbol 0 left on dec_data after strobe 1,     and 2
-               all four lines (12 errors)
-=============  ==============================================  ===============
+============  ====================================================  ==================
+Run           First errors on the 1.3 RTL (seed 1)                  Repaired copy
+============  ====================================================  ==================
+reset_core    ``reg_ack rose while core_rst_n was low``; CTRL       pass, seeds 1 and 2
+              reads 0000000f after a write of 00000005 caught by
+              the reset in reg cycle 4; a read returns 00000003,
+              expected 0000000f; a tap fill acknowledged before
+              the reset's release (18 errors)
+random_start  ``line 0 sent no tones for symbol 0``; no tone of     pass, seeds 1 and 2
+              symbol 0 left on dec_data after strobe 1, all four
+              lines (12 errors)
+============  ====================================================  ==================
 
 The stage
 ---------

@@ -40,3 +40,17 @@ drx_top_eco,setup_slack_ns,0.151477
 drx_top_eco,synth_cells,49242
 drx_top_eco,timed_endpoints,31517
 drx_top_eco,wire_length_um,7.28513e+06
+drx_top_eco2,bench_symbol_cycles,16494
+drx_top_eco2,cell_area_um2,979475
+drx_top_eco2,core_area_um2,3.2503e+06
+drx_top_eco2,die_area_um2,7.89883e+06
+drx_top_eco2,excepted_endpoints,390
+drx_top_eco2,exceptions,22
+drx_top_eco2,hold_slack_ns,0.140908
+drx_top_eco2,max_delays_ns,6
+drx_top_eco2,period_ns,8
+drx_top_eco2,power_mw,158.138
+drx_top_eco2,setup_slack_ns,0.151476
+drx_top_eco2,synth_cells,49333
+drx_top_eco2,timed_endpoints,31537
+drx_top_eco2,wire_length_um,7.2937e+06

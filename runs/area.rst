@@ -1,7 +1,7 @@
 Standard-cell area by unit
 ==========================
 
-Read from ``build/drx_line/placed.def``, ``build/drx_top_eco/area.def``. Run: release 1.3: partition AL13 at placement, ECO top E11 routed without fill. Commit: f9dcef5, tree clean.
+Read from ``build/drx_line/placed.def``, ``build/drx_top_eco2/area.def``. Run: release 1.4: partition AL13 at placement, ECO top F2 routed without fill. Commit: fbf85da, tree clean.
 
 The standard cells of ``drx_line`` and ``drx_top`` are summed from the DEFs read, from the LEF size
 of their masters. Registers are flip-flops, scan flip-flops, latches and clock gates. Synthesis
@@ -18,7 +18,7 @@ counts the cells that the flow added, with the tie cells, as flow cells.
 Level     Registers (um2)  Logic (um2)  Flow cells (um2)  Standard cells (um2)  Macros (um2)  Utilization (%)
 ========  ===============  ===========  ================  ====================  ============  ===============
 drx_line          176,022      159,713            33,864               369,599       450,307             60.6
-drx_top           429,225      369,709           179,823               978,758     5,695,507             52.9
+drx_top           429,479      369,809           180,186               979,475     5,695,507             53.0
 ========  ===============  ===========  ================  ====================  ============  ===============
 
 This file is written by ``scripts/report_area.py`` through ``make area``. You can write it for
@@ -85,9 +85,9 @@ utilization of the rows                         60.6 %
 drx_top
 -------
 
-``drx_top`` is read from ``build/drx_top_eco/area.def`` (sha256 af49f9fb18f4). Its 65389 standard
-cells take 978,758 um2, of which registers take 429,225 um2, logic 369,709 um2 and the cells that
-the flow added 179,823 um2. Of the synthesized cells, 6747 are placed in a unit by their name, 38772
+``drx_top`` is read from ``build/drx_top_eco2/area.def`` (sha256 357d3b33a20b). Its 65453 standard
+cells take 979,475 um2, of which registers take 429,479 um2, logic 369,809 um2 and the cells that
+the flow added 180,186 um2. Of the synthesized cells, 6751 are placed in a unit by their name, 38785
 by their loads, 5 by their drivers and 0 fall to the level's own logic. Of the logic placed by its
 loads or drivers, 2,660 um2 feeds more than one unit and is counted with the unit that takes most of
 it.
@@ -97,7 +97,7 @@ Unit                            Registers (um2)  Logic (um2)  Total (um2)  Share
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 **u_tone (all)**                        219,421      127,382      346,803       35.4            3452  17274
 ``u_tone.u_decoder_port``                50,555       22,533       73,088        7.5             796   3275
-``u_tone.u_error_queue``                 39,313       28,746       68,058        7.0             619   3811
+``u_tone.u_error_queue``                 39,313       28,746       68,058        6.9             619   3811
 ``u_tone.u_lms``                         27,924        6,396       34,319        3.5             439   1084
 ``u_tone.u_taps``                        21,994       11,316       33,311        3.4             345   1620
 ``u_tone.u_control``                     14,054       14,334       28,388        2.9             221   1757
@@ -127,22 +127,22 @@ u_fft (own)                               5,418        1,629        7,047       
 ``u_fft.u_address``                       1,655          869        2,524        0.3              26    128
 ``u_fft.u_gate``                             31           38           69        0.0               1      5
 ``u_decoder``                            37,482       22,520       60,002        6.1             590   3124
-``u_scheduler``                          17,924        9,406       27,330        2.8             282   1217
+``u_scheduler``                          18,178        9,497       27,675        2.8             286   1233
 ``u_passthrough``                        18,291            0       18,291        1.9             288    288
-``u_reg_port``                            9,375        2,537       11,912        1.2             147    393
+``u_reg_port``                            9,375        2,546       11,921        1.2             147    394
 ``u_strobe``                              2,286          833        3,119        0.3              36    122
 drx_top (own)                               318           96          414        0.0               5     10
 ``u_core_reset``                            127            0          127        0.0               2      2
-timing repair                                                      90,381        9.2                  11404
-electrical repair                                                  12,142        1.2                   1297
-hold repair                                                        30,696        3.1                   2656
+timing repair                                                      90,593        9.2                  11431
+electrical repair                                                  12,151        1.2                   1298
+hold repair                                                        30,796        3.1                   2672
 port buffers                                                        4,728        0.5                    591
 clock tree                                                         25,701        2.6                   1752
 scan enable tree                                                        0        0.0                      0
-ECO buffers                                                         1,593        0.2                    109
+ECO buffers                                                         1,635        0.2                    112
 tie cells                                                          13,564        1.4                   1869
 fill, tap and antenna                                               1,018        0.1                    187
-**standard cells**                      429,225      369,709      978,758      100.0            6747  65389
+**standard cells**                      429,479      369,809      979,475      100.0            6751  65453
 ==============================  ===============  ===========  ===========  =========  ==============  =====
 
 ============================================  ===============================  ==========  ====================
@@ -171,8 +171,8 @@ Area                                               um2
 die                                          7,898,825
 macros                                       5,695,507
 placement rows (core less macros and halos)  1,849,701
-standard cells                                 978,758
-utilization of the rows                         52.9 %
+standard cells                                 979,475
+utilization of the rows                         53.0 %
 ===========================================  =========
 
 Registers of drx_top
@@ -343,6 +343,7 @@ Register                                     Unit                            Bit
 ``u_scheduler.line_down_seen``               ``u_scheduler``                    4         254
 ``u_scheduler.pending``                      ``u_scheduler``                    4         254
 ``u_scheduler.sb_ok_seen``                   ``u_scheduler``                    4         254
+``u_scheduler.sequence_valid``               ``u_scheduler``                    4         254
 ``u_scheduler.tone_symbol``                  ``u_scheduler``                    4         254
 ``u_tone.u_bits.bits``                       ``u_tone.u_bits``                  4         254
 ``u_tone.u_control.u_slots.any_band``        ``u_tone.u_control``               4         254

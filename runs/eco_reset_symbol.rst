@@ -107,15 +107,20 @@ F1     0.3 ns, as 1.3              +0.075 /       20, and 35     trial sign-off:
                                    +0.132         start drivers  +0.151 / +0.141 ns;
                                                   buffered       209 cells added, 3,007
                                                                  nets rerouted
-F2     0.1 ns                      +0.124 /       none           kept
-                                   +0.132
+F2     0.1 ns                      +0.124 /       1              kept; sign-off: slack
+                                   +0.132                        +0.151 / +0.141 ns; 174
+                                                                 cells added, 110
+                                                                 removed, 1 resized, 0
+                                                                 moved, 1,363 nets
+                                                                 rerouted
 =====  ==========================  =============  =============  =======================
 
 In F1 the repair, at the 1.3 margin of 0.3 ns, worked on paths that the
 change does not touch: the 1.3 top's paths stand at +0.125 ns or more at
 this stage. It buffered 35 of their start drivers, and an FFT path
 (``operand[51]`` to ``product_ir[30]``) dropped to +0.075 ns at the stage
-behind one of those buffers. F2 repairs within 0.1 ns and leaves them.
+behind one of those buffers. F2 repairs within 0.1 ns and leaves them, and
+resizes one start cell in place.
 
 Sign-off DRC inside the partitions
 ----------------------------------

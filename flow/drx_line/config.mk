@@ -59,6 +59,11 @@ export SCAN_ORDER = fans
 export MACRO_PLACEMENT_TCL = $(DRX_SCRIPTS)/macros_line.tcl
 export LINE_NORTH_BAND  = 94.5
 export LINE_PIN_CHANNEL = 110
+export LINE_STACK_GAP_ROWS = 1
+# Macros keep 1.92 um apart at least, since the kit's SRAMs carry Metal2 to
+# 0.025 um inside their north and south edges, and Metal3 and NWell up to
+# their side edges
+export MACRO_MIN_SPACE = 1.92
 export MACRO_PLACE_HALO = 6 6
 export TAPCELL_TCL = $(DRX_SCRIPTS)/cut_rows.tcl
 export PDN_TCL     = $(DRX_SCRIPTS)/pdn_line.tcl
@@ -117,6 +122,11 @@ export CTS_LEAF_CELL = sg13g2_inv_2
 endif
 # Skew limit of this level's tree, in ns; the two levels share 0.8 ns
 export CLOCK_SKEW_LIMIT = 0.25
+# Tree loads that their driver reaches only round the SRAM stack move to a
+# net of the same depth on their own side (run LG1)
+export CLOCK_SIDE_DETOUR = 200
+export CLOCK_SIDE_WINDOW = 0.1
+export CLOCK_SIDE_FANOUT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired from global routing on, once the long wires have their
 # slew buffers. Padded after the tree, the write data into the SRAM stack

@@ -29,7 +29,10 @@ proc snap_row {y bottom pitch} {
 set west [expr {[$core xMin] / double($dbu)}]
 set top_edge [snap_row [expr {$core_top - $::env(LINE_NORTH_BAND)}] $core_bottom $row_height]
 set y_upper [expr {$top_edge - $height}]
-set y_middle [expr {$y_upper - $height}]
+
+# Leave whole rows between the upper two. The kit's Metal2 runs to 0.025 um
+# inside their facing edges, so abutted they break the Metal2 space (M2.b).
+set y_middle [expr {$y_upper - $::env(LINE_STACK_GAP_ROWS) * $row_height - $height}]
 set y_lower [snap_row [expr {$y_middle - $::env(LINE_PIN_CHANNEL) - $height}] $core_bottom $row_height]
 
 # Face the top one north, the middle one south into the pin channel, and the

@@ -11,6 +11,12 @@ set_propagated_clock [all_clocks]
 source $::env(DRX_SCRIPTS)/late_margin.tcl
 estimate_parasitics -placement
 
+# Keep each clock net on one side of the macros
+if {[info exists ::env(CLOCK_SIDE_DETOUR)]} {
+  source $::env(DRX_SCRIPTS)/clock_sides.tcl
+  estimate_parasitics -placement
+}
+
 # Balance the trunk's branches where the trunk was built
 if {[llength [info procs clock_trunk_balance]]} {
   clock_trunk_balance

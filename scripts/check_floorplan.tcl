@@ -111,6 +111,24 @@ foreach macro $macros {
 finding halo [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells inside a ${halo_x} x ${halo_y} um halo [lrange $intruders 0 2]"
 
+# Keep facing macros apart by the configured space
+set space [expr {round([setting MACRO_MIN_SPACE] * $dbu)}]
+set close {}
+foreach first [lrange $macros 0 end-1] {
+  set rest [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end]
+  set a [$first getBBox]
+  foreach second $rest {
+    set b [$second getBBox]
+    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+    if {hypot($dx, $dy) < $space} {
+      lappend close "[$first getName] and [$second getName] [um [expr {max($dx, $dy)}]] um apart"
+    }
+  }
+}
+finding macro_space [expr {[llength $close] == 0}] \
+  "[llength $close] macro pairs closer than [setting MACRO_MIN_SPACE] um [lrange $close 0 2]"
+
 # Put each pin on the side that its first matching rule names
 proc side_of {box die} {
   set distances [list \

@@ -77,6 +77,7 @@ export TOP_NORTH_ROW = u_fft.u_banks+u_fft.u_banks u_fft.u_twiddle u_fft.u_rotat
 # if the macros met. The two tables stay single, so that the gap in the
 # middle takes the clock and the north pins.
 export TOP_PAIR_GAP = 1.92
+export MACRO_MIN_SPACE = 1.92
 export TOP_SOUTH_ROW = u_tone.u_taps u_tone.u_taps u_tone.u_bits u_tone.u_error_queue
 # Facing rows: the tone memories face the band from below, clear of each
 # partition's pin cluster by the margin. The stacked arrangement (tone row

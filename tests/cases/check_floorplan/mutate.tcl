@@ -70,6 +70,14 @@ switch $::env(MUTATION) {
     # Lift one precoder output off its input's height
     place_pin -pin_name {pt_out[5]} -layer Metal3 -location {3710 1900.08} -force_to_die_boundary
   }
+  macro_abut {
+    # Stack the middle SRAM edge to edge under the upper one
+    set upper [first_inst $block {*g_bank?\[0?\]*} 1]
+    set middle [first_inst $block {*g_bank?\[1?\]*} 1]
+    set box [$middle getBBox]
+    $middle setPlacementStatus PLACED
+    $middle setLocation [$box xMin] [expr {[[$upper getBBox] yMin] - [$box getDY]}]
+  }
   partition_gap {
     # Push the east partition 40 um further east
     set partition [$block findInst u_line3]

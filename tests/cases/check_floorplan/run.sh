@@ -47,7 +47,7 @@ expect clean pass "" "$def" "$config"
 
 # Check each bad layout
 for mutation in pin_side:pin_sides pin_layer:pin_layers clock_pin:clock_pin macro_turned:macro_orientation \
-                halo:halo chain_end:chain_8_end chain_clocks:chain_8; do
+                halo:halo macro_abut:macro_space chain_end:chain_8_end chain_clocks:chain_8; do
   name=${mutation%%:*}
   finding=${mutation#*:}
   if ! MUTATION=$name DEF=$def OUT=$work/$name.def \

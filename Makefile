@@ -299,13 +299,29 @@ include flow/route_check.mk
 -include flow/eco.mk
 -include flow/eco2.mk
 
+# DRC of the partition's GDS with the kit's SRAM layouts read in, which
+# sign-off takes as black boxes. Density is left to sign-off.
+KIT_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+LINE_MACRO_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+DRC_LINE_GDS ?= $(LINE)/final.gds
+DRC_LINE_WORK ?= build/checks/drc_line
+.PHONY: check-drc-line test-drc-with-macros
+check-drc-line: $(LINE)/route.stamp
+	$(PYTHON_EXE) scripts/drc_with_macros.py --gds $(DRC_LINE_GDS) --top drx_line \
+	  --macro-gds $(LINE_MACRO_GDS) --deck $(KIT_DRC) --work $(DRC_LINE_WORK) \
+	  --threads $(THREADS) --deck-option=--no_density
+
+test-drc-with-macros:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/drc_with_macros/run.sh
+
 # Whole sign-off of the partition, the top of release 1.2 and the ECO tops
 # of releases 1.3 and 1.4, from the routed layouts, then the own reports and
-# checks
+# checks, the partition's DRC with its SRAMs read in first
 .PHONY: signoff
 signoff: $(LINE)/route.stamp $(LINE_FAST) $(TOP)/final/drx_top_fast.spef $(ECO_FINAL)/drx_top_fast.spef \
          $(ECO2_FINAL)/drx_top_fast.spef
 	signoff run signoff/drx_line.toml -j $(THREADS)
+	$(MAKE) check-drc-line
 	signoff run signoff/drx_top.toml -j $(THREADS)
 	signoff run signoff/drx_top_eco.toml -j $(THREADS)
 	signoff run signoff/drx_top_eco2.toml -j $(THREADS)

@@ -173,14 +173,3 @@ area-eco2:
 	$(MAKE) area AREA_TOP_DEF=$(ECO2)/area.def AREA_SUMMARIES=$(dir $(AREA_LINE_DEF))place_summary.txt \
 	  AREA_OUT=$(or $(AREA_ECO2_OUT),build/reports_eco2/area.rst) AREA_RUN="$(AREA_RUN)"
 
-# Markers of the 1.4 top's sign-off DRC that the deck finds inside the kit's
-# macros, which sign-off takes as black boxes
-.PHONY: check-drc-markers-eco2 test-drc-markers
-DRC_RUN ?= build/signoff/drx_top_eco2
-check-drc-markers-eco2:
-	$(PYTHON_EXE) scripts/drc_markers_in_macros.py --gds $(ECO2)/final.gds \
-	  --markers $(DRC_RUN)/drc/back.lyrdb $(DRC_RUN)/drc/front.lyrdb \
-	  --macros $(TOP_MACROS) $(LINE_MACROS) --inside metal1_pin_Offgrid
-
-test-drc-markers:
-	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/drc_markers/run.sh

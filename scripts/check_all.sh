@@ -88,7 +88,7 @@ step route-check-eco make check-route-eco THREADS="$THREADS"
 step route-eco2 make eco2-final THREADS="$THREADS"
 step route-check-eco2 make check-route-eco2 THREADS="$THREADS"
 step eco-derive-cases make test-eco-derive
-step drc-marker-cases make test-drc-markers
+step drc-macro-cases make test-drc-with-macros
 step route-check make check-route THREADS="$THREADS"
 step route-cases make test-check-route THREADS="$THREADS"
 step area       make area AREA_OUT="$OUT/area.rst" AREA_RUN="continuous integration"

@@ -389,8 +389,9 @@ proc buffer_groups {what nets master pin groups} {
   return $buffers
 }
 
-# Clock: new leaves under a buffer of the home unit's own branch. The branch
-# is the one that clocks the most of its registers, its leaf cell theirs.
+# Clock: new leaves under the parents of the home unit's own leaves, each
+# group under the nearest parent with room for it. A new leaf takes the
+# cell of the unit's leaf beside it.
 set branch_leaves [dict create]
 foreach register $home_registers {
   set net [[$register findITerm CLK] getNet]
@@ -401,54 +402,86 @@ foreach register $home_registers {
     }
   }
 }
-set clock_parent ""
-set leaf_master ""
+set candidates {}
 foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $branch_leaves] {
   set parent_net [[$leaf findITerm A] getNet]
-  if {$parent_net eq "NULL"} {
+  if {$parent_net eq "NULL" || [dict exists $candidates $parent_net]} {
     continue
   }
-  if {[loads_of $parent_net] + [llength $groups] <= $fanout_limit} {
-    set clock_parent $parent_net
-    set leaf_master [[$leaf getMaster] getName]
-    say "clock: $home leaf [$leaf getName] ($leaf_master, $count registers) hangs on [$parent_net getName],\
-      [loads_of $parent_net] loads"
-    break
+  set spare [expr {$fanout_limit - [loads_of $parent_net]}]
+  if {$spare > 0} {
+    dict set candidates $parent_net [list $spare [[$leaf getMaster] getName] $count]
   }
-}
-if {$clock_parent eq ""} {
-  error "eco_top: no parent of a $home leaf with room for [llength $groups] leaves"
 }
 
-# The branch must come from the clock that synthesis gave the registers
-set source_net [dict get $sources CLK]
-set walk $clock_parent
-set inversions 0
-while {[$walk getBTermCount] == 0} {
-  set driver ""
-  foreach iterm [$walk getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Give each group to the nearest of those branches with room left
+set taken_by {}
+foreach group $groups {
+  set target [centre $group]
+  set best ""
+  set best_distance 0
+  dict for {parent_net data} $candidates {
+    if {[lindex $data 0] > 0} {
+      set gap [distance [driver_place $parent_net] $target]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $parent_net
+        set best_distance $gap
+      }
     }
   }
-  if {$driver eq ""} {
-    error "eco_top: the $home clock branch has no driver at [$walk getName]"
+  if {$best eq ""} {
+    error "eco_top: no parents of $home leaves with room for [llength $groups] leaves"
   }
-  set master [[$driver getMaster] getName]
-  if {[string match sg13g2_inv_* $master]} {
-    incr inversions
-  } elseif {![string match sg13g2_buf_* $master]} {
-    error "eco_top: the $home clock branch passes [$driver getName] ($master)"
+  dict set candidates $best [lreplace [dict get $candidates $best] 0 0 [expr {[lindex [dict get $candidates $best] 0] - 1}]]
+  dict lappend taken_by $best $group
+}
+set clock_parents {}
+dict for {parent_net taken} $taken_by {
+  lassign [dict get $candidates $parent_net] spare leaf_master count
+  lappend clock_parents [list $parent_net $leaf_master $taken]
+  say "clock: [llength $taken] new leaves hang on [$parent_net getName] ([loads_of $parent_net] loads),\
+    the parent of a $home leaf ($leaf_master) of $count registers"
+}
+
+# Each branch must come from the clock that synthesis gave the registers
+set source_net [dict get $sources CLK]
+foreach parent $clock_parents {
+  set walk [lindex $parent 0]
+  set inversions 0
+  while {[$walk getBTermCount] == 0} {
+    set driver ""
+    foreach iterm [$walk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco_top: the $home clock branch has no driver at [$walk getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      error "eco_top: the $home clock branch passes [$driver getName] ($master)"
+    }
+    set walk [[$driver findITerm A] getNet]
   }
-  set walk [[$driver findITerm A] getNet]
+  if {[$walk getName] ne $source_net || $inversions % 2 != 0} {
+    error "eco_top: the $home branch starts at [$walk getName] with $inversions inversions, not at $source_net"
+  }
+  say "clock: the branch of [[lindex $parent 0] getName] comes from [$walk getName] through $inversions inverters"
 }
-if {[$walk getName] ne $source_net || $inversions % 2 != 0} {
-  error "eco_top: the $home branch starts at [$walk getName] with $inversions inversions, not at $source_net"
-}
-say "clock: the branch comes from [$walk getName] through [expr {$inversions}] inverters and buffers"
-# The new leaves hang on the branch net itself, beside the unit's own
+
+# The new leaves hang on the branch nets themselves, beside the unit's own
 # leaves, so that their registers see the same number of tree stages
-set clock_leaves [buffer_groups clock_leaf [list $clock_parent] $leaf_master CLK $groups]
+set clock_leaves {}
+set index 0
+foreach parent $clock_parents {
+  lassign $parent parent_net leaf_master taken
+  set what [expr {$index == 0 ? "clock_leaf" : "clock_leaf$index"}]
+  lappend clock_leaves {*}[buffer_groups $what [list $parent_net] $leaf_master CLK $taken]
+  incr index
+}
 foreach leaf $clock_leaves {
   [[$leaf findITerm X] getNet] setSigType CLOCK
 }

@@ -140,6 +140,11 @@ export USEFUL_SKEW_MACROS = u_fft.u_banks.g_bank*.u_bank.u_macro
 export USEFUL_SKEW_READ = 0.1
 export USEFUL_SKEW_MACRO_SPARE = 0.3
 export USEFUL_SKEW_FANOUT = 8
+# Their clock stays within 0.3 ns before the earliest register, as the flat
+# clock report asks, with 0.1 ns in hand for routing. Two levels up a deeper
+# tree took two banks 0.41 ns ahead (run BT16).
+export USEFUL_SKEW_WINDOW = 0.3
+export USEFUL_SKEW_GUARD  = 0.1
 
 # Repair margins: sign-off's extraction at the slow corner gives the strip's
 # long wires about twice the resistance and 12% more capacitance than the

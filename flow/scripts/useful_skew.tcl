@@ -103,6 +103,23 @@ proc remove_idle_leaves {leaves target} {
   return $removed
 }
 
+# Find the clock's earliest register, SRAMs and hardened blocks left out
+proc register_window {clock} {
+  set earliest 1e9
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [[ord::get_db] findMaster [get_name [get_property $cell liberty_cell]]]
+    if {[get_property [get_property $cell liberty_cell] is_memory] || ($master ne "NULL" && [$master isBlock])} {
+      continue
+    }
+    if {[lsearch [lmap other [get_property $pin clocks] {get_name $other}] $clock] < 0} {
+      continue
+    }
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+
 set block [ord::get_db_block]
 set moved 0
 set removed 0
@@ -128,9 +145,15 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
     set iterms [lmap pin $clocks {$inst findITerm [get_property $pin lib_pin_name]}]
 
     # Climb from the leaf to the first net with room for the pins, within
-    # the fanout limit of the cells, at most two levels up
+    # the fanout limit of the cells, at most two levels up, and no earlier
+    # than the window before the clock's earliest register, less a guard
     set net [[lindex $iterms 0] getNet]
     set target {}
+    set bound ""
+    if {[info exists ::env(USEFUL_SKEW_WINDOW)]} {
+      set clock [get_name [lindex [get_property [lindex $clocks 0] clocks] 0]]
+      set bound [expr {[register_window $clock] - $::env(USEFUL_SKEW_WINDOW) + $::env(USEFUL_SKEW_GUARD)}]
+    }
     for {set level 1} {$level <= 2} {incr level} {
       set driver {}
       foreach other [$net getITerms] {
@@ -142,6 +165,18 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
         break
       }
       set net [[$driver findITerm A] getNet]
+      if {$bound ne ""} {
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || $source eq ""} {
+          break
+        }
+        set arrival [get_property [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]] arrival_max_rise]
+        if {$arrival < $bound} {
+          puts [format "useful_skew: %s stops below %s, which switches at %.3f ns, before the window's %.3f ns" \
+            $name [$net getName] $arrival $bound]
+          break
+        }
+      }
       set loads [llength [lsearch -all -not [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
       if {$loads + [llength $iterms] <= $::env(USEFUL_SKEW_FANOUT) && $write >= $read + $level * $::env(USEFUL_SKEW_MACRO_SPARE)} {
         set target $net
@@ -164,21 +199,6 @@ foreach pattern [expr {[info exists ::env(USEFUL_SKEW_MACROS)] ? $::env(USEFUL_S
 # whose arrival covers the hold need, or to the earliest one that keeps the
 # pin within the window before the clock's earliest register, less a guard
 # for the arrivals' drift after routing, and within the inputs' setup slack.
-proc register_window {clock} {
-  set earliest 1e9
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_property $cell liberty_cell] is_memory]} {
-      continue
-    }
-    if {[lsearch [lmap other [get_property $pin clocks] {get_name $other}] $clock] < 0} {
-      continue
-    }
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-  }
-  return $earliest
-}
-
 foreach pattern [expr {[info exists ::env(USEFUL_SKEW_HOLD_MACROS)] ? $::env(USEFUL_SKEW_HOLD_MACROS) : {}}] {
   set macros [get_cells -quiet $pattern]
   if {![llength $macros]} {

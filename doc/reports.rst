@@ -318,3 +318,26 @@ the other value. ``make test-report-repair`` runs it on the release top and
 on five bad inputs, and ``make test-share-ties`` runs the tie sharing hook
 on the release top's tree database, on a variant of the hook that mixes
 both values and on a missing database.
+
+DRC with the SRAMs read in
+--------------------------
+
+Sign-off's DRC takes each SRAM of the partition as a black box, and the
+top's takes the signed-off partition as one, so neither judges the space
+between two SRAMs or between the partition's shapes and an SRAM's inside.
+``make check-drc-line`` runs the kit's DRC deck (``run_drc.py`` with its
+default tables, density left out) on the partition's GDS, whose SRAMs are
+merged in, and on the kit's GDS of each SRAM alone. A marker of the
+partition is the kit's when the SRAM's own run has a marker of the same
+rule at the same place in one of its placements. Any other marker fails the
+check, as does a deck run that does not finish or a macro that the GDS does
+not place. Each run lies in ``build/checks/drc_line`` under the checksum of
+its GDS and options, and a later call reuses a finished run of the same GDS.
+``DRC_LINE_GDS`` and ``DRC_LINE_WORK`` take another GDS and folder. ``make
+signoff`` runs the check after the partition's sign-off.
+
+``make test-drc-with-macros`` runs the check with the deck's Metal2 table on
+small layouts of ``tests/cases/drc_with_macros``: two copies of a macro with
+its own width fault, one row apart, pass; the copies edge to edge, a
+top-level wire beside the macro's fault, a top without the macro, a missing
+macro GDS and a deck that does not finish each fail.

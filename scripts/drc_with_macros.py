@@ -120,6 +120,19 @@ def digest(path, options):
     return hasher.hexdigest()[:16]
 
 
+def finished_run(args, gds, top, folder):
+    """Reuse a finished run of the deck on the same layout, or make one."""
+    report = glob.glob(os.path.join(folder, "*_full.lyrdb")) or glob.glob(os.path.join(folder, "*.lyrdb"))
+    if len(report) == 1 and os.path.isfile(os.path.join(folder, "done")):
+        say(f"reusing the deck's run on {top} in {folder}")
+        return report[0]
+    if os.path.isfile(os.path.join(folder, "done")):
+        os.remove(os.path.join(folder, "done"))
+    report = run_deck(args.deck, gds, top, folder, args.threads, args.deck_option)
+    open(os.path.join(folder, "done"), "w").close()
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="the merged layout, macros' layouts inside")
@@ -141,20 +154,13 @@ def main():
         layout = db.Layout()
         layout.read(path)
         name = layout.top_cell().name
-        folder = os.path.join(args.work, "macros", f"{name}.{digest(path, args.deck_option)}")
-        report = glob.glob(os.path.join(folder, "*_full.lyrdb")) or glob.glob(os.path.join(folder, "*.lyrdb"))
-        if len(report) != 1 or not os.path.isfile(os.path.join(folder, "done")):
-            report = [run_deck(args.deck, path, name, folder, args.threads, args.deck_option)]
-            open(os.path.join(folder, "done"), "w").close()
-        else:
-            say(f"reusing the deck's run on {name} in {folder}")
-        kit_markers[name] = markers(report[0], name)
+        folder = os.path.join(args.work, "macros", f"{name}.{digest(path, [args.deck] + args.deck_option)}")
+        kit_markers[name] = markers(finished_run(args, path, name, folder), name)
         say(f"{len(kit_markers[name])} markers in {name} alone")
 
     # Run the deck on the whole layout
-    report = run_deck(args.deck, args.gds, args.top, os.path.join(args.work, args.top), args.threads,
-                      args.deck_option)
-    found = markers(report, args.top)
+    folder = os.path.join(args.work, f"{args.top}.{digest(args.gds, [args.deck] + args.deck_option)}")
+    found = markers(finished_run(args, args.gds, args.top, folder), args.top)
     say(f"{len(found)} markers in {args.top}")
 
     # Expect each macro's own markers wherever it is placed

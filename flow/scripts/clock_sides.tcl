@@ -15,8 +15,8 @@ set max_fanout $::env(CLOCK_SIDE_FANOUT)
 set window $::env(CLOCK_SIDE_WINDOW)
 set longest $::env(CLOCK_SIDE_DETOUR)
 
-# Collect the core's edges, and the macros' outlines, 1 um in from their edges, so that pins on
-# an edge stand outside
+# Collect the core's edges, and the macros' outlines 1 um in from their
+# edges, so that pins on an edge stand outside
 set core [$block getCoreArea]
 set core_left [$core xMin]
 set core_right [$core xMax]

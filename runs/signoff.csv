@@ -1,17 +1,17 @@
 name,figure,value
-drx_line,cell_area_um2,379433
+drx_line,cell_area_um2,385649
 drx_line,core_area_um2,1.08805e+06
 drx_line,die_area_um2,1.10086e+06
 drx_line,excepted_endpoints,146
 drx_line,exceptions,20
-drx_line,hold_slack_ns,0.062379
+drx_line,hold_slack_ns,0.063784
 drx_line,max_delays_ns,6
 drx_line,period_ns,8
-drx_line,power_mw,24.7988
-drx_line,setup_slack_ns,0.271452
+drx_line,power_mw,25.6694
+drx_line,setup_slack_ns,0.226809
 drx_line,synth_cells,21071
 drx_line,timed_endpoints,13210
-drx_line,wire_length_um,1.49117e+06
+drx_line,wire_length_um,1.49012e+06
 drx_top,bench_symbol_cycles,16494
 drx_top,cell_area_um2,971858
 drx_top,core_area_um2,3.2503e+06
@@ -41,16 +41,16 @@ drx_top_eco,synth_cells,49242
 drx_top_eco,timed_endpoints,31517
 drx_top_eco,wire_length_um,7.28513e+06
 drx_top_eco2,bench_symbol_cycles,16494
-drx_top_eco2,cell_area_um2,979475
+drx_top_eco2,cell_area_um2,991031
 drx_top_eco2,core_area_um2,3.2503e+06
 drx_top_eco2,die_area_um2,7.89883e+06
 drx_top_eco2,excepted_endpoints,390
 drx_top_eco2,exceptions,22
-drx_top_eco2,hold_slack_ns,0.140908
+drx_top_eco2,hold_slack_ns,0.119884
 drx_top_eco2,max_delays_ns,6
 drx_top_eco2,period_ns,8
-drx_top_eco2,power_mw,158.138
-drx_top_eco2,setup_slack_ns,0.151476
+drx_top_eco2,power_mw,160.894
+drx_top_eco2,setup_slack_ns,0.165963
 drx_top_eco2,synth_cells,49333
 drx_top_eco2,timed_endpoints,31537
-drx_top_eco2,wire_length_um,7.2937e+06
+drx_top_eco2,wire_length_um,7.48022e+06

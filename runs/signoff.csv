@@ -13,33 +13,33 @@ drx_line,synth_cells,21071
 drx_line,timed_endpoints,13210
 drx_line,wire_length_um,1.49012e+06
 drx_top,bench_symbol_cycles,16494
-drx_top,cell_area_um2,971858
+drx_top,cell_area_um2,985771
 drx_top,core_area_um2,3.2503e+06
 drx_top,die_area_um2,7.89883e+06
 drx_top,excepted_endpoints,386
 drx_top,exceptions,20
-drx_top,hold_slack_ns,0.14066
+drx_top,hold_slack_ns,0.119891
 drx_top,max_delays_ns,6
 drx_top,period_ns,8
-drx_top,power_mw,157.743
-drx_top,setup_slack_ns,0.194544
-drx_top,synth_cells,48863
+drx_top,power_mw,160.552
+drx_top,setup_slack_ns,0.187486
+drx_top,synth_cells,48969
 drx_top,timed_endpoints,31357
-drx_top,wire_length_um,7.24769e+06
+drx_top,wire_length_um,7.43681e+06
 drx_top_eco,bench_symbol_cycles,16494
-drx_top_eco,cell_area_um2,978758
+drx_top_eco,cell_area_um2,990270
 drx_top_eco,core_area_um2,3.2503e+06
 drx_top_eco,die_area_um2,7.89883e+06
 drx_top_eco,excepted_endpoints,386
 drx_top_eco,exceptions,20
-drx_top_eco,hold_slack_ns,0.140908
+drx_top_eco,hold_slack_ns,0.119884
 drx_top_eco,max_delays_ns,6
 drx_top_eco,period_ns,8
-drx_top_eco,power_mw,158.068
-drx_top_eco,setup_slack_ns,0.151477
-drx_top_eco,synth_cells,49242
+drx_top_eco,power_mw,160.863
+drx_top_eco,setup_slack_ns,0.165963
+drx_top_eco,synth_cells,49374
 drx_top_eco,timed_endpoints,31517
-drx_top_eco,wire_length_um,7.28513e+06
+drx_top_eco,wire_length_um,7.47309e+06
 drx_top_eco2,bench_symbol_cycles,16494
 drx_top_eco2,cell_area_um2,991031
 drx_top_eco2,core_area_um2,3.2503e+06

@@ -4,16 +4,16 @@ Integration notes
 These notes are for the chip team that places four Lobito-DRX ports on the
 line-card chip. The ports and registers are in the Lobito-DRX interface
 specification, and the timing targets in the Lobito-DRX design specification.
-Figures name the run that made them. Release 1.4 is built from runs AL13
-(partition) and F2 (the ECO top, on the routed top of release 1.3, E11,
-itself an ECO on the 1.2 top, BT15). Its top repairs the register port, so
-that an access cut short by a core reset is performed after it, and the
-scheduler, so that the first valid symbol after a core reset is transformed.
-Like 1.3 it adds the high-water registers ``SYMBOL_CYCLES_MAX`` and
-``STALL_CYCLES_MAX`` of the register map, and keeps the die, the pins, the
-pin order, the power grid and the partitions of release 1.2, so the chip
-sees the same block at its edges. Keep ``core_rst_n`` low for at least 32
-core cycles.
+Figures name the run that made them. Release 1.5 is built from runs LG2
+(partition) and F3 (the ECO top of 1.4, on the ECO top of 1.3, E12, itself
+on the 1.2 top, BT17). Its partition keeps its two upper SRAMs one row
+apart. Its top repairs the register port, so that an access cut short by a
+core reset is performed after it, and the scheduler, so that the first
+valid symbol after a core reset is transformed, and it has the high-water
+registers ``SYMBOL_CYCLES_MAX`` and ``STALL_CYCLES_MAX`` of the register
+map. The die, the pins, the pin order, the power grid and the partition's
+outline and pins are those of release 1.2, so the chip sees the same block
+at its edges. Keep ``core_rst_n`` low for at least 32 core cycles.
 
 Hand-off views
 --------------
@@ -49,15 +49,15 @@ Clocks
 ------
 
 Port budgets count from the mean arrival of ``core`` at the port's
-registers, as sign-off counts them. In the routed design (run F2, flat
+registers, as sign-off counts them. In the routed design (run F3, flat
 across both levels, extracted wires) the core clock reaches its registers
-1.99 to 2.60 ns after ``core_clk`` at the slow corner and 0.89 to 1.30 ns at
+2.44 to 3.09 ns after ``core_clk`` at the slow corner and 1.10 to 1.45 ns at
 the fast corner. Balance the decoder's, the vectoring engine's and the
 precoder's clocks to the middle of these ranges. The lane clocks reach their
-capture registers 0.484 to 0.516 ns after ``laneL_clk`` at the slow corner
-and 0.208 to 0.234 ns at the fast corner. These figures move with every
+capture registers 0.402 to 0.454 ns after ``laneL_clk`` at the slow corner
+and 0.170 to 0.206 ns at the fast corner. These figures move with every
 layout. Each partition's ``core_clk`` pin is driven through two
-to four buffers that the routed ECO adds to centre the partition's
+or three buffers that the routed ECO adds to centre the partition's
 registers in the strip's; a chip that drives a partition's clock pin directly must match
 that pin's arrival instead.
 
@@ -126,9 +126,8 @@ at y = 100 to 1,900 um, all within the die of release 1.2 (1,929.14 um high,
 core to 1,916.46 um; 1,914.02 um in 1.1), so the ten rows are unchanged.
 Each bump feeds the nearest TopMetal2 strap of its net, whose straps run
 east and west 20 um apart. Fed this way, sign-off's static IR check passed
-at both levels in runs AL12 and BT14, against a share of 1.5% of the
-supply: 0.034% in the partition and 0.132% in the top (VDD, at the east
-end of the band).
+at both levels in runs LG2 and F3, against a share of 1.5% of the supply:
+0.035% in the partition and 0.106% in the top (VDD).
 
 Pins and port timing
 --------------------
@@ -156,7 +155,7 @@ Other ports, functional      4 ns
 Every port, scan shift       16 ns
 ===========================  ============  =============================================
 
-Known limits of release 1.4
+Known limits of release 1.5
 ---------------------------
 
 - Top die 7.899 mm2 (4,094.48 x 1,929.14 um) against 7.0 mm2. The
@@ -166,17 +165,13 @@ Known limits of release 1.4
   routing: four rows more than 1.1 is the lowest strip whose global route
   ends with no gcell edge short over both partitions
   (runs/top_arrangement.rst).
-- Top utilization at placement 48.9% against 60% (own floorplan check,
-  BT14).
-- The flat setup margin is +0.050 ns (func, slow corner, from
-  ``vec_ready`` to ``u_tone.u_vector_port.entry[0][27]``, F2; +0.055 ns in
-  1.3), against +0.151 ns in the top's own sign-off view, which times the
-  partitions by their abstracts. The flat hold margin is +0.106 ns at a
-  partition's symbol-buffer SRAM input (fast corner; +0.105 ns in 1.2).
-- In every partition the two upper SRAMs abut, and the kit's Metal2 inside
-  them stands 0.05 um apart across the abutment against the 0.21 um of rule
-  M2.b. The partition's own DRC takes its SRAM as a black box, and the
-  top's DRC takes the signed-off partition as one, so neither judges it. A
-  top run that read inside the partitions found it at each partition (5,152
-  markers). The repair is a gap of at least 0.21 um between those SRAMs in
-  the partition's layout, which this release does not make.
+- Top utilization at placement 49.0% against 60% (own floorplan check,
+  BT17).
+- The flat hold margin is +0.040 ns, at the write data of a partition's
+  symbol-buffer SRAM (fast corner, F3; +0.106 ns in 1.4), and the
+  partition's own hold margin at sign-off is +0.064 ns there. The flat setup
+  margin is +0.132 ns, at an FFT bank's read data (func, slow corner).
+- The Gray pointer's bit 4 reaches its first synchronizer stage in
+  0.929 ns at the slow corner, against 0.39 ns for the other bits, within
+  the 6 ns and 1.0 ns bounds: its launch register also ends the lane scan
+  chain and drives the ``scan_out`` port's buffer.

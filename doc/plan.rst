@@ -715,7 +715,10 @@ In the partition the three symbol-buffer SRAMs (784.5 x 191.3 um, pins on one
 long edge) are stacked flush against the west side of the north part. The top
 one faces north to a 94.5 um band of symbol-buffer control, the middle one
 faces south into a 110 um pin channel, and the lowest one faces south to the
-logic below the stack. A strip of 205 um east of the stack carries the wiring
+logic below the stack. The top two stand one row (3.78 um) apart, because
+the kit's Metal2 runs to 0.025 um inside their facing edges and would break
+its 0.21 um spacing rule (M2.b) if they met. No macros at either level stand
+closer than 1.92 um. A strip of 205 um east of the stack carries the wiring
 between north and south. Every north pin but ``core_clk`` sits over the strip,
 in the order read bus, register bus, then loop, strobe, reset and test pins, so
 that the read data of the lower two SRAMs leaves the stack once and the
@@ -726,8 +729,10 @@ The router opens no Metal2 to Metal4 track over the SRAMs, so every wire into
 the stack's area passes through the strip or the channel's east mouth. With the
 lower two SRAMs facing one shared channel, as first planned, that mouth had to
 carry about 400 nets on about 210 tracks, and the global route failed. The
-partition is 1,000.8 x 1,126.6 um, which at the cell area after the clock tree
-gives about 62% utilization.
+partition is 1,000.8 x 1,099.98 um, which at the cell area after the clock tree
+gives about 62% utilization. The stack holds no registers, so a clock tree net
+whose loads lie on both sides of it would have to run round its east end:
+such loads move to a tree net of the same depth on their own side.
 
 The top's ten macros (6,345 um wide in all) take two rows. The north row holds
 the four FFT banks and the two twiddle tables with pins facing south, against
@@ -784,4 +789,7 @@ Release  Changes
          register port's acknowledge synchronizer at once, so an access that the reset cuts short
          is performed after it. The scheduler takes the first valid symbol after a core reset as
          new, so symbol 0 is transformed. The minimum core reset is 32 core cycles.
+1.5      The partition laid out again with one row between its two upper SRAMs, which abutted and
+         broke the kit's Metal2 spacing, and the top rebuilt over it with the ECOs of 1.3 and 1.4.
+         No RTL change.
 =======  ==========================================================================================

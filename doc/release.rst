@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Lobito-DRX lays the partition out again with one row
+(3.78 um) between its two upper symbol-buffer SRAMs. They abutted, and the
+kit's Metal2, which runs to 0.025 um inside their facing edges, stood
+0.05 um apart against the 0.21 um of rule M2.b in every partition since
+release 1.0. No sign-off run judged it, since the partition's DRC takes the
+SRAM as a black box and the top's takes the signed-off partition as one.
+The partition's GDS now passes the kit's DRC deck with the SRAMs read in
+(``make check-drc-line``), which fails on the 1.4 partition.
+
+The top is rebuilt over the new partition: the 1.2 top from its sources,
+then the ECOs of 1.3 and 1.4 on its routed databases, all with the RTL,
+patches and pins of 1.4. The release is commit 1a78557, which documents and
+run records follow. Its figures come from one build folder in which the
+working copy rebuilt every level with ``make eco2-final`` (runs LG2, BT17,
+E12 and F3, runs/line_stack_gap.rst).
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- ``flow/scripts/macros_line.tcl``: the middle and lowest SRAMs stand one
+  row lower (``LINE_STACK_GAP_ROWS``); the north band and the pin channel
+  keep their heights.
+- ``flow/scripts/clock_sides.tcl``, after the partition's tree: a tree load
+  that its driver reaches only round the SRAM stack moves to a net of the
+  same depth on its own side. Without it the first layout with the gap
+  (LG1) missed hold by 0.322 ns.
+- ``flow/scripts/useful_skew.tcl``: the FFT banks' early clock stays within
+  0.3 ns before the top's earliest register, with 0.1 ns in hand, since the
+  deeper trees of the new build took two banks 0.41 ns ahead (BT16).
+- The ECO stage hangs each group of new registers under the nearest branch
+  with room; the swept-cell lists of both ECOs are those of the new top.
+- Checks: the floorplan check fails macros closer than 1.92 um, and
+  ``make check-drc-line`` runs the kit's DRC deck on the partition's GDS
+  and on each SRAM alone, and fails on any marker that is not the SRAM's
+  own. It replaces the marker sorting of 1.4.
+
+Figures of 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =========================  =========================
+Figure                                     1.4 (AL13, F2)             1.5 (LG2, F3)
+=========================================  =========================  =========================
+Top die                                    4,094.48 x 1,929.14 um,    unchanged
+                                           7.899 mm2
+Partition cell area, routed                379,433 um2 (61.7%)        385,649 um2 (63.0%)
+Top standard cells, routed                 979,475 um2                991,030 um2
+Top utilization, routed                    52.2%                      52.8%
+1.4 ECO cells added / removed / resized /  174 / 110 / 1 / 0          153 / 101 / 2 / 0
+moved (against the 1.3 ECO top)
+1.4 ECO nets rerouted                      1,363                      947
+Partition setup / hold, sign-off           +0.271 / +0.062 ns         +0.227 / +0.064 ns
+Top setup / hold, sign-off                 +0.151 / +0.141 ns         +0.166 / +0.120 ns
+Flat timing, setup (func slow)             +0.050 ns, ``vec_ready``   +0.132 ns, FFT bank read
+Flat timing, hold (fast)                   +0.106 ns, SRAM A_DIN      +0.040 ns, SRAM A_DIN
+Pass-through outputs' flat hold (fast)     +0.356 ns                  +0.241 ns
+Flat core insertion / skew, slow           2.603 / 0.609 ns           3.088 / 0.649 ns
+Flat core insertion / skew, fast           1.299 / 0.409 ns           1.445 / 0.341 ns
+Gray pointer worst / spread, slow, router  0.406 / 0.034 ns           0.929 / 0.542 ns
+Static IR drop, partition / top            0.034% / 0.132%            0.035% / 0.106%
+Power, partition / top, sign-off           24.8 / 158.1 mW            25.7 / 160.9 mW
+Top synthesized cells                      49,333                     49,333
+=========================================  =========================  =========================
+
+Setup and hold at sign-off per mode and corner (ns):
+
+=========  =====  ===============  ===============  ===============
+Level      Mode   slow             typ              fast
+=========  =====  ===============  ===============  ===============
+Partition  func   +0.227 / +0.289  +1.933 / +0.179  +2.911 / +0.073
+Partition  shift  +3.335 / +0.214  +4.470 / +0.122  +5.063 / +0.064
+1.5 top    func   +0.166 / +0.344  +1.665 / +0.212  +2.200 / +0.120
+1.5 top    shift  +1.184 / +0.344  +3.175 / +0.212  +4.267 / +0.120
+=========  =====  ===============  ===============  ===============
+
+The partition's clock tree came out two to three levels deeper than in 1.4
+(latency up about 0.25 ns), and the top's tree, which balances its
+registers to the partitions', followed, so the flat insertion rose by about
+0.45 ns. The flat hold margin fell to +0.040 ns at a symbol-buffer SRAM's
+write data, where the partition alone keeps +0.064 ns at sign-off. The
+Gray pointer's bit 4 is slower because its launch register also ends the
+lane scan chain and drives the ``scan_out`` buffer.
+
+Verdicts of 1.5
+~~~~~~~~~~~~~~~
+
+=========  ============================================  ==============================
+Level      ``signoff run`` in the 1.5 build folder        ``signoff run --release``
+=========  ============================================  ==============================
+drx_line   ``--record`` (LG2, power outside the 1.4      SIGNOFF PASS (30 checks pass)
+           record), then SIGNOFF PASS (30 checks pass,
+           the lock and record among them)
+drx_top    ``--record``: SIGNOFF OPEN, 29 checks pass,   not run: the 1.2 top is not
+(1.2)      the die goal open (BT17)                      the released top
+1.3 top    ``--record``: SIGNOFF OPEN, 30 checks pass,   not run
+           the die goal open (E12)
+1.5 top    ``--record``: SIGNOFF OPEN, 30 checks pass,   SIGNOFF FAIL on the die goal
+           the die goal open (F3)                        alone (31 checks pass, the
+                                                         record among them)
+=========  ============================================  ==============================
+
+``make check-drc-line`` passes on the partition of LG2 and fails on that of
+1.4 with 1,288 markers of M2.b. The own reports and checks of ``make
+signoff`` pass on the three tops, with top utilization open.
+
+Open items of 1.5
+~~~~~~~~~~~~~~~~~
+
+- Top die 7.899 mm2 against 7.0 mm2 and top utilization (52.8% routed),
+  as in 1.4.
+- ``make power`` (workload power) was not run for 1.5, nor one ``make
+  signoff`` from a clean checkout of the release commit.
+
 Release 1.4
 -----------
 

@@ -131,7 +131,9 @@ partitions and their SRAMs. It failed with 5,152 markers of M2.b and 12,288
 of ``metal1_pin_Offgrid``, in every partition at the same places. A DRC run
 of the rebuilt 1.3 top in the same state gave the same markers, so they
 come from the partition of release 1.2 and not from the ECO. ``make
-check-drc-markers-eco2`` sorts them by the kit macros' outlines in the GDS:
+check-drc-markers-eco2`` (up to commit dc726a0; ``make check-drc-line``
+replaces it from release 1.5) sorts them by the kit macros' outlines in the
+GDS:
 
 * ``metal1_pin_Offgrid``: every marker lies inside the kit's
   RM_IHPSG13_1P_512x64_c2_bm_bist, which sign-off otherwise takes as a black
@@ -149,4 +151,5 @@ the rows were removed. No sign-off run judges the
 abutment: the partition's run takes its SRAM as a black box, and the top's
 run the signed-off partition. It is listed open in the README and the
 integration notes. The repair is a gap of at least 0.21 um between those
-SRAMs, a change of the partition's layout that this release does not make.
+SRAMs, a change of the partition's layout that this release does not make
+(release 1.5 makes it, runs/line_stack_gap.rst).

@@ -162,3 +162,9 @@ E10,drx_top_eco,sign-off,4094.48x1929.14,-0.050,,0.141,,,0,,977820,,933b346,"ECO
 E11,drx_top_eco,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,65389,978758,52.1,76df1c8,"release 1.3: the ECO top of the 933b346 build rebuilt with make eco-final at 76df1c8 (97 start drivers buffered within the 0.3 ns margin); 857 cells added, 326 removed, 41 resized, 0 moved, 5,495 nets rerouted; signoff run --record: SIGNOFF OPEN, 30 checks pass, the die goal open; flat setup +0.055 ns, hold +0.106 ns",0,0
 F1,drx_top_eco2,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,,980021,,36a033f,"release 1.4 ECO on the routed 1.3 top (E11 rebuilt) at the repair margin of 1.3 (0.3 ns): stage setup +0.075 ns on an FFT path behind one of 35 start-driver buffers, hold +0.132 ns; 209 cells added, 110 removed, 20 resized, 0 moved, 3,007 nets rerouted; trial sign-off: slack +0.151 / +0.141 ns, frozen, equiv, rtl, clocks, electrical pass; DRC 17,440 markers inside the partitions SRAMs",0,0
 F2,drx_top_eco2,sign-off,4094.48x1929.14,0.151,0,0.141,,,0,65453,979475,52.2,36a033f,"release 1.4: the ECO at a repair margin of 0.1 ns; stage setup +0.124 ns, hold +0.132 ns, no start cell resized; 174 cells added, 110 removed, 1 resized, 0 moved, 1,363 nets rerouted; signoff run --record: every check passes but the die goal (open) and DRC, which failed only on pending rows left from F1 with nothing under them; flat setup +0.050 ns, hold +0.106 ns",0,0
+LG1,drx_line,final views,1000.8x1099.98,0.207,0,-0.322,,,0,24041,369143,60.8,880401d,"release 1.5 partition: the middle and lowest SRAMs one row lower, before the clock side step; fast hold -0.322 ns at the upper SRAM's read registers, whose leaves hung on a tree net routed round the stack (0.41 pF)",,0
+LG2,drx_line,sign-off,1000.8x1099.98,0.227,0,0.064,,,0,25459,385649,63.0,880401d,"LG1 with clock_sides.tcl: 4 tree loads moved to their own side of the stack; signoff run --record: SIGNOFF PASS, 29 checks; make check-drc-line passes (the 1.4 partition fails it on 1,288 M2.b markers)",0,0
+BT16,drx_top,routed,4094.48x1929.14,0.157,0,0.129,,,0,,,,1cdcb5a,"the 1.2 top over LG2: tree 11 levels deep; FFT banks 2 and 3 clocked 0.41 ns before the earliest register, the flat clock report failed",,0
+BT17,drx_top,sign-off,4094.48x1929.14,0.187,0,0.120,,,0,,985770,,6dbab05,"BT16 with the useful-skew window: banks 2 and 3 keep their leaves; flat clock report passes (slow 2.439 to 3.088 ns, skew 0.649 ns, F3); routed stage setup +0.158 ns, hold +0.128 ns; signoff run --record: SIGNOFF OPEN, 29 checks pass, the die goal open",,0
+E12,drx_top_eco,sign-off,4094.48x1929.14,0.166,0,0.120,,,0,,990270,,6dbab05,"the 1.3 ECO on BT17: four new clock leaves on three level-11 nets; 679 cells added, 322 removed, 19 resized, 0 moved, 3,575 nets rerouted; stage setup +0.132 ns, hold +0.128 ns; signoff run --record: SIGNOFF OPEN, 30 checks pass, the die goal open",,0
+F3,drx_top_eco2,sign-off,4094.48x1929.14,0.166,0,0.120,,,0,66202,991030,52.8,6dbab05,"release 1.5: the 1.4 ECO on E12; stage setup +0.081 ns, hold +0.128 ns; 153 cells added, 101 removed, 2 resized, 0 moved, 947 nets rerouted; signoff run --record: every check passes but the die goal (open); flat setup +0.132 ns, hold +0.040 ns",0,0

@@ -33,7 +33,7 @@ FLOW_ROWS = [
     ("port buffers", re.compile(r"(input|output)\d+")),
     ("clock tree", re.compile(r"(clkbuf|clkload|delaybuf|clk_align_)\w*")),
     ("scan enable tree", re.compile(r"scan_enable_tree_\d+_\d+")),
-    ("ECO buffers", re.compile(r"eco2?_(tap|drive|clock_leaf|reset|scan_enable)_\w+")),
+    ("ECO buffers", re.compile(r"eco2?_(tap|drive|clock_leaf\d*|reset|scan_enable)_\w+")),
 ]
 OTHER_ROWS = ["tie cells", "fill, tap and antenna"]
 

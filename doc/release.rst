@@ -49,7 +49,7 @@ Figure                                     1.4 (AL13, F2)             1.5 (LG2, 
 Top die                                    4,094.48 x 1,929.14 um,    unchanged
                                            7.899 mm2
 Partition cell area, routed                379,433 um2 (61.7%)        385,649 um2 (63.0%)
-Top standard cells, routed                 979,475 um2                991,030 um2
+Top standard cells, routed                 979,475 um2                991,031 um2
 Top utilization, routed                    52.2%                      52.8%
 1.4 ECO cells added / removed / resized /  174 / 110 / 1 / 0          153 / 101 / 2 / 0
 moved (against the 1.3 ECO top)

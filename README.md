@@ -68,7 +68,7 @@ are recorded in runs/line_stack_gap.rst.
 | Lane trees | 4.6 ns, 0.5 ns | 0.454 ns and 0.052 ns slow | same |
 | Gray pointer buses | 6 ns, spread 1.0 ns | worst bit 0.929 ns, spread 0.542 ns (slow, router's extraction), all four partitions | same |
 | Utilization | 62% partition, 60% top strip | partition 63.0% routed (met); top 52.8% routed (open) and 49.0% at placement (open) | `make reports-eco2`, `make report-utilization`, `make check-floorplan`, LG2, BT17, F3 |
-| Top standard cells, routed | | 991,030 um2 (1.4: 979,475 um2) | sign-off, F3 |
+| Top standard cells, routed | | 991,031 um2, 53.6% of the rows (1.4: 979,475 um2, 53.0%) | `make area-eco2`, F3, runs/area.rst |
 | Router DRC, both levels | 0 | 0 at both levels | LG2, F3 |
 | Sign-off DRC | 0 | 0 at both levels, the SRAMs black boxes to the partition's deck and the partition a black box to the top's | sign-off drc check, LG2, F3 |
 | Slew, capacitance and fanout limits | the kit's | met at both levels, every mode and corner | sign-off electrical check |

@@ -88,19 +88,19 @@ bit-exact reference model, full-size RTL of both levels, constraints by
 mode, the partition at its outline and utilization, signed off, with its
 SRAMs one row apart and its GDS clean in the kit's DRC deck with the SRAMs
 read in, the 1.5 top's timing, slew, capacitance and fanout limits at
-sign-off, its `[frozen]` check against the routed 1.3 ECO top (no start
-cell moved) and its equivalence with the patched RTL, the reset crossing of
-1.4 at sign-off, flat timing across both levels, the floorplan and scan
-check (macros at least 1.92 um apart among its rules), the four-state reset
-check, the scan shift simulation through every chain (the 1.4 ECO's 4 new
-flops in chain 38), the hand-off views (`make handoff`), the pin orders
+sign-off, its `[frozen]` check against the routed 1.3 ECO top (no start cell
+moved) and its equivalence with the patched RTL, the reset crossing of 1.4
+at sign-off, flat timing across both levels, the floorplan and scan check
+(macros at least 1.92 um apart among its rules), the four-state reset check,
+the scan shift simulation through every chain (the 1.4 ECO's 4 new flops in
+chain 38), the hand-off views (`make handoff`), the pin orders
 (doc/pins.rst, unchanged since 1.2), the Gray-bus report, the lane-offset
 simulation, the workload power record of release 1.0 (runs/power.rst, not
-run again since) and the integration notes (doc/integration.rst). The partition's new layout and the top's rebuild
-are in runs/line_stack_gap.rst, the ECOs' rounds in
-runs/eco_reset_symbol.rst and runs/eco_high_water.rst, the arrangements of
-the strip in runs/top_arrangement.rst, and earlier closure in the other
-records of runs/.
+run again since) and the integration notes (doc/integration.rst). The
+partition's new layout and the top's rebuild are in runs/line_stack_gap.rst,
+the ECOs' rounds in runs/eco_reset_symbol.rst and runs/eco_high_water.rst,
+the arrangements of the strip in runs/top_arrangement.rst, and earlier
+closure in the other records of runs/.
 
 Open (the first two listed with their figures in `signoff/pending`):
 
@@ -114,9 +114,9 @@ Open (the first two listed with their figures in `signoff/pending`):
 - Top utilization 49.0% at placement and 52.8% routed against 60% within
   5 points (the floorplan check and the utilization report list it).
 - `signoff run --release`: the partition gives SIGNOFF PASS (30 checks
-  pass), the 1.5 top SIGNOFF FAIL on its die goal alone (31 checks
-  pass, the record among them), since the release bars leave
-  nothing open (doc/release.rst).
+  pass), the 1.5 top SIGNOFF FAIL on its die goal alone (31 checks pass, the
+  record among them), since the release bars leave nothing open
+  (doc/release.rst).
 - Not run for 1.5: `make power` (workload power) and one `make signoff`
   from a clean checkout of the release commit. Its steps were run one by
   one in the build folder of the figures, the tops' sign-off with
